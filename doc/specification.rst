@@ -1,0 +1,664 @@
+==========================
+gldpc_dec Specification
+==========================
+
+1. Design
+=========
+
+``gldpc_dec`` is a layered soft decoder for a generalized LDPC code of 16,384 bits at rate 7/8,
+hardened in ASAP7 as a macro for the SSD controller. It runs at 1.06 GHz. Four copies abut in a row,
+and each copy decodes the soft reads of four of the sixteen flash channels. Channel LLRs arrive on a
+west-to-east chain of 128-bit beats, and hard decisions leave on a second chain of 64-bit beats.
+An AXI4-Lite slave sets the iteration cap and reports status. Ports, beat formats and registers are
+specified in *gldpc_dec Interface*.
+
+Sixteen lanes process one layer of sixteen subcodes together, one block column per cycle. Each lane
+forms priors, keeps its least reliable bits in a sorted list, accumulates the syndrome, evaluates 16
+Chase test patterns on the four weakest listed bits, and writes new posteriors back. A hazard unit
+forwards pending writes to reads of the same column and stalls reads of columns that are not yet
+written. The RTL must match the reference model (``model/``) bit for bit.
+
+The project has two levels, each signed off on its own. Their names are fixed by the sign-off
+limits.
+
+=============  =============  ====================================================================
+level          top module     content
+=============  =============  ====================================================================
+gldpc_dec      gldpc_dec      the decoder, flat, with its nine SRAM macros
+gldpc_pair     gldpc_pair     ``u_dec0`` and ``u_dec1`` abutted west to east, chains joined at the
+                              seam
+=============  =============  ====================================================================
+
+1.1 Targets
+-----------
+
+The targets of the block are given in this table. They are the specification's limits and are not
+relaxed.
+
+==================================  ================================================================
+item                                target
+==================================  ================================================================
+core clock ``clk``                  943.3 ps (1.06 GHz) at SS, 0.63 V, 100 C, 5% OCV, hold also at FF
+AXI clock ``axi_clk``               1,886.6 ps (530 MHz), divided from the core clock source
+clock uncertainty                   28 ps setup, 8 ps hold
+shift mode                          both clocks at 100 MHz
+chain input and output delay        515 ps and 425 ps
+AXI4-Lite input and output delay    940 ps each way
+other ports                         half the period of their clock each way, in every mode
+chain pass-through                  at most 3 cycles
+turnaround                          at most 32 cycles
+iteration                           at most 2,150 cycles, in the testbench's workload run
+insertion delay and skew            at most 350 ps and 80 ps, at SS and FF
+SLVT share                          at most 32% of cells
+starting utilization and shape      54%, about 1.6 to 1, long in x
+routing layers                      signals M1 to M7, M8 and M9 reserved for the chip's grid
+static IR drop                      2% per rail in total, each SRAM taken at 3 mW
+Liberty views                       SS, TT and FF, port arcs within 3% or 10 ps of extracted timing
+==================================  ================================================================
+
+2. Code
+=======
+
+The code is quasi-cyclic with circulant size 16. Bit b lies in block column b/16 at offset b mod 16,
+so the 16,384 bits form 1,024 columns. There are 256 extended Hamming (128,120) subcodes in 16
+layers of 16. Subcode 16L + i of layer L is always evaluated by lane i. Every column lies in exactly
+two layers, its home layer and its guest layer.
+
+2.1 Construction
+----------------
+
+A column number is split as c = 64h + 4k + m, with h = c[9:6] the home layer, k = c[5:2] and
+m = c[1:0]. The guest layer is g = (h + DELTA[k]) mod 16. In the home layer the circulant shift is
+k, and in the guest layer it is (k + 4m + GAMMA[k]) mod 16. The two tables are given below.
+
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+k      0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+DELTA  1   2   3   4   5   6   7   8   9   10  11  12  13  14  15  3
+GAMMA  1   1   1   1   1   1   1   1   1   1   1   1   1   1   1   2
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+With these shifts every pair of columns that shares both layers has distinct relative shifts, so no
+two bits share two subcodes. The generator in ``model/`` checks the construction and does not choose
+it.
+
+In layer L with shift s, lane i takes offset (i + s) mod 16 of the column. Offset o therefore goes
+to lane (o - s) mod 16.
+
+2.2 Processing order
+--------------------
+
+Every layer is processed in the same order of 32 slots of four positions. Position q lies in slot
+j = q div 4 with m = q mod 4. Slot entry Hk is the home column 64L + 4k + m with shift k. Slot entry
+Gk is the guest column 64((L - DELTA[k]) mod 16) + 4k + m with shift (k + 4m + GAMMA[k]) mod 16.
+The order is given in this table.
+
+=========  =====  =====  =====  =====  =====  =====  =====  =====
+slots      +0     +1     +2     +3     +4     +5     +6     +7
+=========  =====  =====  =====  =====  =====  =====  =====  =====
+0 to 7     G10    G1     G14    G6     H12    H0     H7     G4
+8 to 15    H14    G2     G13    G0     H2     H6     H8     H15
+16 to 23   G15    G3     G5     G8     H4     H13    H3     H9
+24 to 31   H10    H11    H5     G9     H1     G7     G11    G12
+=========  =====  =====  =====  =====  =====  =====  =====  =====
+
+The column at processing position q is subcode bit position q (0 to 127). Position 0 is the overall
+parity bit, and position q >= 1 has the 7-bit Hamming column q. A word lies in subcode (L, i) when
+the XOR of q over its positions holding 1 is 0 and the number of those positions is even.
+
+2.3 Banks and previous visit
+----------------------------
+
+Column c is held in posterior bank c mod 4 at address c div 4 (= 16h + k). The bank of the column
+at position q is therefore q mod 4 in every layer, and columns 4a to 4a + 3 share address a in banks
+0 to 3.
+
+The hazard unit needs the previous visit of the column read at layer L, position q. It is given
+in this table, with j the slot and m = q mod 4.
+
+==============  =============================  ==================================
+ORDER[j]        previous layer                 position there
+==============  =============================  ==================================
+Hk              L - (16 - DELTA[k])            4 x slot(Gk) + m
+Gk              L - DELTA[k]                   4 x slot(Hk) + m
+==============  =============================  ==================================
+
+Only distances 1 and 2 can still have a write-back in flight.
+
+3. Schedule
+===========
+
+The read cycle of a column is the cycle whose closing ``clk`` edge samples its read address at the
+posterior bank. Its write cycle is the cycle whose closing edge samples the write. An iteration
+reads layers 0 to 15 in order. Layers and iterations follow back to back, and each cycle reads the
+next position unless the read stalls.
+
+The turnaround T is 29 cycles. The write cycle of position 0 of layer L is exactly 29 cycles after
+the read cycle of its position 127. Positions 1 to 127 are written in the 127 following cycles,
+one a cycle, and the write stream never stalls. The write streams of layers L-2 and L-1 never
+overlap.
+
+3.1 Hazards
+-----------
+
+A read in cycle t of a column whose previous visit, layer L-d with d = 1 or 2, writes and is still
+in flight is handled by its write cycle W as given in this table.
+
+============================================  =====================================================
+condition                                     action
+============================================  =====================================================
+W < t                                         normal read, the bank holds the new value
+W = t + 1                                     forward, the bank-order write data register that
+                                              drives the bank in cycle t + 1 replaces the bank
+                                              output in that cycle
+W = t, W >= t + 2, or write-back of L-d       hazard stall for this cycle
+not yet started
+============================================  =====================================================
+
+A read that is not already stalled stalls for one cycle when a posterior write in cycle t goes to
+the same bank (bank stall). The read is retried in the next cycle, so writes always win. Layers of a
+check iteration (section 5) write nothing and create neither hazards nor bank conflicts. No write is
+pending at the start of a codeword. The stall figure of an iteration is its hazard stalls plus its
+bank stalls.
+
+3.2 Schedule check figures
+--------------------------
+
+The schedule simulation runs this order at T = 29 and gives the figures below
+(``model/gldpc_schedule.py`` prints them). They are not measured on the RTL. Every iteration
+forwards from both distances and stalls against both, so every path of the hazard unit is
+exercised in every iteration.
+
+=====================  =============  ===========  ===========  ========  ======
+iteration              hazard stalls  against L-2  bank stalls  forwards  cycles
+=====================  =============  ===========  ===========  ========  ======
+first of a codeword    51             42           8            120       2,107
+steady                 56             48           8            128       2,112
+=====================  =============  ===========  ===========  ========  ======
+
+A check iteration writes nothing and takes 2,048 cycles. A normal iteration that follows it has no
+pending write at its start and behaves as the first of a codeword.
+
+4. Lane arithmetic
+==================
+
+Every rule in this section is bit exact, and the reference model follows it. The value formats are
+given in this table.
+
+========================  ==========================================================================
+value                     format
+========================  ==========================================================================
+channel LLR               4 bits, two's complement, -8 to 7
+posterior, prior          8 bits, two's complement, saturated to -127 to 127 (sat8)
+list magnitude            7 bits, the magnitude of a prior
+extrinsic                 5-bit magnitude 0 to 31 and a separate sign bit
+metric                    10 bits unsigned, 1023 means none
+hard decision of x        1 when x < 0, else 0 (a positive LLR means bit 0)
+========================  ==========================================================================
+
+4.1 Read phase
+--------------
+
+For every position q = 0 to 127 of subcode (L, i) in order, with post the posterior as read after
+forwarding, the lane computes the following.
+
+- Old extrinsic e_old is 0 in the first iteration of a codeword. Otherwise its magnitude is the
+  stored mag_j when q equals the stored pos_j of some entry j, else the stored default magnitude.
+  Its sign is the stored extrinsic sign of (L, i, q), and e_old is -mag when that sign is 1.
+- Prior x = sat8(post - e_old), computed in 10 bits and then clamped. Priors go to the prior buffer
+  for the write-back.
+- The list holds LIST_SIZE entries sorted ascending by ``|x|``, each {mag = ``|x|``, pos = q,
+  hard = hard(x)}. An entry is inserted only where ``|x|`` is strictly less than the entry's key, so an
+  equal magnitude keeps the earlier position first. The list starts empty (keys 128) and is full
+  after 128 positions.
+- For every position with hard(x) = 1, syn ^= q and par ^= 1.
+- For every position with hard(post) = 1, psyn ^= q and ppar ^= 1. These feed only the stop rule.
+
+4.2 Chase evaluation
+--------------------
+
+Patterns t = 0 to 15 are evaluated in order. Bit b of t flips list entry b for b = 0 to 3, entry 0
+being the weakest.
+
+- syn' = syn XOR the pos_b of every set bit b, and par' = par XOR (popcount(t) mod 2).
+- syn' = 0 and par' = 0 gives a valid pattern with nothing located. par' = 1 gives a valid pattern
+  that locates position loc = syn' (syn' = 0 locates position 0). syn' != 0 with par' = 0 is invalid
+  and skipped. At least one pattern is always valid.
+- The flip vector over the list is f_j = t_j XOR (located and loc = pos_j), with t_j = 0 for
+  j >= 4. u is 1 when a position is located that is not in the list.
+- The metric M is the sum of mag_j over f_j = 1, plus mag_(LIST_SIZE-1) when u is 1. The largest
+  listed magnitude stands for the magnitude of an unlisted bit, because the lane does not hold it.
+- For each valid pattern, with strict comparisons so that ties go to the lower pattern index, the
+  decision is updated when M < M_D (M_D = M, D = (f, u, loc)). For every j, M1_j = min(M1_j, M)
+  when f_j = 1, else M0_j = min(M0_j, M). M_D, M0_j and M1_j start at 1023.
+
+4.3 Extrinsic
+-------------
+
+The decided bit of entry j is D_j = hard_j XOR fD_j. The default magnitude is
+min(31, (3 x mag_(LIST_SIZE-1)) >> 2). For every listed bit j the lane takes the competitor
+comp = M0_j when fD_j = 1, else M1_j, and then forms the extrinsic as follows.
+
+- When comp = 1023 there is no competitor. ext_mag_j is the default and ext_sign_j = D_j.
+- Otherwise diff = comp - M_D, which is never negative, and val = diff + mag_j when fD_j = 1, else
+  diff - mag_j. This removes the bit's own prior from the metric difference. Then
+  ext_mag_j = min(31, (3 x ``|val|``) >> 2), and ext_sign_j = D_j when val >= 0, else the inverse of
+  D_j. The extrinsic can therefore oppose the decision.
+
+As an example, take a zero syndrome with positions 1, 2, 4 and 7 at magnitudes 1, 1, 1 and 12 and
+every other magnitude above 12. For the bit at position 7, M_D = 0, comp = 15 and val = 3, so the
+extrinsic is 2 and a prior of 12 gives a posterior of 14.
+
+4.4 Write-back
+--------------
+
+For every position q = 0 to 127, with its prior x from the prior buffer, the lane selects the
+extrinsic as given in this table.
+
+================================  ===============  ==============
+position                          sign             magnitude
+================================  ===============  ==============
+q = pos_j                         ext_sign_j       ext_mag_j
+u of D is 1 and q = loc of D      not hard(x)      default
+any other                         hard(x)          default
+================================  ===============  ==============
+
+The new posterior is sat8(x + e), with e = -mag when the sign is 1, else +mag. The sign is stored as
+the extrinsic sign of (L, i, q). The new list word of the subcode holds pos_j and ext_mag_j for
+every entry and the default magnitude (section 7).
+
+5. Iterations and stop rule
+===========================
+
+The iteration cap iter_max is CONTROL[5:0], latched at the first accepted beat of a codeword. A
+value of 0 acts as 1. An iteration processes layers 0 to 15. A normal iteration writes posteriors,
+signs and lists. A check iteration reads and computes as usual but writes nothing.
+
+An iteration is clean when psyn = 0 and ppar = 0 in all 256 subcodes, taken on the posterior signs
+as read. The iterations follow these rules.
+
+- After a clean normal iteration the next iteration is a check iteration.
+- A clean check iteration ends decoding with success.
+- After a check iteration that is not clean, the next iteration is normal.
+- When the number of iterations run reaches iter_max without success, decoding ends with failure.
+  Check iterations count as iterations.
+
+A word is declared good only after a full pass in which no sign changed and every subcode was
+satisfied. Syndromes that are zero while later layers still flip bits prove nothing, because a
+later layer can flip a bit that an earlier layer has already checked.
+
+The decoded word is the sign of every posterior in the banks once the last write-back has reached
+them. The sequencer may start reading layer 0 of a further iteration before it knows that decoding
+has ended. Such reads are discarded, are not counted and never lead to a write.
+
+6. Units and pipeline
+=====================
+
+The units are one module each, with the instance names that scripts and reports use. They are
+given in this table.
+
+=======================  ===================  ====================================================
+instance                 module               function
+=======================  ===================  ====================================================
+u_chain_llr              gldpc_chain          LLR chain, three stages, takes this instance's beats
+u_chain_data             gldpc_chain          data chain, three stages, fills result beats into
+                                              empty slots
+u_loader                 gldpc_loader         widens LLRs to posteriors, two columns a beat
+u_unloader               gldpc_unloader       reads four columns a cycle, forms result beats
+u_seq                    gldpc_sequencer      layer, position, column, shift and bank counters,
+                                              iteration control, stop rule
+u_hazard                 gldpc_hazard         bank arbitration, forwarding and hazard stalls
+u_rot_rd                 gldpc_rotator        16-way 8-bit rotator from bank order to lane order
+u_lane[0..15]            gldpc_lane           prior, list, syndrome, Chase evaluation, extrinsic,
+                                              write-back value
+u_rot_wr                 gldpc_rotator        rotator from lane order back to bank order
+u_regs                   gldpc_axil_regs      AXI4-Lite slave and registers, ``axi_clk`` domain
+u_rst_core, u_rst_axi    gldpc_reset_sync     reset synchronizers (section 9.2)
+wrappers                 gldpc_clock_gate,    clock gates and SRAM macros
+                         gldpc_sram_*
+=======================  ===================  ====================================================
+
+A lane keeps read, evaluation and write-back state apart, so that layer L+1 is read while layer L
+is evaluated and written back. The evaluation result of layer L waits until the write-back of layer
+L-1 has used its last position.
+
+The stages from the read cycle of position 127 (cycle 0) to the write cycle of position 0 are given
+in this table. The split between stages is the RTL's and may move. Only the turnaround of 29 cycles
+and the lane's fixed latencies bind the sequencer.
+
+=============  ======================================================================================
+cycles         stage
+=============  ======================================================================================
+1 to 5         SRAM output register, forward and bank select, read rotator, prior, list insertion and
+               syndrome
+6              hand-over of list and syndrome to evaluation
+7 to 22        16 test patterns issued, one a cycle
+23 to 25       pattern pipeline (flip set and syndrome, Hamming locate and metric, best and
+               competitor update)
+26             extrinsic magnitudes
+27 to 29       posterior = sat8(prior + extrinsic), write rotator, bank write in cycle 29
+=============  ======================================================================================
+
+Two loops must close in one cycle in all 16 lanes. These are the list insertion of one position and
+the best and competitor update of one pattern. Metric sums are formed one stage ahead of the
+compare. Pattern evaluation cannot be made deeper, because the turnaround limit of 32 cycles follows
+from the code's column order.
+
+7. Memories
+===========
+
+All nine memories are ASAP7 fakeram macros, single port and synchronous, each behind a
+``gldpc_sram_*`` wrapper that instantiates the macro as ``u_mem``. Wrapper ports are ``clk``,
+``ce``, ``we``, ``addr``, ``wdata`` and ``rdata``. The macros are given in this table.
+
+===============  ==================  ================  ==========================================
+instance         macro               size (um)         content
+===============  ==================  ================  ==========================================
+u_post0..3       fakeram_256x128     16.72 x 84.0      posteriors, one column a word
+u_prior0..1      fakeram7_64x256     33.25 x 46.8      priors of one layer, ping-pong by layer
+                                                       parity
+u_sign0..1       fakeram_256x64      16.72 x 42.0      extrinsic signs, even layers in
+                                                       ``u_sign0``, odd in ``u_sign1``
+u_list           fakeram_256x128     16.72 x 84.0      listed positions and magnitudes of every
+                                                       subcode
+===============  ==================  ================  ==========================================
+
+The nine macros cover 11,539 um2. Inputs are sampled at the rising edge when ``ce_in`` is 1. The
+read data of a read appears after that edge and holds until the next access. The kit's simulation
+models OR a write into the old word, and ``fakeram7_64x256`` has no body, so the project keeps its
+own model of each macro type in ``models/``. These overwrite the word, return the old word on a
+write, and hold ``rd_out`` while ``ce_in`` is 0. They serve RTL and netlist simulation.
+
+The word layouts are given in this table.
+
+=========  =========================  ==================================================================
+memory     bank and address           bits
+=========  =========================  ==================================================================
+posterior  bank c mod 4, c div 4      [8o+7:8o] posterior of offset o of column c
+prior      bank L mod 2, q div 2      [128(q mod 2) + 8i + 7 : 128(q mod 2) + 8i] prior of lane i,
+                                      position q
+sign       bank L mod 2,              [16(q mod 4) + i] extrinsic sign of lane i, position q
+           32(L div 2) + q div 4
+list       16L + i                    [12j+6:12j] pos_j and [12j+11:12j+7] ext_mag_j for j < LIST_SIZE,
+                                      [12 LIST_SIZE + 4 : 12 LIST_SIZE] default magnitude, other bits 0
+=========  =========================  ==================================================================
+
+The prior bank of layer L is written during its read phase and read during its write-back. The
+write-back of L and the read phase of L+2 share a prior bank for up to 29 positions, so writes and
+reads of a prior bank alternate, with two columns a word, and write-back reads take priority. A sign
+bank likewise carries the write-back of L and the reads of L+2 for a while. The list memory serves
+16 prefetch reads (the old lists of layer L+1, during layer L) and 16 writes (the new lists, at the
+start of the write-back) a layer. Old signs and lists are not used in the first iteration, so no
+memory is cleared between codewords.
+
+8. Loading and unloading
+========================
+
+An accepted LLR beat n writes columns 2n and 2n+1 to banks 2n mod 4 and (2n+1) mod 4 at address
+n div 2, each posterior being the sign-extended LLR. Decoding starts after beat 511. After decoding
+has ended and the last write has reached the banks, the unloader reads address k of all four banks
+in one cycle and forms result beat k, for k = 0 to 255. The beat rules, and what happens to a
+codeword that arrives malformed, are given in *gldpc_dec Interface*, section 3.
+
+A codeword takes 512 cycles of loading at least, its iterations, the drain of the last write-back
+(T + 127 = 156 cycles after the last read of a normal iteration) and 256 cycles of unloading at
+least.
+
+9. Clocks, resets and modes
+===========================
+
+9.1 Clocks
+----------
+
+Both clocks come from one source outside the block, with every rising edge of ``axi_clk`` aligned
+with a rising edge of ``clk``. Paths between them are timed as synchronous. The clocks are given in
+this table.
+
+=========  =============  ===========================  ==============================================
+clock      port           period                       domain
+=========  =============  ===========================  ==============================================
+clk        ``clk``        943.3 ps                     everything but the register file
+axi_clk    ``axi_clk``    1,886.6 ps                   ``u_regs``, ``status_irq``, ``status_busy``
+=========  =============  ===========================  ==============================================
+
+Four transfers cross between the domains. The core's busy level is sampled by ``u_regs`` every
+``axi_clk`` cycle. Core events are pulses held for two ``clk`` cycles, so that each spans exactly
+one ``axi_clk`` edge, and each feeds one sticky bit and at most one counter step. RESULT and PERF
+values change in one ``clk`` cycle, before the event of the codeword that they describe. The
+iteration cap is a plain synchronous path into the core, latched at the first beat of a codeword.
+
+9.2 Resets
+----------
+
+Each domain has its own reset, ``rst_n`` for ``clk`` and ``axi_rst_n`` for ``axi_clk``, active low.
+Each passes through a ``gldpc_reset_sync``, a plain two-flop synchronizer without asynchronous clear
+that synchronizes both edges. A reset of one domain therefore changes nothing asynchronously in
+either domain. The output is an active-high synchronous reset. In ``test_mode`` it is the inverted
+port, bypassing the two flops, which stay off the scan chains.
+
+Control state (valids, counters, state machines) resets synchronously, because no ASAP7 scan flop
+has an asynchronous reset. Data registers are not reset. Every clock gate passes the clock while its
+domain's reset is asserted, so that gated control state is reset too.
+
+The minimum reset lengths are given in this table, with their derivation.
+
+=============  ======================  ========================================================
+reset          minimum low time        derivation
+=============  ======================  ========================================================
+``rst_n``      8 ``clk`` cycles        3 cycles through the synchronizer (one for a missed
+                                       edge), 1 edge to clear every control register including
+                                       gated groups, 4 cycles so that the busy level stands at
+                                       1 across two ``axi_clk`` edges
+``axi_rst_n``  4 ``axi_clk`` cycles    3 cycles through the synchronizer, 1 edge to clear
+=============  ======================  ========================================================
+
+Every pipeline in either domain clears on a single edge, because its valids reset together. The
+port-level timing of assertion and release is specified in *gldpc_dec Interface*, section 6.
+
+A reset of the core domain alone has these effects.
+
+- Loading, decoding and unloading abort, and the instance returns to idle. No event of the aborted
+  codeword is produced.
+- Chain valids clear, so every beat in flight is lost, including beats for other instances.
+- The memories keep their contents, which no later codeword uses before it overwrites them.
+- The register file keeps its values, counters and sticky bits, and ``status_busy`` shows 1.
+
+A reset of the AXI domain alone has these effects.
+
+- Registers return to their reset values, the slave accepts no transfer and holds no response,
+  ``status_busy`` is 1 and ``status_irq`` is 0.
+- The core keeps decoding with its latched cap, and its chains keep running.
+- Core events that arrive during the reset are lost.
+
+9.3 Modes
+---------
+
+The two modes are given in this table.
+
+=======  ===========  =============  =========================================================
+mode     ``scan_en``  ``test_mode``  clocks
+=======  ===========  =============  =========================================================
+func     0            0              ``clk`` 943.3 ps, ``axi_clk`` 1,886.6 ps
+shift    1            1              both at 10 ns
+=======  ===========  =============  =========================================================
+
+9.4 Clock gating
+----------------
+
+Register groups that load rarely are clocked through ``gldpc_clock_gate``, which holds one
+``ICGx1_ASAP7_75t_R`` with ENA = enable OR reset and SE = ``test_mode``. Each lane gates its old-list
+prefetch, active old list, evaluation capture, evaluation pipeline, evaluation result and
+write-back state. The register file gates its copies of the RESULT and PERF values.
+
+9.5 Scan
+--------
+
+Scan is full, with muxed scan flops (SDFH, whose only output QN inverts). The flow inserts 16 chains
+and stitches them by placement. Chains 0 to 14 lie in the ``clk`` domain and chain 15 in the
+``axi_clk`` domain, so that no chain mixes clocks. The RTL declares ``scan_en``, ``test_mode``,
+``scan_in`` and ``scan_out``, with ``scan_out`` tied to 0 and ``scan_en`` and ``scan_in`` driving
+nothing until insertion.
+
+10. Floorplan
+=============
+
+10.1 Outline
+------------
+
+The outline is sized so that cells and macros fill 54% of the core at an aspect ratio of 1.6. The
+derivation is given in this table. It is an estimate until the first synthesis, and the outline is
+then sized again from the synthesized cells.
+
+=====================================  =======================================================
+item                                   value
+=====================================  =======================================================
+synthesized cells (section 11.4)       48,400
+mean cell area                         about 0.14 um2, scan flops at 0.36 um2
+cell area                              about 6,800 um2
+macro area                             11,539 um2
+core area at 54%                       (6,800 + 11,539) / 0.54 = about 34,000 um2
+outline at W/H = 1.6                   about 233 x 146 um
+=====================================  =======================================================
+
+10.2 Macros and logic
+---------------------
+
+The nine macros stand in a band along the south edge, flush with it and about 94 um high (the
+prior stack). Every macro turns its pin edge to a channel. The band runs from west to east as given
+in this table, about 192 um wide.
+
+===================  ============================  =====================================================
+macros               orientation                   channel
+===================  ============================  =====================================================
+u_prior0, u_prior1   stacked, pins east            about 22 um of their own, for 1,042 signal pins
+u_post0, u_post1     pins east, pins west          12 um between them
+u_post2, u_post3     pins east, pins west          12 um between them
+u_list, u_sign0/1    pins east, stack pins west    12 um between them
+===================  ============================  =====================================================
+
+The channels also hold the hold buffers of the SRAM inputs. The logic band fills the north of the
+block. The bank interface registers, the forward multiplexer and both rotators sit at the channel
+mouths, the 16 lanes form a row above them, and ``u_seq`` and ``u_hazard`` sit at the centre. The
+chain registers stand at the west end, the middle and the east end of the logic band, so that each
+stage crosses about 110 um.
+
+10.3 Pins
+---------
+
+The pin groups are given in this table. Each chain output lies at the offset and on the layer of
+its west partner, so that abutted copies connect pin to pin.
+
+=======================================================  ======  ==========  ======
+group                                                    side    layers      pins
+=======================================================  ======  ==========  ======
+``llr_in_*``, ``data_in_*``                              west    M4, M6      207
+``llr_out_*``, ``data_out_*``                            east    M4, M6      207
+AXI4-Lite, status, instance number, clocks, resets,      north   M5, M7      148
+scan
+=======================================================  ======  ==========  ======
+
+The chain pins lie at the height of the logic band. The north pins are centred over ``u_regs``.
+
+10.4 Clock tree
+---------------
+
+``clk`` enters at the north centre, runs down a trunk to the logic band and is balanced over the
+band. SRAM clock pins are disconnected while the tree is built and then hung on the register tree,
+so that the macros are clocked with the registers that face them. Insertion delay must stay at or
+below 350 ps and skew at or below 80 ps at SS and FF. The registers on port paths must lie within
+the window around the mean arrival that sign-off allows on ASAP7.
+
+10.5 Power grid
+---------------
+
+The block's grid is given in this table. Nothing in the block uses M8 or M9.
+
+=========  ===========  =====================================================================
+layer      direction    use
+=========  ===========  =====================================================================
+M1, M2     horizontal   standard-cell rails
+M5         vertical     straps, also across the M4 supply pins of every SRAM
+M6         horizontal   straps
+M7         vertical     straps, the block's supply pins
+=========  ===========  =====================================================================
+
+The static IR drop limit of 2% per rail is shared between the levels, because their drops add. The
+block takes 0.7% and the chip's M8 and M9 grid takes 1.3%. Each SRAM is counted at 3 mW.
+
+11. Sizes and margins
+=====================
+
+11.1 Cycle budget
+-----------------
+
+At SS, 0.63 V and 100 C, the period of 943.3 ps less 28 ps of uncertainty and about 35 ps of OCV
+leaves about 880 ps for clock-to-Q, logic and setup. The SRAM views are typical only, so sign-off
+derates them by 10%, and the figures that follow from them are estimates. A macro's clock-to-Q of
+218 ps becomes 240 ps, its setup is 50 ps and its hold 50 ps at every corner. SRAM inputs and
+outputs are therefore registered next to the macros, and each input leaves room for about five hold
+buffers in its channel.
+
+11.2 Port budgets
+-----------------
+
+The block's own SDC tightens the locked chain and AXI4-Lite budgets by 40 ps per port. The 40 ps
+are left for the port buffers and wires of the level above. The budgets inside the block follow in
+this table.
+
+====================  ===========  =============  ===========================================
+ports                 locked       block SDC      inside the block
+====================  ===========  =============  ===========================================
+chain inputs          515 ps       555 ps         943.3 - 555 - 28 = 360.3 ps to the first
+                                                  register
+chain outputs         425 ps       465 ps         943.3 - 465 - 28 = 450.3 ps from the last
+                                                  register
+AXI4-Lite             940 ps       980 ps         1,886.6 - 980 - 28 = 878.6 ps each way
+other ports           half period  half period    not tightened
+====================  ===========  =============  ===========================================
+
+Across the seam of two abutted copies, an output path and an input path add up to at most
+450.3 + 360.3 = 810.6 ps. The period less one uncertainty leaves 915.3 ps, so 104.7 ps remain for
+the difference in clock arrival between the two copies' port registers. At the pair's own ports, the
+locked budget, the 40 ps allowance, the block's share and the uncertainty add up to exactly one
+period.
+
+11.3 Cycle counts
+-----------------
+
+An iteration takes 2,048 cycles without stalls. The order of section 2.2 keeps the stalls of every
+iteration at or below 64, so an iteration takes at most 2,112 cycles against the limit of 2,150.
+The turnaround of 29 cycles leaves 3 cycles against the limit of 32, and the chain passes a beat in
+exactly its limit of 3 cycles.
+
+11.4 Cell budget
+----------------
+
+The planned cell count at LIST_SIZE = 6 is given in this table. The first synthesis and placement
+replace it.
+
+==================================================  =============
+unit                                                cells
+==================================================  =============
+16 lanes                                            36,800
+two rotators                                        1,600
+memory interfaces and staging                       3,500
+sequencer and hazard unit                           2,500
+chains, loader and unloader                         2,500
+AXI4-Lite and registers                             1,200
+clock gates, reset synchronizers, other             300
+total synthesized                                   48,400
+SRAM input hold buffers, shift-mode hold, clock     about 10,000
+tree
+total placed                                        about 58,000
+==================================================  =============
+
+LIST_SIZE is a parameter of ``gldpc_dec`` and ``gldpc_lane``, legal from 5 to 8. It is set once,
+after the first synthesis and trial placement, to the value that brings the placed count with
+buffers nearest 50,000 cells. If 6 lands near 58,000 cells, 5 is the nearer setting.
+
+12. RTL freeze
+==============
+
+The RTL is not frozen yet. LIST_SIZE, the outline and every figure in sections 10 and 11 are
+estimates, and none comes from a run. At RTL freeze LIST_SIZE is set, the outline is sized from the
+synthesized cells, and the outline joins the sign-off limits.
