@@ -1,0 +1,1952 @@
+// ============================================================================
+// gldpc_dec_tb.sv
+// Self-checking testbench of the decoder macro
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module gldpc_dec_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int          CODEWORDS_MAX   = 64;
+  localparam int          LLR_BEATS       = 512;
+  localparam int          RESULT_BEATS    = 256;
+  localparam int          CHAIN_LATENCY   = 3;
+  localparam int          LOAD_GAP_LIMIT  = 1024;
+  localparam int          CORE_RESET_MIN  = 8;
+  localparam int          AXI_RESET_MIN   = 8;
+  localparam int          AXI_WAIT        = 64;
+  localparam int          EVENT_POLLS     = 40;
+  localparam longint      NEVER           = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL    = 12'h004;
+  localparam logic [11:0] ADDR_STATUS     = 12'h008;
+  localparam logic [11:0] ADDR_EVENTS     = 12'h00C;
+  localparam logic [11:0] ADDR_COUNT      = 12'h010;
+  localparam logic [11:0] ADDR_RESULT     = 12'h014;
+  localparam logic [11:0] ADDR_PERF_ITER  = 12'h018;
+  localparam logic [11:0] ADDR_PERF_TURN  = 12'h01C;
+
+  localparam logic [31:0] ID_VALUE        = 32'h474C_4450;
+  localparam logic [31:0] CONTROL_RESET   = 32'h0000_0010;
+  localparam logic [31:0] CONTROL_MASK    = 32'h0000_013F;
+  localparam logic [31:0] EVENT_DONE      = 32'h0000_0001;
+  localparam logic [31:0] EVENT_OVERRUN   = 32'h0000_0002;
+  localparam logic [31:0] EVENT_MALFORMED = 32'h0000_0004;
+  localparam logic [31:0] EVENT_TIMEOUT   = 32'h0000_0008;
+  localparam logic [31:0] EVENT_FAILED    = 32'h0000_0010;
+
+  // case numbers of tests/cases/README.rst
+  localparam int          CASE_CLEAN      = 0;
+  localparam int          CASE_HARD       = 1;
+  localparam int          CASE_FAIL       = 2;
+  localparam int          CASE_ZERO       = 3;
+  localparam int          CASE_UNLISTED   = 4;
+  localparam int          CASE_MINUS8     = 5;
+  localparam int          CASE_CAP_CLEAN  = 6;
+  localparam int          CASE_CAP_ZERO   = 7;
+
+  localparam int          BUSY_ANY        = 0;
+  localparam int          BUSY_ONE        = 1;
+  localparam int          BUSY_ZERO       = 2;
+
+  // ==========================================================================
+  // Types
+  // ==========================================================================
+
+  typedef struct packed {
+    logic         valid;
+    logic [5:0]   tag;
+    logic [127:0] data;
+  } llr_slot_t;
+
+  typedef struct packed {
+    longint       cycle;
+    logic         maybe;
+    logic [5:0]   tag;
+    logic [127:0] data;
+  } llr_seen_t;
+
+  typedef struct packed {
+    longint       cycle;
+    logic         maybe;
+    logic [6:0]   tag;
+    logic [63:0]  data;
+  } data_seen_t;
+
+  typedef struct packed {
+    longint       edge_number;
+    longint       axi_edge;
+    logic         llr_out_valid;
+    logic         data_out_valid;
+    logic         awready;
+    logic         wready;
+    logic         bvalid;
+    logic         arready;
+    logic         rvalid;
+    logic [31:0]  rdata;
+    logic         status_busy;
+    logic         status_irq;
+  } sample_t;
+
+  typedef struct packed {
+    int           codeword;
+    logic [3:0]   channel;
+    logic         fail;
+    logic         undecoded;
+  } result_t;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  logic         clk;
+  logic         axi_clk;
+  logic         rst_n;
+  logic         axi_rst_n;
+  logic [1:0]   instance_number;
+
+  logic         llr_in_valid;
+  logic [5:0]   llr_in_tag;
+  logic [127:0] llr_in_data;
+  logic         llr_out_valid;
+  logic [5:0]   llr_out_tag;
+  logic [127:0] llr_out_data;
+
+  logic         data_in_valid;
+  logic [6:0]   data_in_tag;
+  logic [63:0]  data_in_data;
+  logic         data_out_valid;
+  logic [6:0]   data_out_tag;
+  logic [63:0]  data_out_data;
+
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [11:0]  s_axil_araddr;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+
+  logic         status_irq;
+  logic         status_busy;
+  logic         scan_en;
+  logic         test_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  gldpc_dec dut (
+    .clk             (clk),
+    .axi_clk         (axi_clk),
+    .rst_n           (rst_n),
+    .axi_rst_n       (axi_rst_n),
+    .instance_id     (instance_number),
+    .llr_in_valid    (llr_in_valid),
+    .llr_in_tag      (llr_in_tag),
+    .llr_in_data     (llr_in_data),
+    .llr_out_valid   (llr_out_valid),
+    .llr_out_tag     (llr_out_tag),
+    .llr_out_data    (llr_out_data),
+    .data_in_valid   (data_in_valid),
+    .data_in_tag     (data_in_tag),
+    .data_in_data    (data_in_data),
+    .data_out_valid  (data_out_valid),
+    .data_out_tag    (data_out_tag),
+    .data_out_data   (data_out_data),
+    .s_axil_awvalid  (s_axil_awvalid),
+    .s_axil_awready  (s_axil_awready),
+    .s_axil_awaddr   (s_axil_awaddr),
+    .s_axil_wvalid   (s_axil_wvalid),
+    .s_axil_wready   (s_axil_wready),
+    .s_axil_wdata    (s_axil_wdata),
+    .s_axil_wstrb    (s_axil_wstrb),
+    .s_axil_bvalid   (s_axil_bvalid),
+    .s_axil_bready   (s_axil_bready),
+    .s_axil_bresp    (s_axil_bresp),
+    .s_axil_arvalid  (s_axil_arvalid),
+    .s_axil_arready  (s_axil_arready),
+    .s_axil_araddr   (s_axil_araddr),
+    .s_axil_rvalid   (s_axil_rvalid),
+    .s_axil_rready   (s_axil_rready),
+    .s_axil_rdata    (s_axil_rdata),
+    .s_axil_rresp    (s_axil_rresp),
+    .status_irq      (status_irq),
+    .status_busy     (status_busy),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  string        test               = "";
+  string        cases_directory    = "tests/cases";
+  real          period_ns          = 0.9433;
+  int           errors             = 0;
+  longint       cycle              = 0;
+  longint       axi_cycle          = 0;
+  longint       watchdog_cycles    = 200000;
+  bit           monitors_on        = 1'b0;
+  sample_t      now                = '0;
+
+  // vectors
+  logic [127:0] summary       [0:CODEWORDS_MAX];
+  logic [127:0] llr_memory    [0:CODEWORDS_MAX * LLR_BEATS - 1];
+  logic [63:0]  result_memory [0:CODEWORDS_MAX * RESULT_BEATS - 1];
+  int           codewords          = 0;
+
+  // chain drivers
+  llr_slot_t    llr_queue [$];
+  int           own_percent        = 100;
+  int           llr_other_percent  = 0;
+  int           data_other_percent = 0;
+  longint       llr_hold_until     = 0;
+  longint       data_force_at      = -1;
+
+  // chain monitors
+  llr_seen_t    llr_expect [$];
+  data_seen_t   data_expect [$];
+  longint       core_maybe_from    = NEVER;
+  longint       core_maybe_until   = -1;
+  int           chain_latency_max  = 0;
+  longint       own_first_cycle    = 0;
+  int           own_first_count    = 0;
+  int           own_beats_seen     = 0;
+
+  // results
+  result_t      result_queue [$];
+  result_t      ended_queue [$];
+  int           result_beat        = 0;
+  int           result_errors      = 0;
+  string        result_first_error = "";
+  int           results_done       = 0;
+  longint       result_first_cycle = 0;
+  longint       result_last_cycle  = 0;
+
+  // status
+  int           busy_expect        = BUSY_ANY;
+  longint       irq_quiet_from     = 0;
+
+  // AXI master and register model
+  bit           axi_lock           = 1'b0;
+  bit           axi_protocol_off   = 1'b1;
+  int           axi_reads_open     = 0;
+  int           axi_writes_open    = 0;
+  logic         last_bvalid        = 1'b0;
+  logic         last_bready        = 1'b0;
+  logic [1:0]   last_bresp         = 2'b00;
+  logic         last_rvalid        = 1'b0;
+  logic         last_rready        = 1'b0;
+  logic [31:0]  last_rdata         = '0;
+  logic [31:0]  control_model      = CONTROL_RESET;
+  int           count_ended        = 0;
+  int           count_success      = 0;
+  bit           auto_check         = 1'b1;
+  bit           checker_busy       = 1'b0;
+  int           perf_iteration_max = 0;
+  int           perf_turn_max      = 0;
+  int           decoded_checked    = 0;
+  bit           release_request    = 1'b0;
+  longint       core_reset_end     = 0;
+  bit           held_done          = 1'b1;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    repeat (8) @(posedge clk);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clocks and counters
+  // ==========================================================================
+
+  // axi_clk toggles on every clk rising edge, so its rising edges are aligned
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk     = 1'b0;
+    axi_clk = 1'b0;
+    #(period_ns / 2);
+    forever begin
+      axi_clk = ~axi_clk;
+      clk     = 1'b1;
+      #(period_ns / 2);
+      clk     = 1'b0;
+      #(period_ns / 2);
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge axi_clk)
+    axi_cycle <= axi_cycle + 1;
+
+  // Ports are read half a clk period before the rising edge that samples them, and tasks change inputs a
+  // quarter period after it, because Verilator lets a flop see a task's assignment made at the same edge,
+  // even a nonblocking one. At a falling edge,
+  // cycle and axi_cycle hold the numbers of the next clk and axi_clk rising edges; axi_clk rises at the
+  // even clk edges.
+  function automatic sample_t port_sample();
+    return '{cycle, axi_cycle, llr_out_valid, data_out_valid, s_axil_awready, s_axil_wready, s_axil_bvalid,
+             s_axil_arready, s_axil_rvalid, s_axil_rdata, status_busy, status_irq};
+  endfunction
+
+  task automatic clk_tick();
+    @(negedge clk);
+    now = port_sample();
+    @(posedge clk);
+    #(period_ns / 4);
+  endtask
+
+  task automatic axi_tick();
+    do
+      @(negedge clk);
+    while (cycle[0]);
+    now = port_sample();
+    @(posedge clk);
+    #(period_ns / 4);
+  endtask
+
+  always @(posedge clk)
+    if (cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running", test));
+      $finish;
+    end
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+
+  function automatic bit file_exists(input string name);
+    int handle;
+    handle = $fopen(name, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_vectors();
+    string name;
+    for (int n = 0; n <= CODEWORDS_MAX; n++)
+      summary[n] = '0;
+
+    name = {cases_directory, "/cases.hex"};
+    if (!file_exists(name)) begin
+      fail({"missing vector file ", name});
+      return;
+    end
+    $readmemh(name, summary);
+    while (codewords < CODEWORDS_MAX && summary[codewords] != '1)
+      codewords++;
+    if (codewords == 0 || codewords == CODEWORDS_MAX) begin
+      fail("cases.hex holds no terminated list of codewords");
+      codewords = 0;
+      return;
+    end
+
+    for (int n = 0; n < codewords; n++) begin
+      if (summary[n][15:0] != 16'(n))
+        fail($sformatf("cases.hex line %0d names codeword %0d", n, summary[n][15:0]));
+      name = $sformatf("%s/cw_%03d_llr.hex", cases_directory, n);
+      if (!file_exists(name))
+        fail({"missing vector file ", name});
+      else
+        $readmemh(name, llr_memory, n * LLR_BEATS, n * LLR_BEATS + LLR_BEATS - 1);
+      name = $sformatf("%s/cw_%03d_result.hex", cases_directory, n);
+      if (!file_exists(name))
+        fail({"missing vector file ", name});
+      else
+        $readmemh(name, result_memory, n * RESULT_BEATS, n * RESULT_BEATS + RESULT_BEATS - 1);
+    end
+    $display("vectors: %0d codewords, LIST_SIZE %0d", codewords, summary[0][111:104]);
+  endtask
+
+  function automatic int find_codeword(input int case_number, input int nth);
+    int seen;
+    seen = 0;
+    for (int n = 0; n < codewords; n++)
+      if (summary[n][127:120] == 8'(case_number)) begin
+        if (seen == nth)
+          return n;
+        seen++;
+      end
+    fail($sformatf("tests/cases holds no codeword %0d of case %0d", nth, case_number));
+    return -1;
+  endfunction
+
+  function automatic int iter_max_of(input int n);
+    return int'(summary[n][103:96]);
+  endfunction
+
+  function automatic int iterations_of(input int n);
+    return int'(summary[n][95:88]);
+  endfunction
+
+  function automatic bit success_of(input int n);
+    return summary[n][87:80] != 0;
+  endfunction
+
+  function automatic logic [1:0] channel_of(input int n);
+    return summary[n][73:72];
+  endfunction
+
+  function automatic int turnaround_of(input int n);
+    return int'(summary[n][71:64]);
+  endfunction
+
+  function automatic int longest_of(input int n);
+    return int'(summary[n][63:48]);
+  endfunction
+
+  function automatic int stalls_of(input int n);
+    return int'(summary[n][47:32]);
+  endfunction
+
+  // ==========================================================================
+  // Chain drivers
+  // ==========================================================================
+
+  function automatic logic [127:0] random_wide();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic logic [5:0] other_llr_tag();
+    logic [1:0] upper;
+    upper = instance_number + 2'($urandom_range(3, 1));
+    return {2'($urandom_range(3)), upper, 2'($urandom_range(3))};
+  endfunction
+
+  function automatic llr_slot_t own_beat(input int n, input int beat, input logic first, input logic last,
+                                         input logic [1:0] channel);
+    llr_slot_t slot;
+    slot.valid = 1'b1;
+    slot.tag   = {last, first, instance_number, channel};
+    slot.data  = llr_memory[n * LLR_BEATS + beat];
+    return slot;
+  endfunction
+
+  function automatic llr_slot_t gap_slot();
+    llr_slot_t slot;
+    slot       = '0;
+    return slot;
+  endfunction
+
+  // Idle slots carry random tags and data, so that a design that ignores valid is caught.
+  always @(posedge clk) begin
+    llr_slot_t slot;
+    slot = '{1'b0, 6'($urandom), random_wide()};
+    if (llr_queue.size() != 0 && cycle >= llr_hold_until && $urandom_range(99) < own_percent) begin
+      slot = llr_queue.pop_front();
+      if (!slot.valid) begin
+        slot.tag  = 6'($urandom);
+        slot.data = random_wide();
+      end
+    end
+    if (!slot.valid && $urandom_range(99) < llr_other_percent)
+      slot = '{1'b1, other_llr_tag(), random_wide()};
+    llr_in_valid <= slot.valid;
+    llr_in_tag   <= slot.tag;
+    llr_in_data  <= slot.data;
+  end
+
+  always @(posedge clk) begin
+    data_in_valid <= ($urandom_range(99) < data_other_percent) || (cycle + 1 == data_force_at);
+    data_in_tag   <= 7'($urandom);
+    data_in_data  <= {$urandom, $urandom};
+  end
+
+  // ==========================================================================
+  // Chain monitors
+  // ==========================================================================
+
+  function automatic bit core_maybe(input longint sampled);
+    return sampled >= core_maybe_from && sampled <= core_maybe_until;
+  endfunction
+
+  function automatic void note_latency(input longint sampled, input bit maybe);
+    if (cycle - sampled != CHAIN_LATENCY)
+      fail($sformatf("beat sampled in cycle %0d passed in %0d cycles", sampled, cycle - sampled));
+    if (!maybe && int'(cycle - sampled) > chain_latency_max)
+      chain_latency_max = int'(cycle - sampled);
+  endfunction
+
+  function automatic void monitor_llr();
+    llr_seen_t seen;
+
+    // inputs
+    if (llr_in_valid) begin
+      if (llr_in_tag[3:2] != instance_number)
+        llr_expect.push_back('{cycle, core_maybe(cycle), llr_in_tag, llr_in_data});
+      else begin
+        own_beats_seen++;
+        if (llr_in_tag[4]) begin
+          own_first_cycle = cycle;
+          own_first_count++;
+        end
+      end
+    end
+
+    // lost beats
+    while (llr_expect.size() != 0 && llr_expect[0].cycle + CHAIN_LATENCY < cycle) begin
+      seen = llr_expect.pop_front();
+      if (!seen.maybe)
+        fail($sformatf("LLR beat of cycle %0d, tag %h, not passed on", seen.cycle, seen.tag));
+    end
+
+    // outputs
+    if (llr_out_valid) begin
+      if (llr_expect.size() == 0)
+        fail($sformatf("LLR beat with tag %h at llr_out that was never sent or was taken", llr_out_tag));
+      else begin
+        seen = llr_expect.pop_front();
+        if (llr_out_tag != seen.tag || llr_out_data != seen.data)
+          fail($sformatf("LLR beat of cycle %0d changed: tag %h data %h, expected tag %h data %h",
+                         seen.cycle, llr_out_tag, llr_out_data, seen.tag, seen.data));
+        note_latency(seen.cycle, seen.maybe);
+      end
+    end
+  endfunction
+
+  function automatic void check_result_beat();
+    result_t     expected;
+    logic [6:0]  tag;
+    logic [63:0] data;
+
+    expected = result_queue[0];
+    tag      = {expected.fail, result_beat == RESULT_BEATS - 1, result_beat == 0, expected.channel};
+    data     = expected.undecoded ? 64'h0 : result_memory[expected.codeword * RESULT_BEATS + result_beat];
+    if (data_out_tag != tag || data_out_data != data) begin
+      if (result_errors == 0)
+        result_first_error = $sformatf("beat %0d tag %h data %h, expected tag %h data %h",
+                                       result_beat, data_out_tag, data_out_data, tag, data);
+      result_errors++;
+    end
+    if (result_beat == 0)
+      result_first_cycle = cycle;
+    result_beat++;
+
+    if (result_beat == RESULT_BEATS) begin
+      if (result_errors != 0)
+        fail($sformatf("codeword %0d on channel %h: %0d of 256 result beats differ, first %s",
+                       expected.codeword, expected.channel, result_errors, result_first_error));
+      void'(result_queue.pop_front());
+      result_beat       = 0;
+      result_errors     = 0;
+      results_done++;
+      result_last_cycle = cycle;
+      ended_queue.push_back(expected);
+      if (busy_expect == BUSY_ONE)
+        busy_expect = BUSY_ANY;
+    end
+  endfunction
+
+  function automatic void monitor_data();
+    data_seen_t seen;
+
+    // inputs
+    if (data_in_valid)
+      data_expect.push_back('{cycle, core_maybe(cycle), data_in_tag, data_in_data});
+
+    // lost beats
+    while (data_expect.size() != 0 && data_expect[0].cycle + CHAIN_LATENCY < cycle) begin
+      seen = data_expect.pop_front();
+      if (!seen.maybe)
+        fail($sformatf("data beat of cycle %0d, tag %h, not passed on", seen.cycle, seen.tag));
+    end
+
+    // outputs: a beat from the west due now, else a result beat
+    if (data_out_valid) begin
+      if (data_expect.size() != 0 && data_expect[0].cycle + CHAIN_LATENCY == cycle) begin
+        seen = data_expect.pop_front();
+        if (data_out_tag != seen.tag || data_out_data != seen.data)
+          fail($sformatf("data beat of cycle %0d changed: tag %h data %h, expected tag %h data %h",
+                         seen.cycle, data_out_tag, data_out_data, seen.tag, seen.data));
+        note_latency(seen.cycle, seen.maybe);
+      end
+      else if (result_queue.size() == 0)
+        fail($sformatf("unexpected beat at data_out, tag %h data %h", data_out_tag, data_out_data));
+      else
+        check_result_beat();
+    end
+  endfunction
+
+  always @(negedge clk)
+    if (monitors_on) begin
+      monitor_llr();
+      monitor_data();
+    end
+
+  // ==========================================================================
+  // Status monitor
+  // ==========================================================================
+
+  always @(negedge clk)
+    if (monitors_on && !cycle[0]) begin
+      if (busy_expect == BUSY_ONE && status_busy !== 1'b1)
+        fail("status_busy is 0 while the instance holds a codeword");
+      if (busy_expect == BUSY_ZERO && status_busy !== 1'b0)
+        fail("status_busy is 1 while the instance is idle");
+      if (!control_model[8] && axi_cycle >= irq_quiet_from && status_irq !== 1'b0)
+        fail("status_irq is 1 with irq_enable 0");
+    end
+
+  // ==========================================================================
+  // AXI4-Lite protocol monitor
+  // ==========================================================================
+
+  always @(negedge clk) if (!cycle[0]) begin
+    bit aw_fire;
+    bit ar_fire;
+    bit b_fire;
+    bit r_fire;
+    aw_fire = s_axil_awvalid && s_axil_awready;
+    ar_fire = s_axil_arvalid && s_axil_arready;
+    b_fire  = s_axil_bvalid && s_axil_bready;
+    r_fire  = s_axil_rvalid && s_axil_rready;
+
+    if (monitors_on && !axi_protocol_off) begin
+      if (s_axil_awready !== s_axil_wready)
+        fail("awready and wready differ");
+      if (s_axil_awready && !(s_axil_awvalid && s_axil_wvalid))
+        fail("awready without both awvalid and wvalid");
+      if (s_axil_awready && (s_axil_bvalid || axi_writes_open != 0))
+        fail("write accepted while a write response is pending");
+      if (s_axil_bvalid && axi_writes_open == 0)
+        fail("write response without a write");
+      if (s_axil_rvalid && axi_reads_open == 0)
+        fail("read response without a read");
+      if (ar_fire && axi_reads_open != 0 && !r_fire)
+        fail("second read accepted while a read response is pending");
+      if (last_bvalid && !last_bready && (!s_axil_bvalid || s_axil_bresp != last_bresp))
+        fail("write response changed before bready");
+      if (last_rvalid && !last_rready && (!s_axil_rvalid || s_axil_rdata != last_rdata))
+        fail("read response changed before rready");
+      if (s_axil_bvalid && s_axil_bresp != 2'b00)
+        fail($sformatf("bresp %0d", s_axil_bresp));
+      if (s_axil_rvalid && s_axil_rresp != 2'b00)
+        fail($sformatf("rresp %0d", s_axil_rresp));
+      axi_writes_open = axi_writes_open + int'(aw_fire) - int'(b_fire);
+      axi_reads_open  = axi_reads_open + int'(ar_fire) - int'(r_fire);
+    end
+    else begin
+      axi_writes_open = 0;
+      axi_reads_open  = 0;
+    end
+
+    last_bvalid = s_axil_bvalid;
+    last_bready = s_axil_bready;
+    last_bresp  = s_axil_bresp;
+    last_rvalid = s_axil_rvalid;
+    last_rready = s_axil_rready;
+    last_rdata  = s_axil_rdata;
+  end
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+
+  task automatic axi_acquire();
+    while (axi_lock)
+      axi_tick();
+    axi_lock = 1'b1;
+  endtask
+
+  function automatic void model_write(input logic [11:0] address, input logic [31:0] value,
+                                      input logic [3:0] strobe);
+    if (address[11:2] == ADDR_CONTROL[11:2]) begin
+      for (int b = 0; b < 4; b++)
+        if (strobe[b])
+          control_model[8 * b +: 8] = value[8 * b +: 8];
+      control_model  = control_model & CONTROL_MASK;
+      irq_quiet_from = now.axi_edge + 3;
+    end
+  endfunction
+
+  task automatic axi_write_locked(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe);
+    int waited;
+    axi_tick();
+    s_axil_awvalid <= 1'b1;
+    s_axil_awaddr  <= address;
+    s_axil_wvalid  <= 1'b1;
+    s_axil_wdata   <= value;
+    s_axil_wstrb   <= strobe;
+    waited = 0;
+    do begin
+      axi_tick();
+      waited++;
+    end while (!now.awready && waited < AXI_WAIT);
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid  <= 1'b0;
+    if (!now.awready) begin
+      fail($sformatf("write to %h not accepted", address));
+      return;
+    end
+    model_write(address, value, strobe);
+    waited = 0;
+    do begin
+      axi_tick();
+      waited++;
+    end while (!(now.bvalid && s_axil_bready) && waited < AXI_WAIT);
+    if (!now.bvalid)
+      fail($sformatf("write to %h got no response", address));
+  endtask
+
+  task automatic axi_read_locked(input logic [11:0] address, output logic [31:0] value);
+    int waited;
+    value = '0;
+    axi_tick();
+    s_axil_arvalid <= 1'b1;
+    s_axil_araddr  <= address;
+    waited = 0;
+    do begin
+      axi_tick();
+      waited++;
+    end while (!now.arready && waited < AXI_WAIT);
+    s_axil_arvalid <= 1'b0;
+    if (!now.arready) begin
+      fail($sformatf("read of %h not accepted", address));
+      return;
+    end
+    waited = 0;
+    do begin
+      axi_tick();
+      waited++;
+    end while (!(now.rvalid && s_axil_rready) && waited < AXI_WAIT);
+    if (!now.rvalid)
+      fail($sformatf("read of %h got no response", address));
+    value = now.rdata;
+  endtask
+
+  // Waits for a write (awready) or read (arready) handshake on the held request.
+  task automatic axi_wait_ready(input bit write);
+    int waited;
+    waited = 0;
+    do begin
+      axi_tick();
+      waited++;
+    end while (!(write ? now.awready : now.arready) && waited < AXI_WAIT);
+    if (!(write ? now.awready : now.arready))
+      fail(write ? "held write not accepted" : "held read not accepted");
+  endtask
+
+  task automatic axi_wait_response(input bit write);
+    int waited;
+    waited = 0;
+    do begin
+      axi_tick();
+      waited++;
+    end while (!(write ? now.bvalid && s_axil_bready : now.rvalid && s_axil_rready) && waited < AXI_WAIT);
+    if (!(write ? now.bvalid : now.rvalid))
+      fail(write ? "no write response" : "no read response");
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe);
+    axi_acquire();
+    axi_write_locked(address, value, strobe);
+    axi_lock = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] value);
+    axi_acquire();
+    axi_read_locked(address, value);
+    axi_lock = 1'b0;
+  endtask
+
+  task automatic axi_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] value;
+    axi_read(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, value, expected, mask));
+  endtask
+
+  task automatic set_cap(input int cap);
+    if (control_model[5:0] != 6'(cap))
+      axi_write(ADDR_CONTROL, (control_model & ~32'h3F) | 32'(cap), 4'hF);
+  endtask
+
+  // ==========================================================================
+  // Register checks after each codeword
+  // ==========================================================================
+
+  task automatic check_ended(input result_t ended);
+    logic [31:0] value;
+    logic [31:0] expected;
+    int          polls;
+    bit          decoded;
+    int          n;
+
+    decoded = !ended.undecoded;
+    n       = ended.codeword;
+
+    // done event
+    polls = 0;
+    do begin
+      axi_read(ADDR_EVENTS, value);
+      polls++;
+    end while (!value[0] && polls < EVENT_POLLS);
+    if (!value[0])
+      fail($sformatf("codeword %0d: EVENTS.done not set after its last result beat", n));
+    if (value[4] != (decoded && ended.fail))
+      fail($sformatf("codeword %0d: EVENTS.failed is %0d", n, value[4]));
+    count_ended++;
+    if (decoded && !ended.fail)
+      count_success++;
+
+    // result and performance
+    expected = {12'h0, ended.channel, 6'h0, ended.undecoded, decoded && !ended.fail, 2'h0,
+                decoded ? 6'(iterations_of(n)) : 6'h0};
+    axi_expect(ADDR_RESULT, expected, 32'hFFFF_FFFF, $sformatf("codeword %0d RESULT", n));
+    expected = decoded ? 32'(longest_of(n)) : 32'h0;
+    axi_read(ADDR_PERF_ITER, value);
+    if (value != expected)
+      fail($sformatf("codeword %0d: PERF_ITER reads %0d, expected %0d", n, value, expected));
+    if (decoded && int'(value[11:0]) > perf_iteration_max)
+      perf_iteration_max = int'(value[11:0]);
+    expected = decoded ? {16'(stalls_of(n)), 10'h0, 6'(turnaround_of(n))} : 32'h0;
+    axi_read(ADDR_PERF_TURN, value);
+    if (value != expected)
+      fail($sformatf("codeword %0d: PERF_TURN reads %h (stalls %0d, turnaround %0d), expected %h",
+                     n, value, value[31:16], value[5:0], expected));
+    if (decoded && int'(value[5:0]) > perf_turn_max)
+      perf_turn_max = int'(value[5:0]);
+    axi_expect(ADDR_COUNT, {16'(count_success), 16'(count_ended)}, 32'hFFFF_FFFF, "COUNT");
+    axi_expect(ADDR_STATUS, 32'h2, 32'hFFFF_FFFE, "STATUS.result_valid");
+
+    // clear done and failed only
+    axi_write(ADDR_EVENTS, EVENT_DONE | EVENT_FAILED, 4'hF);
+    axi_expect(ADDR_EVENTS, 32'h0, EVENT_DONE | EVENT_FAILED, "EVENTS after clearing done and failed");
+    if (decoded)
+      decoded_checked++;
+  endtask
+
+  task automatic register_checker();
+    result_t ended;
+    forever begin
+      wait (ended_queue.size() != 0);
+      ended        = ended_queue.pop_front();
+      checker_busy = 1'b1;
+      if (auto_check)
+        check_ended(ended);
+      checker_busy = 1'b0;
+    end
+  endtask
+
+  task automatic wait_checked();
+    wait (ended_queue.size() == 0 && !checker_busy);
+  endtask
+
+  // ==========================================================================
+  // Codeword flow
+  // ==========================================================================
+
+  // axi_clk rises at the even clk edges. Returns at the count-th axi_clk edge after clk edge 'after', and
+  // fails when that edge has already passed.
+  task automatic wait_axi_edges_after(input longint after, input int count);
+    longint target;
+    target = after + 1 + ((after + 1) % 2) + 2 * (count - 1);
+    do
+      clk_tick();
+    while (now.edge_number < target);
+    if (now.edge_number != target)
+      fail($sformatf("bench reached clk edge %0d after the check at edge %0d", now.edge_number, target));
+  endtask
+
+  // status_busy must be 1 from the third axi_clk edge after the first beat.
+  task automatic expect_busy_after_first(input int first_count);
+    wait (own_first_count > first_count);
+    wait_axi_edges_after(own_first_cycle, 4);
+    if (now.status_busy !== 1'b1)
+      fail("status_busy not 1 three axi_clk edges after a first beat");
+    if (result_queue.size() != 0)
+      busy_expect = BUSY_ONE;
+  endtask
+
+  task automatic push_codeword(input int n, input logic [1:0] channel);
+    for (int beat = 0; beat < LLR_BEATS; beat++)
+      llr_queue.push_back(own_beat(n, beat, beat == 0, beat == LLR_BEATS - 1, channel));
+  endtask
+
+  function automatic result_t decoded_result(input int n, input logic [1:0] channel);
+    return '{n, {instance_number, channel}, !success_of(n), 1'b0};
+  endfunction
+
+  function automatic result_t undecoded_result(input logic [1:0] channel);
+    return '{-1, {instance_number, channel}, 1'b1, 1'b1};
+  endfunction
+
+  // A well-formed codeword with its case's cap, sent from the next free slot.
+  task automatic decode(input int n);
+    int first_count;
+    if (n < 0)
+      return;
+    set_cap(iter_max_of(n));
+    first_count = own_first_count;
+    busy_expect = BUSY_ANY;
+    result_queue.push_back(decoded_result(n, channel_of(n)));
+    push_codeword(n, channel_of(n));
+    fork
+      expect_busy_after_first(first_count);
+    join_none
+  endtask
+
+  // Waits for every result and for status_busy 0, which must come by the third axi_clk edge after the last
+  // result beat was loaded into the data chain.
+  task automatic wait_idle();
+    longint loaded;
+    int     seen;
+    wait (result_queue.size() == 0 && llr_queue.size() == 0);
+    loaded = result_last_cycle - 1;
+    seen   = 0;
+    do begin
+      axi_tick();
+      if (now.edge_number > loaded)
+        seen++;
+    end while (now.status_busy !== 1'b0 && seen < 64);
+    if (now.status_busy !== 1'b0)
+      fail("status_busy stays 1 after the last result beat");
+    else if (results_done != 0 && seen > 4)
+      fail($sformatf("status_busy fell %0d axi_clk edges after the last result beat was loaded", seen));
+    busy_expect = BUSY_ZERO;
+  endtask
+
+  task automatic wait_llr_sent();
+    wait (llr_queue.size() == 0);
+    repeat (CHAIN_LATENCY + 1) @(posedge clk);
+  endtask
+
+  task automatic wait_results();
+    wait (result_queue.size() == 0);
+  endtask
+
+  task automatic expect_events(input logic [31:0] expected, input logic [31:0] mask, input string what);
+    axi_expect(ADDR_EVENTS, expected, mask, what);
+  endtask
+
+  task automatic clear_events(input logic [31:0] bits);
+    axi_write(ADDR_EVENTS, bits, 4'hF);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic model_axi_reset();
+    control_model   = CONTROL_RESET;
+    count_ended     = 0;
+    count_success   = 0;
+    irq_quiet_from  = 0;
+  endtask
+
+  // Completes accesses that were held valid through an AXI reset; they are sampled in the first cycle after
+  // the reset and must be accepted then or later.
+  task automatic complete_held(input longint released, input bit hold_read, input bit hold_write,
+                               input logic [31:0] write_value);
+    bit     read_accepted;
+    bit     write_accepted;
+    bit     read_done;
+    bit     write_done;
+    int     waited;
+    do
+      axi_tick();
+    while (now.axi_edge < released + 2);
+
+    // first cycle of the domain after its reset
+    if (now.status_irq !== 1'b0 || now.status_busy !== 1'b1 || now.bvalid || now.rvalid)
+      fail("status or a response valid wrong in the cycle an AXI reset ends");
+
+    read_accepted  = 1'b0;
+    write_accepted = 1'b0;
+    read_done      = !hold_read;
+    write_done     = !hold_write;
+    waited         = 0;
+    while (!(read_done && write_done) && waited < AXI_WAIT) begin
+      if (read_accepted && !read_done && now.rvalid) begin
+        if (now.rdata != ID_VALUE)
+          fail($sformatf("read held through an AXI reset returned %h", now.rdata));
+        read_done = 1'b1;
+      end
+      if (write_accepted && !write_done && now.bvalid)
+        write_done = 1'b1;
+      if (!read_accepted && hold_read && now.arready) begin
+        read_accepted   = 1'b1;
+        s_axil_arvalid <= 1'b0;
+      end
+      if (!write_accepted && hold_write && now.awready) begin
+        write_accepted  = 1'b1;
+        s_axil_awvalid <= 1'b0;
+        s_axil_wvalid  <= 1'b0;
+        model_write(ADDR_CONTROL, write_value, 4'hF);
+      end
+      if (!(read_done && write_done)) begin
+        axi_tick();
+        waited++;
+      end
+    end
+    if (!(read_done && write_done))
+      fail("access held through an AXI reset did not complete after it");
+    s_axil_arvalid <= 1'b0;
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid  <= 1'b0;
+    held_done       = 1'b1;
+  endtask
+
+  // Asserts rst_n and/or axi_rst_n for the given number of clk cycles (0: until release_request), a quarter
+  // period after a clk edge that is (phase 0) or is not (phase 1) an axi_clk rising edge, and checks the ports
+  // in the reset windows of the interface specification. Edge numbers are those of the first clk or
+  // axi_clk edge after a port change. A core release sends the next codeword, if any, so that its first
+  // beat is sampled in the first cycle after the reset.
+  task automatic reset_pulse(input bit core, input bit axi, input int phase, input int core_cycles,
+                             input int axi_cycles, input bit hold_read, input bit hold_write,
+                             input int junk_codeword, input int next_codeword);
+    longint      asserted;
+    longint      asserted_axi;
+    longint      core_released;
+    longint      axi_released;
+    longint      edge_number;
+    longint      axi_edge;
+    bit          core_due;
+    bit          axi_due;
+    int          first_count;
+    logic [31:0] write_value;
+
+    write_value   = 32'h0000_0107;
+    core_released = -1;
+    axi_released  = -1;
+    axi_edge      = -1;
+    if (axi)
+      axi_acquire();
+
+    // assertion
+    if (phase >= 0)
+      forever begin
+        @(posedge clk);
+        #(period_ns / 4);
+        if (cycle[0] == (phase == 0))
+          break;
+      end
+    asserted     = cycle;
+    asserted_axi = axi_cycle;
+    if (core) begin
+      rst_n           = 1'b0;
+      core_maybe_from = asserted;
+      core_maybe_until = NEVER;
+      result_queue.delete();
+      result_beat     = 0;
+      result_errors   = 0;
+      llr_queue.delete();
+      busy_expect     = BUSY_ANY;
+      if (junk_codeword >= 0) begin
+        llr_hold_until = asserted + 2;
+        for (int beat = 0; beat < 3; beat++)
+          llr_queue.push_back(own_beat(junk_codeword, beat, beat == 0, 1'b0, 2'd0));
+      end
+    end
+    if (axi) begin
+      axi_rst_n        = 1'b0;
+      axi_protocol_off = 1'b1;
+      busy_expect      = BUSY_ANY;
+      held_done        = !(hold_read || hold_write);
+    end
+
+    forever begin
+      clk_tick();
+      edge_number = now.edge_number;
+
+      // core domain
+      if (core && edge_number >= asserted + 3 && (core_released < 0 || edge_number <= core_released + 4))
+        if (now.llr_out_valid || now.data_out_valid)
+          fail("chain output valid while the core is in reset");
+
+      // AXI domain
+      if (!edge_number[0]) begin
+        axi_edge = now.axi_edge;
+        if (core && axi_edge >= asserted_axi + 3 && (core_released < 0 || edge_number <= core_released + 2)
+            && now.status_busy !== 1'b1)
+          fail("status_busy 0 during a core reset");
+        if (core && !axi && axi_edge == asserted_axi + 2)
+          fork
+            axi_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS.busy read during a core reset");
+          join_none
+        if (axi && axi_edge >= asserted_axi + 2 && (axi_released < 0 || axi_edge <= axi_released + 1))
+          if (now.awready || now.wready || now.arready)
+            fail("AXI ready while the AXI domain is in reset");
+        if (axi && axi_edge >= asserted_axi + 3 && (axi_released < 0 || axi_edge <= axi_released + 1)) begin
+          if (now.bvalid || now.rvalid)
+            fail("AXI response valid while the AXI domain is in reset");
+          if (now.status_busy !== 1'b1)
+            fail("status_busy 0 during an AXI reset");
+          if (now.status_irq !== 1'b0)
+            fail("status_irq 1 during an AXI reset");
+        end
+        if (axi && axi_edge == asserted_axi + 1) begin
+          s_axil_rready  <= 1'b1;
+          s_axil_bready  <= 1'b1;
+          s_axil_arvalid <= hold_read;
+          s_axil_araddr  <= ADDR_ID;
+          s_axil_awvalid <= hold_write;
+          s_axil_wvalid  <= hold_write;
+          s_axil_awaddr  <= ADDR_CONTROL;
+          s_axil_wdata   <= write_value;
+          s_axil_wstrb   <= 4'hF;
+        end
+        if (axi && axi_released >= 0 && axi_edge == axi_released + 1)
+          axi_protocol_off = 1'b0;
+      end
+
+      if (core && next_codeword >= 0 && core_released >= 0 && edge_number == core_released + 2 &&
+          own_first_cycle != edge_number)
+        fail("bench did not send the first beat in the first cycle after the core reset");
+
+      // releases
+      core_due = core && core_released < 0 &&
+                 (core_cycles > 0 ? edge_number == asserted + core_cycles - 1 : release_request);
+      axi_due  = axi && axi_released < 0 &&
+                 (axi_cycles > 0 ? edge_number == asserted + axi_cycles - 1 : release_request);
+      if (core_due || axi_due) begin
+        if (core_due) begin
+          rst_n            = 1'b1;
+          monitors_on      = 1'b1;
+          core_released    = cycle;
+          core_reset_end   = core_released + 2;
+          core_maybe_until = core_released + 1;
+          llr_hold_until   = core_released + 1;
+          data_force_at    = core_released + 2;
+          if (next_codeword >= 0) begin
+            first_count = own_first_count;
+            result_queue.push_back(decoded_result(next_codeword, channel_of(next_codeword)));
+            push_codeword(next_codeword, channel_of(next_codeword));
+            fork
+              expect_busy_after_first(first_count);
+            join_none
+          end
+        end
+        if (axi_due) begin
+          axi_rst_n    = 1'b1;
+          axi_released = axi_cycle;
+          model_axi_reset();
+          fork
+            complete_held(axi_released, hold_read, hold_write, write_value);
+          join_none
+        end
+      end
+
+      if ((!core || (core_released >= 0 && edge_number >= core_released + 4)) &&
+          (!axi || (axi_released >= 0 && axi_edge >= axi_released + 1)))
+        break;
+    end
+
+    if (axi) begin
+      wait (held_done);
+      axi_lock = 1'b0;
+    end
+    release_request = 1'b0;
+  endtask
+
+  // status_busy must be 0 from the third axi_clk edge after the core's reset ends, with nothing sent.
+  task automatic expect_idle_after_reset(input longint reset_end);
+    wait_axi_edges_after(reset_end, 4);
+    if (now.status_busy !== 1'b0)
+      fail("status_busy not 0 three axi_clk edges after a core reset ended");
+    busy_expect = BUSY_ZERO;
+  endtask
+
+  task automatic initial_reset();
+    int llr_percent_saved;
+    int data_percent_saved;
+    rst_n           = 1'b0;
+    axi_rst_n       = 1'b0;
+    llr_in_valid    = 1'b0;
+    llr_in_tag      = '0;
+    llr_in_data     = '0;
+    data_in_valid   = 1'b0;
+    data_in_tag     = '0;
+    data_in_data    = '0;
+    s_axil_awvalid  = 1'b0;
+    s_axil_awaddr   = '0;
+    s_axil_wvalid   = 1'b0;
+    s_axil_wdata    = '0;
+    s_axil_wstrb    = '0;
+    s_axil_bready   = 1'b1;
+    s_axil_arvalid  = 1'b0;
+    s_axil_araddr   = '0;
+    s_axil_rready   = 1'b1;
+    scan_en         = 1'b0;
+    test_mode       = 1'b0;
+    scan_in         = '0;
+    llr_percent_saved  = llr_other_percent;
+    data_percent_saved = data_other_percent;
+    llr_other_percent  = 0;
+    data_other_percent = 0;
+
+    // Edges 0 to 8 see the ports low, so the reset is at least its minimum length from time 0.
+    reset_pulse(1'b1, 1'b1, -1, CORE_RESET_MIN + 1, AXI_RESET_MIN + 1, 1'b0, 1'b0, -1, -1);
+    llr_other_percent  = llr_percent_saved;
+    data_other_percent = data_percent_saved;
+    expect_idle_after_reset(core_reset_end);
+  endtask
+
+  // Waits until the own beats of the current codeword reach a count, so a reset falls mid-load.
+  task automatic wait_own_beats(input int count);
+    int start;
+    start = own_beats_seen;
+    wait (own_beats_seen >= start + count);
+  endtask
+
+  task automatic print_figures(input bit iteration);
+    if (iteration)
+      $display("FIGURE iteration_cycles %0d", perf_iteration_max);
+    if (perf_turn_max != 0)
+      $display("FIGURE turnaround_cycles %0d", perf_turn_max);
+    if (chain_latency_max != 0)
+      $display("FIGURE chain_latency_cycles %0d", chain_latency_max);
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  // Clean codewords back to back, each sent as soon as the previous result is back and status_busy is 0.
+  task automatic test_workload();
+    longint started;
+    instance_number   = 2'd2;
+    llr_other_percent = 10;
+    data_other_percent = 10;
+    initial_reset();
+    started = cycle;
+    for (int i = 0; i < 5; i++) begin
+      wait_idle();
+      decode(find_codeword(CASE_CLEAN, i));
+    end
+    wait_idle();
+    wait_checked();
+    if (decoded_checked != 5)
+      fail($sformatf("%0d of 5 codewords checked", decoded_checked));
+    $display("workload: 5 codewords in %0d cycles", cycle - started);
+    print_figures(1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: noise
+  // ==========================================================================
+
+  // Codewords that converge slowly and codewords that reach a cap set through CONTROL. The last one checks
+  // that a CONTROL write after the first beat does not change the latched cap.
+  task automatic test_noise();
+    int n;
+    int first_count;
+    instance_number    = 2'd1;
+    llr_other_percent  = 20;
+    data_other_percent = 20;
+    initial_reset();
+
+    for (int i = 0; i < 2; i++) begin
+      wait_idle();
+      decode(find_codeword(CASE_HARD, i));
+    end
+    wait_idle();
+    decode(find_codeword(CASE_FAIL, 0));
+    wait_idle();
+
+    n = find_codeword(CASE_FAIL, 1);
+    if (n >= 0) begin
+      set_cap(iter_max_of(n));
+      first_count = own_first_count;
+      decode(n);
+      wait (own_first_count > first_count);
+      axi_write(ADDR_CONTROL, 32'h0000_0010, 4'hF);
+    end
+    wait_idle();
+    wait_checked();
+    if (decoded_checked != 4)
+      fail($sformatf("%0d of 4 codewords checked", decoded_checked));
+    print_figures(1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: special
+  // ==========================================================================
+
+  // All-zero LLRs, a located bit outside the list, LLRs of -8, a cap that ends decoding after a clean normal
+  // iteration, and a cap of 0 that acts as 1.
+  task automatic test_special();
+    instance_number    = 2'd3;
+    llr_other_percent  = 15;
+    data_other_percent = 15;
+    initial_reset();
+    decode(find_codeword(CASE_ZERO, 0));
+    wait_idle();
+    decode(find_codeword(CASE_UNLISTED, 0));
+    wait_idle();
+    decode(find_codeword(CASE_MINUS8, 0));
+    wait_idle();
+    decode(find_codeword(CASE_CAP_CLEAN, 0));
+    wait_idle();
+    decode(find_codeword(CASE_CAP_ZERO, 0));
+    wait_idle();
+    wait_checked();
+    if (decoded_checked != 5)
+      fail($sformatf("%0d of 5 codewords checked", decoded_checked));
+    print_figures(1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: chain
+  // ==========================================================================
+
+  // Own beats interleaved with other instances' beats on the LLR chain, and a data chain that is full for
+  // long stretches, so result beats wait for empty slots.
+  task automatic test_chain();
+    longint start;
+    instance_number    = 2'd0;
+    initial_reset();
+
+    // pass-through only
+    llr_other_percent  = 100;
+    data_other_percent = 100;
+    repeat (300) @(posedge clk);
+    llr_other_percent  = 50;
+    data_other_percent = 50;
+    repeat (300) @(posedge clk);
+
+    for (int i = 0; i < 2; i++) begin
+      own_percent       = (i == 0) ? 50 : 25;
+      llr_other_percent = 70;
+      wait_idle();
+      decode(find_codeword(CASE_CLEAN, 3 * i));
+      start = cycle;
+      fork
+        begin
+          while (result_queue.size() != 0) begin
+            data_other_percent = 100;
+            repeat (400) @(posedge clk);
+            data_other_percent = 60;
+            repeat (150) @(posedge clk);
+          end
+          data_other_percent = 30;
+        end
+      join_none
+      wait_results();
+      if (result_last_cycle - result_first_cycle < RESULT_BEATS + 100)
+        fail($sformatf("result beats took only %0d cycles on a busy data chain",
+                       result_last_cycle - result_first_cycle));
+      $display("chain: codeword %0d result beats over %0d cycles", i, result_last_cycle - result_first_cycle);
+    end
+    own_percent = 100;
+    wait_idle();
+    wait_checked();
+    if (decoded_checked != 2)
+      fail($sformatf("%0d of 2 codewords checked", decoded_checked));
+    print_figures(1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: protocol
+  // ==========================================================================
+
+  task automatic send_malformed(input int n, input logic [1:0] channel, input int beats, input int last_at,
+                                input bit marked);
+    int first_count;
+    first_count = own_first_count;
+    busy_expect = BUSY_ANY;
+    for (int beat = 0; beat < beats; beat++)
+      llr_queue.push_back(own_beat(n, beat, marked && beat == 0, beat == last_at, channel));
+    if (marked) begin
+      result_queue.push_back(undecoded_result(channel));
+      fork
+        expect_busy_after_first(first_count);
+      join_none
+    end
+  endtask
+
+  // Unmarked, short, single-beat, unterminated and timed-out codewords, gaps of 1,023 and 1,024 cycles,
+  // and beats for a busy instance during loading, decoding and unloading.
+  task automatic test_protocol();
+    int     clean_a;
+    int     clean_b;
+    int     clean_c;
+    longint last_accepted;
+    instance_number    = 2'd1;
+    llr_other_percent  = 20;
+    data_other_percent = 20;
+    clean_a            = find_codeword(CASE_CLEAN, 1);
+    clean_b            = find_codeword(CASE_CLEAN, 2);
+    clean_c            = find_codeword(CASE_CLEAN, 4);
+    initial_reset();
+
+    // unmarked beats while idle
+    for (int beat = 1; beat < 17; beat++)
+      llr_queue.push_back(own_beat(clean_a, beat, 1'b0, 1'b0, 2'd2));
+    wait_llr_sent();
+    repeat (16) @(posedge axi_clk);
+    expect_events(EVENT_MALFORMED, 32'hFFFF_FFFF, "EVENTS after unmarked beats");
+    axi_expect(ADDR_COUNT, 32'h0, 32'hFFFF_FFFF, "COUNT after unmarked beats");
+    clear_events(EVENT_MALFORMED);
+    expect_events(32'h0, 32'hFFFF_FFFF, "EVENTS after clearing malformed");
+
+    // short, single beat, unterminated
+    send_malformed(clean_a, 2'd1, 100, 99, 1'b1);
+    wait_idle();
+    wait_checked();
+    expect_events(EVENT_MALFORMED, 32'hFFFF_FFFF, "EVENTS after a short codeword");
+    clear_events(EVENT_MALFORMED);
+    send_malformed(clean_a, 2'd2, 1, 0, 1'b1);
+    wait_idle();
+    wait_checked();
+    expect_events(EVENT_MALFORMED, 32'hFFFF_FFFF, "EVENTS after a single-beat codeword");
+    clear_events(EVENT_MALFORMED);
+    send_malformed(clean_a, 2'd3, 512, -1, 1'b1);
+    wait_idle();
+    wait_checked();
+    expect_events(EVENT_MALFORMED, 32'hFFFF_FFFF, "EVENTS after an unterminated codeword");
+    clear_events(EVENT_MALFORMED);
+
+    // A gap of 1,023 empty cycles holds a dropped beat, which must not restart the count.
+    own_percent = 100;
+    busy_expect = BUSY_ANY;
+    set_cap(iter_max_of(clean_b));
+    result_queue.push_back(decoded_result(clean_b, 2'd0));
+    for (int beat = 0; beat < LLR_BEATS; beat++) begin
+      llr_queue.push_back(own_beat(clean_b, beat, beat == 0, beat == LLR_BEATS - 1, 2'd0));
+      if (beat == 200) begin
+        for (int gap = 0; gap < LOAD_GAP_LIMIT - 1; gap++)
+          llr_queue.push_back(gap == 500 ? own_beat(clean_a, 7, 1'b0, 1'b0, 2'd3) : gap_slot());
+      end
+    end
+    wait_idle();
+    wait_checked();
+    expect_events(EVENT_OVERRUN, 32'hFFFF_FFFF, "EVENTS after a gap of 1,023 cycles");
+    clear_events(EVENT_OVERRUN);
+
+    // A gap of 1,024 empty cycles ends the codeword; the beats after it are dropped.
+    busy_expect = BUSY_ANY;
+    result_queue.push_back(undecoded_result(2'd1));
+    for (int beat = 0; beat < 100; beat++)
+      llr_queue.push_back(own_beat(clean_b, beat, beat == 0, 1'b0, 2'd1));
+    for (int gap = 0; gap < LOAD_GAP_LIMIT; gap++)
+      llr_queue.push_back(gap == 300 ? own_beat(clean_b, 5, 1'b1, 1'b0, 2'd1) : gap_slot());
+    for (int beat = 100; beat < 110; beat++)
+      llr_queue.push_back(own_beat(clean_b, beat, 1'b0, 1'b0, 2'd1));
+    wait (llr_queue.size() <= 10 + LOAD_GAP_LIMIT);
+    last_accepted = cycle;
+    wait_idle();
+    wait_checked();
+    if (result_first_cycle - last_accepted < LOAD_GAP_LIMIT)
+      fail($sformatf("timeout result started %0d cycles after the last beat", result_first_cycle - last_accepted));
+    expect_events(EVENT_TIMEOUT | EVENT_OVERRUN, 32'hFFFF_FFFF, "EVENTS after a gap of 1,024 cycles");
+    clear_events(EVENT_TIMEOUT | EVENT_OVERRUN);
+
+    // Beats for a busy instance: other channel and a repeated first mark while loading, a whole codeword
+    // while decoding.
+    own_percent = 60;
+    busy_expect = BUSY_ANY;
+    set_cap(iter_max_of(clean_c));
+    result_queue.push_back(decoded_result(clean_c, 2'd2));
+    for (int beat = 0; beat < LLR_BEATS; beat++) begin
+      llr_queue.push_back(own_beat(clean_c, beat, beat == 0, beat == LLR_BEATS - 1, 2'd2));
+      if (beat == 100)
+        llr_queue.push_back(own_beat(clean_a, beat, 1'b0, 1'b0, 2'd3));
+      if (beat == 200)
+        llr_queue.push_back(own_beat(clean_a, 0, 1'b1, 1'b0, 2'd2));
+      if (beat == 300)
+        llr_queue.push_back(own_beat(clean_a, 0, 1'b1, 1'b0, 2'd0));
+    end
+    wait_llr_sent();
+    expect_events(EVENT_OVERRUN, 32'hFFFF_FFFF, "EVENTS after beats for a loading instance");
+    clear_events(EVENT_OVERRUN);
+    own_percent = 100;
+    repeat (1000) @(posedge clk);
+    push_codeword(clean_a, 2'd3);
+    wait_llr_sent();
+    expect_events(EVENT_OVERRUN, 32'hFFFF_FFFF, "EVENTS after a codeword for a decoding instance");
+    clear_events(EVENT_OVERRUN);
+
+    // a beat while unloading
+    wait (result_beat > 0);
+    llr_queue.push_back(own_beat(clean_a, 0, 1'b1, 1'b0, 2'd3));
+    wait_idle();
+    wait_checked();
+    expect_events(EVENT_OVERRUN, 32'hFFFF_FFFF, "EVENTS after a beat for an unloading instance");
+    clear_events(EVENT_OVERRUN);
+
+    // the codeword that was dropped, now decoded over the previous one's memories
+    decode(clean_a);
+    wait_idle();
+    wait_checked();
+    expect_events(32'h0, 32'hFFFF_FFFF, "EVENTS at the end");
+    if (decoded_checked != 3)
+      fail($sformatf("%0d of 3 decoded codewords checked", decoded_checked));
+    print_figures(1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: axi
+  // ==========================================================================
+
+  task automatic test_axi();
+    logic [31:0] value;
+    logic [31:0] read_value;
+    longint      read_edge;
+    longint      write_edge;
+    int          waited;
+    int          n;
+    instance_number = 2'd2;
+    initial_reset();
+
+    // reset values
+    axi_expect(ADDR_ID,        ID_VALUE,      32'hFFFF_FFFF, "ID");
+    axi_expect(ADDR_CONTROL,   CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL reset value");
+    axi_expect(ADDR_STATUS,    32'h0,         32'hFFFF_FFFF, "STATUS reset value");
+    axi_expect(ADDR_EVENTS,    32'h0,         32'hFFFF_FFFF, "EVENTS reset value");
+    axi_expect(ADDR_COUNT,     32'h0,         32'hFFFF_FFFF, "COUNT reset value");
+    axi_expect(ADDR_RESULT,    32'h0,         32'hFFFF_FFFF, "RESULT reset value");
+    axi_expect(ADDR_PERF_ITER, 32'h0,         32'hFFFF_FFFF, "PERF_ITER reset value");
+    axi_expect(ADDR_PERF_TURN, 32'h0,         32'hFFFF_FFFF, "PERF_TURN reset value");
+
+    // read-write bits, strobes, and address bits 1:0
+    axi_write(ADDR_CONTROL, 32'hFFFF_FFFF, 4'hF);
+    axi_expect(ADDR_CONTROL, 32'h0000_013F, 32'hFFFF_FFFF, "CONTROL after writing ones");
+    axi_write(ADDR_CONTROL, 32'h0000_0005, 4'h1);
+    axi_expect(ADDR_CONTROL, 32'h0000_0105, 32'hFFFF_FFFF, "CONTROL after a byte 0 write");
+    axi_write(ADDR_CONTROL, 32'hFFFF_FE2A, 4'h2);
+    axi_expect(ADDR_CONTROL, 32'h0000_0005, 32'hFFFF_FFFF, "CONTROL after a byte 1 write");
+    axi_write(ADDR_CONTROL, 32'hFFFF_FFFF, 4'hC);
+    axi_write(ADDR_CONTROL, 32'hFFFF_FFFF, 4'h0);
+    axi_expect(ADDR_CONTROL, 32'h0000_0005, 32'hFFFF_FFFF, "CONTROL after writes with no strobe on its bits");
+    axi_write(ADDR_CONTROL | 12'h3, 32'h0000_0112, 4'hF);
+    axi_expect(ADDR_CONTROL | 12'h2, 32'h0000_0112, 32'hFFFF_FFFF, "CONTROL at byte offsets 2 and 3");
+
+    // read-only registers and unmapped addresses
+    axi_write(ADDR_ID,        32'h0, 4'hF);
+    axi_write(ADDR_STATUS,    32'hFFFF_FFFF, 4'hF);
+    axi_write(ADDR_COUNT,     32'hFFFF_FFFF, 4'hF);
+    axi_write(ADDR_RESULT,    32'hFFFF_FFFF, 4'hF);
+    axi_write(ADDR_PERF_ITER, 32'hFFFF_FFFF, 4'hF);
+    axi_write(ADDR_PERF_TURN, 32'hFFFF_FFFF, 4'hF);
+    axi_expect(ADDR_ID,        ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    axi_expect(ADDR_STATUS,    32'h0,    32'hFFFF_FFFF, "STATUS after a write");
+    axi_expect(ADDR_COUNT,     32'h0,    32'hFFFF_FFFF, "COUNT after a write");
+    axi_expect(ADDR_RESULT,    32'h0,    32'hFFFF_FFFF, "RESULT after a write");
+    axi_expect(ADDR_PERF_ITER, 32'h0,    32'hFFFF_FFFF, "PERF_ITER after a write");
+    axi_expect(ADDR_PERF_TURN, 32'h0,    32'hFFFF_FFFF, "PERF_TURN after a write");
+    for (int i = 0; i < 7; i++) begin
+      logic [11:0] address;
+      address = (i == 0) ? 12'h020 : (i == 1) ? 12'h024 : (i == 2) ? 12'h03C : (i == 3) ? 12'h104 :
+                (i == 4) ? 12'h404 : (i == 5) ? 12'h80C : 12'hFFC;
+      axi_write(address, 32'hFFFF_FFFF, 4'hF);
+      axi_expect(address, 32'h0, 32'hFFFF_FFFF, $sformatf("unmapped address %h", address));
+    end
+    axi_expect(ADDR_CONTROL, 32'h0000_0112, 32'hFFFF_FFFF, "CONTROL after writes to unmapped addresses");
+    axi_expect(ADDR_EVENTS,  32'h0,         32'hFFFF_FFFF, "EVENTS after writes to unmapped addresses");
+
+    // AW without W, then W without AW
+    axi_acquire();
+    axi_tick();
+    s_axil_awvalid <= 1'b1;
+    s_axil_awaddr  <= ADDR_CONTROL;
+    repeat (6) begin
+      axi_tick();
+      if (now.awready || now.wready)
+        fail("write address accepted without write data");
+    end
+    s_axil_wvalid <= 1'b1;
+    s_axil_wdata  <= 32'h0000_0009;
+    s_axil_wstrb  <= 4'hF;
+    axi_wait_ready(1'b1);
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid  <= 1'b0;
+    model_write(ADDR_CONTROL, 32'h0000_0009, 4'hF);
+    axi_wait_response(1'b1);
+    s_axil_wvalid <= 1'b1;
+    s_axil_wdata  <= 32'h0000_000A;
+    repeat (6) begin
+      axi_tick();
+      if (now.awready || now.wready)
+        fail("write data accepted without write address");
+    end
+    s_axil_awvalid <= 1'b1;
+    axi_wait_ready(1'b1);
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid  <= 1'b0;
+    model_write(ADDR_CONTROL, 32'h0000_000A, 4'hF);
+    axi_wait_response(1'b1);
+    axi_lock = 1'b0;
+    axi_expect(ADDR_CONTROL, 32'h0000_000A, 32'hFFFF_FFFF, "CONTROL after split AW and W");
+
+    // held write response blocks the next write
+    axi_acquire();
+    axi_tick();
+    s_axil_bready  <= 1'b0;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wvalid  <= 1'b1;
+    s_axil_awaddr  <= ADDR_CONTROL;
+    s_axil_wdata   <= 32'h0000_000B;
+    axi_wait_ready(1'b1);
+    model_write(ADDR_CONTROL, 32'h0000_000B, 4'hF);
+    s_axil_wdata <= 32'h0000_000C;
+    repeat (8) begin
+      axi_tick();
+      if (now.awready)
+        fail("write accepted while the previous write response is held");
+    end
+    if (!now.bvalid)
+      fail("write response not held without bready");
+    s_axil_bready <= 1'b1;
+    axi_wait_ready(1'b1);
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid  <= 1'b0;
+    model_write(ADDR_CONTROL, 32'h0000_000C, 4'hF);
+    axi_wait_response(1'b1);
+    axi_lock = 1'b0;
+    axi_expect(ADDR_CONTROL, 32'h0000_000C, 32'hFFFF_FFFF, "CONTROL after a held write response");
+
+    // held read response blocks the next read
+    axi_acquire();
+    axi_tick();
+    s_axil_rready  <= 1'b0;
+    s_axil_arvalid <= 1'b1;
+    s_axil_araddr  <= ADDR_ID;
+    axi_wait_ready(1'b0);
+    s_axil_araddr <= ADDR_CONTROL;
+    repeat (8) begin
+      axi_tick();
+      if (now.arready)
+        fail("read accepted while the previous read response is held");
+    end
+    if (!now.rvalid || now.rdata != ID_VALUE)
+      fail("read response not held without rready");
+    s_axil_rready <= 1'b1;
+    axi_wait_ready(1'b0);
+    s_axil_arvalid <= 1'b0;
+    axi_wait_response(1'b0);
+    if (now.rdata != control_model)
+      fail($sformatf("read after a held response returned %h, expected %h", now.rdata, control_model));
+    axi_lock = 1'b0;
+
+    // read and write of CONTROL presented together
+    axi_acquire();
+    axi_tick();
+    s_axil_arvalid <= 1'b1;
+    s_axil_araddr  <= ADDR_CONTROL;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wvalid  <= 1'b1;
+    s_axil_awaddr  <= ADDR_CONTROL;
+    s_axil_wdata   <= 32'h0000_0110;
+    s_axil_wstrb   <= 4'hF;
+    read_edge  = -1;
+    write_edge = -1;
+    read_value = '0;
+    waited     = 0;
+    while ((read_edge < 0 || write_edge < 0 || read_value == '0) && waited < AXI_WAIT) begin
+      axi_tick();
+      waited++;
+      if (read_edge >= 0 && now.rvalid)
+        read_value = now.rdata;
+      if (read_edge < 0 && now.arready) begin
+        read_edge       = now.axi_edge;
+        s_axil_arvalid <= 1'b0;
+      end
+      if (write_edge < 0 && now.awready) begin
+        write_edge      = now.axi_edge;
+        s_axil_awvalid <= 1'b0;
+        s_axil_wvalid  <= 1'b0;
+      end
+    end
+    if (read_edge < 0 || write_edge < 0)
+      fail("read and write presented together not both accepted");
+    else begin
+      value = (read_edge <= write_edge) ? control_model : 32'h0000_0110;
+      if (read_value != value)
+        fail($sformatf("read accepted at edge %0d with a write at %0d returned %h, expected %h",
+                       read_edge, write_edge, read_value, value));
+      $display("axi: read and write accepted at axi edges %0d and %0d", read_edge, write_edge);
+    end
+    model_write(ADDR_CONTROL, 32'h0000_0110, 4'hF);
+    repeat (4) axi_tick();
+    axi_lock = 1'b0;
+
+    // write-one-to-clear on sticky events
+    llr_queue.push_back(own_beat(find_codeword(CASE_CLEAN, 0), 3, 1'b0, 1'b0, 2'd0));
+    wait_llr_sent();
+    repeat (4) @(posedge axi_clk);
+    expect_events(EVENT_MALFORMED, 32'hFFFF_FFFF, "EVENTS after an unmarked beat");
+    clear_events(32'hFFFF_FFFB);
+    axi_write(ADDR_EVENTS, 32'hFFFF_FFFF, 4'h0);
+    expect_events(EVENT_MALFORMED, 32'hFFFF_FFFF, "EVENTS after writes that do not hit malformed");
+    clear_events(EVENT_MALFORMED);
+    expect_events(32'h0, 32'hFFFF_FFFF, "EVENTS after clearing malformed");
+
+    // busy and irq around a decode
+    auto_check = 1'b0;
+    n = find_codeword(CASE_CLEAN, 2);
+    axi_write(ADDR_CONTROL, 32'h0000_0100 | 32'(iter_max_of(n)), 4'hF);
+    decode(n);
+    wait (busy_expect == BUSY_ONE);
+    axi_expect(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS while decoding");
+    axi_tick();
+    if (now.status_irq !== 1'b0)
+      fail("status_irq 1 before done");
+    wait_idle();
+    axi_expect(ADDR_STATUS, 32'h2, 32'hFFFF_FFFF, "STATUS after decoding");
+    axi_expect(ADDR_EVENTS, EVENT_DONE, 32'hFFFF_FFFF, "EVENTS after decoding");
+    repeat (2) axi_tick();
+    if (now.status_irq !== 1'b1)
+      fail("status_irq 0 with done and irq_enable");
+    axi_write(ADDR_CONTROL, 32'(iter_max_of(n)), 4'hF);
+    repeat (2) axi_tick();
+    if (now.status_irq !== 1'b0)
+      fail("status_irq 1 after irq_enable cleared");
+    axi_write(ADDR_CONTROL, 32'h0000_0100 | 32'(iter_max_of(n)), 4'hF);
+    repeat (2) axi_tick();
+    if (now.status_irq !== 1'b1)
+      fail("status_irq 0 after irq_enable set again");
+    wait (ended_queue.size() == 0 && !checker_busy);
+    check_ended('{n, {instance_number, channel_of(n)}, !success_of(n), 1'b0});
+    repeat (2) axi_tick();
+    if (now.status_irq !== 1'b0)
+      fail("status_irq 1 after done cleared");
+    axi_write(ADDR_CONTROL, 32'(iter_max_of(n)), 4'hF);
+    auto_check = 1'b1;
+    print_figures(1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: reset_core
+  // ==========================================================================
+
+  task automatic expect_registers_kept(input logic [31:0] events, input logic [31:0] result, input string when);
+    axi_expect(ADDR_CONTROL, control_model, 32'hFFFF_FFFF, {"CONTROL ", when});
+    axi_expect(ADDR_EVENTS,  events,  32'hFFFF_FFFF, {"EVENTS ", when});
+    axi_expect(ADDR_COUNT,   {16'(count_success), 16'(count_ended)}, 32'hFFFF_FFFF, {"COUNT ", when});
+    axi_expect(ADDR_RESULT,  result,  32'hFFFF_FFFF, {"RESULT ", when});
+    axi_expect(ADDR_STATUS,  32'h2,   32'hFFFF_FFFE, {"STATUS ", when});
+  endtask
+
+  // Core resets alone, mid-load and mid-decode, asserted and released in both clk phases of an axi_clk cycle.
+  task automatic test_reset_core();
+    int          clean [5];
+    logic [31:0] result;
+    instance_number    = 2'd0;
+    llr_other_percent  = 30;
+    data_other_percent = 30;
+    for (int i = 0; i < 5; i++)
+      clean[i] = find_codeword(CASE_CLEAN, i);
+    initial_reset();
+
+    // a decoded codeword and a sticky event to keep
+    axi_write(ADDR_CONTROL, 32'h0000_010E, 4'hF);
+    decode(clean[0]);
+    wait_idle();
+    wait_checked();
+    llr_queue.push_back(own_beat(clean[1], 9, 1'b0, 1'b0, 2'd1));
+    wait_llr_sent();
+    repeat (4) @(posedge axi_clk);
+    result = {12'h0, instance_number, channel_of(clean[0]), 6'h0, 2'b01, 2'h0, 6'(iterations_of(clean[0]))};
+    expect_registers_kept(EVENT_MALFORMED, result, "before the core resets");
+
+    // mid-load, assert and release in phase 0, beats with a first mark during the reset
+    decode(clean[1]);
+    wait_own_beats(200);
+    reset_pulse(1'b1, 1'b0, 0, CORE_RESET_MIN, 0, 1'b0, 1'b0, clean[2], -1);
+    expect_idle_after_reset(core_reset_end);
+    expect_registers_kept(EVENT_MALFORMED, result, "after a core reset mid-load");
+
+    // mid-decode, phase 1, the next codeword sent in the first cycle after the reset
+    decode(clean[2]);
+    wait_llr_sent();
+    repeat (2500) @(posedge clk);
+    reset_pulse(1'b1, 1'b0, 1, CORE_RESET_MIN, 0, 1'b0, 1'b0, -1, clean[3]);
+    wait_own_beats(100);
+    expect_registers_kept(EVENT_MALFORMED, result, "after a core reset mid-decode");
+
+    // mid-decode again, asserted in phase 0 and released in phase 1
+    wait_llr_sent();
+    repeat (3000) @(posedge clk);
+    reset_pulse(1'b1, 1'b0, 0, CORE_RESET_MIN + 1, 0, 1'b0, 1'b0, -1, clean[4]);
+
+    // mid-load, asserted in phase 1 and released in phase 0
+    wait_own_beats(300);
+    reset_pulse(1'b1, 1'b0, 1, CORE_RESET_MIN + 1, 0, 1'b0, 1'b0, -1, clean[1]);
+    wait_idle();
+    wait_checked();
+    if (decoded_checked != 2)
+      fail($sformatf("%0d of 2 decoded codewords checked", decoded_checked));
+    axi_expect(ADDR_EVENTS, EVENT_MALFORMED, 32'hFFFF_FFFF, "EVENTS at the end");
+    print_figures(1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: reset_axi
+  // ==========================================================================
+
+  // AXI resets alone while the core loads and decodes; the latched cap stays, the chains pass on every
+  // beat, and an access held through the reset completes after it.
+  task automatic test_reset_axi();
+    int n;
+    instance_number    = 2'd3;
+    llr_other_percent  = 30;
+    data_other_percent = 30;
+    initial_reset();
+    decode(find_codeword(CASE_CLEAN, 0));
+    wait_idle();
+    wait_checked();
+
+    // mid-decode of a capped codeword, phase 0, held read
+    n = find_codeword(CASE_FAIL, 0);
+    axi_write(ADDR_CONTROL, 32'h0000_0100 | 32'(iter_max_of(n)), 4'hF);
+    decode(n);
+    wait_llr_sent();
+    repeat (2000) @(posedge clk);
+    reset_pulse(1'b0, 1'b1, 0, 0, AXI_RESET_MIN, 1'b1, 1'b0, -1, -1);
+    axi_expect(ADDR_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL after an AXI reset");
+    axi_expect(ADDR_EVENTS,  32'h0,         32'hFFFF_FFFF, "EVENTS after an AXI reset");
+    axi_expect(ADDR_COUNT,   32'h0,         32'hFFFF_FFFF, "COUNT after an AXI reset");
+    axi_expect(ADDR_RESULT,  32'h0,         32'hFFFF_FFFF, "RESULT after an AXI reset");
+    axi_expect(ADDR_PERF_ITER, 32'h0,       32'hFFFF_FFFF, "PERF_ITER after an AXI reset");
+    axi_expect(ADDR_PERF_TURN, 32'h0,       32'hFFFF_FFFF, "PERF_TURN after an AXI reset");
+    axi_expect(ADDR_STATUS,  32'h1,         32'hFFFF_FFFF, "STATUS after an AXI reset while decoding");
+    wait_idle();
+    wait_checked();
+
+    // mid-load, phase 1, released in phase 0, a write of cap 7 held through it
+    n = find_codeword(CASE_HARD, 0);
+    decode(n);
+    wait_own_beats(150);
+    reset_pulse(1'b0, 1'b1, 1, 0, AXI_RESET_MIN + 1, 1'b0, 1'b1, -1, -1);
+    axi_expect(ADDR_CONTROL, 32'h0000_0107, 32'hFFFF_FFFF, "CONTROL written in the first cycle after an AXI reset");
+    wait_idle();
+    wait_checked();
+
+    // a reset over the end of a codeword: its events are lost
+    n = find_codeword(CASE_CLEAN, 1);
+    set_cap(iter_max_of(n));
+    decode(n);
+    wait_llr_sent();
+    auto_check = 1'b0;
+    repeat (1000) @(posedge clk);
+    fork
+      begin
+        wait_results();
+        repeat (100) @(posedge clk);
+        release_request = 1'b1;
+      end
+    join_none
+    reset_pulse(1'b0, 1'b1, 0, 0, 0, 1'b1, 1'b1, -1, -1);
+    wait_idle();
+    ended_queue.delete();
+    auto_check = 1'b1;
+    axi_expect(ADDR_EVENTS, 32'h0, 32'hFFFF_FFFF, "EVENTS after an AXI reset over a codeword's end");
+    axi_expect(ADDR_COUNT,  32'h0, 32'hFFFF_FFFF, "COUNT after an AXI reset over a codeword's end");
+    axi_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after an AXI reset over a codeword's end");
+    axi_expect(ADDR_RESULT, 32'h0, 32'hFFFF_FFFF, "RESULT after an AXI reset over a codeword's end");
+
+    // and the next codeword is recorded as usual
+    decode(find_codeword(CASE_CLEAN, 2));
+    wait_idle();
+    wait_checked();
+    if (decoded_checked != 4)
+      fail($sformatf("%0d of 4 decoded codewords checked", decoded_checked));
+    print_figures(1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: reset_both
+  // ==========================================================================
+
+  task automatic test_reset_both();
+    int clean [4];
+    instance_number    = 2'd1;
+    llr_other_percent  = 30;
+    data_other_percent = 30;
+    for (int i = 0; i < 4; i++)
+      clean[i] = find_codeword(CASE_CLEAN, i);
+    initial_reset();
+    axi_write(ADDR_CONTROL, 32'h0000_010C, 4'hF);
+    decode(clean[0]);
+    wait_idle();
+    wait_checked();
+
+    // mid-decode, phase 0, both released together, next codeword and a held read in the first cycle
+    decode(clean[1]);
+    wait_llr_sent();
+    repeat (1500) @(posedge clk);
+    reset_pulse(1'b1, 1'b1, 0, CORE_RESET_MIN, AXI_RESET_MIN, 1'b1, 1'b0, -1, clean[2]);
+    axi_expect(ADDR_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL after both resets");
+    axi_expect(ADDR_COUNT,   32'h0,         32'hFFFF_FFFF, "COUNT after both resets");
+    axi_expect(ADDR_RESULT,  32'h0,         32'hFFFF_FFFF, "RESULT after both resets");
+
+    // mid-load, phase 1, the core released one cycle after the AXI domain, a held write
+    wait_own_beats(250);
+    reset_pulse(1'b1, 1'b1, 1, CORE_RESET_MIN + 1, AXI_RESET_MIN, 1'b0, 1'b1, clean[0], clean[3]);
+    axi_expect(ADDR_CONTROL, 32'h0000_0107, 32'hFFFF_FFFF, "CONTROL written in the first cycle after both resets");
+    wait_idle();
+    wait_checked();
+    if (decoded_checked != 2)
+      fail($sformatf("%0d of 2 decoded codewords checked", decoded_checked));
+    print_figures(1'b0);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("cases=%s", cases_directory));
+    load_vectors();
+    if (codewords == 0)
+      finish_run();
+    fork
+      register_checker();
+    join_none
+
+    case (test)
+      "workload":   begin watchdog_cycles = 120000; test_workload();   end
+      "noise":      begin watchdog_cycles = 120000; test_noise();      end
+      "special":    begin watchdog_cycles = 80000;  test_special();    end
+      "chain":      begin watchdog_cycles = 80000;  test_chain();      end
+      "protocol":   begin watchdog_cycles = 80000;  test_protocol();   end
+      "axi":        begin watchdog_cycles = 40000;  test_axi();        end
+      "reset_core": begin watchdog_cycles = 80000;  test_reset_core(); end
+      "reset_axi":  begin watchdog_cycles = 120000; test_reset_axi();  end
+      "reset_both": begin watchdog_cycles = 60000;  test_reset_both(); end
+      default:      fail($sformatf("unknown test '%s'", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,897 @@
+// ============================================================================
+// gldpc_pair_tb.sv
+// Self-checking testbench of two abutted decoders
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module gldpc_pair_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int          CODEWORDS_MAX   = 64;
+  localparam int          LLR_BEATS       = 512;
+  localparam int          RESULT_BEATS    = 256;
+  localparam int          PAIR_LATENCY    = 6;
+  localparam int          CORE_RESET_MIN  = 8;
+  localparam int          AXI_RESET_MIN   = 8;
+  localparam int          AXI_WAIT        = 64;
+  localparam int          EVENT_POLLS     = 40;
+  localparam longint      NEVER           = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL    = 12'h004;
+  localparam logic [11:0] ADDR_STATUS     = 12'h008;
+  localparam logic [11:0] ADDR_EVENTS     = 12'h00C;
+  localparam logic [11:0] ADDR_COUNT      = 12'h010;
+  localparam logic [11:0] ADDR_RESULT     = 12'h014;
+  localparam logic [11:0] ADDR_PERF_ITER  = 12'h018;
+  localparam logic [11:0] ADDR_PERF_TURN  = 12'h01C;
+
+  localparam logic [31:0] ID_VALUE        = 32'h474C_4450;
+  localparam logic [31:0] CONTROL_RESET   = 32'h0000_0010;
+  localparam logic [31:0] EVENT_DONE      = 32'h0000_0001;
+  localparam logic [31:0] EVENT_FAILED    = 32'h0000_0010;
+
+  localparam int          CASE_CLEAN      = 0;
+  localparam int          CASE_HARD       = 1;
+  localparam int          CASE_FAIL       = 2;
+
+  // ==========================================================================
+  // Types
+  // ==========================================================================
+
+  typedef struct packed {
+    logic         valid;
+    logic [5:0]   tag;
+    logic [127:0] data;
+  } llr_slot_t;
+
+  typedef struct packed {
+    longint       cycle;
+    logic         maybe;
+    logic [6:0]   tag;
+    logic [127:0] data;
+  } seen_t;
+
+  typedef struct packed {
+    int           codeword;
+    logic [3:0]   channel;
+    logic         fail;
+  } result_t;
+
+  typedef struct packed {
+    longint         edge_number;
+    longint         axi_edge;
+    logic           llr_out_valid;
+    logic           data_out_valid;
+    logic [1:0]     awready;
+    logic [1:0]     bvalid;
+    logic [1:0]     arready;
+    logic [1:0]     rvalid;
+    logic [1:0][31:0] rdata;
+    logic [1:0]     status_busy;
+    logic [1:0]     status_irq;
+  } sample_t;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  logic         clk;
+  logic         axi_clk;
+  logic         rst_n;
+  logic         axi_rst_n;
+
+  logic         llr_in_valid;
+  logic [5:0]   llr_in_tag;
+  logic [127:0] llr_in_data;
+  logic         llr_out_valid;
+  logic [5:0]   llr_out_tag;
+  logic [127:0] llr_out_data;
+
+  logic         data_in_valid;
+  logic [6:0]   data_in_tag;
+  logic [63:0]  data_in_data;
+  logic         data_out_valid;
+  logic [6:0]   data_out_tag;
+  logic [63:0]  data_out_data;
+
+  logic         awvalid [2];
+  logic         awready [2];
+  logic [11:0]  awaddr  [2];
+  logic         wvalid  [2];
+  logic         wready  [2];
+  logic [31:0]  wdata   [2];
+  logic [3:0]   wstrb   [2];
+  logic         bvalid  [2];
+  logic         bready  [2];
+  logic [1:0]   bresp   [2];
+  logic         arvalid [2];
+  logic         arready [2];
+  logic [11:0]  araddr  [2];
+  logic         rvalid  [2];
+  logic         rready  [2];
+  logic [31:0]  rdata   [2];
+  logic [1:0]   rresp   [2];
+  logic         irq     [2];
+  logic         busy    [2];
+
+  logic         scan_en;
+  logic         test_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  gldpc_pair dut (
+    .clk              (clk),
+    .axi_clk          (axi_clk),
+    .rst_n            (rst_n),
+    .axi_rst_n        (axi_rst_n),
+    .llr_in_valid     (llr_in_valid),
+    .llr_in_tag       (llr_in_tag),
+    .llr_in_data      (llr_in_data),
+    .llr_out_valid    (llr_out_valid),
+    .llr_out_tag      (llr_out_tag),
+    .llr_out_data     (llr_out_data),
+    .data_in_valid    (data_in_valid),
+    .data_in_tag      (data_in_tag),
+    .data_in_data     (data_in_data),
+    .data_out_valid   (data_out_valid),
+    .data_out_tag     (data_out_tag),
+    .data_out_data    (data_out_data),
+    .s0_axil_awvalid  (awvalid[0]),
+    .s0_axil_awready  (awready[0]),
+    .s0_axil_awaddr   (awaddr[0]),
+    .s0_axil_wvalid   (wvalid[0]),
+    .s0_axil_wready   (wready[0]),
+    .s0_axil_wdata    (wdata[0]),
+    .s0_axil_wstrb    (wstrb[0]),
+    .s0_axil_bvalid   (bvalid[0]),
+    .s0_axil_bready   (bready[0]),
+    .s0_axil_bresp    (bresp[0]),
+    .s0_axil_arvalid  (arvalid[0]),
+    .s0_axil_arready  (arready[0]),
+    .s0_axil_araddr   (araddr[0]),
+    .s0_axil_rvalid   (rvalid[0]),
+    .s0_axil_rready   (rready[0]),
+    .s0_axil_rdata    (rdata[0]),
+    .s0_axil_rresp    (rresp[0]),
+    .status0_irq      (irq[0]),
+    .status0_busy     (busy[0]),
+    .s1_axil_awvalid  (awvalid[1]),
+    .s1_axil_awready  (awready[1]),
+    .s1_axil_awaddr   (awaddr[1]),
+    .s1_axil_wvalid   (wvalid[1]),
+    .s1_axil_wready   (wready[1]),
+    .s1_axil_wdata    (wdata[1]),
+    .s1_axil_wstrb    (wstrb[1]),
+    .s1_axil_bvalid   (bvalid[1]),
+    .s1_axil_bready   (bready[1]),
+    .s1_axil_bresp    (bresp[1]),
+    .s1_axil_arvalid  (arvalid[1]),
+    .s1_axil_arready  (arready[1]),
+    .s1_axil_araddr   (araddr[1]),
+    .s1_axil_rvalid   (rvalid[1]),
+    .s1_axil_rready   (rready[1]),
+    .s1_axil_rdata    (rdata[1]),
+    .s1_axil_rresp    (rresp[1]),
+    .status1_irq      (irq[1]),
+    .status1_busy     (busy[1]),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  string        test               = "";
+  string        cases_directory    = "tests/cases";
+  real          period_ns          = 0.9433;
+  int           errors             = 0;
+  longint       cycle              = 0;
+  longint       axi_cycle          = 0;
+  longint       watchdog_cycles    = 100000;
+  bit           monitors_on        = 1'b0;
+  sample_t      now                = '0;
+
+  logic [127:0] summary       [0:CODEWORDS_MAX];
+  logic [127:0] llr_memory    [0:CODEWORDS_MAX * LLR_BEATS - 1];
+  logic [63:0]  result_memory [0:CODEWORDS_MAX * RESULT_BEATS - 1];
+  int           codewords          = 0;
+
+  llr_slot_t    llr_queue [2][$];
+  int           llr_other_percent  = 0;
+  int           data_other_percent = 0;
+  longint       llr_hold_until     = 0;
+
+  seen_t        llr_expect [$];
+  seen_t        data_expect [$];
+  longint       core_maybe_from    = NEVER;
+  longint       core_maybe_until   = -1;
+  int           first_count [2]    = '{0, 0};
+
+  result_t      result_queue [2][$];
+  result_t      ended_queue [2][$];
+  int           result_beat [2]    = '{0, 0};
+  int           result_errors [2]  = '{0, 0};
+  longint       result_last_cycle [2] = '{0, 0};
+  int           decoded_checked [2] = '{0, 0};
+
+  bit           axi_lock [2]       = '{1'b0, 1'b0};
+  bit           axi_protocol_off   = 1'b1;
+  int           reads_open [2]     = '{0, 0};
+  int           writes_open [2]    = '{0, 0};
+  logic [31:0]  control_model [2]  = '{CONTROL_RESET, CONTROL_RESET};
+  int           count_ended [2]    = '{0, 0};
+  int           count_success [2]  = '{0, 0};
+  bit           auto_check         = 1'b1;
+  bit           checker_busy [2]   = '{1'b0, 1'b0};
+  bit           busy_must [2]      = '{1'b0, 1'b0};
+
+  // ==========================================================================
+  // Reporting, clocks and counters
+  // ==========================================================================
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    repeat (8) @(posedge clk);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk     = 1'b0;
+    axi_clk = 1'b0;
+    #(period_ns / 2);
+    forever begin
+      axi_clk = ~axi_clk;
+      clk     = 1'b1;
+      #(period_ns / 2);
+      clk     = 1'b0;
+      #(period_ns / 2);
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge axi_clk)
+    axi_cycle <= axi_cycle + 1;
+
+  always @(posedge clk)
+    if (cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running", test));
+      $finish;
+    end
+
+  // Same sampling rule as the block's testbench: ports are read at the falling edge before the rising edge
+  // that samples them, and tasks change inputs a quarter period after that edge.
+  function automatic sample_t port_sample();
+    sample_t sample;
+    sample.edge_number    = cycle;
+    sample.axi_edge       = axi_cycle;
+    sample.llr_out_valid  = llr_out_valid;
+    sample.data_out_valid = data_out_valid;
+    for (int p = 0; p < 2; p++) begin
+      sample.awready[p]     = awready[p];
+      sample.bvalid[p]      = bvalid[p];
+      sample.arready[p]     = arready[p];
+      sample.rvalid[p]      = rvalid[p];
+      sample.rdata[p]       = rdata[p];
+      sample.status_busy[p] = busy[p];
+      sample.status_irq[p]  = irq[p];
+    end
+    return sample;
+  endfunction
+
+  task automatic clk_tick();
+    @(negedge clk);
+    now = port_sample();
+    @(posedge clk);
+    #(period_ns / 4);
+  endtask
+
+  task automatic axi_tick();
+    do
+      @(negedge clk);
+    while (cycle[0]);
+    now = port_sample();
+    @(posedge clk);
+    #(period_ns / 4);
+  endtask
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+
+  function automatic bit file_exists(input string name);
+    int handle;
+    handle = $fopen(name, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_vectors();
+    string name;
+    for (int n = 0; n <= CODEWORDS_MAX; n++)
+      summary[n] = '0;
+    name = {cases_directory, "/cases.hex"};
+    if (!file_exists(name)) begin
+      fail({"missing vector file ", name});
+      return;
+    end
+    $readmemh(name, summary);
+    while (codewords < CODEWORDS_MAX && summary[codewords] != '1)
+      codewords++;
+    if (codewords == 0 || codewords == CODEWORDS_MAX) begin
+      fail("cases.hex holds no terminated list of codewords");
+      codewords = 0;
+      return;
+    end
+    for (int n = 0; n < codewords; n++) begin
+      name = $sformatf("%s/cw_%03d_llr.hex", cases_directory, n);
+      if (!file_exists(name))
+        fail({"missing vector file ", name});
+      else
+        $readmemh(name, llr_memory, n * LLR_BEATS, n * LLR_BEATS + LLR_BEATS - 1);
+      name = $sformatf("%s/cw_%03d_result.hex", cases_directory, n);
+      if (!file_exists(name))
+        fail({"missing vector file ", name});
+      else
+        $readmemh(name, result_memory, n * RESULT_BEATS, n * RESULT_BEATS + RESULT_BEATS - 1);
+    end
+  endtask
+
+  function automatic int find_codeword(input int case_number, input int nth);
+    int seen;
+    seen = 0;
+    for (int n = 0; n < codewords; n++)
+      if (summary[n][127:120] == 8'(case_number)) begin
+        if (seen == nth)
+          return n;
+        seen++;
+      end
+    fail($sformatf("tests/cases holds no codeword %0d of case %0d", nth, case_number));
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // Chain drivers and monitors
+  // ==========================================================================
+
+  // Each copy's queue gets a slot in turn, and free slots carry beats of channels 8 to 15.
+  always @(posedge clk) begin
+    llr_slot_t slot;
+    int        first;
+    slot  = '{1'b0, 6'($urandom), {$urandom, $urandom, $urandom, $urandom}};
+    first = int'(cycle[0]);
+    if (cycle >= llr_hold_until)
+      for (int k = 0; k < 2; k++)
+        if (!slot.valid && llr_queue[first ^ k].size() != 0)
+          slot = llr_queue[first ^ k].pop_front();
+    if (!slot.valid && $urandom_range(99) < llr_other_percent)
+      slot = '{1'b1, {2'($urandom), 1'b1, 3'($urandom)}, {$urandom, $urandom, $urandom, $urandom}};
+    llr_in_valid <= slot.valid;
+    llr_in_tag   <= slot.tag;
+    llr_in_data  <= slot.data;
+  end
+
+  always @(posedge clk) begin
+    data_in_valid <= $urandom_range(99) < data_other_percent;
+    data_in_tag   <= 7'($urandom);
+    data_in_data  <= {$urandom, $urandom};
+  end
+
+  function automatic bit core_maybe(input longint sampled);
+    return sampled >= core_maybe_from && sampled <= core_maybe_until;
+  endfunction
+
+  function automatic void check_result_beat();
+    int          copy;
+    result_t     expected;
+    logic [6:0]  tag;
+    logic [63:0] data;
+    copy = int'(data_out_tag[2]);
+    if (data_out_tag[3] || result_queue[copy].size() == 0) begin
+      fail($sformatf("unexpected beat at data_out, tag %h data %h", data_out_tag, data_out_data));
+      return;
+    end
+    expected = result_queue[copy][0];
+    tag      = {expected.fail, result_beat[copy] == RESULT_BEATS - 1, result_beat[copy] == 0, expected.channel};
+    data     = result_memory[expected.codeword * RESULT_BEATS + result_beat[copy]];
+    if (data_out_tag != tag || data_out_data != data) begin
+      if (result_errors[copy] == 0)
+        $display("copy %0d beat %0d: tag %h data %h, expected tag %h data %h", copy, result_beat[copy],
+                 data_out_tag, data_out_data, tag, data);
+      result_errors[copy]++;
+    end
+    result_beat[copy]++;
+    if (result_beat[copy] == RESULT_BEATS) begin
+      if (result_errors[copy] != 0)
+        fail($sformatf("copy %0d codeword %0d: %0d of 256 result beats differ", copy, expected.codeword,
+                       result_errors[copy]));
+      void'(result_queue[copy].pop_front());
+      result_beat[copy]       = 0;
+      result_errors[copy]     = 0;
+      result_last_cycle[copy] = cycle;
+      ended_queue[copy].push_back(expected);
+      busy_must[copy]         = 1'b0;
+    end
+  endfunction
+
+  always @(negedge clk)
+    if (monitors_on) begin
+      seen_t seen;
+
+      // LLR chain: channels 8 to 15 pass both copies
+      if (llr_in_valid) begin
+        if (llr_in_tag[3])
+          llr_expect.push_back('{cycle, core_maybe(cycle), {1'b0, llr_in_tag}, llr_in_data});
+        else if (llr_in_tag[4])
+          first_count[llr_in_tag[2]]++;
+      end
+      while (llr_expect.size() != 0 && llr_expect[0].cycle + PAIR_LATENCY < cycle) begin
+        seen = llr_expect.pop_front();
+        if (!seen.maybe)
+          fail($sformatf("LLR beat of cycle %0d, tag %h, not passed on", seen.cycle, seen.tag));
+      end
+      if (llr_out_valid) begin
+        if (llr_expect.size() == 0 || llr_expect[0].cycle + PAIR_LATENCY != cycle)
+          fail($sformatf("unexpected LLR beat at llr_out, tag %h", llr_out_tag));
+        else begin
+          seen = llr_expect.pop_front();
+          if ({1'b0, llr_out_tag} != seen.tag || llr_out_data != seen.data)
+            fail($sformatf("LLR beat of cycle %0d changed", seen.cycle));
+        end
+      end
+
+      // data chain: every beat from the west passes both copies, others are results
+      if (data_in_valid)
+        data_expect.push_back('{cycle, core_maybe(cycle), data_in_tag, {64'h0, data_in_data}});
+      while (data_expect.size() != 0 && data_expect[0].cycle + PAIR_LATENCY < cycle) begin
+        seen = data_expect.pop_front();
+        if (!seen.maybe)
+          fail($sformatf("data beat of cycle %0d, tag %h, not passed on", seen.cycle, seen.tag));
+      end
+      if (data_out_valid) begin
+        if (data_expect.size() != 0 && data_expect[0].cycle + PAIR_LATENCY == cycle) begin
+          seen = data_expect.pop_front();
+          if (data_out_tag != seen.tag || data_out_data != seen.data[63:0])
+            fail($sformatf("data beat of cycle %0d changed", seen.cycle));
+        end
+        else
+          check_result_beat();
+      end
+    end
+
+  // ==========================================================================
+  // Status and AXI4-Lite monitors
+  // ==========================================================================
+
+  always @(negedge clk)
+    if (monitors_on && !cycle[0]) begin
+      for (int p = 0; p < 2; p++) begin
+        if (busy_must[p] && busy[p] !== 1'b1)
+          fail($sformatf("status%0d_busy is 0 while the copy holds a codeword", p));
+        if (!control_model[p][8] && irq[p] !== 1'b0)
+          fail($sformatf("status%0d_irq is 1 with irq_enable 0", p));
+        if (!axi_protocol_off) begin
+          if (awready[p] !== wready[p])
+            fail($sformatf("s%0d: awready and wready differ", p));
+          if (awready[p] && !(awvalid[p] && wvalid[p]))
+            fail($sformatf("s%0d: awready without both valids", p));
+          if (awready[p] && (bvalid[p] || writes_open[p] != 0))
+            fail($sformatf("s%0d: write accepted while a response is pending", p));
+          if (bvalid[p] && writes_open[p] == 0)
+            fail($sformatf("s%0d: write response without a write", p));
+          if (rvalid[p] && reads_open[p] == 0)
+            fail($sformatf("s%0d: read response without a read", p));
+          if ((bvalid[p] && bresp[p] != 2'b00) || (rvalid[p] && rresp[p] != 2'b00))
+            fail($sformatf("s%0d: response not OKAY", p));
+          writes_open[p] = writes_open[p] + int'(awvalid[p] && awready[p]) - int'(bvalid[p] && bready[p]);
+          reads_open[p]  = reads_open[p] + int'(arvalid[p] && arready[p]) - int'(rvalid[p] && rready[p]);
+          if (reads_open[p] > 1)
+            fail($sformatf("s%0d: second read accepted", p));
+        end
+        else begin
+          writes_open[p] = 0;
+          reads_open[p]  = 0;
+        end
+      end
+    end
+
+  // ==========================================================================
+  // AXI4-Lite masters
+  // ==========================================================================
+
+  task automatic axi_write(input int p, input logic [11:0] address, input logic [31:0] value);
+    int waited;
+    while (axi_lock[p])
+      axi_tick();
+    axi_lock[p] = 1'b1;
+    axi_tick();
+    awvalid[p] = 1'b1;
+    awaddr[p]  = address;
+    wvalid[p]  = 1'b1;
+    wdata[p]   = value;
+    wstrb[p]   = 4'hF;
+    waited     = 0;
+    do begin
+      axi_tick();
+      waited++;
+    end while (!now.awready[p] && waited < AXI_WAIT);
+    awvalid[p] = 1'b0;
+    wvalid[p]  = 1'b0;
+    if (!now.awready[p])
+      fail($sformatf("s%0d: write to %h not accepted", p, address));
+    else begin
+      if (address == ADDR_CONTROL)
+        control_model[p] = value & 32'h13F;
+      waited = 0;
+      do begin
+        axi_tick();
+        waited++;
+      end while (!now.bvalid[p] && waited < AXI_WAIT);
+      if (!now.bvalid[p])
+        fail($sformatf("s%0d: write to %h got no response", p, address));
+    end
+    axi_lock[p] = 1'b0;
+  endtask
+
+  task automatic axi_read(input int p, input logic [11:0] address, output logic [31:0] value);
+    int waited;
+    value = '0;
+    while (axi_lock[p])
+      axi_tick();
+    axi_lock[p] = 1'b1;
+    axi_tick();
+    arvalid[p] = 1'b1;
+    araddr[p]  = address;
+    waited     = 0;
+    do begin
+      axi_tick();
+      waited++;
+    end while (!now.arready[p] && waited < AXI_WAIT);
+    arvalid[p] = 1'b0;
+    if (!now.arready[p])
+      fail($sformatf("s%0d: read of %h not accepted", p, address));
+    else begin
+      waited = 0;
+      do begin
+        axi_tick();
+        waited++;
+      end while (!now.rvalid[p] && waited < AXI_WAIT);
+      if (!now.rvalid[p])
+        fail($sformatf("s%0d: read of %h got no response", p, address));
+      value = now.rdata[p];
+    end
+    axi_lock[p] = 1'b0;
+  endtask
+
+  task automatic axi_expect(input int p, input logic [11:0] address, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] value;
+    axi_read(p, address, value);
+    if (value != expected)
+      fail($sformatf("s%0d %s: register %h reads %h, expected %h", p, what, address, value, expected));
+  endtask
+
+  // ==========================================================================
+  // Codewords and register checks
+  // ==========================================================================
+
+  task automatic check_ended(input int p, input result_t ended);
+    logic [31:0] value;
+    int          polls;
+    int          n;
+    n     = ended.codeword;
+    polls = 0;
+    do begin
+      axi_read(p, ADDR_EVENTS, value);
+      polls++;
+    end while (!value[0] && polls < EVENT_POLLS);
+    if (!value[0])
+      fail($sformatf("s%0d: EVENTS.done not set after codeword %0d", p, n));
+    count_ended[p]++;
+    if (!ended.fail)
+      count_success[p]++;
+    axi_expect(p, ADDR_RESULT, {12'h0, ended.channel, 6'h0, 1'b0, !ended.fail, 2'h0, 6'(summary[n][95:88])},
+               "RESULT");
+    axi_expect(p, ADDR_PERF_ITER, 32'(summary[n][63:48]), "PERF_ITER");
+    axi_expect(p, ADDR_PERF_TURN, {summary[n][47:32], 10'h0, 6'(summary[n][71:64])}, "PERF_TURN");
+    axi_expect(p, ADDR_COUNT, {16'(count_success[p]), 16'(count_ended[p])}, "COUNT");
+    axi_write(p, ADDR_EVENTS, EVENT_DONE | EVENT_FAILED);
+    decoded_checked[p]++;
+  endtask
+
+  task automatic register_checker(input int p);
+    result_t ended;
+    forever begin
+      wait (ended_queue[p].size() != 0);
+      ended           = ended_queue[p].pop_front();
+      checker_busy[p] = 1'b1;
+      if (auto_check)
+        check_ended(p, ended);
+      checker_busy[p] = 1'b0;
+    end
+  endtask
+
+  task automatic expect_busy(input int p, input int before);
+    wait (first_count[p] > before);
+    repeat (4) axi_tick();
+    if (now.status_busy[p] !== 1'b1)
+      fail($sformatf("status%0d_busy not 1 after a first beat", p));
+    if (result_queue[p].size() != 0)
+      busy_must[p] = 1'b1;
+  endtask
+
+  // Codeword n for copy p, on a channel of that copy.
+  task automatic send(input int p, input int n, input logic [1:0] channel);
+    int before;
+    if (n < 0)
+      return;
+    if (control_model[p][5:0] != summary[n][101:96])
+      axi_write(p, ADDR_CONTROL, (control_model[p] & ~32'h3F) | 32'(summary[n][101:96]));
+    before = first_count[p];
+    result_queue[p].push_back('{n, {1'b0, 1'(p), channel}, summary[n][87:80] == 0});
+    for (int beat = 0; beat < LLR_BEATS; beat++)
+      llr_queue[p].push_back('{1'b1, {beat == LLR_BEATS - 1, beat == 0, 1'b0, 1'(p), channel},
+                               llr_memory[n * LLR_BEATS + beat]});
+    fork
+      expect_busy(p, before);
+    join_none
+  endtask
+
+  task automatic wait_idle(input int p);
+    int waited;
+    wait (result_queue[p].size() == 0 && llr_queue[p].size() == 0);
+    waited = 0;
+    do begin
+      axi_tick();
+      waited++;
+    end while (now.status_busy[p] !== 1'b0 && waited < 8);
+    if (now.status_busy[p] !== 1'b0)
+      fail($sformatf("status%0d_busy stays 1 after the last result beat", p));
+  endtask
+
+  task automatic wait_checked();
+    wait (ended_queue[0].size() == 0 && ended_queue[1].size() == 0 && !checker_busy[0] && !checker_busy[1]);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Both ports share the resets; the windows are those of the block's interface specification, counted
+  // from the first clk or axi_clk edge after a port change.
+  task automatic reset_pulse(input bit core, input bit axi, input int cycles);
+    longint asserted;
+    longint asserted_axi;
+    longint released;
+    longint released_axi;
+    released = -1;
+    if (axi) begin
+      wait (!axi_lock[0] && !axi_lock[1]);
+      axi_lock[0] = 1'b1;
+      axi_lock[1] = 1'b1;
+    end
+    @(posedge clk);
+    #(period_ns / 4);
+    asserted     = cycle;
+    asserted_axi = axi_cycle;
+    if (core) begin
+      rst_n            = 1'b0;
+      core_maybe_from  = asserted;
+      core_maybe_until = NEVER;
+      for (int p = 0; p < 2; p++) begin
+        result_queue[p].delete();
+        result_beat[p]   = 0;
+        result_errors[p] = 0;
+        llr_queue[p].delete();
+        busy_must[p]     = 1'b0;
+      end
+    end
+    if (axi) begin
+      axi_rst_n        = 1'b0;
+      axi_protocol_off = 1'b1;
+      busy_must[0]     = 1'b0;
+      busy_must[1]     = 1'b0;
+    end
+
+    forever begin
+      clk_tick();
+      if (core && now.edge_number >= asserted + 3 && (released < 0 || now.edge_number <= released + 4))
+        if (now.llr_out_valid || now.data_out_valid)
+          fail("chain output valid while the cores are in reset");
+      if (!now.edge_number[0] && now.axi_edge >= asserted_axi + 3 &&
+          (released < 0 || now.axi_edge <= released_axi + 1))
+        for (int p = 0; p < 2; p++) begin
+          if (now.status_busy[p] !== 1'b1)
+            fail($sformatf("status%0d_busy 0 in reset", p));
+          if (axi && (now.awready[p] || now.arready[p] || now.bvalid[p] || now.rvalid[p] || now.status_irq[p]))
+            fail($sformatf("s%0d: ready, response or irq while the AXI domain is in reset", p));
+        end
+      if (released < 0 && now.edge_number == asserted + cycles - 1) begin
+        released     = cycle;
+        released_axi = axi_cycle;
+        if (core) begin
+          rst_n            = 1'b1;
+          core_maybe_until = released + 1;
+          llr_hold_until   = released + 1;
+        end
+        if (axi) begin
+          axi_rst_n        = 1'b1;
+          control_model[0] = CONTROL_RESET;
+          control_model[1] = CONTROL_RESET;
+          count_ended      = '{0, 0};
+          count_success    = '{0, 0};
+        end
+      end
+      if (released >= 0 && now.edge_number >= released + 4)
+        break;
+    end
+
+    if (axi) begin
+      axi_protocol_off = 1'b0;
+      axi_lock[0]      = 1'b0;
+      axi_lock[1]      = 1'b0;
+    end
+  endtask
+
+  task automatic initial_reset();
+    rst_n          = 1'b0;
+    axi_rst_n      = 1'b0;
+    llr_in_valid   = 1'b0;
+    llr_in_tag     = '0;
+    llr_in_data    = '0;
+    data_in_valid  = 1'b0;
+    data_in_tag    = '0;
+    data_in_data   = '0;
+    scan_en        = 1'b0;
+    test_mode      = 1'b0;
+    scan_in        = '0;
+    for (int p = 0; p < 2; p++) begin
+      awvalid[p] = 1'b0;
+      awaddr[p]  = '0;
+      wvalid[p]  = 1'b0;
+      wdata[p]   = '0;
+      wstrb[p]   = '0;
+      bready[p]  = 1'b1;
+      arvalid[p] = 1'b0;
+      araddr[p]  = '0;
+      rready[p]  = 1'b1;
+    end
+    repeat (CORE_RESET_MIN + 1) @(posedge clk);
+    #(period_ns / 4);
+    rst_n     = 1'b1;
+    axi_rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    #(period_ns / 4);
+    monitors_on      = 1'b1;
+    axi_protocol_off = 1'b0;
+    repeat (8) axi_tick();
+    for (int p = 0; p < 2; p++)
+      if (now.status_busy[p] !== 1'b0)
+        fail($sformatf("status%0d_busy not 0 after reset", p));
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Both copies decode their own channels back to back while channels 8 to 15 pass through.
+  task automatic test_workload();
+    llr_other_percent  = 20;
+    data_other_percent = 20;
+    initial_reset();
+    for (int i = 0; i < 2; i++) begin
+      fork
+        begin
+          wait_idle(0);
+          send(0, find_codeword(CASE_CLEAN, 2 * i), 2'(i + 1));
+        end
+        begin
+          wait_idle(1);
+          send(1, find_codeword(CASE_CLEAN, 2 * i + 1), 2'(3 - i));
+        end
+      join
+    end
+    wait_idle(0);
+    wait_idle(1);
+    wait_checked();
+    if (decoded_checked[0] != 2 || decoded_checked[1] != 2)
+      fail($sformatf("codewords checked: %0d and %0d of 2", decoded_checked[0], decoded_checked[1]));
+  endtask
+
+  // An AXI-only reset while both copies decode: both finish with their latched caps, and both register
+  // files record the codewords that end after the reset.
+  task automatic test_reset_axi();
+    llr_other_percent  = 30;
+    data_other_percent = 30;
+    initial_reset();
+    send(0, find_codeword(CASE_FAIL, 0), 2'd0);
+    send(1, find_codeword(CASE_HARD, 0), 2'd2);
+    wait (llr_queue[0].size() == 0 && llr_queue[1].size() == 0);
+    repeat (1500) @(posedge clk);
+    reset_pulse(1'b0, 1'b1, AXI_RESET_MIN);
+    for (int p = 0; p < 2; p++) begin
+      axi_expect(p, ADDR_ID,      ID_VALUE,      "ID after an AXI reset");
+      axi_expect(p, ADDR_CONTROL, CONTROL_RESET, "CONTROL after an AXI reset");
+      axi_expect(p, ADDR_COUNT,   32'h0,         "COUNT after an AXI reset");
+      axi_expect(p, ADDR_STATUS,  32'h1,         "STATUS after an AXI reset while decoding");
+    end
+    wait_idle(0);
+    wait_idle(1);
+    wait_checked();
+    if (decoded_checked[0] != 1 || decoded_checked[1] != 1)
+      fail($sformatf("codewords checked: %0d and %0d of 1", decoded_checked[0], decoded_checked[1]));
+  endtask
+
+  // A core reset while both copies decode, then new codewords from the first cycle after it.
+  task automatic test_reset_core();
+    llr_other_percent  = 30;
+    data_other_percent = 30;
+    initial_reset();
+    send(0, find_codeword(CASE_CLEAN, 0), 2'd3);
+    send(1, find_codeword(CASE_CLEAN, 1), 2'd1);
+    wait (llr_queue[0].size() == 0 && llr_queue[1].size() == 0);
+    repeat (2000) @(posedge clk);
+    fork
+      reset_pulse(1'b1, 1'b0, CORE_RESET_MIN);
+      begin
+        wait (rst_n == 1'b0);
+        wait (rst_n == 1'b1);
+        send(0, find_codeword(CASE_CLEAN, 2), 2'd1);
+        send(1, find_codeword(CASE_CLEAN, 3), 2'd0);
+      end
+    join
+    wait_idle(0);
+    wait_idle(1);
+    wait_checked();
+    if (decoded_checked[0] != 1 || decoded_checked[1] != 1)
+      fail($sformatf("codewords checked: %0d and %0d of 1", decoded_checked[0], decoded_checked[1]));
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("cases=%s", cases_directory));
+    load_vectors();
+    if (codewords == 0)
+      finish_run();
+    fork
+      register_checker(0);
+      register_checker(1);
+    join_none
+    case (test)
+      "workload":   begin watchdog_cycles = 60000; test_workload();   end
+      "reset_axi":  begin watchdog_cycles = 60000; test_reset_axi();  end
+      "reset_core": begin watchdog_cycles = 60000; test_reset_core(); end
+      default:      fail($sformatf("unknown test '%s'", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
