@@ -316,9 +316,8 @@ module gldpc_dec_tb;
 
   // Ports are read half a clk period before the rising edge that samples them, and tasks change inputs a
   // quarter period after it, because Verilator lets a flop see a task's assignment made at the same edge,
-  // even a nonblocking one. At a falling edge,
-  // cycle and axi_cycle hold the numbers of the next clk and axi_clk rising edges; axi_clk rises at the
-  // even clk edges.
+  // even a nonblocking one. At a falling edge, cycle and axi_cycle hold the numbers of the next clk and
+  // axi_clk rising edges. axi_clk rises at the even clk edges.
   function automatic sample_t port_sample();
     return '{cycle, axi_cycle, llr_out_valid, data_out_valid, s_axil_awready, s_axil_wready, s_axil_bvalid,
              s_axil_arready, s_axil_rvalid, s_axil_rdata, status_busy, status_irq};
@@ -461,7 +460,7 @@ module gldpc_dec_tb;
 
   function automatic llr_slot_t gap_slot();
     llr_slot_t slot;
-    slot       = '0;
+    slot = '0;
     return slot;
   endfunction
 
@@ -874,8 +873,7 @@ module gldpc_dec_tb;
   // Codeword flow
   // ==========================================================================
 
-  // axi_clk rises at the even clk edges. Returns at the count-th axi_clk edge after clk edge 'after', and
-  // fails when that edge has already passed.
+  // Returns at the count-th axi_clk edge after clk edge 'after', and fails when that edge has passed.
   task automatic wait_axi_edges_after(input longint after, input int count);
     longint target;
     target = after + 1 + ((after + 1) % 2) + 2 * (count - 1);
@@ -1331,7 +1329,6 @@ module gldpc_dec_tb;
   // Own beats interleaved with other instances' beats on the LLR chain, and a data chain that is full for
   // long stretches, so result beats wait for empty slots.
   task automatic test_chain();
-    longint start;
     instance_number    = 2'd0;
     initial_reset();
 
@@ -1348,7 +1345,6 @@ module gldpc_dec_tb;
       llr_other_percent = 70;
       wait_idle();
       decode(find_codeword(CASE_CLEAN, 3 * i));
-      start = cycle;
       fork
         begin
           while (result_queue.size() != 0) begin
@@ -1842,11 +1838,11 @@ module gldpc_dec_tb;
     wait_idle();
     wait_checked();
 
-    // mid-load, phase 1, released in phase 0, a write of cap 7 held through it
+    // mid-load, phase 1, a write of cap 7 held through it
     n = find_codeword(CASE_HARD, 0);
     decode(n);
     wait_own_beats(150);
-    reset_pulse(1'b0, 1'b1, 1, 0, AXI_RESET_MIN + 1, 1'b0, 1'b1, -1, -1);
+    reset_pulse(1'b0, 1'b1, 1, 0, AXI_RESET_MIN, 1'b0, 1'b1, -1, -1);
     axi_expect(ADDR_CONTROL, 32'h0000_0107, 32'hFFFF_FFFF, "CONTROL written in the first cycle after an AXI reset");
     wait_idle();
     wait_checked();

@@ -214,6 +214,8 @@ module gldpc_pair_tb;
   longint       core_maybe_from    = NEVER;
   longint       core_maybe_until   = -1;
   int           first_count [2]    = '{0, 0};
+  int           llr_passed         = 0;
+  int           data_passed        = 0;
 
   result_t      result_queue [2][$];
   result_t      ended_queue [2][$];
@@ -461,6 +463,7 @@ module gldpc_pair_tb;
           seen = llr_expect.pop_front();
           if ({1'b0, llr_out_tag} != seen.tag || llr_out_data != seen.data)
             fail($sformatf("LLR beat of cycle %0d changed", seen.cycle));
+          llr_passed++;
         end
       end
 
@@ -477,6 +480,7 @@ module gldpc_pair_tb;
           seen = data_expect.pop_front();
           if (data_out_tag != seen.tag || data_out_data != seen.data[63:0])
             fail($sformatf("data beat of cycle %0d changed", seen.cycle));
+          data_passed++;
         end
         else
           check_result_beat();
@@ -635,8 +639,8 @@ module gldpc_pair_tb;
     end
   endtask
 
-  task automatic expect_busy(input int p, input int before);
-    wait (first_count[p] > before);
+  task automatic expect_busy(input int p, input int earlier_firsts);
+    wait (first_count[p] > earlier_firsts);
     repeat (4) axi_tick();
     if (now.status_busy[p] !== 1'b1)
       fail($sformatf("status%0d_busy not 1 after a first beat", p));
@@ -646,18 +650,18 @@ module gldpc_pair_tb;
 
   // Codeword n for copy p, on a channel of that copy.
   task automatic send(input int p, input int n, input logic [1:0] channel);
-    int before;
+    int earlier_firsts;
     if (n < 0)
       return;
     if (control_model[p][5:0] != summary[n][101:96])
       axi_write(p, ADDR_CONTROL, (control_model[p] & ~32'h3F) | 32'(summary[n][101:96]));
-    before = first_count[p];
+    earlier_firsts = first_count[p];
     result_queue[p].push_back('{n, {1'b0, 1'(p), channel}, summary[n][87:80] == 0});
     for (int beat = 0; beat < LLR_BEATS; beat++)
       llr_queue[p].push_back('{1'b1, {beat == LLR_BEATS - 1, beat == 0, 1'b0, 1'(p), channel},
                                llr_memory[n * LLR_BEATS + beat]});
     fork
-      expect_busy(p, before);
+      expect_busy(p, earlier_firsts);
     join_none
   endtask
 
@@ -700,8 +704,16 @@ module gldpc_pair_tb;
     asserted_axi = axi_cycle;
     if (core) begin
       rst_n            = 1'b0;
-      core_maybe_from  = asserted;
+      core_maybe_from  = asserted - 3;
       core_maybe_until = NEVER;
+
+      // Beats still in the western copy's stages are lost in the eastern one.
+      foreach (llr_expect[i])
+        if (llr_expect[i].cycle >= core_maybe_from)
+          llr_expect[i].maybe = 1'b1;
+      foreach (data_expect[i])
+        if (data_expect[i].cycle >= core_maybe_from)
+          data_expect[i].maybe = 1'b1;
       for (int p = 0; p < 2; p++) begin
         result_queue[p].delete();
         result_beat[p]   = 0;
@@ -782,11 +794,13 @@ module gldpc_pair_tb;
     end
     repeat (CORE_RESET_MIN + 1) @(posedge clk);
     #(period_ns / 4);
-    rst_n     = 1'b1;
-    axi_rst_n = 1'b1;
+    rst_n            = 1'b1;
+    axi_rst_n        = 1'b1;
+    core_maybe_from  = 0;
+    core_maybe_until = cycle + 1;
+    monitors_on      = 1'b1;
     repeat (4) @(posedge clk);
     #(period_ns / 4);
-    monitors_on      = 1'b1;
     axi_protocol_off = 1'b0;
     repeat (8) axi_tick();
     for (int p = 0; p < 2; p++)
@@ -891,6 +905,9 @@ module gldpc_pair_tb;
       "reset_core": begin watchdog_cycles = 60000; test_reset_core(); end
       default:      fail($sformatf("unknown test '%s'", test));
     endcase
+    $display("pair: %0d LLR and %0d data beats passed both copies", llr_passed, data_passed);
+    if (llr_passed == 0 || data_passed == 0)
+      fail("no beat passed both copies");
     finish_run();
   end
 

@@ -1,0 +1,28 @@
+# ------------------------------------------------------------------------------
+# gldpc_pair.toml : sign-off configuration of the two-instance top
+# ------------------------------------------------------------------------------
+include = "signoff/gldpc_pair.limits.toml"
+design  = "designs/gldpc_pair.json"
+
+[files]
+synth = "build/flow/gldpc_pair/synth.v"
+odb   = "build/flow/gldpc_pair/final.odb"
+gds   = "build/flow/gldpc_pair/final.gds"
+
+[[macro]]
+name = "gldpc_dec"
+lef  = "build/views/gldpc_dec.lef"
+gds  = "build/flow/gldpc_dec/final.gds"
+lib  = { slow = "build/views/gldpc_dec_ss.lib", typical = "build/views/gldpc_dec_tt.lib", fast = "build/views/gldpc_dec_ff.lib" }
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
