@@ -31,8 +31,8 @@ module gldpc_bank_port (
   // Input registers
   // --------------------------------------------------------------------------
 
-  // Loading, decoding and unloading never overlap; decoder writes win over
-  // decoder reads because the hazard unit stalls a read that meets a write.
+  // Loading, decoding and unloading never overlap. A decoder write wins over a
+  // decoder read of the same bank, which the hazard unit stalls and retries.
   always_ff @(posedge clk) begin
     if (rst) begin
       mem_ce <= 1'b0;

@@ -220,9 +220,9 @@ module gldpc_dec #(
   logic [1:0]        read_distance;
   logic [6:0]        read_previous;
   logic [1:0]        read_bank;
-  logic              read_last;
-  logic [3:0]        read_layer;
-  logic              read_writes;
+  logic              stream_start;
+  logic [3:0]        stream_start_layer;
+  logic              stream_start_writes;
   logic              read_issue;
   logic              read_forward;
   logic              hazard_stall;
@@ -230,7 +230,7 @@ module gldpc_dec #(
   logic [1:0]        stream_valid;
   logic [1:0][3:0]   stream_layer;
   logic [1:0]        stream_writes;
-  logic [1:0][8:0]   stream_rotate;
+  logic [1:0][7:0]   stream_offset;
 
   logic [7:0]        post_read_address;
   logic              post_write;
@@ -276,82 +276,82 @@ module gldpc_dec #(
   logic [7:0]        list_write_address;
 
   gldpc_sequencer u_seq (
-    .clk                (clk),
-    .rst                (rst),
-    .start              (load_done),
-    .iteration_limit    (channel_iter_max),
-    .finished           (finished),
-    .success            (success),
-    .iterations         (iterations),
-    .longest_iteration  (longest_iteration),
-    .longest_turnaround (longest_turnaround),
-    .stall_cycles       (stall_cycles),
-    .read_request       (read_request),
-    .read_distance      (read_distance),
-    .read_previous      (read_previous),
-    .read_bank          (read_bank),
-    .read_last          (read_last),
-    .read_layer         (read_layer),
-    .read_writes        (read_writes),
-    .read_issue         (read_issue),
-    .read_forward       (read_forward),
-    .hazard_stall       (hazard_stall),
-    .bank_stall         (bank_stall),
-    .stream_valid       (stream_valid),
-    .stream_layer       (stream_layer),
-    .stream_writes      (stream_writes),
-    .stream_rotate      (stream_rotate),
-    .post_read_address  (post_read_address),
-    .post_write         (post_write),
-    .post_write_bank    (post_write_bank),
-    .post_write_address (post_write_address),
-    .forward_valid      (forward_valid),
-    .forward_bank       (forward_bank),
-    .select_bank        (select_bank),
-    .read_shift         (read_shift),
-    .write_shift        (write_shift),
-    .rd_valid           (rd_valid),
-    .rd_first           (rd_first),
-    .rd_last            (rd_last),
-    .rd_pos             (rd_pos),
-    .wb_valid           (wb_valid),
-    .wb_first           (wb_first),
-    .wb_pos             (wb_pos),
-    .list_load          (list_load),
-    .list_zero          (list_zero),
-    .ev_done            (ev_done[0]),
-    .psyn_zero          (psyn_zero),
-    .prior_read         (prior_read),
-    .prior_read_bank    (prior_read_bank),
-    .prior_read_address (prior_read_address),
-    .prior_load         (prior_load),
-    .prior_half         (prior_half),
-    .sign_read          (sign_read),
-    .sign_read_bank     (sign_read_bank),
-    .sign_read_address  (sign_read_address),
-    .sign_select        (sign_select),
-    .sign_write         (sign_write),
-    .sign_write_slot    (sign_write_slot),
-    .sign_write_bank    (sign_write_bank),
-    .sign_write_address (sign_write_address),
-    .list_read          (list_read),
-    .list_read_address  (list_read_address),
-    .list_select        (list_select),
-    .list_write         (list_write),
-    .list_write_address (list_write_address)
+    .clk                 (clk),
+    .rst                 (rst),
+    .start               (load_done),
+    .iteration_limit     (channel_iter_max),
+    .finished            (finished),
+    .success             (success),
+    .iterations          (iterations),
+    .longest_iteration   (longest_iteration),
+    .longest_turnaround  (longest_turnaround),
+    .stall_cycles        (stall_cycles),
+    .read_request        (read_request),
+    .read_distance       (read_distance),
+    .read_previous       (read_previous),
+    .read_bank           (read_bank),
+    .stream_start        (stream_start),
+    .stream_start_layer  (stream_start_layer),
+    .stream_start_writes (stream_start_writes),
+    .read_issue          (read_issue),
+    .read_forward        (read_forward),
+    .hazard_stall        (hazard_stall),
+    .bank_stall          (bank_stall),
+    .stream_valid        (stream_valid),
+    .stream_layer        (stream_layer),
+    .stream_writes       (stream_writes),
+    .stream_offset       (stream_offset),
+    .post_read_address   (post_read_address),
+    .post_write          (post_write),
+    .post_write_bank     (post_write_bank),
+    .post_write_address  (post_write_address),
+    .forward_valid       (forward_valid),
+    .forward_bank        (forward_bank),
+    .select_bank         (select_bank),
+    .read_shift          (read_shift),
+    .write_shift         (write_shift),
+    .rd_valid            (rd_valid),
+    .rd_first            (rd_first),
+    .rd_last             (rd_last),
+    .rd_pos              (rd_pos),
+    .wb_valid            (wb_valid),
+    .wb_first            (wb_first),
+    .wb_pos              (wb_pos),
+    .list_load           (list_load),
+    .list_zero           (list_zero),
+    .ev_done             (ev_done[0]),
+    .psyn_zero           (psyn_zero),
+    .prior_read          (prior_read),
+    .prior_read_bank     (prior_read_bank),
+    .prior_read_address  (prior_read_address),
+    .prior_load          (prior_load),
+    .prior_half          (prior_half),
+    .sign_read           (sign_read),
+    .sign_read_bank      (sign_read_bank),
+    .sign_read_address   (sign_read_address),
+    .sign_select         (sign_select),
+    .sign_write          (sign_write),
+    .sign_write_slot     (sign_write_slot),
+    .sign_write_bank     (sign_write_bank),
+    .sign_write_address  (sign_write_address),
+    .list_read           (list_read),
+    .list_read_address   (list_read_address),
+    .list_select         (list_select),
+    .list_write          (list_write),
+    .list_write_address  (list_write_address)
   );
 
   gldpc_hazard u_hazard (
     .clk           (clk),
     .rst           (rst),
     .clear         (load_done),
+    .start         (stream_start),
+    .start_layer   (stream_start_layer),
+    .start_writes  (stream_start_writes),
     .read_request  (read_request),
     .read_distance (read_distance),
     .read_previous (read_previous),
     .read_bank     (read_bank),
-    .read_last     (read_last),
-    .read_layer    (read_layer),
-    .read_writes   (read_writes),
     .read_issue    (read_issue),
     .read_forward  (read_forward),
     .hazard_stall  (hazard_stall),
@@ -359,13 +359,15 @@ module gldpc_dec #(
     .stream_valid  (stream_valid),
     .stream_layer  (stream_layer),
     .stream_writes (stream_writes),
-    .stream_rotate (stream_rotate)
+    .stream_offset (stream_offset)
   );
 
   // ==========================================================================
   // Posterior banks
   // ==========================================================================
 
+  // Per-bank signals are vectors indexed by the loop and the outputs are nets,
+  // because Icarus rejects expressions of a generate index in port connections.
   logic [15:0][7:0]  write_rotated;
   wire  [3:0]        bank_ce;
   wire  [3:0]        bank_we;
@@ -373,7 +375,9 @@ module gldpc_dec #(
   wire  [3:0][127:0] bank_wdata;
   logic [3:0][127:0] bank_rdata;
 
-  // Per-bank enables as vectors, so that the loop below only indexes
+  // A read goes to its bank whenever it is requested, stalled or not, so that
+  // the stall decision does not reach the bank registers. A write in the same
+  // bank takes the port instead.
   logic [3:0]        bank_load;
   logic [3:0][127:0] bank_load_data;
   logic [3:0]        bank_read;
@@ -382,7 +386,7 @@ module gldpc_dec #(
 
   assign bank_load      = load_write ? (load_odd ? 4'b1100 : 4'b0011) : 4'b0000;
   assign bank_load_data = {load_high, load_low, load_high, load_low};
-  assign bank_read      = read_issue ? 4'(1 << read_bank) : 4'b0000;
+  assign bank_read      = read_request ? 4'(1 << read_bank) : 4'b0000;
   assign bank_write     = post_write ? 4'(1 << post_write_bank) : 4'b0000;
   assign bank_forward   = forward_valid ? 4'(1 << forward_bank) : 4'b0000;
 

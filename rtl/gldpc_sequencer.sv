@@ -20,9 +20,9 @@ module gldpc_sequencer (
   output logic [1:0]       read_distance,
   output logic [6:0]       read_previous,
   output logic [1:0]       read_bank,
-  output logic             read_last,
-  output logic [3:0]       read_layer,
-  output logic             read_writes,
+  output logic             stream_start,
+  output logic [3:0]       stream_start_layer,
+  output logic             stream_start_writes,
   input  logic             read_issue,
   input  logic             read_forward,
   input  logic             hazard_stall,
@@ -30,7 +30,7 @@ module gldpc_sequencer (
   input  logic [1:0]       stream_valid,
   input  logic [1:0][3:0]  stream_layer,
   input  logic [1:0]       stream_writes,
-  input  logic [1:0][8:0]  stream_rotate,
+  input  logic [1:0][7:0]  stream_offset,
 
   output logic [7:0]       post_read_address,
   output logic             post_write,
@@ -174,15 +174,33 @@ module gldpc_sequencer (
   logic [5:0]       iteration_count;
   logic [3:0]       evaluated_layer;
   logic             clean_layers;
+  logic             evaluated;
+  logic             evaluated_clean;
+  logic             last_allowed;
 
-  assign decide       = running & ev_done & (evaluated_layer == 4'd15);
-  assign clean        = clean_layers & (&psyn_zero);
+  // Lane results are registered first, because the decision has many cycles
+  // of slack
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evaluated <= 1'b0;
+    end else begin
+      evaluated <= running & ev_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    evaluated_clean <= &psyn_zero;
+    last_allowed    <= iteration_count + 6'd1 >= limit;
+  end
+
+  assign decide       = running & evaluated & (evaluated_layer == 4'd15);
+  assign clean        = clean_layers & evaluated_clean;
   assign ends_success = check_mode & clean;
-  assign ends_failure = ~ends_success & (iteration_count + 6'd1 >= limit);
+  assign ends_failure = ~ends_success & last_allowed;
   assign ending       = decide & (ends_success | ends_failure);
 
   // Drained once both write-back streams are past their last bank write
-  assign drained = ~(stream_valid[0] & (stream_rotate[0] != 9'd128)) & ~(stream_valid[1] & (stream_rotate[1] != 9'd128));
+  assign drained = ~(stream_valid[0] & (stream_offset[0] != 8'd156)) & ~(stream_valid[1] & (stream_offset[1] != 8'd156));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -211,9 +229,9 @@ module gldpc_sequencer (
       iteration_count <= '0;
       evaluated_layer <= '0;
       clean_layers    <= 1'b1;
-    end else if (running & ev_done) begin
+    end else if (running & evaluated) begin
       evaluated_layer <= evaluated_layer + 4'd1;
-      clean_layers    <= (evaluated_layer == 4'd15) | (clean_layers & (&psyn_zero));
+      clean_layers    <= (evaluated_layer == 4'd15) | clean;
       if (decide) begin
         iteration_count <= iteration_count + 6'd1;
         check_mode      <= ~check_mode & clean;
@@ -225,27 +243,25 @@ module gldpc_sequencer (
   // Read candidate
   // --------------------------------------------------------------------------
 
-  logic [5:0]       read_iteration;
+  // The counters run one position ahead of the candidate, so that the next
+  // candidate's column is looked up from registers
   logic [3:0]       layer;
   logic [6:0]       position;
   column_t          candidate;
-  logic [3:0]       layer_next;
-  logic [6:0]       position_next;
-  logic             iteration_end;
-
-  assign iteration_end = (layer == 4'd15) & (position == 7'd127);
-  assign position_next = position + 7'd1;
-  assign layer_next    = (position == 7'd127) ? layer + 4'd1 : layer;
+  logic [3:0]       ahead_layer;
+  logic [6:0]       ahead_position;
 
   always_ff @(posedge clk) begin
     if (rst | start) begin
-      read_iteration <= '0;
       layer          <= '0;
       position       <= '0;
+      ahead_layer    <= '0;
+      ahead_position <= 7'd1;
     end else if (read_issue) begin
-      read_iteration <= iteration_end ? read_iteration + 6'd1 : read_iteration;
-      layer          <= layer_next;
-      position       <= position_next;
+      layer          <= ahead_layer;
+      position       <= ahead_position;
+      ahead_layer    <= (ahead_position == 7'd127) ? ahead_layer + 4'd1 : ahead_layer;
+      ahead_position <= ahead_position + 7'd1;
     end
   end
 
@@ -253,7 +269,7 @@ module gldpc_sequencer (
     if (start) begin
       candidate <= column(4'd0, 7'd0);
     end else if (read_issue) begin
-      candidate <= column(layer_next, position_next);
+      candidate <= column(ahead_layer, ahead_position);
     end
   end
 
@@ -262,25 +278,25 @@ module gldpc_sequencer (
   assign read_distance = candidate.distance;
   assign read_previous = candidate.previous;
   assign read_bank     = position[1:0];
-  assign read_last     = position == 7'd127;
-  assign read_layer    = layer;
-  assign read_writes   = ~check_mode;
 
   assign post_read_address = candidate.address;
-  assign sign_read         = read_issue & (position[1:0] == 2'd0);
-  assign sign_read_bank    = layer[0];
-  assign sign_read_address = {layer[3:1], position[6:2]};
 
   // --------------------------------------------------------------------------
   // Read pipeline
   // --------------------------------------------------------------------------
 
   // Stage 0 is the cycle at the bank pins, stage 1 the bank output register,
-  // stage 2 the bank select register and stage 3 the read rotator.
+  // stage 2 the bank select register and stage 3 the read rotator. Everything
+  // but the candidate and the stages takes the read from stage 0, which keeps
+  // the stall decision off the long wires.
   logic [3:0]       stage_valid;
   logic [3:0][6:0]  stage_position;
   logic [3:0][3:0]  stage_shift;
   logic [1:0]       stage_forward;
+  logic [3:0]       stage_layer;
+  logic             stage_first_iteration;
+  logic             stage_iteration_start;
+  logic             stage_iteration_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -294,12 +310,34 @@ module gldpc_sequencer (
     stage_position <= {stage_position[2:0], position};
     stage_shift    <= {stage_shift[2:0], candidate.shift};
     stage_forward  <= {stage_forward[0], read_forward};
+    stage_layer    <= layer;
   end
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      stage_first_iteration <= 1'b1;
+    end else if (stage_iteration_end) begin
+      stage_first_iteration <= 1'b0;
+    end
+  end
+
+  assign stage_iteration_start = stage_valid[0] & (stage_layer == 4'd0) & (stage_position[0] == 7'd0);
+  assign stage_iteration_end   = stage_valid[0] & (stage_layer == 4'd15) & (stage_position[0] == 7'd127);
+
+  // A layer's write-back stream starts with its last read at the bank pins
+  assign stream_start        = stage_valid[0] & (stage_position[0] == 7'd127);
+  assign stream_start_layer  = stage_layer;
+  assign stream_start_writes = ~check_mode;
+
+  // Sign words are read one cycle after the posterior, four positions a word
+  assign sign_read         = stage_valid[0] & (stage_position[0][1:0] == 2'd0);
+  assign sign_read_bank    = stage_layer[0];
+  assign sign_read_address = {stage_layer[3:1], stage_position[0][6:2]};
 
   assign forward_valid = stage_valid[1] & stage_forward[1];
   assign forward_bank  = stage_position[1][1:0];
   assign select_bank   = stage_position[2][1:0];
-  assign sign_select   = stage_position[2][1:0];
+  assign sign_select   = stage_position[3][1:0];
   assign read_shift    = stage_shift[3];
 
   always_ff @(posedge clk) begin
@@ -323,45 +361,44 @@ module gldpc_sequencer (
   // Offsets count cycles from the layer's last read at the bank pins:
   //   21 + 2r  prior word r to the prior bank input registers
   //   24 + p   write-back beat p to the lane input registers
+  //   25 + p   position p picked from its stream
   //   26 + p   column of position p looked up
   //   27 + p   lane output of p through the write rotator, sign collected
   //   28 + p   posterior of p to the bank input registers (write at 29 + p)
   //   28 + l   list word of lane l to the list multiplexer register
   //   29 + l   list word of lane l to the list bank input registers
-  logic [1:0][7:0]  offset;
   logic [1:0]       in_prior;
   logic [1:0]       in_beat;
-  logic [1:0]       in_lookup;
+  logic [1:0]       in_pick;
   logic [1:0]       in_list_select;
   logic [1:0]       in_list_write;
 
   for (genvar s = 0; s < 2; s++) begin : g_stream
-    assign offset[s]         = 8'(stream_rotate[s] + 9'd28);
-    assign in_prior[s]       = stream_valid[s] & (offset[s] >= 8'd21) & (offset[s] <= 8'd147) & offset[s][0];
-    assign in_beat[s]        = stream_valid[s] & (offset[s] >= 8'd24) & (offset[s] <= 8'd151);
-    assign in_lookup[s]      = stream_valid[s] & (offset[s] >= 8'd26) & (offset[s] <= 8'd153);
-    assign in_list_select[s] = stream_valid[s] & (offset[s] >= 8'd28) & (offset[s] <= 8'd43);
-    assign in_list_write[s]  = stream_writes[s] & (offset[s] >= 8'd29) & (offset[s] <= 8'd44);
+    assign in_prior[s]       = stream_valid[s] & (stream_offset[s] >= 8'd21) & (stream_offset[s] <= 8'd147) & stream_offset[s][0];
+    assign in_beat[s]        = stream_valid[s] & (stream_offset[s] >= 8'd24) & (stream_offset[s] <= 8'd151);
+    assign in_pick[s]        = stream_valid[s] & (stream_offset[s] >= 8'd25) & (stream_offset[s] <= 8'd152);
+    assign in_list_select[s] = stream_valid[s] & (stream_offset[s] >= 8'd28) & (stream_offset[s] <= 8'd43);
+    assign in_list_write[s]  = stream_writes[s] & (stream_offset[s] >= 8'd29) & (stream_offset[s] <= 8'd44);
   end
 
   // Windows of one kind never overlap between the two streams
   logic [7:0]       prior_offset;
   logic [3:0]       prior_layer;
   logic [7:0]       beat_offset;
-  logic [7:0]       lookup_offset;
-  logic [3:0]       lookup_layer;
-  logic             lookup_writes;
+  logic [7:0]       pick_offset;
+  logic [3:0]       pick_layer;
+  logic             pick_writes;
   logic [7:0]       list_offset;
   logic [3:0]       list_layer;
 
-  assign prior_offset  = in_prior[1] ? offset[1] : offset[0];
-  assign prior_layer   = in_prior[1] ? stream_layer[1] : stream_layer[0];
-  assign beat_offset   = in_beat[1] ? offset[1] : offset[0];
-  assign lookup_offset = in_lookup[1] ? offset[1] : offset[0];
-  assign lookup_layer  = in_lookup[1] ? stream_layer[1] : stream_layer[0];
-  assign lookup_writes = in_lookup[1] ? stream_writes[1] : stream_writes[0];
-  assign list_offset   = (in_list_select[1] | in_list_write[1]) ? offset[1] : offset[0];
-  assign list_layer    = (in_list_select[1] | in_list_write[1]) ? stream_layer[1] : stream_layer[0];
+  assign prior_offset = in_prior[1] ? stream_offset[1] : stream_offset[0];
+  assign prior_layer  = in_prior[1] ? stream_layer[1] : stream_layer[0];
+  assign beat_offset  = in_beat[1] ? stream_offset[1] : stream_offset[0];
+  assign pick_offset  = in_pick[1] ? stream_offset[1] : stream_offset[0];
+  assign pick_layer   = in_pick[1] ? stream_layer[1] : stream_layer[0];
+  assign pick_writes  = in_pick[1] ? stream_writes[1] : stream_writes[0];
+  assign list_offset  = (in_list_select[1] | in_list_write[1]) ? stream_offset[1] : stream_offset[0];
+  assign list_layer   = (in_list_select[1] | in_list_write[1]) ? stream_layer[1] : stream_layer[0];
 
   // Prior words
   logic [7:0]       prior_word;
@@ -391,8 +428,11 @@ module gldpc_sequencer (
     wb_pos   <= beat_position[6:0];
   end
 
-  // Write columns: looked up, rotated, then written
-  logic [7:0]       lookup_position;
+  // Write columns: picked, looked up, rotated, then written
+  logic [7:0]       pick_position;
+  logic             lookup_valid;
+  logic [6:0]       lookup_position;
+  logic [3:0]       lookup_layer;
   column_t          lookup_column;
   logic             rotate_valid;
   logic [6:0]       rotate_position;
@@ -403,21 +443,25 @@ module gldpc_sequencer (
   logic [6:0]       write_position;
   logic [7:0]       write_address;
 
-  assign lookup_position = lookup_offset - 8'd26;
-  assign lookup_column   = column(lookup_layer, lookup_position[6:0]);
+  assign pick_position = pick_offset - 8'd25;
+  assign lookup_column = column(lookup_layer, lookup_position);
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      lookup_valid <= 1'b0;
       rotate_valid <= 1'b0;
       write_valid  <= 1'b0;
     end else begin
-      rotate_valid <= (|in_lookup) & lookup_writes;
+      lookup_valid <= (|in_pick) & pick_writes;
+      rotate_valid <= lookup_valid;
       write_valid  <= rotate_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    rotate_position <= lookup_position[6:0];
+    lookup_position <= pick_position[6:0];
+    lookup_layer    <= pick_layer;
+    rotate_position <= lookup_position;
     rotate_layer    <= lookup_layer;
     rotate_address  <= lookup_column.address;
     rotate_shift    <= lookup_column.shift;
@@ -439,8 +483,8 @@ module gldpc_sequencer (
   // Lists
   // --------------------------------------------------------------------------
 
-  // New lists are written at write-back start; the old lists of the next
-  // layer are read from position 64 of the current layer, yielding to writes.
+  // New lists are written at write-back start. The old lists of the next
+  // layer are read from position 64 of the current layer and yield to writes.
   logic [7:0]       list_lane;
   logic             prefetch_active;
   logic [3:0]       prefetch_lane;
@@ -455,14 +499,14 @@ module gldpc_sequencer (
   assign list_write         = |in_list_write;
   assign list_write_address = {list_layer, 4'(list_lane - 8'd1)};
 
-  assign list_read          = prefetch_active & ~list_write;
-  assign list_read_address  = {prefetch_layer, prefetch_lane};
+  assign list_read         = prefetch_active & ~list_write;
+  assign list_read_address = {prefetch_layer, prefetch_lane};
 
   always_ff @(posedge clk) begin
     if (rst | start) begin
       prefetch_active <= 1'b0;
       prefetch_lane   <= '0;
-    end else if (read_issue & (position == 7'd64)) begin
+    end else if (stage_valid[0] & (stage_position[0] == 7'd64)) begin
       prefetch_active <= 1'b1;
       prefetch_lane   <= '0;
     end else if (list_read) begin
@@ -472,9 +516,9 @@ module gldpc_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    if (read_issue & (position == 7'd64)) begin
-      prefetch_layer <= layer + 4'd1;
-      prefetch_zero  <= (read_iteration == 6'd0) & (layer != 4'd15);
+    if (stage_valid[0] & (stage_position[0] == 7'd64)) begin
+      prefetch_layer <= stage_layer + 4'd1;
+      prefetch_zero  <= stage_first_iteration & (stage_layer != 4'd15);
     end
   end
 
@@ -501,7 +545,9 @@ module gldpc_sequencer (
 
   // Stalls are charged to the iteration of the read and committed when that
   // iteration's last read issues, so the stalls of reads discarded after the
-  // last iteration are dropped.
+  // last iteration are dropped. A stall cycle never precedes the commit
+  // directly, because the cycle before stage 0 is the issue cycle.
+  logic             stall_seen;
   logic [15:0]      stall_total;
   logic [15:0]      stall_iteration;
   logic [11:0]      iteration_clock;
@@ -511,16 +557,21 @@ module gldpc_sequencer (
   logic [5:0]       turn_clock;
   logic             first_write_at_bank;
   logic [11:0]      span_final;
+  logic             span_check;
 
   always_ff @(posedge clk) begin
     if (rst | start) begin
+      stall_seen      <= 1'b0;
       stall_total     <= '0;
       stall_iteration <= '0;
-    end else if (read_issue & iteration_end) begin
-      stall_total     <= stall_total + stall_iteration;
-      stall_iteration <= '0;
-    end else if (hazard_stall | bank_stall) begin
-      stall_iteration <= stall_iteration + 16'd1;
+    end else begin
+      stall_seen <= hazard_stall | bank_stall;
+      if (stage_iteration_end) begin
+        stall_total     <= stall_total + stall_iteration;
+        stall_iteration <= '0;
+      end else if (stall_seen) begin
+        stall_iteration <= stall_iteration + 16'd1;
+      end
     end
   end
 
@@ -530,29 +581,39 @@ module gldpc_sequencer (
     if (rst | start) begin
       iteration_clock   <= '0;
       iteration_started <= 1'b0;
-    end else if (read_issue & (layer == 4'd0) & (position == 7'd0)) begin
+    end else if (stage_iteration_start) begin
       iteration_clock   <= 12'd1;
       iteration_started <= 1'b1;
     end else if (iteration_clock != 12'hFFF) begin
-      iteration_clock   <= iteration_clock + 12'd1;
+      iteration_clock <= iteration_clock + 12'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_issue & (layer == 4'd0) & (position == 7'd0) & iteration_started) begin
+    if (stage_iteration_start & iteration_started) begin
       span_full <= iteration_clock;
     end
-    if (read_issue & iteration_end) begin
+    if (stage_iteration_end) begin
       span_last <= iteration_clock + 12'd1;
     end
   end
 
-  assign span_final = ending ? span_last : span_full;
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      span_check <= 1'b0;
+    end else begin
+      span_check <= decide;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    span_final <= ending ? span_last : span_full;
+  end
 
   always_ff @(posedge clk) begin
     if (rst | start) begin
       longest_iteration <= '0;
-    end else if (decide & (span_final > longest_iteration)) begin
+    end else if (span_check & (span_final > longest_iteration)) begin
       longest_iteration <= span_final;
     end
   end

@@ -109,12 +109,11 @@ module gldpc_sign_buffer (
   // Read word and lane signs
   // --------------------------------------------------------------------------
 
-  // The word holds four positions; a position's signs are picked two cycles
-  // after its read so that the next word cannot overtake them.
+  // The word holds four positions. A position's signs are picked in its read
+  // rotator stage, before the next word can arrive.
   logic [1:0]       read_stage;
   logic [1:0]       read_stage_bank;
   logic [63:0]      word;
-  logic [15:0]      selected;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -129,8 +128,7 @@ module gldpc_sign_buffer (
     if (read_stage[1]) begin
       word <= mem_rdata[read_stage_bank[1]];
     end
-    selected <= word[16*select +: 16];
-    rd_sign  <= selected;
+    rd_sign <= word[16*select +: 16];
   end
 
 endmodule
