@@ -4,7 +4,7 @@
 // ============================================================================
 
 module gldpc_lane #(
-  parameter int LIST_SIZE = 6
+  parameter int LIST_SIZE = 5
 ) (
   input  logic         clk,
   input  logic         rst,
