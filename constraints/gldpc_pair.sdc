@@ -75,7 +75,11 @@ set chain_outputs [get_ports {llr_out_* data_out_*}]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10.0 [concat [all_inputs] [all_outputs]]
-set_load 5.0  [concat $chain_inputs $chain_outputs]
+# Chain loads are the specification's 5 fF in func; shift mode takes the
+# 10 fF of every other port
+if {$mode ne "shift"} {
+  set_load 5.0 [concat $chain_inputs $chain_outputs]
+}
 
 # ------------------------------------------------------------------------------
 # Port budgets

@@ -4,6 +4,9 @@
 include = "signoff/gldpc_pair.limits.toml"
 design  = "designs/gldpc_pair.json"
 
+# Both clocks come from one source, rising edges aligned
+related_clocks = [["clk", "axi_clk"]]
+
 [files]
 synth = "build/flow/gldpc_pair/synth.v"
 odb   = "build/flow/gldpc_pair/final.odb"
@@ -26,3 +29,17 @@ model = ["models/fakeram7_64x256.sv"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gldpc_pair.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gldpc_pair.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "each copy's scan chains are inserted in its own layout and joined copy to copy at the top"

@@ -1,0 +1,64 @@
+# ==============================================================================
+# Makefile
+# Build, test and sign-off targets of the decoder macro
+# ==============================================================================
+
+PYTHON      ?= python3
+SIGNOFF     ?= signoff
+LIST_SIZE   ?= 5
+VERIFY_DIR  := build/verify
+
+include flow/flow.mk
+
+# ------------------------------------------------------------------------------
+# Reference model and vectors
+# ------------------------------------------------------------------------------
+
+.PHONY: vectors model-test schedule-report
+
+vectors:
+	$(PYTHON) model/gldpc_vectors.py --out tests/cases --list-size $(LIST_SIZE)
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+schedule-report:
+	$(PYTHON) model/gldpc_schedule.py --report > runs/schedule_report.txt
+
+# ------------------------------------------------------------------------------
+# Benches and function checks
+# ------------------------------------------------------------------------------
+
+.PHONY: bench bench-dec bench-pair function-dec reset-x
+
+bench: bench-dec bench-pair
+
+bench-dec:
+	$(SIGNOFF) run signoff/gldpc_dec.toml --only lock,design,bench --out $(VERIFY_DIR)/bench_dec
+
+bench-pair:
+	$(SIGNOFF) run signoff/gldpc_pair.toml --only lock,design,bench --out $(VERIFY_DIR)/bench_pair
+
+function-dec:
+	$(SIGNOFF) run signoff/gldpc_dec.toml --only coverage,mutants --out $(VERIFY_DIR)/function_dec
+
+# Four-state reset run in Icarus: no control output may stay unknown
+reset-x:
+	mkdir -p $(VERIFY_DIR)/reset_x
+	iverilog -g2012 -s gldpc_reset_x_tb -o $(VERIFY_DIR)/reset_x/gldpc_reset_x_tb \
+	  rtl/*.sv models/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/gldpc_reset_x_tb.sv \
+	  2> $(VERIFY_DIR)/reset_x/compile.log
+	vvp -n $(VERIFY_DIR)/reset_x/gldpc_reset_x_tb +period_ns=0.9433 > $(VERIFY_DIR)/reset_x/run.log
+	tail -n 1 $(VERIFY_DIR)/reset_x/run.log | grep -qx 'BENCH PASS' || \
+	  { tail -n 20 $(VERIFY_DIR)/reset_x/run.log; exit 1; }
+	@echo "reset-x: BENCH PASS"
+
+# ------------------------------------------------------------------------------
+# Test command and continuous integration
+# ------------------------------------------------------------------------------
+
+.PHONY: test ci
+
+test: model-test bench reset-x function-dec
+
+ci: test flow-ci
