@@ -58,15 +58,21 @@ Each copy synchronizes ``rst_n`` and ``axi_rst_n`` itself, and both may be drive
 Their minimum lengths are given in *gldpc_dec Specification*, section 9.2. The core resets of all
 copies should be driven together. A core reset of one copy loses every beat that passes it,
 including the beats of its neighbours, and the controller must then discard the codewords of every
-copy whose beats pass the one in reset. An AXI reset of one copy affects that copy's register file
-only.
+copy whose beats pass the one in reset.
+
+An AXI reset of one copy affects that copy's register file only, and its core keeps decoding.
+``gldpc_pair`` drives both copies from one ``axi_rst_n``, so at the pair an AXI reset always covers
+both register files while both cores keep decoding. A chip that gives each copy its own
+``axi_rst_n`` gets the AXI reset of one copy alone, which is tested on ``gldpc_dec`` by itself.
 
 5. Scan
 =======
 
-Each copy has 16 scan chains. Chain i of each copy feeds chain i of its east neighbour, so the row
-has 16 chains, and chain 15 stays in the ``axi_clk`` domain through every copy. ``scan_en`` and
-``test_mode`` are shared. Shift runs at 100 MHz on both clocks. The scan flops invert, so the
+Each copy has 16 scan chains, stitched by placement. Chain i of each copy feeds chain i of its east
+neighbour, so the row has 16 chains, and chain 15 stays in the ``axi_clk`` domain through every copy.
+``scan_en`` and ``test_mode`` are shared. Shift runs at 100 MHz on both clocks. With ``test_mode`` at
+1 every clock gate is open and both resets act straight from their ports. The four reset
+synchronizer flops of each copy are plain flops off the chains. The scan flops invert, so the
 polarity at a chain's end follows its flop count, which the scan report of each copy gives.
 
 6. Power
@@ -85,19 +91,19 @@ of each copy is flush with its south edge.
 7. Hand-off views
 =================
 
-The views that the block hands to chip integration are given in this table. No layout run exists
-yet, so none of them has been built.
+The views that the block hands to chip integration are given in this table. Only the trial
+synthesis and placement has run, so none of the layout views has been built.
 
-===============  ====================================================================  ==========
+===============  ====================================================================  =======================
 view             content                                                               state
-===============  ====================================================================  ==========
+===============  ====================================================================  =======================
 GDS              full layout with the nine macros                                      not built
 abstract LEF     outline, pins and obstructions, chain outputs mirroring the inputs    not built
 Liberty          SS, TT and FF, port arcs within 3% or 10 ps of extracted timing       not built
 netlist          final Verilog netlist with scan                                       not built
 SPEF             extracted parasitics at each corner                                   not built
-SDC              the block's constraints for the func and shift modes                  not written
-===============  ====================================================================  ==========
+SDC              the block's constraints for the func and shift modes                  written, not signed off
+===============  ====================================================================  =======================
 
 Each Liberty view is written in a session with one corner loaded, from an SDC without
 ``set_driving_cell``. With several corners loaded, the fast view would take the slow clock-to-output,

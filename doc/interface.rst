@@ -125,56 +125,86 @@ A gap of 1,024 consecutive ``clk`` cycles without an accepted beat while loading
 undecoded with the timeout event. A beat sampled at ``llr_in`` after a gap of 1,023 empty cycles is
 still accepted. Dropped beats do not restart the count.
 
-A codeword that ends undecoded is unloaded as 256 result beats of zeros with the fail mark, and then
-the instance returns to idle. An instance returns to idle after its last result beat has been
-loaded into the data chain.
+A codeword that ends undecoded is unloaded at once as 256 result beats of zeros with the fail mark.
+Every codeword ends when its last result beat is loaded into the data chain, and the instance is
+then idle again. A first beat sampled at ``llr_in`` at the end of the cycle in which that last result
+beat is at ``data_out``, or later, starts the next codeword. A beat for the instance sampled earlier
+is dropped with the overrun event.
 
 4. Registers
 ============
 
 The register file lies in the ``axi_clk`` domain. Registers sit at word-aligned byte addresses, and
-address bits 1:0 are ignored. The registers are given in this table.
+address bits 1:0 are ignored, so each register answers at all four byte addresses of its word. The
+registers are given in this table.
 
 ======  ==========  ======  =========================================================  ===============
 offset  name        access  fields                                                     reset value
 ======  ==========  ======  =========================================================  ===============
 0x000   ID          RO      [31:0] 0x474C_4450                                          0x474C_4450
-0x004   CONTROL     RW      [5:0] iter_max, [8] irq_enable                             iter_max 16,
+0x004   CONTROL     RW      [5:0] iter_max (byte 0), [8] irq_enable (byte 1)           iter_max 16,
                                                                                        irq_enable 0
 0x008   STATUS      RO      [0] busy, equal to ``status_busy``, [1] result_valid, set  busy 1,
-                            when a codeword ends                                       result_valid 0
+                            when a codeword ends and cleared only by an AXI reset      result_valid 0
 0x00C   EVENTS      RW1C    [0] done, [1] overrun, [2] malformed, [3] timeout,         0
-                            [4] failed
+                            [4] failed, a bit clears when 1 is written to it with
+                            ``wstrb[0]`` = 1
 0x010   COUNT       RO      [15:0] codewords ended, [31:16] codewords decoded with     0
                             success, both wrapping
 0x014   RESULT      RO      last codeword: [5:0] iterations run, [8] success,          0
                             [9] undecoded, [19:16] channel
-0x018   PERF_ITER   RO      [11:0] longest complete iteration of the last codeword,    0
-                            in ``clk`` cycles from one layer 0 first read to the next
-0x01C   PERF_TURN   RO      [5:0] longest turnaround of the last codeword,             0
-                            [31:16] stall cycles of the last codeword
+0x018   PERF_ITER   RO      [11:0] longest iteration of the last codeword, in ``clk``  0
+                            cycles
+0x01C   PERF_TURN   RO      [5:0] longest turnaround of the last codeword, in ``clk``  0
+                            cycles, [31:16] stall cycles of the last codeword
 ======  ==========  ======  =========================================================  ===============
 
 Unlisted bits read 0. Other addresses read 0 and ignore writes. A write to a read-only register is
-ignored. Every response is OKAY. ``wstrb`` is honoured per byte.
+ignored. Every response is OKAY. ``wstrb`` is honoured per byte, so a CONTROL write changes
+iter_max only with ``wstrb[0]`` and irq_enable only with ``wstrb[1]``.
 
-A codeword ends when its decoding stops, with success or at the cap, or when its loading stops
-undecoded. RESULT and PERF change in one ``clk`` cycle when a codeword ends, ahead of its done
-event. Every codeword that ends raises done and steps COUNT[15:0]. A success also steps
-COUNT[31:16], and a codeword that reaches the cap without success raises failed. An undecoded
-codeword reports 0 iterations, 0 turnaround and 0 stall cycles. The overrun, malformed and timeout
-events only set sticky bits, so two of one kind closer than two ``clk`` cycles merge into one.
+An iteration of PERF_ITER runs from its layer 0 first read to the next iteration's layer 0 first
+read, and the last iteration of a codeword runs to one cycle after its layer 15 last read. PERF_ITER
+holds the longest of all iterations run, so a codeword that stops after one iteration reports 2,107. The
+turnaround of PERF_TURN runs from the read cycle of a layer's position 127 to the write cycle of its
+position 0. The stall cycles sum the hazard and bank stalls of every iteration run, check iterations
+included (*gldpc_dec Specification*, section 3).
 
-``status_irq`` follows irq_enable AND EVENTS.done, at most one ``axi_clk`` cycle later.
+A codeword ends when its last result beat is loaded into the data chain. This holds for a codeword
+decoded with success, one stopped at the cap, and one that ended undecoded. The core then sends a
+done event, and the ``axi_clk`` edge that samples it sets EVENTS.done and STATUS.result_valid, steps
+COUNT and loads RESULT, PERF_ITER and PERF_TURN, all together. That edge is the first ``axi_clk``
+edge at least two ``clk`` edges after the last result beat was loaded. RESULT and PERF are copies
+held in the register file, which a core reset does not change and an AXI reset clears to 0.
+
+Every codeword that ends raises done and steps COUNT[15:0]. A success also steps COUNT[31:16], and
+a codeword that reaches the cap without success raises failed with done. A codeword that ended
+undecoded reports success 0, undecoded 1 and 0 iterations, and its PERF_ITER and PERF_TURN read 0.
+The overrun, malformed and timeout events only set sticky bits, so two of one kind closer than two
+``clk`` cycles merge into one.
+
+``status_irq`` is a register that equals irq_enable AND EVENTS.done. It changes at the same
+``axi_clk`` edge as the EVENTS or CONTROL bit that it follows.
 
 4.1 AXI4-Lite transfers
 -----------------------
 
-A write takes the address and the data together. ``s_axil_awready`` and ``s_axil_wready`` are 1 in
-a cycle only when both valids are 1 and no write response is pending. The response follows in a
-later cycle and holds until ``s_axil_bready``. A read is accepted when ``s_axil_arvalid`` is 1 and no
-read response is pending, so one read is open at a time. Its response follows in a later cycle and
-holds until ``s_axil_rready``. The bench must accept any response latency.
+The ready outputs are registers, so no output follows an input within a cycle. A write takes the
+address and the data together. ``s_axil_awready`` and ``s_axil_wready`` are 1 together, for one
+cycle, after an ``axi_clk`` edge at which ``s_axil_awvalid`` and ``s_axil_wvalid`` are both 1 and
+no write response is pending or the pending one completes. The write handshake takes place at the
+next edge, and the register changes at that edge. ``s_axil_bvalid`` is 1 from that edge until
+``s_axil_bready`` is seen. A write address or write data alone is never accepted.
+
+A read works the same way. ``s_axil_arready`` is 1 for one cycle after an edge at which
+``s_axil_arvalid`` is 1 and no read response is pending or the pending one completes. The read data
+is taken at the handshake edge, from the values held before any write of that edge, and
+``s_axil_rvalid`` is 1 from that edge until ``s_axil_rready`` is seen. One read is open at a time.
+
+A request first sampled at edge n, with no response pending, therefore completes its handshake at
+edge n + 1, and its response is valid from edge n + 1. With ``s_axil_bready`` and ``s_axil_rready``
+held at 1, the slave takes one write and one read every two ``axi_clk`` cycles. A master keeps each
+valid at 1 until its handshake, as AXI4-Lite requires, and must accept any response latency.
 
 5. Busy status
 ==============
@@ -208,13 +238,19 @@ Each reset port is sampled by a two-flop synchronizer in its own domain. With th
 outside the setup window of the next rising edge of its clock (edge 1), the domain acts as follows.
 A change inside that window can move every step by one cycle.
 
-- After the port falls, transfers sampled at edges 1 and 2 are handled as usual. The domain is in
-  reset from edge 3 on, and a chain beat taken at edge 1 or 2 is lost at edge 3.
-- After the port rises, the domain is still in reset up to edge 2. Its reset ends at edge 3, and a
-  transfer sampled at edge 3 is accepted. This is the first cycle after the reset.
+- After the port falls, the domain works as usual at edges 1 and 2 and is in reset from edge 3 on.
+  Every chain beat still in the instance at edge 3 is lost. In the AXI domain the ready and
+  response outputs fall at edge 3. A ready that a request raised at edge 2 is still 1 in the cycle
+  before edge 3, so a handshake can fall on edge 3. Such a transfer has no effect and gets no
+  response, like every transfer open at the reset.
+- After the port rises, the domain is still in reset at edge 2, and edge 3 is its first edge out
+  of reset. A chain beat sampled at edge 3 is taken or passed on. An AXI request that is valid at
+  edge 3 gets its ready in the following cycle and completes its handshake at edge 4. The AXI ready
+  outputs thus stay 0 for three ``axi_clk`` cycles after ``axi_rst_n`` rises, or four when the rise
+  falls inside the setup window.
 
-No port accepts a transfer while the logic behind it is in reset. The effect of each reset on the
-other ports is given in this table.
+Apart from a handshake at edge 3 after the fall, which is lost, no port accepts a transfer while the
+logic behind it is in reset. The effect of each reset on the other ports is given in this table.
 
 =======================  =======================================  ========================================
 port group               core reset alone                         AXI reset alone
@@ -225,8 +261,9 @@ AXI4-Lite                unaffected, STATUS.busy reads 1          ready and resp
                                                                   open at the reset gets no response
 ``status_busy``          1 (section 5)                            1
 ``status_irq``           unaffected                               0
-registers                values, counters and sticky bits kept,   reset values
-                         no event of the aborted codeword
+registers                values, counters, sticky bits, RESULT    reset values, RESULT and PERF read 0
+                         and PERF kept, no event of the aborted
+                         codeword
 =======================  =======================================  ========================================
 
 7. Requests that meet
@@ -248,19 +285,26 @@ AXI read and write accepted in one cycle            the read returns the value b
                                                     later returns the written value
 EVENTS write of 1 and an event on the same bit      the bit stays 1, the event wins
 at one ``axi_clk`` edge
-CONTROL write and a first beat                      the codeword uses the CONTROL value held before the ``clk`` edge
-                                                    at which its first beat is accepted, later writes do not affect
-                                                    it
+CONTROL write and a first beat                      the codeword uses the iter_max value held in the ``clk`` cycle
+                                                    after its first beat is sampled at ``llr_in``, a write that lands
+                                                    at the end of that cycle or later does not affect it
+first beat of a new codeword and the last result    the new codeword starts when its first beat is sampled at the end
+beat of the previous one                            of the cycle in which the last result beat is at ``data_out``, or
+                                                    later, and is dropped with overrun when sampled earlier
 read of RESULT, PERF or COUNT as a codeword ends    all fields come from the same codeword, either the previous one
-                                                    or the new one, once done reads 1 they are the new one
+                                                    or the new one, RESULT, PERF, COUNT and EVENTS.done change at
+                                                    the same ``axi_clk`` edge
 core event during an AXI reset                      lost, with no sticky bit, counter step or RESULT and PERF update,
                                                     an event sampled at or after the edge at which the AXI reset ends
                                                     is recorded
 core event cut short by a core reset                recorded once or not at all
 AXI access during a core reset                      completes normally
 chain beat during a core reset                      lost (section 6)
-AXI access during an AXI reset                      not accepted (section 6)
-first cycle after either reset                      a transfer sampled there is accepted (section 6)
+AXI access during an AXI reset                      not accepted, a handshake at the first edge in reset is lost
+                                                    (section 6)
+first cycle after either reset                      a chain beat sampled there is taken or passed on, an AXI request
+                                                    sampled there completes its handshake at the next edge
+                                                    (section 6)
 ==================================================  ==================================================================
 
 8. Controller rules
@@ -305,3 +349,7 @@ port                                               connection
 Every port keeps the width, direction and clock of its counterpart in section 2. ``gldpc_pair`` has
 no registers of its own. Each of ``s0_axil_*`` and ``s1_axil_*`` reaches the register map of
 section 4 in its own copy.
+
+Both copies share ``rst_n`` and ``axi_rst_n``. A core reset at the pair resets both cores, and an
+AXI reset resets the register files of both copies while both cores keep decoding. The pair has no
+AXI reset of one copy alone. Each copy's own reset behaviour is that of section 6.

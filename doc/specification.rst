@@ -156,28 +156,39 @@ not yet started
 ============================================  =====================================================
 
 A read that is not already stalled stalls for one cycle when a posterior write in cycle t goes to
-the same bank (bank stall). The read is retried in the next cycle, so writes always win. Layers of a
-check iteration (section 5) write nothing and create neither hazards nor bank conflicts. No write is
-pending at the start of a codeword. The stall figure of an iteration is its hazard stalls plus its
-bank stalls.
+the same bank (bank stall). The read is retried in the next cycle, so writes always win. No write is
+pending at the start of a codeword.
+
+The layers of a check iteration (section 5) write nothing, so later reads never wait for them. The
+first layers of a check iteration still read columns that layers 14 and 15 of the normal iteration
+before it are writing back, and those reads forward and stall as in the table above.
+
+The stall figure of a codeword (PERF_TURN[31:16] in *gldpc_dec Interface*, section 4) is the sum of
+the hazard stalls and bank stalls of every iteration run, check iterations included. Stalls of reads
+that are discarded after the last iteration (section 5) are not counted.
 
 3.2 Schedule check figures
 --------------------------
 
 The schedule simulation runs this order at T = 29 and gives the figures below
-(``model/gldpc_schedule.py`` prints them). They are not measured on the RTL. Every iteration
-forwards from both distances and stalls against both, so every path of the hazard unit is
-exercised in every iteration.
+(``model/gldpc_schedule.py --report`` prints them). The cycles of an iteration run from its layer 0
+first read to the first read of the next iteration, and for the last iteration of a codeword to one
+cycle after its layer 15 last read. The first read of layer 0 never stalls, so both spans count
+2,048 cycles plus the stalls. Every normal iteration forwards from both distances and stalls
+against both, so every path of the hazard unit is exercised in every normal iteration.
 
-=====================  =============  ===========  ===========  ========  ======
-iteration              hazard stalls  against L-2  bank stalls  forwards  cycles
-=====================  =============  ===========  ===========  ========  ======
-first of a codeword    51             42           8            120       2,107
-steady                 56             48           8            128       2,112
-=====================  =============  ===========  ===========  ========  ======
+================================  =============  ===========  ===========  ========  ======
+iteration                         hazard stalls  against L-2  bank stalls  forwards  cycles
+================================  =============  ===========  ===========  ========  ======
+first of a codeword               51             42           8            120       2,107
+steady                            56             48           8            128       2,112
+check, after a normal iteration   6              6            1            8         2,055
+================================  =============  ===========  ===========  ========  ======
 
-A check iteration writes nothing and takes 2,048 cycles. A normal iteration that follows it has no
-pending write at its start and behaves as the first of a codeword.
+A check iteration stalls only against the write-backs of the last two layers before it, in its
+layers 0 and 1. A normal iteration that follows a check iteration has no pending write at its start
+and behaves as the first of a codeword. The testbench compares the RTL's stall figure and longest
+iteration with the reference model's for every decoded test codeword.
 
 4. Lane arithmetic
 ==================
@@ -312,6 +323,11 @@ u_rot_rd                 gldpc_rotator        16-way 8-bit rotator from bank ord
 u_lane[0..15]            gldpc_lane           prior, list, syndrome, Chase evaluation, extrinsic,
                                               write-back value
 u_rot_wr                 gldpc_rotator        rotator from lane order back to bank order
+g_bank[0..3].u_port      gldpc_bank_port      posterior bank input and output registers, forward
+                                              multiplexer
+u_prior_buffer           gldpc_prior_buffer   prior bank registers, write pairing, read priority
+u_sign_buffer            gldpc_sign_buffer    sign bank registers, sign word collection
+u_list_buffer            gldpc_list_buffer    list bank registers, lane word selection
 u_regs                   gldpc_axil_regs      AXI4-Lite slave and registers, ``axi_clk`` domain
 u_rst_core, u_rst_axi    gldpc_reset_sync     reset synchronizers (section 9.2)
 wrappers                 gldpc_clock_gate,    clock gates and SRAM macros
@@ -322,22 +338,41 @@ A lane keeps read, evaluation and write-back state apart, so that layer L+1 is r
 is evaluated and written back. The evaluation result of layer L waits until the write-back of layer
 L-1 has used its last position.
 
-The stages from the read cycle of position 127 (cycle 0) to the write cycle of position 0 are given
-in this table. The split between stages is the RTL's and may move. Only the turnaround of 29 cycles
-and the lane's fixed latencies bind the sequencer.
+The stages of a read are given in this table, counted from its read cycle t. Each stage's result
+is registered at the closing edge of its cycle.
 
-=============  ======================================================================================
-cycles         stage
-=============  ======================================================================================
-1 to 5         SRAM output register, forward and bank select, read rotator, prior, list insertion and
-               syndrome
-6              hand-over of list and syndrome to evaluation
-7 to 22        16 test patterns issued, one a cycle
-23 to 25       pattern pipeline (flip set and syndrome, Hamming locate and metric, best and
-               competitor update)
-26             extrinsic magnitudes
-27 to 29       posterior = sat8(prior + extrinsic), write rotator, bank write in cycle 29
-=============  ======================================================================================
+=======  ==========================================================================================
+cycle    stage
+=======  ==========================================================================================
+t        read address at the bank pins, from the bank input register
+t + 1    bank output register, loaded from the macro, or for a forward from the bank's write data
+         register
+t + 2    bank select register, the column of the bank read in cycle t
+t + 3    read rotator, into the lane input registers
+t + 4    read beat at the lane, prior formed
+t + 5    list insertion and syndromes
+=======  ==========================================================================================
+
+The stages from the read cycle R of position 127 to the write of position p of the same layer are
+given in this table. They set the turnaround of 29 cycles.
+
+=================  ==================================================================================
+cycle              stage
+=================  ==================================================================================
+R + 4              last read beat at the lanes
+R + 5              last list insertion, list and syndromes captured for evaluation in the same cycle
+R + 6 to R + 21    16 test patterns issued, one a cycle
+R + 7 to R + 22    flip set, syndrome and location of each pattern
+R + 8 to R + 23    metric compare, best and competitor update of each pattern
+R + 24             metric differences into the evaluation result
+R + 25             ``ev_done`` from the lanes, ``wb_first`` with the prior of position 0 at the lanes,
+                   extrinsic magnitudes and signs into the write-back state
+R + 25 + p         write-back beat of position p at the lanes, position compare
+R + 26 + p         posterior sat8(prior + extrinsic)
+R + 27 + p         lane output, write rotator
+R + 28 + p         write rotator register, into the bank input register
+R + 29 + p         bank write of position p (its write cycle)
+=================  ==================================================================================
 
 Two loops must close in one cycle in all 16 lanes. These are the list insertion of one position and
 the best and competitor update of one pattern. Metric sums are formed one stage ahead of the
@@ -387,9 +422,10 @@ The prior bank of layer L is written during its read phase and read during its w
 write-back of L and the read phase of L+2 share a prior bank for up to 29 positions, so writes and
 reads of a prior bank alternate, with two columns a word, and write-back reads take priority. A sign
 bank likewise carries the write-back of L and the reads of L+2 for a while. The list memory serves
-16 prefetch reads (the old lists of layer L+1, during layer L) and 16 writes (the new lists, at the
-start of the write-back) a layer. Old signs and lists are not used in the first iteration, so no
-memory is cleared between codewords.
+16 prefetch reads (the old lists of layer L+1, from position 64 of layer L on) and 16 writes (the
+new lists, at the start of the write-back) a layer. A prefetch read yields to a list write in the
+same cycle. Old signs and lists are not used in the first iteration, so no memory is cleared
+between codewords.
 
 8. Loading and unloading
 ========================
@@ -397,11 +433,17 @@ memory is cleared between codewords.
 An accepted LLR beat n writes columns 2n and 2n+1 to banks 2n mod 4 and (2n+1) mod 4 at address
 n div 2, each posterior being the sign-extended LLR. Decoding starts after beat 511. After decoding
 has ended and the last write has reached the banks, the unloader reads address k of all four banks
-in one cycle and forms result beat k, for k = 0 to 255. The beat rules, and what happens to a
-codeword that arrives malformed, are given in *gldpc_dec Interface*, section 3.
+in one cycle and forms result beat k, for k = 0 to 255. A codeword that ends undecoded is unloaded
+at once, as 256 beats of zeros. The beat rules, and what happens to a codeword that arrives
+malformed, are given in *gldpc_dec Interface*, section 3.
+
+A codeword ends when its last result beat is loaded into the data chain. The instance is then idle
+again, and the register file records the codeword with the done event that follows (*gldpc_dec
+Interface*, section 4). The core's own result and performance values of a codeword are registered
+when its unloading starts and hold until the unloading of the next codeword starts.
 
 A codeword takes 512 cycles of loading at least, its iterations, the drain of the last write-back
-(T + 127 = 156 cycles after the last read of a normal iteration) and 256 cycles of unloading at
+(T + 127 = 156 cycles after the last read of the last iteration) and 256 cycles of unloading at
 least.
 
 9. Clocks, resets and modes
@@ -421,11 +463,17 @@ clk        ``clk``        943.3 ps                     everything but the regist
 axi_clk    ``axi_clk``    1,886.6 ps                   ``u_regs``, ``status_irq``, ``status_busy``
 =========  =============  ===========================  ==============================================
 
-Four transfers cross between the domains. The core's busy level is sampled by ``u_regs`` every
-``axi_clk`` cycle. Core events are pulses held for two ``clk`` cycles, so that each spans exactly
-one ``axi_clk`` edge, and each feeds one sticky bit and at most one counter step. RESULT and PERF
-values change in one ``clk`` cycle, before the event of the codeword that they describe. The
-iteration cap is a plain synchronous path into the core, latched at the first beat of a codeword.
+Four transfers cross between the domains.
+
+- The core's busy level, a ``clk`` register, is sampled by ``u_regs`` at every ``axi_clk`` edge.
+- Core events are pulses held for two ``clk`` cycles, so that each spans exactly one ``axi_clk``
+  edge, and each feeds one sticky bit and at most one counter step.
+- The core's result and performance values change in one ``clk`` cycle when the unloading of a
+  codeword starts and hold until the next codeword's unloading starts. ``u_regs`` copies them at the
+  ``axi_clk`` edge that samples the codeword's done event, so they are stable long before and after
+  that edge.
+- The iteration cap is a plain synchronous path into the core, latched at the first beat of a
+  codeword.
 
 9.2 Resets
 ----------
@@ -461,14 +509,19 @@ A reset of the core domain alone has these effects.
   codeword is produced.
 - Chain valids clear, so every beat in flight is lost, including beats for other instances.
 - The memories keep their contents, which no later codeword uses before it overwrites them.
-- The register file keeps its values, counters and sticky bits, and ``status_busy`` shows 1.
+- The register file keeps its values, counters, sticky bits and its RESULT and PERF copies, and
+  ``status_busy`` shows 1.
 
 A reset of the AXI domain alone has these effects.
 
-- Registers return to their reset values, the slave accepts no transfer and holds no response,
-  ``status_busy`` is 1 and ``status_irq`` is 0.
+- Registers return to their reset values, the RESULT and PERF copies read 0, the slave accepts no
+  transfer and holds no response, ``status_busy`` is 1 and ``status_irq`` is 0.
 - The core keeps decoding with its latched cap, and its chains keep running.
-- Core events that arrive during the reset are lost.
+- Core events that arrive during the reset are lost, so a codeword that ends then leaves no trace in
+  the register file.
+
+In ``gldpc_pair`` both copies share ``rst_n`` and ``axi_rst_n``, so a reset at the pair's ports
+always resets that domain in both copies together.
 
 9.3 Modes
 ---------
@@ -486,18 +539,34 @@ shift    1            1              both at 10 ns
 ----------------
 
 Register groups that load rarely are clocked through ``gldpc_clock_gate``, which holds one
-``ICGx1_ASAP7_75t_R`` with ENA = enable OR reset and SE = ``test_mode``. Each lane gates its old-list
-prefetch, active old list, evaluation capture, evaluation pipeline, evaluation result and
-write-back state. The register file gates its copies of the RESULT and PERF values.
+``ICGx1_ASAP7_75t_R`` (``u_icg``) with ENA = enable OR the domain's reset and SE = ``test_mode``.
+Each lane gates its old-list prefetch, active old list, evaluation capture, evaluation pipeline,
+evaluation result and write-back state, which hold data only. The register file gates its RESULT
+and PERF copies with the done event, and these copies are reset through the open gate. That makes
+97 clock gates. Synthesis and the later stages of the flow add no clock gate. In ``test_mode``
+every gate passes the clock.
 
 9.5 Scan
 --------
 
-Scan is full, with muxed scan flops (SDFH, whose only output QN inverts). The flow inserts 16 chains
-and stitches them by placement. Chains 0 to 14 lie in the ``clk`` domain and chain 15 in the
-``axi_clk`` domain, so that no chain mixes clocks. The RTL declares ``scan_en``, ``test_mode``,
-``scan_in`` and ``scan_out``, with ``scan_out`` tied to 0 and ``scan_en`` and ``scan_in`` driving
-nothing until insertion.
+Scan is full, with muxed scan flops. The flow's scan stage runs after the power grid and before
+placement. It replaces every DFFHQNx1 to x3 with the SDFHx1 to x3 of the same threshold voltage
+(SDFH, whose only output QN inverts) and connects its SE pin to ``scan_en``. The four flops of the
+reset synchronizers (``u_rst_core.request``, ``u_rst_core.stable``, ``u_rst_axi.request`` and
+``u_rst_axi.stable``) stay plain flops off the chains, and the scan report lists them.
+
+After global placement the scan flops are stitched into 16 chains by their placed location. Each
+flop's domain is found by tracing its clock pin back through clock gates and buffers to ``clk`` or
+``axi_clk``. Chains 0 to 14 take the ``clk`` domain's flops, cut into 15 strips of equal count from
+west to east. Each of these chains runs south through the west half of its strip and back north
+through the east half, so that both of its ends lie near the north pins. Chain 15 takes the
+``axi_clk`` domain's flops, so that no chain mixes clocks.
+
+The RTL declares ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``, with ``scan_out`` tied to
+0 and ``scan_en`` and ``scan_in`` driving nothing. Stitching connects ``scan_in[i]`` to the first
+flop of chain i and its last flop to ``scan_out[i]``, in place of the tie. In ``test_mode`` each
+reset synchronizer passes its port through, inverted, and every clock gate is open, so the plain
+synchronizer flops play no part in a shift.
 
 10. Floorplan
 =============
@@ -506,19 +575,24 @@ nothing until insertion.
 ------------
 
 The outline is sized so that cells and macros fill 54% of the core at an aspect ratio of 1.6. The
-derivation is given in this table. It is an estimate until the first synthesis, and the outline is
-then sized again from the synthesized cells.
+flow sizes it from the synthesized cells, each flop counted at the area of its scan flop, and the
+macros. The plan's estimate and the figures of the trial placement at LIST_SIZE 6 (section 11.4)
+are given in this table. The outline at LIST_SIZE 5 is given with the final counts in the runs
+table.
 
-=====================================  =======================================================
-item                                   value
-=====================================  =======================================================
-synthesized cells (section 11.4)       48,400
-mean cell area                         about 0.14 um2, scan flops at 0.36 um2
-cell area                              about 6,800 um2
-macro area                             11,539 um2
-core area at 54%                       (6,800 + 11,539) / 0.54 = about 34,000 um2
-outline at W/H = 1.6                   about 233 x 146 um
-=====================================  =======================================================
+=====================================  =================================  ==========================
+item                                   plan                               trial placement at
+                                                                          LIST_SIZE 6
+=====================================  =================================  ==========================
+synthesized cells                      48,400 (section 11.4)              74,172
+cell area                              about 6,800 um2, at about          12,601 um2 after placement
+                                       0.14 um2 a cell
+macro area                             11,539 um2                         11,539 um2
+core area                              (6,800 + 11,539) / 0.54 = about    43,613 um2
+                                       34,000 um2
+outline at W/H = 1.6                   about 233 x 146 um                 267.84 x 167.40 um
+utilization                            54%                                55.8% after placement
+=====================================  =================================  ==========================
 
 10.2 Macros and logic
 ---------------------
@@ -601,9 +675,10 @@ buffers in its channel.
 11.2 Port budgets
 -----------------
 
-The block's own SDC tightens the locked chain and AXI4-Lite budgets by 40 ps per port. The 40 ps
-are left for the port buffers and wires of the level above. The budgets inside the block follow in
-this table.
+The block's own SDC tightens the locked budget of every port except ``instance_id`` by 40 ps. The
+40 ps are left for the port buffers and wires of the level above. ``instance_id`` is tied there
+without a buffer and keeps half its period. The budgets inside the block follow in this table, for
+the func mode.
 
 ====================  ===========  =============  ===========================================
 ports                 locked       block SDC      inside the block
@@ -613,7 +688,9 @@ chain inputs          515 ps       555 ps         943.3 - 555 - 28 = 360.3 ps to
 chain outputs         425 ps       465 ps         943.3 - 465 - 28 = 450.3 ps from the last
                                                   register
 AXI4-Lite             940 ps       980 ps         1,886.6 - 980 - 28 = 878.6 ps each way
-other ports           half period  half period    not tightened
+status and scan       half period  half period    half period - 68 ps
+                                   + 40 ps
+``instance_id``       half period  half period    half period - 28 ps
 ====================  ===========  =============  ===========================================
 
 Across the seam of two abutted copies, an output path and an input path add up to at most
@@ -628,13 +705,13 @@ period.
 An iteration takes 2,048 cycles without stalls. The order of section 2.2 keeps the stalls of every
 iteration at or below 64, so an iteration takes at most 2,112 cycles against the limit of 2,150.
 The turnaround of 29 cycles leaves 3 cycles against the limit of 32, and the chain passes a beat in
-exactly its limit of 3 cycles.
+exactly its limit of 3 cycles. The testbench's workload run on the RTL at LIST_SIZE 5 measures
+these figures as 2,112, 29 and 3 cycles.
 
 11.4 Cell budget
 ----------------
 
-The planned cell count at LIST_SIZE = 6 is given in this table. The first synthesis and placement
-replace it.
+The planned cell count at LIST_SIZE = 6 is given in this table.
 
 ==================================================  =============
 unit                                                cells
@@ -652,13 +729,27 @@ tree
 total placed                                        about 58,000
 ==================================================  =============
 
-LIST_SIZE is a parameter of ``gldpc_dec`` and ``gldpc_lane``, legal from 5 to 8. It is set once,
-after the first synthesis and trial placement, to the value that brings the placed count with
-buffers nearest 50,000 cells. If 6 lands near 58,000 cells, 5 is the nearer setting.
+LIST_SIZE is a parameter of ``gldpc_dec`` and ``gldpc_lane``, legal from 5 to 8. It is set to the
+value whose placed count lies nearest 50,000 cells. The trial synthesis and placement of the full
+block at LIST_SIZE 6, called the trial placement at LIST_SIZE 6 here, gave 77,053 placed cells from
+the synthesized cells, areas and outline of section 10.1. Timing was met at placement in the
+flow's mode, which has the functional clocks and budgets and leaves ``scan_en`` and ``test_mode``
+free.
+
+LIST_SIZE is therefore set to 5, the smallest legal value. The final counts at LIST_SIZE 5 are given
+in the runs table. The block stays above the specification's 50,000 cells even at LIST_SIZE 5,
+because the plan undercounted both the lanes and the memory interfaces. Every listed entry costs
+about 370 cells in each lane, because each entry has its own registers and compare logic in six
+places: the old-list prefetch, the active old list, the evaluation capture, the competitor metric,
+the evaluation result and the write-back state. A lane synthesized alone has 2,763 cells at
+LIST_SIZE 5 and 3,145 at LIST_SIZE 6, so the 16 lanes alone take about 44,000 cells at LIST_SIZE 5.
+The memory interfaces, with the registers at every SRAM and the prior, sign and list staging, take
+about 6,800 cells more.
 
 12. RTL freeze
 ==============
 
-The RTL is not frozen yet. LIST_SIZE, the outline and every figure in sections 10 and 11 are
-estimates, and none comes from a run. At RTL freeze LIST_SIZE is set, the outline is sized from the
-synthesized cells, and the outline joins the sign-off limits.
+The RTL is not frozen yet. LIST_SIZE is set to 5 after the trial placement at LIST_SIZE 6, and the
+flow sizes the outline from the synthesized cells (section 10.1). Apart from the trial figures,
+the floorplan, power grid and clock figures of sections 10 and 11 are the plan's until a routed run
+confirms them. At RTL freeze the outline joins the sign-off limits.

@@ -82,25 +82,29 @@ module gldpc_axil_regs (
   // AW and W are taken together one cycle after both are seen, so no port
   // input reaches a port output through logic alone
   logic write_ready;
+  logic write_valid;
   logic write_accept;
 
   always_ff @(posedge axi_clk) begin
     if (rst) begin
       write_ready   <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      write_valid <= 1'b0;
     end else begin
-      write_ready <= s_axil_awvalid & s_axil_wvalid & ~write_ready & (~s_axil_bvalid | s_axil_bready);
+      write_ready <= s_axil_awvalid & s_axil_wvalid & ~write_ready & (~write_valid | s_axil_bready);
       if (write_accept) begin
-        s_axil_bvalid <= 1'b1;
+        write_valid <= 1'b1;
       end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        write_valid <= 1'b0;
       end
     end
   end
 
   assign write_accept   = write_ready & s_axil_awvalid & s_axil_wvalid;
-  assign s_axil_awready = write_ready;
-  assign s_axil_wready  = write_ready;
+  // Handshake outputs drop in the first cycle of a reset, before the
+  // registers behind them clear, so no transfer is taken in reset
+  assign s_axil_awready = write_ready & ~rst;
+  assign s_axil_wready  = write_ready & ~rst;
+  assign s_axil_bvalid  = write_valid & ~rst;
   assign s_axil_bresp   = 2'b00;
 
   logic       write_control;
@@ -218,24 +222,29 @@ module gldpc_axil_regs (
     endcase
   end
 
+  logic read_ready;
+  logic read_valid;
+
   // The read value is taken before a write of the same edge lands, so a
   // read and a write accepted together return the old value
   always_ff @(posedge axi_clk) begin
     if (rst) begin
-      s_axil_arready <= 1'b0;
-      s_axil_rvalid  <= 1'b0;
+      read_ready <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
-      s_axil_arready <= s_axil_arvalid & ~s_axil_arready & (~s_axil_rvalid | s_axil_rready);
+      read_ready <= s_axil_arvalid & ~read_ready & (~read_valid | s_axil_rready);
       if (read_accept) begin
-        s_axil_rvalid <= 1'b1;
+        read_valid <= 1'b1;
       end else if (s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        read_valid <= 1'b0;
       end
     end
   end
 
-  assign read_accept  = s_axil_arready & s_axil_arvalid;
-  assign s_axil_rresp = 2'b00;
+  assign read_accept    = read_ready & s_axil_arvalid;
+  assign s_axil_arready = read_ready & ~rst;
+  assign s_axil_rvalid  = read_valid & ~rst;
+  assign s_axil_rresp   = 2'b00;
 
   always_ff @(posedge axi_clk) begin
     if (rst) begin
