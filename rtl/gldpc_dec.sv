@@ -150,11 +150,18 @@ module gldpc_dec #(
   logic         raw_overrun;
   logic         raw_malformed;
   logic         raw_timeout;
+  logic [1:0]   instance_number;
+
+  // The instance pins are static, so a register takes their wire off the
+  // chain's take decision
+  always_ff @(posedge clk) begin
+    instance_number <= instance_id;
+  end
 
   gldpc_loader u_loader (
     .clk             (clk),
     .rst             (rst),
-    .instance_id     (instance_id),
+    .instance_id     (instance_number),
     .tap_valid       (llr_tap_valid),
     .tap_tag         (llr_tap_beat[133:128]),
     .tap_data        (llr_tap_beat[127:0]),
