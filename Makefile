@@ -49,7 +49,8 @@ reset-x:
 	  rtl/*.sv models/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/gldpc_reset_x_tb.sv \
 	  2> $(VERIFY_DIR)/reset_x/compile.log
 	vvp -n $(VERIFY_DIR)/reset_x/gldpc_reset_x_tb +period_ns=0.9433 > $(VERIFY_DIR)/reset_x/run.log
-	tail -n 1 $(VERIFY_DIR)/reset_x/run.log | grep -qx 'BENCH PASS' || \
+	grep -qx 'BENCH PASS' $(VERIFY_DIR)/reset_x/run.log && \
+	  ! grep -q 'BENCH FAIL' $(VERIFY_DIR)/reset_x/run.log || \
 	  { tail -n 20 $(VERIFY_DIR)/reset_x/run.log; exit 1; }
 	@echo "reset-x: BENCH PASS"
 
