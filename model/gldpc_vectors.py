@@ -8,7 +8,7 @@ import pathlib
 import sys
 import time
 from dataclasses import dataclass
-from typing import Callable
+from typing import Callable, Optional
 
 import numpy as np
 
@@ -33,6 +33,7 @@ class Case:
     codewords:  int
     accept:     Callable
     purpose:    str
+    probe_lane: Optional[int] = None
 
 
 def accept_clean(result, word):
@@ -64,23 +65,30 @@ def accept_cap_clean(result, word):
             and result["kinds"][-1] == "normal" and np.array_equal(result["decoded"], word))
 
 
+def accept_last_pattern(result, word):
+    return not result["success"] and not np.array_equal(result["decoded"], result["without_last_pattern"])
+
+
 CASES = (
-    Case("clean",     6.00, -7, 16, 5, accept_clean,
+    Case("clean",        6.00, -7, 16, 5, accept_clean,
          "back-to-back codewords that converge in three or four iterations"),
-    Case("hard",      4.25, -7, 16, 2, accept_hard,
+    Case("hard",         4.25, -7, 16, 2, accept_hard,
          "codewords that need six or more iterations and converge"),
-    Case("fail",      3.75, -7,  4, 2, accept_fail,
+    Case("fail",         3.75, -7,  4, 2, accept_fail,
          "codewords that reach an iteration cap of 4 and end with failure"),
-    Case("zero",      None, -7, 16, 1, accept_any,
+    Case("zero",         None, -7, 16, 1, accept_any,
          "all-zero LLRs: every prior is 0, every best metric ties, the word decodes to zeros"),
-    Case("unlisted",  7.00, -7, 16, 1, accept_unlisted,
+    Case("unlisted",     7.00, -7, 16, 1, accept_unlisted,
          "a decision that locates a bit outside the list in one to three subcodes"),
-    Case("minus8",    5.00, -8, 16, 1, accept_minus8,
+    Case("minus8",       5.00, -8, 16, 1, accept_minus8,
          "channel LLRs clamped to -8..7, so -8 appears"),
-    Case("cap_clean", 5.50, -7,  3, 1, accept_cap_clean,
+    Case("cap_clean",    5.50, -7,  3, 1, accept_cap_clean,
          "the cap ends decoding after a clean normal iteration, before its check iteration"),
-    Case("cap_zero",  6.00, -7,  0, 1, accept_any,
+    Case("cap_zero",     6.00, -7,  0, 1, accept_any,
          "iter_max 0 acts as 1: one normal iteration, then failure"),
+    Case("last_pattern", 4.15, -7, 24, 1, accept_last_pattern,
+         "a failing decode at cap 24 whose final word changes when lane 13 writes back without pattern 15",
+         probe_lane=13),
 )
 
 
@@ -129,6 +137,40 @@ def write_file(path, header, lines):
 # Generation
 # ==============================================================================
 
+def decode_without_last_pattern(llr, iter_max, list_size, lane):
+    """Decode as if one lane took its write-back result before the last pattern's update."""
+    full_chase = model.chase
+    last = model.PATTERNS - 1
+
+    def chase(syndrome, parity, list_position, list_magnitude, size):
+        result = full_chase(syndrome, parity, list_position, list_magnitude, size)
+        valid = result["valid"].copy()
+        valid[lane, last] = False
+        metric = np.where(valid, result["metric"], model.METRIC_NONE)
+        flipped = result["flipped"]
+        best = np.argmin(metric, axis=1)
+        lanes = np.arange(best.size)
+        result.update({
+            "best":          best,
+            "best_metric":   metric[lanes, best],
+            "best_flip":     flipped[lanes, best],
+            "best_unlisted": result["unlisted"][lanes, best],
+            "best_location": result["location"][lanes, best],
+            "metric_zero":   np.where(valid[:, :, None] & ~flipped, metric[:, :, None], model.METRIC_NONE).min(axis=1),
+            "metric_one":    np.where(valid[:, :, None] & flipped, metric[:, :, None], model.METRIC_NONE).min(axis=1),
+            "valid":         valid,
+            "metric":        metric,
+        })
+        return result
+
+    # The model looks its evaluation up by name, so it is swapped for this one decode
+    model.chase = chase
+    try:
+        return model.decode(llr, iter_max, list_size)
+    finally:
+        model.chase = full_chase
+
+
 def generate_codeword(case, seed, tables, list_size):
     rng = np.random.default_rng(seed)
     if case.ebn0 is None:
@@ -137,7 +179,11 @@ def generate_codeword(case, seed, tables, list_size):
     else:
         word = model.random_codeword(rng, tables)
         llr = model.channel(word, case.ebn0, rng, case.low)
-    return word, llr, model.decode(llr, case.iter_max, list_size)
+    result = model.decode(llr, case.iter_max, list_size)
+    if case.probe_lane is not None and not result["success"]:
+        probe = decode_without_last_pattern(llr, case.iter_max, list_size, case.probe_lane)
+        result["without_last_pattern"] = probe["decoded"]
+    return word, llr, result
 
 
 def frame_success_rate(case, base_seed, tables, list_size, frames):
@@ -220,9 +266,10 @@ def generate(out, base_seed, list_size, rate_frames):
     lines = [summary_line(r) for r in records] + [SENTINEL]
     write_file(out / "cases.hex", header, lines)
 
+    # A case picked for one lane's behaviour says nothing about its channel
     rates = []
     for case in CASES:
-        if case.ebn0 is None or rate_frames == 0:
+        if case.ebn0 is None or rate_frames == 0 or case.probe_lane is not None:
             continue
         rates.append((case,) + frame_success_rate(case, base_seed, tables, list_size, rate_frames))
 
@@ -308,6 +355,17 @@ def readme(base_seed, list_size, records, rates, rate_frames):
     text += [table(rows), ""]
     text += ["The purpose of each case is given in this table.", ""]
     text += [table([("case", "purpose")] + [(c.name, c.purpose) for c in CASES]), ""]
+    for case in CASES:
+        if case.probe_lane is None:
+            continue
+        text += [
+            f"The {case.name} codeword is accepted only when the model, decoding it again with",
+            f"pattern 15 left out of lane {case.probe_lane}'s decisions and competitors, ends with another",
+            "word. A lane that loads its write-back state before its last pattern is then seen",
+            "at the result beats. A random codeword rarely shows this in a given lane, so the",
+            f"case covers lane {case.probe_lane} alone.",
+            "",
+        ]
 
     text += [
         "3. Case statistics",
@@ -383,11 +441,11 @@ def main():
     start = time.time()
     records, rates = generate(arguments.out, arguments.seed, arguments.list_size, arguments.rate_frames)
     for r in records:
-        print(f"cw_{r['file']:03d}  {r['case_name']:10s} seed {r['seed']:6d}  kinds {r['kinds']:18s}"
+        print(f"cw_{r['file']:03d}  {r['case_name']:12s} seed {r['seed']:6d}  kinds {r['kinds']:18s}"
               f" success {int(r['success'])}  stalls {r['stall_cycles']:5d}  longest {r['longest_cycles']}"
               f"  unlisted {r['unlisted']}")
     for case, successes, successes_16, correct, mean, checks in rates:
-        print(f"rate {case.name:10s} Eb/N0 {case.ebn0:.2f} dB  iter_max {case.iter_max:2d}"
+        print(f"rate {case.name:12s} Eb/N0 {case.ebn0:.2f} dB  iter_max {case.iter_max:2d}"
               f"  success {successes}/{arguments.rate_frames}  correct {correct}  mean iterations {mean:.2f}"
               f"  success at cap 16 {successes_16}  failed checks {checks}")
     print(f"elapsed {time.time() - start:.1f} s")

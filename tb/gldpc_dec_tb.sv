@@ -41,14 +41,15 @@ module gldpc_dec_tb;
   localparam logic [31:0] EVENT_FAILED    = 32'h0000_0010;
 
   // case numbers of tests/cases/README.rst
-  localparam int          CASE_CLEAN      = 0;
-  localparam int          CASE_HARD       = 1;
-  localparam int          CASE_FAIL       = 2;
-  localparam int          CASE_ZERO       = 3;
-  localparam int          CASE_UNLISTED   = 4;
-  localparam int          CASE_MINUS8     = 5;
-  localparam int          CASE_CAP_CLEAN  = 6;
-  localparam int          CASE_CAP_ZERO   = 7;
+  localparam int          CASE_CLEAN        = 0;
+  localparam int          CASE_HARD         = 1;
+  localparam int          CASE_FAIL         = 2;
+  localparam int          CASE_ZERO         = 3;
+  localparam int          CASE_UNLISTED     = 4;
+  localparam int          CASE_MINUS8       = 5;
+  localparam int          CASE_CAP_CLEAN    = 6;
+  localparam int          CASE_CAP_ZERO     = 7;
+  localparam int          CASE_LAST_PATTERN = 8;
 
   localparam int          BUSY_ANY        = 0;
   localparam int          BUSY_ONE        = 1;
@@ -1262,8 +1263,9 @@ module gldpc_dec_tb;
   // Test: noise
   // ==========================================================================
 
-  // Codewords that converge slowly and codewords that reach a cap set through CONTROL. The last one checks
-  // that a CONTROL write after the first beat does not change the latched cap.
+  // Codewords that converge slowly and codewords that reach a cap set through CONTROL, one of them at cap 24
+  // with a word that depends on lane 13's last test pattern. The last one checks that a CONTROL write after
+  // the first beat does not change the latched cap.
   task automatic test_noise();
     int n;
     int first_count;
@@ -1279,6 +1281,8 @@ module gldpc_dec_tb;
     wait_idle();
     decode(find_codeword(CASE_FAIL, 0));
     wait_idle();
+    decode(find_codeword(CASE_LAST_PATTERN, 0));
+    wait_idle();
 
     n = find_codeword(CASE_FAIL, 1);
     if (n >= 0) begin
@@ -1290,8 +1294,8 @@ module gldpc_dec_tb;
     end
     wait_idle();
     wait_checked();
-    if (decoded_checked != 4)
-      fail($sformatf("%0d of 4 codewords checked", decoded_checked));
+    if (decoded_checked != 5)
+      fail($sformatf("%0d of 5 codewords checked", decoded_checked));
     print_figures(1'b0);
   endtask
 
@@ -1932,7 +1936,7 @@ module gldpc_dec_tb;
 
     case (test)
       "workload":   begin watchdog_cycles = 120000; test_workload();   end
-      "noise":      begin watchdog_cycles = 120000; test_noise();      end
+      "noise":      begin watchdog_cycles = 180000; test_noise();      end
       "special":    begin watchdog_cycles = 80000;  test_special();    end
       "chain":      begin watchdog_cycles = 80000;  test_chain();      end
       "protocol":   begin watchdog_cycles = 80000;  test_protocol();   end
