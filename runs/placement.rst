@@ -1,0 +1,46 @@
+=========================
+Trial Placement Records
+=========================
+
+1. P1: trial placement at LIST_SIZE 6
+=====================================
+
+The first full-size synthesis gave 74,172 cells, 17,047 of them flops, 99.9% LVT,
+97 clock gates and 9 macros. Detailed placement gave 77,053 placed cells in a 267.84 x 167.40 um
+outline, 55.8% utilization after placement, with setup met in ``func``. The cell count is far above
+the 50,000 of the statement of work. Each listed entry costs about 370 cells in every lane (copies in
+the prefetch, active list, capture, competitor, result and write-back registers), so the list size
+was set to the smallest accepted value.
+
+2. P2: LIST_SIZE 5
+==================
+
+Synthesis gave 67,659 cells and placement 71,112. Setup missed in ``func``::
+
+    u_loader.state[0]_reg/D (SDFHx1_ASAP7_75t_L)  892.76 1016.99 -124.24 (VIOLATED)
+    u_loader.state[1]_reg/D (SDFHx1_ASAP7_75t_L)  881.91  993.90 -111.99 (VIOLATED)
+    bank_load_data[169]_reg/D (SDFHx1_ASAP7_75t_L)  891.53  973.69  -82.16 (VIOLATED)
+
+Every failing path started at ``instance_id[0]``, whose half-period input delay (471.6 ps) left too
+little for the channel compare that decides whether the LLR chain takes a beat, then the loader's
+state and write data. The pins are static, so the fix registers them once in ``gldpc_dec`` before the
+compare. The benches passed unchanged.
+
+3. P3: instance pins registered
+===============================
+
+Synthesis and placement were rerun from the changed RTL. Setup is met in ``func``; the worst ``clk``
+endpoint is in the list buffer's 16:1 select::
+
+    u_list_buffer.selected[50]_reg/D (SDFHx1_ASAP7_75t_L)  892.50  839.89   52.61 (MET)
+
+Placed cells 70,818, cell area 11,472.5 um2, SLVT 0%, utilization 53.9% at the floorplan (cells at
+scan area plus macros) and 55.3% after placement, outline 260.93 x 163.08 um. The floorplan and scan
+check passed (``reports/check_floorplan.txt``): 16 chains, chains 0 to 14 of 1,023 or 1,024 flops in
+the core domain, chain 15 of 129 flops in the AXI domain, and only the four reset-synchronizer flops
+left off the chains.
+
+Not run: clock tree, global and detailed routing, hold, IR drop, DRC and LVS. The flow's own mode
+``flow`` (scan_en and test_mode free) still shows -236.8 ps on the AXI handshake outputs, whose
+test-mode path runs from ``axi_rst_n`` through the reset bypass; sign-off's modes hold test_mode by
+case analysis, and this path is not judged there in ``func``.
