@@ -29,7 +29,7 @@ schedule-report:
 # Benches and function checks
 # ------------------------------------------------------------------------------
 
-.PHONY: bench bench-dec bench-pair function-dec reset-x
+.PHONY: bench bench-dec bench-pair function function-dec function-pair reset-x
 
 bench: bench-dec bench-pair
 
@@ -39,8 +39,13 @@ bench-dec:
 bench-pair:
 	$(SIGNOFF) run signoff/gldpc_pair.toml --only lock,design,bench --out $(VERIFY_DIR)/bench_pair
 
+function: function-dec function-pair
+
 function-dec:
 	$(SIGNOFF) run signoff/gldpc_dec.toml --only coverage,mutants --out $(VERIFY_DIR)/function_dec
+
+function-pair:
+	$(SIGNOFF) run signoff/gldpc_pair.toml --only coverage,mutants --out $(VERIFY_DIR)/function_pair
 
 # Four-state reset run in Icarus: no control output may stay unknown
 reset-x:
@@ -60,6 +65,6 @@ reset-x:
 
 .PHONY: test ci
 
-test: model-test bench reset-x function-dec
+test: model-test bench reset-x function
 
 ci: test flow-ci

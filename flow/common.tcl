@@ -1,0 +1,102 @@
+# ==============================================================================
+# common.tcl
+# Shared loading and saving for the OpenROAD stages
+# ==============================================================================
+
+set design     $::env(DESIGN)
+set result_dir $::env(RESULT_DIR)
+set report_dir $::env(REPORT_DIR)
+
+set_thread_count $::env(FLOW_THREADS)
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# Cell Liberty comes first, so the session's units are ps and fF
+proc read_views {} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+# Cells that no stage may add. Scan flops and clock gates come only from the
+# scan stage and the RTL, and DFFHQx4 has no scan twin.
+proc set_flow_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
+}
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+
+# The reset synchronizers stay plain flops and off the chains
+proc chain_excluded {inst} {
+  return [string match {u_rst_*} [$inst getName]]
+}
+
+# SDFHx1 to x3 are the muxed-scan twins of DFFHQNx1 to x3, in the same flavour
+proc scan_twin {master} {
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive flavour]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# The platform's clock wire is 51 ohm/um, while the tree runs on M5 at 19
+proc set_flow_rc {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+proc load_stage {stage} {
+  read_views
+  read_db $::env(RESULT_DIR)/$stage.odb
+  read_sdc $::env(SDC_FILE)
+  set_flow_dont_use
+  set_flow_rc
+}
+
+proc save_stage {stage} {
+  write_db $::env(RESULT_DIR)/$stage.odb
+}
+
+# Every supply pin of every instance must be on a supply net
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "FLW-0001 [llength $open] supply pins unconnected, first [lrange $open 0 4]"
+  }
+}
+
+# Every port and timing endpoint must be constrained
+proc check_constrained {} {
+  sta::with_output_to_variable text {
+    check_setup
+  }
+  if {[string trim $text] ne ""} {
+    puts $text
+    error "FLW-0002 check_setup found unconstrained or unclocked logic"
+  }
+}

@@ -1,0 +1,199 @@
+# ==============================================================================
+# flow.mk
+# Make rules of the implementation flow
+# ==============================================================================
+
+# Included by the top Makefile, or run alone from the project's root:
+#   make -f flow/flow.mk flow-place
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+DESIGN        ?= gldpc_dec
+RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN).json"))["files"]))')
+SDC_FILE      ?= constraints/gldpc_dec.sdc
+FLOW_BUILD    ?= build/flow/$(DESIGN)
+FLOW_THREADS  ?= 8
+CHECK_ODB     ?= $(FLOW_BUILD)/5_gplace.odb
+CHECK_REPORT  ?= $(FLOW_BUILD)/reports/check_floorplan.txt
+
+# ------------------------------------------------------------------------------
+# Platform
+# ------------------------------------------------------------------------------
+
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+NLDM_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LIB_BUILD     := build/flow/lib
+
+# LVT comes first, so it gives the flops, taps and tie cells
+VT_TAGS       := L R SL
+CELL_GROUPS   := AO INVBUF OA SIMPLE SEQ
+MACROS        := fakeram_256x128 fakeram7_64x256 fakeram_256x64
+
+corner_libs    = $(foreach vt,$(VT_TAGS),$(foreach group,$(CELL_GROUPS),\
+                   $(patsubst %.gz,%,$(notdir $(wildcard $(NLDM_DIR)/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2*)))))
+
+SS_LIBS       := $(addprefix $(LIB_BUILD)/,$(call corner_libs,SS))
+MACRO_LIBS    := $(foreach macro,$(MACROS),$(NLDM_DIR)/$(macro).lib)
+TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS     := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS    := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# ------------------------------------------------------------------------------
+# Stage settings
+# ------------------------------------------------------------------------------
+
+# Synthesis
+SYNTH_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+ABC_PERIOD_PS        ?= 800
+TIE_HIGH             := TIEHIx1_ASAP7_75t_L H
+TIE_LOW              := TIELOx1_ASAP7_75t_L L
+
+# Floorplan
+CORE_UTILIZATION     ?= 0.54
+CORE_ASPECT          ?= 1.6
+MAX_ROUTING_LAYER    := M7
+MIN_ROUTING_LAYER    := M2
+MIN_CLOCK_LAYER      := M4
+TAP_CELL             := TAPCELL_ASAP7_75t_L
+MACRO_HALO           ?= 2.0
+
+# Placement
+PLACE_DENSITY        ?= 0.62
+SLVT_LIMIT_PCT       := 32
+
+export DESIGN RTL_FILES SDC_FILE FLOW_THREADS PLATFORM_DIR CHECK_ODB CHECK_REPORT
+export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS MACROS
+export SYNTH_DONT_USE ABC_PERIOD_PS TIE_HIGH TIE_LOW
+export CORE_UTILIZATION CORE_ASPECT MAX_ROUTING_LAYER MIN_ROUTING_LAYER MIN_CLOCK_LAYER
+export TAP_CELL MACRO_HALO PLACE_DENSITY SLVT_LIMIT_PCT
+export RESULT_DIR := $(FLOW_BUILD)
+export REPORT_DIR := $(FLOW_BUILD)/reports
+export SYNTH_LIBS := $(SS_LIBS)
+export SYNTH_FLOP_LIB := $(filter %SEQ_LVT_SS_nldm_220123.lib,$(SS_LIBS))
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+
+YOSYS         ?= yosys
+OPENROAD      ?= openroad
+FLOW_LOGS     := $(FLOW_BUILD)/logs
+
+# Warnings that stop a stage: a constraint or object that matches nothing,
+# an unconstrained endpoint, or a supply pin left open
+FATAL_MESSAGES := WARNING STA-[0-9]+\] .* not found|PSM-0069|FLW-
+
+# The stages time the flow mode of the SDC, in which scan_en and test_mode are
+# free, so that repair buffers the scan enable and sees the shift paths
+run_openroad = SIGNOFF_MODE=flow $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/$(1).tcl \
+                 > $(FLOW_LOGS)/$(1).log 2>&1 || \
+                 { tail -20 $(FLOW_LOGS)/$(1).log; exit 1; }; \
+               ! grep -E '$(FATAL_MESSAGES)' $(FLOW_LOGS)/$(1).log || \
+                 { echo "$(1): fatal message in $(FLOW_LOGS)/$(1).log"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage's .hash holds the digest of its inputs and is rewritten only when
+# that digest changes, so make reruns a stage on content, not on dates.
+define content_hash
+$(FLOW_BUILD)/$(1).hash: $(2) FORCE | $(FLOW_BUILD)/reports $(FLOW_LOGS)
+	@{ printf '%s\n' '$(3)'; sha256sum $(4); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+STAGE_VARS := $(DESIGN) $(PLATFORM_DIR) $(VT_TAGS) $(FLOW_THREADS)
+
+$(eval $(call content_hash,1_synth,$(SS_LIBS),$(STAGE_VARS) $(SYNTH_DONT_USE) $(ABC_PERIOD_PS),\
+  flow/1_synth.tcl $(RTL_FILES)))
+$(eval $(call content_hash,2_floorplan,$(FLOW_BUILD)/1_synth.done,$(STAGE_VARS) $(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_HALO),\
+  flow/common.tcl flow/2_floorplan.tcl flow/macros.tcl flow/pins.tcl $(SDC_FILE) $(FLOW_BUILD)/synth.v))
+$(eval $(call content_hash,3_pdn,$(FLOW_BUILD)/2_floorplan.done,$(STAGE_VARS),\
+  flow/common.tcl flow/3_pdn.tcl $(FLOW_BUILD)/2_floorplan.odb))
+$(eval $(call content_hash,4_scan,$(FLOW_BUILD)/3_pdn.done,$(STAGE_VARS),\
+  flow/common.tcl flow/4_scan.tcl $(FLOW_BUILD)/3_pdn.odb))
+$(eval $(call content_hash,5_gplace,$(FLOW_BUILD)/4_scan.done,$(STAGE_VARS) $(PLACE_DENSITY),\
+  flow/common.tcl flow/5_gplace.tcl flow/stitch.tcl $(SDC_FILE) $(FLOW_BUILD)/4_scan.odb))
+$(eval $(call content_hash,6_resize,$(FLOW_BUILD)/5_gplace.done,$(STAGE_VARS),\
+  flow/common.tcl flow/6_resize.tcl $(SDC_FILE) $(FLOW_BUILD)/5_gplace.odb))
+$(eval $(call content_hash,7_dplace,$(FLOW_BUILD)/6_resize.done,$(STAGE_VARS),\
+  flow/common.tcl flow/7_dplace.tcl $(SDC_FILE) $(FLOW_BUILD)/6_resize.odb))
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+$(FLOW_BUILD)/1_synth.done: $(FLOW_BUILD)/1_synth.hash
+	$(YOSYS) -q -l $(FLOW_LOGS)/1_synth.log -c flow/1_synth.tcl
+	cat $(REPORT_DIR)/synth_cells.txt
+	touch $@
+
+$(FLOW_BUILD)/%.done: $(FLOW_BUILD)/%.hash
+	$(call run_openroad,$*)
+	touch $@
+
+$(REPORT_DIR)/placed.png: $(FLOW_BUILD)/7_dplace.done flow/image.py
+	klayout -zz -rd layout=$(FLOW_BUILD)/7_dplace.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd out=$@ -r flow/image.py
+
+$(LIB_BUILD)/%.lib: $(NLDM_DIR)/%.lib.gz | $(LIB_BUILD)
+	zcat $< > $@
+
+$(LIB_BUILD)/%.lib: $(NLDM_DIR)/%.lib | $(LIB_BUILD)
+	cp $< $@
+
+$(LIB_BUILD) $(FLOW_BUILD)/reports $(FLOW_LOGS):
+	mkdir -p $@
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-gplace flow-resize flow-place
+.PHONY: check-floorplan signoff-early flow-ci flow-clean FORCE
+
+flow-synth:     $(FLOW_BUILD)/1_synth.done
+flow-floorplan: $(FLOW_BUILD)/2_floorplan.done
+flow-pdn:       $(FLOW_BUILD)/3_pdn.done
+flow-scan:      $(FLOW_BUILD)/4_scan.done
+flow-gplace:    $(FLOW_BUILD)/5_gplace.done
+flow-resize:    $(FLOW_BUILD)/6_resize.done
+flow-place:     $(FLOW_BUILD)/7_dplace.done $(REPORT_DIR)/placed.png
+
+check-floorplan: $(FLOW_BUILD)/5_gplace.done
+	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_LOGS)/check_floorplan.log 2>&1 || \
+	  { tail -60 $(FLOW_LOGS)/check_floorplan.log; exit 1; }
+	cat $(CHECK_REPORT)
+
+signoff-early: $(FLOW_BUILD)/5_gplace.done
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/5_gplace.odb --out build/signoff_early
+
+flow-ci: check-floorplan signoff-early
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Two-instance top, until its own layout exists
+# ------------------------------------------------------------------------------
+
+PAIR_BUILD     := build/flow/gldpc_pair
+PAIR_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/gldpc_pair.json"))["files"]))')
+export PAIR_BUILD PAIR_RTL_FILES
+
+
+$(PAIR_BUILD)/synth.v: flow/pair_synth.tcl $(PAIR_RTL_FILES) $(SS_LIBS)
+	mkdir -p $(PAIR_BUILD)
+	$(YOSYS) -q -l $(PAIR_BUILD)/synth.log -c flow/pair_synth.tcl
+
+.PHONY: pair-synth signoff-early-pair
+pair-synth: $(PAIR_BUILD)/synth.v
+
+signoff-early-pair: $(PAIR_BUILD)/synth.v
+	signoff run signoff/gldpc_pair.toml --early $(PAIR_BUILD)/synth.v --out build/verify/early_pair
