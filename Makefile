@@ -67,4 +67,4 @@ reset-x:
 
 test: model-test bench reset-x function
 
-ci: test flow-ci
+ci: test flow-ci signoff-early-pair

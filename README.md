@@ -60,8 +60,9 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms
     make ci
 
 It runs the model's unit tests, both levels' benches, coverage and mutants through `signoff run
---only`, the four-state reset run in Icarus, the flow through detailed placement of `gldpc_dec`, the
-floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run --early` on both levels.
+--only`, the four-state reset run in Icarus, the flow through global placement of `gldpc_dec`, the
+floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run --early` on the placed
+block and on the pair's netlist.
 `make flow-place` builds the block through detailed placement alone; `make vectors` rewrites the
 vectors. The build folder `build/` is not kept in the repository.
 
