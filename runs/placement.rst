@@ -44,3 +44,13 @@ Not run: clock tree, global and detailed routing, hold, IR drop, DRC and LVS. Th
 ``flow`` (scan_en and test_mode free) still shows -236.8 ps on the AXI handshake outputs, whose
 test-mode path runs from ``axi_rst_n`` through the reset bypass; sign-off's modes hold test_mode by
 case analysis, and this path is not judged there in ``func``.
+
+4. P4: last placement of this pass
+==================================
+
+The same scripts and RTL, rerun after the constraint changes for shift-mode loads. Worst ``clk``
+endpoint +49.2 ps (``u_list_buffer.selected[54]_reg``), worst ``axi_clk`` endpoint +311.2 ps, hold
+with ideal clocks +24.1 ps, 70,801 placed cells, 11,470.0 um2 of cells, SLVT 0%. The layout
+picture in ``runs/gldpc_dec_placed.png`` is of this run. The worst ``clk`` paths run from the
+sequencer's stream registers into the list buffer's 16:1 select, which sits between the list SRAM
+and the lanes.

@@ -12,8 +12,11 @@ run  LIST_SIZE stage     WNS (ps)   TNS (ps)   hold   overflow   DRC   cells    
 P1   6         7_dplace  met        0          --     --         --    77,053   12,601.4  43,613.1
 P2   5         7_dplace  -124.2     -9,701.6   --     --         --    71,112   11,480.3  41,918.1
 P3   5         7_dplace  met        0          --     --         --    70,818   11,472.5  41,918.1
+P4   5         7_dplace  met        0          --     --         --    70,801   11,470.0  41,918.1
+C1   5         5_gplace  met        0          --     --         --    --       --        41,918.1
 ==== ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
 
 Areas are in um2; cells are placed cells (taps and end caps included) as ``reports/7_dplace_area.txt``
-counts them. The records are in ``runs/placement.rst``; the function runs are in
+counts them. C1 is the CI run from a clean checkout (through global placement: 67,491
+synthesized cells, 15,493 flops, worst setup slack +50.0 ps). The records are in ``runs/placement.rst``; the function runs are in
 ``runs/function.rst``; the schedule simulation is in ``runs/schedule_report.txt``.

@@ -18,19 +18,19 @@ Measured figures come from the runs named in the last column (records in `runs/`
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 943.3 ps | setup met at placement, ideal clocks, worst `clk` endpoint +52.6 ps | placement P3 |
-| AXI4-Lite clock | 1,886.6 ps | met at placement, worst +296.7 ps | placement P3 |
+| core clock at SS, 5% OCV | 943.3 ps | setup met at placement, ideal clocks, worst `clk` endpoint +49.2 ps | placement P4 |
+| AXI4-Lite clock | 1,886.6 ps | met at placement, worst +311.2 ps | placement P4 |
 | chain pass-through | at most 3 cycles | 3 | bench `+test=workload` |
 | turnaround | at most 32 cycles | 29 | bench `+test=workload` |
 | iteration | at most 2,150 cycles | 2,112 | bench `+test=workload` |
 | insertion delay, skew | 350 ps, 80 ps | not measured (no clock tree yet) | |
-| SLVT share | at most 32% | 0.0% | placement P3 |
-| starting utilization | 54% | 53.9% at the floorplan | placement P3 |
-| aspect | about 1.6:1, long in x | 260.93 x 163.08 um (1.600) | placement P3 |
+| SLVT share | at most 32% | 0.0% | placement P4 |
+| starting utilization | 54% | 53.9% at the floorplan | placement P4 |
+| aspect | about 1.6:1, long in x | 260.93 x 163.08 um (1.600) | placement P4 |
 | routing layers | M1 to M7 | set in the flow; not routed yet | |
 | static IR drop | 0.7% in the block | not measured | |
 | Liberty views | SS, TT, FF within 3% or 10 ps | not built | |
-| placed cells | about 50,000 | 70,818 at `LIST_SIZE` 5 (over the target) | placement P3 |
+| placed cells | about 50,000 | 70,801 at `LIST_SIZE` 5 (over the target); 67,491 synthesized | placement P4, CI run C1 |
 
 ## Layout of the repository
 
