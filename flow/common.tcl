@@ -13,15 +13,28 @@ set_thread_count $::env(FLOW_THREADS)
 # Views
 # ------------------------------------------------------------------------------
 
-# Cell Liberty comes first, so the session's units are ps and fF
-proc read_views {} {
+# Cell Liberty comes first, so the session's units are ps and fF. With more
+# than one corner, each gets its cells from CORNER_LIBS and the typical-only
+# macro views too.
+proc read_views {{corners SS}} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
   }
-  foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [concat $::env(${corners}_LIBS) $::env(MACRO_LIBS)] {
+      read_liberty $lib
+    }
+    return
+  }
+  # The kit's FF RVT XOR, XNOR and half-adder views have arcs that SS lacks
+  suppress_message STA 1111
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -62,8 +75,8 @@ proc set_flow_rc {} {
 # Stages
 # ------------------------------------------------------------------------------
 
-proc load_stage {stage} {
-  read_views
+proc load_stage {stage {corners SS}} {
+  read_views $corners
   read_db $::env(RESULT_DIR)/$stage.odb
   read_sdc $::env(SDC_FILE)
   set_flow_dont_use

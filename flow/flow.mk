@@ -35,6 +35,10 @@ corner_libs    = $(foreach vt,$(VT_TAGS),$(foreach group,$(CELL_GROUPS),\
                    $(patsubst %.gz,%,$(notdir $(wildcard $(NLDM_DIR)/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2*)))))
 
 SS_LIBS       := $(addprefix $(LIB_BUILD)/,$(call corner_libs,SS))
+
+# The kit's two SIMPLE RVT views at FF are the same file, so one is read
+FF_LIBS       := $(filter-out %_250407.lib,$(addprefix $(LIB_BUILD)/,$(call corner_libs,FF)))
+
 MACRO_LIBS    := $(foreach macro,$(MACROS),$(NLDM_DIR)/$(macro).lib)
 TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS     := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -63,11 +67,17 @@ MACRO_HALO           ?= 2.0
 PLACE_DENSITY        ?= 0.62
 SLVT_LIMIT_PCT       := 32
 
+# Clock tree
+CTS_BUFFER           := BUFx12_ASAP7_75t_L
+SETUP_MARGIN_PS      ?= 10
+HOLD_MARGIN_PS       ?= 10
+
 export DESIGN RTL_FILES SDC_FILE FLOW_THREADS PLATFORM_DIR CHECK_ODB CHECK_REPORT
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS MACROS
 export SYNTH_DONT_USE ABC_PERIOD_PS TIE_HIGH TIE_LOW
 export CORE_UTILIZATION CORE_ASPECT MAX_ROUTING_LAYER MIN_ROUTING_LAYER MIN_CLOCK_LAYER
 export TAP_CELL MACRO_HALO PLACE_DENSITY SLVT_LIMIT_PCT
+export FF_LIBS CTS_BUFFER SETUP_MARGIN_PS HOLD_MARGIN_PS
 export RESULT_DIR := $(FLOW_BUILD)
 export REPORT_DIR := $(FLOW_BUILD)/reports
 export SYNTH_LIBS := $(SS_LIBS)
@@ -121,6 +131,8 @@ $(eval $(call content_hash,6_resize,$(FLOW_BUILD)/5_gplace.done,$(STAGE_VARS),\
   flow/common.tcl flow/6_resize.tcl $(SDC_FILE) $(FLOW_BUILD)/5_gplace.odb))
 $(eval $(call content_hash,7_dplace,$(FLOW_BUILD)/6_resize.done,$(STAGE_VARS),\
   flow/common.tcl flow/7_dplace.tcl $(SDC_FILE) $(FLOW_BUILD)/6_resize.odb))
+$(eval $(call content_hash,8_cts,$(FLOW_BUILD)/7_dplace.done $(FF_LIBS),$(STAGE_VARS) $(CTS_BUFFER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS),\
+  flow/common.tcl flow/8_cts.tcl $(SDC_FILE) $(FLOW_BUILD)/7_dplace.odb))
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -152,7 +164,7 @@ $(LIB_BUILD) $(FLOW_BUILD)/reports $(FLOW_LOGS):
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-gplace flow-resize flow-place
+.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-gplace flow-resize flow-place flow-cts
 .PHONY: check-floorplan signoff-early flow-ci flow-clean FORCE
 
 flow-synth:     $(FLOW_BUILD)/1_synth.done
@@ -162,6 +174,7 @@ flow-scan:      $(FLOW_BUILD)/4_scan.done
 flow-gplace:    $(FLOW_BUILD)/5_gplace.done
 flow-resize:    $(FLOW_BUILD)/6_resize.done
 flow-place:     $(FLOW_BUILD)/7_dplace.done $(REPORT_DIR)/placed.png
+flow-cts:       $(FLOW_BUILD)/8_cts.done
 
 check-floorplan: $(FLOW_BUILD)/5_gplace.done
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \

@@ -48,7 +48,7 @@ case analysis, and this path is not judged there in ``func``.
 4. P4: last placement of this pass
 ==================================
 
-The same scripts and RTL, rerun after the constraint changes for shift-mode loads. Worst ``clk``
+The last run of this pass, with the committed scripts and constraints. Worst ``clk``
 endpoint +49.2 ps (``u_list_buffer.selected[54]_reg``), worst ``axi_clk`` endpoint +311.2 ps, hold
 with ideal clocks +24.1 ps, 70,801 placed cells, 11,470.0 um2 of cells, SLVT 0%. The layout
 picture in ``runs/gldpc_dec_placed.png`` is of this run. The worst ``clk`` paths run from the
