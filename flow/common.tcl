@@ -14,8 +14,8 @@ set_thread_count $::env(FLOW_THREADS)
 # ------------------------------------------------------------------------------
 
 # Cell Liberty comes first, so the session's units are ps and fF. With more
-# than one corner, each gets its cells from CORNER_LIBS and the typical-only
-# macro views too.
+# than one corner, each reads its own cell list (SS_LIBS, FF_LIBS) and the
+# typical-only macro views.
 proc read_views {{corners SS}} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
   read_lef $::env(TECH_LEF)

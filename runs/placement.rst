@@ -54,3 +54,27 @@ with ideal clocks +24.1 ps, 70,801 placed cells, 11,470.0 um2 of cells, SLVT 0%.
 picture in ``runs/gldpc_dec_placed.png`` is of this run. The worst ``clk`` paths run from the
 sequencer's stream registers into the list buffer's 16:1 select, which sits between the list SRAM
 and the lanes.
+
+5. T1: clock-tree trial on P4
+=============================
+
+``flow/8_cts.tcl`` was run once on a copy of the P4 database (``make flow-cts`` in a separate build
+folder, 4 threads, 4 minutes), with SS and FF loaded, the SRAM clock pins taken off the net before
+the tree and joined to leaf nets of the register tree after it. Setup and hold then pass in the
+flow's mode at placement parasitics, but the clock targets do not:
+
+======== ====== ============== ======== ===============
+clock    corner arrival (ps)   spread   mean at sinks
+======== ====== ============== ======== ===============
+clk      SS     270.2 - 435.0  164.8    364.1
+clk      FF     155.7 - 257.4  101.7    213.3
+axi_clk  SS     153.0 - 178.8  25.8     165.1
+axi_clk  FF     82.8 - 98.3    15.5     91.0
+======== ====== ============== ======== ===============
+
+Hold repair added 11,071 buffers (85,039 cells). Causes read from the tree builder's log: all 96
+clock gates went onto the separate macro tree ("Clock net clk for macros has 96 sinks"), so gated
+registers arrive about 130 ps before the others, and ``axi_clk`` arrives about 200 ps before ``clk``
+at SS, so the synchronous paths between the two clocks need hold padding. Next fixes: build the
+gated and ungated nets explicitly with ``-clk_nets`` and delay the ``axi_clk`` root to match
+``clk``. Not measured: port-register windows, clock-pin slew at TT, modes ``func`` and ``shift``.

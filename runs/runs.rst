@@ -13,6 +13,7 @@ P1   6         7_dplace  met        0          --     --         --    77,053   
 P2   5         7_dplace  -124.2     -9,701.6   --     --         --    71,112   11,480.3  41,918.1
 P3   5         7_dplace  met        0          --     --         --    70,818   11,472.5  41,918.1
 P4   5         7_dplace  met        0          --     --         --    70,801   11,470.0  41,918.1
+T1   5         8_cts     met        0          +7.1   --         --    85,039   --        41,918.1
 C1   5         5_gplace  met        0          --     --         --    --       --        41,918.1
 ==== ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
 
