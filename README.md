@@ -23,7 +23,7 @@ Measured figures come from the runs named in the last column (records in `runs/`
 | chain pass-through | at most 3 cycles | 3 | bench `+test=workload` |
 | turnaround | at most 32 cycles | 29 | bench `+test=workload` |
 | iteration | at most 2,150 cycles | 2,112 | bench `+test=workload` |
-| insertion delay, skew | 350 ps, 80 ps | not measured (no clock tree yet) | |
+| insertion delay, skew | 350 ps, 80 ps | `clk` at SS: 435 ps latest, 165 ps spread (missed) | clock-tree trial T1 |
 | SLVT share | at most 32% | 0.0% | placement P4 |
 | starting utilization | 54% | 53.9% at the floorplan | placement P4 |
 | aspect | about 1.6:1, long in x | 260.93 x 163.08 um (1.600) | placement P4 |
@@ -71,5 +71,7 @@ vectors. The build folder `build/` is not kept in the repository.
 - RTL: not frozen. `LIST_SIZE` is 5; the trial placement at 6 gave 77,053 placed cells.
 - Function: all nine block bench runs and three pair runs pass; block coverage and mutants pass;
   pair mutants are at 80% of 30 (open).
-- Layout: floorplan, power grid, scan insertion (16 chains), placement and timing repair. Clock tree,
-  routing, GDS, views and the pair's layout are not built.
+- Layout: floorplan, power grid, scan insertion (16 chains), placement and timing repair. A first
+  clock-tree trial (`make flow-cts`, run T1) meets setup and hold at placement parasitics but misses
+  the insertion and skew targets of `clk` (435 ps and 165 ps at SS). Routing, GDS, views and the
+  pair's layout are not built.
