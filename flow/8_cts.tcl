@@ -94,6 +94,7 @@ set register_arrival [mean $arrivals]
 set axi_nets [tree_nets $axi_port]
 
 set gate_report {}
+set early_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -119,6 +120,31 @@ foreach inst [$block getInsts] {
     }
   }
   lappend gate_report [format "%-36s %-24s late %6.1f ps  %s" [$inst getName] [$net getName] $lateness $moved]
+  if {$lateness < -$::env(GATE_EARLY_PS)} {
+    lappend early_gates $inst
+  }
+}
+
+# A gate whose registers arrive well before the mean gets a delay buffer in
+# front of its clock pin. In run R1 the earliest register (u_lane[10], 22 ps
+# early on average) set the skew at SS to 82.2 ps.
+set gate_delays 0
+set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+foreach inst $early_gates {
+  set clock_pin [$inst findITerm CLK]
+  set net       [$clock_pin getNet]
+  set buffer    [odb::dbInst_create $block $delay_master clkdelay_gate_$gate_delays]
+  set delayed   [odb::dbNet_create $block clkdelay_gate_net_$gate_delays]
+  $delayed setSigType CLOCK
+  lassign [$inst getLocation] gate_x gate_y
+  $buffer setLocation $gate_x $gate_y
+  $buffer setPlacementStatus PLACED
+  $clock_pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $clock_pin connect $delayed
+  lappend gate_report [format "%-36s delayed by %s" [$inst getName] [$buffer getName]]
+  incr gate_delays
 }
 
 update_arrivals

@@ -62,7 +62,14 @@ MIN_ROUTING_LAYER    := M2
 MIN_CLOCK_LAYER      := M4
 TAP_CELL             := TAPCELL_ASAP7_75t_L
 MACRO_HALO           ?= 2.0
+# Gap between two SRAMs of one column: the lowest read-data pin of the upper
+# one met the lower one's edge at 0 (run R1, two M4 markers); 20 M4 pitches
+STACK_GAP_UM         ?= 0.96
 
+# M5 straps: width, spacing, pitch and offset in um. At a 5.4 um pitch the
+# rail segments in the SRAM channels were fed from one strap 4.5 um away and
+# dropped 1.04% (run R1); at 2.7 no cell is more than 2.7 um from one
+PDN_M5               := 0.120 0.072 2.7 0.300
 # Straps that reach the edges: width, spacing, pitch and offset in um
 PDN_M6               := 0.288 0.096 5.4 0.513
 PDN_M7               := 0.544 4.856 10.8 2.700
@@ -80,8 +87,11 @@ CTS_REACH_UM         ?= 25
 SRAM_LEAD_PS         ?= 20
 CTS_ADDED_SINKS      ?= 1
 GATE_LATE_PS         ?= 25
+GATE_EARLY_PS        ?= 15
 SETUP_MARGIN_PS      ?= 10
-HOLD_MARGIN_PS       ?= 10
+# Hold at 10 ps in the flow left -3.9 ps after routing (run R1), and flat
+# timing of the pair reads hold inside a block some ps worse than alone
+HOLD_MARGIN_PS       ?= 15
 
 # Routing
 GRT_ADJUSTMENTS      ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
@@ -101,9 +111,9 @@ export DESIGN RTL_FILES SDC_FILE FLOW_THREADS PLATFORM_DIR CHECK_ODB CHECK_REPOR
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS MACROS
 export SYNTH_DONT_USE ABC_PERIOD_PS TIE_HIGH TIE_LOW
 export CORE_UTILIZATION CORE_ASPECT MAX_ROUTING_LAYER MIN_ROUTING_LAYER MIN_CLOCK_LAYER
-export PDN_M6 PDN_M7 TAP_CELL MACRO_HALO PLACE_DENSITY SLVT_LIMIT_PCT
+export PDN_M5 PDN_M6 PDN_M7 STACK_GAP_UM TAP_CELL MACRO_HALO PLACE_DENSITY SLVT_LIMIT_PCT
 export GRT_ADJUSTMENTS ECO_REPAIR FILL_CELLS
-export FF_LIBS CTS_BUFFER CTS_DELAY_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_REACH_UM SRAM_LEAD_PS CTS_ADDED_SINKS GATE_LATE_PS SETUP_MARGIN_PS HOLD_MARGIN_PS
+export FF_LIBS CTS_BUFFER CTS_DELAY_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_REACH_UM SRAM_LEAD_PS CTS_ADDED_SINKS GATE_LATE_PS GATE_EARLY_PS SETUP_MARGIN_PS HOLD_MARGIN_PS
 export RESULT_DIR := $(FLOW_BUILD)
 export REPORT_DIR := $(FLOW_BUILD)/reports
 export SYNTH_LIBS := $(SS_LIBS)
@@ -145,9 +155,9 @@ STAGE_VARS := $(DESIGN) $(PLATFORM_DIR) $(VT_TAGS) $(FLOW_THREADS)
 
 $(eval $(call content_hash,1_synth,$(SS_LIBS),$(STAGE_VARS) $(SYNTH_DONT_USE) $(ABC_PERIOD_PS),\
   flow/1_synth.tcl $(RTL_FILES)))
-$(eval $(call content_hash,2_floorplan,$(FLOW_BUILD)/1_synth.done,$(STAGE_VARS) $(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_HALO) $(PDN_M6) $(PDN_M7),\
+$(eval $(call content_hash,2_floorplan,$(FLOW_BUILD)/1_synth.done,$(STAGE_VARS) $(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_HALO) $(STACK_GAP_UM) $(PDN_M6) $(PDN_M7),\
   flow/common.tcl flow/2_floorplan.tcl flow/macros.tcl flow/pins.tcl $(SDC_FILE) $(FLOW_BUILD)/synth.v))
-$(eval $(call content_hash,3_pdn,$(FLOW_BUILD)/2_floorplan.done,$(STAGE_VARS) $(PDN_M6) $(PDN_M7),\
+$(eval $(call content_hash,3_pdn,$(FLOW_BUILD)/2_floorplan.done,$(STAGE_VARS) $(PDN_M5) $(PDN_M6) $(PDN_M7),\
   flow/common.tcl flow/3_pdn.tcl $(FLOW_BUILD)/2_floorplan.odb))
 $(eval $(call content_hash,4_scan,$(FLOW_BUILD)/3_pdn.done,$(STAGE_VARS),\
   flow/common.tcl flow/4_scan.tcl $(FLOW_BUILD)/3_pdn.odb))
@@ -157,7 +167,7 @@ $(eval $(call content_hash,6_resize,$(FLOW_BUILD)/5_gplace.done,$(STAGE_VARS),\
   flow/common.tcl flow/6_resize.tcl $(SDC_FILE) $(FLOW_BUILD)/5_gplace.odb))
 $(eval $(call content_hash,7_dplace,$(FLOW_BUILD)/6_resize.done,$(STAGE_VARS),\
   flow/common.tcl flow/7_dplace.tcl $(SDC_FILE) $(FLOW_BUILD)/6_resize.odb))
-$(eval $(call content_hash,8_cts,$(FLOW_BUILD)/7_dplace.done $(FF_LIBS),$(STAGE_VARS) $(CTS_BUFFER) $(CTS_DELAY_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_REACH_UM) $(SRAM_LEAD_PS) $(CTS_ADDED_SINKS) $(GATE_LATE_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS),\
+$(eval $(call content_hash,8_cts,$(FLOW_BUILD)/7_dplace.done $(FF_LIBS),$(STAGE_VARS) $(CTS_BUFFER) $(CTS_DELAY_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_REACH_UM) $(SRAM_LEAD_PS) $(CTS_ADDED_SINKS) $(GATE_LATE_PS) $(GATE_EARLY_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS),\
   flow/common.tcl flow/clock_tree.tcl flow/8_cts.tcl $(SDC_FILE) $(FLOW_BUILD)/7_dplace.odb))
 
 $(eval $(call content_hash,9_groute,$(FLOW_BUILD)/8_cts.done,$(STAGE_VARS) $(GRT_ADJUSTMENTS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS),\

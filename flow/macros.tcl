@@ -7,7 +7,8 @@
 # their pins are on one long edge (M4), so each column turns that edge to a
 # channel. The prior pair has a channel of its own, the posterior banks pair
 # up across two channels, and the list SRAM faces the sign pair. Columns
-# without a channel between them stand back to back.
+# without a channel between them stand back to back. Two SRAMs of one column
+# stand STACK_GAP_UM apart.
 
 # ------------------------------------------------------------------------------
 # Band
@@ -75,7 +76,8 @@ foreach {wrappers master orient channel} $band {
     set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
     odb::dbBox_create $inst $halo $halo $halo $halo
 
-    set y [expr {$y + [microns [[$inst getMaster] getHeight]]}]
+    # The next SRAM of the column stands a gap above, clear of this one's edge
+    set y [expr {$y + [microns [[$inst getMaster] getHeight]] + $::env(STACK_GAP_UM)}]
   }
   set x [expr {$x + [microns [[[ord::get_db] findMaster $master] getWidth]]}]
 }

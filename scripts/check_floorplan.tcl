@@ -30,7 +30,7 @@ proc finish {} {
   exit [expr {$::failures ? 1 : 0}]
 }
 
-foreach name {CHECK_ODB CHECK_REPORT CORE_UTILIZATION CORE_ASPECT MAX_ROUTING_LAYER MACRO_HALO} {
+foreach name {CHECK_ODB CHECK_REPORT CORE_UTILIZATION CORE_ASPECT MAX_ROUTING_LAYER MACRO_HALO STACK_GAP_UM} {
   if {![info exists ::env($name)]} {
     verdict settings 0 "$name is not set"
     finish
@@ -78,8 +78,9 @@ verdict utilization [expr {abs($utilization - 54.0) <= 2.0}] \
 # Macros
 # ------------------------------------------------------------------------------
 
-# The band is the SRAM stack's height above the core's south edge
-set band_top [expr {[$core yMin] + round(94.0 * $dbu)}]
+# The band is the SRAM stack's height above the core's south edge: the prior
+# column, two SRAMs of 46.8 um and the gap between them
+set band_top [expr {[$core yMin] + round((93.6 + $::env(STACK_GAP_UM)) * $dbu)}]
 set macros   {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -148,15 +149,16 @@ foreach inst $macros {
     [format "%s at (%.2f %.2f)-(%.2f %.2f) %s" $name [microns [$box xMin]] [microns [$box yMin]] \
       [microns [$box xMax]] [microns [$box yMax]] [$inst getPlacementStatus]]
 
-  # Stacked SRAMs rest on one that is flush with the core's edge
+  # Stacked SRAMs stand the stack gap above one that is flush with the core's edge
   set resting [expr {[$box yMin] == [$core yMin]}]
+  set gap     [expr {round($::env(STACK_GAP_UM) * $dbu)}]
   foreach other $macros {
     set below [$other getBBox]
-    if {[$below yMax] == [$box yMin] && [$below xMin] == [$box xMin]} {
+    if {[$below yMax] + $gap == [$box yMin] && [$below xMin] == [$box xMin]} {
       set resting 1
     }
   }
-  verdict "macro flush" $resting "$name on the south edge or on its stack"
+  verdict "macro flush" $resting "$name on the south edge or the stack gap above its stack"
 
   set overlap {}
   foreach other $macros {
