@@ -1,6 +1,6 @@
 # ==============================================================================
 # 11_eco.tcl
-# Timing and router-marker ECO on the routed database
+# Hold and router-marker ECO on the routed database
 # ==============================================================================
 
 source flow/common.tcl
@@ -17,9 +17,13 @@ foreach corner $corners {
 write_timing_report $report_dir/11_eco_timing_before.txt
 
 # Nets that the router's last markers name
-set marked {}
+set marked  {}
+set markers 0
 set drc [open $report_dir/10_droute_drc.rpt]
 foreach line [split [read $drc] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
   if {[regexp {^\s*srcs:} $line]} {
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
       if {$name ni {VDD VSS} && $name ni $marked} {
@@ -32,10 +36,19 @@ close $drc
 
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e12}]
+
 set report [open $report_dir/11_eco.txt w]
 puts $report [format "extracted worst setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-puts $report "nets at router markers: [llength $marked] $marked"
-if {!$::env(ECO_REPAIR) || ($setup_slack >= 0.0 && $hold_slack >= 0.0 && ![llength $marked])} {
+puts $report "router markers $markers, on nets: [llength $marked] $marked"
+
+# Flat timing of the pair reads hold inside a block some ps worse than alone,
+# so hold is repaired to a margin
+if {$::env(ECO_REPAIR)} {
+  set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+  puts $report "hold margin $hold_margin ps"
+}
+if {!$::env(ECO_REPAIR) || \
+    ($setup_slack >= 0.0 && $hold_slack >= $hold_margin && ![llength $marked])} {
   puts $report "no ECO: the routed database is kept"
   close $report
   file copy -force $result_dir/10_droute.odb $result_dir/11_eco.odb
@@ -43,59 +56,303 @@ if {!$::env(ECO_REPAIR) || ($setup_slack >= 0.0 && $hold_slack >= 0.0 && ![lleng
 }
 
 # ------------------------------------------------------------------------------
-# Repair
+# Hold repair by flavour
 # ------------------------------------------------------------------------------
 
-# Each net whose pins change loses its wires, and only those nets are routed
-# again
+# The LVT, RVT and SLVT views of a cell share one footprint and pin layout, so
+# a swap to a slower flavour adds delay without touching a wire. Swaps go
+# along each path under the margin, nearest the endpoint first, and last to
+# the capturing flop. A swap is undone if it takes setup under 0, or the
+# cell's own hold under the margin.
+
+# Endpoints under a hold slack at any corner
+proc hold_misses {margin} {
+  set pins [dict create]
+  foreach corner $::corners {
+    foreach end [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+                   -group_path_count 1000 -endpoint_path_count 1] {
+      dict set pins [get_full_name [$end pin]] [$end pin]
+    }
+  }
+  return [dict values $pins]
+}
+
+# Cells of the worst hold path to a pin, up to the launching clock pin
+proc path_cells {pin} {
+  set cells {}
+  set end [find_timing_paths -to $pin -path_delay min]
+  foreach point [lrange [[$end path] pins] 1 end] {
+    if {[get_property $point is_register_clock] || [llength [get_property $point clocks]]} {
+      break
+    }
+    if {[get_property $point direction] eq "output"} {
+      lappend cells [$point instance]
+    }
+  }
+  if {![get_property $pin is_port]} {
+    lappend cells [$pin instance]
+  }
+  return $cells
+}
+
+proc worst_slack {cell key} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin $key]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set db    [ord::get_db]
+set swaps 0
+for {set round 0} {$round < 4} {incr round} {
+  set progress 0
+  foreach pin [hold_misses $hold_margin] {
+    foreach cell [path_cells $pin] {
+      if {[get_property $pin slack_min] >= $hold_margin} {
+        break
+      }
+      set inst   [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master] || \
+          !([regsub {_SL$} $master _L slower] || [regsub {_L$} $master _R slower])} {
+        continue
+      }
+      set hold_before [worst_slack $cell slack_min]
+      $inst swapMaster [$db findMaster $slower]
+      set hold_after  [worst_slack $cell slack_min]
+      if {[worst_slack $cell slack_max] < 0.0 || \
+          ($hold_after < $hold_before && $hold_after < $hold_margin)} {
+        $inst swapMaster [$db findMaster $master]
+      } else {
+        incr swaps
+        incr progress
+      }
+    }
+  }
+  if {!$progress} {
+    break
+  }
+}
+write_timing_report $report_dir/11_eco_timing_swapped.txt
+
+set left [lmap pin [hold_misses $hold_margin] {
+  format "%s %.1f" [get_full_name $pin] [get_property $pin slack_min]
+}]
+puts $report "flavour swaps $swaps"
+puts $report "endpoints under the hold margin after swaps: [llength $left]"
+foreach line $left {
+  puts $report "  $line"
+}
+
+# Buffers and resizing need the block routed again, which takes about the
+# memory of its detailed route, so they serve only where swaps leave a miss
+set misses [hold_misses 0.0]
+if {$setup_slack >= 0.0 && ![llength $misses] && ![llength $marked]} {
+  puts $report "no reroute: the wires are kept"
+  close $report
+  global_connect
+  check_supplies
+  check_placement -verbose
+  save_stage 11_eco
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Buffers and resizing
+# ------------------------------------------------------------------------------
+
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
     set names {}
     foreach iterm [$net getITerms] {
-      lappend names [iterm_name $iterm] [[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]
+      set inst [$iterm getInst]
+      lappend names [$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
     }
     dict set pins [$net getName] $names
   }
   return $pins
 }
-proc iterm_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
 
+set block   [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 set before [net_pins]
-global_route -start_incremental
-if {$setup_slack < 0.0 || $hold_slack < 0.0} {
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0 -setup_margin 0
-  detailed_placement
-}
-set after [net_pins]
 
-set changed 0
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name] || \
-      $name in $marked} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+global_route -start_incremental
+if {$setup_slack < 0.0} {
+  repair_timing -setup -setup_margin 0
+}
+if {[llength $misses]} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+}
+
+# repair_timing can leave a few endpoints (RSZ-0064). Each gets a buffer ahead
+# of its pin, if its setup slack can take one.
+set hold_buffer      BUFx2_ASAP7_75t_R
+set hold_buffer_room 60.0
+set mended           {}
+for {set round 0} {$round < 3} {incr round} {
+  set inserted 0
+  foreach pin [hold_misses 0.0] {
+    if {[get_property $pin slack_max] < $hold_buffer_room} {
+      continue
     }
-    incr changed
+    set index [llength $mended]
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    lappend mended [get_full_name $pin]
+    incr inserted
+  }
+  if {!$inserted} {
+    break
   }
 }
-global_route -end_incremental
-puts $report "nets rerouted $changed"
-close $report
+write_timing_report $report_dir/11_eco_timing_repair.txt
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+
+# Unchanged cells are locked, so that only new and resized cells move
+set locked  {}
+set changed {}
+set added   0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend changed $inst
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Nets to route again
+# ------------------------------------------------------------------------------
+
+# Cells that touch a new or resized cell, macros aside. The reroute of run E1
+# stopped at DRT-1231 on pins of untouched nets, so the signal nets of these
+# neighbours are routed again too.
+proc neighbours {cells} {
+  set block [ord::get_db_block]
+  set bin   [expr {5 * [$block getDbUnitsPerMicron]}]
+  set grid  [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend grid $x,$y $inst
+      }
+    }
+  }
+  set found {}
+  foreach cell $cells {
+    set box [$cell getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        if {![dict exists $grid $x,$y]} {
+          continue
+        }
+        foreach inst [dict get $grid $x,$y] {
+          set other [$inst getBBox]
+          if {$inst ne $cell && [$other xMin] <= [$box xMax] && [$box xMin] <= [$other xMax] && \
+              [$other yMin] <= [$box yMax] && [$box yMin] <= [$other yMax]} {
+            dict set found [$inst getName] 1
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+set nearby {}
+foreach name [neighbours $changed] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nearby [$net getName] 1
+    }
+  }
+}
+
+set after [net_pins]
+set counts [dict create pins 0 markers 0 neighbours 0]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    set reason pins
+  } elseif {$name in $marked} {
+    set reason markers
+  } elseif {[dict exists $nearby $name]} {
+    set reason neighbours
+  } else {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  dict incr counts $reason
+}
+global_route -end_incremental -allow_congestion
+
+puts $report "cells added $added, resized [expr {[llength $changed] - $added}]"
+puts $report "endpoints given a buffer after repair_timing: [llength $mended] $mended"
+puts $report "nets routed again: [dict get $counts pins] with changed pins, [dict get $counts markers] at markers, [dict get $counts neighbours] on neighbours"
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
 
 set_routing_layers \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route \
+
+# A pin that loses its access stops the router (DRT-1231), so such pins are
+# listed in the report
+set route [list detailed_route \
   -output_drc           $report_dir/11_eco_drc.rpt \
   -droute_end_iter      64 \
-  -verbose              1
+  -verbose              1]
+if {[catch {tee -variable route_log $route} message]} {
+  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not} $route_log] {
+    puts $report "no access point: $pin"
+  }
+  close $report
+  error $message
+}
 
 global_connect
 check_supplies
 save_stage 11_eco
+
+set markers 0
+set drc [open $report_dir/11_eco_drc.rpt]
+foreach line [split [read $drc] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+}
+close $drc
+puts $report "router markers $markers"
+close $report
