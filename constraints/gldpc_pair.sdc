@@ -90,7 +90,12 @@ if {$mode ne "shift"} {
 # Port budgets
 # ------------------------------------------------------------------------------
 
-# The top takes the specification's budgets as they are
+# The top takes the specification's budgets as they are. Its registers all
+# lie inside the copies. Where the copies are read as hardened blocks,
+# at_mean_arrival counts none of them and gives the bare clock, so every
+# budget counts from the clock port, and the copies' insertion delay lies
+# inside their views' clock-to-output and setup arcs. Flat timing with the
+# copies' netlists counts from their registers.
 source /opt/signoff/sdc.tcl
 
 set core      [at_mean_arrival clk]

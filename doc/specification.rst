@@ -766,3 +766,67 @@ its open items lie in the clock tree, the floorplan's SRAM stacks and the power 
 to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit. The
 figures of sections 10 and 11 that the plan gave are replaced by those of the runs table where the
 two differ.
+
+13. Two-instance top
+====================
+
+``gldpc_pair`` holds ``u_dec0`` and ``u_dec1`` in the block's orientation, with ``u_dec1`` abutted
+to the east edge of ``u_dec0``. Each chain output of ``u_dec0`` touches the matching input of
+``u_dec1`` on the same layer, so the 207 seam nets have no wire or cell of the top. Rows 17.28 um
+wide along the west and east edges and 10.8 um high along the north edge hold the top's own cells.
+The outline is 556.416 x 173.880 um.
+
+13.1 Power grid and bumps
+-------------------------
+
+The top's grid is given in this table. Widths and pitches are those of one rail. On M8 and M9 the
+straps of the other rail lie halfway between.
+
+=========  ===========  ========  ========  ==========================================================
+layer      direction    width     pitch     use
+=========  ===========  ========  ========  ==========================================================
+M1, M2     horizontal   0.018 um  0.54 um   standard-cell rails of the edge rows
+M5         vertical     0.12 um   5.4 um    straps of the edge rows
+M6         horizontal   0.288 um  5.4 um    straps of the edge rows
+M7         vertical     0.544 um  10.8 um   straps of the edge rows
+M8         horizontal   0.8 um    2.64 um   straps, tied to the copies' M7 supply pins at every
+                                            crossing
+M9         vertical     2.0 um    6.48 um   straps, the top's supply pins
+=========  ===========  ========  ========  ==========================================================
+
+At this M8 pitch, every point of a copy's M7 supply pins lies within about 1 um of an M8 strap of
+its rail. M9 carries each bump's current sideways at 0.4 ohm a square, so its straps are wide.
+
+The bumps form a 19 x 6 array at a 30 um pitch, centred on the die, with 16 um pads and the two
+rails in a checkerboard. A pad lands on the two or three M9 straps of its rail that lie wholly
+under it, and sign-off feeds each of those straps at four points 4 um apart.
+
+The static drop limit of 2% per rail is shared as in section 10.5. The top's grid, from the bumps
+to the copies' M7 supply pins, takes 1.3%, and the block's own grid 0.7%. Sign-off analyses the
+top with each copy as one load of the power of the block's own run, joined to every M7 supply pin
+of the copy at the pin's middle. The top's figure therefore ends at the copies' pins, and the
+block's own drop adds to it.
+
+13.2 Cell budget
+----------------
+
+The synthesized top holds only the two copies, and every cell of the top's own is added in layout.
+Its planned count of 700 cells is made up as given in this table, from the top's 668 port bits.
+
+=================  ============  ===================================================================
+cells              count         origin
+=================  ============  ===================================================================
+input buffers      357           one for each input bit but the two clocks
+output buffers     301           one for each output bit but the 8 AXI4-Lite response bits, which
+                                 the copies hold constant
+clock split        6             a root buffer at each clock port and one above each copy's clock
+                                 pin
+tie cells          4             the copies' instance numbers
+total              668           planned at 700
+=================  ============  ===================================================================
+
+The top has no register of its own: its registers all lie inside the copies. Its port budgets
+count from the copies' mean register arrival, as the block's own do, so an input adds only its port
+buffer to the copy's hold at that pin and the top needs no hold buffers. Timing from the copies'
+hardened views cannot see that arrival and counts from the clock ports instead; the flat timing of
+both copies' netlists times the top's ports from their registers.

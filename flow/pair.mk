@@ -29,9 +29,12 @@ PAIR_EDGE_WIDTH   := 17.280
 PAIR_NORTH_HEIGHT := 10.800
 PAIR_MACRO_HALO   := 2.0
 
-# Power
+# Power: straps as width, spacing, pitch and offset in um
+PAIR_M8           := 0.800 0.520 2.64 2.340
+PAIR_M9           := 2.000 1.240 6.48 2.340
 PAIR_BUMP_PITCH   := 30.0
 PAIR_PAD_SIZE     := 16.0
+PAIR_FEED_STEP    := 4.0
 PAIR_BLOCK_MW     ?= 100.0
 
 # Ports and clock split
@@ -40,7 +43,7 @@ PAIR_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
 
 export BLOCK_LEF BLOCK_LIBS
 export PAIR_EDGE_WIDTH PAIR_NORTH_HEIGHT PAIR_MACRO_HALO
-export PAIR_BUMP_PITCH PAIR_PAD_SIZE PAIR_BLOCK_MW
+export PAIR_M8 PAIR_M9 PAIR_BUMP_PITCH PAIR_PAD_SIZE PAIR_FEED_STEP PAIR_BLOCK_MW
 export PAIR_PORT_BUFFER PAIR_CLOCK_BUFFER
 
 # ------------------------------------------------------------------------------
@@ -73,10 +76,10 @@ $(eval $(call pair_hash,pair_1_floorplan,$(PAIR_BUILD)/synth.v $(BLOCK_LEF) $(BL
   $(PAIR_VARS) $(PAIR_EDGE_WIDTH) $(PAIR_NORTH_HEIGHT) $(PAIR_MACRO_HALO),\
   $(PAIR_SHARED) flow/pair_1_floorplan.tcl $(PAIR_BUILD)/synth.v))
 $(eval $(call pair_hash,pair_2_pdn,$(PAIR_BUILD)/pair_1_floorplan.done,\
-  $(PAIR_VARS) $(PAIR_BUMP_PITCH) $(PAIR_PAD_SIZE) $(PAIR_BLOCK_MW),\
+  $(PAIR_VARS) $(PAIR_M8) $(PAIR_M9) $(PAIR_BUMP_PITCH) $(PAIR_PAD_SIZE) $(PAIR_FEED_STEP) $(PAIR_BLOCK_MW),\
   $(PAIR_SHARED) flow/pair_2_pdn.tcl $(PAIR_BUILD)/pair_1_floorplan.odb))
 $(eval $(call pair_hash,pair_3_place,$(PAIR_BUILD)/pair_2_pdn.done $(SS_LIBS) $(FF_LIBS),\
-  $(PAIR_VARS) $(PAIR_PORT_BUFFER) $(PAIR_CLOCK_BUFFER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS),\
+  $(PAIR_VARS) $(PAIR_PORT_BUFFER) $(PAIR_CLOCK_BUFFER) $(SETUP_MARGIN_PS),\
   $(PAIR_SHARED) flow/pair_3_place.tcl $(PAIR_BUILD)/pair_2_pdn.odb))
 $(eval $(call pair_hash,pair_5_route,$(PAIR_BUILD)/pair_3_place.done,$(PAIR_VARS),\
   $(PAIR_SHARED) flow/pair_5_route.tcl $(PAIR_BUILD)/pair_3_place.odb))

@@ -23,8 +23,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The edge rows repeat the block's own stack up to M7. M8 and M9 straps
 # cover the whole die and are the top's supply pins, where the bumps land.
-# Both M8 rails of one pitch fall inside the north rows, so the rows there
-# reach M8 through their own M7.
+# M8 is narrow and dense, so that every point of a copy's M7 supply pins
+# lies within about 1 um of an M8 strap of its rail. M9 carries each bump's
+# current sideways at 0.4 ohm a square, so its straps are wide. The north
+# rows hold several M8 straps of each rail and reach them through their own
+# M7.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -32,8 +35,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.700
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 3.800 -pitch 10.8 -offset 2.340
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 3.800 -pitch 10.8 -offset 2.340
+lassign $::env(PAIR_M8) width spacing pitch offset
+add_pdn_stripe -grid top -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $::env(PAIR_M9) width spacing pitch offset
+add_pdn_stripe -grid top -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -91,6 +96,19 @@ foreach copy [list $west_copy $east_copy] {
   }
 }
 
+# The top's own ports are kept clear too. The M8 straps reach the north
+# edge, and the north rows' M7 that joins them would otherwise run over the
+# ports on M7.
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend corridors [odb::dbObstruction_create $block [$box getTechLayer] \
+        [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+}
+
 pdngen
 
 foreach corridor $corridors {
@@ -112,9 +130,10 @@ save_stage pair_2_pdn
 # ------------------------------------------------------------------------------
 
 # A square bump array over the die, the rails in a checkerboard, so each
-# rail's nearest bumps stand one pitch apart diagonally. The sign-off
-# configuration feeds each bump at points on the M9 straps under its pad;
-# these are written to power_sources.toml for it.
+# rail's nearest bumps stand one pitch apart diagonally. A pad lands on
+# every M9 strap of its rail that lies wholly under it, so the sign-off
+# configuration feeds each bump at points along those straps, one every
+# PAIR_FEED_STEP across the pad. They are written to power_sources.toml.
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set die_box    [$block getDieArea]
@@ -122,10 +141,13 @@ set die_width  [expr {double([$die_box dx]) / $dbu}]
 set die_height [expr {double([$die_box dy]) / $dbu}]
 set pitch      $::env(PAIR_BUMP_PITCH)
 set pad        $::env(PAIR_PAD_SIZE)
-set columns    [expr {int(round($die_width / $pitch))}]
-set rows       [expr {int(round($die_height / $pitch))}]
+set feed_step  $::env(PAIR_FEED_STEP)
+set columns    [expr {int(floor(($die_width - $pad) / $pitch)) + 1}]
+set rows       [expr {int(floor(($die_height - $pad) / $pitch)) + 1}]
 set x_first    [expr {($die_width  - ($columns - 1) * $pitch) / 2.0}]
 set y_first    [expr {($die_height - ($rows - 1) * $pitch) / 2.0}]
+set feeds      [expr {int(round($pad / $feed_step))}]
+lassign $::env(PAIR_M9) strap_width
 
 # M9 strap centres of each net
 proc strap_centres {net_name} {
@@ -141,29 +163,32 @@ proc strap_centres {net_name} {
   return [lsort -real -unique $centres]
 }
 
-set bumps   [dict create VDD {} VSS {}]
 set sources [dict create VDD {} VSS {}]
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
     set x   [expr {$x_first + $column * $pitch}]
     set y   [expr {$y_first + $row * $pitch}]
-    dict lappend bumps $net [list $x $y]
     foreach strap [strap_centres $net] {
-      if {abs($strap - $x) <= $pad / 2.0} {
-        foreach offset [list [expr {-$pad / 4.0}] 0.0 [expr {$pad / 4.0}]] {
-          dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
-        }
+      if {abs($strap - $x) > ($pad - $strap_width) / 2.0} {
+        continue
+      }
+      for {set feed 0} {$feed < $feeds} {incr feed} {
+        set feed_y [expr {$y - $pad / 2.0 + ($feed + 0.5) * $feed_step}]
+        dict lappend sources $net [list $strap $feed_y]
       }
     }
   }
 }
 
 set toml [open $report_dir/power_sources.toml w]
-puts $toml [format "# %d x %d bumps, %.1f um pitch, %.1f um pads" $columns $rows $pitch $pad]
+puts $toml [format "# %d x %d bumps, %.1f um pitch, %.1f um pads, feeds %.1f um apart" \
+  $columns $rows $pitch $pad $feed_step]
 foreach net {VDD VSS} {
   puts $toml "sources.$net = \["
-  puts $toml "  [join [dict get $sources $net] ",\n  "],"
+  foreach source [dict get $sources $net] {
+    puts $toml [format {  ["M9", %.3f, %.3f],} {*}$source]
+  }
   puts $toml "\]"
 }
 close $toml
@@ -172,11 +197,14 @@ close $toml
 # Drop estimate
 # ------------------------------------------------------------------------------
 
-# The platform gives M8 and M9 no resistance; these are the extraction
-# rules' values. Each copy draws the power given in PAIR_BLOCK_MW, an
-# estimate until the block's own power run exists, at the typical supply.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# Sheet and cut resistances of M6 to M9 are those that sign-off takes for
+# the kit; the platform gives M8 and M9 none. Each copy draws the power
+# given in PAIR_BLOCK_MW at the typical supply, and is fed at the same
+# points as at sign-off.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {M6 0.380 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401} {
+  [$tech findLayer $layer] setResistance $ohms
+}
 
 set supply 0.70
 foreach inst [block_instances] {
@@ -185,16 +213,17 @@ foreach inst [block_instances] {
 
 set drop_report [open $report_dir/pair_2_pdn_drop.txt w]
 puts $drop_report [format "%-24s %d x %d, %.1f um pitch, %.1f um pads" bumps $columns $rows $pitch $pad]
+puts $drop_report [format "%-24s %s and %s" "M8 and M9 straps" $::env(PAIR_M8) $::env(PAIR_M9)]
 puts $drop_report [format "%-24s %.1f mW each, estimate" "copies" $::env(PAIR_BLOCK_MW)]
 close $drop_report
 
 foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
-  set vsrc [open $result_dir/bumps_$net.loc w]
-  foreach bump [dict get $bumps $net] {
-    puts $vsrc [format "%.3f, %.3f, %.1f, %.2f" {*}$bump $pad [expr {$net eq "VDD" ? $supply : 0.0}]]
+  set vsrc [open $result_dir/feeds_$net.loc w]
+  foreach source [dict get $sources $net] {
+    puts $vsrc [format "%.3f, %.3f, %.3f, %.2f" {*}$source $strap_width [expr {$net eq "VDD" ? $supply : 0.0}]]
   }
   close $vsrc
   tee -file $report_dir/pair_2_pdn_drop.txt -append \
-    "analyze_power_grid -net $net -vsrc $result_dir/bumps_$net.loc"
+    "analyze_power_grid -net $net -vsrc $result_dir/feeds_$net.loc"
 }

@@ -211,20 +211,15 @@ set cells_design [count_cells]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 set cells_setup [count_cells]
 
-# Port budgets count from the clock ports, while each copy's hold window at
-# its inputs follows its own insertion delay, so nearly every input port
-# needs a delay line. The kit's hold buffers do that in a few cells, and the
-# cap on new buffers is raised to the whole instance count. Legalizing
-# moves the new buffers by up to a few microns, so hold is repaired once
-# more on the legal placement.
-unset_dont_use {HB*xp67_ASAP7_75t_*}
-foreach pass {1 2} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
-    -max_buffer_percent 100
-  detailed_placement
-  estimate_parasitics -placement
-}
+# No hold repair at the top. Its registers all lie inside the copies, whose
+# views carry their insertion delay, while the timer counts the top's budgets
+# from the clock ports; hold buffers against that reference made delay lines
+# of about 700 ps at the inputs (run A1), which missed setup by 461 ps in flat
+# timing. Counted from the copies' registers, an input adds only its port
+# buffer to the copy's own hold at that pin.
 set cells_hold [count_cells]
+
+detailed_placement
 
 check_placement -verbose
 global_connect

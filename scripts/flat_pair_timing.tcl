@@ -12,7 +12,7 @@ set failures 0
 set lines    {}
 
 proc verdict {item passed detail} {
-  lappend ::lines [format "%-4s %-24s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
+  lappend ::lines [format "%-4s %-26s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
   if {!$passed} {
     incr ::failures
   }
@@ -56,14 +56,45 @@ foreach file $inputs {
 sta::set_thread_count 2
 
 # ------------------------------------------------------------------------------
-# Design
+# Libraries
 # ------------------------------------------------------------------------------
+
+# The kit's clock gates carry a condition on their clock arc. With test_mode
+# held at 1, OpenSTA then passes no rising edge, and every register behind a
+# gate goes untimed in shift. Sign-off times the gates without that condition,
+# so a copy of each library without it is read here.
+set gate_arc    {(timing_type : combinational_(?:rise|fall);\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n}
+set liberty_dir [file rootname $::env(CHECK_REPORT)]_liberty
+set libraries   {}
+set conditions  0
+file mkdir $liberty_dir
+foreach lib $::env(${corner}_LIBS) {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  set removed [regsub -all $gate_arc $text {\1} text]
+  if {!$removed} {
+    lappend libraries $lib
+    continue
+  }
+  set stripped [file join $liberty_dir [file tail $lib]]
+  set handle [open $stripped w]
+  puts -nonewline $handle $text
+  close $handle
+  lappend libraries $stripped
+  incr conditions $removed
+}
 
 # The kit's timing groups on output ports, warned once for each
 suppress_msg 1212
-foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
+foreach lib [concat $libraries $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
 read_verilog $::env(BLOCK_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 if {![link_design gldpc_pair]} {
@@ -83,15 +114,42 @@ foreach copy $copies {
 # Parasitics and constraints
 # ------------------------------------------------------------------------------
 
+# A SPEF that names a pin or net the netlist lacks only warns, and leaves
+# that net partly annotated, so its warnings are kept for a verdict
+set spef_warnings {}
+proc read_parasitics {args} {
+  sta::redirect_string_begin
+  set failed [catch {read_spef {*}$args} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    verdict parasitics 0 "[lindex $args end]: $message"
+    finish
+  }
+  foreach line [split $text \n] {
+    if {[string match Warning* $line]} {
+      lappend ::spef_warnings $line
+    }
+  }
+}
+
 if {$::env(BLOCK_SPEF) ne "none"} {
   foreach copy $copies {
-    read_spef -path $copy $::env(BLOCK_SPEF)
+    read_parasitics -path $copy $::env(BLOCK_SPEF)
   }
 }
 if {$::env(TOP_SPEF) ne "none"} {
-  read_spef $::env(TOP_SPEF)
+  read_parasitics $::env(TOP_SPEF)
 }
 
+# Checks that sign-off times
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled      1
+
+# Port budgets count from the mean clock arrival at the registers, which all
+# lie inside the copies. Read flat, at_mean_arrival sees them; the pair's own
+# sign-off reads the copies as hardened blocks and counts from the clock ports
+# instead, so this check stands in for its port timing.
 set ::SIGNOFF_MODE     $mode
 set ::clock_tree_built 1
 read_sdc $::env(PAIR_SDC)
@@ -105,69 +163,181 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
 
 # The SDC's port loads are timed wrongly until the top's SPEF is read again
 if {$::env(TOP_SPEF) ne "none"} {
-  read_spef $::env(TOP_SPEF)
+  read_parasitics $::env(TOP_SPEF)
 }
-
-# ------------------------------------------------------------------------------
-# Slack
-# ------------------------------------------------------------------------------
 
 lappend lines "mode $mode, corner $corner"
 lappend lines "block netlist $::env(BLOCK_NETLIST), parasitics $::env(BLOCK_SPEF)"
 lappend lines "top netlist   $::env(TOP_NETLIST), parasitics $::env(TOP_SPEF)"
-lappend lines "Seam paths pass the chain and scan inputs of u_dec1, which only u_dec0 drives."
+lappend lines "clock gates read without the condition on their clock arc ($conditions arcs)"
+lappend lines "The top's port budgets count from the copies' mean register arrival, which the pair's own sign-off cannot see."
+lappend lines "Each path counts in one part: inside a copy, across the seam from u_dec0 to"
+lappend lines "u_dec1, or through the top's own ports and cells."
 lappend lines ""
+
+# ------------------------------------------------------------------------------
+# Test controls and clocks
+# ------------------------------------------------------------------------------
+
+# Scan and gate enables inside each copy at the mode's value
+set test_value [expr {$mode eq "shift" ? 1 : 0}]
+foreach copy $copies {
+  set enables [get_pins -quiet $copy/*/SE]
+  set off {}
+  foreach pin $enables {
+    if {[sta::pin_sim_logic_value $pin] ne $test_value} {
+      lappend off [get_full_name $pin]
+    }
+  }
+  verdict "test controls $copy" [expr {[llength $enables] && ![llength $off]}] \
+    "[expr {[llength $enables] - [llength $off]}] of [llength $enables] scan and gate enables at $test_value [lrange $off 0 2]"
+}
+
+# Registers with no arrival on their active edge. The pins behind a gate that
+# passes no rising edge still list its clock, so arrivals are counted instead.
+proc active_edge {vertex} {
+  set active rise
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "Reg Clk to Q"} {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+  }
+  $edges finish
+  return $active
+}
+
+# A slack query brings the arrivals up to date first
+sta::worst_slack_cmd max
+set unclocked [dict create]
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set paths  [$vertex path_iterator [active_edge $vertex] max]
+  set found  [$paths has_next]
+  $paths finish
+  if {!$found} {
+    dict lappend unclocked [lindex [split [get_full_name $pin] /] 0] [get_full_name $pin]
+  }
+}
+foreach copy $copies {
+  set names [expr {[dict exists $unclocked $copy] ? [dict get $unclocked $copy] : {}}]
+  verdict "clocks $copy" [expr {![llength $names]}] \
+    "[llength $names] register clock pins without a clock edge [lrange $names 0 2]"
+}
+
+# ------------------------------------------------------------------------------
+# Seam
+# ------------------------------------------------------------------------------
+
+# Each chain and scan input of u_dec1 joins u_dec0 and nothing else
+set seam_pins [get_pins -quiet {u_dec1/llr_in_* u_dec1/data_in_* u_dec1/scan_in*}]
+set strays    {}
+foreach pin $seam_pins {
+  set net    [get_nets -quiet -of_objects $pin]
+  set others [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]]
+  set names  [lmap other $others {get_full_name $other}]
+  if {![llength [lsearch -all -glob $names u_dec0/*]] || [llength [lsearch -all -not -glob $names u_dec?/*]]} {
+    lappend strays [get_full_name $pin]
+  }
+}
+verdict "seam nets" [expr {[llength $seam_pins] && ![llength $strays]}] \
+  "[expr {[llength $seam_pins] - [llength $strays]}] of [llength $seam_pins] chain and scan inputs of u_dec1 joined to u_dec0 alone [lrange $strays 0 2]"
+
+# ------------------------------------------------------------------------------
+# Slack by part
+# ------------------------------------------------------------------------------
 
 proc ps {seconds} {
   return [sta::time_sta_ui $seconds]
 }
 
-# Worst slack and the sum of negative endpoint slacks of the seam paths
-proc seam_slack {pins side} {
-  set worst  ""
-  set total  0.0
-  set count  0
-  set strays {}
-  foreach path_end [find_timing_paths -through $pins -path_delay $side \
-                      -group_path_count 100000 -endpoint_path_count 1] {
-    set slack [$path_end slack]
-    set start [get_full_name [[[$path_end path] start_path] pin]]
-    if {![string match u_dec0/* $start]} {
-      lappend strays $start
-    }
-    incr count
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-    if {$slack < 0} {
-      set total [expr {$total + $slack}]
+proc level {pin} {
+  if {[$pin is_top_level_port]} {
+    return top
+  }
+  set first [lindex [split [get_full_name $pin] /] 0]
+  return [expr {$first in $::copies ? $first : "top"}]
+}
+
+proc part {start end} {
+  set from [level $start]
+  set to   [level $end]
+  if {$from eq "top" || $to eq "top"} {
+    return top
+  }
+  if {$from eq $to} {
+    return $from
+  }
+  return seam
+}
+
+# Worst path to every endpoint from each group of startpoints, so that each
+# endpoint counts once in every part that reaches it
+proc part_slacks {side} {
+  set found [dict create]
+  set groups [list [all_inputs -no_clocks]]
+  foreach copy $::copies {
+    lappend groups [get_cells $copy/*]
+  }
+  foreach group $groups {
+    foreach path_end [find_timing_paths -from $group -path_delay $side \
+                        -group_path_count 1000000 -endpoint_path_count 1] {
+      set start [[[$path_end path] start_path] pin]
+      set end   [$path_end pin]
+      set name  [part $start $end]
+      set slack [$path_end slack]
+      if {![dict exists $found $name]} {
+        dict set found $name [dict create count 0 total 0.0 worst $slack start $start end $end backward 0]
+      }
+      set entry [dict get $found $name]
+      dict incr entry count
+      if {$slack < 0} {
+        dict set entry total [expr {[dict get $entry total] + $slack}]
+      }
+      if {$slack < [dict get $entry worst]} {
+        dict set entry worst $slack
+        dict set entry start $start
+        dict set entry end   $end
+      }
+      if {$name eq "seam" && [level $start] ne "u_dec0"} {
+        dict incr entry backward
+      }
+      dict set found $name $entry
     }
   }
-  return [list $count $worst $total $strays]
+  return $found
 }
 
-set seam_pins [get_pins -quiet {u_dec1/llr_in_* u_dec1/data_in_* u_dec1/scan_in*}]
-if {![llength $seam_pins]} {
-  verdict seam 0 "no chain or scan inputs of u_dec1 found"
-  finish
-}
-
+set worst_paths {}
 foreach {check side} {setup max hold min} {
-  set worst [ps [sta::worst_slack_cmd $side]]
-  set total [ps [sta::total_negative_slack_cmd $side]]
-  verdict "$check $mode $corner" [expr {$worst >= 0.0}] \
-    [format "WNS %8.1f ps  TNS %10.1f ps" $worst $total]
+  set parts [part_slacks $side]
+  set least ""
+  foreach name [concat $copies seam top] {
+    if {![dict exists $parts $name]} {
+      verdict "$check $name" 0 "no timed path"
+      continue
+    }
+    set entry [dict get $parts $name]
+    set worst [dict get $entry worst]
+    if {$least eq "" || $worst < $least} {
+      set least $worst
+    }
+    set backward [dict get $entry backward]
+    verdict "$check $mode $corner $name" [expr {$worst >= 0.0 && !$backward}] \
+      [format "WNS %8.1f ps  TNS %10.1f ps  %6d endpoints" [ps $worst] [ps [dict get $entry total]] [dict get $entry count]]
+    lappend lines "     worst [get_full_name [dict get $entry start]] -> [get_full_name [dict get $entry end]]"
+    if {$backward} {
+      lappend lines "     $backward seam paths start in u_dec1"
+    }
+    lappend worst_paths $side [dict get $entry start] [dict get $entry end]
+  }
 
-  lassign [seam_slack $seam_pins $side] count worst_seam total_seam strays
-  if {!$count} {
-    verdict "seam $check" 0 "no timed path crosses the seam"
-    continue
-  }
-  verdict "seam $check $mode $corner" [expr {$worst_seam >= 0.0 && ![llength $strays]}] \
-    [format "WNS %8.1f ps  TNS %10.1f ps  %d endpoints" [ps $worst_seam] [ps $total_seam] $count]
-  if {[llength $strays]} {
-    lappend lines "     seam paths that start outside u_dec0: [llength $strays], first [lrange $strays 0 3]"
-  }
+  # Every endpoint of the design must fall in some part, so the design's worst
+  # slack must be that of the worst part, within 0.01 ps
+  set overall [sta::worst_slack_cmd $side]
+  verdict "$check $mode $corner all" [expr {$overall >= 0.0 && $least ne "" && $overall >= $least - 1e-14}] \
+    [format "WNS %8.1f ps  TNS %10.1f ps" [ps $overall] [ps [sta::total_negative_slack_cmd $side]]]
 }
 
 # ------------------------------------------------------------------------------
@@ -177,15 +347,34 @@ foreach {check side} {setup max hold min} {
 set details [file rootname $::env(CHECK_REPORT)]_paths.txt
 report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $details
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $details
-report_checks -through $seam_pins -path_delay max -fields {slew cap} -digits 1 >> $details
-report_checks -through $seam_pins -path_delay min -fields {slew cap} -digits 1 >> $details
-report_checks -path_delay max -fields {slew cap} -digits 1 >> $details
-report_checks -path_delay min -fields {slew cap} -digits 1 >> $details
+foreach {side start end} $worst_paths {
+  report_checks -from $start -to $end -path_delay $side \
+    -format full_clock_expanded -fields {slew cap input_pins} -digits 1 >> $details
+}
 
-# Drivers without parasitics are listed as a note. A net that crosses into a
-# copy is split between the levels' SPEFs, so the count is not judged here.
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# A net that crosses into a copy keeps the parasitics of each level on its own
+# side, so only drivers with none at all count. The listing looks up nets of
+# unconnected outputs, which warns once for each.
 source [file dirname [info script]]/annotation.tcl
+suppress_msg 101
 set unannotated [unannotated_drivers [file rootname $::env(CHECK_REPORT)]_annotation.txt]
-lappend lines "note: [llength $unannotated] drivers of loaded nets without parasitics [lrange $unannotated 0 3]"
+unsuppress_msg 101
+
+set judged {}
+foreach name $unannotated {
+  set inside [expr {[lindex [split $name /] 0] in $copies}]
+  set spef   [expr {$inside ? $::env(BLOCK_SPEF) : $::env(TOP_SPEF)}]
+  if {$spef ne "none"} {
+    lappend judged $name
+  }
+}
+verdict parasitics [expr {![llength $judged]}] \
+  "[llength $judged] drivers of loaded nets without parasitics [lrange $judged 0 3]"
+verdict "parasitics names" [expr {![llength $spef_warnings]}] \
+  "[llength $spef_warnings] warnings reading SPEF [lindex $spef_warnings 0]"
 
 finish
