@@ -38,13 +38,14 @@ PAIR_FEED_STEP    := 4.0
 PAIR_BLOCK_MW     ?= 100.0
 
 # Ports and clock split
-PAIR_PORT_BUFFER  := BUFx4_ASAP7_75t_L
-PAIR_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
+PAIR_PORT_BUFFER       := BUFx4_ASAP7_75t_L
+PAIR_CLOCK_BUFFER      := BUFx12_ASAP7_75t_L
+PAIR_AXI_BRANCH_BUFFER := BUFx6f_ASAP7_75t_L
 
 export BLOCK_LEF BLOCK_LIBS
 export PAIR_EDGE_WIDTH PAIR_NORTH_HEIGHT PAIR_MACRO_HALO
 export PAIR_M8 PAIR_M9 PAIR_BUMP_PITCH PAIR_PAD_SIZE PAIR_FEED_STEP PAIR_BLOCK_MW
-export PAIR_PORT_BUFFER PAIR_CLOCK_BUFFER
+export PAIR_PORT_BUFFER PAIR_CLOCK_BUFFER PAIR_AXI_BRANCH_BUFFER
 
 # ------------------------------------------------------------------------------
 # Tools
@@ -79,7 +80,7 @@ $(eval $(call pair_hash,pair_2_pdn,$(PAIR_BUILD)/pair_1_floorplan.done,\
   $(PAIR_VARS) $(PAIR_M8) $(PAIR_M9) $(PAIR_BUMP_PITCH) $(PAIR_PAD_SIZE) $(PAIR_FEED_STEP) $(PAIR_BLOCK_MW),\
   $(PAIR_SHARED) flow/pair_2_pdn.tcl $(PAIR_BUILD)/pair_1_floorplan.odb))
 $(eval $(call pair_hash,pair_3_place,$(PAIR_BUILD)/pair_2_pdn.done $(SS_LIBS) $(FF_LIBS),\
-  $(PAIR_VARS) $(PAIR_PORT_BUFFER) $(PAIR_CLOCK_BUFFER) $(SETUP_MARGIN_PS),\
+  $(PAIR_VARS) $(PAIR_PORT_BUFFER) $(PAIR_CLOCK_BUFFER) $(PAIR_AXI_BRANCH_BUFFER) $(SETUP_MARGIN_PS),\
   $(PAIR_SHARED) flow/pair_3_place.tcl $(PAIR_BUILD)/pair_2_pdn.odb))
 $(eval $(call pair_hash,pair_5_route,$(PAIR_BUILD)/pair_3_place.done,$(PAIR_VARS),\
   $(PAIR_SHARED) flow/pair_5_route.tcl $(PAIR_BUILD)/pair_3_place.odb))

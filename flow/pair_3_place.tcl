@@ -43,10 +43,23 @@ set_dont_touch [get_nets [lmap net $seam {$net getName}]]
 # at the midpoint of the two pins, so both branches are equally long and
 # the copies are clocked together; their own insertion delay is in their
 # Liberty views.
+#
+# The two clocks enter at ports of their own, so no cell of the split is
+# common to both, and every hold check between them takes the launch
+# clock's split early and the capture clock's late. At 5% each way that
+# adds a tenth of the split's delay, about 11 ps at SS and 7 ps at FF. The
+# axi_clk branches therefore get a faster buffer of the same flavour, which
+# brings axi_clk that much ahead of clk at both corners. The copies' clk to
+# axi_clk crossings have the least hold margin, while the reverse ones keep
+# about 70 ps at SS.
 set core_top    [[$block getCoreArea] yMax]
 set root_y      [expr {$core_top - round(4.32 * $dbu)}]
 set branch_y    [expr {[[$west_copy getBBox] yMax] + round(($::env(PAIR_MACRO_HALO) + 0.54) * $dbu)}]
 set split_cells {}
+
+set branch_buffers [dict create \
+  clk     $::env(PAIR_CLOCK_BUFFER) \
+  axi_clk $::env(PAIR_AXI_BRANCH_BUFFER)]
 
 foreach clock {clk axi_clk} {
   set port [$block findBTerm $clock]
@@ -56,13 +69,14 @@ foreach clock {clk axi_clk} {
     -location [list [microns $x] [microns $y]] \
     -buffer_name ${clock}_split_root -net_name ${clock}_trunk_net]]
 
+  set branch_buffer [dict get $branch_buffers $clock]
   foreach copy [list $west_copy $east_copy] {
     set side [expr {$copy eq $west_copy ? "west" : "east"}]
     set pin  [$copy findITerm $clock]
     lassign [centre [$pin getBBox]] pin_x pin_y
     lassign [north_site $pin_x $branch_y] x y
     lappend split_cells [get_full_name [insert_buffer -load_pins [list [$copy getName]/$clock] \
-      -buffer_cell $::env(PAIR_CLOCK_BUFFER) -location [list [microns $x] [microns $y]] \
+      -buffer_cell $branch_buffer -location [list [microns $x] [microns $y]] \
       -buffer_name ${clock}_split_$side -net_name ${clock}_${side}_net]]
   }
 }
