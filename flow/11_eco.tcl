@@ -77,10 +77,11 @@ proc hold_misses {margin} {
   return [dict values $pins]
 }
 
-# Cells of the worst hold path to a pin, up to the launching clock pin
-proc path_cells {pin} {
+# Cells of the worst path of a kind (min or max) to a pin, up to the
+# launching clock pin
+proc path_cells {pin {kind min}} {
   set cells {}
-  set end [find_timing_paths -to $pin -path_delay min]
+  set end [find_timing_paths -to $pin -path_delay $kind]
   foreach point [lrange [[$end path] pins] 1 end] {
     if {[get_property $point is_register_clock] || [llength [get_property $point clocks]]} {
       break
@@ -89,7 +90,7 @@ proc path_cells {pin} {
       lappend cells [$point instance]
     }
   }
-  if {![get_property $pin is_port]} {
+  if {$kind eq "min" && ![get_property $pin is_port]} {
     lappend cells [$pin instance]
   }
   return $cells
@@ -137,12 +138,63 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
+
+# ------------------------------------------------------------------------------
+# Setup repair by flavour
+# ------------------------------------------------------------------------------
+
+# Setup misses left by routing take a faster flavour (RVT to LVT, LVT to
+# SLVT) along their worst path, last cell first, which again keeps every
+# wire. A swap is undone if it takes the cell's hold under the margin or
+# gains nothing at the endpoint.
+proc setup_misses {} {
+  set pins [dict create]
+  foreach corner $::corners {
+    foreach end [find_timing_paths -path_delay max -scenes $corner -slack_max 0.0 \
+                   -group_path_count 1000 -endpoint_path_count 1] {
+      dict set pins [get_full_name [$end pin]] [$end pin]
+    }
+  }
+  return [dict values $pins]
+}
+
+set setup_swaps 0
+for {set round 0} {$round < 4} {incr round} {
+  set progress 0
+  foreach pin [setup_misses] {
+    foreach cell [lreverse [path_cells $pin max]] {
+      set slack_before [get_property $pin slack_max]
+      if {$slack_before >= 0.0} {
+        break
+      }
+      set inst   [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master] || \
+          !([regsub {_L$} $master _SL faster] || [regsub {_R$} $master _L faster])} {
+        continue
+      }
+      $inst swapMaster [$db findMaster $faster]
+      if {[worst_slack $cell slack_min] < $hold_margin || \
+          [get_property $pin slack_max] <= $slack_before} {
+        $inst swapMaster [$db findMaster $master]
+      } else {
+        incr setup_swaps
+        incr progress
+      }
+    }
+  }
+  if {!$progress} {
+    break
+  }
+}
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 write_timing_report $report_dir/11_eco_timing_swapped.txt
+puts $report "setup flavour swaps $setup_swaps, worst setup after swaps [format %.1f $setup_slack] ps"
 
 set left [lmap pin [hold_misses $hold_margin] {
   format "%s %.1f" [get_full_name $pin] [get_property $pin slack_min]
 }]
-puts $report "flavour swaps $swaps"
+puts $report "hold flavour swaps $swaps"
 puts $report "endpoints under the hold margin after swaps: [llength $left]"
 foreach line $left {
   puts $report "  $line"
