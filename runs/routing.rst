@@ -55,3 +55,25 @@ the first iteration (M1 and M2 metal spacing), 749 after the second, and then::
 The stage now keeps the routed database (``ECO_REPAIR`` is 0) and reports its misses. A better ECO
 destroys the wires of the nets around every moved cell and of the nets that lose pin access, as the
 tool notes describe, and was not tried.
+
+4. R2: routed block with a stack gap, a denser M5 grid and a flavour ECO
+=========================================================================
+
+The committed flow from the floorplan, 8 threads, with a 0.96 um gap between stacked SRAMs, M5
+straps at 2.7 um, a delay buffer ahead of each clock gate whose registers arrive over 15 ps early
+(28 gates), and a hold margin of 15 ps. A second make of the same block stages ran on the same
+build folder from 06:32 to 07:02 (a pair target whose view rule reached back into the block flow);
+both ran the committed scripts on the same inputs, and detailed routing read the 9_groute database
+that the later one wrote. The first detailed route was stopped by the kernel for lack of memory at
+70% of its first pass and was run again.
+
+Global routing left no overflow (21.38% usage); repair left +13.3 ps setup at SS and +8.2 ps hold
+at FF with 88,300 cells. Detailed routing ended with 0 markers and 0 antenna violations (31,604,
+5,315, 3,958, ... 52, 10, 0). Extracted, setup was -11.4 ps at SS (three u_list_buffer.selected
+endpoints) and hold +6.3 ps. The ECO stage swapped 4 cells to a faster flavour and 7 to a slower one,
+with no wire touched: +3.3 ps setup, +8.1 ps hold (reports/11_eco.txt).
+
+Whole sign-off run with --record (runs/signoff.csv): every check passes (slack with +3.3 ps setup
+and +4.9 ps hold at worst, routing with 0 markers, static drop 0.42% at 90.0 mW, DRC, LVS); the
+three rows it left open in signoff/pending failed only as rows that no longer applied, and are
+removed.

@@ -23,6 +23,8 @@ G1   5         9_groute  +21.6      0          +3.8   0          --    85,667   
 R1   5         9_groute  +2.4       0          +3.9   0          --    85,295   12,866.6  41,918.1
 R1   5         10_droute +13.3      0          -3.9   0          2     85,295   12,866.6  41,918.1
 E1   5         11_eco    --         --         --     --         749   --       --        41,918.1
+R2   5         9_groute  +13.3      0          +8.2   0          --    88,300   13,089.0  41,918.1
+R2   5         11_eco    +3.3       0          +8.1   0          0     88,300   13,089.0  41,918.1
 ==== ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
 
 Areas are in um2; cells are placed cells (taps and end caps included) as ``reports/7_dplace_area.txt``
