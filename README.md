@@ -9,7 +9,7 @@ for 1.06 GHz with nine SRAM macros. Four copies abut in a row of the SSD control
 
 The block's whole sign-off run on routed run R2 passes every check once the three rows that R1
 left open are removed from `signoff/pending` (setup +3.3 ps, hold +4.9 ps, 0 router markers, static
-drop 0.42%); the removal lands with this record, and a sign-off run after it has not been made.
+drop 0.42%); after the removal, `signoff run --only slack,routing` passes both; a whole run after it has not been made.
 The project's own clock and flat-pair checks have not been rerun on R2. `gldpc_pair` has a new
 power grid, no hold delay lines and a balanced clock split, tried on R1's views only; it awaits a
 whole run on R2's views. Open items are listed in `signoff/pending` with their causes.
