@@ -77,7 +77,7 @@ $(CHECKS_BUILD)/views/gldpc_pair.v $(CHECKS_BUILD)/views/gldpc_pair.spef &: \
 
 .PHONY: checks scan-shift clock-targets slvt-share flat-pair-timing
 
-checks: scan-shift clock-targets slvt-share flat-pair-timing
+checks: scan-shift clock-targets slvt-share flat-pair-timing check-liberty
 
 scan-shift: $(CHECK_BLOCK_NETLIST) $(SS_LIBS)
 	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_BLOCK_NETLIST) --liberty $(SS_LIBS) \
