@@ -28,7 +28,9 @@ CHECK_PAIR_ODB      ?= $(PAIR_BUILD)/final.odb
 CHECK_PAIR_NETLIST  ?= $(CHECKS_BUILD)/views/gldpc_pair.v
 CHECK_PAIR_SPEF     ?= $(CHECKS_BUILD)/views/gldpc_pair.spef
 
-# The hand-off SPEF serves when it exists; otherwise the block is extracted here
+# The hand-off SPEF serves when it exists; otherwise the block is extracted here.
+# The outputs are removed before each write: the SPEF may be a link to the
+# hand-off SPEF, which an open for writing would empty.
 VIEWS_SPEF          := build/views/gldpc_dec.spef
 CHECK_BLOCK_SPEF    ?= $(CHECKS_BUILD)/views/gldpc_dec.spef
 BLOCK_EXTRACTION    := $(if $(and $(wildcard $(VIEWS_SPEF)),$(filter extract,$(CHECK_EXTRACTION))),none,$(CHECK_EXTRACTION))
@@ -58,6 +60,7 @@ $(eval $(call check_hash,views/gldpc_pair,extract,\
 
 $(CHECKS_BUILD)/views/gldpc_dec.v $(CHECKS_BUILD)/views/gldpc_dec.spef &: \
     $(CHECKS_BUILD)/views/gldpc_dec.hash $(SS_LIBS)
+	rm -f $(CHECKS_BUILD)/views/gldpc_dec.v $(CHECKS_BUILD)/views/gldpc_dec.spef
 	CHECK_ODB=$(CHECK_BLOCK_ODB) CHECK_EXTRACTION=$(BLOCK_EXTRACTION) \
 	  CHECK_NETLIST=$(CHECKS_BUILD)/views/gldpc_dec.v CHECK_SPEF=$(CHECKS_BUILD)/views/gldpc_dec.spef \
 	  $(OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/write_flat_views.tcl \
@@ -66,6 +69,7 @@ $(CHECKS_BUILD)/views/gldpc_dec.v $(CHECKS_BUILD)/views/gldpc_dec.spef &: \
 
 $(CHECKS_BUILD)/views/gldpc_pair.v $(CHECKS_BUILD)/views/gldpc_pair.spef &: \
     $(CHECKS_BUILD)/views/gldpc_pair.hash $(SS_LIBS)
+	rm -f $(CHECKS_BUILD)/views/gldpc_pair.v $(CHECKS_BUILD)/views/gldpc_pair.spef
 	CHECK_ODB=$(CHECK_PAIR_ODB) CHECK_EXTRACTION=extract \
 	  CHECK_NETLIST=$(CHECKS_BUILD)/views/gldpc_pair.v CHECK_SPEF=$(CHECKS_BUILD)/views/gldpc_pair.spef \
 	  $(OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/write_flat_views.tcl \

@@ -62,6 +62,9 @@ switch $extraction {
     estimate_parasitics -placement -spef_file $::env(CHECK_SPEF)
   }
   none {
+    # A link left by an earlier run points at the hand-off SPEF: remove the
+    # link, never write through it
+    file delete -force $::env(CHECK_SPEF)
     set handle [open $::env(CHECK_SPEF) w]
     close $handle
   }
