@@ -77,3 +77,34 @@ Whole sign-off run with --record (runs/signoff.csv): every check passes (slack w
 and +4.9 ps hold at worst, routing with 0 markers, static drop 0.42% at 90.0 mW, DRC, LVS); the
 three rows it left open in signoff/pending failed only as rows that no longer applied, and are
 removed.
+
+A second whole run with --record after the removal (same database, signoff 1.6d): SIGNOFF PASS,
+28 checks passed, none open. Its timing by mode and corner (worst slack in ps; TNS is 0 in every
+case, since no endpoint misses):
+
+====== ====== ========== ==========
+mode   corner setup      hold
+====== ====== ========== ==========
+func   SS     +3.3       +8.1
+func   TT     +202.8     +9.8
+func   FF     +235.4     +4.9
+shift  SS     +4,358.2   +8.1
+shift  TT     +4,530.7   +9.8
+shift  FF     +4,628.2   +4.9
+====== ====== ========== ==========
+
+The project's own checks on R2 (``make checks``): scan shift passes on all 16 chains, SLVT share
+is 2.8% (2,483 of 88,300 cells), the Liberty views agree with the extracted block within 1.0 ps at
+SS, TT and FF (``make check-liberty``), and flat pair timing passes (``runs/pair.rst``, section 2).
+Clock targets: ``clk`` insertion at SS is 350.9 ps against 350 (skew 70.6 ps), a miss of 0.9 ps at
+``u_lane[14].wo_list_word[27]_reg``; at FF 224.9 ps and 42.7 ps; ``axi_clk`` 325.8 ps and 5.8 ps at
+SS, 190.0 ps and 3.9 ps at FF. R1 read 335.6 ps at SS. Read in sta at SS without derates, the latest sink's clock
+path runs from the root through three delay buffers that the tree builder inserted
+(``delaybuf_6``, ``5`` and ``4``) to ``clkbuf_leaf_10_clk``, then the clock gate
+``u_lane[14].u_gate_write`` and two buffer levels behind it. In R1 the tree builder hung the same gate
+behind two delay buffers (``delaybuf_8`` and ``7``), and this register's clock arrived 34.7 ps
+earlier; R1's latest sink read 335.6 ps. At the clock-tree stage this gate's registers arrived 48.2 ps after the mean, and the
+flow's late-gate rule (``GATE_LATE_PS``) moved it one buffer up, from ``delaynet_3_clk`` to
+``clknet_leaf_10_clk`` (``reports/8_cts_clocks_tree.txt``). That still left it behind three delay
+buffers, since the rule moves a gate one level only.
+

@@ -15,15 +15,16 @@ gldpc_dec,setup_slack_ns,0.003311
 gldpc_dec,synth_cells,67482
 gldpc_dec,timed_endpoints,65292
 gldpc_dec,wire_length_um,608117
-gldpc_pair,cell_area_um2,236.531
+gldpc_pair,cell_area_um2,78.2654
 gldpc_pair,core_area_um2,95397.5
 gldpc_pair,die_area_um2,96749.6
 gldpc_pair,excepted_endpoints,16
 gldpc_pair,exceptions,6
-gldpc_pair,hold_slack_ns,0.002031
+gldpc_pair,hold_slack_ns,-0.308445
 gldpc_pair,max_delays_ns,12.8299
 gldpc_pair,period_ns,0.9433
-gldpc_pair,power_mw,180.323
-gldpc_pair,setup_slack_ns,-0.246313
+gldpc_pair,power_mw,180.395
+gldpc_pair,setup_slack_ns,-0.257025
+gldpc_pair,synth_cells,0
 gldpc_pair,timed_endpoints,1638
-gldpc_pair,wire_length_um,17898.3
+gldpc_pair,wire_length_um,15136
