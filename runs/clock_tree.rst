@@ -67,3 +67,28 @@ Hold repair added 10,504 buffers. The worst hold endpoints before repair were sc
 and 9 (-40 ps at SS, the chains join flops of different gated branches) and SRAM write inputs
 (-54 ps at FF, the SRAM's hold time). Insertion delay and skew against the statement of work's
 targets are judged by ``make clock-targets`` on the routed block, without OCV derates.
+
+4. L1 and L2: late clock gates moved more than one buffer up
+============================================================
+
+On R2 the routed ``clk`` insertion at SS was 350.9 ps against 350 (``make clock-targets``). The
+latest sink sits behind ``u_lane[14].u_gate_write``, whose registers arrived 48.2 ps after the
+mean at the clock-tree stage; the flow's late-gate rule (``GATE_LATE_PS``) moved that gate one
+buffer up, which left it behind three of the tree builder's delay buffers. Two trials of the clock
+tree stage on R2's detailed placement (4 threads, a scratch copy of ``flow/8_cts.tcl`` in which a
+late gate climbs up to three buffers while it stays later than the limit, the delay of each
+buffer passed taken off):
+
+===== ======================================= ================================ =============
+run   rule                                    ``clk`` at SS, estimated         gates moved
+===== ======================================= ================================ =============
+R2    one buffer, gates over 25 ps late       302.4 - 377.5 ps, mean 333.3 ps  --
+L1    up to three buffers, over 25 ps late    302.4 - 377.5 ps, mean 333.3 ps  as R2
+L2    up to three buffers, over 10 ps late    302.4 - 380.7 ps, mean 332.6 ps  26
+===== ======================================= ================================ =============
+
+L1 changed nothing: after one buffer every late gate was under 25 ps. In L2 ``u_gate_write`` of
+lane 14 climbed two buffers, but the latest sink moved to ``u_lane[10].capture_post_clean_reg`` and
+rose by 3.2 ps, since each moved gate loads the net above it. Moving gates does not lower the
+latest arrival here; the tree builder's latency balancing (19 delay buffers on ``clk``) is the next
+place to look. The script change was not kept.
