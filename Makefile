@@ -92,7 +92,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_BUILD) && rm -f $(SIGNOFF_BUILD)/summary.txt
 	@start=$$(date +%s); status=0; \
 	for target in signoff-dec signoff-pair checks reset-x; do \
-	  $(MAKE) $$target || { status=1; echo "$$target: FAIL" >> $(SIGNOFF_BUILD)/summary.txt; }; \
+	  $(MAKE) -k $$target || { status=1; echo "$$target: FAIL" >> $(SIGNOFF_BUILD)/summary.txt; }; \
 	done; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, status $$status" | tee -a $(SIGNOFF_BUILD)/summary.txt; \
 	exit $$status

@@ -47,8 +47,145 @@ if {$::env(ECO_REPAIR)} {
   set hold_margin $::env(ECO_HOLD_MARGIN_PS)
   puts $report "hold margin $hold_margin ps"
 }
+# ------------------------------------------------------------------------------
+# Clock insertion delay
+# ------------------------------------------------------------------------------
+
+# The statement of work bounds insertion delay at SS and FF: the latest rising
+# clock arrival at a register or SRAM clock pin, less that at the clock port,
+# without OCV derates (as make clock-targets measures it). The session keeps
+# the SDC's derates, so a late arrival is divided by its late derate, which
+# the SDC sets alike on cells and nets.
+set late_derate ""
+set sdc_file [open $::env(SDC_FILE)]
+foreach line [split [read $sdc_file] "\n"] {
+  if {[regexp {^\s*set_timing_derate\s+-late\s+([0-9.]+)\s+-(cell|net)_delay\s*$} $line -> value kind]} {
+    if {$late_derate ne "" && $value != $late_derate} {
+      error "11_eco: the SDC's late derates on cells and nets differ"
+    }
+    set late_derate $value
+  }
+}
+close $sdc_file
+if {$late_derate eq ""} {
+  error "11_eco: no late derate on cells and nets in $::env(SDC_FILE)"
+}
+
+# Latest rise arrival of clock clk at a pin at one corner, in ps, or ""
+proc clock_rise_arrival {pin clock corner} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> scene name mark]} {
+      continue
+    }
+    if {$name ne $clock || $scene ne $corner} {
+      continue
+    }
+    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+    set time [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e12}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# {insertion pin} of the latest clk sink at a corner, derates taken off
+proc latest_clock_sink {corner} {
+  sta::worst_slack_cmd max
+  set port [clock_rise_arrival [sta::find_pin clk] clk $corner]
+  set latest {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} {
+      continue
+    }
+    set time [clock_rise_arrival $pin clk $corner]
+    if {$time ne "" && ($latest eq "" || $time > [lindex $latest 0])} {
+      set latest [list $time $pin]
+    }
+  }
+  return [list [expr {([lindex $latest 0] - $port) / $::late_derate}] [lindex $latest 1]]
+}
+
+# Tree cells from a sink's clock pin up to the clock port, nearest first
+proc clock_path_cells {pin} {
+  set cells {}
+  set net [[[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+# While the latest sink is over the limit less a margin, the nearest cell on
+# its clock path that has a faster flavour takes it, kept only if setup and
+# hold stay at their margins
+proc repair_clock_insertion {report} {
+  set limit [expr {$::env(CLOCK_INSERTION_PS) - $::env(ECO_CLOCK_MARGIN_PS)}]
+  set swapped {}
+  set tried   {}
+  for {set round 0} {$round < 8} {incr round} {
+    lassign [latest_clock_sink SS] insertion pin
+    if {$insertion <= $limit} {
+      break
+    }
+    set progress 0
+    foreach inst [clock_path_cells $pin] {
+      set master [[$inst getMaster] getName]
+      if {[lsearch -exact $tried [$inst getName]] >= 0 || \
+          !([regsub {_L$} $master _SL faster] || [regsub {_R$} $master _SL faster])} {
+        continue
+      }
+      lappend tried [$inst getName]
+      set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+      set hold_before  [expr {[sta::worst_slack_cmd min] * 1e12}]
+      $inst swapMaster [[ord::get_db] findMaster $faster]
+      set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
+      set hold_after  [expr {[sta::worst_slack_cmd min] * 1e12}]
+      if {($setup_after < 0.0 && $setup_after < $setup_before) || \
+          ($hold_after < $::hold_margin && $hold_after < $hold_before)} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        continue
+      }
+      lappend swapped "[$inst getName] $master -> $faster"
+      set progress 1
+      break
+    }
+    if {!$progress} {
+      break
+    }
+  }
+  lassign [latest_clock_sink SS] insertion pin
+  puts $report [format "clk insertion at SS without derates %.1f ps at %s, limit %s less %s ps" \
+    $insertion [get_full_name $pin] $::env(CLOCK_INSERTION_PS) $::env(ECO_CLOCK_MARGIN_PS)]
+  puts $report "clock flavour swaps [llength $swapped]"
+  foreach line $swapped {
+    puts $report "  $line"
+  }
+  return [expr {$insertion <= $limit}]
+}
+
+lassign [latest_clock_sink SS] insertion_before latest_pin
+puts $report [format "clk insertion at SS without derates %.1f ps at %s" $insertion_before [get_full_name $latest_pin]]
 if {!$::env(ECO_REPAIR) || \
-    ($setup_slack >= 0.0 && $hold_slack >= $hold_margin && ![llength $marked])} {
+    ($setup_slack >= 0.0 && $hold_slack >= $hold_margin && ![llength $marked] && \
+     $insertion_before <= $::env(CLOCK_INSERTION_PS) - $::env(ECO_CLOCK_MARGIN_PS))} {
   puts $report "no ECO: the routed database is kept"
   close $report
   file copy -force $result_dir/10_droute.odb $result_dir/11_eco.odb
@@ -187,6 +324,7 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
+repair_clock_insertion $report
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 write_timing_report $report_dir/11_eco_timing_swapped.txt
 puts $report "setup flavour swaps $setup_swaps, worst setup after swaps [format %.1f $setup_slack] ps"

@@ -101,6 +101,9 @@ GRT_ADJUSTMENTS      ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 # Flat timing of the pair reads hold inside a block 4 to 6 ps worse than alone.
 ECO_REPAIR           ?= 1
 ECO_HOLD_MARGIN_PS   ?= 8
+# Insertion-delay limit of the statement of work, and the ECO's margin under it
+CLOCK_INSERTION_PS   := 350
+ECO_CLOCK_MARGIN_PS  ?= 2
 
 # Fill, largest first, in every flavour, since each row segment takes the
 # implant of its neighbours
@@ -114,7 +117,7 @@ export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS MACROS
 export SYNTH_DONT_USE ABC_PERIOD_PS TIE_HIGH TIE_LOW
 export CORE_UTILIZATION CORE_ASPECT MAX_ROUTING_LAYER MIN_ROUTING_LAYER MIN_CLOCK_LAYER
 export PDN_M5 PDN_M6 PDN_M7 STACK_GAP_UM TAP_CELL MACRO_HALO PLACE_DENSITY SLVT_LIMIT_PCT
-export GRT_ADJUSTMENTS ECO_REPAIR ECO_HOLD_MARGIN_PS FILL_CELLS
+export GRT_ADJUSTMENTS ECO_REPAIR ECO_HOLD_MARGIN_PS CLOCK_INSERTION_PS ECO_CLOCK_MARGIN_PS FILL_CELLS
 export FF_LIBS CTS_BUFFER CTS_DELAY_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_REACH_UM SRAM_LEAD_PS CTS_ADDED_SINKS GATE_LATE_PS GATE_EARLY_PS SETUP_MARGIN_PS HOLD_MARGIN_PS
 export RESULT_DIR := $(FLOW_BUILD)
 export REPORT_DIR := $(FLOW_BUILD)/reports
@@ -176,7 +179,7 @@ $(eval $(call content_hash,9_groute,$(FLOW_BUILD)/8_cts.done,$(STAGE_VARS) $(GRT
   flow/common.tcl flow/reports.tcl flow/9_groute.tcl $(SDC_FILE) $(FLOW_BUILD)/8_cts.odb))
 $(eval $(call content_hash,10_droute,$(FLOW_BUILD)/9_groute.done,$(STAGE_VARS),\
   flow/common.tcl flow/10_droute.tcl $(FLOW_BUILD)/9_groute.odb))
-$(eval $(call content_hash,11_eco,$(FLOW_BUILD)/10_droute.done,$(STAGE_VARS) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS),\
+$(eval $(call content_hash,11_eco,$(FLOW_BUILD)/10_droute.done,$(STAGE_VARS) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) $(CLOCK_INSERTION_PS) $(ECO_CLOCK_MARGIN_PS),\
   flow/common.tcl flow/reports.tcl flow/extract.tcl flow/11_eco.tcl $(SDC_FILE) $(FLOW_BUILD)/10_droute.odb))
 $(eval $(call content_hash,12_final,$(FLOW_BUILD)/11_eco.done,$(STAGE_VARS) $(FILL_CELLS),\
   flow/common.tcl flow/reports.tcl flow/12_final.tcl $(SDC_FILE) $(FLOW_BUILD)/11_eco.odb))
