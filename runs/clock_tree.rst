@@ -92,3 +92,8 @@ lane 14 climbed two buffers, but the latest sink moved to ``u_lane[10].capture_p
 rose by 3.2 ps, since each moved gate loads the net above it. Moving gates does not lower the
 latest arrival here; the tree builder's latency balancing (19 delay buffers on ``clk``) is the next
 place to look. The script change was not kept.
+
+The miss was then closed on the routed database instead: the ECO stage gives the nearest cell on
+the latest sink's clock path a faster flavour while the latest sink is over 348 ps. On R2 one clock
+gate went from RVT to SLVT, and ``make clock-targets`` read 345.6 ps and 65.3 ps of skew at SS,
+223.6 ps and 41.4 ps at FF (run R3, ``runs/routing.rst``, section 5).

@@ -88,3 +88,28 @@ hold by up to 308.5 ps at SS in that timing, while the flat check above meets th
 A first whole run started before the block's own run had finished: its levels check found no
 judged block run, and it counted only the top's 0.36 mW. ``--only levels,power,ir`` after the block
 run read 180.4 mW and passed levels and ir, and the whole run was made again.
+
+3. A3: gldpc_pair from the block's views of run R3
+==================================================
+
+The committed top flow on the views of R3 (R2 with one clock gate of ``u_lane[14]`` in SLVT; the
+views' Liberty changed only in that copy-internal arrival). The layout is A2's: 668 top cells, 207
+seam nets abutted, 0 router markers, the same source points.
+
+Flat timing (``make flat-pair-timing``), worst slack in ps, TNS 0 everywhere:
+
+==================== ============ ============ ============ ============
+part                 func SS      func FF      shift SS     shift FF
+==================== ============ ============ ============ ============
+setup, each copy     +3.3         +365.2       +9,060.0     +9,421.9
+setup, seam          +480.2       +683.7       +9,536.9     +9,740.4
+setup, top ports     +127.1       +252.2       +4,356.0     +4,646.1
+hold, each copy      +9.4         +8.6         +9.4         +8.6
+hold, seam           +108.7       +48.0        +108.7       +48.0
+hold, top ports      +35.4        +13.1        +35.4        +13.1
+==================== ============ ============ ============ ============
+
+Whole sign-off run with --record (signoff 1.6d): SIGNOFF OPEN, 26 checks passed (levels on R3's
+whole run, ir with 0.73% on VDD and 0.95% on VSS at 180.4 mW, DRC, LVS and the rest), open only on
+the two ``tool:`` rows of A2 (parasitics of the 207 abutted seam nets; port budgets from the clock
+ports, outputs -257.0 ps setup and inputs -308.5 ps hold at SS in that timing).

@@ -108,3 +108,39 @@ flow's late-gate rule (``GATE_LATE_PS``) moved it one buffer up, from ``delaynet
 ``clknet_leaf_10_clk`` (``reports/8_cts_clocks_tree.txt``). That still left it behind three delay
 buffers, since the rule moves a gate one level only.
 
+
+5. R3: R2's routed database with the clock step of the ECO stage
+=================================================================
+
+R3 is R2 through detailed routing (the same 10_droute database, rebuilt unchanged by the
+one-piece run below) with an ECO stage that also holds ``clk`` insertion delay at SS, measured as
+``make clock-targets`` measures it, to 350 ps less a 2 ps margin: the nearest cell on the latest
+sink's clock path that has a faster flavour takes it, and is kept only if setup and hold keep
+their margins. On R2 it swapped one cell, the clock gate ``u_lane[14].u_gate_write.u_icg`` from RVT
+to SLVT, and the latest sink went from 350.9 ps (``u_lane[14].wo_list_word[27]_reg``) to 345.6 ps
+(``u_lane[15].best_metric[9]_reg``). The setup and hold swaps were those of R2 (4 and 7); no wire
+was touched (``reports/11_eco.txt``).
+
+Whole sign-off run with --record: SIGNOFF PASS, 28 checks passed. Timing by mode and corner (worst
+slack in ps; TNS 0 everywhere, since no endpoint misses):
+
+====== ====== ========== ==========
+mode   corner setup      hold
+====== ====== ========== ==========
+func   SS     +3.3       +8.1
+func   TT     +201.1     +9.8
+func   FF     +235.6     +5.1
+shift  SS     +4,358.2   +8.1
+shift  TT     +4,530.7   +9.8
+shift  FF     +4,628.2   +5.1
+====== ====== ========== ==========
+
+Sign-off's clock figures: latency 318.8 ps, skew 63.0 ps (R2: 68.8 ps); power 90.0 mW, static
+drop 0.42%, 88,300 cells, 0 router markers.
+
+One-piece runs of ``make signoff`` from a clean clone: at commit 714a50e (R2's flow) it took 150
+minutes on this machine with other jobs beside it (block flow from synthesis to GDS 117 minutes,
+detailed routing and extraction 89 of them; peak memory 33.6 GB). It rebuilt R2 exactly: the router's marker
+counts pass for pass, and the block's sign-off figures equal to the last digit (SIGNOFF PASS). The
+pair's run there failed only on pending rows and records that the commit still carried from A1,
+and the checks stopped at the clock check, whose failure ended ``make checks`` (now run with -k).

@@ -7,10 +7,10 @@ gldpc_dec,core_area_um2,41918.1
 gldpc_dec,die_area_um2,42552.1
 gldpc_dec,excepted_endpoints,1478
 gldpc_dec,exceptions,4
-gldpc_dec,hold_slack_ns,0.004901
+gldpc_dec,hold_slack_ns,0.005138
 gldpc_dec,max_delays_ns,12.8299
 gldpc_dec,period_ns,0.9433
-gldpc_dec,power_mw,90.0154
+gldpc_dec,power_mw,90.0157
 gldpc_dec,setup_slack_ns,0.003311
 gldpc_dec,synth_cells,67482
 gldpc_dec,timed_endpoints,65292
@@ -23,7 +23,7 @@ gldpc_pair,exceptions,6
 gldpc_pair,hold_slack_ns,-0.308445
 gldpc_pair,max_delays_ns,12.8299
 gldpc_pair,period_ns,0.9433
-gldpc_pair,power_mw,180.395
+gldpc_pair,power_mw,180.396
 gldpc_pair,setup_slack_ns,-0.257025
 gldpc_pair,synth_cells,0
 gldpc_pair,timed_endpoints,1638

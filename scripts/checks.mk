@@ -36,7 +36,7 @@ CHECK_BLOCK_SPEF    ?= $(CHECKS_BUILD)/views/gldpc_dec.spef
 BLOCK_EXTRACTION    := $(if $(and $(wildcard $(VIEWS_SPEF)),$(filter extract,$(CHECK_EXTRACTION))),none,$(CHECK_EXTRACTION))
 
 SRAM_MODELS         := $(foreach macro,$(MACROS),models/$(macro).sv)
-CELL_MODELS         := tb/cells/ICGx1_ASAP7_75t_R.sv
+CELL_MODELS         := tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/ICGx1_ASAP7_75t_SL.sv
 
 # ------------------------------------------------------------------------------
 # Content stamps

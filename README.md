@@ -7,57 +7,59 @@ pending posterior writes and stalls reads of columns not yet written. The block 
 for 1.06 GHz with nine SRAM macros. Four copies abut in a row of the SSD controller, and
 `gldpc_pair` (two abutted copies) proves the seam.
 
-`gldpc_dec` is signed off: the whole sign-off run on routed run R2 ends in `SIGNOFF PASS` (28
-checks, setup +3.3 ps at SS, hold +4.9 ps at FF, 0 router markers, static drop 0.42%). One target
-that the sign-off command does not measure is missed: `clk` insertion delay at SS is 350.9 ps
-against 350 (`make clock-targets`). `gldpc_pair` (run A2, on R2's views) passes every check of its
-whole run but two, which are open as faults of the sign-off command (rows beginning `tool:` in
-`signoff/pending`): its 207 abutted seam nets count as nets without parasitics, and its port
-budgets count from the clock ports because the command's mean clock arrival leaves hardened blocks
-out. `make flat-pair-timing` stands in for both: the seam and the top's ports meet setup and hold
-at SS and FF in both modes, timed from the copies' registers.
+`gldpc_dec` is signed off: the whole sign-off run on routed run R3 ends in `SIGNOFF PASS` (28
+checks, setup +3.3 ps at SS, hold +5.1 ps at FF, 0 router markers, static drop 0.42%), and the
+project's own checks of the targets that the sign-off command does not measure pass (clock
+insertion and skew, SLVT share, scan shift, Liberty views, flat pair timing). `gldpc_pair` (run
+A3, on R3's views) passes every check of its whole run but two, which are open as faults of the
+sign-off command (rows beginning `tool:` in `signoff/pending`): its 207 abutted seam nets count as
+nets without parasitics, and its port budgets count from the clock ports because the command's
+mean clock arrival leaves hardened blocks out. `make flat-pair-timing` stands in for both: each
+copy, the seam and the top's ports meet setup and hold at SS and FF in both modes, timed from the
+copies' registers.
 
-![gldpc_dec after routing and fill (run R2)](runs/gldpc_dec_final.png)
+![gldpc_dec after routing and fill (run R3)](runs/gldpc_dec_final.png)
 
-![gldpc_pair streamed to GDS with both copies (run A2, `make pair-image`)](runs/gldpc_pair_final.png)
+![gldpc_pair streamed to GDS with both copies (run A3, `make pair-image`)](runs/gldpc_pair_final.png)
 
 ## Targets and results
 
-Measured figures come from the runs named in the last column (records in `runs/`). R2 is the
-routed block of commit 3588e68 (flow and RTL unchanged since), signed off by `signoff run
-signoff/gldpc_dec.toml` on its final database; A2 is the pair laid out on R2's views.
+Measured figures come from the runs named in the last column (records in `runs/`). R3 is the
+routed block of R2 (commit 3588e68, rebuilt unchanged from a clean clone of 714a50e) with the ECO
+stage's clock step of commit 03bb16d, signed off by `signoff run signoff/gldpc_dec.toml` on its
+final database; A3 is the pair laid out on R3's views.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 943.3 ps | setup met, worst +3.3 ps (func SS), TNS 0 in every mode and corner | R2, sign-off |
-| hold at SS and FF | 0 ps | met, worst +4.9 ps at FF and +8.1 ps at SS, TNS 0 | R2, sign-off |
+| core clock at SS, 5% OCV | 943.3 ps | setup met, worst +3.3 ps (func SS), TNS 0 in every mode and corner | R3, sign-off |
+| hold at SS and FF | 0 ps | met, worst +5.1 ps at FF and +8.1 ps at SS, TNS 0 | R3, sign-off |
 | chain pass-through | at most 3 cycles | 3 | bench `+test=workload` |
 | turnaround | at most 32 cycles | 29 | bench `+test=workload` |
 | iteration | at most 2,150 cycles | 2,112 | bench `+test=workload` |
-| insertion delay, skew | 350 ps, 80 ps | `clk` 350.9 ps (missed by 0.9 ps) and 70.6 ps at SS, 224.9 ps and 42.7 ps at FF; `axi_clk` 325.8 ps and 5.8 ps at SS | R2, `make clock-targets` |
-| SLVT share | at most 32% | 2.8% (2,483 of 88,300 cells) | R2, `make slvt-share` |
-| starting utilization | 54% | 53.9% at the floorplan | R2 |
-| aspect | about 1.6:1, long in x | 260.93 x 163.08 um (1.600) | R2 |
-| routing layers | M1 to M7 | M2 to M7 signals, no global-route overflow (21.4% usage), 0 router markers, 0 antenna violations | R2 |
-| static IR drop | 0.7% in the block, 1.3% in the pair | 0.42% at 90.0 mW; pair 0.73% VDD and 0.95% VSS at 180.4 mW | R2, A2, sign-off |
-| Liberty views | SS, TT and FF within 3% or 10 ps | worst 1.0 ps at SS, 522 setup, 518 hold and 524 clock-to-output arcs | R2, `make check-liberty` |
-| placed cells | about 50,000 | 88,300 with the clock tree and hold buffers, 70,881 at detailed placement with 6,141 taps and end caps (over the target) | R2 |
-| cell area, die | | 13,089 um2 of cells in a 42,552 um2 die | R2, sign-off |
-| DRC, LVS | no error beyond a stock block's | pass at both levels | R2, A2, sign-off |
-| power | | 90.0 mW in the workload run; pair 180.4 mW | R2, A2, sign-off |
-| seam and ports of `gldpc_pair` | setup and hold met at SS and FF | seam setup +480.2 ps, hold +48.0 ps at worst; top ports setup +127.2 ps, hold +14.7 ps; flat, func and shift | A2, `make flat-pair-timing` |
+| insertion delay, skew | 350 ps, 80 ps | `clk` 345.6 ps and 65.3 ps at SS, 223.6 ps and 41.4 ps at FF; `axi_clk` 325.8 ps and 5.8 ps at SS, 190.0 ps and 3.9 ps at FF | R3, `make clock-targets` |
+| SLVT share | at most 32% | 2.8% of 88,300 cells | R3, `make slvt-share` |
+| starting utilization | 54% | 53.9% at the floorplan | R2, R3 |
+| aspect | about 1.6:1, long in x | 260.93 x 163.08 um (1.600) | R2, R3 |
+| routing layers | M1 to M7 | M2 to M7 signals, no global-route overflow (21.4% usage), 0 router markers, 0 antenna violations | R2; R3 keeps its wires |
+| static IR drop | 0.7% in the block, 1.3% in the pair | 0.42% at 90.0 mW; pair 0.73% VDD and 0.95% VSS at 180.4 mW | R3, A3, sign-off |
+| Liberty views | SS, TT and FF within 3% or 10 ps | worst 1.0 ps at SS, 522 setup, 518 hold and 524 clock-to-output arcs | R3, `make check-liberty` |
+| placed cells | about 50,000 | 88,300 with the clock tree and hold buffers, 70,881 at detailed placement with 6,141 taps and end caps (over the target) | R2, R3 |
+| cell area, die | | 13,089 um2 of cells in a 42,552 um2 die | R3, sign-off |
+| DRC, LVS | no error beyond a stock block's | pass at both levels | R3, A3, sign-off |
+| power | | 90.0 mW in the workload run; pair 180.4 mW | R3, A3, sign-off |
+| seam and ports of `gldpc_pair` | setup and hold met at SS and FF | seam setup +480.2 ps, hold +48.0 ps at worst; top ports setup +127.1 ps, hold +13.1 ps; flat, func and shift | A3, `make flat-pair-timing` |
 
-Block timing by mode and corner in the whole sign-off run of R2 (worst slack in ps; TNS is 0
-everywhere). The pair's own figures are the flat ones in `runs/pair.rst`, section 2.
+Block timing by mode and corner in the whole sign-off run of R3 (worst slack in ps; TNS is 0
+everywhere). The pair's own figures are the flat ones in `runs/pair.rst`, section 3.
 
 | mode | corner | setup | hold |
 |---|---|---|---|
 | func | SS | +3.3 | +8.1 |
-| func | TT | +202.8 | +9.8 |
-| func | FF | +235.4 | +4.9 |
+| func | TT | +201.1 | +9.8 |
+| func | FF | +235.6 | +5.1 |
 | shift | SS | +4,358.2 | +8.1 |
 | shift | TT | +4,530.7 | +9.8 |
-| shift | FF | +4,628.2 | +4.9 |
+| shift | FF | +4,628.2 | +5.1 |
 
 ## Layout of the repository
 
@@ -99,23 +101,24 @@ vectors. The build folder `build/` is not kept in the repository.
 
 It builds both levels from the checkout to GDS (`flow-final`, `views`, `pair-final`), runs
 `signoff run` on `gldpc_dec` and then on `gldpc_pair`, and then the project's own checks (`make
-checks`, `make check-liberty`, `make reset-x`). A failing level does not stop the others; the
-summary and the runtime go to `build/signoff/summary.txt`. The sign-off command's own checks are
-not copied or wrapped here. `make signoff` has not yet run from a clean checkout in one piece: run
-R1 built the same targets stage by stage, and the block alone took about 2 h 50 min on 8 threads,
-1 h 24 min of it in detailed routing.
+-k checks`, which includes `check-liberty`, and `make reset-x`). A failing level does not stop the
+others; the summary and the runtime go to `build/signoff/summary.txt`. The sign-off command's own
+checks are not copied or wrapped here. From a clean clone of commit 714a50e it took 150 minutes
+on this machine, with other jobs beside it (the block from synthesis to GDS 117 minutes, 89 of them
+in detailed routing and extraction; peak memory 33.6 GB), and rebuilt R2 exactly
+(`runs/routing.rst`, section 5).
 
 ## Status
 
 - RTL: frozen at commit fdedce8 (see *gldpc_dec Specification*, section 12). `LIST_SIZE` is 5.
 - Function: nine block and nine pair bench runs pass; coverage and mutants pass at both levels
   (block 27 of 30, pair 27 of 30).
-- Block layout (run R2): routed on M2 to M7 with no overflow and no router marker, an ECO stage of
-  flavour swaps on the routed database, streamed to GDS. The whole sign-off run passes.
-  Open: `clk` insertion delay at SS, 0.9 ps over 350 ps (row `clock-targets`).
+- Block layout (run R3): routed on M2 to M7 with no overflow and no router marker, an ECO stage of
+  flavour swaps on the routed database (setup, hold and clock insertion), streamed to GDS. The
+  whole sign-off run passes, and so do the project's own checks.
 - Views: LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/views/` (`make views`);
   the Liberty check passes at every corner.
-- Pair layout (run A2): both copies abutted with 207 seam nets pin to pin, port buffers and clock
+- Pair layout (run A3): both copies abutted with 207 seam nets pin to pin, port buffers and clock
   split in edge rows, M8 and M9 grid on a 30 um bump array fed under each pad, routed with no marker
   and streamed to GDS with both copies. Flat timing meets setup and hold in each copy, across the
   seam and at the top's ports, at SS and FF in both modes.
