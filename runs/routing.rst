@@ -144,3 +144,9 @@ detailed routing and extraction 89 of them; peak memory 33.6 GB). It rebuilt R2 
 counts pass for pass, and the block's sign-off figures equal to the last digit (SIGNOFF PASS). The
 pair's run there failed only on pending rows and records that the commit still carried from A1,
 and the checks stopped at the clock check, whose failure ended ``make checks`` (now run with -k).
+
+A second one-piece run from a clean clone of commit 03bb16d (the ECO clock step) started at 15:45
+beside the R3 and A3 runs and a CI run. At 17:20 it was in detailed routing with the same marker
+counts as R2's so far (31,604, 5,315, 3,958); it had not ended when these records were written, so
+R3 itself was made stage by stage in the working build from R2's routed database (the ECO stage
+onward, then views, the pair and the checks).

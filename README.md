@@ -106,7 +106,8 @@ others; the summary and the runtime go to `build/signoff/summary.txt`. The sign-
 checks are not copied or wrapped here. From a clean clone of commit 714a50e it took 150 minutes
 on this machine, with other jobs beside it (the block from synthesis to GDS 117 minutes, 89 of them
 in detailed routing and extraction; peak memory 33.6 GB), and rebuilt R2 exactly
-(`runs/routing.rst`, section 5).
+(`runs/routing.rst`, section 5). A one-piece run of the current flow (with the ECO clock step) has
+not ended yet; R3 was made stage by stage from R2's routed database.
 
 ## Status
 
