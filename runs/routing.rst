@@ -147,6 +147,6 @@ and the checks stopped at the clock check, whose failure ended ``make checks`` (
 
 A second one-piece run from a clean clone of commit 03bb16d (the ECO clock step) started at 15:45
 beside the R3 and A3 runs and a CI run. At 17:20 it was in detailed routing with the same marker
-counts as R2's so far (31,604, 5,315, 3,958); it had not ended when these records were written, so
+counts as R2's so far (31,604, 5,315, 3,958); it was stopped at landing, before it ended, so
 R3 itself was made stage by stage in the working build from R2's routed database (the ECO stage
 onward, then views, the pair and the checks).
