@@ -89,3 +89,8 @@ max = 32
 [[goal]]
 figure = "bench_max_chain_latency_cycles"
 max = 3
+
+# outline at the starting utilization of 54%, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 42600
