@@ -2,124 +2,452 @@
 gldpc_dec Integration Notes
 =============================
 
+``gldpc_dec`` is a layered GLDPC soft decoder, hardened in ASAP7 as a macro of 260.928 x 163.08 um
+for a core clock of 1.06 GHz. Four copies abut in a row of the SSD controller, and each copy serves
+four of the sixteen flash channels. LLRs enter at the west end of the row and decoded words leave at
+its east end, each on a chain that runs through every copy. The whole sign-off run of routed run R3
+ends in ``SIGNOFF PASS``. ``gldpc_pair``, two abutted copies laid out on the views of R3 (run A3),
+is the part of the row that has been built and timed, and it is open only on two faults of the
+sign-off command (section 9.1).
+
 1. The row
 ==========
 
-Four copies of ``gldpc_dec`` abut in a row, west to east, with no cell between them. Each chain
-output lies at the offset and on the layer of its west partner's input, so the pins of neighbouring
-copies touch. ``gldpc_pair`` is the two-copy form of this row and is signed off with the block.
+1.1 Placement
+-------------
 
-The ``instance_id`` pins of the four copies are tied to 0, 1, 2 and 3 from west to east. Any
-assignment works as long as the four numbers differ, but this one keeps the pair's. A copy takes the
-LLR beats of channels whose upper two bits equal its number.
+The copies stand in a row from west to east, all in the block's own orientation (R0), with their
+south edges on one line and each west edge on the east edge of the western neighbour. No copy is
+mirrored, because the abstract already places every chain output at the offset and on the layer of
+its west partner's input. The positions are given in this table, with x measured from the west edge
+of the western copy.
 
-The chain ends are connected as follows.
+=========  ==========  ===========  ===============  ==============
+position   x (um)      orientation  ``instance_id``  channels taken
+=========  ==========  ===========  ===============  ==============
+west       0           R0           0                0 to 3
+second     260.928     R0           1                4 to 7
+third      521.856     R0           2                8 to 11
+east       782.784     R0           3                12 to 15
+=========  ==========  ===========  ===============  ==============
 
-- ``llr_in_*`` of the western copy comes from the controller.
-- ``data_in_*`` of the western copy is tied to ``data_in_valid`` = 0, or carries traffic that
-  leaves empty slots, because a copy loads its result beats only into empty slots.
-- ``llr_out_*`` of the eastern copy carries no valid beat when the four copies serve all sixteen
-  channels and can be left open.
-- ``data_out_*`` of the eastern copy returns the results to the controller.
+``instance_id[1:0]`` is static and is tied at the chip, with tie cells and no buffer, to the number
+in the table. Any four different numbers work, but these keep the pair's, where ``u_dec0`` and
+``u_dec1`` are tied to 0 and 1. A copy takes the LLR beats of the channels whose upper two bits
+equal its number and passes every other beat on (*gldpc_dec Interface*, section 3.2).
 
-A beat that passes all four copies takes 12 cycles.
+1.2 Abutment
+------------
+
+The copies must keep these rules at every seam.
+
+- No cell, wire or fill of the chip lies inside a copy's outline or across a seam. The abstract
+  obstructs M1 to M7 over the outline, so the chip routes over the copies on M8 and M9 only.
+- Each side carries 207 chain pins on M4 and M6 at the height of the logic band (*gldpc_dec
+  Specification*, section 10.3). Every east pin lies at the offset and on the layer of its west
+  partner, so the seam nets join touching pins with no wire. The views stage checks the 207 pin
+  pairs when it writes the abstract, and the floorplan stage of ``gldpc_pair`` checks that the 207
+  seam nets abut (run A3).
+- ``gldpc_pair`` places each copy on the block's 1.728 um grid in x, so that every copy keeps the
+  block's track grid, and keeps a 2 um placement keep-out around each copy.
+- The macro band of each copy is flush with its south edge. A row of the chip that meets a macro
+  must be at least 14 um wide, because narrower rows get no tap cells.
+
+1.3 Chain ends
+--------------
+
+The chain ports at the two ends of the row are connected as given in this table.
+
+===========  ===============  ==================================================================
+end          ports            connection
+===========  ===============  ==================================================================
+west         ``llr_in_*``     from the controller
+west         ``data_in_*``    ``data_in_valid`` tied to 0, or traffic that leaves empty slots,
+                              because a copy loads its result beats only into empty slots
+east         ``llr_out_*``    no valid beat when the four copies serve all sixteen channels, so
+                              it can be left open
+east         ``data_out_*``   results to the controller
+===========  ===============  ==================================================================
+
+A beat passes one copy in 3 cycles and the row in 12. The order of result beats from different
+copies is given in *gldpc_dec Interface*, section 7.
 
 2. Chain budgets and the seam
 =============================
 
-At the ends of the row the chain ports keep the specification's budgets, 515 ps in and 425 ps out.
-The block's own SDC keeps 40 ps of each chain and AXI4-Lite budget free for the port buffers and
-wires of the level above, as derived in *gldpc_dec Specification*, section 11.2. Across a seam the
-output path of one copy and the input path of the next fit in one period with room for the
-difference in their clock arrivals, given in the same section.
+Every chain port is timed on ``clk`` from the mean register arrival inside the copy, which the
+hand-off SDC gives as a reference pin. The specification budgets 515 ps in and 425 ps out at each
+copy. The block's own SDC tightens every budget but that of ``instance_id`` by 40 ps and closes
+inside what is left, so the 40 ps remain for the port buffers and wires of the level above
+(*gldpc_dec Specification*, section 11.2). The budgets of one copy in mode func are given in this
+table, for the period of 943.3 ps less 28 ps of setup uncertainty.
 
-The seam is checked by the sign-off of ``gldpc_pair``, timed from the block's Liberty views at SS and
-FF, and by flat timing of ``gldpc_pair`` with both copies' netlists and parasitics. The chip should
-time its row flat in the same way, because the views leave out paths inside the block.
+==================  =============  ============  =================================  ===============
+ports               specification  block SDC     inside the copy                    minimum delay
+==================  =============  ============  =================================  ===============
+chain inputs        515 ps         555 ps        360.3 ps to the first register     0 ps
+chain outputs       425 ps         465 ps        450.3 ps from the last register    0 ps
+AXI4-Lite           940 ps         980 ps        878.6 ps each way                  0 ps
+status and scan     half period    half period   half period less 68 ps             0 ps
+                                   + 40 ps
+``instance_id``     half period    half period   half period less 28 ps             0 ps
+==================  =============  ============  =================================  ===============
 
-3. Controller
-=============
+At the ends of the row the chip owes the following, counted from the ``clk`` edge at the mean
+register arrival of the copy at that end (section 4.2).
 
-The controller must keep the rules of *gldpc_dec Interface*, section 8. It sends each codeword to
-the copy that serves its channel, starts one only for a copy that it has not reserved and whose
-``status_busy`` is 0, and keeps the copy reserved until the last result beat returns. It must not
-rely on ``status_busy`` alone, because ``status_busy`` rises only after the first beat has reached
-the copy.
+- West end: the chip's chain data must reach the western copy's ``llr_in_*`` and ``data_in_*``
+  pins at most 555 ps after that edge, the 515 ps of the specification and the 40 ps allowance for
+  its own port buffers and wires, and not before the edge.
+- East end: the chip's path from the eastern copy's ``llr_out_*`` and ``data_out_*`` pins to its
+  capturing register, with that register's setup, may take at most 465 ps, the 425 ps of the
+  specification and the 40 ps allowance. Its hold must be met against the copy's earliest
+  clock-to-output, which the Liberty views do not carry (section 4.3).
 
-4. Clocks and resets
-====================
+Between two copies the chip adds nothing. An output path and an input path use at most
+450.3 + 360.3 = 810.6 ps of the 915.3 ps that one uncertainty leaves, so 104.7 ps remain for the
+difference between the clock arrivals at the two copies' port registers, and the chip's skew
+between neighbouring ``clk`` pins takes its share from them. The flat timing of ``gldpc_pair`` on
+the netlists and parasitics of R3 (run A3, ``make flat-pair-timing``) meets the seam with a worst
+setup slack of +480.2 ps at SS and a worst hold slack of +48.0 ps at FF, over modes func and shift.
 
-``clk`` and ``axi_clk`` come from one source, with every rising edge of ``axi_clk`` aligned with a
-rising edge of ``clk``, and enter each copy at the centre of its north edge. The block's insertion
-delay and skew are bounded at SS and FF (*gldpc_dec Specification*, section 10.4), so that the chip
-can balance the row from the clock latency in the Liberty views.
-
-Each copy synchronizes ``rst_n`` and ``axi_rst_n`` itself, and both may be driven asynchronously.
-Their minimum lengths are given in *gldpc_dec Specification*, section 9.2. The core resets of all
-copies should be driven together. A core reset of one copy loses every beat that passes it,
-including the beats of its neighbours, and the controller must then discard the codewords of every
-copy whose beats pass the one in reset.
-
-An AXI reset of one copy affects that copy's register file only, and its core keeps decoding.
-``gldpc_pair`` drives both copies from one ``axi_rst_n``, so at the pair an AXI reset always covers
-both register files while both cores keep decoding. A chip that gives each copy its own
-``axi_rst_n`` gets the AXI reset of one copy alone, which is tested on ``gldpc_dec`` by itself.
-
-5. Scan
+3. Scan
 =======
 
-Each copy has 16 scan chains, stitched by placement. Chain i of each copy feeds chain i of its east
-neighbour, so the row has 16 chains, and chain 15 stays in the ``axi_clk`` domain through every copy.
-``scan_en`` and ``test_mode`` are shared. Shift runs at 100 MHz on both clocks. With ``test_mode`` at
-1 every clock gate is open and both resets act straight from their ports. The four reset
-synchronizer flops of each copy are plain flops off the chains. The scan flops invert, so the
-polarity at a chain's end follows its flop count, which the scan report of each copy gives.
+Each copy has 16 muxed-scan chains, stitched by placement (*gldpc_dec Specification*, section 9.5).
+``scan_out[i]`` of a copy drives ``scan_in[i]`` of its east neighbour, as in ``gldpc_pair``, so the
+row has 16 chains from the western copy's ``scan_in`` to the eastern copy's ``scan_out``, and chain
+15 stays in the ``axi_clk`` domain through every copy. The chains are given in this table, from the
+scan report and the scan shift simulation of R3 (``make scan-shift``, 16 of 16 chains pass).
 
-6. Power
+===========  ===========  ===============  ===================  ==========================
+chains       domain       flops per copy   flops in the row     inversions per copy
+===========  ===========  ===============  ===================  ==========================
+0 to 14      ``clk``      1,024            4,096                none
+15           ``axi_clk``  129              516                  one
+===========  ===========  ===============  ===================  ==========================
+
+Across the four copies chain 15 thus inverts four times, so no chain of the row inverts from end to
+end. The four reset synchronizer flops of each copy are plain flops off the chains. The settings of
+the shift mode are given in this table (*gldpc_dec Specification*, section 9.3).
+
+============================  =====================================================================
+item                          shift mode
+============================  =====================================================================
+``scan_en``, ``test_mode``    both 1, shared by all copies
+clocks                        ``clk`` and ``axi_clk`` both at 10 ns (100 MHz), rising edges aligned
+clock gates                   open, since their test enable is ``test_mode``
+resets                        straight from the ports, past the synchronizers, held inactive while
+                              shifting
+port budgets                  half the period plus the 40 ps allowance, ``scan_in[15]`` and
+                              ``scan_out[15]`` on ``axi_clk``, the other scan ports on ``clk``
+port loads                    10 fF on every port, chain ports included
+============================  =====================================================================
+
+4. Clocks
+=========
+
+4.1 Sources and phase
+---------------------
+
+``clk`` (943.3 ps) and ``axi_clk`` (1,886.6 ps) come from one source outside the row. ``axi_clk`` is
+``clk`` divided by 2, and every rising edge of ``axi_clk`` must coincide with a rising edge of
+``clk`` at each copy's pins. Both enter each copy at the centre of its north edge. The paths
+between the two domains (busy level, events, result copies and the iteration cap) are timed as
+synchronous, with both clock ports aligned, so the chip balances ``axi_clk`` against ``clk`` at
+every copy as two sinks of one tree. Inside the copy, delay buffers at the root of ``axi_clk``
+bring its mean register arrival to that of ``clk``, so both clock ports show one latency to the
+chip (*gldpc_dec Specification*, section 10.4).
+
+The AXI4-Lite and status ports are timed on ``axi_clk`` at the boundary. The controller's
+AXI4-Lite master must therefore run on the same divided clock, or on ``clk`` launching and
+capturing only at the edges that coincide with rising edges of ``axi_clk``.
+
+4.2 Insertion delay and skew
+----------------------------
+
+The specification bounds insertion delay at 350 ps and skew at 80 ps at SS and FF, so that the
+chip can balance the row. The figures of R3 are given in this table, in ps from the clock port.
+Insertion delay, earliest arrival and skew are measured by ``make clock-targets`` without OCV
+derates over every register and SRAM clock pin (15,371 sinks on ``clk``, 131 on ``axi_clk``). TT is
+reported only, since the targets apply at SS and FF. The mean register arrival, from which every
+port budget counts, is the sign-off run's. The clock-tree attributes are those that the Liberty
+views carry on the clock pins.
+
+==================================================  ==============  ==============  ==============
+item                                                SS              TT              FF
+==================================================  ==============  ==============  ==============
+``clk`` insertion delay (latest sink)               345.6           266.2           223.6
+``clk`` earliest sink                               280.3           216.8           182.3
+``clk`` skew                                        65.3            49.4            41.4
+``axi_clk`` insertion delay (latest sink)           325.8           238.1           190.0
+``axi_clk`` earliest sink                           319.9           236.0           186.1
+``axi_clk`` skew                                    5.8             2.1             3.9
+``clk`` mean register arrival (sign-off)            302.5           233.0           195.4
+``axi_clk`` mean register arrival (sign-off)        318.8           234.7           186.5
+``clk`` Liberty clock-tree path, min and max        244.8, 321.4    193.1, 250.8    165.1, 212.8
+``axi_clk`` Liberty clock-tree path, min and max    292.6, 305.2    218.1, 225.2    173.2, 181.0
+==================================================  ==============  ==============  ==============
+
+The Liberty attributes are the timer's own figures for a rising clock, and they lie below the
+measured arrivals (321.4 against 345.6 ps for the latest ``clk`` sink at SS). The difference was
+not traced. A clock tree builder that reads the Liberty attributes therefore sees a lower latency
+than the measured one, and the row should be balanced on the measured figures.
+
+4.3 Liberty arcs
+----------------
+
+Each Liberty view holds the ports of one copy in mode func at one corner. Its arcs contain the
+following.
+
+- Setup, hold and clock-to-output arcs count from the clock port, so they include the copy's clock
+  tree, and the clock pins carry the clock-tree attributes of section 4.2.
+- The cells and wires between each port and its register are timed with the extracted parasitics of
+  R3 and the corner's cell views.
+- No OCV derate and no clock uncertainty are included. The chip adds its own.
+- Inputs carry the transition of a BUFx4 (RVT) driver but no driving cell, and output arcs are
+  tables over the load with no load included, so the chip adds its own drivers and loads.
+- A clock-to-output arc holds one delay, the latest. In R3 the earliest flat arrival lies up to
+  218.8 ps below the arc (``s_axil_bvalid``, SS) and 12 to 15 ps below the latest on the chain
+  outputs, so hold at the chip, timed from the views, is optimistic by that much. The row must be timed flat for hold, as
+  ``make flat-pair-timing`` does for ``gldpc_pair``.
+
+``make check-liberty`` times every port arc of each view against the flat block with its extracted
+SPEF under the SDC's drivers and loads. In R3 every view lies within the specification's 3% or
+10 ps, with a worst difference of 1.0 ps at SS over 522 setup, 518 hold and 524 clock-to-output
+arcs.
+
+5. Resets
+=========
+
+Each copy synchronizes ``rst_n`` and ``axi_rst_n`` itself, and both may be driven asynchronously.
+What a reset of one domain alone does, its minimum length and the first access allowed after it
+ends are given in this table. The full rules are in *gldpc_dec Specification*, section 9.2, and
+*gldpc_dec Interface*, section 6, where edge 1 is the first rising edge of the domain's clock after
+the port changes outside its setup window.
+
+=============  ==================  ===================================  ===================================
+reset          minimum low time    alone, it                            first access after release
+=============  ==================  ===================================  ===================================
+``rst_n``      8 ``clk`` cycles    aborts loading, decoding and         a chain beat sampled at edge 3 is
+                                   unloading without an event, loses    taken or passed on
+                                   every beat in flight (other copies'
+                                   too), keeps the memories and the
+                                   register file, and holds
+                                   ``status_busy`` at 1
+``axi_rst_n``  4 ``axi_clk``       returns the registers to their       an AXI4-Lite request valid at edge
+               cycles              reset values (RESULT and PERF read   3 gets its ready in the next cycle
+                                   0), accepts no transfer, holds       and completes its handshake at edge
+                                   ``status_busy`` at 1 and             4, so the ready outputs stay 0 for
+                                   ``status_irq`` at 0, and loses core  three ``axi_clk`` cycles after the
+                                   events that arrive meanwhile, while  rise (four when the rise falls in
+                                   the core keeps decoding              the setup window)
+=============  ==================  ===================================  ===================================
+
+The core resets of all copies should be driven together. A core reset of one copy loses every beat
+that passes it, including the beats of its neighbours, and the controller must then discard the
+codewords of every copy whose beats pass the one in reset. An AXI reset of one copy affects that
+copy's register file only, and its core keeps decoding. ``gldpc_pair`` drives both copies from one
+``axi_rst_n``, so at the pair an AXI reset always covers both register files. A chip that gives each
+copy its own ``axi_rst_n`` gets the AXI reset of one copy alone, which is tested on ``gldpc_dec`` by
+itself. With ``test_mode`` at 1 both resets act straight from their ports.
+
+6. Controller
+=============
+
+The controller must keep the rules of *gldpc_dec Interface*, section 8. In short, a codeword of
+channel ch goes to the copy numbered ch[3:2] as 512 beats of that channel, with the first mark on
+beat 0 and the last on beat 511, and a copy starts a codeword only on a first-mark beat that arrives
+while it is idle (section 3.3 of that document). The controller reserves a copy from the first beat
+that it sends until the last result beat of that codeword returns, or until a core reset of any copy
+that the beats pass, and starts a codeword only for a copy that is not reserved and whose
+``status_busy`` is 0. ``status_busy`` alone is not enough, because it rises only after the first
+beat has reached the copy (section 5 of that document). After its own reset, or an AXI reset of the
+copy, the controller reserves nothing and waits for ``status_busy`` at 0. A codeword whose 256
+result beats do not all return is discarded.
+
+Each copy reports the end of every codeword with the done event, a codeword that reaches the
+iteration cap without success with failed beside done, and a beat for a busy copy, a malformed
+codeword and a gap of 1,024 cycles while loading with the overrun, malformed and timeout events.
+The events are sticky bits of EVENTS, cleared by writing 1. Done also steps COUNT and loads RESULT
+and PERF at the same ``axi_clk`` edge, and ``status_irq`` is irq_enable AND EVENTS.done (section 4
+of that document).
+
+7. Power
 ========
 
-Each copy's supply pins are its M7 straps, and nothing in the block uses M8 or M9. The chip's grid
-runs on M8 and M9 over the row and connects down to the M7 straps of every copy. The static IR drop
-limit is shared, 0.7% inside the block and 1.3% in the chip's grid, with every SRAM taken at 3 mW.
-The platform gives M8 and M9 no resistance, so the chip's drop analysis must set their resistance
-from the extraction rules.
+Each copy's supply pins are its M7 straps, given in this table from the abstract. Nothing in the
+block uses M8 or M9.
 
-The top adds rows along its edges for its own port buffers and the clock split. Where such a row
-meets a macro it must be at least 14 um wide, because narrower rows get no tap cells. The macro band
-of each copy is flush with its south edge.
+======  =====  ======  ========  ========  ================================================
+net     layer  straps  width     pitch     position
+======  =====  ======  ========  ========  ================================================
+VDD     M7     24      0.544 um  10.8 um   x = 7.828 to 256.228 um, y = 2.151 to 162.819 um
+VSS     M7     24      0.544 um  10.8 um   x = 2.428 to 250.828 um, y = 2.151 to 162.819 um
+======  =====  ======  ========  ========  ================================================
 
-7. Hand-off views
+The chip's grid runs on M8 and M9 over the row and connects down to the M7 straps of every copy.
+``gldpc_pair``'s grid is one that meets its share: M8 straps 0.8 um wide at a 2.64 um pitch, tied to
+the copies' M7 pins at every crossing, and M9 straps 2.0 um wide at 6.48 um, fed from a 30 um bump
+array (*gldpc_dec Specification*, section 13.1). The platform gives M8 and M9 no resistance in its
+RC settings, so the chip's drop analysis must take their resistance from the extraction rules.
+
+The static IR drop limit of 2% per rail is shared, because the drops of the levels add. The block
+takes 0.7% and the chip's grid, from the bumps to the copies' M7 pins, takes 1.3%. The sign-off
+figures are given in this table. Both power figures come from the testbench's workload run
+(sustained decoding at the signed-off period), and the pair counts each copy at the block's figure
+and adds its own cells.
+
+==============  =====  ==========  ===================================  =======
+level           run    power       static drop                          share
+==============  =====  ==========  ===================================  =======
+``gldpc_dec``   R3     90.0 mW     0.42% (2.95 mV)                      0.7%
+``gldpc_pair``  A3     180.4 mW    0.73% on VDD, 0.95% on VSS           1.3%
+==============  =====  ==========  ===================================  =======
+
+These figures are estimates. Of the block's 90.0 mW, 54.1 mW is counted in the nine SRAMs, whose
+power rests on the kit's typical-only views and on the specification's 3 mW for each macro. The
+activity comes from a simulation without cell delays, so glitch power is left out.
+
+8. Hand-off views
 =================
 
+8.1 Views
+---------
+
 The views that the block hands to chip integration are given in this table. ``make views`` writes
-them into ``build/views/`` from the final database; the figures are those of run R1.
+all but the GDS into ``build/views/`` from the final database. The GDS is the flow's own stream of
+that database, ``build/flow/gldpc_dec/final.gds``.
 
-===============  ====================================================================  ======================
-view             content                                                               file
-===============  ====================================================================  ======================
-GDS              full layout; the SRAMs are the kit's abstract cells without layout    ``final.gds`` of the
-                                                                                       block's build
-abstract LEF     outline, pins and obstructions, each chain output at its input's      ``gldpc_dec.lef``
-                 offset and layer
-Liberty          SS, TT and FF, each written with one corner loaded                    ``gldpc_dec_ss.lib``,
-                                                                                       ``_tt``, ``_ff``
-netlist          final Verilog netlist with scan, without taps and fill                ``gldpc_dec.v``
-SPEF             parasitics extracted with the platform's rules                        ``gldpc_dec.spef``
-SDC              the block's constraints in mode ``func``, as read by the timer        ``gldpc_dec.sdc``
-===============  ====================================================================  ======================
+===============  =========================================================================
+view             content
+===============  =========================================================================
+GDS              full layout with fill; the SRAMs are the kit's abstract cells without
+                 layout
+abstract LEF     outline, pins and obstructions, each chain output at its input's offset and
+                 layer
+Liberty          SS, TT and FF, each written in mode func with one corner loaded
+netlist          final Verilog netlist with scan, without taps, fill and decaps
+SPEF             parasitics extracted with the platform's rules, which hold one RC corner,
+                 so the one file serves SS, TT and FF
+SDC              the block's constraints in mode func, with the port budgets counted from
+                 ``prior_wdata[236]_reg/CLK`` (``clk``) and ``u_regs.write_valid_reg/CLK``
+                 (``axi_clk``), the registers nearest the mean arrival
+===============  =========================================================================
 
-Each Liberty view is written in a session with one corner loaded, from the SDC with the input
-drivers replaced by their measured transitions. With several corners loaded, the fast view would
-take the slow clock-to-output, and a driving cell on the clock port would be counted into every
-arc. ``make check-liberty`` times every port arc of each view and of the flat block with the
-extracted SPEF under the SDC's drivers and loads. In run R1 the worst difference was 1.0 ps at SS
-over 522 setup, 518 hold and 524 clock-to-output arcs, inside the specification's 3% or 10 ps.
+The SDC times the flat netlist with its SPEF. With the abstract and a Liberty view its reference
+pins do not exist, so the chip counts the budgets of section 2 from the copy's clock pin plus the
+mean register arrival of section 4.2. The views hold no SDC of mode shift (section 9.2).
 
-A Liberty arc holds one clock-to-output delay, the latest. The earliest arrival at some outputs is
-well below it (201.7 ps lower on ``s_axil_bvalid`` at SS, 15 to 18 ps on the chain outputs), so
-hold at the chip, timed from the views, is optimistic by that much. The row must be timed flat for
-hold, as ``make flat-pair-timing`` does for ``gldpc_pair``.
+8.2 Manifest
+------------
 
-The views carry the block's clock latency inside their arcs, and the chip's registers that face
-the chain ports should be clocked at the mean register arrival inside the copies (about 320 ps
-after the clock port at SS), as the chain budgets assume.
+``make manifest VIEW_RUN=R3 VIEW_COMMIT=9a803c3`` writes the manifest below. It fails, and leaves
+this document unchanged, when a view is missing, empty or not the file that it should be.
+
+.. manifest begin
+
+.. Generated by scripts/view_manifest.py (make manifest); edit the script, not these lines.
+
+The files of run R3 (commit 9a803c3) are given in this table, which
+``scripts/view_manifest.py`` generates from ``build/views`` and ``build/flow/gldpc_dec/final.gds``.
+
+================  ======================  ==========================  =========  ================================================================  ===  =======
+file              content                 corner or mode              bytes      SHA-256                                                           run  commit
+================  ======================  ==========================  =========  ================================================================  ===  =======
+final.gds         layout (GDS)            all                         125035320  79068bedefb05c54340f6339bc62b5df7a6a9fb17058aaa3c13bf190ed96eb1e  R3   9a803c3
+gldpc_dec.lef     abstract (LEF)          all                         199763     0da4602b27abedc75f4193fb2231ebe90568e478c88f12ce643bc6f0c94e138f  R3   9a803c3
+gldpc_dec_ss.lib  timing model (Liberty)  SS (0.63 V, 100 C), func    444077     9e79f2a8c75249db739ceee7b9520167722b39ada65f3fc766470ba4027577ef  R3   9a803c3
+gldpc_dec_tt.lib  timing model (Liberty)  TT (0.70 V, 25 C), func     443365     cc0731e224773b963bd5593bc6c684ea731167567ab6d9499214514ff0933665  R3   9a803c3
+gldpc_dec_ff.lib  timing model (Liberty)  FF (0.77 V, 0 C), func      443038     c131183b0be6ddf508617a50e0d3f1eb92ee0ce17557752b358b1d04f96ee48f  R3   9a803c3
+gldpc_dec.v       netlist (Verilog)       all                         10891644   2345d4615970260e6e63ea8a09cd7220d0471ffc26ab8e2b81dd657733ae39df  R3   9a803c3
+gldpc_dec.spef    parasitics (SPEF)       SS, TT, FF (one RC corner)  144623193  91d1355e645fd5afa84a9836625eb4a65eb066a90881664fdc473e87f28f8f18  R3   9a803c3
+gldpc_dec.sdc     constraints (SDC)       func                        245190     420c1479c70eb36f74e43142c8d5655aaeaed010a8ebeb18d826fb0db00b77fd  R3   9a803c3
+================  ======================  ==========================  =========  ================================================================  ===  =======
+
+.. manifest end
+
+8.3 Repeatability
+-----------------
+
+Whether each view repeats exactly when it is built again is given in this table. No view was
+compared byte for byte with one of a rebuild. The one-piece ``make signoff`` from a clean clone of
+commit 714a50e rebuilt R2 with the same router marker counts and sign-off figures, but its files
+were not compared with R2's, and the sign-off command's rebuilt check, which compares listed views
+with fresh ones, is not configured (it had nothing to judge in R3).
+
+=============  ===================================================================================
+view           repeats exactly
+=============  ===================================================================================
+GDS            no, byte for byte: the stream records its write time in the library and structure
+               headers, so its SHA-256 changes at every stream; the geometry is expected to repeat,
+               which was not tested
+LEF, netlist   expected to, since neither holds a date or a tool stamp; not tested
+Liberty        not tested; no date in the file
+SDC            not tested; written without a time stamp
+SPEF           no, byte for byte: its ``*DATE`` line records the extraction time; the values were
+               not compared
+=============  ===================================================================================
+
+9. Open items
+=============
+
+9.1 Pending rows
+----------------
+
+The rows open in ``signoff/pending`` are given in this table. Both are faults of the sign-off
+command at ``gldpc_pair``, and the block has none.
+
+=========================  ==========================================================================
+row                        figure and what stands in
+=========================  ==========================================================================
+``gldpc_pair:parasitics``  the 207 seam nets join abutted pins with no wire and count as nets without
+                           parasitics (207 of 1,559 loaded nets at SS, TT and FF in runs A2 and A3);
+                           the floorplan stage checks the abutment and ``make flat-pair-timing``
+                           times the seam
+``gldpc_pair:slack``       the command's mean clock arrival leaves the hardened copies out, so the
+                           pair's port budgets count from its clock ports; outputs miss setup by up
+                           to 257.0 ps (``scan_out[13]``, func SS) and inputs miss hold by up to
+                           308.5 ps (``scan_in[14]``, SS); ``make flat-pair-timing`` times the same
+                           ports from the copies' registers and meets them (A3: setup +127.1 ps at
+                           SS, hold +13.1 ps at FF)
+=========================  ==========================================================================
+
+9.2 Checks not run
+------------------
+
+The checks that were not run, or ran on part of the design only, are given in this table.
+
+===============================  ===================================================================
+item                             what was not run
+===============================  ===================================================================
+shift-mode views                 no SDC or Liberty view of mode shift is written; the shift mode
+                                 exists only in the project's own constraints, which need the
+                                 sign-off command's Tcl
+row of four                      never built, timed or simulated; only ``gldpc_pair`` was, so the
+                                 row's figures here (12 cycles, chains of 4,096 and 516 flops) are
+                                 derived
+flat pair timing at TT           not run; ``make flat-pair-timing`` times SS and FF
+scan shift through copies        the concatenated chains were not simulated; the scan shift
+                                 simulation runs on one copy, and the seam is timed flat in shift
+equivalence                      compared only with ``scan_en`` = 0, without the 16 ``scan_out``
+                                 ports (R3)
+crossings                        mode shift not searched; the resets in shift are listed with a
+                                 reason, not verified (R3)
+DRC                              the kit's deck ran on 92 of the die's 459 windows; the SRAMs have
+                                 no layout (R3)
+LVS                              the kit has no LVS deck; metal and vias were traced to the cells'
+                                 pins and no device was extracted (R3)
+timing through the SRAMs         typical-only views under a 10% derate, so those paths are
+                                 estimates
+power and drop                   static drop only, with ideal supplies at the pins; no dynamic drop
+                                 and no electromigration check; no glitch power
+Liberty earliest arrival         the early clock-to-output is compared but not gated (403 of 524
+                                 arcs over the tolerance at SS in R3), see section 4.3
+view repeatability               section 8.3
+one-piece ``make signoff``       not ended for the current flow; R3 was made stage by stage from
+                                 R2's routed database
+sign-off checks of R3            nothing to judge in antenna (no rules in the kit), rebuilt (no view
+                                 listed), faults (none listed), frozen (nothing frozen), levels (no
+                                 hardened block inside) and record (figures written, not compared)
+===============================  ===================================================================

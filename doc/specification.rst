@@ -723,40 +723,92 @@ these figures as 2,112, 29 and 3 cycles.
 11.4 Cell budget
 ----------------
 
-The planned cell count at LIST_SIZE = 6 is given in this table.
-
-==================================================  =============
-unit                                                cells
-==================================================  =============
-16 lanes                                            36,800
-two rotators                                        1,600
-memory interfaces and staging                       3,500
-sequencer and hazard unit                           2,500
-chains, loader and unloader                         2,500
-AXI4-Lite and registers                             1,200
-clock gates, reset synchronizers, other             300
-total synthesized                                   48,400
-SRAM input hold buffers, shift-mode hold, clock     about 10,000
-tree
-total placed                                        about 58,000
-==================================================  =============
-
 LIST_SIZE is a parameter of ``gldpc_dec`` and ``gldpc_lane``, legal from 5 to 8. It is set to the
-value whose placed count lies nearest 50,000 cells. The trial synthesis and placement of the full
-block at LIST_SIZE 6, called the trial placement at LIST_SIZE 6 here, gave 77,053 placed cells from
-the synthesized cells, areas and outline of section 10.1. Timing was met at placement in the
-flow's mode, which has the functional clocks and budgets and leaves ``scan_en`` and ``test_mode``
-free.
+value whose placed count lies nearest 50,000 cells. The plan estimated 48,400 synthesized and about
+58,000 placed cells at LIST_SIZE 6. The trial synthesis and placement of the full block at
+LIST_SIZE 6, called the trial placement at LIST_SIZE 6 here, gave 74,172 synthesized and 77,053
+placed cells from the synthesized cells, areas and outline of section 10.1. Timing was met at
+placement in the flow's mode, which has the functional clocks and budgets and leaves ``scan_en``
+and ``test_mode`` free. LIST_SIZE is therefore set to 5, the smallest legal value, and the measured
+counts at LIST_SIZE 5 below replace the plan's estimate.
 
-LIST_SIZE is therefore set to 5, the smallest legal value. The final counts at LIST_SIZE 5 are given
-in the runs table. The block stays above the specification's 50,000 cells even at LIST_SIZE 5,
-because the plan undercounted both the lanes and the memory interfaces. Every listed entry costs
-about 370 cells in each lane, because each entry has its own registers and compare logic in six
-places: the old-list prefetch, the active old list, the evaluation capture, the competitor metric,
-the evaluation result and the write-back state. A lane synthesized alone has 2,763 cells at
-LIST_SIZE 5 and 3,145 at LIST_SIZE 6, so the 16 lanes alone take about 44,000 cells at LIST_SIZE 5.
-The memory interfaces, with the registers at every SRAM and the prior, sign and list staging, take
-about 6,800 cells more.
+The synthesized cells of each unit at LIST_SIZE 5 are given in this table. They are counted by
+``make unit-cells``, which synthesizes the RTL of run R3 with the flow's synthesis settings but
+keeps the module hierarchy, so that every cell belongs to a unit. Each count includes the unit's
+clock gates and SRAM macros.
+
+==========================================  =========  ===============  ========
+unit                                        instances  cells each       cells
+==========================================  =========  ===============  ========
+lane (``gldpc_lane``)                       16         3,136 to 3,152   50,192
+prior buffer (``gldpc_prior_buffer``)       1          4,370            4,370
+bank port (``gldpc_bank_port``)             4          958              3,832
+list buffer (``gldpc_list_buffer``)         1          2,251            2,251
+unloader (``gldpc_unloader``)               1          2,192            2,192
+rotator (``gldpc_rotator``)                 2          1,091            2,182
+sequencer (``gldpc_sequencer``)             1          1,623            1,623
+chain (``gldpc_chain``)                     2          949 and 508      1,457
+sign buffer (``gldpc_sign_buffer``)         1          1,200            1,200
+loader (``gldpc_loader``)                   1          728              728
+AXI4-Lite registers (``gldpc_axil_regs``)   1          488              488
+hazard unit (``gldpc_hazard``)              1          361              361
+reset synchronizer (``gldpc_reset_sync``)   2          6                12
+SRAM wrapper (``gldpc_sram_*``)             9          1                9
+own logic of ``gldpc_dec``                  1          1,813            1,813
+total with the hierarchy kept                                           72,710
+flat synthesis of run R3                                                67,491
+==========================================  =========  ===============  ========
+
+The own logic of ``gldpc_dec`` holds the bank select, the rotator staging registers, the status and
+event registers and tie cells. The total with the hierarchy kept is 5,219 cells (7.7%) above the
+flat synthesis, because no logic is optimized across a module boundary. The difference is mostly
+2,953 inverters, 1,207 tie cells (most of them at the 63 constant bits of each lane's list word)
+and 202 flops that the flat synthesis removes. The units' shares of the flat count are therefore
+about 7% smaller on average than the table shows.
+
+The block stays above 50,000 cells even at LIST_SIZE 5, because the plan undercounted both the
+lanes (36,800 planned) and the memory interfaces (3,500 planned, 11,653 in the bank ports and the
+prior, list and sign buffers). Every listed entry costs about 430 cells in each lane, because each
+entry has its own registers and compare logic in six places: the old-list prefetch, the active old
+list, the evaluation capture, the competitor metric, the evaluation result and the write-back
+state. The same count with LIST_SIZE set to 6 gives 57,059 cells in the 16 lanes.
+
+The placed cells of run R3 are given by step in this table. The totals are those of the flow's cell
+reports, which leave out taps and end caps, the nine macros and fill (108,236 cells). The reports
+do not split the added cells, so each step is counted from the instance names in R3's stage
+databases and final netlist. The clock-tree stage adds its own delay buffers ahead of early clock
+gates and at the ``axi_clk`` root. Detailed routing and the ECO stage add no cells, since the ECO
+only swaps flavours.
+
+============================================  ========  ========  ==============================
+step of run R3                                added     total     instance names
+============================================  ========  ========  ==============================
+taps and end caps, counted apart              6,141               1,675 taps, 4,466 end caps
+synthesized netlist, without the macros                 67,482
+port buffers                                  525                 ``input*``, ``output*``
+buffers of placement repair                   2,890               ``place*``, ``load_slew*``,
+                                                                  ``wire*``, ``max_length*``
+scan-output tie cells removed at stitching    -16
+after placement and repair                              70,881
+clock-tree buffers of the tree builder        1,808               ``clkbuf_*``, ``delaybuf_*``
+delay buffers of the clock-tree stage         36                  ``clkdelay_*``
+clock dummy loads                             1,357               ``clkload*``
+repair buffers on clock nets                  2                   ``load_slew*``, ``wire*``,
+                                                                  ``max_length*``
+after the clock tree                                    74,084
+hold buffers at the clock-tree stage          13,319              ``hold*``
+hold buffers at global routing                896                 ``hold*``
+other repair at global routing                1                   ``load_slew*``, ``wire*``,
+                                                                  ``max_length*``
+final                                                   88,300
+final with taps and end caps                            94,441
+============================================  ========  ========  ==============================
+
+The statement of work's figure of about 50,000 placed cells was an estimate. The planned size is
+corrected to the measured one at LIST_SIZE 5, which is 67,491 synthesized cells (9 of them macros)
+and 88,300 placed cells, or 94,441 with taps and end caps. The block is therefore 77% over that
+figure. No cell is added to reach a size and no function is cut to reduce one. Hold buffers make up
+16% of the placed cells.
 
 12. RTL freeze
 ==============

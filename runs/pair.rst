@@ -113,3 +113,107 @@ Whole sign-off run with --record (signoff 1.6d): SIGNOFF OPEN, 26 checks passed 
 whole run, ir with 0.73% on VDD and 0.95% on VSS at 180.4 mW, DRC, LVS and the rest), open only on
 the two ``tool:`` rows of A2 (parasitics of the 207 abutted seam nets; port budgets from the clock
 ports, outputs -257.0 ps setup and inputs -308.5 ps hold at SS in that timing).
+
+4. Seam timing from the Liberty models
+======================================
+
+The whole sign-off run of A3 (section 3) times the pair with both copies as R3's Liberty views, in
+one OpenROAD session for each mode and corner. Its inputs in ``report.json`` have the same SHA-256
+as the current views and pair database. The seam figures below were read from that run's output
+folder (``build/signoff/gldpc_pair``) and nothing was run again.
+
+The session's path reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``) hold the five worst
+paths of each path group. At SS and FF in both modes these are the reset inputs, the AXI4-Lite
+outputs and the scan ports of the top, so no seam path appears in them. The same session writes a
+slack row for every endpoint, with its startpoint, to ``timing/MODE/CORNER/sta.tsv``. The 207
+chain inputs of ``u_dec1`` each have one setup and one hold row there, starting at the matching
+chain output of ``u_dec0``. The worst rows at SS in func (tab-separated in the file) are:
+
+::
+
+   slack  max  setup  0  0.492491  u_dec1/data_in_data[47]  u_dec0/data_out_data[47]
+   slack  min  hold   0  0.144760  u_dec1/llr_in_tag[4]     u_dec0/llr_out_tag[4]
+
+and at FF in func:
+
+::
+
+   slack  max  setup  0  0.706015  u_dec1/data_in_data[47]  u_dec0/data_out_data[47]
+   slack  min  hold   0  0.074326  u_dec1/llr_in_tag[2]     u_dec0/llr_out_tag[2]
+
+The worst seam slack in ps is given in this table. The 16 scan chains also join copy to copy
+(``u_dec0/scan_out[i]`` to ``u_dec1/scan_in[i]``, through the top's wiring) and are listed apart.
+The flat rows are those of section 3 (``build/checks/flat-pair-timing/report.txt``), whose seam
+counts 223 endpoints, chains and scan together.
+
+======================== ============ ============ ============ ============
+part                     func SS      func FF      shift SS     shift FF
+======================== ============ ============ ============ ============
+setup, chain seam, views +492.5       +706.0       +9,549.2     +9,762.7
+hold, chain seam, views  +144.8       +74.3        +144.8       +74.3
+setup, scan joins, views +267.6       +481.9       +9,324.3     +9,538.6
+hold, scan joins, views  +314.3       +185.3       +314.3       +185.3
+setup, seam, flat        +480.2       +683.7       +9,536.9     +9,740.4
+hold, seam, flat         +108.7       +48.0        +108.7       +48.0
+======================== ============ ============ ============ ============
+
+The worst chain endpoint is ``data_in_data[47]`` for setup in every mode and corner, and
+``llr_in_tag[4]`` at SS and ``llr_in_tag[2]`` at FF for hold. At func TT the views give +629.3 ps
+setup and +104.6 ps hold. The 207 seam nets carry no parasitics in this timing (the open
+parasitics row), which agrees with the abutment, because the pins touch with no wire between them.
+
+At SS both timings pick the same chain bits. The views read setup 12.3 ps and hold 36.1 ps better
+than the flat netlists. A Liberty arc holds only the latest clock-to-output, which lies 15 to 18 ps
+above the earliest one on the chain outputs (*gldpc_dec Integration Notes*, section 7), so hold from
+the views is optimistic by that much. The rest of the hold difference has not been traced. At FF the
+flat seam's worst setup and hold paths are scan joins (``u_lane[11].rival[46]_reg/SI`` and
+``u_regs.read_ready_reg/SI`` of ``u_dec1``), so the flat report gives no chain-only figure there.
+
+The scan joins differ far more, because the flat timing leaves out the top's wire on them. Each join
+is a routed net of the top (``seam_scan[i]``) of 40.6 to 65.3 fF in the sign-off extraction at SS,
+and the top's SPEF that the flat check reads gives the same 44.6 fF for ``seam_scan[15]``. The flat
+hold path of that join at FF shows 0.4 fF at its driver (``u_dec0/output6905/Y``) and no wire delay
+into ``u_dec1``, which is about the copy's own port wire (0.05 fF) and the load pin. The views count
+the wire, so they read the scan joins at least 212.6 ps worse for setup at func SS (+267.6 ps on
+``scan_in[12]``, where the flat seam's worst path is a chain path at +480.2 ps) and 161.1 ps better
+for hold at FF (+209.1 ps on ``scan_in[15]`` against +48.0 ps flat). How the flat session drops the
+top's part of a net that crosses a copy's boundary has not been traced, and whether the top's port
+paths lose wire in the same way was not checked. The chain seam nets have no wire of the top, and
+the copies' own port wires on the worst chain bits are below 0.3 fF, so the chain figures are not
+affected.
+
+The seam endpoints are pins of ``u_dec1`` driven by pins of ``u_dec0``. Neither end is a port of the
+top, so no input or output delay applies to them, and each arc carries its own copy's insertion
+delay. The mean clock arrival (``at_mean_arrival``) that leaves the copies out does not enter these
+paths. The command files them under ``setup/MODE/CORNER`` and ``hold/MODE/CORNER``, together with
+the paths from the top's inputs. Counted from ``sta.tsv``, every endpoint that misses in the slack
+check is a top port path:
+
+- ``output_setup/func/SS`` and ``output_setup/func/TT``: 222 and 15 of the 301 outputs miss, at
+  worst -257.0 ps and -78.5 ps (``scan_out[13]``). The other output setup items pass.
+- ``hold/MODE/CORNER``, in both modes at SS, TT and FF: 291 of 514 endpoints miss, which are exactly
+  the 291 paths from the top's inputs (worst -308.5 ps at SS on ``scan_in[14]``). The other 223 are
+  the seam, and all of them meet hold.
+- Every ``setup`` and ``output_hold`` item passes. The worst internal setup path is a scan join
+  (+267.6 ps at func SS).
+
+Lines of the worst output path at func SS (``setup.rpt``) show the cause. The launch arc of the
+copy includes its insertion delay, and the capture clock has none:
+
+::
+
+                       0.0148    0.0004    0.1235 ^ u_dec1/clk (gldpc_dec)
+        1    2.4199    0.0172    0.5520    0.6755 v u_dec1/scan_out[13] (gldpc_dec)
+        1   10.1189    0.0192    0.0241    0.6996 v output649/Y (BUFx6f_ASAP7_75t_SL)
+                                 0.9433    0.9433   clock clk (rise edge)
+                                 0.0000    0.9433   clock network delay (propagated)
+                                -0.0280    0.9153   clock uncertainty
+                                -0.4717    0.4437   output external delay
+                                          -0.2570   slack (VIOLATED)
+
+Timed from the Liberty models by the sign-off command, the seam therefore meets setup and hold at SS
+and FF in both modes. The open slack row concerns only the top's port budgets.
+
+No report of the command gives a seam path with its arrival and required times, because it reports
+five paths for each group and has no setting for more. A rerun of ``--only slack`` would write the
+same reports, so none was made. The flat chain-only figures at FF were not separated.

@@ -88,12 +88,13 @@ scan-shift: $(CHECK_BLOCK_NETLIST) $(SS_LIBS)
 	  --models $(SRAM_MODELS) $(CELL_MODELS) --bench scripts/scan_shift_tb.sv \
 	  --out $(CHECKS_BUILD)/scan-shift --threads $(CHECKS_THREADS)
 
-# One corner a session
+# One corner a session. The targets are judged at SS and FF; TT is reported
+# for the chip's clock balancing and fails only when it cannot run.
 CLOCK_PARASITICS = $(if $(filter placement,$(CHECK_EXTRACTION)),placement,$(CHECK_BLOCK_SPEF))
 
-clock-targets: $(CHECK_BLOCK_ODB) $(filter-out placement,$(CLOCK_PARASITICS)) $(SS_LIBS) $(FF_LIBS)
+clock-targets: $(CHECK_BLOCK_ODB) $(filter-out placement,$(CLOCK_PARASITICS)) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
 	mkdir -p $(CHECKS_BUILD)/clock-targets
-	@status=0; for corner in SS FF; do \
+	@status=0; for corner in SS TT FF; do \
 	  rm -f $(CHECKS_BUILD)/clock-targets/$$corner.txt; \
 	  CHECK_ODB=$(CHECK_BLOCK_ODB) CHECK_CORNER=$$corner CHECK_PARASITICS=$(CLOCK_PARASITICS) \
 	    CHECK_REPORT=$(CHECKS_BUILD)/clock-targets/$$corner.txt \
@@ -101,7 +102,7 @@ clock-targets: $(CHECK_BLOCK_ODB) $(filter-out placement,$(CLOCK_PARASITICS)) $(
 	    > $(CHECKS_BUILD)/clock-targets/$$corner.log 2>&1 || status=1; \
 	  grep -q 'CLOCK TARGETS PASS' $(CHECKS_BUILD)/clock-targets/$$corner.txt 2>/dev/null || status=1; \
 	done; \
-	cat $(CHECKS_BUILD)/clock-targets/SS.txt $(CHECKS_BUILD)/clock-targets/FF.txt \
+	cat $(foreach corner,SS TT FF,$(CHECKS_BUILD)/clock-targets/$(corner).txt) \
 	  > $(CHECKS_BUILD)/clock-targets/report.txt 2>/dev/null || status=1; \
 	cat $(CHECKS_BUILD)/clock-targets/report.txt; \
 	if [ $$status -ne 0 ]; then tail -n 5 $(CHECKS_BUILD)/clock-targets/*.log; fi; \
@@ -136,3 +137,22 @@ flat-pair-timing: $(CHECK_BLOCK_NETLIST) $(CHECK_BLOCK_SPEF) \
 	cat $(CHECKS_BUILD)/flat-pair-timing/report.txt; \
 	if [ $$status -ne 0 ]; then tail -n 5 $(CHECKS_BUILD)/flat-pair-timing/*.log; fi; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Cells by unit
+# ------------------------------------------------------------------------------
+
+# Synthesis with the hierarchy kept, against the flat synthesis of the flow
+# (its own build unless UNIT_CELLS_FLAT names another stat report)
+UNIT_CELLS_BUILD    ?= build/unit_cells
+UNIT_CELLS_FLAT     ?= $(REPORT_DIR)/synth_stat.txt
+
+.PHONY: unit-cells
+
+unit-cells: $(SS_LIBS) $(if $(filter $(REPORT_DIR)/synth_stat.txt,$(UNIT_CELLS_FLAT)),$(FLOW_BUILD)/1_synth.done)
+	mkdir -p $(UNIT_CELLS_BUILD)
+	rm -f $(UNIT_CELLS_BUILD)/unit_cells.txt
+	UNIT_CELLS_DIR=$(UNIT_CELLS_BUILD) UNIT_CELLS_FLAT=$(UNIT_CELLS_FLAT) \
+	  $(YOSYS) -q -l $(UNIT_CELLS_BUILD)/unit_cells.log -c scripts/unit_cells.tcl || \
+	  { tail -20 $(UNIT_CELLS_BUILD)/unit_cells.log; exit 1; }
+	cat $(UNIT_CELLS_BUILD)/unit_cells.txt

@@ -3,8 +3,8 @@
 # Clock insertion delay and skew at one corner
 # ==============================================================================
 
-# openroad -exit scripts/clock_targets.tcl, with CHECK_ODB, CHECK_CORNER (SS or
-# FF), CHECK_PARASITICS (a SPEF file, or "placement" for an unrouted database)
+# openroad -exit scripts/clock_targets.tcl, with CHECK_ODB, CHECK_CORNER (SS, TT
+# or FF), CHECK_PARASITICS (a SPEF file, or "placement" for an unrouted database)
 # and CHECK_REPORT in the environment besides the flow's settings
 
 set insertion_limit 350.0
@@ -37,10 +37,15 @@ foreach name {CHECK_ODB CHECK_CORNER CHECK_PARASITICS CHECK_REPORT SDC_FILE PLAT
   }
 }
 set corner $::env(CHECK_CORNER)
-if {$corner ni {SS FF} || ![info exists ::env(${corner}_LIBS)]} {
+if {$corner ni {SS TT FF} || ![info exists ::env(${corner}_LIBS)]} {
   verdict settings 0 "no Liberty list for corner $corner"
   finish
 }
+
+# The targets hold at SS and FF. TT is measured for the chip's clock
+# balancing and reported without a verdict on the limits.
+set judged [expr {$corner in {SS FF}}]
+
 foreach file [concat $::env(CHECK_ODB) $::env(SDC_FILE) $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
   if {![file exists $file]} {
     verdict inputs 0 "$file does not exist"
@@ -139,6 +144,9 @@ lappend lines "Insertion delay is the latest arrival of a rising clock transitio
 lappend lines "clock pin, less the arrival at the clock port, without OCV derates. Skew is the latest less"
 lappend lines "the earliest of those arrivals. Clock gates are not sinks; the registers behind them are."
 lappend lines "[llength $sinks] sinks, $gates clock gates left out"
+if {!$judged} {
+  lappend lines "Targets apply at SS and FF; the figures at $corner are reported, not judged."
+}
 lappend lines ""
 
 source [file dirname [info script]]/annotation.tcl
@@ -178,6 +186,11 @@ foreach clock {clk axi_clk} {
   lappend lines [format "%-8s %6d sinks  earliest %6.1f ps  %s" $clock $count \
     [sta::time_sta_ui [lindex $earliest 0]] [lindex $earliest 1]]
   lappend lines [format "%-8s %6s        latest   %6.1f ps  %s" $clock "" $insertion [lindex $latest 1]]
+  if {!$judged} {
+    lappend lines [format "%-4s %-24s %.1f ps, reported only" "" "$clock insertion $corner" $insertion]
+    lappend lines [format "%-4s %-24s %.1f ps, reported only" "" "$clock skew $corner" $skew]
+    continue
+  }
   verdict "$clock insertion $corner" [expr {$insertion <= $insertion_limit}] \
     [format "%.1f ps, target at most %.0f" $insertion $insertion_limit]
   verdict "$clock skew $corner" [expr {$skew <= $skew_limit}] \
