@@ -333,11 +333,15 @@ SPEF             parasitics extracted with the platform's rules, which hold one 
 SDC              the block's constraints in mode func, with the port budgets counted from
                  ``prior_wdata[236]_reg/CLK`` (``clk``) and ``u_regs.write_valid_reg/CLK``
                  (``axi_clk``), the registers nearest the mean arrival
+SDC of shift     the block's constraints in mode shift, written in the same way, with both
+                 clocks at 10 ns, ``scan_en`` and ``test_mode`` at 1, and the port budgets
+                 counted from ``u_lane[4].list_position[21]_reg/CLK`` (``clk``) and
+                 ``s_axil_rdata[8]_reg/CLK`` (``axi_clk``)
 ===============  =========================================================================
 
 The SDC times the flat netlist with its SPEF. With the abstract and a Liberty view its reference
 pins do not exist, so the chip counts the budgets of section 2 from the copy's clock pin plus the
-mean register arrival of section 4.2. The views hold no SDC of mode shift (section 9.2).
+mean register arrival of section 4.2. The views hold no Liberty view of mode shift (section 9.2).
 
 8.2 Manifest
 ------------
@@ -421,9 +425,10 @@ The checks that were not run, or ran on part of the design only, are given in th
 ===============================  ===================================================================
 item                             what was not run
 ===============================  ===================================================================
-shift-mode views                 no SDC or Liberty view of mode shift is written; the shift mode
-                                 exists only in the project's own constraints, which need the
-                                 sign-off command's Tcl
+shift-mode views                 no Liberty view of mode shift is written; the shift SDC's mean-
+                                 arrival reference pins leave out the registers behind clock
+                                 gates, since the kit's clock-gate arcs pass no edge with
+                                 ``test_mode`` at 1 (mean 301.75 against sign-off's 302.49 ps)
 row of four                      never built, timed or simulated; only ``gldpc_pair`` was, so the
                                  row's figures here (12 cycles, chains of 4,096 and 516 flops) are
                                  derived

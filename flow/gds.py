@@ -43,5 +43,8 @@ if missing:
     print("GDS-0001 cells without layout: " + " ".join(sorted(missing)[:20]))
     sys.exit(1)
 
-streamed.write(out)
+# Without timestamps a rebuild streams the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+streamed.write(out, options)
 print("streamed " + out)

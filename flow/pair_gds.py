@@ -81,5 +81,8 @@ for cell in stream.each_cell():
 if errors:
     sys.exit(1)
 
-stream.write(out)
+# Without timestamps a rebuild streams the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+stream.write(out, options)
 print(f"wrote {out}")

@@ -22,7 +22,7 @@ RTL_TOP           ?= rtl/$(DESIGN).sv
 TT_LIBS           := $(addprefix $(LIB_BUILD)/,$(call corner_libs,TT))
 
 VIEW_CORNERS      := SS TT FF
-VIEW_FILES        := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .spef .sdc)
+VIEW_FILES        := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .spef .sdc _shift.sdc)
 VIEW_LIBS         := $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 FLAT_DONE         := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/flat_$(corner).done)
 FLAT_ARCS         := $(foreach corner,ss tt ff,$(VIEWS_REPORTS)/liberty_$(corner)_flat.tsv)
@@ -35,8 +35,9 @@ export TT_LIBS VIEWS_DIR VIEWS_ODB VIEWS_PARASITICS RTL_TOP
 
 STA ?= sta
 
-# Each view is written in a session of its own at mode func. A timing model
-# must see one corner alone, or it takes the slow clock-to-output.
+# Each view is written in a session of its own, at mode func except for the
+# shift SDC. A timing model must see one corner alone, or it takes the slow
+# clock-to-output.
 run_views = FLOW_THREADS=$(VIEWS_THREADS) SIGNOFF_MODE=func VIEW=$(1) \
               $(OPENROAD) -no_init -no_splash -exit flow/views.tcl \
               > $(VIEWS_LOGS)/$(1).log 2>&1 || \
@@ -65,6 +66,10 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call views_hash,$(corner),\
   $(VIEWS_DIR)/design.done $($(corner)_LIBS),$(VIEW_VARS) $($(corner)_LIBS) $(MACRO_LIBS),\
   $(VIEW_INPUTS) $(VIEWS_DIR)/$(DESIGN).spef)))
 
+$(eval $(call views_hash,shift,\
+  $(VIEWS_DIR)/design.done $(SS_LIBS),$(VIEW_VARS) $(SS_LIBS) $(MACRO_LIBS),\
+  $(VIEW_INPUTS) $(VIEWS_DIR)/$(DESIGN).spef))
+
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call views_hash,flat_$(corner),\
   $(VIEWS_DIR)/design.done $($(corner)_LIBS),$(DESIGN) $($(corner)_LIBS) $(MACRO_LIBS),\
   scripts/liberty_check.tcl $(addprefix $(VIEWS_DIR)/$(DESIGN),.v .spef .sdc))))
@@ -81,6 +86,7 @@ $(VIEWS_DIR)/%.done: $(VIEWS_DIR)/%.hash
 	touch $@
 
 $(VIEW_FILES): $(VIEWS_DIR)/design.done
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(VIEWS_DIR)/shift.done
 $(VIEWS_DIR)/$(DESIGN)_ss.lib: $(VIEWS_DIR)/SS.done
 $(VIEWS_DIR)/$(DESIGN)_tt.lib: $(VIEWS_DIR)/TT.done
 $(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/FF.done
@@ -120,3 +126,23 @@ check-liberty: $(VIEWS_DIR)/check.done
 
 views-clean:
 	rm -rf $(VIEWS_DIR)
+
+# ------------------------------------------------------------------------------
+# Manifest
+# ------------------------------------------------------------------------------
+
+# The views do not record the run and commit that made them, so both are given:
+#   make manifest VIEW_RUN=R3 VIEW_COMMIT=9a803c3
+# The target has no prerequisites, because it records the views as they are
+# and must never rebuild them.
+VIEW_RUN    ?=
+VIEW_COMMIT ?=
+VIEW_GDS    ?= $(FLOW_BUILD)/final.gds
+
+.PHONY: manifest
+
+manifest:
+	$(if $(VIEW_RUN),,$(error manifest: set VIEW_RUN to the run that made the views))
+	$(if $(VIEW_COMMIT),,$(error manifest: set VIEW_COMMIT to the commit of that run's flow))
+	$(PYTHON) scripts/view_manifest.py $(VIEWS_DIR) --gds $(VIEW_GDS) \
+	  --run $(VIEW_RUN) --commit $(VIEW_COMMIT) --doc doc/integration.rst

@@ -102,6 +102,23 @@ proc compare_ports {view_name view_ports} {
 }
 
 # ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# write_sdc gives the session's mode alone, with the mean-arrival reference
+# pins resolved to this netlist, so the file reads without the project's Tcl
+proc write_view_sdc {file} {
+  write_sdc -no_timestamp $file.body
+  set output [open $file w]
+  puts $output "set_units -time ps -capacitance fF"
+  set body [open $file.body]
+  puts -nonewline $output [read $body]
+  close $body
+  close $output
+  file delete $file.body
+}
+
+# ------------------------------------------------------------------------------
 # Layout and netlist views
 # ------------------------------------------------------------------------------
 
@@ -126,16 +143,7 @@ if {$view eq "design"} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
 
-  # write_sdc gives the func mode alone, with the mean-arrival reference pins
-  # resolved to this netlist, so the file reads without the project's Tcl
-  write_sdc -no_timestamp $views_dir/$design.sdc.body
-  set output [open $views_dir/$design.sdc w]
-  puts $output "set_units -time ps -capacitance fF"
-  set body [open $views_dir/$design.sdc.body]
-  puts -nonewline $output [read $body]
-  close $body
-  close $output
-  file delete $views_dir/$design.sdc.body
+  write_view_sdc $views_dir/$design.sdc
 
   # Netlist without taps, fill and decaps
   set physical_only {}
@@ -184,6 +192,24 @@ if {$view eq "design"} {
     error "VIEW-0002 $design.lef: [llength $faults] of $pairs chain pin pairs differ, first [lrange $faults 0 4]"
   }
   puts "$design.lef: $pairs chain pin pairs at the same offset and layer"
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Constraints of the shift mode
+# ------------------------------------------------------------------------------
+
+# OpenSTA has no command that clears the func mode's constraints, so the shift
+# mode is read in a session of its own
+if {$view eq "shift"} {
+  read_views SS
+  read_db $::env(VIEWS_ODB)
+  read_spef $spef_file
+
+  set ::clock_tree_built 1
+  set ::SIGNOFF_MODE shift
+  read_sdc $::env(SDC_FILE)
+  write_view_sdc $views_dir/${design}_shift.sdc
   exit
 }
 

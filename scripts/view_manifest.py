@@ -72,7 +72,7 @@ def check_spef(path, design):
     return "SS, TT, FF (one RC corner)"
 
 
-def check_sdc(path, design):
+def check_sdc(path, design, mode):
     match = re.search(r"create_clock -name clk -period ([0-9.]+)", head_text(path))
     if not match:
         raise ValueError("no create_clock of clk")
@@ -80,7 +80,9 @@ def check_sdc(path, design):
     period = float(match.group(1))
     if period not in modes:
         raise ValueError(f"clk period {period} ps is neither func's nor shift's")
-    return modes[period]
+    if modes[period] != mode:
+        raise ValueError(f"clk period {period} ps is {modes[period]}'s, not {mode}'s")
+    return mode
 
 
 def check_liberty(path, design, corner):
@@ -103,6 +105,9 @@ def view_list(views_dir, gds, design):
     def liberty(corner):
         return lambda path, name: check_liberty(path, name, corner)
 
+    def sdc(mode):
+        return lambda path, name: check_sdc(path, name, mode)
+
     return [
         (gds, "layout (GDS)", check_gds),
         (os.path.join(views_dir, f"{design}.lef"), "abstract (LEF)", check_lef),
@@ -111,7 +116,8 @@ def view_list(views_dir, gds, design):
         (os.path.join(views_dir, f"{design}_ff.lib"), "timing model (Liberty)", liberty("FF")),
         (os.path.join(views_dir, f"{design}.v"), "netlist (Verilog)", check_verilog),
         (os.path.join(views_dir, f"{design}.spef"), "parasitics (SPEF)", check_spef),
-        (os.path.join(views_dir, f"{design}.sdc"), "constraints (SDC)", check_sdc),
+        (os.path.join(views_dir, f"{design}.sdc"), "constraints (SDC)", sdc("func")),
+        (os.path.join(views_dir, f"{design}_shift.sdc"), "constraints (SDC)", sdc("shift")),
     ]
 
 
