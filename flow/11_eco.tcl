@@ -184,7 +184,7 @@ proc repair_clock_insertion {report} {
 lassign [latest_clock_sink SS] insertion_before latest_pin
 puts $report [format "clk insertion at SS without derates %.1f ps at %s" $insertion_before [get_full_name $latest_pin]]
 if {!$::env(ECO_REPAIR) || \
-    ($setup_slack >= 0.0 && $hold_slack >= $hold_margin && ![llength $marked] && \
+    (!$::env(ECO_DEMO_BUFFER) && $setup_slack >= 0.0 && $hold_slack >= $hold_margin && ![llength $marked] && \
      $insertion_before <= $::env(CLOCK_INSERTION_PS) - $::env(ECO_CLOCK_MARGIN_PS))} {
   puts $report "no ECO: the routed database is kept"
   close $report
@@ -341,7 +341,7 @@ foreach line $left {
 # Buffers and resizing need the block routed again, which takes about the
 # memory of its detailed route, so they serve only where swaps leave a miss
 set misses [hold_misses 0.0]
-if {$setup_slack >= 0.0 && ![llength $misses] && ![llength $marked]} {
+if {$setup_slack >= 0.0 && ![llength $misses] && ![llength $marked] && !$::env(ECO_DEMO_BUFFER)} {
   puts $report "no reroute: the wires are kept"
   close $report
   global_connect
@@ -403,6 +403,17 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$inserted} {
     break
   }
+}
+
+# A trial of the reroute path on a database that needs none: one buffer ahead
+# of the worst hold endpoint
+if {$::env(ECO_DEMO_BUFFER)} {
+  set worst [lindex [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
+  set pin   [$worst pin]
+  puts $report [format "trial buffer ahead of %s, hold %.1f ps" [get_full_name $pin] [get_property $pin slack_min]]
+  insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
+    -buffer_name eco_trial_0 -net_name eco_trial_net_0
+  lappend mended [get_full_name $pin]
 }
 write_timing_report $report_dir/11_eco_timing_repair.txt
 
@@ -518,19 +529,37 @@ set_routing_layers \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# A pin that loses its access stops the router (DRT-1231), so such pins are
-# listed in the report
-set route [list detailed_route \
-  -output_drc           $report_dir/11_eco_drc.rpt \
-  -droute_end_iter      64 \
-  -verbose              1]
-if {[catch {tee -variable route_log $route} message]} {
-  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not} $route_log] {
-    puts $report "no access point: $pin"
+# A pin that loses its access stops the router (DRT-1231), also on nets that
+# were not touched. Their wires are destroyed too and the route runs again.
+for {set attempt 0} {1} {incr attempt} {
+  set route [list detailed_route \
+    -output_drc           $report_dir/11_eco_drc.rpt \
+    -droute_end_iter      64 \
+    -verbose              1]
+  if {![catch {tee -variable route_log $route} message]} {
+    break
   }
-  close $report
-  error $message
+  set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+} $route_log]]
+  if {![llength $pins] || $attempt >= 3} {
+    puts $report "detailed route stopped: $message"
+    close $report
+    error $message
+  }
+  foreach entry $pins {
+    set name [lindex $entry end]
+    set cut  [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+    set net  NULL
+    if {$inst ne "NULL"} {
+      set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $report "no access point: $name, net [expr {$net eq "NULL" ? "-" : [$net getName]}] routed again"
+  }
 }
+puts $report "detailed route attempts [expr {$attempt + 1}]"
 
 global_connect
 check_supplies

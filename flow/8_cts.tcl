@@ -40,6 +40,24 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# Every gated branch passes one clock gate, about 33 ps at SS in RVT (run R2),
+# and the gated branches set the latest arrival. The gates take the flavour
+# CTS_GATE_FLAVOUR; the function and footprint stay.
+set gate_swaps 0
+if {$::env(CTS_GATE_FLAVOUR) ne ""} {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regsub {^(ICGx[0-9]+_ASAP7_75t_)(L|R|SL)$} $master "\\1$::env(CTS_GATE_FLAVOUR)" faster] && $faster ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $faster]
+      incr gate_swaps
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
@@ -49,6 +67,10 @@ set cluster_options {}
 if {$::env(CTS_CLUSTER_SIZE) ne ""} {
   lappend cluster_options -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
+if {$::env(CTS_GATE_CLUSTER_SIZE) ne ""} {
+  lappend cluster_options -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
+    -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER)
 }
 clock_tree_synthesis \
   -buf_list  $::env(CTS_BUFFER) \
@@ -83,68 +105,193 @@ proc free_register_pins {root} {
   return $pins
 }
 
-# The tree builder hangs the clock gates on a tree of their own and balances
-# it against the register tree only coarsely. A gate whose registers arrive
-# well after the mean of the ungated registers moves one buffer up that tree.
-set arrivals {}
-foreach iterm [free_register_pins $clock_port] {
-  lappend arrivals [pin_arrival [iterm_name $iterm]]
+# The tree builder pads every branch to its latest gated branch: in run R2
+# 19 delay buffers on clk, two of them (65 ps at SS) ahead of the whole
+# register tree. They are taken out, and the gates are balanced against the
+# register tree here instead.
+proc remove_tree_buffer {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads  {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
-set register_arrival [mean $arrivals]
-set axi_nets [tree_nets $axi_port]
 
-set gate_report {}
-set early_gates {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+proc register_mean {} {
+  set arrivals {}
+  foreach iterm [free_register_pins $::clock_port] {
+    lappend arrivals [pin_arrival [iterm_name $iterm]]
   }
-  set clock_pin [$inst findITerm CLK]
-  set net       [$clock_pin getNet]
-  if {[lsearch -exact $axi_nets $net] >= 0} {
-    continue
+  return [mean $arrivals]
+}
+
+proc core_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && \
+        [lsearch -exact $::axi_nets [[$inst findITerm CLK] getNet]] < 0} {
+      lappend gates $inst
+    }
   }
+  return $gates
+}
+
+proc branch_mean {inst} {
   set branch {}
   foreach iterm [register_pins [[$inst findITerm GCLK] getNet]] {
     lappend branch [pin_arrival [iterm_name $iterm]]
   }
-  set lateness [expr {[mean $branch] - $register_arrival}]
-  set driver   [[$net getFirstOutput] getInst]
-  set moved    {}
-  if {$lateness > $::env(GATE_LATE_PS) && [is_tree_buffer $driver]} {
-    set parent [[$driver findITerm A] getNet]
-    if {$parent ne $clock_port} {
-      $clock_pin disconnect
-      $clock_pin connect $parent
-      set moved [$parent getName]
+  return [mean $branch]
+}
+
+# A buffer of the given master between a pin and its net
+proc insert_clock_buffer {iterm master name net_name} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $net_name]
+  $output setSigType CLOCK
+  lassign [iterm_centre $iterm] x y
+  $buffer setLocation [expr {$x - [$master getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  set net [$iterm getNet]
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  return $buffer
+}
+
+set tree_delays_removed 0
+set root_delays   0
+set gate_taps     0
+set gate_delays   0
+set gate_report   {}
+set axi_nets      [tree_nets $axi_port]
+set delay_master  [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+set tree_master   [[ord::get_db] findMaster [lindex $::env(CTS_BUFFER) 0]]
+
+if {$::env(CTS_REMOVE_DELAYS)} {
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+      remove_tree_buffer $inst
+      incr tree_delays_removed
     }
   }
-  lappend gate_report [format "%-36s %-24s late %6.1f ps  %s" [$inst getName] [$net getName] $lateness $moved]
-  if {$lateness < -$::env(GATE_EARLY_PS)} {
-    lappend early_gates $inst
+  update_arrivals
+}
+
+if {$::env(CTS_GATE_TAPS)} {
+  # Each gate gets a buffer of its own, fed from the register-tree net near it
+  # whose arrival leaves its branch at the mean register arrival. The tree
+  # builder's gate tree, whose long nets spanned the block, then goes.
+  set register_arrival [register_mean]
+  set wanted_at {}
+  foreach inst [core_gates] {
+    set below [expr {[branch_mean $inst] - [pin_arrival [iterm_name [$inst findITerm CLK]]]}]
+    lappend wanted_at $inst [expr {$register_arrival - $below - $::env(GATE_BUFFER_PS)}]
+    [$inst findITerm CLK] disconnect
+  }
+  remove_dangling_buffers
+  update_arrivals
+  set candidates [tree_candidates $clock_port]
+  foreach {inst wanted} $wanted_at {
+    set clock_pin [$inst findITerm CLK]
+    set net [nearest_in_time $clock_pin $wanted $candidates $::env(GATE_REACH_UM) $::env(GATE_TAPS_PER_NET)]
+    set buffer [odb::dbInst_create $block $tree_master clkbuf_gate_$gate_taps]
+    set local  [odb::dbNet_create $block clknet_gate_$gate_taps]
+    $local setSigType CLOCK
+    lassign [iterm_centre $clock_pin] x y
+    $buffer setLocation [expr {$x - [$tree_master getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $local
+    $clock_pin connect $local
+    incr gate_taps
+    lappend gate_report [format "tap %-36s %-28s wanted %6.1f ps  net %6.1f ps" [$inst getName] \
+      [$net getName] $wanted [dict get $candidates $net]]
+  }
+  update_arrivals
+} else {
+  # The register tree gets the delay of the median gate; a gate that is still
+  # well late moves one buffer up the gate tree, once, since each move loads
+  # the net above
+  set register_arrival [register_mean]
+  set lateness {}
+  foreach inst [core_gates] {
+    lappend lateness [expr {[branch_mean $inst] - $register_arrival}]
+  }
+  set median [lindex [lsort -real $lateness] [expr {[llength $lateness] / 2}]]
+  set root_pin {}
+  foreach iterm [$clock_port getITerms] {
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst] && [string match *regs* [[[$inst findITerm Y] getNet] getName]]} {
+      set root_pin $iterm
+    }
+  }
+  set count [expr {$root_pin eq {} || !$::env(CTS_REMOVE_DELAYS) ? 0 : int($median / $::env(CTS_DELAY_STEP_PS))}]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_clock_buffer $root_pin $delay_master clkdelay_root_$step clkdelay_root_net_$step
+    incr root_delays
+  }
+  update_arrivals
+
+  # A gate still late after one move, which are few, moves once more
+  for {set round 0} {$round < 2} {incr round} {
+    set register_arrival [register_mean]
+    foreach inst [core_gates] {
+      set clock_pin [$inst findITerm CLK]
+      set net       [$clock_pin getNet]
+      set late      [expr {[branch_mean $inst] - $register_arrival}]
+      set driver    [[$net getFirstOutput] getInst]
+      if {$late > $::env(GATE_LATE_PS) && [is_tree_buffer $driver]} {
+        set parent [[$driver findITerm A] getNet]
+        if {$parent ne $clock_port} {
+          $clock_pin disconnect
+          $clock_pin connect $parent
+          lappend gate_report [format "move %d %-36s %-28s late %6.1f ps  to %s" $round [$inst getName] \
+            [$net getName] $late [$parent getName]]
+        }
+      }
+    }
+    remove_dangling_buffers
+    update_arrivals
   }
 }
 
-# A gate whose registers arrive well before the mean gets a delay buffer in
-# front of its clock pin. In run R1 the earliest register (u_lane[10], 22 ps
-# early on average) set the skew at SS to 82.2 ps.
-set gate_delays 0
-set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
-foreach inst $early_gates {
-  set clock_pin [$inst findITerm CLK]
-  set net       [$clock_pin getNet]
-  set buffer    [odb::dbInst_create $block $delay_master clkdelay_gate_$gate_delays]
-  set delayed   [odb::dbNet_create $block clkdelay_gate_net_$gate_delays]
-  $delayed setSigType CLOCK
-  lassign [$inst getLocation] gate_x gate_y
-  $buffer setLocation $gate_x $gate_y
-  $buffer setPlacementStatus PLACED
-  $clock_pin disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $delayed
-  $clock_pin connect $delayed
-  lappend gate_report [format "%-36s delayed by %s" [$inst getName] [$buffer getName]]
-  incr gate_delays
+# A gate whose registers still arrive well before the mean gets delay buffers
+# ahead of its clock pin, about CTS_DELAY_STEP_PS each. In run R1 the earliest
+# gate (u_lane[10], 22 ps early on average) set the skew at SS to 82.2 ps.
+for {set pass 0} {$pass < $::env(CTS_BALANCE_PASSES)} {incr pass} {
+  set register_arrival [register_mean]
+  set changed 0
+  foreach inst [core_gates] {
+    set late [expr {[branch_mean $inst] - $register_arrival}]
+    set action {}
+    if {$late < -$::env(GATE_EARLY_PS)} {
+      set count [expr {max(1, round(-$late / $::env(CTS_DELAY_STEP_PS)))}]
+      for {set step 0} {$step < $count} {incr step} {
+        insert_clock_buffer [$inst findITerm CLK] $delay_master \
+          clkdelay_gate_$gate_delays clkdelay_gate_net_$gate_delays
+        incr gate_delays
+      }
+      set action "delayed by $count"
+      incr changed
+    }
+    lappend gate_report [format "pass %d %-36s late %6.1f ps  %s" $pass [$inst getName] $late $action]
+  }
+  update_arrivals
+  if {!$changed} {
+    break
+  }
 }
 
 update_arrivals
@@ -159,13 +306,29 @@ set candidates [tree_candidates $clock_port]
 # SRAM clock pins onto the register tree
 # ------------------------------------------------------------------------------
 
-# The SRAMs take the net whose arrival meets the mean register arrival less a
-# lead, which leaves their inputs hold margin
-set sram_report {}
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
+# tree net whose arrival meets the mean register arrival less a lead and less
+# the buffer's own delay. The lead covers the SRAMs' 50 ps hold time on their
+# inputs; their setup and read paths had over 470 ps to spare in run R2.
+# The buffer keeps the pin's 50 fF off the upper tree nets that such an early
+# tap needs.
+set sram_report  {}
+set sram_buffers 0
+set sram_master  [[ord::get_db] findMaster [lindex $::env(CTS_BUFFER) 0]]
 foreach {iterm root} $sram_clocks {
-  set wanted [expr {$register_arrival - $::env(SRAM_LEAD_PS)}]
-  set net [nearest_in_time $iterm $wanted $candidates $::env(CTS_REACH_UM)]
-  $iterm connect $net
+  set wanted [expr {$register_arrival - $::env(SRAM_LEAD_PS) - $::env(SRAM_BUFFER_PS)}]
+  set net [nearest_in_time $iterm $wanted $candidates $::env(SRAM_REACH_UM)]
+  set buffer [odb::dbInst_create $block $sram_master clkbuf_sram_$sram_buffers]
+  set local  [odb::dbNet_create $block clknet_sram_$sram_buffers]
+  $local setSigType CLOCK
+  lassign [iterm_centre $iterm] pin_x pin_y
+  set dbu [$block getDbUnitsPerMicron]
+  $buffer setLocation [expr {$pin_x - 3 * $dbu - [$sram_master getWidth]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $local
+  $iterm connect $local
+  incr sram_buffers
   lappend sram_report [format "%-16s %-28s wanted %6.1f ps  net %6.1f ps" \
     [[$iterm getInst] getName] [$net getName] $wanted [dict get $candidates $net]]
 }
@@ -231,6 +394,14 @@ global_connect
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Scan order
+# ------------------------------------------------------------------------------
+
+if {$::env(SCAN_RESTITCH)} {
+  source flow/restitch.tcl
+}
+
+# ------------------------------------------------------------------------------
 # Propagated constraints
 # ------------------------------------------------------------------------------
 
@@ -246,6 +417,8 @@ proc write_clock_report {file} {
     puts $report $line
   }
   puts $report ""
+  puts $report [format "clock gates swapped %d, tree builder's delay buffers removed %d, root delay buffers %d, gate taps %d, gate delay buffers %d" \
+    $::gate_swaps $::tree_delays_removed $::root_delays $::gate_taps $::gate_delays]
   puts $report [format "axi_clk delay buffers %d (mean %.1f -> %.1f ps, clk %.1f ps)" \
     $::delay_buffers $::axi_start $::axi_arrival $::core_arrival]
   foreach corner $::corners {
@@ -293,7 +466,10 @@ proc write_timing_report {file} {
 write_clock_report  $report_dir/8_cts_clocks_tree.txt
 write_timing_report $report_dir/8_cts_timing_tree.txt
 
+source flow/hold_classes.tcl
+file delete $report_dir/8_cts_hold.txt
 if {[info exists ::env(CTS_TRIAL)]} {
+  hold_classes::report $report_dir/8_cts_hold.txt "Before timing repair" $corners $::env(HOLD_MARGIN_PS)
   save_stage 8_cts
   exit
 }
@@ -305,8 +481,10 @@ if {[info exists ::env(CTS_TRIAL)]} {
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 set cells_setup [count_cells]
 
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
+hold_classes::report $report_dir/8_cts_hold.txt "Before hold repair" $corners $::env(HOLD_MARGIN_PS)
+hold_classes::repair $::env(HOLD_MARGIN_PS) $::env(HOLD_MARGIN_LEAF_SCAN_PS) $::env(SETUP_MARGIN_PS)
 set cells_hold [count_cells]
+hold_classes::report $report_dir/8_cts_hold.txt "After hold repair" $corners $::env(HOLD_MARGIN_PS)
 
 detailed_placement
 optimize_mirroring

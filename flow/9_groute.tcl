@@ -40,7 +40,11 @@ write_timing_report $report_dir/9_groute_timing_first.txt
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
+source flow/hold_classes.tcl
+file delete $report_dir/9_groute_hold.txt
+hold_classes::report $report_dir/9_groute_hold.txt "Before hold repair" $corners $::env(HOLD_MARGIN_PS)
+hold_classes::repair $::env(HOLD_MARGIN_PS) $::env(HOLD_MARGIN_LEAF_SCAN_PS) $::env(SETUP_MARGIN_PS)
+hold_classes::report $report_dir/9_groute_hold.txt "After hold repair" $corners $::env(HOLD_MARGIN_PS)
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $report_dir/9_groute_congestion.rpt

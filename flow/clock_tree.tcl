@@ -129,12 +129,15 @@ proc net_distance {net x y} {
 # The tree net within reach whose driver's arrival lies nearest to the wanted
 # arrival at the sink. Each um of wire is counted as 0.1 ps, so that a near net
 # wins among nets of equal arrival.
-proc nearest_in_time {iterm wanted candidates reach} {
+proc nearest_in_time {iterm wanted candidates reach {limit {}}} {
+  if {$limit eq {}} {
+    set limit $::env(CTS_ADDED_SINKS)
+  }
   lassign [iterm_centre $iterm] x y
   set best {}
   set best_cost Inf
   foreach {net arrival} $candidates {
-    if {[dict exists $::added_sinks $net] && [dict get $::added_sinks $net] >= $::env(CTS_ADDED_SINKS)} {
+    if {[dict exists $::added_sinks $net] && [dict get $::added_sinks $net] >= $limit} {
       continue
     }
     set distance [net_distance $net $x $y]
@@ -186,6 +189,33 @@ proc roots_to_port {port_name} {
     set inst [$iterm getInst]
     if {[is_tree_buffer $inst]} {
       $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Clean-up
+# ------------------------------------------------------------------------------
+
+# Buffers left driving nothing, removed until none is left
+proc remove_dangling_buffers {} {
+  set block [ord::get_db_block]
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        odb::dbInst_destroy $inst
+        incr removed
+      } elseif {[llength [$output getBTerms]] == 0 && [llength [$output getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+      }
     }
   }
 }

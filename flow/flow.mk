@@ -81,17 +81,38 @@ SLVT_LIMIT_PCT       := 32
 # Clock tree
 CTS_BUFFER           ?= BUFx12_ASAP7_75t_SL
 CTS_DELAY_BUFFER     := BUFx4_ASAP7_75t_L
-CTS_CLUSTER_SIZE     ?=
-CTS_CLUSTER_DIAMETER ?=
+CTS_CLUSTER_SIZE     ?= 30
+CTS_CLUSTER_DIAMETER ?= 25
+CTS_GATE_CLUSTER_SIZE     ?=
+CTS_GATE_CLUSTER_DIAMETER ?=
+CTS_REMOVE_DELAYS    ?= 0
+CTS_GATE_FLAVOUR     ?= SL
+# Gates fed by buffers of their own from the register tree (1), or on the
+# tree builder's gate tree with the register tree delayed to match (0)
+CTS_GATE_TAPS        ?= 0
+GATE_BUFFER_PS       ?= 30
+GATE_REACH_UM        ?= 40
+GATE_TAPS_PER_NET    ?= 2
+# Chains reordered once the leaf nets are known, one clock group at a time
+SCAN_RESTITCH        ?= 1
+# Early gates get delay buffers in up to three passes
+CTS_BALANCE_PASSES   ?= 3
+CTS_DELAY_STEP_PS    ?= 20
 CTS_REACH_UM         ?= 25
-SRAM_LEAD_PS         ?= 20
+SRAM_LEAD_PS         ?= 50
+SRAM_BUFFER_PS       ?= 30
+SRAM_REACH_UM        ?= 60
 CTS_ADDED_SINKS      ?= 1
 GATE_LATE_PS         ?= 25
 GATE_EARLY_PS        ?= 15
 SETUP_MARGIN_PS      ?= 10
-# Hold at 10 ps in the flow left -3.9 ps after routing (run R1), and flat
-# timing of the pair reads hold inside a block some ps worse than alone
+# Hold margin on top of the SDC's 8 ps, from the change of each near-critical
+# endpoint's hold slack between global route and extraction: in runs R1 and
+# R2 all but 0.1% of them lost at most 15.0 ps at FF, the worst 24.7 ps
+# (scan inputs behind long port nets); the ECO stage takes that tail. Scan
+# hops within one leaf net lost at most 8.8 ps (1% over 3.1 ps).
 HOLD_MARGIN_PS       ?= 15
+HOLD_MARGIN_LEAF_SCAN_PS ?= 5
 
 # Routing
 GRT_ADJUSTMENTS      ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
@@ -101,6 +122,8 @@ GRT_ADJUSTMENTS      ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 # Flat timing of the pair reads hold inside a block 4 to 6 ps worse than alone.
 ECO_REPAIR           ?= 1
 ECO_HOLD_MARGIN_PS   ?= 8
+# 1 inserts one buffer at the worst hold endpoint to try the reroute path
+ECO_DEMO_BUFFER      ?= 0
 # Insertion-delay limit of the statement of work, and the ECO's margin under it
 CLOCK_INSERTION_PS   := 350
 ECO_CLOCK_MARGIN_PS  ?= 2
@@ -117,8 +140,8 @@ export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS MACROS
 export SYNTH_DONT_USE ABC_PERIOD_PS TIE_HIGH TIE_LOW
 export CORE_UTILIZATION CORE_ASPECT MAX_ROUTING_LAYER MIN_ROUTING_LAYER MIN_CLOCK_LAYER
 export PDN_M5 PDN_M6 PDN_M7 STACK_GAP_UM TAP_CELL MACRO_HALO PLACE_DENSITY SLVT_LIMIT_PCT
-export GRT_ADJUSTMENTS ECO_REPAIR ECO_HOLD_MARGIN_PS CLOCK_INSERTION_PS ECO_CLOCK_MARGIN_PS FILL_CELLS
-export FF_LIBS CTS_BUFFER CTS_DELAY_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_REACH_UM SRAM_LEAD_PS CTS_ADDED_SINKS GATE_LATE_PS GATE_EARLY_PS SETUP_MARGIN_PS HOLD_MARGIN_PS
+export GRT_ADJUSTMENTS ECO_REPAIR ECO_HOLD_MARGIN_PS ECO_DEMO_BUFFER CLOCK_INSERTION_PS ECO_CLOCK_MARGIN_PS FILL_CELLS
+export FF_LIBS SCAN_RESTITCH CTS_BUFFER CTS_DELAY_BUFFER CTS_GATE_TAPS GATE_BUFFER_PS GATE_REACH_UM GATE_TAPS_PER_NET CTS_BALANCE_PASSES CTS_DELAY_STEP_PS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_REMOVE_DELAYS CTS_GATE_FLAVOUR CTS_REACH_UM SRAM_LEAD_PS SRAM_BUFFER_PS SRAM_REACH_UM CTS_ADDED_SINKS GATE_LATE_PS GATE_EARLY_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_MARGIN_LEAF_SCAN_PS
 export RESULT_DIR := $(FLOW_BUILD)
 export REPORT_DIR := $(FLOW_BUILD)/reports
 export SYNTH_LIBS := $(SS_LIBS)
@@ -172,14 +195,14 @@ $(eval $(call content_hash,6_resize,$(FLOW_BUILD)/5_gplace.done,$(STAGE_VARS),\
   flow/common.tcl flow/6_resize.tcl $(SDC_FILE) $(FLOW_BUILD)/5_gplace.odb))
 $(eval $(call content_hash,7_dplace,$(FLOW_BUILD)/6_resize.done,$(STAGE_VARS),\
   flow/common.tcl flow/7_dplace.tcl $(SDC_FILE) $(FLOW_BUILD)/6_resize.odb))
-$(eval $(call content_hash,8_cts,$(FLOW_BUILD)/7_dplace.done $(FF_LIBS),$(STAGE_VARS) $(CTS_BUFFER) $(CTS_DELAY_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_REACH_UM) $(SRAM_LEAD_PS) $(CTS_ADDED_SINKS) $(GATE_LATE_PS) $(GATE_EARLY_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS),\
-  flow/common.tcl flow/clock_tree.tcl flow/8_cts.tcl $(SDC_FILE) $(FLOW_BUILD)/7_dplace.odb))
+$(eval $(call content_hash,8_cts,$(FLOW_BUILD)/7_dplace.done $(FF_LIBS),$(STAGE_VARS) $(SCAN_RESTITCH) $(CTS_GATE_TAPS) $(GATE_BUFFER_PS) $(GATE_REACH_UM) $(GATE_TAPS_PER_NET) $(CTS_BALANCE_PASSES) $(CTS_DELAY_STEP_PS) $(CTS_BUFFER) $(CTS_DELAY_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_GATE_CLUSTER_SIZE) $(CTS_GATE_CLUSTER_DIAMETER) $(CTS_REMOVE_DELAYS) $(CTS_GATE_FLAVOUR) $(CTS_REACH_UM) $(SRAM_LEAD_PS) $(SRAM_BUFFER_PS) $(SRAM_REACH_UM) $(CTS_ADDED_SINKS) $(GATE_LATE_PS) $(GATE_EARLY_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_MARGIN_LEAF_SCAN_PS),\
+  flow/common.tcl flow/clock_tree.tcl flow/restitch.tcl flow/hold_classes.tcl flow/8_cts.tcl $(SDC_FILE) $(FLOW_BUILD)/7_dplace.odb))
 
-$(eval $(call content_hash,9_groute,$(FLOW_BUILD)/8_cts.done,$(STAGE_VARS) $(GRT_ADJUSTMENTS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS),\
-  flow/common.tcl flow/reports.tcl flow/9_groute.tcl $(SDC_FILE) $(FLOW_BUILD)/8_cts.odb))
+$(eval $(call content_hash,9_groute,$(FLOW_BUILD)/8_cts.done,$(STAGE_VARS) $(GRT_ADJUSTMENTS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_MARGIN_LEAF_SCAN_PS),\
+  flow/common.tcl flow/reports.tcl flow/hold_classes.tcl flow/9_groute.tcl $(SDC_FILE) $(FLOW_BUILD)/8_cts.odb))
 $(eval $(call content_hash,10_droute,$(FLOW_BUILD)/9_groute.done,$(STAGE_VARS),\
   flow/common.tcl flow/10_droute.tcl $(FLOW_BUILD)/9_groute.odb))
-$(eval $(call content_hash,11_eco,$(FLOW_BUILD)/10_droute.done,$(STAGE_VARS) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) $(CLOCK_INSERTION_PS) $(ECO_CLOCK_MARGIN_PS),\
+$(eval $(call content_hash,11_eco,$(FLOW_BUILD)/10_droute.done,$(STAGE_VARS) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) $(ECO_DEMO_BUFFER) $(CLOCK_INSERTION_PS) $(ECO_CLOCK_MARGIN_PS),\
   flow/common.tcl flow/reports.tcl flow/extract.tcl flow/11_eco.tcl $(SDC_FILE) $(FLOW_BUILD)/10_droute.odb))
 $(eval $(call content_hash,12_final,$(FLOW_BUILD)/11_eco.done,$(STAGE_VARS) $(FILL_CELLS),\
   flow/common.tcl flow/reports.tcl flow/12_final.tcl $(SDC_FILE) $(FLOW_BUILD)/11_eco.odb))
