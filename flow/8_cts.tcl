@@ -277,7 +277,7 @@ for {set pass 0} {$pass < $::env(CTS_BALANCE_PASSES)} {incr pass} {
     set late [expr {[branch_mean $inst] - $register_arrival}]
     set action {}
     if {$late < -$::env(GATE_EARLY_PS)} {
-      set count [expr {max(1, round(-$late / $::env(CTS_DELAY_STEP_PS)))}]
+      set count [expr {max(1, int(-$late / $::env(CTS_DELAY_STEP_PS)))}]
       for {set step 0} {$step < $count} {incr step} {
         insert_clock_buffer [$inst findITerm CLK] $delay_master \
           clkdelay_gate_$gate_delays clkdelay_gate_net_$gate_delays
@@ -482,7 +482,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 set cells_setup [count_cells]
 
 hold_classes::report $report_dir/8_cts_hold.txt "Before hold repair" $corners $::env(HOLD_MARGIN_PS)
-hold_classes::repair $::env(HOLD_MARGIN_PS) $::env(HOLD_MARGIN_LEAF_SCAN_PS) $::env(SETUP_MARGIN_PS)
+hold_classes::repair $::env(HOLD_MARGIN_PS) $::env(HOLD_MARGIN_LEAF_SCAN_PS) $::env(SETUP_MARGIN_PS) placement
 set cells_hold [count_cells]
 hold_classes::report $report_dir/8_cts_hold.txt "After hold repair" $corners $::env(HOLD_MARGIN_PS)
 

@@ -97,7 +97,7 @@ GATE_TAPS_PER_NET    ?= 2
 SCAN_RESTITCH        ?= 1
 # Early gates get delay buffers in up to three passes
 CTS_BALANCE_PASSES   ?= 3
-CTS_DELAY_STEP_PS    ?= 20
+CTS_DELAY_STEP_PS    ?= 25
 CTS_REACH_UM         ?= 25
 SRAM_LEAD_PS         ?= 50
 SRAM_BUFFER_PS       ?= 30

@@ -323,15 +323,17 @@ set ::hold_classes::seen [dict create]
 # which are repaired to a margin of their own: their hold moved by at most
 # 8.8 ps from global route to extraction in runs R1 and R2, against up to
 # 24.7 ps for the other classes. The exclusion lives only in this session.
-proc hold_classes::repair {margin leaf_margin setup_margin} {
+proc hold_classes::repair {margin leaf_margin setup_margin parasitics} {
   set names [dict get [endpoints] "scan, one gate, one leaf"]
   set pins  [lmap name $names {sta::find_pin $name}]
   if {[llength $pins]} {
     set_false_path -hold -to $pins
   }
+  estimate_parasitics -$parasitics
   repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
   if {[llength $pins]} {
-    reset_path -hold -to $pins
+    unset_path_exceptions -hold -to $pins
   }
+  estimate_parasitics -$parasitics
   repair_timing -hold -hold_margin $leaf_margin -setup_margin $setup_margin
 }

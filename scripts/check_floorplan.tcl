@@ -71,8 +71,14 @@ foreach inst [$block getInsts] {
   set used   [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-verdict utilization [expr {abs($utilization - 54.0) <= 2.0}] \
-  [format "%.1f %% of the core (cells, taps, macros), target 54 +- 2" $utilization]
+# The target holds at placement; the tree and repair add cells after it
+if {[info exists ::env(CHECK_SCAN_GROUPS)] && $::env(CHECK_SCAN_GROUPS)} {
+  lappend ::lines [format "%-4s %-22s %s" INFO utilization \
+    [format "%.1f %% of the core (cells, taps, macros), judged at placement only" $utilization]]
+} else {
+  verdict utilization [expr {abs($utilization - 54.0) <= 2.0}] \
+    [format "%.1f %% of the core (cells, taps, macros), target 54 +- 2" $utilization]
+}
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -349,6 +355,54 @@ foreach inst [$block getInsts] {
 }
 verdict "scan flops" [expr {$scan_flops > 0}] "$scan_flops muxed-scan flops"
 
+# Once the clock-tree stage has reordered the chains, the flops of one clock
+# gate follow each other on a chain, and so do those of one leaf net
+set check_groups [expr {[info exists ::env(CHECK_SCAN_GROUPS)] && $::env(CHECK_SCAN_GROUPS)}]
+
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return ungated
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set up [$driver getInst]
+    if {[string match ICG* [[$up getMaster] getName]]} {
+      return [$up getName]
+    }
+    set net [[$up findITerm A] getNet]
+  }
+  return unknown
+}
+
+# The first gate or leaf net whose flops stand in two runs on a chain
+proc group_splits {flops} {
+  foreach kind {gate leaf} {
+    set seen [dict create]
+    set last {}
+    foreach flop $flops {
+      if {$kind eq "gate"} {
+        set key [clock_gate_of $flop]
+        if {$key eq "ungated"} {
+          set last {}
+          continue
+        }
+      } else {
+        set key [[[$flop findITerm CLK] getNet] getName]
+      }
+      if {$key ne $last && [dict exists $seen $key]} {
+        return "$kind $key"
+      }
+      dict set seen $key 1
+      set last $key
+    }
+  }
+  return ""
+}
+
 set visited 0
 for {set chain 0} {$chain < 16} {incr chain} {
   set bterm [$block findBTerm scan_out\[$chain\]]
@@ -357,6 +411,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     continue
   }
   set length  0
+  set order   {}
   set domain  [expr {$chain < 15 ? "clk" : "axi_clk"}]
   set drivers [driver_of [$bterm getNet]]
   set problem ""
@@ -366,6 +421,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
       break
     }
     lassign [lindex $drivers 0] kind object pin
+    # Port, repair and hold buffers of the later stages sit on the chains
+    if {$kind eq "inst" && [string match BUF* [[$object getMaster] getName]]} {
+      set drivers [driver_of [[$object findITerm A] getNet]]
+      continue
+    }
     if {$kind eq "port"} {
       if {$object ne "scan_in\[$chain\]"} {
         set problem "starts at $object"
@@ -385,9 +445,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
       break
     }
     incr length
+    lappend order $object
     set drivers [driver_of [[$object findITerm SI] getNet]]
   }
   incr visited $length
+  if {$check_groups && $problem eq ""} {
+    set split [group_splits $order]
+    if {$split ne ""} {
+      set problem "not grouped: $split"
+    }
+  }
   verdict "chain $chain" [expr {$problem eq "" && $length > 0}] "$length flops $problem"
 }
 verdict "chain cover" [expr {$visited == $scan_flops}] "$visited of $scan_flops scan flops on chains"

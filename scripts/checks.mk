@@ -79,9 +79,9 @@ $(CHECKS_BUILD)/views/gldpc_pair.v $(CHECKS_BUILD)/views/gldpc_pair.spef &: \
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: checks scan-shift clock-targets slvt-share flat-pair-timing
+.PHONY: checks scan-shift scan-order clock-targets slvt-share flat-pair-timing
 
-checks: scan-shift clock-targets slvt-share flat-pair-timing check-liberty
+checks: scan-shift scan-order clock-targets slvt-share flat-pair-timing check-liberty
 
 scan-shift: $(CHECK_BLOCK_NETLIST) $(SS_LIBS)
 	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_BLOCK_NETLIST) --liberty $(SS_LIBS) \
@@ -107,6 +107,16 @@ clock-targets: $(CHECK_BLOCK_ODB) $(filter-out placement,$(CLOCK_PARASITICS)) $(
 	cat $(CHECKS_BUILD)/clock-targets/report.txt; \
 	if [ $$status -ne 0 ]; then tail -n 5 $(CHECKS_BUILD)/clock-targets/*.log; fi; \
 	exit $$status
+
+# The floorplan and scan check on the final database, with the chains'
+# grouping by clock gate and leaf net
+scan-order: $(CHECK_BLOCK_ODB)
+	mkdir -p $(CHECKS_BUILD)/scan-order
+	rm -f $(CHECKS_BUILD)/scan-order/report.txt
+	CHECK_ODB=$(CHECK_BLOCK_ODB) CHECK_SCAN_GROUPS=1 CHECK_REPORT=$(CHECKS_BUILD)/scan-order/report.txt \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(CHECKS_BUILD)/scan-order/run.log 2>&1 || { tail -60 $(CHECKS_BUILD)/scan-order/run.log; exit 1; }
+	cat $(CHECKS_BUILD)/scan-order/report.txt
 
 slvt-share: $(CHECK_BLOCK_ODB)
 	mkdir -p $(CHECKS_BUILD)/slvt-share
