@@ -150,3 +150,29 @@ beside the R3 and A3 runs and a CI run. At 17:20 it was in detailed routing with
 counts as R2's so far (31,604, 5,315, 3,958); it was stopped at landing, before it ended, so
 R3 itself was made stage by stage in the working build from R2's routed database (the ECO stage
 onward, then views, the pair and the checks).
+
+6. One-piece run of the current flow (R3 rebuilt)
+=================================================
+
+``make signoff`` from a clean clone of commit c114255 (the flow of R3, with the ECO clock step)
+started at 18:30 beside clock-tree trials, the R4 clock-tree stage and an ECO trial, 8 threads for
+the block flow and 4 for the pair (``/usr/bin/time``):
+
+============================== ======================================================
+item                           result
+============================== ======================================================
+runtime                        182 minutes in all (``make signoff: 182 minutes, status 0``)
+block, synthesis to GDS        120 minutes, 97 of them in detailed routing
+largest process                33.1 GB (detailed routing)
+``gldpc_dec``                  ``SIGNOFF PASS gldpc_dec: 28 passed``
+``gldpc_pair``                 ``SIGNOFF OPEN gldpc_pair (not signed off): 26 passed; open:
+                               parasitics, slack``, the two ``tool:`` rows
+own checks                     scan shift, clock targets, SLVT share, flat pair timing and
+                               the Liberty check pass; ``make reset-x`` passes
+============================== ======================================================
+
+It rebuilt R3 exactly. The router's marker counts matched R2's pass for pass, the ECO stage made
+the same swaps (one clock gate to SLVT, four setup and seven hold swaps; clk insertion 350.9 to
+345.6 ps), and 96 of the 97 figures of the block's sign-off report equal R3's to the last digit:
+setup +3.3 ps, hold +5.1 ps, skew 63.0 ps, latency 318.8 ps, 88,300 cells, 0 markers, static drop
+0.42% at 90.0 mW. The one that differs is the RTL simulation's runtime.

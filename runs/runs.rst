@@ -31,8 +31,8 @@ R3   5         11_eco    +3.3       0          +8.1   0          0     88,300   
 
 From R2 on, hold is the worse of SS and FF in the flow's reports (``reports/11_eco_timing_*.txt``).
 R3 is R2's routed database with the ECO stage's clock step (one clock gate to SLVT, ``runs/routing.rst``, section 5).
-Areas are in um2; cells are placed cells (taps and end caps included) as ``reports/7_dplace_area.txt``
-counts them up to P4; from C2 on they leave out taps and fill, as ``reports/9_groute_cells.txt`` counts them. C1 is the CI run from a clean checkout (through global placement: 67,491
+Areas are in um2; cells are placed cells without taps, end caps and fill, as
+``reports/7_dplace_area.txt`` and from C2 on ``reports/9_groute_cells.txt`` count them. C1 is the CI run from a clean checkout (through global placement: 67,491
 synthesized cells, 15,493 flops, worst setup slack +50.0 ps). The records are in ``runs/placement.rst``, ``runs/clock_tree.rst`` and
 ``runs/routing.rst``; the function runs are in
 ``runs/function.rst``; the schedule simulation is in ``runs/schedule_report.txt``.
