@@ -43,7 +43,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 source flow/hold_classes.tcl
 file delete $report_dir/9_groute_hold.txt
 hold_classes::report $report_dir/9_groute_hold.txt "Before hold repair" $corners $::env(HOLD_MARGIN_PS)
-hold_classes::repair $::env(HOLD_MARGIN_PS) $::env(HOLD_MARGIN_LEAF_SCAN_PS) $::env(SETUP_MARGIN_PS)
+hold_classes::repair $::env(HOLD_MARGIN_PS) $::env(HOLD_MARGIN_LEAF_SCAN_PS) $::env(SETUP_MARGIN_PS) global_routing
 hold_classes::report $report_dir/9_groute_hold.txt "After hold repair" $corners $::env(HOLD_MARGIN_PS)
 detailed_placement
 global_route -end_incremental \

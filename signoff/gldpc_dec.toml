@@ -36,7 +36,7 @@ sdc  = ["constraints/gldpc_dec.sdc"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flow swaps the flops for muxed-scan flops and stitches 16 chains after global placement"
+reason = "the flow swaps the flops for muxed-scan flops, stitches 16 chains after global placement and reorders each chain by clock gate and leaf net after the clock tree"
 
 [[crossing]]
 scheme = "reset"
