@@ -65,7 +65,10 @@
       "+test=last_pattern",
       "+test=chain",
       "+test=protocol",
-      "+test=axi"
+      "+test=axi",
+      "+test=reset_start_core +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_start_axi +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_start_both +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/specification.rst",

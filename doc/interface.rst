@@ -240,17 +240,18 @@ A change inside that window can move every step by one cycle.
 
 - After the port falls, the domain works as usual at edges 1 and 2 and is in reset from edge 3 on.
   Every chain beat still in the instance at edge 3 is lost. In the AXI domain the ready and
-  response outputs fall at edge 3. A ready that a request raised at edge 2 is still 1 in the cycle
-  before edge 3, so a handshake can fall on edge 3. Such a transfer has no effect and gets no
-  response, like every transfer open at the reset.
+  response outputs fall in the cycle before edge 3, as soon as the synchronized reset is asserted
+  after edge 2. A request first sampled at edge 2 therefore gets no ready, and no handshake falls on
+  edge 3. A response not taken by edge 2 is withdrawn in that cycle and never completes, like every
+  transfer open at the reset. ``status_irq`` and ``status_busy`` take their reset levels at edge 3.
 - After the port rises, the domain is still in reset at edge 2, and edge 3 is its first edge out
   of reset. A chain beat sampled at edge 3 is taken or passed on. An AXI request that is valid at
   edge 3 gets its ready in the following cycle and completes its handshake at edge 4. The AXI ready
   outputs thus stay 0 for three ``axi_clk`` cycles after ``axi_rst_n`` rises, or four when the rise
   falls inside the setup window.
 
-Apart from a handshake at edge 3 after the fall, which is lost, no port accepts a transfer while the
-logic behind it is in reset. The effect of each reset on the other ports is given in this table.
+No port accepts a transfer while the logic behind it is in reset. The effect of each reset on the
+other ports is given in this table.
 
 =======================  =======================================  ========================================
 port group               core reset alone                         AXI reset alone
@@ -300,8 +301,8 @@ core event during an AXI reset                      lost, with no sticky bit, co
 core event cut short by a core reset                recorded once or not at all
 AXI access during a core reset                      completes normally
 chain beat during a core reset                      lost (section 6)
-AXI access during an AXI reset                      not accepted, a handshake at the first edge in reset is lost
-                                                    (section 6)
+AXI access during an AXI reset                      not accepted, a request first sampled at edge 2 after the fall
+                                                    gets no ready (section 6)
 first cycle after either reset                      a chain beat sampled there is taken or passed on, an AXI request
                                                     sampled there completes its handshake at the next edge
                                                     (section 6)

@@ -882,3 +882,122 @@ count from the copies' mean register arrival, as the block's own do, so an input
 buffer to the copy's hold at that pin and the top needs no hold buffers. Timing from the copies'
 hardened views cannot see that arrival and counts from the clock ports instead; the flat timing of
 both copies' netlists times the top's ports from their registers.
+
+14. Verification
+================
+
+The testbenches of ``gldpc_dec`` and ``gldpc_pair`` are self-checking. Each is run once for every
+plusarg set that its level's design file in ``designs/`` lists, by ``signoff run --only
+lock,design,bench`` and in CI, and a run passes only when it prints ``BENCH PASS`` with no failed
+check. Chains, registers and status outputs are checked against *gldpc_dec Interface*, and result
+beats against the vectors of the reference model.
+
+14.1 Resets
+-----------
+
+Every run begins with both resets asserted together from time 0 over 9 ``clk`` edges, one more than
+the minimum of section 9.2. The runs named below test the resets themselves. Those named
+``reset_start_*`` start from random flop contents (``+verilator+rand+reset+2`` with a seed of their
+own) and fail when the output data registers read 0 before the first clock edge. Edge n is the n-th
+edge of the reset's own clock after a port change, as in *gldpc_dec Interface*, section 6. The
+sweeps place each reset from the edge at which a codeword sent alone ends, measured earlier in the
+same run with the data chain empty, and fail when a codeword ends at another edge.
+
+The run and the check that cover each reset condition are given in this table. The conditions are a
+reset alone or both together, a reset in mid-traffic, an access in the first cycle after it, a reset
+of the minimum length, one from a random start state, and resets in each cycle of a transfer between
+the clocks (section 9.1).
+
+=================  ==============  ===================================  ===================================
+condition          reset           gldpc_dec run and check              gldpc_pair run and check
+=================  ==============  ===================================  ===================================
+alone              ``rst_n``       ``reset_core``: chain outputs 0 and  ``reset_core``: chain outputs 0 and
+                                   status_busy 1 in reset, STATUS.busy  both status_busy 1 in reset, both
+                                   read 1, CONTROL, EVENTS, COUNT and   copies decode the codewords sent
+                                   RESULT kept, no event of the cut     after it
+                                   codeword, status_busy 0 after
+alone              ``axi_rst_n``   ``reset_axi``: ready, response and   ``reset_axi``: ready, response and
+                                   status_irq 0 and status_busy 1 in    status_irq 0 and status_busy 1 on
+                                   reset, every register at its reset   both ports in reset, CONTROL and
+                                   value after, decoding goes on with   COUNT reset after, both copies
+                                   the latched cap                      finish with their latched caps and
+                                                                        record the codewords that end after
+                                                                        it
+together           both            ``reset_both``: the checks of both   ``reset_start_both``: the checks of
+                                   rows                                 both rows on both copies
+mid-traffic        ``rst_n``       ``reset_core``: while loading and    ``reset_core``: while both copies
+                                   while decoding, with beats for       decode; ``reset_start_core``: while
+                                   other instances on both chains;      either copy's result beats leave
+                                   ``reset_start_core``: while result
+                                   beats leave
+mid-traffic        ``axi_rst_n``   ``reset_axi``: while loading,        ``reset_axi``: while both copies
+                                   decoding and ending a codeword;      decode; ``reset_start_axi``: open
+                                   ``reset_start_axi``: a read          transfers on both ports as in the
+                                   response held open by rready 0 is    block
+                                   withdrawn in the cycle before edge
+                                   3, a write first sampled at edge 2
+                                   gets no ready, and neither gets a
+                                   response, the write has no effect
+mid-traffic        both            ``reset_both``: while loading and    ``reset_start_both``: while both
+                                   decoding; ``reset_start_both``:      copies decode and while either
+                                   while result beats leave             copy's result beats leave
+first cycle after  ``rst_n``       ``reset_core``,                      ``reset_start_*``: one copy's first
+                                   ``reset_start_core``: the next       beat at edge 3, the other's at edge
+                                   codeword's first beat sampled at     4, a data chain beat at edge 3;
+                                   edge 3 is taken, a data chain beat   ``reset_core`` sends at edge 3 and
+                                   at edge 3 is passed on               checks only the results
+first cycle after  ``axi_rst_n``   ``reset_axi``, ``reset_start_*``: a  ``reset_start_*``: a read held on
+                                   request held through the reset gets  each port, as in the block
+                                   its ready in the cycle after edge
+                                   3, its handshake at edge 4 and its
+                                   response from edge 4
+first cycle after  both            ``reset_both``,                      ``reset_start_both``: both of the
+                                   ``reset_start_both``: both of the    above
+                                   above
+minimum length     ``rst_n``       ``reset_core`` (two of four          ``reset_core``,
+                                   resets), ``reset_start_core``,       ``reset_start_core``,
+                                   ``reset_start_axi``: 8 ``clk``       ``reset_start_axi``: 8 ``clk``
+                                   cycles                               cycles
+minimum length     ``axi_rst_n``   ``reset_axi`` (two of three          ``reset_axi``, ``reset_start_*``: 4
+                                   resets), ``reset_start_*``: 4        ``axi_clk`` cycles
+                                   ``axi_clk`` cycles
+minimum length     both            ``reset_both`` (first reset),        ``reset_start_both``
+                                   ``reset_start_both``
+random start       ``rst_n``       ``reset_start_core``: from time 0    ``reset_start_core``,
+                                   with the AXI domain unreset;         ``reset_start_axi``: as in the
+                                   ``reset_start_axi``: with the core   block
+                                   unreset since time 0
+random start       ``axi_rst_n``   ``reset_start_axi``: from time 0     ``reset_start_axi``,
+                                   with the core unreset;               ``reset_start_core``: as in the
+                                   ``reset_start_core``: with the AXI   block
+                                   domain unreset since time 0
+random start       both            ``reset_start_both``: from time 0    ``reset_start_both``: from time 0
+transfer cycles    ``rst_n``       ``reset_start_core``: edge 3 on      ``reset_start_core``: as in the
+                                   each edge from 1 before the loading  block for each copy, first beat of
+                                   of the last result beat to 5 after,  copy 0 on even and of copy 1 on odd
+                                   first beat on even and odd edges     edges (7 resets each)
+                                   (14 resets), done event, COUNT,
+                                   RESULT and PERF together,
+                                   status_busy
+transfer cycles    ``axi_rst_n``   ``reset_start_axi``: fall after      ``reset_start_axi``: the done
+                                   each edge from 15 before to 1 after  transfer of each copy (17 resets
+                                   the edge that samples done (17       each); the cap is not swept
+                                   resets), with status_irq; CONTROL
+                                   reset on each edge from 3 before to
+                                   4 after a first beat, for the cap
+                                   (14 resets)
+transfer cycles    both            ``reset_start_both``: edge 3 of the  ``reset_start_both``: as in the
+                                   core reset as for ``rst_n`` (14      block for each copy (7 resets each)
+                                   resets), every register at its
+                                   reset value and status_busy 0 after
+=================  ==============  ===================================  ===================================
+
+The ``reset_start_axi`` runs of both testbenches pass. They first failed because *gldpc_dec
+Interface*, section 6, misstated the frozen design, whose AXI4-Lite ready and response outputs fall
+in the cycle before edge 3 and not at edge 3, and that section was corrected to match it.
+
+The four-state reset run (``make reset-x``, Icarus) asserts both resets over 9 edges from unknown
+flop contents. Sign-off's gate-level runs repeat every run on the netlists from random starts and
+from all ones, but only in the whole sign-off run, not in CI. The reset sweeps cover the done event,
+with COUNT, RESULT and PERF, the busy level and, in ``gldpc_dec`` alone, the iteration cap. No reset
+is swept over the rise of the busy level at a codeword's first beat.

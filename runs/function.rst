@@ -50,3 +50,59 @@ These rest on tracing and on probes of an instrumented copy of the RTL, not on a
 
 Coverage passes. Mutants: 24 of 30 caught over all modules (85% needed), because the pair bench has
 three short runs; the survivors lie inside the copies. This stays open in ``signoff/pending``.
+
+4. AXI reset with open transfers
+================================
+
+The ``reset_start_axi`` run failed in both testbenches. ``signoff run signoff/gldpc_dec.toml --only
+lock,design,bench`` (signoff 1.6d) reported::
+
+    FAIL  bench        15 of 16 items passed, 76 s
+            fail run/test=reset_start_axi,verilator+rand+reset+2,verilator+seed+6: BENCH FAIL cycle 9893: write sampled at the second edge after an AXI reset fell got no ready, ...
+
+The run's log held two failures, and ``gldpc_pair_tb`` gave the same two for each port::
+
+    BENCH FAIL cycle 9893: write sampled at the second edge after an AXI reset fell got no ready
+    BENCH FAIL cycle 9893: read response dropped before the third edge after an AXI reset fell
+
+The run lets ``axi_rst_n`` fall while a read response is held open by ``s_axil_rready`` at 0 and a
+write is first sampled at edge 2. *gldpc_dec Interface*, section 6, said that the ready and response
+outputs fall at edge 3, so the bench expected the write's ready and the pending response to be 1 in
+the cycle before edge 3. The frozen register file gates ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_bvalid``, ``s_axil_arready`` and ``s_axil_rvalid`` with the synchronized reset, which is
+asserted just after edge 2. These outputs are therefore 0 in that cycle, and no handshake can fall on
+edge 3. The document was wrong, and the design is the more conservative of the two, because it
+accepts no transfer once its logic is about to enter reset. The RTL is unchanged.
+
+*gldpc_dec Interface*, section 6, and its row in section 7 now describe the design. Both testbenches
+now require the held read response to be valid in the cycle before edge 2, and no write ready and no
+response valid in the cycle before edge 3, while the write is still held valid at edge 3. The checks
+that follow are unchanged: no response after the reset without an accepted request, and CONTROL at
+its reset value.
+
+The new checks were seen to fail on two scratch copies of the RTL built outside the repository. With
+the reset gating taken off the five outputs, which gives the behaviour of the old text, both
+testbenches fail::
+
+    BENCH FAIL cycle 9893: write sampled at the second edge after an AXI reset fell got a ready
+    BENCH FAIL cycle 9893: AXI response valid in the cycle before the third edge after an AXI reset fell
+
+With the synchronizer's output taken from its first flop, so that the domain enters reset one edge
+early, both fail with ``read response dropped before the second edge after an AXI reset fell``,
+among other lines.
+
+The results before and after the change are given in this table. The pair's earlier figure comes
+from its testbench run directly, not through ``signoff``.
+
+==========  =============================================  =====================
+testbench   before                                         after
+==========  =============================================  =====================
+gldpc_dec   15 of 16 items, ``reset_start_axi`` 2 errors   16 of 16 items passed
+gldpc_pair  ``reset_start_axi`` 4 errors (2 on each port)  16 of 16 items passed
+==========  =============================================  =====================
+
+Neither testbench drives a transfer whose handshake falls at edge 2, whose response is withdrawn in
+the next cycle. Outside the open transfers, the response valids are checked from the cycle after
+edge 3, as before, and so are the ready outputs at the first AXI reset of a random-start run, which
+is held from time 0. The gate-level runs were not repeated, because they belong to the whole sign-off
+run.

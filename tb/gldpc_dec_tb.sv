@@ -99,6 +99,7 @@ module gldpc_dec_tb;
     logic [3:0]   channel;
     logic         fail;
     logic         undecoded;
+    logic         tags_only;
   } result_t;
 
   // ==========================================================================
@@ -205,6 +206,7 @@ module gldpc_dec_tb;
   longint       axi_cycle          = 0;
   longint       watchdog_cycles    = 200000;
   bit           monitors_on        = 1'b0;
+  bit           axi_started        = 1'b0;
   sample_t      now                = '0;
 
   // vectors
@@ -266,6 +268,11 @@ module gldpc_dec_tb;
   int           decoded_checked    = 0;
   bit           release_request    = 1'b0;
   longint       core_reset_end     = 0;
+  longint       last_asserted      = 0;
+  bit           next_one_beat      = 1'b0;
+  longint       end_offset         = -1;
+  bit           irq_watch          = 1'b0;
+  longint       irq_first          = -1;
   bit           held_done          = 1'b1;
 
   // ==========================================================================
@@ -549,7 +556,7 @@ module gldpc_dec_tb;
     expected = result_queue[0];
     tag      = {expected.fail, result_beat == RESULT_BEATS - 1, result_beat == 0, expected.channel};
     data     = expected.undecoded ? 64'h0 : result_memory[expected.codeword * RESULT_BEATS + result_beat];
-    if (data_out_tag != tag || data_out_data != data) begin
+    if (data_out_tag != tag || (data_out_data != data && !expected.tags_only)) begin
       if (result_errors == 0)
         result_first_error = $sformatf("beat %0d tag %h data %h, expected tag %h data %h",
                                        result_beat, data_out_tag, data_out_data, tag, data);
@@ -620,9 +627,14 @@ module gldpc_dec_tb;
         fail("status_busy is 0 while the instance holds a codeword");
       if (busy_expect == BUSY_ZERO && status_busy !== 1'b0)
         fail("status_busy is 1 while the instance is idle");
-      if (!control_model[8] && axi_cycle >= irq_quiet_from && status_irq !== 1'b0)
+      if (axi_started && !control_model[8] && axi_cycle >= irq_quiet_from && status_irq !== 1'b0)
         fail("status_irq is 1 with irq_enable 0");
     end
+
+  // First axi_clk cycle with status_irq at 1, for the AXI reset sweep
+  always @(negedge clk)
+    if (irq_watch && !cycle[0] && status_irq === 1'b1 && irq_first < 0)
+      irq_first = cycle;
 
   // ==========================================================================
   // AXI4-Lite protocol monitor
@@ -638,7 +650,7 @@ module gldpc_dec_tb;
     b_fire  = s_axil_bvalid && s_axil_bready;
     r_fire  = s_axil_rvalid && s_axil_rready;
 
-    if (monitors_on && !axi_protocol_off) begin
+    if (axi_started && !axi_protocol_off) begin
       if (s_axil_awready !== s_axil_wready)
         fail("awready and wready differ");
       if (s_axil_awready && !(s_axil_awvalid && s_axil_wvalid))
@@ -901,11 +913,11 @@ module gldpc_dec_tb;
   endtask
 
   function automatic result_t decoded_result(input int n, input logic [1:0] channel);
-    return '{n, {instance_number, channel}, !success_of(n), 1'b0};
+    return '{n, {instance_number, channel}, !success_of(n), 1'b0, 1'b0};
   endfunction
 
   function automatic result_t undecoded_result(input logic [1:0] channel);
-    return '{-1, {instance_number, channel}, 1'b1, 1'b1};
+    return '{-1, {instance_number, channel}, 1'b1, 1'b1, 1'b0};
   endfunction
 
   // A well-formed codeword with its case's cap, sent from the next free slot.
@@ -971,12 +983,13 @@ module gldpc_dec_tb;
     irq_quiet_from  = 0;
   endtask
 
-  // Completes accesses that were held valid through an AXI reset; they are sampled in the first cycle after
-  // the reset and must be accepted then or later.
+  // Completes requests that were held valid through an AXI reset. Edge 3 after the release is the first out
+  // of reset, so each held request must see its ready in the cycle after it, complete its handshake at edge
+  // 4 and get its response from there. No response may come without an accepted request.
   task automatic complete_held(input longint released, input bit hold_read, input bit hold_write,
                                input logic [31:0] write_value);
-    bit     read_accepted;
-    bit     write_accepted;
+    longint read_edge;
+    longint write_edge;
     bit     read_done;
     bit     write_done;
     int     waited;
@@ -984,40 +997,58 @@ module gldpc_dec_tb;
       axi_tick();
     while (now.axi_edge < released + 2);
 
-    // first cycle of the domain after its reset
+    // last cycle in reset
     if (now.status_irq !== 1'b0 || now.status_busy !== 1'b1 || now.bvalid || now.rvalid)
       fail("status or a response valid wrong in the cycle an AXI reset ends");
 
-    read_accepted  = 1'b0;
-    write_accepted = 1'b0;
-    read_done      = !hold_read;
-    write_done     = !hold_write;
-    waited         = 0;
-    while (!(read_done && write_done) && waited < AXI_WAIT) begin
-      if (read_accepted && !read_done && now.rvalid) begin
+    read_edge  = -1;
+    write_edge = -1;
+    read_done  = !hold_read;
+    write_done = !hold_write;
+    waited     = 0;
+    forever begin
+      if (read_edge >= 0 && !read_done && now.rvalid) begin
+        read_done = 1'b1;
+        if (now.axi_edge != released + 4)
+          fail($sformatf("read held through an AXI reset answered before edge %0d, expected %0d", now.axi_edge,
+                         released + 4));
         if (now.rdata != ID_VALUE)
           fail($sformatf("read held through an AXI reset returned %h", now.rdata));
-        read_done = 1'b1;
       end
-      if (write_accepted && !write_done && now.bvalid)
+      if (write_edge >= 0 && !write_done && now.bvalid) begin
         write_done = 1'b1;
-      if (!read_accepted && hold_read && now.arready) begin
-        read_accepted   = 1'b1;
-        s_axil_arvalid <= 1'b0;
+        if (now.axi_edge != released + 4)
+          fail($sformatf("write held through an AXI reset answered before edge %0d, expected %0d", now.axi_edge,
+                         released + 4));
       end
-      if (!write_accepted && hold_write && now.awready) begin
-        write_accepted  = 1'b1;
+      if ((now.rvalid && read_edge < 0) || (now.bvalid && write_edge < 0))
+        fail("AXI response after an AXI reset without an accepted request");
+      if (read_edge < 0 && now.arready) begin
+        read_edge       = now.axi_edge;
+        s_axil_arvalid <= 1'b0;
+        if (!hold_read || read_edge != released + 3)
+          fail($sformatf("read ready before edge %0d after an AXI reset released at edge %0d, expected %0d",
+                         read_edge, released, released + 3));
+      end
+      if (write_edge < 0 && (now.awready || now.wready)) begin
+        write_edge      = now.axi_edge;
         s_axil_awvalid <= 1'b0;
         s_axil_wvalid  <= 1'b0;
-        model_write(ADDR_CONTROL, write_value, 4'hF);
+        if (hold_write)
+          model_write(ADDR_CONTROL, write_value, 4'hF);
+        if (!hold_write || write_edge != released + 3)
+          fail($sformatf("write ready before edge %0d after an AXI reset released at edge %0d, expected %0d",
+                         write_edge, released, released + 3));
       end
-      if (!(read_done && write_done)) begin
-        axi_tick();
-        waited++;
+      if (read_done && write_done)
+        break;
+      if (waited == AXI_WAIT) begin
+        fail("access held through an AXI reset did not complete after it");
+        break;
       end
+      axi_tick();
+      waited++;
     end
-    if (!(read_done && write_done))
-      fail("access held through an AXI reset did not complete after it");
     s_axil_arvalid <= 1'b0;
     s_axil_awvalid <= 1'b0;
     s_axil_wvalid  <= 1'b0;
@@ -1028,10 +1059,14 @@ module gldpc_dec_tb;
   // period after a clk edge that is (phase 0) or is not (phase 1) an axi_clk rising edge, and checks the ports
   // in the reset windows of the interface specification. Edge numbers are those of the first clk or
   // axi_clk edge after a port change. A core release sends the next codeword, if any, so that its first
-  // beat is sampled in the first cycle after the reset.
+  // beat is sampled in the first cycle after the reset. With next_one_beat set, that beat alone is sent,
+  // with the first and last marks, and ends undecoded. With open transfers, an AXI reset falls while a read
+  // response is held by rready 0 and a write is first sampled at edge 2. The response must be withdrawn in the
+  // cycle before edge 3 and the write must get no ready, so that no handshake falls on edge 3. Neither may get
+  // a response, and the write must have no effect.
   task automatic reset_pulse(input bit core, input bit axi, input int phase, input int core_cycles,
                              input int axi_cycles, input bit hold_read, input bit hold_write,
-                             input int junk_codeword, input int next_codeword);
+                             input int junk_codeword, input int next_codeword, input bit open_transfers = 1'b0);
     longint      asserted;
     longint      asserted_axi;
     longint      core_released;
@@ -1050,6 +1085,19 @@ module gldpc_dec_tb;
     if (axi)
       axi_acquire();
 
+    // read response held open
+    if (axi && open_transfers) begin
+      axi_tick();
+      s_axil_rready  <= 1'b0;
+      s_axil_arvalid <= 1'b1;
+      s_axil_araddr  <= ADDR_ID;
+      axi_wait_ready(1'b0);
+      s_axil_arvalid <= 1'b0;
+      axi_tick();
+      if (!now.rvalid)
+        fail("read response not pending before the AXI reset");
+    end
+
     // assertion
     if (phase >= 0)
       forever begin
@@ -1058,15 +1106,13 @@ module gldpc_dec_tb;
         if (cycle[0] == (phase == 0))
           break;
       end
-    asserted     = cycle;
-    asserted_axi = axi_cycle;
+    asserted      = cycle;
+    asserted_axi  = axi_cycle;
+    last_asserted = asserted;
     if (core) begin
       rst_n           = 1'b0;
       core_maybe_from = asserted;
       core_maybe_until = NEVER;
-      result_queue.delete();
-      result_beat     = 0;
-      result_errors   = 0;
       llr_queue.delete();
       busy_expect     = BUSY_ANY;
       if (junk_codeword >= 0) begin
@@ -1086,7 +1132,13 @@ module gldpc_dec_tb;
       clk_tick();
       edge_number = now.edge_number;
 
-      // core domain
+      // core domain; result beats at data_out up to edge 3 still count, later ones are lost
+      if (core && edge_number == asserted + 2) begin
+        result_queue.delete();
+        result_beat   = 0;
+        result_errors = 0;
+        busy_expect   = BUSY_ANY;
+      end
       if (core && edge_number >= asserted + 3 && (core_released < 0 || edge_number <= core_released + 4))
         if (now.llr_out_valid || now.data_out_valid)
           fail("chain output valid while the core is in reset");
@@ -1097,12 +1149,13 @@ module gldpc_dec_tb;
         if (core && axi_edge >= asserted_axi + 3 && (core_released < 0 || edge_number <= core_released + 2)
             && now.status_busy !== 1'b1)
           fail("status_busy 0 during a core reset");
-        if (core && !axi && axi_edge == asserted_axi + 2)
+        if (core && !axi && axi_started && axi_edge == asserted_axi + 2)
           fork
             axi_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS.busy read during a core reset");
           join_none
-        if (axi && axi_edge >= asserted_axi + 2 && (axi_released < 0 || axi_edge <= axi_released + 1))
-          if (now.awready || now.wready || now.arready)
+        if (axi && axi_edge >= asserted_axi + (axi_started ? 2 : 3) &&
+            (axi_released < 0 || axi_edge <= axi_released + 1))
+          if (now.arready || ((now.awready || now.wready) && !(open_transfers && axi_edge == asserted_axi + 2)))
             fail("AXI ready while the AXI domain is in reset");
         if (axi && axi_edge >= asserted_axi + 3 && (axi_released < 0 || axi_edge <= axi_released + 1)) begin
           if (now.bvalid || now.rvalid)
@@ -1112,16 +1165,36 @@ module gldpc_dec_tb;
           if (now.status_irq !== 1'b0)
             fail("status_irq 1 during an AXI reset");
         end
+        if (axi && open_transfers && axi_edge == asserted_axi) begin
+          s_axil_awvalid <= 1'b1;
+          s_axil_wvalid  <= 1'b1;
+          s_axil_awaddr  <= ADDR_CONTROL;
+          s_axil_wdata   <= 32'h0000_0105;
+          s_axil_wstrb   <= 4'hF;
+        end
         if (axi && axi_edge == asserted_axi + 1) begin
-          s_axil_rready  <= 1'b1;
+          s_axil_rready  <= !open_transfers;
           s_axil_bready  <= 1'b1;
           s_axil_arvalid <= hold_read;
           s_axil_araddr  <= ADDR_ID;
-          s_axil_awvalid <= hold_write;
-          s_axil_wvalid  <= hold_write;
-          s_axil_awaddr  <= ADDR_CONTROL;
-          s_axil_wdata   <= write_value;
-          s_axil_wstrb   <= 4'hF;
+          if (!open_transfers) begin
+            s_axil_awvalid <= hold_write;
+            s_axil_wvalid  <= hold_write;
+            s_axil_awaddr  <= ADDR_CONTROL;
+            s_axil_wdata   <= write_value;
+            s_axil_wstrb   <= 4'hF;
+          end
+        end
+        if (axi && open_transfers && axi_edge == asserted_axi + 1)
+          if (!now.rvalid || now.rdata != ID_VALUE)
+            fail("read response dropped before the second edge after an AXI reset fell");
+        if (axi && open_transfers && axi_edge == asserted_axi + 2) begin
+          if (now.awready || now.wready)
+            fail("write sampled at the second edge after an AXI reset fell got a ready");
+          if (now.rvalid || now.bvalid)
+            fail("AXI response valid in the cycle before the third edge after an AXI reset fell");
+          s_axil_awvalid <= 1'b0;
+          s_axil_wvalid  <= 1'b0;
         end
         if (axi && axi_released >= 0 && axi_edge == axi_released + 1)
           axi_protocol_off = 1'b0;
@@ -1147,8 +1220,14 @@ module gldpc_dec_tb;
           data_force_at    = core_released + 2;
           if (next_codeword >= 0) begin
             first_count = own_first_count;
-            result_queue.push_back(decoded_result(next_codeword, channel_of(next_codeword)));
-            push_codeword(next_codeword, channel_of(next_codeword));
+            if (next_one_beat) begin
+              result_queue.push_back(undecoded_result(2'd1));
+              llr_queue.push_back(own_beat(next_codeword, 0, 1'b1, 1'b1, 2'd1));
+            end
+            else begin
+              result_queue.push_back(decoded_result(next_codeword, channel_of(next_codeword)));
+              push_codeword(next_codeword, channel_of(next_codeword));
+            end
             fork
               expect_busy_after_first(first_count);
             join_none
@@ -1157,6 +1236,9 @@ module gldpc_dec_tb;
         if (axi_due) begin
           axi_rst_n    = 1'b1;
           axi_released = axi_cycle;
+          axi_started  = 1'b1;
+          if (open_transfers)
+            s_axil_rready <= 1'b1;
           model_axi_reset();
           fork
             complete_held(axi_released, hold_read, hold_write, write_value);
@@ -1184,11 +1266,7 @@ module gldpc_dec_tb;
     busy_expect = BUSY_ZERO;
   endtask
 
-  task automatic initial_reset();
-    int llr_percent_saved;
-    int data_percent_saved;
-    rst_n           = 1'b0;
-    axi_rst_n       = 1'b0;
+  task automatic idle_inputs();
     llr_in_valid    = 1'b0;
     llr_in_tag      = '0;
     llr_in_data     = '0;
@@ -1207,6 +1285,14 @@ module gldpc_dec_tb;
     scan_en         = 1'b0;
     test_mode       = 1'b0;
     scan_in         = '0;
+  endtask
+
+  task automatic initial_reset();
+    int llr_percent_saved;
+    int data_percent_saved;
+    rst_n           = 1'b0;
+    axi_rst_n       = 1'b0;
+    idle_inputs();
     llr_percent_saved  = llr_other_percent;
     data_percent_saved = data_other_percent;
     llr_other_percent  = 0;
@@ -1735,7 +1821,7 @@ module gldpc_dec_tb;
     if (now.status_irq !== 1'b1)
       fail("status_irq 0 after irq_enable set again");
     wait (ended_queue.size() == 0 && !checker_busy);
-    check_ended('{n, {instance_number, channel_of(n)}, !success_of(n), 1'b0});
+    check_ended('{n, {instance_number, channel_of(n)}, !success_of(n), 1'b0, 1'b0});
     repeat (2) axi_tick();
     if (now.status_irq !== 1'b0)
       fail("status_irq 1 after done cleared");
@@ -1921,6 +2007,454 @@ module gldpc_dec_tb;
   endtask
 
   // ==========================================================================
+  // Random starts and reset sweeps
+  // ==========================================================================
+
+  // Output data registers are never reset, so a run from random flop contents shows them before the first
+  // clock edge. A run that should start so and does not fails here.
+  task automatic expect_random_start();
+    #(period_ns / 4);
+    if (llr_out_data == '0 && data_out_data == '0 && s_axil_rdata == '0)
+      fail("the run did not start from random register contents (+verilator+rand+reset+2 missing)");
+  endtask
+
+  function automatic logic [31:0] result_word(input int n, input logic [1:0] channel, input bit success,
+                                              input int iterations);
+    return {12'h0, instance_number, channel, 6'h0, 1'b0, success, 2'h0, 6'(iterations)};
+  endfunction
+
+  function automatic logic [31:0] perf_turn_word(input int n);
+    return {16'(stalls_of(n)), 10'h0, 6'(turnaround_of(n))};
+  endfunction
+
+  task automatic expect_reset_values(input logic [31:0] status, input string when);
+    axi_expect(ADDR_CONTROL,   control_model, 32'hFFFF_FFFF, {"CONTROL ", when});
+    axi_expect(ADDR_EVENTS,    32'h0,         32'hFFFF_FFFF, {"EVENTS ", when});
+    axi_expect(ADDR_COUNT,     32'h0,         32'hFFFF_FFFF, {"COUNT ", when});
+    axi_expect(ADDR_RESULT,    32'h0,         32'hFFFF_FFFF, {"RESULT ", when});
+    axi_expect(ADDR_PERF_ITER, 32'h0,         32'hFFFF_FFFF, {"PERF_ITER ", when});
+    axi_expect(ADDR_PERF_TURN, 32'h0,         32'hFFFF_FFFF, {"PERF_TURN ", when});
+    axi_expect(ADDR_STATUS,    status,        32'hFFFF_FFFF, {"STATUS ", when});
+  endtask
+
+  // Queues codeword n so that its first beat is sampled at clk edge first_edge.
+  task automatic send_at(input int n, input logic [1:0] channel, input longint first_edge, input bit fail_mark,
+                         input bit tags_only);
+    int first_count;
+    if (llr_queue.size() != 0 || cycle > first_edge - 1)
+      fail($sformatf("bench cannot send a first beat at edge %0d", first_edge));
+    llr_hold_until = first_edge - 1;
+    first_count    = own_first_count;
+    busy_expect    = BUSY_ANY;
+    result_queue.push_back('{n, {instance_number, channel}, fail_mark, 1'b0, tags_only});
+    push_codeword(n, channel);
+    fork
+      expect_busy_after_first(first_count);
+    join_none
+  endtask
+
+  // Returns a quarter period after clk edge target - 1, so that a port changed then is first sampled at edge
+  // target.
+  task automatic wait_for_edge(input longint target);
+    while (cycle < target)
+      clk_tick();
+    if (cycle != target)
+      fail($sformatf("sweep reached edge %0d after its target %0d", cycle, target));
+  endtask
+
+  // Edges from a codeword's first beat to the loading of its last result beat, with the data chain empty.
+  // The sweeps place their resets from this figure, and each codeword that ends checks it again.
+  task automatic calibrate_end(input int n);
+    longint first_edge;
+    data_other_percent = 0;
+    wait_idle();
+    first_edge = cycle + 8;
+    send_at(n, 2'd0, first_edge, !success_of(n), 1'b0);
+    wait_idle();
+    wait_checked();
+    if (own_first_cycle != first_edge)
+      fail($sformatf("first beat sampled at edge %0d, sent for %0d", own_first_cycle, first_edge));
+    end_offset = result_last_cycle - 1 - first_edge;
+    $display("sweep: codeword %0d loads its last result beat %0d edges after its first beat", n, end_offset);
+  endtask
+
+  task automatic check_sweep_end(input longint first_edge, input longint loaded, input longint reset_edge,
+                                 input int done_before, output bit ended);
+    ended = results_done != done_before;
+    if (own_first_cycle != first_edge)
+      fail($sformatf("first beat sampled at edge %0d, sent for %0d", own_first_cycle, first_edge));
+    if (last_asserted + 2 != reset_edge)
+      fail($sformatf("reset in reset from edge %0d, planned for %0d", last_asserted + 2, reset_edge));
+    if (ended && result_last_cycle - 1 != loaded)
+      fail($sformatf("last result beat loaded at edge %0d, calibrated for %0d", result_last_cycle - 1, loaded));
+    if (ended != (reset_edge > loaded))
+      fail($sformatf("codeword %s, with the core in reset from edge %0d and its last beat due at edge %0d",
+                     ended ? "ended" : "cut", reset_edge, loaded));
+  endtask
+
+  // Core resets of the minimum length with edge 3 on each edge from one before the loading of a codeword's
+  // last result beat to past the axi_clk edge that samples its done event, with the first beat on an even and
+  // on an odd edge. A cut codeword records nothing. An ended one is recorded once when the core is still out
+  // of reset at the sampling edge, and otherwise once or not at all, with COUNT, RESULT and PERF together.
+  task automatic sweep_core_reset(input int n);
+    logic [31:0] events;
+    logic [31:0] count;
+    logic [31:0] result;
+    logic [31:0] perf_iteration;
+    logic [31:0] perf_turn;
+    logic [31:0] status;
+    logic [31:0] result_kept;
+    longint      first_edge;
+    longint      loaded;
+    longint      sampled;
+    longint      reset_edge;
+    int          done_before;
+    bit          ended;
+    bit          recorded;
+    string       outcome;
+    string       record;
+    logic [1:0]  channel;
+    result_kept = result_word(n, 2'd0, success_of(n), iterations_of(n));
+    for (int parity = 0; parity < 2; parity++)
+      for (int offset = -1; offset <= 5; offset++) begin
+        channel    = 2'(offset + 2);
+        first_edge = cycle + 8;
+        if (first_edge % 2 != parity)
+          first_edge++;
+        send_at(n, channel, first_edge, !success_of(n), 1'b0);
+        loaded      = first_edge + end_offset;
+        sampled     = loaded + 2 + (loaded % 2);
+        reset_edge  = loaded + offset;
+        done_before = results_done;
+        wait_for_edge(reset_edge - 2);
+        reset_pulse(1'b1, 1'b0, -1, CORE_RESET_MIN, 0, 1'b0, 1'b0, -1, -1);
+        expect_idle_after_reset(core_reset_end);
+        check_sweep_end(first_edge, loaded, reset_edge, done_before, ended);
+
+        axi_read(ADDR_EVENTS, events);
+        axi_read(ADDR_COUNT, count);
+        axi_read(ADDR_RESULT, result);
+        axi_read(ADDR_PERF_ITER, perf_iteration);
+        axi_read(ADDR_PERF_TURN, perf_turn);
+        axi_read(ADDR_STATUS, status);
+        recorded = events[0];
+        outcome = ended ? "ended" : "cut";
+        record  = recorded ? "recorded" : "not recorded";
+        $display("sweep: core reset from edge %0d, last beat loaded at %0d, done sampled at %0d: %s, %s",
+                 reset_edge, loaded, sampled, outcome, record);
+        if (recorded && !ended)
+          fail("done recorded for a codeword cut by a core reset");
+        if (!recorded && reset_edge >= sampled)
+          fail("done event lost although the core left reset only after its sampling edge");
+        if (recorded) begin
+          count_ended++;
+          count_success += int'(success_of(n));
+          result_kept = result_word(n, channel, success_of(n), iterations_of(n));
+        end
+        if (events != (recorded ? EVENT_DONE : 32'h0))
+          fail($sformatf("EVENTS reads %h after a core reset over a codeword's end", events));
+        if (count != {16'(count_success), 16'(count_ended)})
+          fail($sformatf("COUNT reads %h, expected %h", count, {16'(count_success), 16'(count_ended)}));
+        if (result != result_kept)
+          fail($sformatf("RESULT reads %h, expected %h", result, result_kept));
+        if (perf_iteration != 32'(longest_of(n)) || perf_turn != perf_turn_word(n))
+          fail($sformatf("PERF reads %h and %h after a core reset over a codeword's end", perf_iteration, perf_turn));
+        if (status != 32'h2)
+          fail($sformatf("STATUS reads %h after a core reset over a codeword's end", status));
+        if (recorded)
+          clear_events(EVENT_DONE | EVENT_FAILED);
+      end
+  endtask
+
+  // AXI resets of the minimum length that fall after each clk edge from 15 before to 1 after the edge that
+  // samples a codeword's done event, with irq_enable set. The event stays recorded only when sampled at or
+  // after edge 3 of the release. One sampled before edge 3 of the assertion raises status_irq until that
+  // edge.
+  task automatic sweep_axi_reset(input int n);
+    logic [31:0] events;
+    logic [31:0] count;
+    logic [31:0] result;
+    logic [31:0] perf_iteration;
+    logic [31:0] perf_turn;
+    logic [31:0] status;
+    longint      first_edge;
+    longint      loaded;
+    longint      sampled;
+    longint      fall_edge;
+    longint      in_reset;
+    longint      out_of_reset;
+    bit          kept;
+    bit          irq_expected;
+    string       record;
+    logic [1:0]  channel;
+    for (int offset = -15; offset <= 1; offset++) begin
+      channel = 2'(offset);
+      axi_write(ADDR_CONTROL, 32'h0000_0110, 4'hF);
+      first_edge = cycle + 8;
+      send_at(n, channel, first_edge, !success_of(n), 1'b0);
+      loaded       = first_edge + end_offset;
+      sampled      = loaded + 2 + (loaded % 2);
+      fall_edge    = sampled + offset;
+      in_reset     = fall_edge + (fall_edge % 2) + 4;
+      out_of_reset = fall_edge + AXI_RESET_MIN + ((fall_edge + AXI_RESET_MIN) % 2) + 4;
+      kept         = sampled >= out_of_reset;
+      irq_expected = sampled < in_reset;
+      irq_first    = -1;
+      irq_watch    = 1'b1;
+      wait_for_edge(fall_edge);
+      reset_pulse(1'b0, 1'b1, -1, 0, AXI_RESET_MIN, 1'b1, 1'b0, -1, -1);
+      wait_idle();
+      wait_checked();
+      irq_watch = 1'b0;
+      if (last_asserted != fall_edge)
+        fail($sformatf("AXI reset fell before edge %0d, planned for %0d", last_asserted, fall_edge));
+      if (result_last_cycle - 1 != loaded)
+        fail($sformatf("last result beat loaded at edge %0d, calibrated for %0d", result_last_cycle - 1, loaded));
+
+      axi_read(ADDR_EVENTS, events);
+      axi_read(ADDR_COUNT, count);
+      axi_read(ADDR_RESULT, result);
+      axi_read(ADDR_PERF_ITER, perf_iteration);
+      axi_read(ADDR_PERF_TURN, perf_turn);
+      axi_read(ADDR_STATUS, status);
+      record = events[0] ? "recorded" : "not recorded";
+      $display("sweep: AXI reset from edge %0d to edge %0d, done sampled at %0d: %s, status_irq from %0d",
+               in_reset, out_of_reset, sampled, record, irq_first);
+      if (irq_expected ? irq_first != sampled + 2 : irq_first >= 0)
+        fail($sformatf("status_irq seen first before edge %0d, expected %0d", irq_first,
+                       irq_expected ? sampled + 2 : -1));
+      if (kept) begin
+        count_ended   = 1;
+        count_success = int'(success_of(n));
+      end
+      if (events != (kept ? EVENT_DONE : 32'h0))
+        fail($sformatf("EVENTS reads %h, expected %h", events, kept ? EVENT_DONE : 32'h0));
+      if (count != {16'(count_success), 16'(count_ended)})
+        fail($sformatf("COUNT reads %h, expected %h", count, {16'(count_success), 16'(count_ended)}));
+      if (result != (kept ? result_word(n, channel, success_of(n), iterations_of(n)) : 32'h0))
+        fail($sformatf("RESULT reads %h after an AXI reset over a codeword's end", result));
+      if (perf_iteration != (kept ? 32'(longest_of(n)) : 32'h0) || perf_turn != (kept ? perf_turn_word(n) : 32'h0))
+        fail($sformatf("PERF reads %h and %h after an AXI reset over a codeword's end", perf_iteration, perf_turn));
+      if (status != (kept ? 32'h2 : 32'h0))
+        fail($sformatf("STATUS reads %h after an AXI reset over a codeword's end", status));
+      if (kept)
+        clear_events(EVENT_DONE | EVENT_FAILED);
+    end
+  endtask
+
+  // AXI resets of the minimum length whose edge 3, which returns CONTROL to its cap of 16, falls on each edge
+  // from 3 before to 4 after the first beat of a codeword sent with a cap of 2, the first beat on an even and
+  // on an odd edge. The codeword uses the cap held
+  // in the cycle after its first beat: 16 decodes it in 3 iterations, 2 stops it at the cap without success.
+  // Only the tags of the second outcome are checked, since the vectors hold no word for that cap.
+  task automatic sweep_axi_cap(input int n);
+    logic [31:0] expected;
+    longint      first_edge;
+    longint      fall_edge;
+    longint      cap_edge;
+    bit          full;
+    logic [1:0]  channel;
+    if (iterations_of(n) != 3 || !success_of(n) || iter_max_of(n) != 16)
+      fail($sformatf("codeword %0d does not decode in 3 iterations at cap 16", n));
+    for (int parity = 0; parity < 2; parity++)
+      for (int offset = -7; offset <= -1; offset++) begin
+        channel = 2'(offset);
+        axi_write(ADDR_CONTROL, 32'h0000_0002, 4'hF);
+        first_edge = cycle + 24;
+        if (first_edge % 2 != parity)
+          first_edge++;
+        fall_edge  = first_edge + offset;
+        cap_edge   = fall_edge + (fall_edge % 2) + 4;
+        full       = cap_edge <= first_edge;
+        send_at(n, channel, first_edge, !full, !full);
+        wait_for_edge(fall_edge);
+        reset_pulse(1'b0, 1'b1, -1, 0, AXI_RESET_MIN, 1'b1, 1'b0, -1, -1);
+        wait_idle();
+        wait_checked();
+        if (last_asserted != fall_edge)
+          fail($sformatf("AXI reset fell before edge %0d, planned for %0d", last_asserted, fall_edge));
+        if (own_first_cycle != first_edge)
+          fail($sformatf("first beat sampled at edge %0d, sent for %0d", own_first_cycle, first_edge));
+        $display("sweep: CONTROL reset at edge %0d, first beat at %0d: cap %0d", cap_edge, first_edge, full ? 16 : 2);
+
+        count_ended   = 1;
+        count_success = int'(full);
+        expected      = full ? EVENT_DONE : EVENT_DONE | EVENT_FAILED;
+        axi_expect(ADDR_EVENTS, expected, 32'hFFFF_FFFF, "EVENTS after a codeword around an AXI reset");
+        axi_expect(ADDR_COUNT, {16'(count_success), 16'(count_ended)}, 32'hFFFF_FFFF, "COUNT");
+        axi_expect(ADDR_RESULT, result_word(n, channel, full, full ? 3 : 2), 32'hFFFF_FFFF, "RESULT of the cap used");
+        if (full) begin
+          axi_expect(ADDR_PERF_ITER, 32'(longest_of(n)), 32'hFFFF_FFFF, "PERF_ITER");
+          axi_expect(ADDR_PERF_TURN, perf_turn_word(n), 32'hFFFF_FFFF, "PERF_TURN");
+        end
+        clear_events(EVENT_DONE | EVENT_FAILED);
+      end
+  endtask
+
+  // Both resets of the minimum length, asserted together with edge 3 of the core reset on each edge from one
+  // before the loading of a codeword's last result beat to past the sampling of its done event. Whatever the
+  // core delivered, the register file holds its reset values, and requests held through the resets complete
+  // from their first cycle.
+  task automatic sweep_both_reset(input int n);
+    longint     first_edge;
+    longint     loaded;
+    longint     reset_edge;
+    int         done_before;
+    bit         ended;
+    string      outcome;
+    logic [1:0] channel;
+    for (int parity = 0; parity < 2; parity++)
+      for (int offset = -1; offset <= 5; offset++) begin
+        channel    = 2'(offset + 2);
+        first_edge = cycle + 8;
+        if (first_edge % 2 != parity)
+          first_edge++;
+        send_at(n, channel, first_edge, !success_of(n), 1'b0);
+        loaded      = first_edge + end_offset;
+        reset_edge  = loaded + offset;
+        done_before = results_done;
+        wait_for_edge(reset_edge - 2);
+        reset_pulse(1'b1, 1'b1, -1, CORE_RESET_MIN, AXI_RESET_MIN, 1'b1, 1'(offset % 2), -1, -1);
+        check_sweep_end(first_edge, loaded, reset_edge, done_before, ended);
+        outcome = ended ? "ended" : "cut";
+        $display("sweep: both resets, core from edge %0d, last beat loaded at %0d: %s", reset_edge, loaded, outcome);
+        repeat (8)
+          axi_tick();
+        if (now.status_busy !== 1'b0)
+          fail("status_busy not 0 after both resets with the core idle");
+        busy_expect = BUSY_ZERO;
+        wait_checked();
+        expect_reset_values(32'h0, "after both resets over a codeword's end");
+      end
+  endtask
+
+  // ==========================================================================
+  // Test: reset_start_core
+  // ==========================================================================
+
+  // From random register contents, the core reset alone at its minimum length while the AXI domain runs
+  // unreset. Beats sent during the reset are not taken, a one-beat codeword sent in the first cycle after it
+  // ends undecoded, the chains pass every other beat and status_busy follows the core. Then the AXI reset
+  // alone at its minimum length, a decoded codeword, and core resets over the end of codewords.
+  task automatic test_reset_start_core();
+    int clean;
+    int zero;
+    instance_number    = 2'd2;
+    llr_other_percent  = 30;
+    data_other_percent = 30;
+    auto_check         = 1'b0;
+    clean              = find_codeword(CASE_CLEAN, 1);
+    zero               = find_codeword(CASE_ZERO, 0);
+    idle_inputs();
+    rst_n     = 1'b0;
+    axi_rst_n = 1'b1;
+    expect_random_start();
+
+    next_one_beat = 1'b1;
+    reset_pulse(1'b1, 1'b0, -1, CORE_RESET_MIN, 0, 1'b0, 1'b0, clean, clean);
+    next_one_beat = 1'b0;
+    wait_idle();
+    wait_checked();
+
+    // AXI domain from its own random state
+    reset_pulse(1'b0, 1'b1, 1, 0, AXI_RESET_MIN, 1'b1, 1'b0, -1, -1);
+    expect_reset_values(32'h0, "after an AXI reset from random contents");
+    auto_check = 1'b1;
+    decode(clean);
+    wait_idle();
+    wait_checked();
+
+    calibrate_end(zero);
+    auto_check = 1'b0;
+    sweep_core_reset(zero);
+    if (decoded_checked != 2)
+      fail($sformatf("%0d of 2 codewords checked", decoded_checked));
+  endtask
+
+  // ==========================================================================
+  // Test: reset_start_axi
+  // ==========================================================================
+
+  // From random register contents, the AXI reset alone at its minimum length while the core runs unreset,
+  // with a read held through it. Then the core reset alone at its minimum length with the next codeword sent
+  // in its first cycle, an AXI reset with transfers open while the core loads, and AXI resets over the end of
+  // codewords and around the latching of the cap.
+  task automatic test_reset_start_axi();
+    logic [31:0] value;
+    int          zero;
+    int          capped;
+    instance_number    = 2'd1;
+    llr_other_percent  = 30;
+    data_other_percent = 30;
+    auto_check         = 1'b0;
+    zero               = find_codeword(CASE_ZERO, 0);
+    capped             = find_codeword(CASE_CLEAN, 3);
+    idle_inputs();
+    rst_n     = 1'b1;
+    axi_rst_n = 1'b0;
+    expect_random_start();
+    reset_pulse(1'b0, 1'b1, -1, 0, AXI_RESET_MIN, 1'b1, 1'b0, -1, -1);
+    axi_expect(ADDR_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL after an AXI reset from random contents");
+
+    // core from its own random state; events that it raised before are cleared
+    repeat (40) @(posedge clk);
+    reset_pulse(1'b1, 1'b0, 0, CORE_RESET_MIN, 0, 1'b0, 1'b0, find_codeword(CASE_CLEAN, 2),
+                find_codeword(CASE_CLEAN, 0));
+    axi_read(ADDR_COUNT, value);
+    count_ended   = int'(value[15:0]);
+    count_success = int'(value[31:16]);
+    clear_events(32'h1F);
+    expect_events(32'h0, 32'hFFFF_FFFF, "EVENTS after clearing");
+    auto_check = 1'b1;
+    wait_idle();
+    wait_checked();
+
+    // open transfers while the core loads
+    decode(find_codeword(CASE_CLEAN, 1));
+    wait_own_beats(300);
+    reset_pulse(1'b0, 1'b1, 0, 0, AXI_RESET_MIN, 1'b1, 1'b0, -1, -1, 1'b1);
+    expect_reset_values(32'h1, "after an AXI reset with open transfers");
+    wait_idle();
+    wait_checked();
+
+    calibrate_end(zero);
+    auto_check = 1'b0;
+    sweep_axi_reset(zero);
+    sweep_axi_cap(capped);
+    if (decoded_checked != 3)
+      fail($sformatf("%0d of 3 codewords checked", decoded_checked));
+  endtask
+
+  // ==========================================================================
+  // Test: reset_start_both
+  // ==========================================================================
+
+  // From random register contents, both resets together at their minimum lengths, with beats sent during them,
+  // a codeword and a read in the first cycle after them. Then both resets over the end of codewords.
+  task automatic test_reset_start_both();
+    int zero;
+    instance_number    = 2'd3;
+    llr_other_percent  = 30;
+    data_other_percent = 30;
+    zero               = find_codeword(CASE_ZERO, 0);
+    idle_inputs();
+    rst_n     = 1'b0;
+    axi_rst_n = 1'b0;
+    expect_random_start();
+    reset_pulse(1'b1, 1'b1, -1, CORE_RESET_MIN, AXI_RESET_MIN, 1'b1, 1'b0, find_codeword(CASE_CLEAN, 1),
+                find_codeword(CASE_CLEAN, 2));
+    expect_reset_values(32'h1, "after both resets from random contents");
+    wait_idle();
+    wait_checked();
+
+    calibrate_end(zero);
+    auto_check = 1'b0;
+    sweep_both_reset(zero);
+    if (decoded_checked != 2)
+      fail($sformatf("%0d of 2 codewords checked", decoded_checked));
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1944,6 +2478,9 @@ module gldpc_dec_tb;
       "reset_core": begin watchdog_cycles = 80000;  test_reset_core(); end
       "reset_axi":  begin watchdog_cycles = 120000; test_reset_axi();  end
       "reset_both": begin watchdog_cycles = 60000;  test_reset_both(); end
+      "reset_start_core": begin watchdog_cycles = 150000; test_reset_start_core(); end
+      "reset_start_axi":  begin watchdog_cycles = 250000; test_reset_start_axi();  end
+      "reset_start_both": begin watchdog_cycles = 150000; test_reset_start_both(); end
       default:      fail($sformatf("unknown test '%s'", test));
     endcase
     finish_run();

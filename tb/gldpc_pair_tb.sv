@@ -248,6 +248,17 @@ module gldpc_pair_tb;
   logic [31:0]  events_mask [2]    = '{32'hFFFF_FFFF, 32'hFFFF_FFFF};
   bit           checker_busy [2]   = '{1'b0, 1'b0};
   bit           busy_must [2]      = '{1'b0, 1'b0};
+  bit           axi_started        = 1'b0;
+  longint       first_cycle [2]    = '{-1, -1};
+  longint       data_force_at      = -1;
+  longint       last_asserted      = 0;
+  longint       core_reset_end     = 0;
+  longint       end_offset [2]     = '{-1, -1};
+  bit           held_done [2]      = '{1'b1, 1'b1};
+  bit           next_one_beat      = 1'b0;
+  bit           irq_watch          = 1'b0;
+  longint       irq_first [2]      = '{-1, -1};
+  int           results_done [2]   = '{0, 0};
 
   // ==========================================================================
   // Reporting, clocks and counters
@@ -412,7 +423,7 @@ module gldpc_pair_tb;
   end
 
   always @(posedge clk) begin
-    data_in_valid <= $urandom_range(99) < data_other_percent;
+    data_in_valid <= ($urandom_range(99) < data_other_percent) || (cycle + 1 == data_force_at);
     data_in_tag   <= 7'($urandom);
     data_in_data  <= {$urandom, $urandom};
   end
@@ -449,6 +460,7 @@ module gldpc_pair_tb;
       result_beat[copy]       = 0;
       result_errors[copy]     = 0;
       result_last_cycle[copy] = cycle;
+      results_done[copy]++;
       ended_queue[copy].push_back(expected);
       busy_must[copy]         = 1'b0;
     end
@@ -462,8 +474,10 @@ module gldpc_pair_tb;
       if (llr_in_valid) begin
         if (llr_in_tag[3])
           llr_expect.push_back('{cycle, core_maybe(cycle), {1'b0, llr_in_tag}, llr_in_data});
-        else if (llr_in_tag[4])
+        else if (llr_in_tag[4]) begin
           first_count[llr_in_tag[2]]++;
+          first_cycle[llr_in_tag[2]] = cycle;
+        end
       end
       while (llr_expect.size() != 0 && llr_expect[0].cycle + PAIR_LATENCY < cycle) begin
         seen = llr_expect.pop_front();
@@ -506,11 +520,11 @@ module gldpc_pair_tb;
   // ==========================================================================
 
   always @(negedge clk)
-    if (monitors_on && !cycle[0]) begin
+    if ((monitors_on || axi_started) && !cycle[0]) begin
       for (int p = 0; p < 2; p++) begin
         if (busy_must[p] && busy[p] !== 1'b1)
           fail($sformatf("status%0d_busy is 0 while the copy holds a codeword", p));
-        if (!control_model[p][8] && irq[p] !== 1'b0)
+        if (axi_started && !control_model[p][8] && irq[p] !== 1'b0)
           fail($sformatf("status%0d_irq is 1 with irq_enable 0", p));
         if (!axi_protocol_off) begin
           if (awready[p] !== wready[p])
@@ -536,6 +550,13 @@ module gldpc_pair_tb;
         end
       end
     end
+
+  // First axi_clk cycle with each status_irq at 1, for the AXI reset sweep
+  always @(negedge clk)
+    if (irq_watch && !cycle[0])
+      for (int p = 0; p < 2; p++)
+        if (irq[p] === 1'b1 && irq_first[p] < 0)
+          irq_first[p] = cycle;
 
   // ==========================================================================
   // AXI4-Lite masters
@@ -678,11 +699,18 @@ module gldpc_pair_tb;
     end
   endtask
 
+  // status_busy of copy p must be 1 from the third axi_clk edge after its first beat reaches the copy, which
+  // for copy 1 is 3 edges after the pair's input.
   task automatic expect_busy(input int p, input int earlier_firsts);
+    longint target;
     wait (first_count[p] > earlier_firsts);
-    repeat (4) axi_tick();
+    target = first_cycle[p] + 3 * p + 1;
+    target = target + (target % 2) + 6;
+    do
+      clk_tick();
+    while (now.edge_number < target);
     if (now.status_busy[p] !== 1'b1)
-      fail($sformatf("status%0d_busy not 1 after a first beat", p));
+      fail($sformatf("status%0d_busy not 1 three axi_clk edges after a first beat", p));
     if (result_queue[p].size() != 0)
       busy_must[p] = 1'b1;
   endtask
@@ -814,9 +842,7 @@ module gldpc_pair_tb;
     end
   endtask
 
-  task automatic initial_reset();
-    rst_n          = 1'b0;
-    axi_rst_n      = 1'b0;
+  task automatic idle_inputs();
     llr_in_valid   = 1'b0;
     llr_in_tag     = '0;
     llr_in_data    = '0;
@@ -837,6 +863,12 @@ module gldpc_pair_tb;
       araddr[p]  = '0;
       rready[p]  = 1'b1;
     end
+  endtask
+
+  task automatic initial_reset();
+    rst_n     = 1'b0;
+    axi_rst_n = 1'b0;
+    idle_inputs();
     repeat (CORE_RESET_MIN + 1) @(posedge clk);
     #(period_ns / 4);
     rst_n            = 1'b1;
@@ -844,6 +876,7 @@ module gldpc_pair_tb;
     core_maybe_from  = 0;
     core_maybe_until = cycle + 1;
     monitors_on      = 1'b1;
+    axi_started      = 1'b1;
     repeat (4) @(posedge clk);
     #(period_ns / 4);
     axi_protocol_off = 1'b0;
@@ -1499,6 +1532,686 @@ module gldpc_pair_tb;
   endtask
 
   // ==========================================================================
+  // Random starts, reset windows and sweeps
+  // ==========================================================================
+
+  // Output data registers are never reset, so a run from random flop contents shows them before the first
+  // clock edge. A run that should start so and does not fails here.
+  task automatic expect_random_start();
+    #(period_ns / 4);
+    if (llr_out_data == '0 && data_out_data == '0 && rdata[0] == '0 && rdata[1] == '0)
+      fail("the run did not start from random register contents (+verilator+rand+reset+2 missing)");
+  endtask
+
+  // Completes a read held through an AXI reset on port p. It is sampled at edge 3 after the release, the
+  // first out of reset, so its ready must come in the cycle after that edge and its response from edge 4.
+  task automatic complete_held(input int p, input longint released, input bit hold_read);
+    longint read_edge;
+    bit     read_done;
+    int     waited;
+    do
+      axi_tick();
+    while (now.axi_edge < released + 2);
+
+    // last cycle in reset
+    if (now.status_irq[p] !== 1'b0 || now.status_busy[p] !== 1'b1 || now.bvalid[p] || now.rvalid[p])
+      fail($sformatf("s%0d: status or a response valid wrong in the cycle an AXI reset ends", p));
+
+    read_edge = -1;
+    read_done = !hold_read;
+    waited    = 0;
+    forever begin
+      if (read_edge >= 0 && !read_done && now.rvalid[p]) begin
+        read_done = 1'b1;
+        if (now.axi_edge != released + 4)
+          fail($sformatf("s%0d: read held through an AXI reset answered before edge %0d, expected %0d", p,
+                         now.axi_edge, released + 4));
+        if (now.rdata[p] != ID_VALUE)
+          fail($sformatf("s%0d: read held through an AXI reset returned %h", p, now.rdata[p]));
+      end
+      if ((now.rvalid[p] && read_edge < 0) || now.bvalid[p])
+        fail($sformatf("s%0d: AXI response after an AXI reset without an accepted request", p));
+      if (now.awready[p])
+        fail($sformatf("s%0d: write ready after an AXI reset without a write request", p));
+      if (read_edge < 0 && now.arready[p]) begin
+        read_edge  = now.axi_edge;
+        arvalid[p] = 1'b0;
+        if (!hold_read || read_edge != released + 3)
+          fail($sformatf("s%0d: read ready before edge %0d after an AXI reset released at edge %0d, expected %0d",
+                         p, read_edge, released, released + 3));
+      end
+      if (read_done)
+        break;
+      if (waited == AXI_WAIT) begin
+        fail($sformatf("s%0d: read held through an AXI reset did not complete after it", p));
+        break;
+      end
+      axi_tick();
+      waited++;
+    end
+    arvalid[p]   = 1'b0;
+    held_done[p] = 1'b1;
+  endtask
+
+  // Asserts rst_n and/or axi_rst_n for the given numbers of clk cycles, a quarter period after a clk edge that
+  // is (phase 0) or is not (phase 1) an axi_clk rising edge, or at once (phase -1), and checks both copies'
+  // ports in the reset windows of the block's interface specification. Edge numbers are those of the first
+  // clk or axi_clk edge after a port change. Options, as in the block's testbench: a read held through the AXI
+  // reset on each port; open transfers on each port at the fall (a read response held by rready 0, withdrawn in
+  // the cycle before edge 3, and a write first sampled at edge 2, which gets no ready), which get no response;
+  // and a codeword for each copy from the first cycle after the core reset, or its first beat alone with
+  // next_one_beat set.
+  task automatic reset_window(input bit core, input bit axi, input int phase, input int core_cycles,
+                              input int axi_cycles, input bit hold_read, input bit open_transfers,
+                              input int next_codeword);
+    longint asserted;
+    longint asserted_axi;
+    longint core_released;
+    longint axi_released;
+    longint edge_number;
+    longint axi_edge;
+    longint first_edge;
+    int     earlier;
+    core_released = -1;
+    axi_released  = -1;
+    axi_edge      = -1;
+    if (axi) begin
+      wait (!axi_lock[0] && !axi_lock[1]);
+      axi_lock[0] = 1'b1;
+      axi_lock[1] = 1'b1;
+    end
+
+    // read responses held open
+    if (axi && open_transfers) begin
+      for (int p = 0; p < 2; p++) begin
+        axi_tick();
+        rready[p]  = 1'b0;
+        arvalid[p] = 1'b1;
+        araddr[p]  = ADDR_ID;
+        axi_wait_ready(p, 1'b0);
+        arvalid[p] = 1'b0;
+      end
+      axi_tick();
+      if (!now.rvalid[0] || !now.rvalid[1])
+        fail("read responses not pending before the AXI reset");
+    end
+
+    // assertion
+    if (phase >= 0)
+      forever begin
+        @(posedge clk);
+        #(period_ns / 4);
+        if (cycle[0] == (phase == 0))
+          break;
+      end
+    asserted      = cycle;
+    asserted_axi  = axi_cycle;
+    last_asserted = asserted;
+    if (core) begin
+      rst_n            = 1'b0;
+      core_maybe_from  = asserted - 3;
+      core_maybe_until = NEVER;
+      foreach (llr_expect[i])
+        if (llr_expect[i].cycle >= core_maybe_from)
+          llr_expect[i].maybe = 1'b1;
+      foreach (data_expect[i])
+        if (data_expect[i].cycle >= core_maybe_from)
+          data_expect[i].maybe = 1'b1;
+      for (int p = 0; p < 2; p++) begin
+        llr_queue[p].delete();
+        busy_must[p] = 1'b0;
+      end
+
+      // beats with first marks sampled while the cores are in reset, which neither copy may take
+      if (next_codeword >= 0) begin
+        llr_hold_until = asserted + 2;
+        for (int p = 0; p < 2; p++)
+          for (int beat = 0; beat < 2; beat++)
+            llr_queue[p].push_back(own_beat(p, next_codeword, beat, beat == 0, 1'b0, 2'd0));
+      end
+    end
+    if (axi) begin
+      axi_rst_n        = 1'b0;
+      axi_protocol_off = 1'b1;
+      busy_must[0]     = 1'b0;
+      busy_must[1]     = 1'b0;
+      held_done[0]     = !hold_read;
+      held_done[1]     = !hold_read;
+    end
+
+    forever begin
+      clk_tick();
+      edge_number = now.edge_number;
+
+      // chains; result beats at data_out up to edge 3 still count, later ones are lost
+      if (core && edge_number == asserted + 2)
+        for (int p = 0; p < 2; p++) begin
+          result_queue[p].delete();
+          result_beat[p]   = 0;
+          result_errors[p] = 0;
+          busy_must[p]     = 1'b0;
+        end
+      if (core && edge_number >= asserted + 3 && (core_released < 0 || edge_number <= core_released + 4))
+        if (now.llr_out_valid || now.data_out_valid)
+          fail("chain output valid while the cores are in reset");
+
+      // AXI ports
+      if (!edge_number[0]) begin
+        axi_edge = now.axi_edge;
+        for (int p = 0; p < 2; p++) begin
+          if (core && axi_edge >= asserted_axi + 3 && (core_released < 0 || edge_number <= core_released + 2) &&
+              now.status_busy[p] !== 1'b1)
+            fail($sformatf("status%0d_busy 0 during a core reset", p));
+          if (axi && axi_edge >= asserted_axi + (axi_started ? 2 : 3) &&
+              (axi_released < 0 || axi_edge <= axi_released + 1) &&
+              (now.arready[p] || (now.awready[p] && !(open_transfers && axi_edge == asserted_axi + 2))))
+            fail($sformatf("s%0d: AXI ready while the AXI domain is in reset", p));
+          if (axi && axi_edge >= asserted_axi + 3 && (axi_released < 0 || axi_edge <= axi_released + 1)) begin
+            if (now.bvalid[p] || now.rvalid[p])
+              fail($sformatf("s%0d: AXI response valid while the AXI domain is in reset", p));
+            if (now.status_busy[p] !== 1'b1)
+              fail($sformatf("status%0d_busy 0 during an AXI reset", p));
+            if (now.status_irq[p] !== 1'b0)
+              fail($sformatf("status%0d_irq 1 during an AXI reset", p));
+          end
+          if (axi && open_transfers && axi_edge == asserted_axi) begin
+            awvalid[p] = 1'b1;
+            wvalid[p]  = 1'b1;
+            awaddr[p]  = ADDR_CONTROL;
+            wdata[p]   = 32'h0000_0105;
+            wstrb[p]   = 4'hF;
+          end
+          if (axi && axi_edge == asserted_axi + 1) begin
+            rready[p]  = !open_transfers;
+            bready[p]  = 1'b1;
+            arvalid[p] = hold_read;
+            araddr[p]  = ADDR_ID;
+          end
+          if (axi && open_transfers && axi_edge == asserted_axi + 1)
+            if (!now.rvalid[p] || now.rdata[p] != ID_VALUE)
+              fail($sformatf("s%0d: read response dropped before the second edge after an AXI reset fell", p));
+          if (axi && open_transfers && axi_edge == asserted_axi + 2) begin
+            if (now.awready[p])
+              fail($sformatf("s%0d: write sampled at the second edge after an AXI reset fell got a ready", p));
+            if (now.rvalid[p] || now.bvalid[p])
+              fail($sformatf("s%0d: AXI response valid in the cycle before the third edge after an AXI reset fell", p));
+            awvalid[p] = 1'b0;
+            wvalid[p]  = 1'b0;
+          end
+        end
+        if (axi && axi_released >= 0 && axi_edge == axi_released + 1)
+          axi_protocol_off = 1'b0;
+      end
+
+      // one copy's first beat in the first cycle after the core reset, the other's in the next
+      if (core && next_codeword >= 0 && core_released >= 0 && edge_number == core_released + 3) begin
+        first_edge = first_cycle[0] < first_cycle[1] ? first_cycle[0] : first_cycle[1];
+        if (first_edge != core_reset_end || first_cycle[0] + first_cycle[1] != 2 * core_reset_end + 1)
+          fail($sformatf("first beats sampled at edges %0d and %0d, expected %0d and the next", first_cycle[0],
+                         first_cycle[1], core_reset_end));
+      end
+
+      // releases
+      if (core && core_released < 0 && edge_number == asserted + core_cycles - 1) begin
+        rst_n            = 1'b1;
+        monitors_on      = 1'b1;
+        core_released    = cycle;
+        core_reset_end   = core_released + 2;
+        core_maybe_until = core_released + 1;
+        llr_hold_until   = core_released + 1;
+        data_force_at    = core_released + 2;
+        if (next_codeword >= 0)
+          for (int p = 0; p < 2; p++)
+            if (next_one_beat) begin
+              earlier = first_count[p];
+              result_queue[p].push_back(undecoded_result(p, next_codeword, 2'(p + 1)));
+              llr_queue[p].push_back(own_beat(p, next_codeword, 0, 1'b1, 1'b1, 2'(p + 1)));
+              fork
+                expect_busy(p, earlier);
+              join_none
+            end
+            else
+              send(p, next_codeword, 2'(p + 1));
+      end
+      if (axi && axi_released < 0 && edge_number == asserted + axi_cycles - 1) begin
+        axi_rst_n     = 1'b1;
+        axi_released  = axi_cycle;
+        axi_started   = 1'b1;
+        control_model = '{CONTROL_RESET, CONTROL_RESET};
+        count_ended   = '{0, 0};
+        count_success = '{0, 0};
+        sticky_model  = '{32'h0, 32'h0};
+        if (open_transfers) begin
+          rready[0] = 1'b1;
+          rready[1] = 1'b1;
+        end
+        fork
+          complete_held(0, axi_released, hold_read);
+          complete_held(1, axi_released, hold_read);
+        join_none
+      end
+
+      if ((!core || (core_released >= 0 && edge_number >= core_released + 4)) &&
+          (!axi || (axi_released >= 0 && axi_edge >= axi_released + 1)))
+        break;
+    end
+
+    if (axi) begin
+      wait (held_done[0] && held_done[1]);
+      axi_lock[0] = 1'b0;
+      axi_lock[1] = 1'b0;
+    end
+  endtask
+
+  task automatic expect_reset_values(input int p, input logic [31:0] status, input string when);
+    axi_expect(p, ADDR_CONTROL,   control_model[p], {"CONTROL ", when});
+    axi_expect(p, ADDR_EVENTS,    32'h0,            {"EVENTS ", when});
+    axi_expect(p, ADDR_COUNT,     32'h0,            {"COUNT ", when});
+    axi_expect(p, ADDR_RESULT,    32'h0,            {"RESULT ", when});
+    axi_expect(p, ADDR_PERF_ITER, 32'h0,            {"PERF_ITER ", when});
+    axi_expect(p, ADDR_PERF_TURN, 32'h0,            {"PERF_TURN ", when});
+    axi_expect(p, ADDR_STATUS,    status,           {"STATUS ", when});
+  endtask
+
+  // Both copies' counts are taken from COUNT and their events cleared, after a core reset ended whatever a
+  // random start had left running.
+  task automatic take_counts();
+    logic [31:0] value;
+    for (int p = 0; p < 2; p++) begin
+      axi_read(p, ADDR_COUNT, value);
+      count_ended[p]   = int'(value[15:0]);
+      count_success[p] = int'(value[31:16]);
+      clear_events(p, 32'h1F);
+    end
+  endtask
+
+  task automatic expect_idle(input string when);
+    repeat (8)
+      axi_tick();
+    if (now.status_busy[0] !== 1'b0 || now.status_busy[1] !== 1'b0)
+      fail($sformatf("status_busy not 0 for both copies %s", when));
+  endtask
+
+  function automatic logic [31:0] result_word(input int p, input int n, input logic [1:0] channel);
+    return {12'h0, 1'b0, 1'(p), channel, 6'h0, 1'b0, summary[n][87:80] != 0, 2'h0, 6'(summary[n][95:88])};
+  endfunction
+
+  function automatic logic [31:0] perf_turn_word(input int n);
+    return {summary[n][47:32], 10'h0, 6'(summary[n][71:64])};
+  endfunction
+
+  // Queues codeword n for copy p so that its first beat is sampled at the first edge of the given parity at
+  // least 8 edges ahead, and returns that edge.
+  task automatic send_at(input int p, input int n, input logic [1:0] channel, input int parity,
+                         output longint first_edge);
+    if (control_model[p][5:0] != summary[n][101:96])
+      axi_write(p, ADDR_CONTROL, (control_model[p] & ~32'h3F) | 32'(summary[n][101:96]));
+    if (llr_queue[0].size() != 0 || llr_queue[1].size() != 0)
+      fail("bench cannot place a first beat behind queued beats");
+    first_edge = cycle + 8;
+    if (first_edge % 2 != parity)
+      first_edge++;
+    llr_hold_until = first_edge - 1;
+    send(p, n, channel);
+  endtask
+
+  task automatic wait_for_edge(input longint target);
+    while (cycle < target)
+      clk_tick();
+    if (cycle != target)
+      fail($sformatf("sweep reached edge %0d after its target %0d", cycle, target));
+  endtask
+
+  // Edges from a codeword's first beat to the loading of its last result beat into the pair's last data
+  // stage, for copy p with the data chain empty. Copy 0's beats take 3 more edges through copy 1.
+  task automatic calibrate_end(input int p, input int n);
+    longint first_edge;
+    data_other_percent = 0;
+    wait_idle(0);
+    wait_idle(1);
+    send_at(p, n, 2'd0, 0, first_edge);
+    wait_idle(p);
+    wait_checked();
+    if (first_cycle[p] != first_edge)
+      fail($sformatf("copy %0d: first beat sampled at edge %0d, sent for %0d", p, first_cycle[p], first_edge));
+    end_offset[p] = result_last_cycle[p] - 1 - first_edge;
+    $display("sweep: copy %0d's last result beat of codeword %0d leaves the pair %0d edges after its first beat",
+             p, n, end_offset[p]);
+  endtask
+
+  // Core resets of the minimum length with edge 3 on each edge from one before the loading of copy p's last
+  // result beat into its own data chain to past the axi_clk edge that samples its done event, copy 0 with its
+  // first beat on an even edge and copy 1 on an odd one. The rules are the block's: nothing is recorded for a
+  // cut codeword, an ended one is recorded once when the core is still out of reset at the sampling edge, and
+  // otherwise once or not at all. The last beat of copy 0 still has 3 stages of copy 1 to cross, so it can be
+  // lost at the pair's output after the codeword ended.
+  task automatic sweep_core_reset(input int n);
+    logic [31:0] events;
+    logic [31:0] count;
+    logic [31:0] result;
+    logic [31:0] perf_iteration;
+    logic [31:0] perf_turn;
+    logic [31:0] result_kept [2];
+    longint      first_edge;
+    longint      left;
+    longint      loaded;
+    longint      sampled;
+    longint      reset_edge;
+    int          done_before;
+    bit          seen;
+    bit          recorded;
+    string       record;
+    logic [1:0]  channel;
+    result_kept[0] = result_word(0, n, 2'd0);
+    result_kept[1] = result_word(1, n, 2'd0);
+    for (int p = 0; p < 2; p++)
+      for (int offset = -1; offset <= 5; offset++) begin
+        channel = 2'(offset + 2);
+        send_at(p, n, channel, p, first_edge);
+        left        = first_edge + end_offset[p];
+        loaded      = left - (p == 0 ? 3 : 0);
+        sampled     = loaded + 2 + (loaded % 2);
+        reset_edge  = loaded + offset;
+        done_before = results_done[p];
+        wait_for_edge(reset_edge - 2);
+        reset_window(1'b1, 1'b0, -1, CORE_RESET_MIN, 0, 1'b0, 1'b0, -1);
+        expect_idle("after a core reset");
+        seen = results_done[p] != done_before;
+        if (first_cycle[p] != first_edge)
+          fail($sformatf("copy %0d: first beat sampled at edge %0d, sent for %0d", p, first_cycle[p], first_edge));
+        if (last_asserted + 2 != reset_edge)
+          fail($sformatf("cores in reset from edge %0d, planned for %0d", last_asserted + 2, reset_edge));
+        if (seen && result_last_cycle[p] - 1 != left)
+          fail($sformatf("copy %0d: last result beat left at edge %0d, calibrated for %0d", p,
+                         result_last_cycle[p] - 1, left));
+        if (seen != (reset_edge > left))
+          fail($sformatf("copy %0d: last result beat %s, with the cores in reset from edge %0d and the beat due at %0d",
+                         p, seen ? "seen" : "lost", reset_edge, left));
+
+        axi_read(p, ADDR_EVENTS, events);
+        axi_read(p, ADDR_COUNT, count);
+        axi_read(p, ADDR_RESULT, result);
+        axi_read(p, ADDR_PERF_ITER, perf_iteration);
+        axi_read(p, ADDR_PERF_TURN, perf_turn);
+        recorded = events[0];
+        record   = recorded ? "recorded" : "not recorded";
+        $display("sweep: copy %0d, core reset from edge %0d, last beat loaded at %0d, done sampled at %0d: %s", p,
+                 reset_edge, loaded, sampled, record);
+        if (recorded && reset_edge <= loaded)
+          fail($sformatf("copy %0d: done recorded for a codeword cut by a core reset", p));
+        if (!recorded && reset_edge >= sampled)
+          fail($sformatf("copy %0d: done event lost although the cores left reset only after its sampling edge", p));
+        if (recorded) begin
+          count_ended[p]++;
+          count_success[p]++;
+          result_kept[p] = result_word(p, n, channel);
+        end
+        if (events != (recorded ? EVENT_DONE : 32'h0))
+          fail($sformatf("s%0d: EVENTS reads %h after a core reset over a codeword's end", p, events));
+        if (count != {16'(count_success[p]), 16'(count_ended[p])})
+          fail($sformatf("s%0d: COUNT reads %h, expected %h", p, count, {16'(count_success[p]), 16'(count_ended[p])}));
+        if (result != result_kept[p])
+          fail($sformatf("s%0d: RESULT reads %h, expected %h", p, result, result_kept[p]));
+        if (perf_iteration != 32'(summary[n][63:48]) || perf_turn != perf_turn_word(n))
+          fail($sformatf("s%0d: PERF reads %h and %h after a core reset over a codeword's end", p, perf_iteration,
+                         perf_turn));
+        axi_expect(1 - p, ADDR_COUNT, {16'(count_success[1 - p]), 16'(count_ended[1 - p])}, "COUNT of the idle copy");
+        if (recorded) begin
+          axi_write(p, ADDR_EVENTS, EVENT_DONE | EVENT_FAILED);
+          axi_expect(p, ADDR_EVENTS, 32'h0, "EVENTS after clearing done");
+        end
+      end
+  endtask
+
+  // AXI resets of the minimum length that fall after each clk edge from 15 before to 1 after the edge that
+  // samples copy p's done event, with irq_enable set. The event stays recorded only when sampled at or after
+  // edge 3 of the release, and one sampled before edge 3 of the assertion raises status_irq until that edge.
+  // The other copy, idle, reads its reset values.
+  task automatic sweep_axi_reset(input int n);
+    logic [31:0] events;
+    logic [31:0] count;
+    logic [31:0] result;
+    logic [31:0] perf_iteration;
+    logic [31:0] perf_turn;
+    longint      first_edge;
+    longint      loaded;
+    longint      sampled;
+    longint      fall_edge;
+    longint      in_reset;
+    longint      out_of_reset;
+    bit          kept;
+    bit          irq_expected;
+    string       record;
+    logic [1:0]  channel;
+    for (int p = 0; p < 2; p++)
+      for (int offset = -15; offset <= 1; offset++) begin
+        channel = 2'(offset);
+        axi_write(p, ADDR_CONTROL, 32'h0000_0110);
+        send_at(p, n, channel, p, first_edge);
+        loaded       = first_edge + end_offset[p] - (p == 0 ? 3 : 0);
+        sampled      = loaded + 2 + (loaded % 2);
+        fall_edge    = sampled + offset;
+        in_reset     = fall_edge + (fall_edge % 2) + 4;
+        out_of_reset = fall_edge + AXI_RESET_MIN + ((fall_edge + AXI_RESET_MIN) % 2) + 4;
+        kept         = sampled >= out_of_reset;
+        irq_expected = sampled < in_reset;
+        irq_first    = '{-1, -1};
+        irq_watch    = 1'b1;
+        wait_for_edge(fall_edge);
+        reset_window(1'b0, 1'b1, -1, 0, AXI_RESET_MIN, 1'b1, 1'b0, -1);
+        wait_idle(p);
+        wait_checked();
+        irq_watch = 1'b0;
+        if (last_asserted != fall_edge)
+          fail($sformatf("AXI reset fell before edge %0d, planned for %0d", last_asserted, fall_edge));
+        if (result_last_cycle[p] - 1 != first_edge + end_offset[p])
+          fail($sformatf("copy %0d: last result beat left at edge %0d, calibrated for %0d", p,
+                         result_last_cycle[p] - 1, first_edge + end_offset[p]));
+
+        axi_read(p, ADDR_EVENTS, events);
+        axi_read(p, ADDR_COUNT, count);
+        axi_read(p, ADDR_RESULT, result);
+        axi_read(p, ADDR_PERF_ITER, perf_iteration);
+        axi_read(p, ADDR_PERF_TURN, perf_turn);
+        record = events[0] ? "recorded" : "not recorded";
+        $display("sweep: copy %0d, AXI reset from edge %0d to edge %0d, done sampled at %0d: %s, status_irq from %0d",
+                 p, in_reset, out_of_reset, sampled, record, irq_first[p]);
+        if (irq_expected ? irq_first[p] != sampled + 2 : irq_first[p] >= 0)
+          fail($sformatf("status%0d_irq seen first before edge %0d, expected %0d", p, irq_first[p],
+                         irq_expected ? sampled + 2 : -1));
+        if (irq_first[1 - p] >= 0)
+          fail($sformatf("status%0d_irq raised by the idle copy", 1 - p));
+        if (kept) begin
+          count_ended[p]   = 1;
+          count_success[p] = 1;
+        end
+        if (events != (kept ? EVENT_DONE : 32'h0))
+          fail($sformatf("s%0d: EVENTS reads %h, expected %h", p, events, kept ? EVENT_DONE : 32'h0));
+        if (count != {16'(count_success[p]), 16'(count_ended[p])})
+          fail($sformatf("s%0d: COUNT reads %h, expected %h", p, count, {16'(count_success[p]), 16'(count_ended[p])}));
+        if (result != (kept ? result_word(p, n, channel) : 32'h0))
+          fail($sformatf("s%0d: RESULT reads %h after an AXI reset over a codeword's end", p, result));
+        if (perf_iteration != (kept ? 32'(summary[n][63:48]) : 32'h0) || perf_turn != (kept ? perf_turn_word(n) : 32'h0))
+          fail($sformatf("s%0d: PERF reads %h and %h after an AXI reset over a codeword's end", p, perf_iteration,
+                         perf_turn));
+        expect_reset_values(1 - p, 32'h0, "of the idle copy after an AXI reset");
+        if (kept) begin
+          axi_write(p, ADDR_EVENTS, EVENT_DONE | EVENT_FAILED);
+          axi_expect(p, ADDR_EVENTS, 32'h0, "EVENTS after clearing done");
+        end
+      end
+  endtask
+
+  // Both resets of the minimum length, asserted together with edge 3 of the core reset on each edge from one
+  // before the loading of copy p's last result beat to past the sampling of its done event. Both register
+  // files hold their reset values afterwards, and reads held through the resets complete from their first
+  // cycle.
+  task automatic sweep_both_reset(input int n);
+    longint     first_edge;
+    longint     left;
+    longint     reset_edge;
+    int         done_before;
+    bit         seen;
+    string      outcome;
+    logic [1:0] channel;
+    for (int p = 0; p < 2; p++)
+      for (int offset = -1; offset <= 5; offset++) begin
+        channel = 2'(offset + 2);
+        send_at(p, n, channel, p, first_edge);
+        left        = first_edge + end_offset[p];
+        reset_edge  = left - (p == 0 ? 3 : 0) + offset;
+        done_before = results_done[p];
+        wait_for_edge(reset_edge - 2);
+        reset_window(1'b1, 1'b1, -1, CORE_RESET_MIN, AXI_RESET_MIN, 1'b1, 1'b0, -1);
+        expect_idle("after both resets");
+        wait_checked();
+        seen    = results_done[p] != done_before;
+        outcome = seen ? "seen" : "lost";
+        $display("sweep: copy %0d, both resets, cores from edge %0d, last beat due at the output at %0d: %s", p,
+                 reset_edge, left, outcome);
+        if (last_asserted + 2 != reset_edge)
+          fail($sformatf("cores in reset from edge %0d, planned for %0d", last_asserted + 2, reset_edge));
+        if (seen != (reset_edge > left))
+          fail($sformatf("copy %0d: last result beat %s, with the cores in reset from edge %0d and the beat due at %0d",
+                         p, outcome, reset_edge, left));
+        expect_reset_values(0, 32'h0, "after both resets over a codeword's end");
+        expect_reset_values(1, 32'h0, "after both resets over a codeword's end");
+      end
+  endtask
+
+  // ==========================================================================
+  // Reset tests from random starts
+  // ==========================================================================
+
+  // From random register contents, the shared core reset alone at its minimum length while both AXI domains
+  // run unreset. Beats sent during it are not taken, one-beat codewords for both copies in the first two
+  // cycles after it end undecoded, and beats of channels 8 to 15 pass both copies. Then the AXI reset alone at
+  // its minimum length with reads held on both ports, a codeword for each copy, and core resets over the end
+  // of codewords of each copy.
+  task automatic test_reset_start_core();
+    int clean;
+    int zero;
+    llr_other_percent  = 30;
+    data_other_percent = 30;
+    auto_check         = 1'b0;
+    clean              = find_codeword(CASE_CLEAN, 1);
+    zero               = find_codeword(CASE_ZERO, 0);
+    idle_inputs();
+    rst_n     = 1'b0;
+    axi_rst_n = 1'b1;
+    expect_random_start();
+    next_one_beat = 1'b1;
+    reset_window(1'b1, 1'b0, -1, CORE_RESET_MIN, 0, 1'b0, 1'b0, clean);
+    next_one_beat = 1'b0;
+    wait_idle(0);
+    wait_idle(1);
+    wait_checked();
+
+    // both AXI domains from their own random state
+    reset_window(1'b0, 1'b1, 1, 0, AXI_RESET_MIN, 1'b1, 1'b0, -1);
+    expect_reset_values(0, 32'h0, "after an AXI reset from random contents");
+    expect_reset_values(1, 32'h0, "after an AXI reset from random contents");
+    auto_check = 1'b1;
+    send(0, clean, 2'd2);
+    send(1, clean, 2'd3);
+    wait_idle(0);
+    wait_idle(1);
+    wait_checked();
+
+    calibrate_end(0, zero);
+    calibrate_end(1, zero);
+    auto_check = 1'b0;
+    sweep_core_reset(zero);
+    if (decoded_checked[0] != 2 || decoded_checked[1] != 2)
+      fail($sformatf("codewords checked: %0d and %0d of 2", decoded_checked[0], decoded_checked[1]));
+  endtask
+
+  // From random register contents, the AXI reset alone at its minimum length with reads held on both ports
+  // while both cores run unreset. Then the core reset alone at its minimum length with a codeword for each
+  // copy from the first cycles after it, an AXI reset with transfers open on both ports while both copies
+  // load, and AXI resets over the end of codewords of each copy.
+  task automatic test_reset_start_axi();
+    int zero;
+    llr_other_percent  = 30;
+    data_other_percent = 30;
+    auto_check         = 1'b0;
+    zero               = find_codeword(CASE_ZERO, 0);
+    idle_inputs();
+    rst_n     = 1'b1;
+    axi_rst_n = 1'b0;
+    expect_random_start();
+    reset_window(1'b0, 1'b1, -1, 0, AXI_RESET_MIN, 1'b1, 1'b0, -1);
+    axi_expect(0, ADDR_CONTROL, CONTROL_RESET, "CONTROL after an AXI reset from random contents");
+    axi_expect(1, ADDR_CONTROL, CONTROL_RESET, "CONTROL after an AXI reset from random contents");
+
+    // both cores from their own random state; events that they raised before are cleared
+    repeat (40) @(posedge clk);
+    reset_window(1'b1, 1'b0, 0, CORE_RESET_MIN, 0, 1'b0, 1'b0, find_codeword(CASE_CLEAN, 0));
+    take_counts();
+    auto_check = 1'b1;
+    wait_idle(0);
+    wait_idle(1);
+    wait_checked();
+
+    // open transfers while both copies load
+    send(0, find_codeword(CASE_CLEAN, 2), 2'd3);
+    send(1, find_codeword(CASE_CLEAN, 3), 2'd0);
+    wait (llr_queue[1].size() < 200);
+    reset_window(1'b0, 1'b1, 0, 0, AXI_RESET_MIN, 1'b1, 1'b1, -1);
+    expect_reset_values(0, 32'h1, "after an AXI reset with open transfers");
+    expect_reset_values(1, 32'h1, "after an AXI reset with open transfers");
+    wait_idle(0);
+    wait_idle(1);
+    wait_checked();
+
+    calibrate_end(0, zero);
+    calibrate_end(1, zero);
+    auto_check = 1'b0;
+    sweep_axi_reset(zero);
+    if (decoded_checked[0] != 3 || decoded_checked[1] != 3)
+      fail($sformatf("codewords checked: %0d and %0d of 3", decoded_checked[0], decoded_checked[1]));
+  endtask
+
+  // From random register contents, both resets together at their minimum lengths with beats sent during them,
+  // a codeword for each copy and a read on each port in the first cycles after them. Then both resets while
+  // both copies decode, and both resets over the end of codewords of each copy.
+  task automatic test_reset_start_both();
+    int zero;
+    llr_other_percent  = 30;
+    data_other_percent = 30;
+    zero               = find_codeword(CASE_ZERO, 0);
+    idle_inputs();
+    rst_n     = 1'b0;
+    axi_rst_n = 1'b0;
+    expect_random_start();
+    reset_window(1'b1, 1'b1, -1, CORE_RESET_MIN, AXI_RESET_MIN, 1'b1, 1'b0, find_codeword(CASE_CLEAN, 2));
+    expect_reset_values(0, 32'h1, "after both resets from random contents");
+    expect_reset_values(1, 32'h1, "after both resets from random contents");
+    wait_idle(0);
+    wait_idle(1);
+    wait_checked();
+
+    // mid-decode, the next codewords from the first cycles after the resets
+    send(0, find_codeword(CASE_CLEAN, 0), 2'd3);
+    send(1, find_codeword(CASE_CLEAN, 1), 2'd2);
+    wait (llr_queue[0].size() == 0 && llr_queue[1].size() == 0);
+    repeat (1500) @(posedge clk);
+    reset_window(1'b1, 1'b1, 1, CORE_RESET_MIN, AXI_RESET_MIN, 1'b1, 1'b0, find_codeword(CASE_CLEAN, 3));
+    expect_reset_values(0, 32'h1, "after both resets while decoding");
+    expect_reset_values(1, 32'h1, "after both resets while decoding");
+    wait_idle(0);
+    wait_idle(1);
+    wait_checked();
+
+    calibrate_end(0, zero);
+    calibrate_end(1, zero);
+    auto_check = 1'b0;
+    sweep_both_reset(zero);
+    if (decoded_checked[0] != 3 || decoded_checked[1] != 3)
+      fail($sformatf("codewords checked: %0d and %0d of 3", decoded_checked[0], decoded_checked[1]));
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1522,6 +2235,9 @@ module gldpc_pair_tb;
       "chain":        begin watchdog_cycles = 40000; test_chain();        end
       "protocol":     begin watchdog_cycles = 80000; test_protocol();     end
       "axi":          begin watchdog_cycles = 40000; test_axi();          end
+      "reset_start_core": begin watchdog_cycles = 150000; test_reset_start_core(); end
+      "reset_start_axi":  begin watchdog_cycles = 300000; test_reset_start_axi();  end
+      "reset_start_both": begin watchdog_cycles = 150000; test_reset_start_both(); end
       default:        fail($sformatf("unknown test '%s'", test));
     endcase
     $display("pair: %0d LLR and %0d data beats passed both copies", llr_passed, data_passed);
