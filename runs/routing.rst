@@ -176,3 +176,51 @@ the same swaps (one clock gate to SLVT, four setup and seven hold swaps; clk ins
 345.6 ps), and 96 of the 97 figures of the block's sign-off report equal R3's to the last digit:
 setup +3.3 ps, hold +5.1 ps, skew 63.0 ps, latency 318.8 ps, 88,300 cells, 0 markers, static drop
 0.42% at 90.0 mW. The one that differs is the RTL simulation's runtime.
+
+7. R4: reordered chains and the redesigned clock tree
+=====================================================
+
+R4 is R3's detailed placement (stages 1 to 7 unchanged, their content stamps equal) with the
+clock-tree stage of ``runs/clock_tree.rst``, section 5, the chains reordered by clock gate and leaf
+net, and the hold repair of section 6 there (commits a00e145 to d3fcadb), then global route,
+detailed route, the ECO stage, views and sign-off, 8 threads.
+
+====================== ============================ ===============================================
+item                   R3                           R4
+====================== ============================ ===============================================
+hold buffers           14,215 (13,319 at the tree)  6,491 (5,908 at the tree)
+placed cells           88,300                       79,730
+global route           setup +13.3, hold +8.2 ps    setup -2.2 ps (``u_list_buffer.selected[28]``),
+                                                    hold +4.2 ps, no overflow (20.7% usage)
+detailed route         0 markers                    0 markers, 88.5 minutes, peak 30.9 GB
+extracted              setup -11.4, hold +6.3 ps    setup -18.7, hold +1.3 ps
+ECO stage              4 setup, 7 hold, 1 clock     4 setup, 12 hold, no clock swap; no wire
+                       swap                         touched
+clk insertion at SS    350.9 ps before the ECO,     315.4 ps (``u_lane[5].list_occupied[0]_reg``)
+                       345.6 after
+sign-off setup, hold   +3.3 ps, +5.1 ps (FF)        +1.7 ps, +5.6 ps (FF), +11.5 ps (SS)
+sign-off latency, skew 318.8 ps, 63.0 ps            303.2 ps, 44.5 ps
+power, static drop     90.0 mW, 0.42%               84.6 mW, 0.42%
+wire length            --                           587,472 um
+sign-off verdict       SIGNOFF PASS, 28 checks      SIGNOFF FAIL, 27 passed, failed: clocks
+====================== ============================ ===============================================
+
+The whole sign-off run of R4 (with --record) failed one check::
+
+    FAIL  clocks       14 of 16 items passed, 789 s
+            fail slew/func/TT: 60.968 ps (at most 60), u_chain_data.middle_beat[62]_reg/CLK; 1 of 15493 pins over
+            fail slew/shift/TT: 60.968 ps (at most 60), u_chain_data.middle_beat[62]_reg/CLK; 1 of 15493 pins over
+
+The flop hangs straight on ``clknet_5_14_0_clk_regs``, a net of the register tree's fifth level
+that drives seven tree buffers and an inverter, and not on a leaf net: the tree builder attached
+it there when it clustered the registers 30 at a time. The check reports one pin over the limit;
+how close the others come was not read. The fix is a leaf buffer for such a flop, or its move to
+the nearest leaf net, in the clock-tree stage; on R4's routed database it needs the ECO stage's
+reroute path. Neither was run before this record. Every other check of the run passed, bench and
+gate-level runs with the new reset runs included (16 and 24 items). The record that the run wrote
+into ``runs/signoff.csv`` was not kept, since the README stays on R3.
+
+R4 is not adopted: it does not sign off. It has 8,570 fewer cells than R3 and its ``clk``
+insertion at SS came to 315.4 ps without the ECO clock step (R3: 345.6 ps with it), so the next
+run carries the clock-tree stage with the slew fix. Its setup margin is thinner (+1.7 against
++3.3 ps, the same path family, the statement's known risk at ``u_list_buffer.selected``).

@@ -27,10 +27,17 @@ R2   5         9_groute  +13.3      0          +8.2   0          --    88,300   
 R2   5         10_droute -11.4      -12.2      +6.3   0          0     88,300   13,089.0  41,918.1
 R2   5         11_eco    +3.3       0          +8.1   0          0     88,300   13,089.0  41,918.1
 R3   5         11_eco    +3.3       0          +8.1   0          0     88,300   13,089.0  41,918.1
+R4   5         8_cts     met        0          +11.0  --         --    79,136   --        41,918.1
+R4   5         9_groute  -2.2       -3.2       +4.2   0          --    79,730   12,397.4  41,918.1
+R4   5         10_droute -18.7      -55.7      +1.3   0          0     79,730   12,397.4  41,918.1
+R4   5         11_eco    +1.7       0          +9.1   0          0     79,730   12,397.4  41,918.1
 ==== ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
 
 From R2 on, hold is the worse of SS and FF in the flow's reports (``reports/11_eco_timing_*.txt``).
 R3 is R2's routed database with the ECO stage's clock step (one clock gate to SLVT, ``runs/routing.rst``, section 5).
+R4 is R3's placement with the redesigned clock tree and reordered chains (``runs/routing.rst``, section 7); it fails
+sign-off on one clock pin's slew at TT and is not adopted. The clock-tree trials K1 to K10 are in
+``runs/clock_tree.rst``, section 5.
 Areas are in um2; cells are placed cells without taps, end caps and fill, as
 ``reports/7_dplace_area.txt`` and from C2 on ``reports/9_groute_cells.txt`` count them. C1 is the CI run from a clean checkout (through global placement: 67,491
 synthesized cells, 15,493 flops, worst setup slack +50.0 ps). The records are in ``runs/placement.rst``, ``runs/clock_tree.rst`` and
