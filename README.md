@@ -7,7 +7,7 @@ pending posterior writes and stalls reads of columns not yet written. The block 
 for 1.06 GHz with nine SRAM macros. Four copies abut in a row of the SSD controller, and
 `gldpc_pair` (two abutted copies) proves the seam.
 
-`gldpc_dec` is signed off: the whole sign-off run on routed run R3 ends in `SIGNOFF PASS` (28
+`gldpc_dec` is signed off on routed run R3: the whole sign-off run ends in `SIGNOFF PASS` (28
 checks, setup +3.3 ps at SS, hold +5.1 ps at FF, 0 router markers, static drop 0.42%), and the
 project's own checks of the targets that the sign-off command does not measure pass (clock
 insertion and skew, SLVT share, scan shift, Liberty views, flat pair timing). `gldpc_pair` (run
@@ -17,6 +17,13 @@ nets without parasitics, and its port budgets count from the clock ports because
 mean clock arrival leaves hardened blocks out. `make flat-pair-timing` stands in for both: each
 copy, the seam and the top's ports meet setup and hold at SS and FF in both modes, timed from the
 copies' registers.
+
+The flow on this commit builds run R4 (reordered scan chains, a redesigned clock tree and hold
+repair by endpoint class), which is not signed off: its whole sign-off run fails one item, the
+slew at one register clock pin at TT (60.968 ps against 60 ps), while it has 79,730 cells against
+R3's 88,300 and `clk` insertion of 315.4 ps at SS without the ECO clock step (`runs/routing.rst`,
+section 7). R3 is rebuilt exactly by `make signoff` on commit c114255 (`runs/routing.rst`,
+section 6).
 
 ![gldpc_dec after routing and fill (run R3)](runs/gldpc_dec_final.png)
 
@@ -43,14 +50,15 @@ final database; A3 is the pair laid out on R3's views.
 | routing layers | M1 to M7 | M2 to M7 signals, no global-route overflow (21.4% usage), 0 router markers, 0 antenna violations | R2; R3 keeps its wires |
 | static IR drop | 0.7% in the block, 1.3% in the pair | 0.42% at 90.0 mW; pair 0.73% VDD and 0.95% VSS at 180.4 mW | R3, A3, sign-off |
 | Liberty views | SS, TT and FF within 3% or 10 ps | worst 1.0 ps at SS, 522 setup, 518 hold and 524 clock-to-output arcs | R3, `make check-liberty` |
-| placed cells | about 50,000 | 88,300 with the clock tree and hold buffers, 70,881 at detailed placement with 6,141 taps and end caps (over the target) | R2, R3 |
+| placed cells | about 50,000 (an estimate of the statement) | 88,300 after routing, 94,441 with the 6,141 taps and end caps: 70,881 after placement and repair, 3,201 clock-tree buffers and dummy loads, 14,215 hold buffers, 3 other repair buffers. At `LIST_SIZE` 5, the smallest accepted setting, the block is 77% over the estimate (*gldpc_dec Specification*, section 11.4). R4 (not signed off) has 79,730 | R3; R4 |
 | cell area, die | | 13,089 um2 of cells in a 42,552 um2 die | R3, sign-off |
 | DRC, LVS | no error beyond a stock block's | pass at both levels | R3, A3, sign-off |
 | power | | 90.0 mW in the workload run; pair 180.4 mW | R3, A3, sign-off |
-| seam and ports of `gldpc_pair` | setup and hold met at SS and FF | seam setup +480.2 ps, hold +48.0 ps at worst; top ports setup +127.1 ps, hold +13.1 ps; flat, func and shift | A3, `make flat-pair-timing` |
+| seam and ports of `gldpc_pair` | setup and hold met at SS and FF | from the Liberty views in the sign-off run's own timing: chain seam setup +492.5 ps, hold +74.3 ps; scan joins setup +267.6 ps, hold +185.3 ps. Flat: seam setup +480.2 ps, hold +48.0 ps (scan joins without the top's wire); top ports setup +127.1 ps, hold +13.1 ps. Worst of func and shift | A3, sign-off timing (`runs/pair.rst`, section 4); A3, `make flat-pair-timing` |
 
 Block timing by mode and corner in the whole sign-off run of R3 (worst slack in ps; TNS is 0
-everywhere). The pair's own figures are the flat ones in `runs/pair.rst`, section 3.
+everywhere). The pair's figures are in `runs/pair.rst`, sections 3 (flat) and 4 (from the
+Liberty views).
 
 | mode | corner | setup | hold |
 |---|---|---|---|
@@ -73,7 +81,7 @@ everywhere). The pair's own figures are the flat ones in `runs/pair.rst`, sectio
 | `tb/` | testbenches of both levels and the four-state reset run |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
-| `scripts/` | the project's own checks: floorplan and scan targets, scan shift, clock targets, SLVT share, flat pair timing, Liberty against extracted timing |
+| `scripts/` | the project's own checks: floorplan and scan targets (`make scan-order` on the final database), scan shift, clock targets, SLVT share, flat pair timing, Liberty against extracted timing; hold tables by endpoint class, cells by unit (`make unit-cells`), the view manifest (`make manifest`) |
 | `signoff/`, `designs/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | runs table, run records, layout picture |
@@ -103,17 +111,18 @@ It builds both levels from the checkout to GDS (`flow-final`, `views`, `pair-fin
 `signoff run` on `gldpc_dec` and then on `gldpc_pair`, and then the project's own checks (`make
 -k checks`, which includes `check-liberty`, and `make reset-x`). A failing level does not stop the
 others; the summary and the runtime go to `build/signoff/summary.txt`. The sign-off command's own
-checks are not copied or wrapped here. From a clean clone of commit 714a50e it took 150 minutes
-on this machine, with other jobs beside it (the block from synthesis to GDS 117 minutes, 89 of them
-in detailed routing and extraction; peak memory 33.6 GB), and rebuilt R2 exactly
-(`runs/routing.rst`, section 5). A one-piece run of the current flow (with the ECO clock step) has
-not ended yet; R3 was made stage by stage from R2's routed database.
+checks are not copied or wrapped here. From a clean clone of commit c114255 it took 182 minutes on
+this machine, with other jobs beside it (the block from synthesis to GDS 120 minutes, 97 of them
+in detailed routing; the largest process 33.1 GB), and rebuilt R3 exactly: 96 of the 97 figures of
+the block's sign-off report equal, the other being the RTL simulation's runtime (`runs/routing.rst`,
+section 6). On this commit it builds R4, whose block sign-off fails as described above; a
+one-piece run of this commit has not been made.
 
 ## Status
 
 - RTL: frozen at commit fdedce8 (see *gldpc_dec Specification*, section 12). `LIST_SIZE` is 5.
-- Function: nine block and nine pair bench runs pass; coverage and mutants pass at both levels
-  (block 27 of 30, pair 27 of 30).
+- Function: the block and pair bench runs pass, the reset runs of *gldpc_dec Specification*,
+  section 14 included; coverage and mutants pass at both levels (block 27 of 30, pair 27 of 30).
 - Block layout (run R3): routed on M2 to M7 with no overflow and no router marker, an ECO stage of
   flavour swaps on the routed database (setup, hold and clock insertion), streamed to GDS. The
   whole sign-off run passes, and so do the project's own checks.
