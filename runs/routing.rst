@@ -224,3 +224,17 @@ R4 is not adopted: it does not sign off. It has 8,570 fewer cells than R3 and it
 insertion at SS came to 315.4 ps without the ECO clock step (R3: 345.6 ps with it), so the next
 run carries the clock-tree stage with the slew fix. Its setup margin is thinner (+1.7 against
 +3.3 ps, the same path family, the statement's known risk at ``u_list_buffer.selected``).
+
+8. ECO reroute trials
+=====================
+
+The ECO stage's reroute path was tried twice with ``ECO_DEMO_BUFFER=1`` (one BUFx2 ahead of the
+worst hold endpoint) on copies of routed databases, 4 threads, recorded and not kept:
+
+- On R3's routed database beside other runs, the reroute's detailed route grew to 33.0 GB and was
+  killed by the kernel for lack of memory (26 minutes in, 300 markers in its first pass).
+- On R4's routed database, started at 22:55, the first detailed route stopped with
+  ``[ERROR DRT-1231] Pin u_unloader.entry_data\[151\]_reg/SE does not have access point``; the
+  stage destroyed that pin's net's wires and started the route again, which was still running when
+  this record was written. Whether it ends with 0 markers, and the extraction and timing after
+  it, is open.
