@@ -170,6 +170,16 @@ proc insert_clock_buffer {iterm master name net_name} {
   return $buffer
 }
 
+set gated_roots {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_roots [[$inst findITerm GCLK] getNet]
+  }
+}
+set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFER) 0]]
+set leaf_report [sinks_to_leaves [concat [list $clock_port $axi_port] $gated_roots] $leaf_master]
+update_arrivals
+
 set tree_delays_removed 0
 set root_delays   0
 set gate_taps     0
@@ -413,12 +423,14 @@ check_constrained
 proc write_clock_report {file} {
   sta::worst_slack_cmd max
   set report [open $file w]
-  foreach line [concat $::gate_report {{}} $::sram_report] {
+  foreach line [concat $::leaf_report {{}} $::gate_report {{}} $::sram_report] {
     puts $report $line
   }
   puts $report ""
   puts $report [format "clock gates swapped %d, tree builder's delay buffers removed %d, root delay buffers %d, gate taps %d, gate delay buffers %d" \
     $::gate_swaps $::tree_delays_removed $::root_delays $::gate_taps $::gate_delays]
+  puts $report [format "registers moved off upper tree nets %d, left on them %d" \
+    [llength $::leaf_report] [llength [upper_net_registers_all]]]
   puts $report [format "axi_clk delay buffers %d (mean %.1f -> %.1f ps, clk %.1f ps)" \
     $::delay_buffers $::axi_start $::axi_arrival $::core_arrival]
   foreach corner $::corners {
@@ -499,6 +511,9 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 
 write_clock_report  $report_dir/8_cts_clocks.txt
+if {[llength [upper_net_registers_all]]} {
+  error "FLW-0012 registers left on upper clock-tree nets: [lmap iterm [upper_net_registers_all] {iterm_name $iterm}]"
+}
 write_timing_report $report_dir/8_cts_timing.txt
 
 set report [open $report_dir/8_cts_cells.txt w]

@@ -219,3 +219,91 @@ proc remove_dangling_buffers {} {
     }
   }
 }
+
+# ------------------------------------------------------------------------------
+# Registers on upper tree nets
+# ------------------------------------------------------------------------------
+
+# The tree builder can leave a register straight on an upper net of the tree,
+# beside the next level's buffers, when it clusters the sinks (run R4: one flop
+# on a fifth-level net reached 61 ps of clock slew at TT). Each such register
+# moves to the nearest leaf net of the same tree, so that it stays behind the
+# same clock gate; a tree without a leaf gives it a buffer of its own.
+proc drives_tree_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_tree_buffer [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc upper_net_registers {root} {
+  set found {}
+  foreach net [tree_nets $root] {
+    if {![drives_tree_buffer $net]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_clock_sink $inst] && ![[$inst getMaster] isBlock] && \
+          ![string match ICG* [[$inst getMaster] getName]]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc sinks_to_leaves {roots buffer_master} {
+  set block [ord::get_db_block]
+  set report {}
+  set count 0
+  foreach root $roots {
+    set leaves {}
+    foreach net [tree_nets $root] {
+      if {![drives_tree_buffer $net] && [llength [register_pins $net]] > 0} {
+        lappend leaves $net
+      }
+    }
+    foreach iterm [upper_net_registers $root] {
+      set from [[$iterm getNet] getName]
+      lassign [iterm_centre $iterm] x y
+      set best {}
+      set best_distance Inf
+      foreach net $leaves {
+        set distance [net_distance $net $x $y]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $net
+        }
+      }
+      if {$best ne {}} {
+        $iterm disconnect
+        $iterm connect $best
+        lappend report [format "leaf %-44s from %-28s to %-28s %6.1f um" \
+          [iterm_name $iterm] $from [$best getName] $best_distance]
+      } else {
+        set buffer [insert_clock_buffer $iterm $buffer_master clkbuf_leaf_$count clknet_leaf_$count]
+        lappend report [format "leaf %-44s from %-28s own buffer %s" [iterm_name $iterm] $from [$buffer getName]]
+      }
+      incr count
+    }
+  }
+  return $report
+}
+
+proc upper_net_registers_all {} {
+  set block [ord::get_db_block]
+  set roots [list [[$block findBTerm clk] getNet] [[$block findBTerm axi_clk] getNet]]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend roots [[$inst findITerm GCLK] getNet]
+    }
+  }
+  set found {}
+  foreach root $roots {
+    lappend found {*}[upper_net_registers $root]
+  }
+  return $found
+}
