@@ -80,13 +80,18 @@ ci: test flow-ci signoff-early-pair
 # the project's own checks. A failing level does not stop the others.
 SIGNOFF_BUILD := build/signoff
 
+# Extra options of the sign-off command for each level, such as --record or
+# --release for a release run
+SIGNOFF_DEC_ARGS  ?=
+SIGNOFF_PAIR_ARGS ?=
+
 .PHONY: signoff signoff-dec signoff-pair
 
 signoff-dec: flow-final
-	$(SIGNOFF) run signoff/gldpc_dec.toml --out $(SIGNOFF_BUILD)/gldpc_dec
+	$(SIGNOFF) run signoff/gldpc_dec.toml $(SIGNOFF_DEC_ARGS) --out $(SIGNOFF_BUILD)/gldpc_dec
 
 signoff-pair: pair-final
-	$(SIGNOFF) run signoff/gldpc_pair.toml --out $(SIGNOFF_BUILD)/gldpc_pair
+	$(SIGNOFF) run signoff/gldpc_pair.toml $(SIGNOFF_PAIR_ARGS) --out $(SIGNOFF_BUILD)/gldpc_pair
 
 signoff:
 	@mkdir -p $(SIGNOFF_BUILD) && rm -f $(SIGNOFF_BUILD)/summary.txt
