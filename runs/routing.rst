@@ -238,3 +238,7 @@ worst hold endpoint) on copies of routed databases, 4 threads, recorded and not 
   stage destroyed that pin's net's wires and started the route again, which was still running when
   this record was written. Whether it ends with 0 markers, and the extraction and timing after
   it, is open.
+
+The machine that held R4's build was replaced before that retry ended. Its result, the whole
+sign-off run of the pair on R4's views (A4) and R4's own checks were lost unread, and none of them
+is quoted anywhere. The reroute path was tried again on R5 (section 9).
