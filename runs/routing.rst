@@ -242,3 +242,68 @@ worst hold endpoint) on copies of routed databases, 4 threads, recorded and not 
 The machine that held R4's build was replaced before that retry ended. Its result, the whole
 sign-off run of the pair on R4's views (A4) and R4's own checks were lost unread, and none of them
 is quoted anywhere. The reroute path was tried again on R5 (section 9).
+
+9. R5: one-piece run with registers moved off upper tree nets
+=============================================================
+
+R4's only sign-off miss came from a flop that the tree builder had left on a fifth-level net of
+the register tree. The clock-tree stage now moves every register that sits on a net driving tree
+buffers to the nearest leaf net of the same tree (the same clock gate), and fails with FLW-0012 if
+one is left (commit f0b6a81). The guard was seen to fail once: with the flop hung back on
+``clknet_5_14_0_clk_regs`` in a copy of the stage's database it stopped with
+``FLW-0012 registers left on upper clock-tree nets: {u_chain_data.middle_beat\[62\]_reg/CLK}``.
+In R5 the stage moved exactly that flop::
+
+    leaf u_chain_data.middle_beat\[62\]_reg/CLK  from clknet_5_14_0_clk_regs  to clknet_leaf_84_clk_regs  0.6 um
+    registers moved off upper tree nets 1, left on them 0
+
+R5 is ``make signoff`` from a clean clone of commit da78e5c, started at 01:27 with 8 threads for
+the block flow. Beside it ran a second build of the same commit in the working checkout (stages 1
+to 9, 8 threads) and, after R5's ECO stage, the reroute trial of section 10. Stages 1 to 7 have
+R4's scripts, so R5 differs from R4 from the clock-tree stage on.
+
+====================== ============================ ===============================================
+item                   R4                           R5
+====================== ============================ ===============================================
+cells after the tree   79,136                       79,147
+global route           setup -2.2, hold +4.2 ps,    setup +7.7, hold +3.1 ps, no overflow (20.74%
+                       no overflow                  usage), 79,811 cells
+hold buffers           6,491                        6,572
+detailed route         0 markers, 88.5 minutes,     0 markers, 153 minutes, peak 31.1 GB; 29,833,
+                       peak 30.9 GB                 5,083 and 3,542 markers after passes 0 to 2
+extracted              setup -18.7, hold +1.3 ps    setup -12.6, hold +1.9 ps
+ECO stage              4 setup, 12 hold swaps       3 setup, 10 hold swaps, no clock swap; setup
+                                                    +3.5 ps after them; no wire touched
+clk insertion at SS    315.4 ps                     315.6 ps (``u_lane[13].prior_magnitude[1]_reg``)
+====================== ============================ ===============================================
+
+The detailed route took 153 minutes against R4's 88.5 on the same thread count, with a similar
+pass count; the machine had been replaced between the two runs, and the cause was not traced
+further.
+
+The block's sign-off run on R5 (``signoff run --record`` in the clean clone, started at 05:07
+once the one-piece run's own call had stopped, see below) failed the clocks check again, on other
+pins::
+
+    FAIL  clocks       14 of 16 items passed, 1555 s
+            fail slew/func/TT: 60.555 ps (at most 60), u_lane[1].prefetch_first_magnitude[0]_reg/CLK; 4 of 15493 pins over
+            fail slew/shift/TT: 60.555 ps (at most 60), u_lane[1].prefetch_first_magnitude[0]_reg/CLK; 4 of 15493 pins over
+
+The five flops ``u_lane[1].prefetch_first_magnitude[0..4]_reg`` sit on the leaf net
+``clknet_3_5_0_u_lane[1].prefetch_clock`` of a gated tree. Its BUFx12 stands at (232.0, 52.4) um,
+beside the tree builder's dummy load, while the five flops lie near (209, 91) um, 63 um away, and
+the net's other five flops near (240, 73) um. The tree builder places the leaf buffers of a
+sparse gated tree on its H-tree grid, not at the centre of their registers. The sign-off slews of
+every register clock pin were read from the run's timing tables: these five are the only outliers
+(64.0 ps at SS, 60.6 at TT, 60.0 at FF), and the next worst, ``u_lane[4].prefetch_first_magnitude``,
+is 54.2 ps at SS and 51.2 at TT. The clock-tree stage's own estimate from placement parasitics
+already put the same five flops at the top (55.6 ps at SS, against 51.8 for the next net), so the
+miss can be judged at the tree. R4's flop on an upper net and R5's far leaf buffer are two cases of
+one weakness: nothing in the stage bounded the wire from a tree buffer to its registers.
+
+R5 does not sign off, so it is not adopted, and the README stays on R3.
+
+The one-piece ``make signoff`` itself did not judge the block. It was started with
+``SIGNOFF_DEC_ARGS="--release --record"``, and the sign-off command refused the pair of options
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your
+own``), so its block step ended in a failure without a check; the pair and the own checks went on.

@@ -18,12 +18,14 @@ mean clock arrival leaves hardened blocks out. `make flat-pair-timing` stands in
 copy, the seam and the top's ports meet setup and hold at SS and FF in both modes, timed from the
 copies' registers.
 
-The flow on this commit builds run R4 (reordered scan chains, a redesigned clock tree and hold
-repair by endpoint class), which is not signed off: its whole sign-off run fails one item, the
-slew at one register clock pin at TT (60.968 ps against 60 ps), while it has 79,730 cells against
-R3's 88,300 and `clk` insertion of 315.4 ps at SS without the ECO clock step (`runs/routing.rst`,
-section 7). R3 is rebuilt exactly by `make signoff` on commit c114255 (`runs/routing.rst`,
-section 6).
+The flow on this commit has not been run in one piece. Run R5, `make signoff` from a clean clone of
+commit da78e5c (R4's flow with registers moved off upper clock-tree nets), has 79,811 cells against
+R3's 88,300, `clk` insertion of 315.6 ps at SS without the ECO clock step, setup +3.5 ps and hold
++6.9 ps, and fails one sign-off item: the clock slew at TT on four flops of one leaf net whose
+buffer stands 63 um from them (60.555 ps against 60 ps). The clock-tree stage of this commit also
+moves such leaf buffers to the centre of their registers, which has been tried at the clock-tree
+stage only (`runs/routing.rst`, section 9). R3 is rebuilt exactly by `make signoff` on commit
+c114255 (`runs/routing.rst`, section 6).
 
 ![gldpc_dec after routing and fill (run R3)](runs/gldpc_dec_final.png)
 
@@ -50,7 +52,7 @@ final database; A3 is the pair laid out on R3's views.
 | routing layers | M1 to M7 | M2 to M7 signals, no global-route overflow (21.4% usage), 0 router markers, 0 antenna violations | R2; R3 keeps its wires |
 | static IR drop | 0.7% in the block, 1.3% in the pair | 0.42% at 90.0 mW; pair 0.73% VDD and 0.95% VSS at 180.4 mW | R3, A3, sign-off |
 | Liberty views | SS, TT and FF within 3% or 10 ps | worst 1.0 ps at SS, 522 setup, 518 hold and 524 clock-to-output arcs | R3, `make check-liberty` |
-| placed cells | about 50,000 (an estimate of the statement) | 88,300 after routing, 94,441 with the 6,141 taps and end caps: 70,881 after placement and repair, 3,201 clock-tree buffers and dummy loads, 14,215 hold buffers, 3 other repair buffers. At `LIST_SIZE` 5, the smallest accepted setting, the block is 77% over the estimate (*gldpc_dec Specification*, section 11.4). R4 (not signed off) has 79,730 | R3; R4 |
+| placed cells | about 50,000 (an estimate of the statement) | 88,300 after routing, 94,441 with the 6,141 taps and end caps: 70,881 after placement and repair, 3,201 clock-tree buffers and dummy loads, 14,215 hold buffers, 3 other repair buffers. At `LIST_SIZE` 5, the smallest accepted setting, the block is 77% over the estimate (*gldpc_dec Specification*, section 11.4). R5 (not signed off) has 79,811 | R3; R5 |
 | cell area, die | | 13,089 um2 of cells in a 42,552 um2 die | R3, sign-off |
 | DRC, LVS | no error beyond a stock block's | pass at both levels | R3, A3, sign-off |
 | power | | 90.0 mW in the workload run; pair 180.4 mW | R3, A3, sign-off |
@@ -115,8 +117,8 @@ checks are not copied or wrapped here. From a clean clone of commit c114255 it t
 this machine, with other jobs beside it (the block from synthesis to GDS 120 minutes, 97 of them
 in detailed routing; the largest process 33.1 GB), and rebuilt R3 exactly: 96 of the 97 figures of
 the block's sign-off report equal, the other being the RTL simulation's runtime (`runs/routing.rst`,
-section 6). On this commit it builds R4, whose block sign-off fails as described above; a
-one-piece run of this commit has not been made.
+section 6). On commit da78e5c it built R5 (detailed routing alone took 153 minutes), whose block
+sign-off fails as described above; a one-piece run of this commit has not been made.
 
 ## Status
 
