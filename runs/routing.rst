@@ -307,3 +307,23 @@ The one-piece ``make signoff`` itself did not judge the block. It was started wi
 ``SIGNOFF_DEC_ARGS="--release --record"``, and the sign-off command refused the pair of options
 (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your
 own``), so its block step ended in a failure without a check; the pair and the own checks went on.
+
+10. ECO reroute trial on R5
+===========================
+
+The ECO stage was run with ``ECO_DEMO_BUFFER=1`` on a copy of R5's routed database (4 threads,
+recorded and not kept), beside R5's views, sign-off run and pair layout. It inserted one BUFx2
+ahead of the worst hold endpoint, legalized it with every other cell locked, destroyed the wires of
+the changed and neighbouring nets and started the detailed route. Pin access ended without
+DRT-1231 this time (23 minutes), and the route reached 10% of its first pass with 0 violations at
+15.5 GB::
+
+    [INFO DRT-0267] cpu time = 01:32:46, elapsed time = 00:23:17, memory = 4484.95 (MB), peak = 4533.12 (MB)
+        Completing 10% with 0 violations.
+        elapsed time = 00:05:06, memory = 15465.34 (MB).
+
+The run was then stopped by the memory guard of this trial (``available 5672 MB under 6000:
+killing group``), which protected R5's sign-off run that was using the rest of the machine. The
+stage's own report is written when it closes and was lost with it. The reroute path has therefore
+still not completed on this block; it needs the machine alone, about 31 GB, for an estimated 30 to
+60 minutes.
