@@ -178,6 +178,7 @@ foreach inst [$block getInsts] {
 }
 set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFER) 0]]
 set leaf_report [sinks_to_leaves [concat [list $clock_port $axi_port] $gated_roots] $leaf_master]
+lappend leaf_report {*}[centre_leaf_buffers [concat [list $clock_port $axi_port] $gated_roots] $::env(CTS_LEAF_REACH_UM)]
 update_arrivals
 
 set tree_delays_removed 0
@@ -429,8 +430,8 @@ proc write_clock_report {file} {
   puts $report ""
   puts $report [format "clock gates swapped %d, tree builder's delay buffers removed %d, root delay buffers %d, gate taps %d, gate delay buffers %d" \
     $::gate_swaps $::tree_delays_removed $::root_delays $::gate_taps $::gate_delays]
-  puts $report [format "registers moved off upper tree nets %d, left on them %d" \
-    [llength $::leaf_report] [llength [upper_net_registers_all]]]
+  puts $report [format "registers moved off upper tree nets %d, left on them %d; leaf buffers moved to their registers %d" \
+    [llength [lsearch -all $::leaf_report leaf*]] [llength [upper_net_registers_all]] [llength [lsearch -all $::leaf_report centre*]]]
   puts $report [format "axi_clk delay buffers %d (mean %.1f -> %.1f ps, clk %.1f ps)" \
     $::delay_buffers $::axi_start $::axi_arrival $::core_arrival]
   foreach corner $::corners {

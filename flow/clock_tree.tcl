@@ -307,3 +307,63 @@ proc upper_net_registers_all {} {
   }
   return $found
 }
+
+# ------------------------------------------------------------------------------
+# Leaf buffers far from their registers
+# ------------------------------------------------------------------------------
+
+# The tree builder puts the leaf buffers of a sparse gated tree on its H-tree
+# grid, which can lie far from the registers. In run R5 such a buffer sat 63 um
+# from five flops of u_lane[1] and gave them 60.6 ps of clock slew at TT. A
+# leaf buffer whose farthest register lies beyond reach moves to the centre of
+# its registers' bounding box. Repeaters and delay buffers stay.
+proc sink_reach {net x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_sink [$iterm getInst]]} {
+      lassign [iterm_centre $iterm] pin_x pin_y
+      set farthest [expr {max($farthest, abs($pin_x - $x) + abs($pin_y - $y))}]
+    }
+  }
+  return [expr {double($farthest) / $dbu}]
+}
+
+proc centre_leaf_buffers {roots reach} {
+  set report {}
+  foreach root $roots {
+    foreach net [tree_nets $root] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [drives_tree_buffer $net] || ![string match clkbuf_* [[$driver getInst] getName]] || \
+          [llength [register_pins $net]] < 2} {
+        continue
+      }
+      set buffer [$driver getInst]
+      lassign [iterm_centre $driver] x y
+      set before [sink_reach $net $x $y]
+      if {$before <= $reach} {
+        continue
+      }
+      set x_min Inf; set x_max -Inf; set y_min Inf; set y_max -Inf
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_clock_sink [$iterm getInst]]} {
+          lassign [iterm_centre $iterm] pin_x pin_y
+          set x_min [expr {min($x_min, $pin_x)}]
+          set x_max [expr {max($x_max, $pin_x)}]
+          set y_min [expr {min($y_min, $pin_y)}]
+          set y_max [expr {max($y_max, $pin_y)}]
+        }
+      }
+      set centre_x [expr {($x_min + $x_max) / 2}]
+      set centre_y [expr {($y_min + $y_max) / 2}]
+      set after [sink_reach $net $centre_x $centre_y]
+      if {$after >= $before} {
+        continue
+      }
+      set width [[$buffer getMaster] getWidth]
+      $buffer setLocation [expr {int($centre_x - $width / 2)}] [expr {int($centre_y)}]
+      lappend report [format "centre %-44s %-36s %6.1f -> %6.1f um" [$buffer getName] [$net getName] $before $after]
+    }
+  }
+  return $report
+}

@@ -325,5 +325,5 @@ DRT-1231 this time (23 minutes), and the route reached 10% of its first pass wit
 The run was then stopped by the memory guard of this trial (``available 5672 MB under 6000:
 killing group``), which protected R5's sign-off run that was using the rest of the machine. The
 stage's own report is written when it closes and was lost with it. The reroute path has therefore
-still not completed on this block; it needs the machine alone, about 31 GB, for an estimated 30 to
-60 minutes.
+still not completed on this block; it needs the machine alone (the full detailed route peaks at
+31 GB).
