@@ -374,19 +374,26 @@ gldpc_dec.sdc     constraints (SDC)       func                        245190    
 8.3 Repeatability
 -----------------
 
-Whether each view repeats exactly when it is built again is given in this table. No view was
-compared byte for byte with one of a rebuild. The one-piece ``make signoff`` from a clean clone of
-commit 714a50e rebuilt R2 with the same router marker counts and sign-off figures, but its files
-were not compared with R2's, and the sign-off command's rebuilt check, which compares listed views
-with fresh ones, is not configured (it had nothing to judge in R3).
+Whether each view repeats exactly when it is built again is given in this table. No final view
+was compared byte for byte with one of a rebuild. The one-piece ``make signoff`` from a clean clone of
+commit c114255 rebuilt R3 with the same router marker counts and sign-off figures, but its files
+were not compared with R3's, and the sign-off command's rebuilt check, which compares listed views
+with fresh ones, is not configured. Two builds of commit da78e5c on one machine (run R5 and a
+second build of its stages 1 to 9) were compared stage by stage: the databases were equal byte for
+byte through detailed placement, and from the clock-tree stage on they differed.
 
 =============  ===================================================================================
 view           repeats exactly
 =============  ===================================================================================
-GDS            no, byte for byte: the stream records its write time in the library and structure
-               headers, so its SHA-256 changes at every stream; the geometry is expected to repeat,
-               which was not tested
-LEF, netlist   expected to, since neither holds a date or a tool stamp; not tested
+GDS            R3's GDS, in the manifest below, was streamed with its write time in the library
+               and structure headers, so it does not. The flow now streams without time stamps:
+               R5's final DEF streamed twice gave the same SHA-256. A GDS of a second routed build
+               was not made
+LEF, netlist   not expected to: in the two builds of da78e5c the clock-tree stage's
+               ``optimize_mirroring`` mirrored three flops differently, and the global-route stage
+               then inserted the same hold buffers under swapped names (``hold13064`` and
+               ``hold13065``), with setup +8.2 against +7.7 ps; the final views of a second build
+               were not made
 Liberty        not tested; no date in the file
 SDC            not tested; written without a time stamp
 SPEF           no, byte for byte: its ``*DATE`` line records the extraction time; the values were
