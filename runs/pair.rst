@@ -217,3 +217,26 @@ and FF in both modes. The open slack row concerns only the top's port budgets.
 No report of the command gives a seam path with its arrival and required times, because it reports
 five paths for each group and has no setting for more. A rerun of ``--only slack`` would write the
 same reports, so none was made. The flat chain-only figures at FF were not separated.
+
+5. A5: gldpc_pair on the views of R5
+====================================
+
+The one-piece run of commit da78e5c (R5, ``runs/routing.rst``, section 9) laid the pair out on R5's
+views and ran its whole sign-off with ``--record`` while the block's own sign-off run was being
+written into ``build/signoff/gldpc_dec``. Both ``tool:`` rows were tried again and fail as before::
+
+    OPEN  parasitics   0 of 3 items passed, 118 s
+            fail SS: 207 of 1559 loaded nets have no or partial parasitics (unrouted or open?): seam_data_data[0], ...
+    OPEN  slack        16 of 24 items passed, 119 s
+            fail output_setup/func/SS: -0.23682 ns (at least 0), u_dec1/scan_out[13] to scan_out[13]; 222 of 301 endpoints miss
+            fail hold/func/SS: -0.29069 ns (at least 0), scan_in[0] to u_dec0/scan_in[0]; 291 of 514 endpoints miss
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail gldpc_dec: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL gldpc_pair (not signed off): 25 passed; failed: levels; open: parasitics, slack
+
+The same 291 input paths miss hold and the same output family misses setup at SS and TT as in
+A3, with smaller figures (-236.8 against -257.0 ps, -290.7 against -308.5 ps); every seam path
+passes. The levels check fails because R5's block sign-off does not pass, and it ran while that
+run was rewriting the block's folder, so the run's power figure (0.36 mW, the top's own cells
+only) is not valid. A5 is not adopted, and its record in ``runs/signoff.csv`` was not kept. The
+flat pair timing and the project's other checks on R5 were not read.
