@@ -303,6 +303,27 @@ one weakness: nothing in the stage bounded the wire from a tree buffer to its re
 
 R5 does not sign off, so it is not adopted, and the README stays on R3.
 
+The clock-tree stage now also moves each tree builder's leaf buffer (``clkbuf_*``, two registers
+or more) whose farthest register lies beyond ``CTS_LEAF_REACH_UM`` (40 um) to the centre of its
+registers' bounding box, before the tree is balanced; repeaters and delay buffers stay. Trial K11
+ran the stage with it on R5's detailed placement (8 threads, not routed). It moved 15 leaf
+buffers, among them the one of R5's miss (62.1 to 26.1 um), and the worst register clock-pin slew
+at SS from placement parasitics fell from 55.6 to 40.8 ps:
+
+====================================== ============== ==============
+item at the clock-tree stage           R5             K11
+====================================== ============== ==============
+leaf buffers moved                     --             15
+worst clock-pin slew, SS (estimate)    55.6 ps        40.8 ps
+``u_lane[1].prefetch_first_magnitude`` 55.6 ps        32.2 ps
+``clk`` latest arrival, SS and FF      344.6, 235.0   342.1, 229.4
+cells after hold repair                79,147         79,105
+worst hold (flow's report)             +11.0 ps       +11.0 ps
+====================================== ============== ==============
+
+K11 was not routed, so whether the sign-off slew at TT falls below 60 ps on every pin is open
+until the next run.
+
 The one-piece ``make signoff`` itself did not judge the block. It was started with
 ``SIGNOFF_DEC_ARGS="--release --record"``, and the sign-off command refused the pair of options
 (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your
