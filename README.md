@@ -119,6 +119,9 @@ in detailed routing; the largest process 33.1 GB), and rebuilt R3 exactly: 96 of
 the block's sign-off report equal, the other being the RTL simulation's runtime (`runs/routing.rst`,
 section 6). On commit da78e5c it built R5 (detailed routing alone took 153 minutes), whose block
 sign-off fails as described above; a one-piece run of this commit has not been made.
+`SIGNOFF_DEC_ARGS` and `SIGNOFF_PAIR_ARGS` pass options to each level's sign-off run, such as
+`--record`. The command refuses `--release` together with `--record`, so a release run records its
+figures in one run and applies the release bars in the next.
 
 ## Status
 
