@@ -277,8 +277,8 @@ ECO stage              4 setup, 12 hold swaps       3 setup, 10 hold swaps, no c
 clk insertion at SS    315.4 ps                     315.6 ps (``u_lane[13].prior_magnitude[1]_reg``)
 ====================== ============================ ===============================================
 
-The detailed route took 153 minutes against R4's 88.5 on the same thread count, with a similar
-pass count; the machine had been replaced between the two runs, and the cause was not traced
+The detailed route took 153 minutes against R4's 88.5 on the same thread count. The machine had
+been replaced between the two runs, R4's pass counts were not kept, and the cause was not traced
 further.
 
 The block's sign-off run on R5 (``signoff run --record`` in the clean clone, started at 05:07
@@ -295,7 +295,7 @@ beside the tree builder's dummy load, while the five flops lie near (209, 91) um
 the net's other five flops near (240, 73) um. The tree builder places the leaf buffers of a
 sparse gated tree on its H-tree grid, not at the centre of their registers. The sign-off slews of
 every register clock pin were read from the run's timing tables: these five are the only outliers
-(64.0 ps at SS, 60.6 at TT, 60.0 at FF), and the next worst, ``u_lane[4].prefetch_first_magnitude``,
+(up to 64.0 ps at SS, 60.6 at TT and 60.0 at FF, four of them over the limit at TT), and the next worst, ``u_lane[4].prefetch_first_magnitude``,
 is 54.2 ps at SS and 51.2 at TT. The clock-tree stage's own estimate from placement parasitics
 already put the same five flops at the top (55.6 ps at SS, against 51.8 for the next net), so the
 miss can be judged at the tree. R4's flop on an upper net and R5's far leaf buffer are two cases of
