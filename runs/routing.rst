@@ -304,8 +304,9 @@ one weakness: nothing in the stage bounded the wire from a tree buffer to its re
 R5 does not sign off, so it is not adopted, and the README stays on R3. Of the project's own checks on R5,
 ``make clock-targets`` passes (``clk`` 315.6 ps and 63.5 ps of skew at SS, 210.1 and 46.8 ps at FF;
 ``axi_clk`` 315.7 and 14.7 ps at SS), and so do ``make scan-order`` (15,489 of 15,489 scan flops on
-chains), ``make scan-shift`` (16 chains) and ``make slvt-share`` (2.4%). The flat pair timing, the
-Liberty check and the four-state reset run were still running when this record was written.
+chains), ``make scan-shift`` (16 chains), ``make slvt-share`` (2.4%) and ``make flat-pair-timing``
+(``runs/pair.rst``, section 5). The Liberty check and the four-state reset run were still running
+when this record was written.
 
 The clock-tree stage now also moves each tree builder's leaf buffer (``clkbuf_*``, two registers
 or more) whose farthest register lies beyond ``CTS_LEAF_REACH_UM`` (40 um) to the centre of its
