@@ -353,3 +353,32 @@ killing group``), which protected R5's sign-off run that was using the rest of t
 stage's own report is written when it closes and was lost with it. The reroute path has therefore
 still not completed on this block; it needs the machine alone (the full detailed route peaks at
 31 GB).
+
+11. ECO reroute trial on R5, second try
+=======================================
+
+The trial of section 10 was run again on a fresh copy of R5's routed database, with the ECO stage
+of commit 81f6a94, ``ECO_DEMO_BUFFER=1`` and 6 threads, started at 08:31 beside run R6 (section
+12). It inserted the trial buffer, legalized it alone (0.4 um), took pin access for every instance
+(10.5 minutes; no standard-cell pin without an access point), and began the detailed route. The
+first pass ran at the memory of a whole route, and stopped with the same pin as on R4::
+
+    Completing 20% with 0 violations.    elapsed time = 00:07:11, memory = 25975.78 (MB).
+    Completing 60% with 436 violations.  elapsed time = 00:20:59, memory = 32740.68 (MB).
+    [ERROR DRT-1231] Pin u_unloader.entry_data\[151\]_reg/SE does not have access point
+
+The stage destroyed the wires of that pin's net (``net1625``, 28 pins) and started the route
+again; pin access again found every pin an access point, and the second route's first pass began
+at 09:33 with 30.8 GB held from the first. R6's detailed route had started at 09:17 beside it: the
+trial's wrapper meant to pause it stopped R6's shell, not its router, so both routes ran together,
+and the trial's memory guard stopped the trial at 09:31 (1.7 GB available). R6 was not disturbed.
+The stage's report is written when it closes and was lost with it.
+
+What this try adds to section 10: the same flop's scan-enable pin loses its access on both R4's and
+R5's databases, while the routed database gives that pin a preferred access point and pin access
+in the ECO route finds one too. The pin's access is therefore lost inside the router's worker, for
+example by a fixed wire of a net that was not routed again, and destroying the wires of that pin's
+own net, which were already destroyed as a neighbour's, may not be enough. Not tried: destroying
+the wires of every net on the flop and its neighbours, and the trap's fallback of destroying every
+wire and keeping the guides, which costs a whole detailed route here (about 2.5 hours). The ECO
+reroute path has still not completed on this block, and it needs the machine alone (above 32 GB).
