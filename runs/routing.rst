@@ -377,8 +377,9 @@ The stage's report is written when it closes and was lost with it.
 What this try adds to section 10: the same flop's scan-enable pin loses its access on both R4's and
 R5's databases, while the routed database gives that pin a preferred access point and pin access
 in the ECO route finds one too. The pin's access is therefore lost inside the router's worker, for
-example by a fixed wire of a net that was not routed again, and destroying the wires of that pin's
-own net, which were already destroyed as a neighbour's, may not be enough. Not tried: destroying
+example by a fixed wire of a net that was not routed again. Destroying the wires of that pin's own
+net may then not be enough: the router met the pin while routing that net, so its wires were
+probably destroyed already (the stage's list of destroyed nets was lost, so this is not known). Not tried: destroying
 the wires of every net on the flop and its neighbours, and the trap's fallback of destroying every
 wire and keeping the guides, which costs a whole detailed route here (about 2.5 hours). The ECO
 reroute path has still not completed on this block, and it needs the machine alone (above 32 GB).
