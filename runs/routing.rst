@@ -383,3 +383,69 @@ probably destroyed already (the stage's list of destroyed nets was lost, so this
 the wires of every net on the flop and its neighbours, and the trap's fallback of destroying every
 wire and keeping the guides, which costs a whole detailed route here (about 2.5 hours). The ECO
 reroute path has still not completed on this block, and it needs the machine alone (above 32 GB).
+
+12. R6: one-piece run with far leaf buffers moved, adopted
+==========================================================
+
+R6 is ``make signoff FLOW_THREADS=8 SIGNOFF_DEC_ARGS=--record SIGNOFF_PAIR_ARGS=--record`` from a
+clean clone of commit 81f6a94, started at 08:30. Its flow is R5's with the clock-tree stage's leaf
+buffer move of commit 3b96ea2; no flow file has changed since that commit. Its stages 1 to 8 give
+the same databases as trial K11, which ran the clock-tree stage on R5's detailed placement.
+
+====================== ============================ ===============================================
+item                   R5                           R6
+====================== ============================ ===============================================
+stages 1 to 7          19 minutes                   19 minutes (done 08:49)
+clock-tree stage       1 flop moved off an upper    1 flop moved, 15 leaf buffers moved to their
+                       net                          registers; 73,191 cells after the trees,
+                                                    79,105 after hold repair (5,876 hold buffers)
+global route           setup +7.7, hold +3.1 ps,    setup +4.4, hold +3.9 ps, no overflow (20.75%
+                       no overflow, 79,811 cells    usage), 79,785 cells, 669 more hold buffers
+detailed route         0 markers, 153 minutes,      0 markers after 20 passes (30,134, 5,112,
+                       peak 31.1 GB                 3,565 and 187 after the first four), 161
+                                                    minutes, peak 31.4 GB
+extracted              setup -12.6, hold +1.9 ps    setup +9.8, hold +0.5 ps (FF)
+ECO stage              3 setup, 10 hold swaps       0 setup, 10 hold swaps, no clock swap; hold
+                                                    +8.8 ps in the flow's report; no wire touched
+clk insertion at SS    315.6 ps                     313.6 ps in the ECO stage's report
+                                                    (``u_unloader.entry_data[242]_reg``)
+====================== ============================ ===============================================
+
+The block's sign-off run (``signoff run signoff/gldpc_dec.toml --record``, the one-piece run's own
+call, started at 12:15 and about 30 minutes long) ends in ``SIGNOFF PASS gldpc_dec: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record``. Its figures are in
+``runs/signoff.csv``: setup +9.757 ps (func SS, ``stream_offset[11]_reg`` to
+``u_list_buffer.selected[6]_reg``), hold +4.507 ps (func and shift FF, ``scan_in[0]`` to
+``u_chain_data.tap_beat[45]_reg/SI``), the worst register clock-pin slew at TT 38.9 ps
+(``u_lane[10].lookahead_position[0]_reg``; R5's four flops over 60 ps are gone), clock latency
+303.3 ps and skew 43.3 ps, port-register skew 16.0 ps, 84.6 mW, static drop 0.42% (2.95 mV), and
+0 of 80,424 signal nets open, shorted or breaking a rule.
+
+R6 has 79,785 placed cells against R3's 88,300 and ``clk`` insertion of 313.6 ps at SS without the
+ECO stage's clock step, against R3's 345.6 ps with it, so by the closure's rule it is adopted: the
+README, the Integration Notes and the view manifest give R6 from this commit on.
+
+Steps of the one-piece run that were started by hand, so that the run could end within the
+session: after the block's sign-off call had begun, the loop of ``make signoff`` was held (SIGSTOP
+on its shell) while ``make pair-final FLOW_THREADS=8`` built the views and the pair in the same
+clone (18 minutes, exit 0), and ``make views`` wrote the one view that ``pair-final`` does not need
+(the shift SDC). The loop was then released, and its pair step found the pair up to date. Beside the
+pair's sign-off call, ``signoff run signoff/gldpc_dec.toml --release`` ran in a folder of its own
+(section 13).
+
+13. Trial D6: where the clock-tree stage stops repeating
+========================================================
+
+R6's detailed placement was run through the clock-tree stage twice side by side (3 threads each,
+recorded and not kept), with every instance's master, location and orientation and every net's
+pins written after each step. The two sessions were equal after the tree builder, after the leaf
+moves and legalization, after setup repair, after hold repair and after the last detailed
+placement. They differed after ``optimize_mirroring``: two flops at the west edge beside their
+input ports (``llr_tap_beat[112]_reg`` and ``[122]_reg``) were mirrored in one session and not in
+the other (30,549 against 30,547 instances mirrored). The database saved just before
+``optimize_mirroring``, read in four fresh sessions (two at 1 thread, two at 3), was mirrored the
+same way every time (30,551 instances), 4 and 6 cells away from the two stage runs. So the
+command's result depends on state of the session that the saved database does not hold, not on
+the thread count. Running it in a fresh session on the saved database is the candidate fix; it is
+not in the flow, since R6 is the run that the release rests on, and whether the later stages then
+repeat was not tried.
