@@ -5,8 +5,8 @@ gldpc_dec Integration Notes
 ``gldpc_dec`` is a layered GLDPC soft decoder, hardened in ASAP7 as a macro of 260.928 x 163.08 um
 for a core clock of 1.06 GHz. Four copies abut in a row of the SSD controller, and each copy serves
 four of the sixteen flash channels. LLRs enter at the west end of the row and decoded words leave at
-its east end, each on a chain that runs through every copy. The whole sign-off run of routed run R3
-ends in ``SIGNOFF PASS``. ``gldpc_pair``, two abutted copies laid out on the views of R3 (run A3),
+its east end, each on a chain that runs through every copy. The whole sign-off run of routed run R6
+ends in ``SIGNOFF PASS``. ``gldpc_pair``, two abutted copies laid out on the views of R6 (run A6),
 is the part of the row that has been built and timed, and it is open only on two faults of the
 sign-off command (section 9.1).
 
@@ -167,7 +167,7 @@ capturing only at the edges that coincide with rising edges of ``axi_clk``.
 ----------------------------
 
 The specification bounds insertion delay at 350 ps and skew at 80 ps at SS and FF, so that the
-chip can balance the row. The figures of R3 are given in this table, in ps from the clock port.
+chip can balance the row. The figures of R6 are given in this table, in ps from the clock port.
 Insertion delay, earliest arrival and skew are measured by ``make clock-targets`` without OCV
 derates over every register and SRAM clock pin (15,371 sinks on ``clk``, 131 on ``axi_clk``). TT is
 reported only, since the targets apply at SS and FF. The mean register arrival, from which every
@@ -177,20 +177,20 @@ views carry on the clock pins.
 ==================================================  ==============  ==============  ==============
 item                                                SS              TT              FF
 ==================================================  ==============  ==============  ==============
-``clk`` insertion delay (latest sink)               345.6           266.2           223.6
-``clk`` earliest sink                               280.3           216.8           182.3
-``clk`` skew                                        65.3            49.4            41.4
-``axi_clk`` insertion delay (latest sink)           325.8           238.1           190.0
-``axi_clk`` earliest sink                           319.9           236.0           186.1
-``axi_clk`` skew                                    5.8             2.1             3.9
-``clk`` mean register arrival (sign-off)            302.5           233.0           195.4
-``axi_clk`` mean register arrival (sign-off)        318.8           234.7           186.5
-``clk`` Liberty clock-tree path, min and max        244.8, 321.4    193.1, 250.8    165.1, 212.8
-``axi_clk`` Liberty clock-tree path, min and max    292.6, 305.2    218.1, 225.2    173.2, 181.0
+``clk`` insertion delay (latest sink)               313.6           245.1           208.5
+``clk`` earliest sink                               250.5           194.1           164.1
+``clk`` skew                                        63.1            51.1            44.4
+``axi_clk`` insertion delay (latest sink)           315.7           232.1           183.9
+``axi_clk`` earliest sink                           301.3           221.4           175.4
+``axi_clk`` skew                                    14.4            10.7            8.5
+``clk`` mean register arrival (sign-off)            286.7           221.9           187.0
+``axi_clk`` mean register arrival (sign-off)        303.3           223.3           177.3
+``clk`` Liberty clock-tree path, min and max        221.0, 289.5    174.6, 229.8    149.9, 197.6
+``axi_clk`` Liberty clock-tree path, min and max    274.0, 295.2    204.0, 219.2    163.2, 174.9
 ==================================================  ==============  ==============  ==============
 
 The Liberty attributes are the timer's own figures for a rising clock, and they lie below the
-measured arrivals (321.4 against 345.6 ps for the latest ``clk`` sink at SS). The difference was
+measured arrivals (289.5 against 313.6 ps for the latest ``clk`` sink at SS). The difference was
 not traced. A clock tree builder that reads the Liberty attributes therefore sees a lower latency
 than the measured one, and the row should be balanced on the measured figures.
 
@@ -301,11 +301,11 @@ and adds its own cells.
 ==============  =====  ==========  ===================================  =======
 level           run    power       static drop                          share
 ==============  =====  ==========  ===================================  =======
-``gldpc_dec``   R3     90.0 mW     0.42% (2.95 mV)                      0.7%
+``gldpc_dec``   R6     84.6 mW     0.42% (2.95 mV)                      0.7%
 ``gldpc_pair``  A3     180.4 mW    0.73% on VDD, 0.95% on VSS           1.3%
 ==============  =====  ==========  ===================================  =======
 
-These figures are estimates. Of the block's 90.0 mW, 54.1 mW is counted in the nine SRAMs, whose
+These figures are estimates. Of the block's 84.6 mW, 54.1 mW is counted in the nine SRAMs, whose
 power rests on the kit's typical-only views and on the specification's 3 mW for each macro. The
 activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -381,20 +381,22 @@ commit c114255 rebuilt R3 with the same router marker counts and sign-off figure
 were not compared with R3's, and the sign-off command's rebuilt check, which compares listed views
 with fresh ones, is not configured. Two builds of commit da78e5c on one machine (run R5 and a
 second build of its stages 1 to 9) were compared stage by stage: the databases were equal byte for
-byte through detailed placement, and from the clock-tree stage on they differed.
+byte through detailed placement, and from the clock-tree stage on they differed. Trial D6 found
+where: two runs of the clock-tree stage on R6's placement were equal after every step up to the
+last detailed placement and differed after ``optimize_mirroring`` (``runs/routing.rst``, section
+13). A rebuild from the release commit therefore does not give the manifest's checksums for the
+GDS, the LEF or the netlist.
 
 =============  ===================================================================================
 view           repeats exactly
 =============  ===================================================================================
-GDS            R3's GDS, in the manifest below, was streamed with its write time in the library
-               and structure headers, so it does not. The flow now streams without time stamps:
-               R5's final DEF streamed twice gave the same SHA-256. A GDS of a second routed build
-               was not made
-LEF, netlist   not expected to: in the two builds of da78e5c the clock-tree stage's
-               ``optimize_mirroring`` mirrored three flops differently, and the global-route stage
-               then inserted the same hold buffers under swapped names (``hold13064`` and
-               ``hold13065``), with setup +8.2 against +7.7 ps; the final views of a second build
-               were not made
+GDS            the flow streams without time stamps (R5's final DEF streamed twice gave the same
+               SHA-256), but the layout itself differs between builds from the clock-tree stage on
+LEF, netlist   no: ``optimize_mirroring`` in the clock-tree stage mirrors a few cells differently
+               from session to session (2 flops between the two runs of trial D6), and later
+               stages follow (in R5's two builds the global-route stage inserted the same hold
+               buffers under swapped names, with setup +8.2 against +7.7 ps); the final views of a
+               second build were not made
 Liberty        not tested; no date in the file
 SDC            not tested; written without a time stamp
 SPEF           no, byte for byte: its ``*DATE`` line records the extraction time; the values were
@@ -444,13 +446,13 @@ flat pair timing at TT           not run; ``make flat-pair-timing`` times SS and
 scan shift through copies        the concatenated chains were not simulated; the scan shift
                                  simulation runs on one copy, and the seam is timed flat in shift
 equivalence                      compared only with ``scan_en`` = 0, without the 16 ``scan_out``
-                                 ports (R3)
+                                 ports (R3, R6)
 crossings                        mode shift not searched; the resets in shift are listed with a
-                                 reason, not verified (R3)
+                                 reason, not verified (R3, R6)
 DRC                              the kit's deck ran on 92 of the die's 459 windows; the SRAMs have
-                                 no layout (R3)
+                                 no layout (R3, R6)
 LVS                              the kit has no LVS deck; metal and vias were traced to the cells'
-                                 pins and no device was extracted (R3)
+                                 pins and no device was extracted (R3, R6)
 timing through the SRAMs         typical-only views under a 10% derate, so those paths are
                                  estimates
 power and drop                   static drop only, with ideal supplies at the pins; no dynamic drop
@@ -458,9 +460,10 @@ power and drop                   static drop only, with ideal supplies at the pi
 Liberty earliest arrival         the early clock-to-output is compared but not gated (403 of 524
                                  arcs over the tolerance at SS in R3), see section 4.3
 view repeatability               section 8.3
-one-piece ``make signoff``       not ended for the current flow; R3 was made stage by stage from
-                                 R2's routed database
-sign-off checks of R3            nothing to judge in antenna (no rules in the kit), rebuilt (no view
+one-piece ``make signoff``       R6 is such a run from a clean clone of commit 81f6a94; some of its
+                                 steps were started by hand beside it, and its own checks were not
+                                 all ended when this was written (``runs/routing.rst``, section 12)
+sign-off checks of R6            nothing to judge in antenna (no rules in the kit), rebuilt (no view
                                  listed), faults (none listed), frozen (nothing frozen), levels (no
                                  hardened block inside) and record (figures written, not compared)
 ===============================  ===================================================================
