@@ -449,3 +449,11 @@ command's result depends on state of the session that the saved database does no
 the thread count. Running it in a fresh session on the saved database is the candidate fix; it is
 not in the flow, since R6 is the run that the release rests on, and whether the later stages then
 repeat was not tried.
+
+Own checks of R6, started by hand in the run's clone beside the pair's sign-off call (``make -k
+clock-targets slvt-share scan-order scan-shift flat-pair-timing FLOW_THREADS=8``):
+``make clock-targets`` passes (``clk`` 313.6 ps and 63.1 ps of skew at SS, 208.5 and 44.4 ps at
+FF; ``axi_clk`` 315.7 and 14.4 ps at SS, 183.9 and 8.5 ps at FF), ``make slvt-share`` passes
+(2.4% of 79,785 cells), ``make scan-order`` passes (15,489 of 15,489 scan flops on chains) and
+``make scan-shift`` passes on all 16 chains. Those that had not ended when this was written are
+given in the closing lines of this section as they end.
