@@ -242,3 +242,43 @@ only) is not valid. A5 is not adopted, and its record in ``runs/signoff.csv`` wa
 ``make flat-pair-timing`` on R5 and A5 passes in both modes at SS and FF: the seam meets setup by
 471.5 ps and hold by 47.1 ps (FF), the top's ports setup by 126.7 ps and hold by 14.6 ps (FF), and
 each copy +3.5 ps setup and +8.2 ps hold (FF), as the block alone.
+
+6. A6: gldpc_pair on the views of R6
+====================================
+
+A6 is the pair step of R6's one-piece ``make signoff`` (commit 81f6a94): ``make pair-final
+FLOW_THREADS=8`` built R6's views and the pair in 18 minutes (started by hand in the run's clone,
+``runs/routing.rst``, section 12), and the run's own call ``signoff run signoff/gldpc_pair.toml
+--record`` judged it::
+
+    SIGNOFF OPEN gldpc_pair (not signed off): 26 passed; open: parasitics, slack; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+Both open checks are the ``tool:`` rows of ``signoff/pending``, tried again here with the same
+result: 207 of 1,559 loaded nets without parasitics at SS, TT and FF (the abutted seam nets), and
+port budgets that count from the clock ports (outputs miss setup by up to 236.8 ps at SS,
+``scan_out[13]``; 291 of 514 hold endpoints miss, by up to 292.3 ps at SS, ``scan_in[0]``).
+``levels`` passes now that the block signs off. Static drop 0.68% on VDD and 0.90% on VSS
+(limit 1.3%), 169.6 mW in the workload run, DRC and LVS pass.
+
+From the Liberty views, in the sign-off run's own timing, setup between the copies is met in
+every mode and corner (worst +299.4 ps at func SS, ``u_dec0/scan_out[12]`` to
+``u_dec1/scan_in[12]``). The hold slack of the seam endpoints alone was not split out of the
+failing hold items for A6 (it was for A3, section 4).
+
+``make flat-pair-timing`` on R6 and A6 passes in func at SS and FF and in shift at SS:
+
+============================ =========== =========== ===========
+part                         func SS     func FF     shift SS
+============================ =========== =========== ===========
+setup, seam                  +471.1      +660.5      +9,527.8
+setup, top ports             +133.7      +257.1      +4,353.8
+hold, seam                   +111.8      +47.0       +111.8
+hold, top ports              +37.9       +11.5       +37.9
+hold, whole pair             +10.1       +8.8        +10.1
+============================ =========== =========== ===========
+
+Shift at FF had not ended when this was written. The picture is ``make pair-image`` of A6's GDS
+with both copies.
+
+.. image:: gldpc_pair_final.png
+   :alt: gldpc_pair streamed to GDS with both copies (run A6, make pair-image)

@@ -457,3 +457,9 @@ FF; ``axi_clk`` 315.7 and 14.4 ps at SS, 183.9 and 8.5 ps at FF), ``make slvt-sh
 (2.4% of 79,785 cells), ``make scan-order`` passes (15,489 of 15,489 scan flops on chains) and
 ``make scan-shift`` passes on all 16 chains. Those that had not ended when this was written are
 given in the closing lines of this section as they end.
+
+Release bars on R6: ``signoff run signoff/gldpc_dec.toml --release`` in the run's clone (its own
+folder, started at 14:19 beside the pair's sign-off call) ends in ``SIGNOFF PASS gldpc_dec: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``; its record check compares the
+figures with ``runs/signoff.csv`` (18 of 18 items pass). The pair's ``--release`` run was not
+made in this session.

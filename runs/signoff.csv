@@ -20,11 +20,11 @@ gldpc_pair,core_area_um2,95397.5
 gldpc_pair,die_area_um2,96749.6
 gldpc_pair,excepted_endpoints,16
 gldpc_pair,exceptions,6
-gldpc_pair,hold_slack_ns,-0.308445
+gldpc_pair,hold_slack_ns,-0.292262
 gldpc_pair,max_delays_ns,12.8299
 gldpc_pair,period_ns,0.9433
-gldpc_pair,power_mw,180.396
-gldpc_pair,setup_slack_ns,-0.257025
+gldpc_pair,power_mw,169.634
+gldpc_pair,setup_slack_ns,-0.236848
 gldpc_pair,synth_cells,0
 gldpc_pair,timed_endpoints,1638
 gldpc_pair,wire_length_um,15136
