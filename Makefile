@@ -77,27 +77,42 @@ ci: test flow-ci signoff-early-pair
 # ------------------------------------------------------------------------------
 
 # Every level from its sources to GDS, then the sign-off command on each and
-# the project's own checks. A failing level does not stop the others.
+# the project's own checks, in one make with up to SIGNOFF_JOBS recipes at a
+# time: the pair's layout, the views, the checks and the four-state reset run
+# go beside the block's sign-off run, and the pair's sign-off run follows the
+# block's, since it reads the block's run. A failing level or check does not
+# stop the others; the failures, the runtime and the status go to
+# build/signoff/summary.txt, and make's own lines to build/signoff/make.log.
 SIGNOFF_BUILD := build/signoff
+SIGNOFF_JOBS  ?= 4
 
 # Extra options of the sign-off command for each level, such as --record or
 # --release for a release run
 SIGNOFF_DEC_ARGS  ?=
 SIGNOFF_PAIR_ARGS ?=
 
+# Set by make signoff: the pair's run waits for the block's, which then
+# records its failure instead of stopping the pair's run
+ifeq ($(SIGNOFF_ONE_PIECE),1)
+signoff-pair: signoff-dec
+SIGNOFF_DEC_STATUS := || echo "signoff-dec: FAIL" >> $(SIGNOFF_BUILD)/summary.txt
+endif
+
 .PHONY: signoff signoff-dec signoff-pair
 
 signoff-dec: flow-final
-	$(SIGNOFF) run signoff/gldpc_dec.toml $(SIGNOFF_DEC_ARGS) --out $(SIGNOFF_BUILD)/gldpc_dec
+	$(SIGNOFF) run signoff/gldpc_dec.toml $(SIGNOFF_DEC_ARGS) --out $(SIGNOFF_BUILD)/gldpc_dec $(SIGNOFF_DEC_STATUS)
 
 signoff-pair: pair-final
 	$(SIGNOFF) run signoff/gldpc_pair.toml $(SIGNOFF_PAIR_ARGS) --out $(SIGNOFF_BUILD)/gldpc_pair
 
 signoff:
-	@mkdir -p $(SIGNOFF_BUILD) && rm -f $(SIGNOFF_BUILD)/summary.txt
-	@start=$$(date +%s); status=0; \
-	for target in signoff-dec signoff-pair checks reset-x; do \
-	  $(MAKE) -k $$target || { status=1; echo "$$target: FAIL" >> $(SIGNOFF_BUILD)/summary.txt; }; \
-	done; \
+	@mkdir -p $(SIGNOFF_BUILD) && rm -f $(SIGNOFF_BUILD)/summary.txt $(SIGNOFF_BUILD)/make.*
+	@start=$$(date +%s); \
+	{ $(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target SIGNOFF_ONE_PIECE=1 \
+	    signoff-dec signoff-pair checks reset-x 2>&1; echo $$? > $(SIGNOFF_BUILD)/make.status; } \
+	  | tee $(SIGNOFF_BUILD)/make.log; \
+	grep -E '\*\*\* \[|not remade because of errors' $(SIGNOFF_BUILD)/make.log >> $(SIGNOFF_BUILD)/summary.txt; \
+	status=0; [ "$$(cat $(SIGNOFF_BUILD)/make.status)" = 0 ] && [ ! -s $(SIGNOFF_BUILD)/summary.txt ] || status=1; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, status $$status" | tee -a $(SIGNOFF_BUILD)/summary.txt; \
 	exit $$status

@@ -101,9 +101,12 @@ vectors. The build folder `build/` is not kept in the repository.
     make signoff
 
 It builds both levels from the checkout to GDS (`flow-final`, `views`, `pair-final`), runs
-`signoff run` on `gldpc_dec` and then on `gldpc_pair`, and then the project's own checks (`make
--k checks`, which includes `check-liberty`, and `make reset-x`). A failing level does not stop the
-others; the summary and the runtime go to `build/signoff/summary.txt`. The sign-off command's own
+`signoff run` on `gldpc_dec` and then on `gldpc_pair`, and the project's own checks (`checks`,
+which includes `check-liberty`, and `reset-x`), in one `make -k` with up to `SIGNOFF_JOBS` (4)
+recipes at a time: the pair's layout, the views and the checks go beside the block's sign-off run,
+and the pair's sign-off run waits for the block's, since it reads it. A failing level does not stop
+the others; the failures, the summary and the runtime go to `build/signoff/summary.txt`, and make's
+own lines to `build/signoff/make.log`. The sign-off command's own
 checks are not copied or wrapped here. From a clean clone of commit 81f6a94 it built R6, the
 signed-off run: the block from synthesis to GDS in 224 minutes, 161 of them in detailed routing
 (largest process 31.4 GB), then the block's sign-off run in about 30 minutes (`runs/routing.rst`,
