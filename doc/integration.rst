@@ -47,7 +47,7 @@ The copies must keep these rules at every seam.
   Specification*, section 10.3). Every east pin lies at the offset and on the layer of its west
   partner, so the seam nets join touching pins with no wire. The views stage checks the 207 pin
   pairs when it writes the abstract, and the floorplan stage of ``gldpc_pair`` checks that the 207
-  seam nets abut (run A3).
+  seam nets abut (runs A3 and A6: 207 seam nets abutted).
 - ``gldpc_pair`` places each copy on the block's 1.728 um grid in x, so that every copy keeps the
   block's track grid, and keeps a 2 um placement keep-out around each copy.
 - The macro band of each copy is flush with its south edge. A row of the chip that meets a macro
@@ -108,8 +108,11 @@ Between two copies the chip adds nothing. An output path and an input path use a
 450.3 + 360.3 = 810.6 ps of the 915.3 ps that one uncertainty leaves, so 104.7 ps remain for the
 difference between the clock arrivals at the two copies' port registers, and the chip's skew
 between neighbouring ``clk`` pins takes its share from them. The flat timing of ``gldpc_pair`` on
-the netlists and parasitics of R3 (run A3, ``make flat-pair-timing``) meets the seam with a worst
-setup slack of +480.2 ps at SS and a worst hold slack of +48.0 ps at FF, over modes func and shift.
+the netlists and parasitics of R6 (run A6, ``make flat-pair-timing``) meets the seam with a worst
+setup slack of +471.1 ps at SS and a worst hold slack of +47.0 ps at FF, over modes func and shift.
+Timed from R6's Liberty views in the sign-off run of A6, the 207 chain paths between the copies
+meet setup by +498.5 ps at SS and hold by +73.8 ps at FF, and the 16 scan joins by +299.4 ps and
++174.7 ps (``runs/pair.rst``, section 6).
 
 3. Scan
 =======
@@ -118,7 +121,7 @@ Each copy has 16 muxed-scan chains, stitched by placement (*gldpc_dec Specificat
 ``scan_out[i]`` of a copy drives ``scan_in[i]`` of its east neighbour, as in ``gldpc_pair``, so the
 row has 16 chains from the western copy's ``scan_in`` to the eastern copy's ``scan_out``, and chain
 15 stays in the ``axi_clk`` domain through every copy. The chains are given in this table, from the
-scan report and the scan shift simulation of R3 (``make scan-shift``, 16 of 16 chains pass).
+scan report and the scan shift simulation of R6 (``make scan-shift``, 16 of 16 chains pass).
 
 ===========  ===========  ===============  ===================  ==========================
 chains       domain       flops per copy   flops in the row     inversions per copy
@@ -203,19 +206,23 @@ following.
 - Setup, hold and clock-to-output arcs count from the clock port, so they include the copy's clock
   tree, and the clock pins carry the clock-tree attributes of section 4.2.
 - The cells and wires between each port and its register are timed with the extracted parasitics of
-  R3 and the corner's cell views.
+  R6 and the corner's cell views.
 - No OCV derate and no clock uncertainty are included. The chip adds its own.
 - Inputs carry the transition of a BUFx4 (RVT) driver but no driving cell, and output arcs are
   tables over the load with no load included, so the chip adds its own drivers and loads.
-- A clock-to-output arc holds one delay, the latest. In R3 the earliest flat arrival lies up to
-  218.8 ps below the arc (``s_axil_bvalid``, SS) and 12 to 15 ps below the latest on the chain
-  outputs, so hold at the chip, timed from the views, is optimistic by that much. The row must be timed flat for hold, as
+- A clock-to-output arc holds one delay, the latest. In R6 the earliest flat arrival lies up to
+  216.0 ps below the arc (``s_axil_bvalid``, SS) and 12.7 to 15.7 ps below the latest on the chain
+  outputs at SS (8.9 to 11.5 ps at TT, 6.7 to 8.6 ps at FF), so hold at the chip, timed from the
+  views, is optimistic by that much. The row must be timed flat for hold, as
   ``make flat-pair-timing`` does for ``gldpc_pair``.
 
 ``make check-liberty`` times every port arc of each view against the flat block with its extracted
-SPEF under the SDC's drivers and loads. In R3 every view lies within the specification's 3% or
-10 ps, with a worst difference of 1.0 ps at SS over 522 setup, 518 hold and 524 clock-to-output
-arcs.
+SPEF under the SDC's drivers and loads. Each view is written in a session of its own with one
+corner loaded, since with several corners loaded a timing model takes the slow clock-to-output.
+In R6 every view lies within the specification's 3% or 10 ps over 522 setup, 518 hold and 524
+clock-to-output arcs, with a worst difference of 1.0 ps at SS (setup, ``scan_in[0]``), 0.8 ps at
+TT and 0.8 ps at FF (clock-to-output, ``s_axil_rdata[31]``). The check ran in R6's clone after the
+release commit's ``make signoff`` recipe (``runs/routing.rst``, section 12).
 
 5. Resets
 =========
@@ -302,7 +309,7 @@ and adds its own cells.
 level           run    power       static drop                          share
 ==============  =====  ==========  ===================================  =======
 ``gldpc_dec``   R6     84.6 mW     0.42% (2.95 mV)                      0.7%
-``gldpc_pair``  A3     180.4 mW    0.73% on VDD, 0.95% on VSS           1.3%
+``gldpc_pair``  A6     169.6 mW    0.68% on VDD, 0.90% on VSS           1.3%
 ==============  =====  ==========  ===================================  =======
 
 These figures are estimates. Of the block's 84.6 mW, 54.1 mW is counted in the nine SRAMs, whose
@@ -416,15 +423,17 @@ command at ``gldpc_pair``, and the block has none.
 row                        figure and what stands in
 =========================  ==========================================================================
 ``gldpc_pair:parasitics``  the 207 seam nets join abutted pins with no wire and count as nets without
-                           parasitics (207 of 1,559 loaded nets at SS, TT and FF in runs A2 and A3);
+                           parasitics (207 of 1,559 loaded nets at SS, TT and FF in runs A2, A3
+                           and A6);
                            the floorplan stage checks the abutment and ``make flat-pair-timing``
                            times the seam
 ``gldpc_pair:slack``       the command's mean clock arrival leaves the hardened copies out, so the
-                           pair's port budgets count from its clock ports; outputs miss setup by up
-                           to 257.0 ps (``scan_out[13]``, func SS) and inputs miss hold by up to
-                           308.5 ps (``scan_in[14]``, SS); ``make flat-pair-timing`` times the same
-                           ports from the copies' registers and meets them (A3: setup +127.1 ps at
-                           SS, hold +13.1 ps at FF)
+                           pair's port budgets count from its clock ports; in A6 outputs miss setup
+                           by up to 236.8 ps (``scan_out[13]``, func SS) and 291 of 514 hold
+                           endpoints, all paths from the top's inputs, miss by up to 292.3 ps
+                           (``scan_in[0]``, SS); ``make flat-pair-timing`` times the same ports from
+                           the copies' registers and meets them (A6: setup +133.7 ps at SS, hold
+                           +11.5 ps at FF)
 =========================  ==========================================================================
 
 9.2 Checks not run

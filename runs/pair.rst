@@ -260,24 +260,44 @@ port budgets that count from the clock ports (outputs miss setup by up to 236.8 
 ``levels`` passes now that the block signs off. Static drop 0.68% on VDD and 0.90% on VSS
 (limit 1.3%), 169.6 mW in the workload run, DRC and LVS pass.
 
-From the Liberty views, in the sign-off run's own timing, setup between the copies is met in
-every mode and corner (worst +299.4 ps at func SS, ``u_dec0/scan_out[12]`` to
-``u_dec1/scan_in[12]``). The hold slack of the seam endpoints alone was not split out of the
-failing hold items for A6 (it was for A3, section 4).
+From the Liberty views, in the sign-off run's own timing, setup and hold between the copies are
+met in every mode and corner. ``scripts/seam_from_views.sh`` reads the slack row of every endpoint
+that the run wrote (``timing/MODE/CORNER/sta.tsv`` of A6's run folder), keeps the endpoints of
+``u_dec1`` whose startpoint is a pin of ``u_dec0`` (207 chain inputs and 16 scan joins, each with a
+setup and a hold row), and gives the worst of each group (ps):
 
-``make flat-pair-timing`` on R6 and A6 passes in func at SS and FF and in shift at SS:
+======================== ============ ============ ============ ============ ============ ============
+part                     func SS      func TT      func FF      shift SS     shift TT     shift FF
+======================== ============ ============ ============ ============ ============ ============
+setup, chain seam, views +498.5       +634.0       +710.3       +9,555.2     +9,690.7     +9,767.0
+hold, chain seam, views  +148.9       +103.6       +73.8        +148.9       +103.6       +73.8
+setup, scan joins, views +299.4       +433.6       +503.0       +9,356.1     +9,490.3     +9,559.7
+hold, scan joins, views  +287.4       +217.0       +174.7       +287.4       +217.0       +174.7
+======================== ============ ============ ============ ============ ============ ============
 
-============================ =========== =========== ===========
-part                         func SS     func FF     shift SS
-============================ =========== =========== ===========
-setup, seam                  +471.1      +660.5      +9,527.8
-setup, top ports             +133.7      +257.1      +4,353.8
-hold, seam                   +111.8      +47.0       +111.8
-hold, top ports              +37.9       +11.5       +37.9
-hold, whole pair             +10.1       +8.8        +10.1
-============================ =========== =========== ===========
+The worst chain paths are ``data_out_data[47]`` to ``data_in_data[47]`` for setup in every mode and
+corner, and ``llr_out_tag[4]`` (SS) and ``llr_out_tag[2]`` (TT, FF) to the same input for hold; the
+worst scan joins are ``scan_out[12]`` for setup and ``scan_out[8]`` for hold. So the pair on R6's
+views closes setup and hold across the seam at SS and FF when timed from the Liberty models, the
+statement's completion criterion. The hold items of the slack check still fail, on the 291 paths
+from the top's inputs alone (the ``tool:`` row above). The script fails when a file is missing or
+when a mode and corner does not hold 207 chain and 16 scan endpoints for setup and hold; it was seen
+to fail on a copy of the func SS file cut to 100 lines.
 
-Shift at FF had not ended when this was written. The picture is ``make pair-image`` of A6's GDS
+``make flat-pair-timing`` on R6 and A6 passes in both modes at SS and FF (shift FF ended after
+the earlier records of A6 were written, in the same clone, at 15:17):
+
+============================ =========== =========== =========== ===========
+part                         func SS     func FF     shift SS    shift FF
+============================ =========== =========== =========== ===========
+setup, seam                  +471.1      +660.5      +9,527.8    +9,717.2
+setup, top ports             +133.7      +257.1      +4,353.8    +4,641.8
+hold, seam                   +111.8      +47.0       +111.8      +47.0
+hold, top ports              +37.9       +11.5       +37.9       +11.5
+hold, whole pair             +10.1       +8.8        +10.1       +8.8
+============================ =========== =========== =========== ===========
+
+The picture is ``make pair-image`` of A6's GDS
 with both copies.
 
 .. image:: gldpc_pair_final.png

@@ -463,3 +463,19 @@ folder, started at 14:19 beside the pair's sign-off call) ends in ``SIGNOFF PASS
 passed; not applicable: frozen, antenna, rebuilt, levels, faults``; its record check compares the
 figures with ``runs/signoff.csv`` (18 of 18 items pass). The pair's ``--release`` run was not
 made in this session.
+
+14. Trial D7: the global-route stage repeats on one mirrored database
+=====================================================================
+
+Trial D7 (recorded and not kept) tests the stage after the candidate fix of section 13. The
+database that trial D6 saved before ``optimize_mirroring`` (its third clock-tree run) was read in
+a fresh session, mirrored there (``DPL-0020 Mirrored 30551 instances``, HPWL -1.5%, the same count
+as D6's four fresh sessions), and written after ``check_placement`` and ``global_connect``. Two
+global-route stages (the committed ``flow/9_groute.tcl``, 4 threads each) then ran side by side on
+that one database, in R6's clone, from 16:19. Both ended with exit 0, and their
+``9_groute.odb`` files are equal byte for byte (``cmp``). So the global-route stage, with its
+timing and hold repair on several threads, repeats exactly when its input does. The trial's
+scripts were not committed: one session that reads the database, mirrors it and writes it, and two
+calls of the stage with ``RESULT_DIR`` pointing at the trial's folders. Not tested: the detailed route and later stages, and
+whether the clock-tree stage with mirroring moved into a fresh session repeats as a whole. The fix
+is still not in the flow, because the release rests on R6, which was built without it.

@@ -43,12 +43,12 @@ pair laid out on R6's views in the same run.
 | aspect | about 1.6:1, long in x | 260.93 x 163.08 um (1.600) | R6 |
 | routing layers | M1 to M7 | M2 to M7 signals, no global-route overflow (20.75% usage), 0 router markers (the kit has no antenna rules) | R6 |
 | static IR drop | 0.7% in the block, 1.3% in the pair | 0.42% (2.95 mV) at 84.6 mW; pair 0.68% VDD and 0.90% VSS | R6, A6, sign-off |
-| Liberty views | SS, TT and FF within 3% or 10 ps | not ended on R6 at this writing; on R3, worst 1.0 ps at SS over 522 setup, 518 hold and 524 clock-to-output arcs | R6, `make check-liberty` |
+| Liberty views | SS, TT and FF within 3% or 10 ps | within at every corner: worst 1.0 ps at SS, 0.8 ps at TT and FF, over 522 setup, 518 hold and 524 clock-to-output arcs | R6, `make check-liberty` |
 | placed cells | about 50,000 (an estimate of the statement) | 79,785 after routing: 70,881 after placement and repair, 2,310 clock-tree buffers and dummy loads, 6,545 hold buffers, 49 other repair buffers. At `LIST_SIZE` 5, the smallest accepted setting, the block is 60% over the estimate (*gldpc_dec Specification*, section 11.4, which counts R3's 88,300) | R6 |
 | cell area, die | | 12,401.5 um2 of cells in a 42,552 um2 die | R6, sign-off |
 | DRC, LVS | no error beyond a stock block's | pass at both levels | R6, A6, sign-off |
 | power | | 84.6 mW in the workload run; pair 169.6 mW | R6, A6, sign-off |
-| seam and ports of `gldpc_pair` | setup and hold met at SS and FF | from the Liberty views in the sign-off run's own timing: setup between the copies +299.4 ps (func SS); seam hold not split out for A6. Flat: seam setup +471.1 ps, hold +47.0 ps; top ports setup +133.7 ps, hold +11.5 ps (func SS and FF, shift SS; shift FF not ended at this writing) | A6, sign-off timing; A6, `make flat-pair-timing` (`runs/pair.rst`, section 6) |
+| seam and ports of `gldpc_pair` | setup and hold met at SS and FF | from the Liberty views in the sign-off run's own timing: 207 chain paths setup +498.5 ps (SS), hold +73.8 ps (FF); 16 scan joins setup +299.4 ps (SS), hold +174.7 ps (FF). Flat: seam setup +471.1 ps, hold +47.0 ps; top ports setup +133.7 ps, hold +11.5 ps, both modes at SS and FF | A6, sign-off timing read by `scripts/seam_from_views.sh`; A6, `make flat-pair-timing` (`runs/pair.rst`, section 6) |
 
 Block timing by mode and corner in the whole sign-off run of R6 (worst slack in ps; TNS is 0
 everywhere). The pair's figures are in `runs/pair.rst`.
@@ -74,7 +74,7 @@ everywhere). The pair's figures are in `runs/pair.rst`.
 | `tb/` | testbenches of both levels and the four-state reset run |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
-| `scripts/` | the project's own checks: floorplan and scan targets (`make scan-order` on the final database), scan shift, clock targets, SLVT share, flat pair timing, Liberty against extracted timing; hold tables by endpoint class, cells by unit (`make unit-cells`), the view manifest (`make manifest`) |
+| `scripts/` | the project's own checks: floorplan and scan targets (`make scan-order` on the final database), scan shift, clock targets, SLVT share, flat pair timing, Liberty against extracted timing; hold tables by endpoint class, cells by unit (`make unit-cells`), the view manifest (`make manifest`), the seam slack of a pair sign-off run from the Liberty views (`seam_from_views.sh`) |
 | `signoff/`, `designs/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | runs table, run records, layout picture |
@@ -126,13 +126,14 @@ figures in one run and applies the release bars in the next.
   run passes. The ECO stage's reroute path, for a change that adds a cell, has not completed on
   this block (`runs/routing.rst`, sections 8, 10 and 11), and the layout does not repeat exactly
   from the clock-tree stage on (`runs/routing.rst`, section 13).
-- Views: LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/views/` (`make views`);
-  the Liberty check passed at every corner on R3 and had not ended on R6 at this writing.
+- Views: LEF, Liberty at SS, TT and FF (each written in a session of its own), netlist, SPEF and
+  SDC in `build/views/` (`make views`); the Liberty check passes at every corner on R6.
 - Pair layout (run A6, on R6's views): both copies abutted with 207 seam nets pin to pin, port buffers and clock
   split in edge rows, M8 and M9 grid on a 30 um bump array fed under each pad, routed with no marker
-  and streamed to GDS with both copies. Flat timing meets setup and hold in each copy, across the
-  seam and at the top's ports (A6: func at SS and FF, shift at SS; shift at FF had not ended at
-  this writing). Its sign-off run is open only on the two `tool:` rows below.
+  and streamed to GDS with both copies. Timed from R6's Liberty views by the sign-off command, the
+  seam meets setup and hold in both modes at SS, TT and FF. Flat timing meets setup and hold in
+  each copy, across the seam and at the top's ports (A6, both modes at SS and FF). Its sign-off run
+  is open only on the two `tool:` rows below.
 - Two open items are faults of the sign-off command (rows beginning `tool:` in `signoff/pending`),
   both at `gldpc_pair`. parasitics: the 207 seam nets, which join abutted pins with no wire, count
   as nets without parasitics; the floorplan stage's abutment check and `make flat-pair-timing`
