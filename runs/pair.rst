@@ -302,3 +302,22 @@ with both copies.
 
 .. image:: gldpc_pair_final.png
    :alt: gldpc_pair streamed to GDS with both copies (run A6, make pair-image)
+
+7. The pair's release run
+=========================
+
+``signoff run signoff/gldpc_pair.toml --release`` judged A6 once more, in R6's clone with the
+release commit's ``make signoff`` recipe (``runs/routing.rst``, section 12)::
+
+    SIGNOFF FAIL gldpc_pair (not signed off): 27 passed; failed: parasitics, slack; not applicable: frozen, antenna, rebuilt, goals, faults
+
+The release bars let no row stay pending, so the two ``tool:`` rows fail here where the recording
+run left them open. Their figures equal A6's: 207 of 1,559 loaded nets without parasitics at SS,
+TT and FF; outputs miss setup at func SS (222 of 301, by up to 236.8 ps, ``scan_out[13]``) and
+func TT (13 of 301, by up to 62.6 ps); 291 of 514 hold endpoints, all paths from the top's inputs,
+miss in every mode and corner, by up to 292.3 ps at SS, 231.8 ps at TT and 201.3 ps at FF
+(``scan_in[0]``). Every other slack item passes, among them setup between the copies (+299.4 ps at
+func SS). The record check compares 15 of 15 figures with ``runs/signoff.csv`` and passes.
+``gldpc_pair`` is therefore not signed off by the command; ``make flat-pair-timing`` stands in for
+both rows.
+

@@ -462,7 +462,30 @@ Release bars on R6: ``signoff run signoff/gldpc_dec.toml --release`` in the run'
 folder, started at 14:19 beside the pair's sign-off call) ends in ``SIGNOFF PASS gldpc_dec: 29
 passed; not applicable: frozen, antenna, rebuilt, levels, faults``; its record check compares the
 figures with ``runs/signoff.csv`` (18 of 18 items pass). The pair's ``--release`` run was not
-made in this session.
+made in that session.
+
+Closing lines. The checks that had not ended at the first records were ended afterwards:
+``make flat-pair-timing`` in shift at FF had ended in the clone at 15:17 and passes (seam setup
++9,717.2 ps and hold +47.0 ps, top ports hold +11.5 ps; ``runs/pair.rst``, section 6). The rest
+came from one ``make signoff SIGNOFF_DEC_ARGS=--release SIGNOFF_PAIR_ARGS=--release SIGNOFF_JOBS=3
+FLOW_THREADS=8`` in R6's clone, checked out at commit 7e55e4a, whose flow, views and pair stages
+are those of 81f6a94: ``make flow-final views pair-final`` first found every stage up to date
+(content stamps), so the run judged R6 and A6 as they were, with the release commit's recipe, from
+16:12 beside run R7 (section 15). It took 82 minutes and gave:
+
+- ``SIGNOFF PASS gldpc_dec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``,
+  the record check comparing 18 of 18 figures with ``runs/signoff.csv``;
+- ``SIGNOFF FAIL gldpc_pair (not signed off): 27 passed; failed: parasitics, slack; not
+  applicable: frozen, antenna, rebuilt, goals, faults``: under ``--release`` no row may stay
+  pending, so the two ``tool:`` rows fail, with the figures of A6 (``runs/pair.rst``, section 7);
+  its record check compares 15 of 15 figures;
+- ``make check-liberty`` passes at SS, TT and FF (worst 1.0 ps at SS over 522 setup, 518 hold and
+  524 clock-to-output arcs; 0.8 ps at TT and FF); ``make clock-targets``, ``make scan-order``,
+  ``make slvt-share``, ``make scan-shift`` (16 chains) and ``make flat-pair-timing`` (four
+  sessions) pass again with the figures above; ``make reset-x``: ``BENCH PASS``.
+
+The summary (``build/signoff/summary.txt``) lists the one failure, ``signoff-pair``, and ends
+``make signoff: 82 minutes, status 1``.
 
 14. Trial D7: the global-route stage repeats on one mirrored database
 =====================================================================
