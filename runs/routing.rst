@@ -487,8 +487,8 @@ are those of 81f6a94: ``make flow-final views pair-final`` first found every sta
 The summary (``build/signoff/summary.txt``) lists the one failure, ``signoff-pair``, and ends
 ``make signoff: 82 minutes, status 1``.
 
-14. Trial D7: the global-route stage repeats on one mirrored database
-=====================================================================
+14. Trials D7 and D8: mirroring in a fresh session repeats
+==========================================================
 
 Trial D7 (recorded and not kept) tests the stage after the candidate fix of section 13. The
 database that trial D6 saved before ``optimize_mirroring`` (its third clock-tree run) was read in
@@ -500,5 +500,18 @@ that one database, in R6's clone, from 16:19. Both ended with exit 0, and their
 timing and hold repair on several threads, repeats exactly when its input does. The trial's
 scripts were not committed: one session that reads the database, mirrors it and writes it, and two
 calls of the stage with ``RESULT_DIR`` pointing at the trial's folders. Not tested: the detailed route and later stages, and
-whether the clock-tree stage with mirroring moved into a fresh session repeats as a whole. The fix
-is still not in the flow, because the release rests on R6, which was built without it.
+whether the clock-tree stage with mirroring moved into a fresh session repeats as a whole.
+
+Trial D8 (recorded and not kept) tests the candidate fix as a flow change, in a clone of commit
+58dd812 with two lines moved: ``optimize_mirroring`` leaves the end of ``flow/8_cts.tcl`` and
+runs, with ``check_placement``, right after ``load_stage 8_cts`` in ``flow/9_groute.tcl``. The
+clock-tree stage and then the global-route stage ran twice side by side (3 threads each) on R6's
+detailed placement, from 17:01 beside run R7's detailed route. Both pairs of sessions ended with
+exit 0, and the two ``8_cts.odb`` files are equal byte for byte, as are the two ``9_groute.odb``
+files; both global-route sessions mirrored 30,551 instances. With the fix the flow thus repeats
+exactly through global routing, where the committed flow does not repeat from the clock-tree stage
+on (R7 against R6, section 15: ``DPL-0020 Mirrored 30550 instances`` against 30,547). The detailed
+route and later stages were not run in D8; R2 and R3 were rebuilt with equal marker counts pass for
+pass (sections 4 and 6), which suggests, without showing it for this flow, that they repeat too.
+The fix is not in the flow, because the release rests on R6, which was built without it: with it,
+a build would no longer be a rebuild of R6.
