@@ -382,32 +382,29 @@ gldpc_dec_shift.sdc  constraints (SDC)       shift                       256661 
 8.3 Repeatability
 -----------------
 
-Whether each view repeats exactly when it is built again is given in this table. No final view
-was compared byte for byte with one of a rebuild. The one-piece ``make signoff`` from a clean clone of
-commit c114255 rebuilt R3 with the same router marker counts and sign-off figures, but its files
-were not compared with R3's, and the sign-off command's rebuilt check, which compares listed views
-with fresh ones, is not configured. Two builds of commit da78e5c on one machine (run R5 and a
-second build of its stages 1 to 9) were compared stage by stage: the databases were equal byte for
-byte through detailed placement, and from the clock-tree stage on they differed. Trial D6 found
-where: two runs of the clock-tree stage on R6's placement were equal after every step up to the
-last detailed placement and differed after ``optimize_mirroring`` (``runs/routing.rst``, section
-13). A rebuild from the release commit therefore does not give the manifest's checksums for the
-GDS, the LEF or the netlist.
+Whether each view repeats exactly when it is built again is given in this table. Run R7 is
+``make signoff`` from a clean clone of commit 7e55e4a, whose flow, constraints, RTL and scripts are
+the files that built R6 (``runs/routing.rst``, section 15). Its databases equal R6's byte for byte
+through detailed placement, and from the clock-tree stage on they differ: ``optimize_mirroring``
+mirrored 30,550 instances in R7 and 30,547 in R6. Trial D6 found that the command depends on state
+of the session that the saved database does not hold (``runs/routing.rst``, section 13). With the
+command moved to the start of the global-route stage, where it runs in a fresh session, two builds
+gave equal clock-tree and global-route databases (trials D7 and D8, section 14); that change is
+not in the flow of this release, because the release rests on R6. A rebuild from the release
+commit therefore does not give the manifest's checksums, as R7 shows.
 
 =============  ===================================================================================
 view           repeats exactly
 =============  ===================================================================================
-GDS            the flow streams without time stamps (R5's final DEF streamed twice gave the same
-               SHA-256), but the layout itself differs between builds from the clock-tree stage on
-LEF, netlist   no: ``optimize_mirroring`` in the clock-tree stage mirrors a few cells differently
-               from session to session (2 flops between the two runs of trial D6), and later
-               stages follow (in R5's two builds the global-route stage inserted the same hold
-               buffers under swapped names, with setup +8.2 against +7.7 ps); the final views of a
-               second build were not made
-Liberty        not tested; no date in the file
-SDC            not tested; written without a time stamp
-SPEF           no, byte for byte: its ``*DATE`` line records the extraction time; the values were
-               not compared
+GDS            no: R7's differs from R6's. The flow streams without time stamps (R5's final DEF
+               streamed twice gave the same SHA-256), but the layout differs from the clock-tree
+               stage on
+LEF            no: R7's differs from R6's in 13 lines, the lower edge of the outline-wide
+               obstruction on each obstructed layer (1.336 against 1.291 um); every pin is equal
+netlist        no: R7's differs from R6's, since the hold buffers and mirrored cells differ
+Liberty        no: the arcs of R7 differ from R6's as the layout does; no date in the file
+SDC            no: the mean-arrival reference pin of the port delays is another register in R7
+SPEF           no: its ``*DATE`` line records the extraction time, and R7's parasitics differ
 =============  ===================================================================================
 
 9. Open items

@@ -515,3 +515,37 @@ route and later stages were not run in D8; R2 and R3 were rebuilt with equal mar
 pass (sections 4 and 6), which suggests, without showing it for this flow, that they repeat too.
 The fix is not in the flow, because the release rests on R6, which was built without it: with it,
 a build would no longer be a rebuild of R6.
+
+15. R7: one-piece rebuild for the release
+=========================================
+
+R7 is ``make signoff FLOW_THREADS=8`` from a clean clone of commit 7e55e4a, started at 16:11, with
+the release commit's recipe (one ``make -k -j4``). Its flow, constraints, RTL and scripts are the
+files of commit 81f6a94 that built R6; the commits between change the ``make signoff`` recipe,
+docs, records, ``signoff/pending`` reasons and the new ``scripts/seam_from_views.sh`` only. Beside
+it ran the release recipe on R6 (section 12), trials D7 and D8 (section 14) and a CI dry run.
+
+====================== ============================ ===============================================
+item                   R6                           R7
+====================== ============================ ===============================================
+stages 1 to 7          19 minutes                   25 minutes (done 16:36), databases of stages 2 to
+                                                    7 equal to R6's byte for byte
+clock-tree stage       30,547 instances mirrored;   30,550 instances mirrored, so the database
+                       79,105 cells after hold      differs from here on; 73,191 cells after the
+                       repair                       trees, 79,105 after hold repair
+global route           setup +4.4, hold +3.9 ps,    setup +2.1, hold +3.9 ps, no overflow (20.75%),
+                       no overflow, 79,785 cells    79,784 cells
+detailed route         0 markers after 20 passes,   0 markers after 14 passes (30,068, 5,002,
+                       161 minutes, peak 31.4 GB    3,685 and 177 after the first four), 191
+                                                    minutes (17:10 to 20:21), peak 30.9 GB
+extracted              setup +9.8, hold +0.5 ps     setup +0.4, hold +1.5 ps (FF)
+ECO stage              10 hold swaps                10 hold swaps, no setup or clock swap; hold
+                                                    +8.8 ps in the flow's report; no wire touched
+clk insertion at SS    313.6 ps                     312.2 ps in the ECO stage's report
+synthesis to GDS       224 minutes                  257 minutes (GDS at 20:28), beside other jobs
+====================== ============================ ===============================================
+
+R7 is the same layout as R6 but for its mirroring: none of its views has R6's SHA-256. The
+abstract differs in 13 lines, the lower edge of the outline-wide obstruction on each of its 13
+obstructed layers (1.336 against 1.291 um), with every pin equal; the SDC's mean-arrival reference pin is another register; the
+GDS, netlist, SPEF and Liberty differ as the layout does.
