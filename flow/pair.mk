@@ -125,6 +125,8 @@ pair-place:     $(PAIR_BUILD)/pair_3_place.done
 pair-route:     $(PAIR_BUILD)/pair_5_route.done
 pair-final:     $(PAIR_BUILD)/pair_6_final.done $(PAIR_BUILD)/final.gds
 
+$(PAIR_BUILD)/final.odb: $(PAIR_BUILD)/pair_6_final.done ;
+
 pair-clean:
 	rm -rf $(PAIR_LOGS) $(PAIR_REPORTS) $(PAIR_BUILD)/pair_* $(PAIR_BUILD)/final.*
 

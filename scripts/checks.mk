@@ -49,6 +49,11 @@ $(CHECKS_BUILD)/$(1).hash: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# The databases are prerequisites of the stamps, so that a make with several
+# jobs builds them first
+$(CHECKS_BUILD)/views/gldpc_dec.hash: $(CHECK_BLOCK_ODB)
+$(CHECKS_BUILD)/views/gldpc_pair.hash: $(CHECK_PAIR_ODB)
+
 $(eval $(call check_hash,views/gldpc_dec,$(BLOCK_EXTRACTION),\
   scripts/write_flat_views.tcl $(CHECK_BLOCK_ODB) $(wildcard $(VIEWS_SPEF))))
 $(eval $(call check_hash,views/gldpc_pair,extract,\
