@@ -467,8 +467,13 @@ Liberty earliest arrival         the early clock-to-output is compared but not g
                                  arcs over the tolerance at SS in R3), see section 4.3
 view repeatability               section 8.3
 one-piece ``make signoff``       R6 is such a run from a clean clone of commit 81f6a94; some of its
-                                 steps were started by hand beside it, and its own checks were not
-                                 all ended when this was written (``runs/routing.rst``, section 12)
+                                 steps were started by hand beside it (``runs/routing.rst``, section
+                                 12). R7, from a clean clone of commit 7e55e4a, ended with status 1:
+                                 the block passes and the pair is open on its ``tool:`` rows, but
+                                 ``clock-targets`` and ``flat-pair-timing`` failed to start for a
+                                 missing make prerequisite (fixed in commit a70794a) and were run by
+                                 hand afterwards (section 15); a one-piece run with the fix was not
+                                 made
 sign-off checks of R6            nothing to judge in antenna (no rules in the kit), rebuilt (no view
                                  listed), faults (none listed), frozen (nothing frozen), levels (no
                                  hardened block inside) and record (figures written, not compared)

@@ -549,3 +549,42 @@ R7 is the same layout as R6 but for its mirroring: none of its views has R6's SH
 abstract differs in 13 lines, the lower edge of the outline-wide obstruction on each of its 13
 obstructed layers (1.336 against 1.291 um), with every pin equal; the SDC's mean-arrival reference pin is another register; the
 GDS, netlist, SPEF and Liberty differ as the layout does.
+
+The run's block sign-off call (``signoff run signoff/gldpc_dec.toml``, from 20:28) ends in
+``SIGNOFF PASS gldpc_dec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``;
+its record check compares 18 of 18 figures with R6's in ``runs/signoff.csv`` and passes (each
+within the command's 2%). Figures: setup +0.407 ps (func SS, ``stream_offset[11]_reg`` to
+``u_list_buffer.selected[28]_reg``; R6 +9.757), hold +6.35 ps (FF, ``scan_in[0]`` to
+``u_chain_data.tap_beat[45]_reg/SI``; R6 +4.507), worst clock-pin slew at TT 38.7 ps, clock
+latency 302.9 ps and skew 41.7 ps, port skew 16.4 ps, 84.6 mW, static drop 0.42% (2.95 mV), 79,784
+cells, 12,401.4 um2, 0 router markers and 0 DRC errors. So the rebuild signs off, but with 9.4 ps
+less setup margin than R6: the setup path into ``u_list_buffer.selected``, the statement's known
+risk, moves by that much with a different mirroring of a few cells.
+
+Own checks in the run: ``make reset-x`` (``BENCH PASS``), ``make slvt-share`` (2.4%),
+``make scan-order`` (15,489 of 15,489 flops on chains), ``make scan-shift`` (16 chains) and
+``make check-liberty`` (SS, TT, FF) pass. ``make clock-targets`` and ``make flat-pair-timing`` did
+not run in it: under ``make -j4`` in a clean build the stamps of the checks' flat views did not
+name the final databases as prerequisites, so the views were written at 16:11, before any database
+existed, and failed (``final.odb does not exist``), and both checks depend on them. Commit a70794a
+makes the databases prerequisites of those stamps (``make -n -j4 checks`` in a clean clone then
+orders the flat views after ``12_final`` and ``pair_6_final``). With that fix copied into R7's
+clone, both checks were then run by hand there (``make -k clock-targets flat-pair-timing
+FLOW_THREADS=8``, from 21:15): ``make clock-targets`` passes (``clk`` 312.2 ps and 62.1 ps of skew
+at SS, 243.4 and 49.7 ps at TT, 206.8 and 43.6 ps at FF; ``axi_clk`` 315.3 and 14.7 ps at SS,
+183.6 and 8.5 ps at FF).
+``make flat-pair-timing`` passes in func at SS (seam setup +474.8 ps and hold +110.4 ps, top
+ports +132.0 ps and +39.8 ps) and at FF (seam +663.8 ps and +45.9 ps, top ports +258.0 ps and
++14.5 ps); its two shift sessions had not ended when this was written.
+
+The pair step of the run, A7 (R7's views), ends in ``SIGNOFF OPEN gldpc_pair (not signed off): 27
+passed; open: parasitics, slack; not applicable: frozen, antenna, rebuilt, goals, faults``: open
+only on its two ``tool:`` rows, with outputs missing setup by up to 237.0 ps and inputs hold by up
+to 289.8 ps (the rows' cause), 169.6 mW and 0.90% static drop. ``scripts/seam_from_views.sh`` on
+its run folder gives the seam from R7's Liberty views: chain setup +500.3 ps (func SS) and hold
++75.3 ps (FF), scan joins +299.3 ps and +174.3 ps. The run's summary lists the failed flat views
+and ``checks``, and ends ``make signoff: 325 minutes, status 1``. So R7 meets the release's bars
+for both levels, and its own checks pass where they ran, but the one-piece run itself ends with
+status 1 because of the missing prerequisite; a one-piece run of the release commit with the fix
+has not been made.
+
