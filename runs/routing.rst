@@ -588,3 +588,27 @@ for both levels, and its own checks pass where they ran, but the one-piece run i
 status 1 because of the missing prerequisite; a one-piece run of the release commit with the fix
 has not been made.
 
+
+16. ECO reroute trial on R6
+===========================
+
+The trial of sections 10 and 11 was run on a copy of R6's routed database (``10_droute.odb`` and
+its SPEF), with the ECO stage of commit 81f6a94, ``ECO_DEMO_BUFFER=1`` and 6 threads, from 23:00
+beside the first stages of run R8 (section 17). The trial's process had ``oom_score_adj`` 1000 and
+a memory guard at 3 GB available, so that it, and not R8, would be stopped when R8's detailed route
+needed the memory. The stage made its ten hold swaps (hold at FF from +0.5 to +8.8 ps, setup +9.8
+ps unchanged), inserted the trial buffer ahead of the worst hold endpoint and legalized it alone
+(0.4 um). Pin access took 15.2 minutes (3,697 pins of 308 unique instance patterns), and the first
+pass of the detailed route then ran at the memory of a whole route::
+
+    Completing 20% with 0 violations.    elapsed time = 00:07:34, memory = 25999.96 (MB).
+    Completing 60% with 460 violations.  elapsed time = 00:25:37, memory = 31918.94 (MB).
+    Completing 70% with 460 violations.  elapsed time = 00:29:13, memory = 31958.61 (MB).
+
+The guard stopped it at 23:49:58 (``available 2710 MB under 3000``), when R8's detailed route
+began. Up to 70% of the first pass no pin lost its access point on R6's database (on R5's, DRT-1231
+came between 60% and 70%). The stage's report is written when the stage closes and was lost with
+it; the three timing reports written before the route are kept in the trial's folder only. The
+reroute path has still not completed on this block. What it needs is unchanged: the machine alone
+for about an hour above 32 GB, since its first pass visits the whole block as a full detailed route
+does.
