@@ -575,7 +575,10 @@ at SS, 243.4 and 49.7 ps at TT, 206.8 and 43.6 ps at FF; ``axi_clk`` 315.3 and 1
 183.6 and 8.5 ps at FF).
 ``make flat-pair-timing`` passes in func at SS (seam setup +474.8 ps and hold +110.4 ps, top
 ports +132.0 ps and +39.8 ps) and at FF (seam +663.8 ps and +45.9 ps, top ports +258.0 ps and
-+14.5 ps); its two shift sessions had not ended when this was written.
++14.5 ps). Its two shift sessions ended after this section was first written (21:48) and pass
+too: at SS seam setup +9,531.5 ps and hold +110.4 ps, top ports +4,357.4 ps and +39.8 ps; at FF
+seam +9,720.5 ps and +45.9 ps, top ports +4,643.8 ps and +14.5 ps (``report.txt`` of the check in
+R7's clone, read in the next session).
 
 The pair step of the run, A7 (R7's views), ends in ``SIGNOFF OPEN gldpc_pair (not signed off): 27
 passed; open: parasitics, slack; not applicable: frozen, antenna, rebuilt, goals, faults``: open

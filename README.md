@@ -45,8 +45,7 @@ listed with their SHA-256 in *gldpc_dec Integration Notes*, section 8.
   +0.4 ps, hold +6.4 ps); its pair (A7) ends in `SIGNOFF OPEN`, open only on the two `tool:` rows; the
   run's summary ends `make signoff: 325 minutes, status 1`. Two own checks did not run in it, because of a missing make
   prerequisite that commit a70794a adds, and were run by hand in its clone afterwards:
-  `make clock-targets` passes, and `make flat-pair-timing` passes in func at SS and FF (the two shift
-  sessions had not ended at this writing) (`runs/routing.rst`, section 15).
+  `make clock-targets` passes, and `make flat-pair-timing` passes in func and shift at SS and FF (`runs/routing.rst`, section 15).
 - Open: the ECO stage's reroute path has not completed on this block (`runs/routing.rst`, sections
   8, 10 and 11); a rebuild gives an equivalent layout but not R6's checksums, and the candidate fix
   (mirroring in a fresh session, trials D7 and D8 in `runs/routing.rst`, section 14) is not in the
