@@ -391,20 +391,26 @@ of the session that the saved database does not hold (``runs/routing.rst``, sect
 command moved to the start of the global-route stage, where it runs in a fresh session, two builds
 gave equal clock-tree and global-route databases (trials D7 and D8, section 14); that change is
 not in the flow of this release, because the release rests on R6. A rebuild from the release
-commit therefore does not give the manifest's checksums, as R7 shows.
+commit therefore does not give the manifest's checksums, as R7 shows. Run R8, the release's
+one-piece run from a clean clone of commit f824cef (same build inputs, section 17 of
+``runs/routing.rst``), mirrored 30,548 instances: again equal to R6 through detailed placement and
+different from the clock-tree stage on, from both R6 and R7.
 
 =============  ===================================================================================
 view           repeats exactly
 =============  ===================================================================================
-GDS            no: R7's differs from R6's. The flow streams without time stamps (R5's final DEF
+GDS            no: R7's and R8's differ from R6's. The flow streams without time stamps (R5's final DEF
                streamed twice gave the same SHA-256), but the layout differs from the clock-tree
                stage on
-LEF            no: R7's differs from R6's in 13 lines, the lower edge of the outline-wide
-               obstruction on each obstructed layer (1.336 against 1.291 um); every pin is equal
-netlist        no: R7's differs from R6's, since the hold buffers and mirrored cells differ
-Liberty        no: the arcs of R7 differ from R6's as the layout does; no date in the file
+LEF            not always: R8's has R6's SHA-256; R7's differs from R6's in 13 lines, the lower
+               edge of the outline-wide obstruction on each obstructed layer (1.336 against 1.291
+               um); every pin is equal
+netlist        no: R7's and R8's differ from R6's, since the hold buffers and mirrored cells differ
+Liberty        no: the arcs of R7 and R8 differ from R6's as the layout does; no date in the file
 SDC            no: the mean-arrival reference pin of the port delays is another register in R7
-SPEF           no: its ``*DATE`` line records the extraction time, and R7's parasitics differ
+               and in R8
+SPEF           no: its ``*DATE`` line records the extraction time, and R7's and R8's parasitics
+               differ
 =============  ===================================================================================
 
 9. Open items
@@ -468,12 +474,11 @@ Liberty earliest arrival         the early clock-to-output is compared but not g
 view repeatability               section 8.3
 one-piece ``make signoff``       R6 is such a run from a clean clone of commit 81f6a94; some of its
                                  steps were started by hand beside it (``runs/routing.rst``, section
-                                 12). R7, from a clean clone of commit 7e55e4a, ended with status 1:
-                                 the block passes and the pair is open on its ``tool:`` rows, but
-                                 ``clock-targets`` and ``flat-pair-timing`` failed to start for a
-                                 missing make prerequisite (fixed in commit a70794a) and were run by
-                                 hand afterwards (section 15); a one-piece run with the fix was not
-                                 made
+                                 12). R7, from a clean clone of commit 7e55e4a, ended with status 1
+                                 for a missing make prerequisite (section 15). R8, from a clean
+                                 clone of commit f824cef, ended with status 0 in
+                                 313 minutes: block signed off, pair open on its ``tool:`` rows,
+                                 every own check passing, all started by the recipe (section 17)
 sign-off checks of R6            nothing to judge in antenna (no rules in the kit), rebuilt (no view
                                  listed), faults (none listed), frozen (nothing frozen), levels (no
                                  hardened block inside) and record (figures written, not compared)

@@ -615,3 +615,69 @@ it; the three timing reports written before the route are kept in the trial's fo
 reroute path has still not completed on this block. What it needs is unchanged: the machine alone
 for about an hour above 32 GB, since its first pass visits the whole block as a full detailed route
 does.
+
+17. R8: one-piece run of the release commit's build inputs
+==========================================================
+
+R8 is ``make signoff FLOW_THREADS=8`` from a clean clone of commit f824cef, started at 22:44 on a
+machine that ran only the ECO trial of section 16 beside it (until 23:50). Its flow, constraints,
+RTL and scripts are the files of commit 81f6a94 that built R6, with the ``make signoff`` recipe of
+commit 7e55e4a and the prerequisites of commit a70794a; the commits after f824cef change records
+and docs only.
+
+====================== ============================ ===============================================
+item                   R6                           R8
+====================== ============================ ===============================================
+stages 1 to 7          19 minutes                   20 minutes (done 23:04), databases of stages 2 to
+                                                    7 equal to R6's byte for byte
+clock-tree stage       30,547 instances mirrored;   30,548 instances mirrored, so the database
+                       79,105 cells after hold      differs from here on (also from R7's); 73,191
+                       repair                       cells after the trees, 79,105 after hold repair
+global route           setup +4.4, hold +3.9 ps,    setup +6.5, hold +3.9 ps, no overflow (20.75%),
+                       no overflow, 79,785 cells    79,785 cells
+detailed route         0 markers after 20 passes,   0 markers after 16 passes (30,075, 4,919,
+                       161 minutes, peak 31.4 GB    3,703 and 162 after the first four), 173
+                                                    minutes of routing (stage 23:36 to 02:41),
+                                                    peak 31.2 GB
+extracted              setup +9.8, hold +0.5 ps     setup +3.7, hold +1.6 ps (FF)
+ECO stage              10 hold swaps                9 hold swaps, no setup or clock swap; no wire
+                                                    touched
+clk insertion at SS    313.6 ps                     313.6 ps in the ECO stage's report
+synthesis to GDS       224 minutes                  243 minutes (GDS at 02:47)
+====================== ============================ ===============================================
+
+Of R8's views, the abstract LEF has R6's SHA-256; the GDS, netlist, Liberty, SPEF and SDC differ
+from R6's and R7's, as a different mirroring makes them (*gldpc_dec Integration Notes*, section
+8.3).
+
+The run's block sign-off call (from 02:48) ends in ``SIGNOFF PASS gldpc_dec: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``; its record check compares 18 of 18 figures
+with R6's in ``runs/signoff.csv`` and passes. Figures: setup +3.7 ps (func SS,
+``stream_offset[11]_reg`` to ``u_list_buffer.selected[6]_reg``; R6 +9.757, R7 +0.407), hold
++3.3 ps (FF, ``scan_in[0]`` to ``u_chain_data.tap_beat[45]_reg``; R6 +4.507), worst clock-pin slew
+at TT 39.1 ps, clock latency 303.2 ps and skew 43.9 ps, port skew 15.9 ps, 84.6 mW, static drop
+0.42% (2.95 mV), 79,785 cells, 12,401.5 um2, 0 router markers and 0 DRC errors. Setup in the other
+modes and corners: func TT +212.3, FF +245.3; shift SS +4,357.6, TT +4,529.7, FF +4,625.8 ps.
+
+Own checks in the run, all started by the recipe itself: ``make reset-x`` (``BENCH PASS``),
+``make slvt-share`` (2.4%), ``make scan-order`` (15,489 of 15,489 flops on chains), ``make
+scan-shift`` (16 chains), ``make clock-targets`` (``clk`` 313.6 ps and 61.4 ps of skew at SS,
+244.8 and 50.5 ps at TT, 208.0 and 44.8 ps at FF; ``axi_clk`` 315.6 and 14.5 ps at SS, 183.9 and
+8.6 ps at FF) and ``make check-liberty`` (worst 1.0 ps at SS, 0.8 ps at TT and FF) pass.
+``make flat-pair-timing``: func SS seam setup +473.8 ps and hold +112.2 ps, top ports +131.0 and
++36.3 ps; func FF seam +663.3 and +46.0 ps, top ports +263.2 and +12.4 ps; shift SS seam
++9,530.5 and +112.2 ps, top ports +4,355.4 and +36.3 ps; shift FF seam +9,720.0 and +46.0 ps, top ports +4,643.3 and
++12.4 ps; all four sessions pass.
+
+The pair step of the run, A8 (R8's views), ends in ``SIGNOFF OPEN gldpc_pair (not signed off): 27
+passed; open: parasitics, slack; not applicable: frozen, antenna, rebuilt, goals, faults``: open
+only on its two ``tool:`` rows, tried again here under signoff 1.6d, with outputs missing setup by
+up to 236.7 ps and inputs hold by up to 291.8 ps (the rows' cause), 169.6 mW and 0.90% static
+drop, 0 DRC errors. ``scripts/seam_from_views.sh`` on its run folder gives the seam from R8's
+Liberty views: chain setup +497.5 ps (func SS) and hold +72.4 ps (FF), scan joins +299.5 ps and
++175.9 ps; every seam item meets setup and hold in both modes at SS, TT and FF.
+
+The run's summary ends ``make signoff: 313 minutes, status 0`` (04:00): the block signed off, the pair open only on its
+``tool:`` rows, and every own check passing, all from the recipe alone. This is the one-piece run
+that the release asks for. Its layout is a rebuild of R6's with a different mirroring, not the
+released layout itself; the release's views and figures stay R6's.

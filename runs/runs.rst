@@ -44,6 +44,10 @@ R7   5         8_cts     met        0          +11.0  --         --    79,105   
 R7   5         9_groute  +2.1       0          +3.9   0          --    79,784   12,401.4  41,918.1
 R7   5         10_droute +0.4       0          +1.5   0          0     79,784   12,401.4  41,918.1
 R7   5         11_eco    +0.4       0          +8.8   0          0     79,784   12,401.4  41,918.1
+R8   5         8_cts     met        0          +11.0  --         --    79,105   --        41,918.1
+R8   5         9_groute  +6.5       0          +3.9   0          --    79,785   12,401.5  41,918.1
+R8   5         10_droute +3.7       0          +1.6   0          0     79,785   12,401.5  41,918.1
+R8   5         11_eco    +3.7       0          +8.1   0          0     79,785   12,401.5  41,918.1
 ==== ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
 
 From R2 on, hold is the worse of SS and FF in the flow's reports (``reports/11_eco_timing_*.txt``).
@@ -56,7 +60,9 @@ buffers moved to their registers, at the clock-tree stage only. R6 is the flow o
 made by ``make signoff`` from a clean clone; it signs off and is adopted (``runs/routing.rst``, section 12). R7 is the one-piece
 rebuild of the release's build inputs (commit 7e55e4a): equal to R6 through detailed placement, mirrored differently
 from the clock-tree stage on; it signs off with setup +0.4 ps and is a record of the rebuild, not the released layout
-(``runs/routing.rst``, section 15). The clock-tree trials K1 to K10 are in
+(``runs/routing.rst``, section 15). R8 is the release's one-piece run of the same build inputs (commit f824cef):
+equal to R6 through detailed placement, mirrored differently from both from the clock-tree stage on; its block sign-off
+passes with setup +3.7 ps (``runs/routing.rst``, section 17). The clock-tree trials K1 to K10 are in
 ``runs/clock_tree.rst``, section 5.
 Areas are in um2; cells are placed cells without taps, end caps and fill, as
 ``reports/7_dplace_area.txt`` and from C2 on ``reports/9_groute_cells.txt`` count them. C1 is the CI run from a clean checkout (through global placement: 67,491

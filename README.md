@@ -21,35 +21,36 @@ R6 replaces R3 (commit 9a803c3), which also signed off: R6 has 79,785 placed cel
 88,300, and `clk` insertion of 313.6 ps at SS without the ECO stage's clock step against 345.6 ps
 with it (`runs/routing.rst`, section 12).
 
-## Release 1.0 candidate
+## Release 1.0
 
-Release 1.0 is not made yet: its one-piece rebuild (R7, below) ended with status 1, since two own
-checks could not start for a missing make prerequisite, now added, and a one-piece run of the
-commit with that fix has not been made. The candidate hands over `gldpc_dec` as laid out in run R6. Its flow, constraints, RTL and scripts
+Release 1.0 hands over `gldpc_dec` as laid out in run R6. Its flow, constraints, RTL and scripts
 are those of commit 81f6a94, which built R6, and are unchanged in the release commit; the views are
-listed with their SHA-256 in *gldpc_dec Integration Notes*, section 8.
+listed with their SHA-256 in *gldpc_dec Integration Notes*, section 8. The release's one-piece run
+is R8: `make signoff FLOW_THREADS=8` from a clean clone of commit f824cef, whose build inputs are
+those of the release commit (the commits after it change records and docs only). It ended
+`make signoff: 313 minutes, status 0`: the block signed off, the pair open only on its `tool:` rows, and every own check passing (`runs/routing.rst`, section 17).
 
 - Signed off: `gldpc_dec` on R6. The recording run ends in `SIGNOFF PASS` (28 checks), and
   `signoff run signoff/gldpc_dec.toml --release` ends in `SIGNOFF PASS` (29 checks, its record
-  check comparing 18 of 18 figures), run twice (`runs/routing.rst`, section 12).
+  check comparing 18 of 18 figures), run twice (`runs/routing.rst`, section 12). R8's block
+  sign-off call, on its own rebuild, ends in `SIGNOFF PASS` too (29 checks, setup +3.7 ps, hold
+  +3.3 ps, record 18 of 18).
 - Not signed off by the command: `gldpc_pair` (A6, two copies of R6). Its `--release` run ends in
   `SIGNOFF FAIL` with 27 checks passed, failing only on the two `tool:` rows of `signoff/pending`,
-  which the release bars do not let stay open (`runs/pair.rst`, section 7). `make
+  which the release bars do not let stay open (`runs/pair.rst`, section 7). R8's pair (A8) ends in `SIGNOFF OPEN`, open only on the same two rows. `make
   flat-pair-timing` stands in for both rows and passes, and timed from the Liberty models by the
   command the seam meets setup and hold at SS and FF.
-- Own checks on R6 and A6: `clock-targets`, `slvt-share`, `scan-order`, `scan-shift`,
-  `flat-pair-timing`, `check-liberty` and `reset-x` pass.
-- One-piece rebuild: R7 is `make signoff FLOW_THREADS=8` from a clean clone of commit 7e55e4a,
-  whose build inputs are those of the release commit. It built the block to GDS in 257 minutes
-  (0 router markers) and its block sign-off call ends in `SIGNOFF PASS` (29 checks, setup
-  +0.4 ps, hold +6.4 ps); its pair (A7) ends in `SIGNOFF OPEN`, open only on the two `tool:` rows; the
-  run's summary ends `make signoff: 325 minutes, status 1`. Two own checks did not run in it, because of a missing make
-  prerequisite that commit a70794a adds, and were run by hand in its clone afterwards:
-  `make clock-targets` passes, and `make flat-pair-timing` passes in func and shift at SS and FF (`runs/routing.rst`, section 15).
+- Own checks: `clock-targets`, `slvt-share`, `scan-order`, `scan-shift`, `flat-pair-timing`,
+  `check-liberty` and `reset-x` pass on R6 and A6, and pass again in R8, where the recipe ran
+  every one of them itself.
+- Earlier one-piece rebuild: R7, from a clean clone of commit 7e55e4a, also signed off the block
+  (setup +0.4 ps) but ended with status 1, since two own checks could not start for a missing make
+  prerequisite that commit a70794a adds (`runs/routing.rst`, section 15).
 - Open: the ECO stage's reroute path has not completed on this block (`runs/routing.rst`, sections
-  8, 10 and 11); a rebuild gives an equivalent layout but not R6's checksums, and the candidate fix
-  (mirroring in a fresh session, trials D7 and D8 in `runs/routing.rst`, section 14) is not in the
-  flow; the checks not run are listed in *gldpc_dec Integration Notes*, section 9.2.
+  8, 10, 11 and 16); a rebuild gives an equivalent layout but not R6's checksums (R7 and R8 each
+  mirror a few cells differently at the clock-tree stage), and the candidate fix (mirroring in a
+  fresh session, trials D7 and D8 in `runs/routing.rst`, section 14) is not in the flow; the
+  checks not run are listed in *gldpc_dec Integration Notes*, section 9.2.
 
 ![gldpc_dec after routing and fill (run R6)](runs/gldpc_dec_final.png)
 
@@ -147,7 +148,10 @@ clone of commit c114255 it rebuilt R3 with the same sign-off figures (`runs/rout
 figures in one run and applies the release bars in the next. From a clean clone of commit 7e55e4a
 (the release's build inputs) it built R7 in one `make -k -j4`: block synthesis to GDS in 257
 minutes beside other jobs, detailed routing 191 of them (peak 30.9 GB); the end phase of sign-off
-runs, views, pair and checks then took about an hour (`runs/routing.rst`, section 15).
+runs, views, pair and checks then took about an hour (`runs/routing.rst`, section 15). From a
+clean clone of commit f824cef it built R8, the release's one-piece run: block synthesis to GDS in
+243 minutes, detailed routing 173 of them (peak 31.2 GB), and the whole run in 313 minutes with status 0
+(`runs/routing.rst`, section 17).
 
 ## Status
 
