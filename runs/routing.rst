@@ -578,7 +578,7 @@ ports +132.0 ps and +39.8 ps) and at FF (seam +663.8 ps and +45.9 ps, top ports 
 +14.5 ps). Its two shift sessions ended after this section was first written (21:48) and pass
 too: at SS seam setup +9,531.5 ps and hold +110.4 ps, top ports +4,357.4 ps and +39.8 ps; at FF
 seam +9,720.5 ps and +45.9 ps, top ports +4,643.8 ps and +14.5 ps (``report.txt`` of the check in
-R7's clone, read in the next session).
+R7's clone, read on 25 December).
 
 The pair step of the run, A7 (R7's views), ends in ``SIGNOFF OPEN gldpc_pair (not signed off): 27
 passed; open: parasitics, slack; not applicable: frozen, antenna, rebuilt, goals, faults``: open
@@ -678,6 +678,6 @@ Liberty views: chain setup +497.5 ps (func SS) and hold +72.4 ps (FF), scan join
 +175.9 ps; every seam item meets setup and hold in both modes at SS, TT and FF.
 
 The run's summary ends ``make signoff: 313 minutes, status 0`` (04:00): the block signed off, the pair open only on its
-``tool:`` rows, and every own check passing, all from the recipe alone. This is the one-piece run
-that the release asks for. Its layout is a rebuild of R6's with a different mirroring, not the
+``tool:`` rows, and every own check passing, all from the recipe alone. This is the release's one-piece
+run. Its layout is a rebuild of R6's with a different mirroring, not the
 released layout itself; the release's views and figures stay R6's.
