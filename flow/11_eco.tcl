@@ -38,6 +38,8 @@ set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e12}]
 
 set report [open $report_dir/11_eco.txt w]
+# Each line reaches the file at once, so a stopped run leaves its record
+fconfigure $report -buffering line
 puts $report [format "extracted worst setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 puts $report "router markers $markers, on nets: [llength $marked] $marked"
 
@@ -447,9 +449,8 @@ check_placement -verbose
 # Nets to route again
 # ------------------------------------------------------------------------------
 
-# Cells that touch a new or resized cell, macros aside. The reroute of run E1
-# stopped at DRT-1231 on pins of untouched nets, so the signal nets of these
-# neighbours are routed again too.
+# Cells that touch a new or resized cell, macros aside. Their signal nets are
+# routed again too, so that the new cell's pins find access beside them.
 proc neighbours {cells} {
   set block [ord::get_db_block]
   set bin   [expr {5 * [$block getDbUnitsPerMicron]}]
@@ -525,41 +526,87 @@ puts $report "nets routed again: [dict get $counts pins] with changed pins, [dic
 # Detailed route
 # ------------------------------------------------------------------------------
 
+# The router does not read a routed database back as the session that routed
+# it saw it. On run R6's routed database, unchanged, one pass of
+# detailed_route in a new session reports 693 metal-spacing markers, all on
+# clock nets, and the repair passes of an ECO stopped at DRT-1231 on a scan
+# input whose wire ends on the pin's M2 shape 3 nm from its access point. So
+# every net that keeps its wires is made special for the route: the router
+# then reads its wires as fixed shapes, routes only the nets without wires,
+# and checks them against the fixed shapes. The held nets' guides are taken
+# off for the route, since the router stops on a special net's guides
+# (DRT-0218), and put back after it. The access points that the routing
+# session stored on the instance pins are cleared first: with them, the
+# router crashed while writing its own back (signal 11 in
+# updateDbAccessPoints).
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+set held   {}
+set kept   [dict create]
+set routed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend routed [$net getName]
+    }
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set kept [$net getName] $guides
+  $net clearGuides
+  $net setSpecial
+  lappend held $net
+}
+puts $report "nets held as fixed shapes [llength $held], nets to route [llength $routed]"
+
 set_routing_layers \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# A pin that loses its access stops the router (DRT-1231), also on nets that
-# were not touched. Their wires are destroyed too and the route runs again.
-for {set attempt 0} {1} {incr attempt} {
-  set route [list detailed_route \
+set failed [catch {
+  detailed_route \
     -output_drc           $report_dir/11_eco_drc.rpt \
     -droute_end_iter      64 \
-    -verbose              1]
-  if {![catch {tee -variable route_log $route} message]} {
-    break
-  }
-  set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+} $route_log]]
-  if {![llength $pins] || $attempt >= 3} {
-    puts $report "detailed route stopped: $message"
-    close $report
-    error $message
-  }
-  foreach entry $pins {
-    set name [lindex $entry end]
-    set cut  [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
-    set net  NULL
-    if {$inst ne "NULL"} {
-      set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
-    }
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts $report "no access point: $name, net [expr {$net eq "NULL" ? "-" : [$net getName]}] routed again"
+    -verbose              1
+} message]
+
+set restored 0
+foreach net $held {
+  $net clearSpecial
+  foreach entry [dict get $kept [$net getName]] {
+    lassign $entry layer via x1 y1 x2 y2 congested jumper term
+    set rect  [odb::new_Rect $x1 $y1 $x2 $y2]
+    set guide [odb::dbGuide_create $net $layer $via $rect $congested]
+    odb::delete_Rect $rect
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+    incr restored
   }
 }
-puts $report "detailed route attempts [expr {$attempt + 1}]"
+puts $report "guides put back $restored"
+if {$failed} {
+  puts $report "detailed route stopped: $message"
+  close $report
+  error $message
+}
+
+set unrouted {}
+foreach name $routed {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
 
 global_connect
 check_supplies
@@ -574,4 +621,8 @@ foreach line [split [read $drc] "\n"] {
 }
 close $drc
 puts $report "router markers $markers"
+puts $report "nets left without wires: [llength $unrouted] $unrouted"
 close $report
+if {$markers || [llength $unrouted]} {
+  error "11_eco: $markers router markers and [llength $unrouted] nets without wires after the ECO route"
+}
