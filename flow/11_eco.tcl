@@ -535,10 +535,12 @@ puts $report "nets routed again: [dict get $counts pins] with changed pins, [dic
 # then reads its wires as fixed shapes, routes only the nets without wires,
 # and checks them against the fixed shapes. The held nets' guides are taken
 # off for the route, since the router stops on a special net's guides
-# (DRT-0218), and put back after it. The access points that the routing
-# session stored on the instance pins are cleared first: with them, the
-# router crashed while writing its own back (signal 11 in
-# updateDbAccessPoints).
+# (DRT-0218), and put back after it. The router also deletes a special net's
+# wires when it writes its result, so each held net's wires are copied to a
+# wire of the block's own beforehand and attached to the net again after it.
+# The access points that the routing session stored on the instance pins are
+# cleared first: with them, the router crashed while writing its own back
+# (signal 11 in updateDbAccessPoints).
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     $iterm clearPrefAccessPoints
@@ -546,6 +548,7 @@ foreach inst [$block getInsts] {
 }
 set held   {}
 set kept   [dict create]
+set copies [dict create]
 set routed {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -566,6 +569,9 @@ foreach net [$block getNets] {
   }
   dict set kept [$net getName] $guides
   $net clearGuides
+  set copy [odb::dbWire_create $block]
+  $copy append [$net getWire]
+  dict set copies [$net getName] $copy
   $net setSpecial
   lappend held $net
 }
@@ -582,8 +588,14 @@ set failed [catch {
 } message]
 
 set restored 0
+set rewired  0
 foreach net $held {
   $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+  [dict get $copies [$net getName]] attach $net
   foreach entry [dict get $kept [$net getName]] {
     lassign $entry layer via x1 y1 x2 y2 congested jumper term
     set rect  [odb::new_Rect $x1 $y1 $x2 $y2]
@@ -594,17 +606,19 @@ foreach net $held {
     incr restored
   }
 }
-puts $report "guides put back $restored"
+puts $report "guides put back $restored, wires attached again [llength $held], of which $rewired had router-written wires deleted first"
 if {$failed} {
   puts $report "detailed route stopped: $message"
   close $report
   error $message
 }
 
+# Every signal net with more than one pin must have wires again
 set unrouted {}
-foreach name $routed {
-  if {[[$block findNet $name] getWire] eq "NULL"} {
-    lappend unrouted $name
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && \
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
   }
 }
 
