@@ -449,64 +449,18 @@ check_placement -verbose
 # Nets to route again
 # ------------------------------------------------------------------------------
 
-# Cells that touch a new or resized cell, macros aside. Their signal nets are
-# routed again too, so that the new cell's pins find access beside them.
-proc neighbours {cells} {
-  set block [ord::get_db_block]
-  set bin   [expr {5 * [$block getDbUnitsPerMicron]}]
-  set grid  [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-        dict lappend grid $x,$y $inst
-      }
-    }
-  }
-  set found {}
-  foreach cell $cells {
-    set box [$cell getBBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-        if {![dict exists $grid $x,$y]} {
-          continue
-        }
-        foreach inst [dict get $grid $x,$y] {
-          set other [$inst getBBox]
-          if {$inst ne $cell && [$other xMin] <= [$box xMax] && [$box xMin] <= [$other xMax] && \
-              [$other yMin] <= [$box yMax] && [$box yMin] <= [$other yMax]} {
-            dict set found [$inst getName] 1
-          }
-        }
-      }
-    }
-  }
-  return [dict keys $found]
-}
-
-set nearby {}
-foreach name [neighbours $changed] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set nearby [$net getName] 1
-    }
-  }
-}
-
+# The nets whose pins changed and those that the router's last markers name
+# lose their wires. The nets of untouched neighbours keep theirs: in the
+# route below they stay the router's own nets, so that it can still move
+# them where a new cell needs room.
 set after [net_pins]
-set counts [dict create pins 0 markers 0 neighbours 0]
+set counts [dict create pins 0 markers 0]
 foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
     set reason pins
   } elseif {$name in $marked} {
     set reason markers
-  } elseif {[dict exists $nearby $name]} {
-    set reason neighbours
   } else {
     continue
   }
@@ -520,7 +474,7 @@ global_route -end_incremental -allow_congestion
 
 puts $report "cells added $added, resized [expr {[llength $changed] - $added}]"
 puts $report "endpoints given a buffer after repair_timing: [llength $mended] $mended"
-puts $report "nets routed again: [dict get $counts pins] with changed pins, [dict get $counts markers] at markers, [dict get $counts neighbours] on neighbours"
+puts $report "nets routed again: [dict get $counts pins] with changed pins, [dict get $counts markers] at markers"
 
 # ------------------------------------------------------------------------------
 # Detailed route
@@ -528,19 +482,74 @@ puts $report "nets routed again: [dict get $counts pins] with changed pins, [dic
 
 # The router does not read a routed database back as the session that routed
 # it saw it. On run R6's routed database, unchanged, one pass of
-# detailed_route in a new session reports 693 metal-spacing markers, all on
-# clock nets, and the repair passes of an ECO stopped at DRT-1231 on a scan
-# input whose wire ends on the pin's M2 shape 3 nm from its access point. So
-# every net that keeps its wires is made special for the route: the router
-# then reads its wires as fixed shapes, routes only the nets without wires,
-# and checks them against the fixed shapes. The held nets' guides are taken
-# off for the route, since the router stops on a special net's guides
-# (DRT-0218), and put back after it. The router also deletes a special net's
-# wires when it writes its result, so each held net's wires are copied to a
-# wire of the block's own beforehand and attached to the net again after it.
-# The access points that the routing session stored on the instance pins are
-# cleared first: with them, the router crashed while writing its own back
-# (signal 11 in updateDbAccessPoints).
+# detailed_route in a new session reports 693 metal-spacing markers, every one
+# on a clock net, whose non-default rule asks for 36 nm on M1 to M3 where the
+# routing session left 18; and the repair passes of an ECO stopped at DRT-1231
+# on a scan input whose wire ends on the pin's M2 shape in a 3 nm stub. A
+# whole-block route of an ECO also runs every pass over the whole block (16
+# minutes and 33 GB a pass on this machine).
+#
+# So the route has a window: the pins of the nets without wires, 5 um around.
+# Every net with wires and a pin in the window stays the router's own net,
+# with its non-default rule taken off for the route, so that its pins and
+# wires are checked and can be moved. Every other net with wires is made
+# special: the router then reads its wires as fixed shapes and checks new
+# wires against them, but not against its pins (a first trial without the
+# window shorted the routed scan-enable nets to held scan inputs, whose pins
+# have M2 shapes). A held net's guides are taken off, since the router stops
+# on a special net's guides (DRT-0218), and its wires are copied to a wire of
+# the block's own and attached again after the route, since the router
+# deletes a special net's wires when it writes its result. The access points
+# that the routing session stored on the instance pins are cleared first:
+# with them, the router crashed while writing its own (signal 11 in
+# updateDbAccessPoints).
+set window_um 5.0
+set bloat     [expr {round($window_um * [$block getDbUnitsPerMicron])}]
+
+proc net_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  return $boxes
+}
+
+set routed  {}
+set windows {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || \
+      [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  lappend routed [$net getName]
+  set x1 {}
+  foreach box [net_boxes $net] {
+    if {$x1 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    }
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  lappend windows [list [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]]
+}
+
+proc in_window {net} {
+  foreach box [net_boxes $net] {
+    foreach window $::windows {
+      lassign $window x1 y1 x2 y2
+      if {[$box xMin] <= $x2 && $x1 <= [$box xMax] && [$box yMin] <= $y2 && $y1 <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     $iterm clearPrefAccessPoints
@@ -549,14 +558,18 @@ foreach inst [$block getInsts] {
 set held   {}
 set kept   [dict create]
 set copies [dict create]
-set routed {}
+set open   {}
+set rules  [dict create]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  if {[$net getWire] eq "NULL"} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend routed [$net getName]
+  if {[in_window $net]} {
+    lappend open $net
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict set rules [$net getName] $rule
+      $net setNonDefaultRule NULL
     }
     continue
   }
@@ -575,7 +588,8 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held $net
 }
-puts $report "nets held as fixed shapes [llength $held], nets to route [llength $routed]"
+puts $report "route window: [llength $windows] boxes of the routed nets' pins, $window_um um around"
+puts $report "nets to route [llength $routed], nets with wires in the window [llength $open] ([dict size $rules] with their non-default rule taken off), nets held as fixed shapes [llength $held]"
 
 set_routing_layers \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -605,6 +619,9 @@ foreach net $held {
     $guide setIsConnectedToTerm $term
     incr restored
   }
+}
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
 }
 puts $report "guides put back $restored, wires attached again [llength $held], of which $rewired had router-written wires deleted first"
 if {$failed} {
