@@ -420,7 +420,9 @@ SPEF           no: its ``*DATE`` line records the extraction time, and R7's and 
 ----------------
 
 The rows open in ``signoff/pending`` are given in this table. Both are faults of the sign-off
-command at ``gldpc_pair``, and the block has none.
+command at ``gldpc_pair``, and the block has none. Both were tried again under signoff 1.6d on
+R8's pair (A8), in its one-piece run and once more on 2026-12-25, with the same figures
+(``runs/pair.rst``, section 8).
 
 =========================  ==========================================================================
 row                        figure and what stands in

@@ -321,3 +321,13 @@ func SS). The record check compares 15 of 15 figures with ``runs/signoff.csv`` a
 ``gldpc_pair`` is therefore not signed off by the command; ``make flat-pair-timing`` stands in for
 both rows.
 
+
+8. The ``tool:`` rows tried again on A8
+=======================================
+
+On 2026-12-25 the two rows were tried again under signoff 1.6d, the same version as before, with
+``signoff run signoff/gldpc_pair.toml -j 4 --only slack,parasitics`` in R8's clone (pair run A8 on
+R8's views; 67 seconds). The result is unchanged: ``SIGNOFF PARTIAL gldpc_pair (not signed off): 0
+passed; open: parasitics, slack``, with 207 of 1,559 loaded nets without parasitics at SS, TT and FF,
+and ``setup_slack_ns=-0.23671 hold_slack_ns=-0.29184`` (outputs at func SS, 222 of 301 missing,
+``scan_out[13]``; inputs' hold, ``scan_in[0]``). Both rows stay open with their reasons.

@@ -48,6 +48,8 @@ R8   5         8_cts     met        0          +11.0  --         --    79,105   
 R8   5         9_groute  +6.5       0          +3.9   0          --    79,785   12,401.5  41,918.1
 R8   5         10_droute +3.7       0          +1.6   0          0     79,785   12,401.5  41,918.1
 R8   5         11_eco    +3.7       0          +8.1   0          0     79,785   12,401.5  41,918.1
+E9   5         11_eco    --         --         --     --         693   --       --        41,918.1
+E11  5         11_eco    +9.8       0          +8.8   0          0     79,786   12,401.6  41,918.1
 ==== ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
 
 From R2 on, hold is the worse of SS and FF in the flow's reports (``reports/11_eco_timing_*.txt``).
@@ -62,7 +64,11 @@ rebuild of the release's build inputs (commit 7e55e4a): equal to R6 through deta
 from the clock-tree stage on; it signs off with setup +0.4 ps and is a record of the rebuild, not the released layout
 (``runs/routing.rst``, section 15). R8 is the release's one-piece run of the same build inputs (commit f824cef):
 equal to R6 through detailed placement, mirrored differently from both from the clock-tree stage on; its block sign-off
-passes with setup +3.7 ps (``runs/routing.rst``, section 17). The clock-tree trials K1 to K10 are in
+passes with setup +3.7 ps (``runs/routing.rst``, section 17). E9 and E11 are trials of the ECO stage's reroute on
+copies of R6's routed database with one trial hold buffer (``ECO_DEMO_BUFFER=1``), recorded and not kept: E9, with the
+stage of commit 81f6a94 (a whole-block detailed route), stopped at DRT-1231 in its third attempt, and its DRC figure is
+its second pass's marker count; E11, with the windowed route of commit 7cc1df1, routed to 0 markers, and its figures are
+the flow's session on the re-extracted database (``runs/routing.rst``, section 18). The clock-tree trials K1 to K10 are in
 ``runs/clock_tree.rst``, section 5.
 Areas are in um2; cells are placed cells without taps, end caps and fill, as
 ``reports/7_dplace_area.txt`` and from C2 on ``reports/9_groute_cells.txt`` count them. C1 is the CI run from a clean checkout (through global placement: 67,491

@@ -46,8 +46,13 @@ those of the release commit (the commits after it change records and docs only).
 - Earlier one-piece rebuild: R7, from a clean clone of commit 7e55e4a, also signed off the block
   (setup +0.4 ps) but ended with status 1, since two own checks could not start for a missing make
   prerequisite that commit a70794a adds (`runs/routing.rst`, section 15).
-- Open: the ECO stage's reroute path has not completed on this block (`runs/routing.rst`, sections
-  8, 10, 11 and 16); a rebuild gives an equivalent layout but not R6's checksums (R7 and R8 each
+- After the release: the ECO stage's reroute path, which had never completed on this block
+  (`runs/routing.rst`, sections 8, 10, 11 and 16), was rewritten in commit 7cc1df1 to route only the
+  changed nets in a window and hold every other net's wires as fixed shapes. On a copy of R6's
+  build with one trial hold buffer (trial E11, not kept) it routed to 0 markers in 20.7 minutes
+  from routed database to GDS (`runs/routing.rst`, section 18). R6 and R8 took the stage's
+  swap-only path, which the change leaves as it was, so the release's figures stand.
+- Open: a rebuild gives an equivalent layout but not R6's checksums (R7 and R8 each
   mirror a few cells differently at the clock-tree stage), and the candidate fix (mirroring in a
   fresh session, trials D7 and D8 in `runs/routing.rst`, section 14) is not in the flow; the
   checks not run are listed in *gldpc_dec Integration Notes*, section 9.2.
@@ -57,8 +62,9 @@ those of the release commit (the commits after it change records and docs only).
 ## Targets and results
 
 Measured figures come from the runs named in the last column (records in `runs/`). R6 is `make
-signoff` from a clean clone of commit 81f6a94, whose flow files are those of this commit; A6 is the
-pair laid out on R6's views in the same run.
+signoff` from a clean clone of commit 81f6a94, whose flow files are those of this commit except the
+ECO stage's route section (commit 7cc1df1), which R6 did not reach; A6 is the pair laid out on R6's
+views in the same run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -160,8 +166,9 @@ clean clone of commit f824cef it built R8, the release's one-piece run: block sy
   section 14 included; coverage and mutants pass at both levels (block 27 of 30, pair 27 of 30).
 - Block layout (run R6): routed on M2 to M7 with no overflow and no router marker, an ECO stage of
   flavour swaps on the routed database (ten hold swaps in R6), streamed to GDS. The whole sign-off
-  run passes. The ECO stage's reroute path, for a change that adds a cell, has not completed on
-  this block (`runs/routing.rst`, sections 8, 10 and 11), and the layout does not repeat exactly
+  run passes. The ECO stage's reroute path, for a change that adds a cell, routes the changed nets
+  in a window since commit 7cc1df1, shown on trial E11 (`runs/routing.rst`, section 18), and the
+  layout does not repeat exactly
   from the clock-tree stage on (`runs/routing.rst`, sections 13 to 15).
 - Views: LEF, Liberty at SS, TT and FF (each written in a session of its own), netlist, SPEF and
   SDC in `build/views/` (`make views`); the Liberty check passes at every corner on R6.
@@ -177,4 +184,5 @@ clean clone of commit f824cef it built R8, the release's one-piece run: block sy
   stand in. slack: the command's mean clock arrival (`at_mean_arrival`) leaves hardened blocks out,
   so at a top whose registers all lie inside the copies the port budgets count from the clock
   ports, while the copies' views carry about 300 ps of insertion delay; `make flat-pair-timing`,
-  which times the same ports from the copies' registers, stands in.
+  which times the same ports from the copies' registers, stands in. Both rows were tried again
+  under signoff 1.6d on 2026-12-25, on A8, with the same figures (`runs/pair.rst`, section 8).
