@@ -481,6 +481,11 @@ one-piece ``make signoff``       R6 is such a run from a clean clone of commit 8
                                  clone of commit f824cef, ended with status 0 in
                                  313 minutes: block signed off, pair open on its ``tool:`` rows,
                                  every own check passing, all started by the recipe (section 17)
+ECO with added cells             the flow's ECO stage routes the nets of added or resized cells in a
+                                 window and holds the other wires (commit 7cc1df1); this was shown
+                                 on one trial buffer on a copy of R6 (E11, block sign-off PASS), not
+                                 on the released layout, whose ECO stage only swapped flavours
+                                 (``runs/routing.rst``, section 18)
 sign-off checks of R6            nothing to judge in antenna (no rules in the kit), rebuilt (no view
                                  listed), faults (none listed), frozen (nothing frozen), levels (no
                                  hardened block inside) and record (figures written, not compared)

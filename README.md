@@ -50,7 +50,8 @@ those of the release commit (the commits after it change records and docs only).
   (`runs/routing.rst`, sections 8, 10, 11 and 16), was rewritten in commit 7cc1df1 to route only the
   changed nets in a window and hold every other net's wires as fixed shapes. On a copy of R6's
   build with one trial hold buffer (trial E11, not kept) it routed to 0 markers in 20.7 minutes
-  from routed database to GDS (`runs/routing.rst`, section 18). R6 and R8 took the stage's
+  from routed database to GDS, and the block's sign-off call on that layout ends in `SIGNOFF PASS`
+  (29 checks, setup +9.7 ps, hold +4.5 ps, record 18 of 18; `runs/routing.rst`, section 18). R6 and R8 took the stage's
   swap-only path, which the change leaves as it was, so the release's figures stand.
 - Open: a rebuild gives an equivalent layout but not R6's checksums (R7 and R8 each
   mirror a few cells differently at the clock-tree stage), and the candidate fix (mirroring in a
