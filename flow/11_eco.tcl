@@ -491,7 +491,8 @@ puts $report "nets routed again: [dict get $counts pins] with changed pins, [dic
 #
 # So the route has a window: the pins of the nets without wires, 5 um around.
 # Every net with wires and a pin in the window stays the router's own net,
-# with its non-default rule taken off for the route, so that its pins and
+# with its non-default rule taken off for the route (the router would read
+# the rule's default-width segments at its spacing), so that its pins and
 # wires are checked and can be moved. Every other net with wires is made
 # special: the router then reads its wires as fixed shapes and checks new
 # wires against them, but not against its pins (a first trial without the
@@ -538,6 +539,25 @@ foreach net [$block getNets] {
   lappend windows [list [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]]
 }
 
+# A wire's paths, points, vias and rectangles, without its rules
+proc wire_shapes {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set items {}
+  while {[set op [$decoder next]] != 12} {
+    switch $op {
+      0 - 1 - 2 - 3 { lappend items "path [[$decoder getLayer] getName]" }
+      4             { lappend items "point [$decoder getPoint]" }
+      5             { lappend items "point [$decoder getPoint_ext]" }
+      6             { lappend items "via [[$decoder getVia] getName]" }
+      7             { lappend items "via [[$decoder getTechVia] getName]" }
+      8             { lappend items "rect [$decoder getRect]" }
+    }
+  }
+  rename $decoder ""
+  return $items
+}
+
 proc in_window {net} {
   foreach box [net_boxes $net] {
     foreach window $::windows {
@@ -560,6 +580,7 @@ set kept   [dict create]
 set copies [dict create]
 set open   {}
 set rules  [dict create]
+set ruled  [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
@@ -569,6 +590,9 @@ foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule ne "NULL"} {
       dict set rules [$net getName] $rule
+      set copy [odb::dbWire_create $block]
+      $copy append [$net getWire]
+      dict set ruled [$net getName] $copy
       $net setNonDefaultRule NULL
     }
     continue
@@ -620,9 +644,26 @@ foreach net $held {
     incr restored
   }
 }
+# The router writes the wires of a net without its rule back as the rule's
+# default-width segments (TAPER). Where it did not move them, the wires from
+# before the route, with their rule, are attached again.
+set unmoved 0
+set moved   {}
 dict for {name rule} $rules {
-  [$block findNet $name] setNonDefaultRule $rule
+  set net  [$block findNet $name]
+  set copy [dict get $ruled $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [wire_shapes $wire] eq [wire_shapes $copy]} {
+    odb::dbWire_destroy $wire
+    $copy attach $net
+    incr unmoved
+  } else {
+    odb::dbWire_destroy $copy
+    lappend moved $name
+  }
+  $net setNonDefaultRule $rule
 }
+puts $report "nets routed without their rule: $unmoved unmoved, with their wires from before the route; [llength $moved] moved, with the router's wires: $moved"
 puts $report "guides put back $restored, wires attached again [llength $held], of which $rewired had router-written wires deleted first"
 if {$failed} {
   puts $report "detailed route stopped: $message"
