@@ -539,7 +539,9 @@ foreach net [$block getNets] {
   lappend windows [list [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]]
 }
 
-# A wire's paths, points, vias and rectangles, without its rules
+# A wire's paths, points, vias and rectangles, without its rules. A
+# rectangle counts by its place in the wire only, since the decoder's call for
+# its size takes reference arguments that Tcl cannot pass.
 proc wire_shapes {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -551,7 +553,7 @@ proc wire_shapes {wire} {
       5             { lappend items "point [$decoder getPoint_ext]" }
       6             { lappend items "via [[$decoder getVia] getName]" }
       7             { lappend items "via [[$decoder getTechVia] getName]" }
-      8             { lappend items "rect [$decoder getRect]" }
+      8             { lappend items "rect" }
     }
   }
   rename $decoder ""
