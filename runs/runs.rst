@@ -50,6 +50,7 @@ R8   5         10_droute +3.7       0          +1.6   0          0     79,785   
 R8   5         11_eco    +3.7       0          +8.1   0          0     79,785   12,401.5  41,918.1
 E9   5         11_eco    --         --         --     --         693   --       --        41,918.1
 E11  5         11_eco    +9.8       0          +8.8   0          0     79,786   12,401.6  41,918.1
+E12  5         11_eco    +9.8       0          +8.8   0          0     79,786   12,401.6  41,918.1
 ==== ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
 
 From R2 on, hold is the worse of SS and FF in the flow's reports (``reports/11_eco_timing_*.txt``).
@@ -67,8 +68,9 @@ equal to R6 through detailed placement, mirrored differently from both from the 
 passes with setup +3.7 ps (``runs/routing.rst``, section 17). E9 and E11 are trials of the ECO stage's reroute on
 copies of R6's routed database with one trial hold buffer (``ECO_DEMO_BUFFER=1``), recorded and not kept: E9, with the
 stage of commit 81f6a94 (a whole-block detailed route), stopped at DRT-1231 in its third attempt, and its DRC figure is
-its second pass's marker count; E11, with the windowed route of commit 7cc1df1, routed to 0 markers, and its figures are
-the flow's session on the re-extracted database (``runs/routing.rst``, section 18). The clock-tree trials K1 to K10 are in
+its second pass's marker count; E11, with the windowed route of commit 7cc1df1, and E12, with that of commit 01e189e (unmoved clock wires keep
+their rule), routed to 0 markers, and their figures are the flow's session on the re-extracted database
+(``runs/routing.rst``, section 18). The clock-tree trials K1 to K10 are in
 ``runs/clock_tree.rst``, section 5.
 Areas are in um2; cells are placed cells without taps, end caps and fill, as
 ``reports/7_dplace_area.txt`` and from C2 on ``reports/9_groute_cells.txt`` count them. C1 is the CI run from a clean checkout (through global placement: 67,491
