@@ -482,10 +482,10 @@ one-piece ``make signoff``       R6 is such a run from a clean clone of commit 8
                                  313 minutes: block signed off, pair open on its ``tool:`` rows,
                                  every own check passing, all started by the recipe (section 17)
 ECO with added cells             the flow's ECO stage routes the nets of added or resized cells in a
-                                 window and holds the other wires (commit 7cc1df1); this was shown
-                                 on one trial buffer on a copy of R6 (E11, block sign-off PASS), not
-                                 on the released layout, whose ECO stage only swapped flavours
-                                 (``runs/routing.rst``, section 18)
+                                 window and holds the other wires (commits 7cc1df1 and 01e189e);
+                                 this was shown on one trial buffer on a copy of R6 (E11 and E12,
+                                 block sign-off PASS), not on the released layout, whose ECO stage
+                                 only swapped flavours (``runs/routing.rst``, section 18)
 sign-off checks of R6            nothing to judge in antenna (no rules in the kit), rebuilt (no view
                                  listed), faults (none listed), frozen (nothing frozen), levels (no
                                  hardened block inside) and record (figures written, not compared)

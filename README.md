@@ -48,10 +48,11 @@ those of the release commit (the commits after it change records and docs only).
   prerequisite that commit a70794a adds (`runs/routing.rst`, section 15).
 - After the release: the ECO stage's reroute path, which had never completed on this block
   (`runs/routing.rst`, sections 8, 10, 11 and 16), was rewritten in commit 7cc1df1 to route only the
-  changed nets in a window and hold every other net's wires as fixed shapes. On a copy of R6's
-  build with one trial hold buffer (trial E11, not kept) it routed to 0 markers in 20.7 minutes
-  from routed database to GDS, and the block's sign-off call on that layout ends in `SIGNOFF PASS`
-  (29 checks, setup +9.7 ps, hold +4.5 ps, record 18 of 18; `runs/routing.rst`, section 18). R6 and R8 took the stage's
+  changed nets in a window and hold every other net's wires as fixed shapes (commits 7cc1df1 and
+  01e189e). On a copy of R6's build with one trial hold buffer (trials E11 and E12, not kept) it
+  routed to 0 markers in about 20 minutes from routed database to GDS, and the block's sign-off
+  call on each layout ends in `SIGNOFF PASS` (29 checks; E12: setup +9.8 ps, hold +4.5 ps, record
+  18 of 18; `runs/routing.rst`, section 18). R6 and R8 took the stage's
   swap-only path, which the change leaves as it was, so the release's figures stand.
 - Open: a rebuild gives an equivalent layout but not R6's checksums (R7 and R8 each
   mirror a few cells differently at the clock-tree stage), and the candidate fix (mirroring in a
@@ -64,7 +65,7 @@ those of the release commit (the commits after it change records and docs only).
 
 Measured figures come from the runs named in the last column (records in `runs/`). R6 is `make
 signoff` from a clean clone of commit 81f6a94, whose flow files are those of this commit except the
-ECO stage's route section (commit 7cc1df1), which R6 did not reach; A6 is the pair laid out on R6's
+ECO stage's route section (commits 85fc938 to 01e189e), which R6 did not reach; A6 is the pair laid out on R6's
 views in the same run.
 
 | target | limit | measured | run |
@@ -168,7 +169,7 @@ clean clone of commit f824cef it built R8, the release's one-piece run: block sy
 - Block layout (run R6): routed on M2 to M7 with no overflow and no router marker, an ECO stage of
   flavour swaps on the routed database (ten hold swaps in R6), streamed to GDS. The whole sign-off
   run passes. The ECO stage's reroute path, for a change that adds a cell, routes the changed nets
-  in a window since commit 7cc1df1, shown on trial E11 (`runs/routing.rst`, section 18), and the
+  in a window since commit 7cc1df1, shown on trials E11 and E12 (`runs/routing.rst`, section 18), and the
   layout does not repeat exactly
   from the clock-tree stage on (`runs/routing.rst`, sections 13 to 15).
 - Views: LEF, Liberty at SS, TT and FF (each written in a session of its own), netlist, SPEF and
