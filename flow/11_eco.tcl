@@ -5,7 +5,9 @@
 
 source flow/common.tcl
 
-set corners {SS FF}
+# TT as well, for the slew and capacitance limits, which sign-off judges at
+# each corner
+set corners {SS TT FF}
 load_stage 10_droute $corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -37,11 +39,99 @@ close $drc
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e12}]
 
+# ------------------------------------------------------------------------------
+# Slew and capacitance
+# ------------------------------------------------------------------------------
+
+# The worst slack of each kind as a share of its limit, over every corner
+# loaded, in percent; and each corner's worst pins in the report
+proc electrical_share {} {
+  return [list [expr {[sta::max_slew_check_slack_limit] * 100.0}] \
+               [expr {[sta::max_capacitance_check_slack_limit] * 100.0}]]
+}
+
+proc write_electrical_report {file title} {
+  set out [open $file a]
+  puts $out "$title\n"
+  lassign [electrical_share] slew cap
+  puts $out [format "worst slack over limit: slew %.1f%%, capacitance %.1f%%" $slew $cap]
+  puts $out [format "pins over the limit: slew %d, capacitance %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  close $out
+  foreach corner $::corners {
+    set out [open $file a]
+    puts $out "\n$corner, the worst five pins of each kind"
+    close $out
+    report_check_types -max_slew -max_capacitance -scenes $corner -max_count 5 >> $file
+  }
+}
+
+# A trial of the repair on a database that needs none: the drivers of the
+# most loaded signal nets that a buffer or an inverter drives are made the
+# weakest of their kind, one at a time, until a pin breaks the slew limit.
+# Their nets are routed again below, whatever the repair does with them.
+set demo_nets  {}
+set demo_lines {}
+if {$::env(ECO_DEMO_SLEW)} {
+  set drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV)x[0-9]+[a-z]*_ASAP7_75t_(L|R|SL)$} $master -> kind flavour] && \
+        [$net getNonDefaultRule] eq "NULL"} {
+      lappend drivers [list [llength [$net getITerms]] [$driver getInst] $kind $flavour]
+    }
+  }
+  set weakened 0
+  foreach entry [lsort -integer -decreasing -index 0 $drivers] {
+    if {[sta::max_slew_violation_count] > 0 || $weakened >= 50} {
+      break
+    }
+    lassign $entry fanout inst kind flavour
+    set weak [expr {$kind eq "BUF" ? "BUFx2_ASAP7_75t_$flavour" : "INVx1_ASAP7_75t_$flavour"}]
+    if {[[$inst getMaster] getName] eq $weak} {
+      continue
+    }
+    set demo_line "[$inst getName] [[$inst getMaster] getName] -> $weak, fanout $fanout"
+    $inst swapMaster [[ord::get_db] findMaster $weak]
+    incr weakened
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend demo_nets [[$iterm getNet] getName]
+      }
+    }
+    lappend demo_lines $demo_line
+  }
+  if {[sta::max_slew_violation_count] == 0} {
+    error "11_eco: the slew trial weakened $weakened drivers and broke no slew limit"
+  }
+}
+
+set electrical_margin $::env(ECO_ELECTRICAL_MARGIN_PCT)
+file delete $report_dir/11_eco_electrical.txt
+write_electrical_report $report_dir/11_eco_electrical.txt "Extracted, before the ECO"
+lassign [electrical_share] slew_share cap_share
+set electrical_repair [expr {$slew_share < $electrical_margin || $cap_share < $electrical_margin}]
+
 set report [open $report_dir/11_eco.txt w]
 # Each line reaches the file at once, so a stopped run leaves its record
 fconfigure $report -buffering line
 puts $report [format "extracted worst setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 puts $report "router markers $markers, on nets: [llength $marked] $marked"
+if {$::env(ECO_DEMO_SLEW)} {
+  puts $report "slew trial: [llength $demo_lines] drivers weakened"
+  foreach line $demo_lines {
+    puts $report "  $line"
+  }
+}
+puts $report [format "worst slack over limit at SS, TT and FF: slew %.1f%%, capacitance %.1f%%; repair under %s%%: %s" \
+  $slew_share $cap_share $electrical_margin [expr {$electrical_repair ? "yes" : "no"}]]
 
 # Flat timing of the pair reads hold inside a block some ps worse than alone,
 # so hold is repaired to a margin
@@ -186,7 +276,8 @@ proc repair_clock_insertion {report} {
 lassign [latest_clock_sink SS] insertion_before latest_pin
 puts $report [format "clk insertion at SS without derates %.1f ps at %s" $insertion_before [get_full_name $latest_pin]]
 if {!$::env(ECO_REPAIR) || \
-    (!$::env(ECO_DEMO_BUFFER) && $setup_slack >= 0.0 && $hold_slack >= $hold_margin && ![llength $marked] && \
+    (!$::env(ECO_DEMO_BUFFER) && !$electrical_repair && \
+     $setup_slack >= 0.0 && $hold_slack >= $hold_margin && ![llength $marked] && \
      $insertion_before <= $::env(CLOCK_INSERTION_PS) - $::env(ECO_CLOCK_MARGIN_PS))} {
   puts $report "no ECO: the routed database is kept"
   close $report
@@ -340,10 +431,18 @@ foreach line $left {
   puts $report "  $line"
 }
 
+# Slower flavours drive more slowly: slew and capacitance again after swaps
+lassign [electrical_share] slew_share cap_share
+puts $report [format "after swaps: slew %.1f%%, capacitance %.1f%% of the limit to spare" $slew_share $cap_share]
+if {$slew_share < $electrical_margin || $cap_share < $electrical_margin} {
+  set electrical_repair 1
+}
+
 # Buffers and resizing need the block routed again, which takes about the
 # memory of its detailed route, so they serve only where swaps leave a miss
 set misses [hold_misses 0.0]
-if {$setup_slack >= 0.0 && ![llength $misses] && ![llength $marked] && !$::env(ECO_DEMO_BUFFER)} {
+if {$setup_slack >= 0.0 && ![llength $misses] && ![llength $marked] && !$electrical_repair && \
+    !$::env(ECO_DEMO_BUFFER)} {
   puts $report "no reroute: the wires are kept"
   close $report
   global_connect
@@ -378,6 +477,11 @@ foreach inst [$block getInsts] {
 set before [net_pins]
 
 global_route -start_incremental
+# Slew and capacitance first, to the margin, at every corner loaded; the
+# nets that it buffers or whose driver it resizes are routed again below
+if {$electrical_repair} {
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+}
 if {$setup_slack < 0.0} {
   repair_timing -setup -setup_margin 0
 }
@@ -418,6 +522,13 @@ if {$::env(ECO_DEMO_BUFFER)} {
   lappend mended [get_full_name $pin]
 }
 write_timing_report $report_dir/11_eco_timing_repair.txt
+write_electrical_report $report_dir/11_eco_electrical.txt "\nAfter repair, before the route (new nets estimated)"
+lassign [electrical_share] slew_after cap_after
+puts $report [format "after repair: slew %.1f%%, capacitance %.1f%% of the limit to spare" $slew_after $cap_after]
+if {$slew_after < 0.0 || $cap_after < 0.0} {
+  close $report
+  error "11_eco: slew or capacitance over the limit after repair_design"
+}
 
 # ------------------------------------------------------------------------------
 # Legalization
@@ -461,6 +572,8 @@ foreach net [$block getNets] {
     set reason pins
   } elseif {$name in $marked} {
     set reason markers
+  } elseif {$name in $demo_nets} {
+    set reason pins
   } else {
     continue
   }

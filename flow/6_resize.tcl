@@ -5,7 +5,12 @@
 
 source flow/common.tcl
 
-load_stage 5_gplace
+# FF as well as SS, since the kit's FF views give each input about a fifth
+# more capacitance (AO21x1 A1: 0.62 fF at FF, 0.51 at SS), which a long net's
+# wire resistance turns into slew
+set corners {SS FF}
+load_stage 5_gplace $corners
+set_flow_fanout
 
 # Tie cells are split first, so that each constant load has a tie cell of its own
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
@@ -17,6 +22,7 @@ buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_resize_electrical.txt
 global_connect
 check_supplies
 

@@ -499,8 +499,9 @@ hold_classes::repair $::env(HOLD_MARGIN_PS) $::env(HOLD_MARGIN_LEAF_SCAN_PS) $::
 set cells_hold [count_cells]
 hold_classes::report $report_dir/8_cts_hold.txt "After hold repair" $corners $::env(HOLD_MARGIN_PS)
 
+# Mirroring is the global-route stage's first step: run here, it gave other
+# results than on the saved database in a new session (trial D6)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies

@@ -9,6 +9,13 @@ set corners {SS FF}
 load_stage 8_cts $corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+set_flow_fanout
+
+# Mirroring in a session of its own, on the clock-tree stage's saved database:
+# at the end of that stage's session its result depended on state that the
+# database does not hold (trial D6), and here it repeats (trial D8)
+optimize_mirroring
+check_placement -verbose
 
 # ------------------------------------------------------------------------------
 # Global route

@@ -44,6 +44,12 @@ proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
 }
 
+# The fanout limit of the repair steps. It is the flow's, not the SDC's, so
+# that sign-off judges only the kit's slew and capacitance limits.
+proc set_flow_fanout {} {
+  set_max_fanout $::env(MAX_FANOUT) [current_design]
+}
+
 # ------------------------------------------------------------------------------
 # Scan flops
 # ------------------------------------------------------------------------------

@@ -38,6 +38,7 @@ SS_LIBS       := $(addprefix $(LIB_BUILD)/,$(call corner_libs,SS))
 
 # The kit's two SIMPLE RVT views at FF are the same file, so one is read
 FF_LIBS       := $(filter-out %_250407.lib,$(addprefix $(LIB_BUILD)/,$(call corner_libs,FF)))
+TT_LIBS       := $(addprefix $(LIB_BUILD)/,$(call corner_libs,TT))
 
 MACRO_LIBS    := $(foreach macro,$(MACROS),$(NLDM_DIR)/$(macro).lib)
 TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -108,6 +109,10 @@ CTS_LEAF_REACH_UM    ?= 40
 GATE_LATE_PS         ?= 25
 GATE_EARLY_PS        ?= 15
 SETUP_MARGIN_PS      ?= 10
+# Fanout limit of every net that placement and global-route repair buffer, so
+# that a net to many loads gets a buffer tree planned from its loads' places
+# (one BUFx10 to 86 loads broke the slew limit at FF in a build of 9ca01f8)
+MAX_FANOUT           ?= 32
 # Hold margin on top of the SDC's 8 ps, from the change of each near-critical
 # endpoint's hold slack between global route and extraction: in runs R1 and
 # R2 all but 0.1% of them lost at most 15.0 ps at FF, the worst 24.7 ps
@@ -129,6 +134,12 @@ ECO_DEMO_BUFFER      ?= 0
 # Insertion-delay limit of the statement of work, and the ECO's margin under it
 CLOCK_INSERTION_PS   := 350
 ECO_CLOCK_MARGIN_PS  ?= 2
+# Slew and capacitance on the extracted database at SS, TT and FF: a pin
+# within this share of its limit sends the ECO stage to repair_design
+ECO_ELECTRICAL_MARGIN_PCT ?= 5
+# 1 weakens the drivers of the most loaded buffered nets until slew breaks, to
+# try the stage's slew repair
+ECO_DEMO_SLEW        ?= 0
 
 # Fill, largest first, in every flavour, since each row segment takes the
 # implant of its neighbours
@@ -143,7 +154,7 @@ export SYNTH_DONT_USE ABC_PERIOD_PS TIE_HIGH TIE_LOW
 export CORE_UTILIZATION CORE_ASPECT MAX_ROUTING_LAYER MIN_ROUTING_LAYER MIN_CLOCK_LAYER
 export PDN_M5 PDN_M6 PDN_M7 STACK_GAP_UM TAP_CELL MACRO_HALO PLACE_DENSITY SLVT_LIMIT_PCT
 export GRT_ADJUSTMENTS ECO_REPAIR ECO_HOLD_MARGIN_PS ECO_DEMO_BUFFER CLOCK_INSERTION_PS ECO_CLOCK_MARGIN_PS FILL_CELLS
-export FF_LIBS SCAN_RESTITCH CTS_BUFFER CTS_DELAY_BUFFER CTS_GATE_TAPS GATE_BUFFER_PS GATE_REACH_UM GATE_TAPS_PER_NET CTS_BALANCE_PASSES CTS_DELAY_STEP_PS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_REMOVE_DELAYS CTS_GATE_FLAVOUR CTS_REACH_UM SRAM_LEAD_PS SRAM_BUFFER_PS SRAM_REACH_UM CTS_ADDED_SINKS CTS_LEAF_REACH_UM GATE_LATE_PS GATE_EARLY_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_MARGIN_LEAF_SCAN_PS
+export FF_LIBS TT_LIBS MAX_FANOUT ECO_ELECTRICAL_MARGIN_PCT ECO_DEMO_SLEW SCAN_RESTITCH CTS_BUFFER CTS_DELAY_BUFFER CTS_GATE_TAPS GATE_BUFFER_PS GATE_REACH_UM GATE_TAPS_PER_NET CTS_BALANCE_PASSES CTS_DELAY_STEP_PS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_REMOVE_DELAYS CTS_GATE_FLAVOUR CTS_REACH_UM SRAM_LEAD_PS SRAM_BUFFER_PS SRAM_REACH_UM CTS_ADDED_SINKS CTS_LEAF_REACH_UM GATE_LATE_PS GATE_EARLY_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_MARGIN_LEAF_SCAN_PS
 export RESULT_DIR := $(FLOW_BUILD)
 export REPORT_DIR := $(FLOW_BUILD)/reports
 export SYNTH_LIBS := $(SS_LIBS)
@@ -193,18 +204,18 @@ $(eval $(call content_hash,4_scan,$(FLOW_BUILD)/3_pdn.done,$(STAGE_VARS),\
   flow/common.tcl flow/4_scan.tcl $(FLOW_BUILD)/3_pdn.odb))
 $(eval $(call content_hash,5_gplace,$(FLOW_BUILD)/4_scan.done,$(STAGE_VARS) $(PLACE_DENSITY),\
   flow/common.tcl flow/5_gplace.tcl flow/stitch.tcl $(SDC_FILE) $(FLOW_BUILD)/4_scan.odb))
-$(eval $(call content_hash,6_resize,$(FLOW_BUILD)/5_gplace.done,$(STAGE_VARS),\
+$(eval $(call content_hash,6_resize,$(FLOW_BUILD)/5_gplace.done $(FF_LIBS),$(STAGE_VARS) $(MAX_FANOUT),\
   flow/common.tcl flow/6_resize.tcl $(SDC_FILE) $(FLOW_BUILD)/5_gplace.odb))
 $(eval $(call content_hash,7_dplace,$(FLOW_BUILD)/6_resize.done,$(STAGE_VARS),\
   flow/common.tcl flow/7_dplace.tcl $(SDC_FILE) $(FLOW_BUILD)/6_resize.odb))
 $(eval $(call content_hash,8_cts,$(FLOW_BUILD)/7_dplace.done $(FF_LIBS),$(STAGE_VARS) $(SCAN_RESTITCH) $(CTS_GATE_TAPS) $(GATE_BUFFER_PS) $(GATE_REACH_UM) $(GATE_TAPS_PER_NET) $(CTS_BALANCE_PASSES) $(CTS_DELAY_STEP_PS) $(CTS_BUFFER) $(CTS_DELAY_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_GATE_CLUSTER_SIZE) $(CTS_GATE_CLUSTER_DIAMETER) $(CTS_REMOVE_DELAYS) $(CTS_GATE_FLAVOUR) $(CTS_REACH_UM) $(SRAM_LEAD_PS) $(SRAM_BUFFER_PS) $(SRAM_REACH_UM) $(CTS_ADDED_SINKS) $(CTS_LEAF_REACH_UM) $(GATE_LATE_PS) $(GATE_EARLY_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_MARGIN_LEAF_SCAN_PS),\
   flow/common.tcl flow/clock_tree.tcl flow/restitch.tcl flow/hold_classes.tcl flow/8_cts.tcl $(SDC_FILE) $(FLOW_BUILD)/7_dplace.odb))
 
-$(eval $(call content_hash,9_groute,$(FLOW_BUILD)/8_cts.done,$(STAGE_VARS) $(GRT_ADJUSTMENTS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_MARGIN_LEAF_SCAN_PS),\
+$(eval $(call content_hash,9_groute,$(FLOW_BUILD)/8_cts.done,$(STAGE_VARS) $(MAX_FANOUT) $(GRT_ADJUSTMENTS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_MARGIN_LEAF_SCAN_PS),\
   flow/common.tcl flow/reports.tcl flow/hold_classes.tcl flow/9_groute.tcl $(SDC_FILE) $(FLOW_BUILD)/8_cts.odb))
 $(eval $(call content_hash,10_droute,$(FLOW_BUILD)/9_groute.done,$(STAGE_VARS),\
   flow/common.tcl flow/10_droute.tcl $(FLOW_BUILD)/9_groute.odb))
-$(eval $(call content_hash,11_eco,$(FLOW_BUILD)/10_droute.done,$(STAGE_VARS) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) $(ECO_DEMO_BUFFER) $(CLOCK_INSERTION_PS) $(ECO_CLOCK_MARGIN_PS),\
+$(eval $(call content_hash,11_eco,$(FLOW_BUILD)/10_droute.done $(TT_LIBS),$(STAGE_VARS) $(ECO_ELECTRICAL_MARGIN_PCT) $(ECO_DEMO_SLEW) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) $(ECO_DEMO_BUFFER) $(CLOCK_INSERTION_PS) $(ECO_CLOCK_MARGIN_PS),\
   flow/common.tcl flow/reports.tcl flow/extract.tcl flow/11_eco.tcl $(SDC_FILE) $(FLOW_BUILD)/10_droute.odb))
 $(eval $(call content_hash,12_final,$(FLOW_BUILD)/11_eco.done,$(STAGE_VARS) $(FILL_CELLS),\
   flow/common.tcl flow/reports.tcl flow/12_final.tcl $(SDC_FILE) $(FLOW_BUILD)/11_eco.odb))

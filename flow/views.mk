@@ -19,15 +19,13 @@ VIEWS_LOGS        := $(VIEWS_DIR)/logs
 VIEWS_REPORTS     := $(VIEWS_DIR)/reports
 RTL_TOP           ?= rtl/$(DESIGN).sv
 
-TT_LIBS           := $(addprefix $(LIB_BUILD)/,$(call corner_libs,TT))
-
 VIEW_CORNERS      := SS TT FF
 VIEW_FILES        := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .spef .sdc _shift.sdc)
 VIEW_LIBS         := $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 FLAT_DONE         := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/flat_$(corner).done)
 FLAT_ARCS         := $(foreach corner,ss tt ff,$(VIEWS_REPORTS)/liberty_$(corner)_flat.tsv)
 
-export TT_LIBS VIEWS_DIR VIEWS_ODB VIEWS_PARASITICS RTL_TOP
+export VIEWS_DIR VIEWS_ODB VIEWS_PARASITICS RTL_TOP
 
 # ------------------------------------------------------------------------------
 # Tools
