@@ -412,6 +412,10 @@ if {$::env(SCAN_RESTITCH)} {
   source flow/restitch.tcl
 }
 
+# The new chain nets and the buffers removed from the old ones leave nets
+# without parasitics, and timing repair stops on them (EST-0104)
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------------------
 # Propagated constraints
 # ------------------------------------------------------------------------------
