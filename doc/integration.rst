@@ -480,7 +480,9 @@ one-piece ``make signoff``       R6 is such a run from a clean clone of commit 8
                                  for a missing make prerequisite (section 15). R8, from a clean
                                  clone of commit f824cef, ended with status 0 in
                                  313 minutes: block signed off, pair open on its ``tool:`` rows,
-                                 every own check passing, all started by the recipe (section 17)
+                                 every own check passing, all started by the recipe (section 17).
+                                 A run from a clean clone of commit 9ca01f8 did not sign off the
+                                 block (section 9.3 below)
 ECO with added cells             the flow's ECO stage routes the nets of added or resized cells in a
                                  window and holds the other wires (commits 7cc1df1 and 01e189e);
                                  this was shown on one trial buffer on a copy of R6 (E11 and E12,
@@ -490,3 +492,35 @@ sign-off checks of R6            nothing to judge in antenna (no rules in the ki
                                  listed), faults (none listed), frozen (nothing frozen), levels (no
                                  hardened block inside) and record (figures written, not compared)
 ===============================  ===================================================================
+
+9.3 Rebuild of commit 9ca01f8
+-----------------------------
+
+A rebuild of the repository at commit 9ca01f8 does not sign off the block, so the figures of this
+document hold for R6's database only. The build was a one-piece ``make signoff FLOW_THREADS=8`` from
+a clean clone of that commit, made outside the project's run records in 192 minutes. Its reports
+are not kept, and its figures are those reported with it. They are given in this table.
+
+=====================  =========================================================================
+item                   figure
+=====================  =========================================================================
+``gldpc_dec``          ``SIGNOFF FAIL``, on ``electrical`` alone
+slew at FF             24 pins over the limit of 0.32 ns in modes func and shift, the worst
+                       0.338 ns at an AO21 input of a net on which one buffer added at placement
+                       (BUFx10) drives 86 AO21 and OA211 inputs
+same pin at SS, TT     0.3148 ns, 0.3185 ns
+setup                  +10.8 ps (func SS), after the ECO stage read -13.9 ps on the extracted
+                       database and swapped 4 cells
+hold                   +6.5 ps (FF)
+``clk`` at SS          313.9 ps insertion delay, 63.7 ps skew
+router markers         0
+own checks             pass
+``gldpc_pair``         fails ``levels``, which reads the block's report, and is otherwise open on
+                       its two ``tool:`` rows (section 9.1)
+=====================  =========================================================================
+
+The slew at FF is the worst of the three corners on that pin. The flow of commit ab3e806 carries the
+fix. Placement repair reads SS and FF and buffers every net to at most 32 loads, so that a wide net
+gets a buffer tree planned from its loads, and the ECO stage repairs slew and capacitance at SS, TT
+and FF on the extracted database to a margin of 5%. That the fix works has not yet been shown. The
+miss stays listed here until a run closes it.

@@ -9,49 +9,51 @@ hold at FF; from detailed routing on, with extracted parasitics. Hold, overflow 
 measured before the clock tree and routing, so those columns are empty there. DRC is the router's
 marker count.
 
-==== ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
-run  LIST_SIZE stage     WNS (ps)   TNS (ps)   hold   overflow   DRC   cells    cell area core area
-==== ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
-P1   6         7_dplace  met        0          --     --         --    77,053   12,601.4  43,613.1
-P2   5         7_dplace  -124.2     -9,701.6   --     --         --    71,112   11,480.3  41,918.1
-P3   5         7_dplace  met        0          --     --         --    70,818   11,472.5  41,918.1
-P4   5         7_dplace  met        0          --     --         --    70,801   11,470.0  41,918.1
-T1   5         8_cts     met        0          +7.1   --         --    85,039   --        41,918.1
-C1   5         5_gplace  met        0          --     --         --    --       --        41,918.1
-C2   5         8_cts     met        0          +7.2   --         --    84,479   --        41,918.1
-G1   5         9_groute  +21.6      0          +3.8   0          --    85,667   --        41,918.1
-R1   5         9_groute  +2.4       0          +3.9   0          --    85,295   12,866.6  41,918.1
-R1   5         10_droute +13.3      0          -3.9   0          2     85,295   12,866.6  41,918.1
-E1   5         11_eco    --         --         --     --         749   --       --        41,918.1
-R2   5         9_groute  +13.3      0          +8.2   0          --    88,300   13,089.0  41,918.1
-R2   5         10_droute -11.4      -12.2      +6.3   0          0     88,300   13,089.0  41,918.1
-R2   5         11_eco    +3.3       0          +8.1   0          0     88,300   13,089.0  41,918.1
-R3   5         11_eco    +3.3       0          +8.1   0          0     88,300   13,089.0  41,918.1
-R4   5         8_cts     met        0          +11.0  --         --    79,136   --        41,918.1
-R4   5         9_groute  -2.2       -3.2       +4.2   0          --    79,730   12,397.4  41,918.1
-R4   5         10_droute -18.7      -55.7      +1.3   0          0     79,730   12,397.4  41,918.1
-R4   5         11_eco    +1.7       0          +9.1   0          0     79,730   12,397.4  41,918.1
-R5   5         8_cts     met        0          +11.0  --         --    79,147   --        41,918.1
-R5   5         9_groute  +7.7       0          +3.1   0          --    79,811   12,403.4  41,918.1
-R5   5         10_droute -12.6      -12.6      +1.9   0          0     79,811   12,403.4  41,918.1
-R5   5         11_eco    +3.5       0          +8.2   0          0     79,811   12,403.4  41,918.1
-K11  5         8_cts     met        0          +11.0  --         --    79,105   --        41,918.1
-R6   5         8_cts     met        0          +11.0  --         --    79,105   --        41,918.1
-R6   5         9_groute  +4.4       0          +3.9   0          --    79,785   12,401.5  41,918.1
-R6   5         10_droute +9.8       0          +0.5   0          0     79,785   12,401.5  41,918.1
-R6   5         11_eco    +9.8       0          +8.8   0          0     79,785   12,401.5  41,918.1
-R7   5         8_cts     met        0          +11.0  --         --    79,105   --        41,918.1
-R7   5         9_groute  +2.1       0          +3.9   0          --    79,784   12,401.4  41,918.1
-R7   5         10_droute +0.4       0          +1.5   0          0     79,784   12,401.4  41,918.1
-R7   5         11_eco    +0.4       0          +8.8   0          0     79,784   12,401.4  41,918.1
-R8   5         8_cts     met        0          +11.0  --         --    79,105   --        41,918.1
-R8   5         9_groute  +6.5       0          +3.9   0          --    79,785   12,401.5  41,918.1
-R8   5         10_droute +3.7       0          +1.6   0          0     79,785   12,401.5  41,918.1
-R8   5         11_eco    +3.7       0          +8.1   0          0     79,785   12,401.5  41,918.1
-E9   5         11_eco    --         --         --     --         693   --       --        41,918.1
-E11  5         11_eco    +9.8       0          +8.8   0          0     79,786   12,401.6  41,918.1
-E12  5         11_eco    +9.8       0          +8.8   0          0     79,786   12,401.6  41,918.1
-==== ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
+======= ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
+run     LIST_SIZE stage     WNS (ps)   TNS (ps)   hold   overflow   DRC   cells    cell area core area
+======= ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
+P1      6         7_dplace  met        0          --     --         --    77,053   12,601.4  43,613.1
+P2      5         7_dplace  -124.2     -9,701.6   --     --         --    71,112   11,480.3  41,918.1
+P3      5         7_dplace  met        0          --     --         --    70,818   11,472.5  41,918.1
+P4      5         7_dplace  met        0          --     --         --    70,801   11,470.0  41,918.1
+T1      5         8_cts     met        0          +7.1   --         --    85,039   --        41,918.1
+C1      5         5_gplace  met        0          --     --         --    --       --        41,918.1
+C2      5         8_cts     met        0          +7.2   --         --    84,479   --        41,918.1
+G1      5         9_groute  +21.6      0          +3.8   0          --    85,667   --        41,918.1
+R1      5         9_groute  +2.4       0          +3.9   0          --    85,295   12,866.6  41,918.1
+R1      5         10_droute +13.3      0          -3.9   0          2     85,295   12,866.6  41,918.1
+E1      5         11_eco    --         --         --     --         749   --       --        41,918.1
+R2      5         9_groute  +13.3      0          +8.2   0          --    88,300   13,089.0  41,918.1
+R2      5         10_droute -11.4      -12.2      +6.3   0          0     88,300   13,089.0  41,918.1
+R2      5         11_eco    +3.3       0          +8.1   0          0     88,300   13,089.0  41,918.1
+R3      5         11_eco    +3.3       0          +8.1   0          0     88,300   13,089.0  41,918.1
+R4      5         8_cts     met        0          +11.0  --         --    79,136   --        41,918.1
+R4      5         9_groute  -2.2       -3.2       +4.2   0          --    79,730   12,397.4  41,918.1
+R4      5         10_droute -18.7      -55.7      +1.3   0          0     79,730   12,397.4  41,918.1
+R4      5         11_eco    +1.7       0          +9.1   0          0     79,730   12,397.4  41,918.1
+R5      5         8_cts     met        0          +11.0  --         --    79,147   --        41,918.1
+R5      5         9_groute  +7.7       0          +3.1   0          --    79,811   12,403.4  41,918.1
+R5      5         10_droute -12.6      -12.6      +1.9   0          0     79,811   12,403.4  41,918.1
+R5      5         11_eco    +3.5       0          +8.2   0          0     79,811   12,403.4  41,918.1
+K11     5         8_cts     met        0          +11.0  --         --    79,105   --        41,918.1
+R6      5         8_cts     met        0          +11.0  --         --    79,105   --        41,918.1
+R6      5         9_groute  +4.4       0          +3.9   0          --    79,785   12,401.5  41,918.1
+R6      5         10_droute +9.8       0          +0.5   0          0     79,785   12,401.5  41,918.1
+R6      5         11_eco    +9.8       0          +8.8   0          0     79,785   12,401.5  41,918.1
+R7      5         8_cts     met        0          +11.0  --         --    79,105   --        41,918.1
+R7      5         9_groute  +2.1       0          +3.9   0          --    79,784   12,401.4  41,918.1
+R7      5         10_droute +0.4       0          +1.5   0          0     79,784   12,401.4  41,918.1
+R7      5         11_eco    +0.4       0          +8.8   0          0     79,784   12,401.4  41,918.1
+R8      5         8_cts     met        0          +11.0  --         --    79,105   --        41,918.1
+R8      5         9_groute  +6.5       0          +3.9   0          --    79,785   12,401.5  41,918.1
+R8      5         10_droute +3.7       0          +1.6   0          0     79,785   12,401.5  41,918.1
+R8      5         11_eco    +3.7       0          +8.1   0          0     79,785   12,401.5  41,918.1
+E9      5         11_eco    --         --         --     --         693   --       --        41,918.1
+E11     5         11_eco    +9.8       0          +8.8   0          0     79,786   12,401.6  41,918.1
+E12     5         11_eco    +9.8       0          +8.8   0          0     79,786   12,401.6  41,918.1
+9ca01f8 5         10_droute -13.9      --         --     --         --    --       --        41,918.1
+9ca01f8 5         11_eco    +10.8      0          +6.5   --         0     --       --        41,918.1
+======= ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
 
 From R2 on, hold is the worse of SS and FF in the flow's reports (``reports/11_eco_timing_*.txt``).
 R3 is R2's routed database with the ECO stage's clock step (one clock gate to SLVT, ``runs/routing.rst``, section 5).
@@ -72,6 +74,16 @@ its second pass's marker count; E11, with the windowed route of commit 7cc1df1, 
 their rule), routed to 0 markers, and their figures are the flow's session on the re-extracted database
 (``runs/routing.rst``, section 18). The clock-tree trials K1 to K10 are in
 ``runs/clock_tree.rst``, section 5.
+
+The rows marked 9ca01f8 are a build of that commit, a one-piece ``make signoff FLOW_THREADS=8``
+from a clean clone (192 minutes), which was not made in these records. Its reports are not kept,
+and its figures are those reported with it. The 10_droute setup is the ECO stage's reading of the
+extracted database, before it swapped 4 cells. The 11_eco setup and hold are those of the block's
+sign-off run (func SS and FF), not of the flow's report, and its DRC figure is the router's marker
+count. The build fails sign-off on slew at FF (24 pins over 0.32 ns, worst 0.338 ns) and stays
+listed as a miss in *gldpc_dec Integration Notes*, section 9.3, until a run closes it. The flow of
+commit ab3e806 carries the fix, which no run has yet shown to work.
+
 Areas are in um2; cells are placed cells without taps, end caps and fill, as
 ``reports/7_dplace_area.txt`` and from C2 on ``reports/9_groute_cells.txt`` count them. C1 is the CI run from a clean checkout (through global placement: 67,491
 synthesized cells, 15,493 flops, worst setup slack +50.0 ps). The records are in ``runs/placement.rst``, ``runs/clock_tree.rst`` and

@@ -55,9 +55,25 @@ those of the release commit (the commits after it change records and docs only).
   18 of 18; `runs/routing.rst`, section 18). R6 and R8 took the stage's
   swap-only path, which the change leaves as it was, so the release's figures stand.
 - Open: a rebuild gives an equivalent layout but not R6's checksums (R7 and R8 each
-  mirror a few cells differently at the clock-tree stage), and the candidate fix (mirroring in a
-  fresh session, trials D7 and D8 in `runs/routing.rst`, section 14) is not in the flow; the
-  checks not run are listed in *gldpc_dec Integration Notes*, section 9.2.
+  mirror a few cells differently at the clock-tree stage). The candidate fix (mirroring in a
+  fresh session, trials D7 and D8 in `runs/routing.rst`, section 14) is in the flow since commit
+  ab3e806, and no build has yet shown that the flow then repeats. The checks not run are listed
+  in *gldpc_dec Integration Notes*, section 9.2.
+- Miss: a rebuild of commit 9ca01f8 does not sign off the block. A one-piece `make signoff
+  FLOW_THREADS=8` from a clean clone of that commit, made outside these records, took 192 minutes.
+  `gldpc_dec` ends in `SIGNOFF FAIL` on `electrical` alone, because the slew at FF in modes func and
+  shift exceeds 0.32 ns on 24 pins. The worst is 0.338 ns at an AO21 input of a net on which one
+  buffer added at placement (BUFx10) drives 86 AO21 and OA211 inputs, and the same pin reads 0.3148
+  ns at SS and 0.3185 ns at TT. The block's other checks pass, with setup +10.8 ps (func SS, after
+  the ECO stage read -13.9 ps on the extracted database and swapped 4 cells), hold +6.5 ps at FF,
+  `clk` insertion delay 313.9 ps and skew 63.7 ps at SS and 0 router markers, and every own check
+  passes. The pair fails `levels`, which reads the block's report, and is otherwise open on its two
+  `tool:` rows. The release's figures therefore hold for R6's database only. The flow of commit
+  ab3e806 carries the fix: placement repair reads SS and FF and buffers every net to at most 32
+  loads, and the ECO stage repairs slew and capacitance at SS, TT and FF on the extracted database
+  to a 5% margin. That the fix works has not yet been shown. The miss stays listed here and in
+  *gldpc_dec Integration Notes*, section 9.3, until a run closes it (*gldpc_dec Runs Table*, row
+  9ca01f8).
 
 ![gldpc_dec after routing and fill (run R6)](runs/gldpc_dec_final.png)
 
