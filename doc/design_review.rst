@@ -92,8 +92,9 @@ finding yet, the row says what is open.
        time 0 and no control output unknown once both domains are in reset. Its clock gates use a
        latch-and-gate model of the ICG cell, because the kit's model does not run in Icarus.
        ``+test=reset_axi``, the gated RESULT and PERF copies read 0 after an AXI reset that follows
-       a decoded codeword. Open: gate-level bench runs from random start states, which need the
-       netlist.
+       a decoded codeword. The sign-off check of gate-level runs passes every bench run on the
+       synthesized and final netlists from three random start states and from all ones, first in
+       the whole sign-off run of R1 and again in that of R6.
    * - 8
      - A bit located outside the list has no magnitude in the lane, so RTL and model cannot agree on
        its metric.
@@ -109,7 +110,9 @@ finding yet, the row says what is open.
      - Own overwriting models of the three macro types (Spec 7).
      - Every bench run on the RTL uses the project's models, and each posterior word is written at
        loading and again in every normal iteration, so a merged write fails the bit-exact checks.
-       Open: bench runs on netlists.
+       The sign-off check of gate-level runs repeats every bench run on the synthesized and final
+       netlists with the project's models as the macros' models, and passes from R1 on (R6
+       included).
    * - 10
      - The span of the iteration figure was undefined, and the codeword time left out the drain of
        the last write-back.
@@ -139,8 +142,12 @@ finding yet, the row says what is open.
      - moderate
      - The prior stack gets its own channel of about 22 um, and the banks pair across 12 um
        channels (Spec 10.2).
-     - Open: global routing has not been run, so no congestion map exists. The trial placement at
-       LIST_SIZE 6 used the band and channels of Spec 10.2.
+     - The trial placement at LIST_SIZE 6 used the band and channels of Spec 10.2. Global routing
+       on M2 to M7 left no overflow in R1, the first routed run (21.05% usage), and in every
+       routed run since, R6 included (20.75%, then 0 markers after detailed routing). R1's two
+       router markers lay at the lowest read-data pins of two stacked SRAMs, and the stack gap of
+       R2 removed them. The congestion was read from the global router's usage and overflow by
+       layer, and no congestion picture was drawn.
    * - 14
      - The extrinsic counted the bit's own prior twice. With a zero syndrome and positions 1, 2, 4
        and 7 at magnitudes 1, 1, 1 and 12, bit 7 got extrinsic 11 and posterior 23 instead of 2
@@ -167,8 +174,10 @@ finding yet, the row says what is open.
      - ``+test=reset_core``, ``reset_axi`` and ``reset_both`` at the minimum lengths, asserted and
        released in both ``clk`` cycles of an ``axi_clk`` cycle, alone and together, with the core
        released one cycle after the AXI domain and an AXI reset over the end of a codeword.
-       ``make reset-x``. Open: the sign-off crossing check has not run, and no run cuts a held core
-       event short with a core reset.
+       ``make reset-x``. The sign-off crossing check passes in the whole sign-off runs of R1 and
+       R6, with both resets verified as synchronized in mode func. In mode shift they bypass the
+       synchronizers by design and are listed with a reason, not verified. Open: no run cuts a
+       held core event short with a core reset.
    * - 17
      - An instance hangs when the rest of a codeword never arrives.
      - serious
@@ -181,8 +190,16 @@ finding yet, the row says what is open.
        ``gldpc_pair``.
      - serious
      - The block's SDC tightens each chain and AXI4-Lite budget by 40 ps (Spec 11.2).
-     - Open: sign-off timing of ``gldpc_dec`` and ``gldpc_pair`` at SS and FF and the flat timing
-       of ``gldpc_pair`` have not run. The block's SDC carries the allowance.
+     - The block's SDC carries the allowance, and R6's whole sign-off run meets setup and hold
+       under it in both modes at SS, TT and FF (worst +9.8 ps and +4.5 ps). The flat timing of
+       ``gldpc_pair`` on R6's netlists and parasitics (A6, ``make flat-pair-timing``) meets the
+       top's ports, port buffers included, with setup +133.7 ps at SS and hold +11.5 ps at FF,
+       and the seam with +471.1 ps and +47.0 ps, in both modes. The pair's sign-off timing from
+       R6's Liberty views (A6) meets the seam, setup +498.5 ps at SS and hold +73.8 ps at FF.
+       Open: that timing counts the pair's port budgets from its clock ports, since the sign-off
+       command's mean clock arrival leaves the copies out, so the top's ports fail there (a
+       fault of the command, row ``gldpc_pair:slack`` of the pending list). Flat pair timing
+       stands in, at SS and FF only.
    * - 19
      - ``status_busy`` rises too late to keep a second codeword from the same instance, and an AXI
        reset cleared the sampled busy.
