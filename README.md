@@ -77,6 +77,11 @@ those of the release commit (the commits after it change records and docs only).
 
 ![gldpc_dec after routing and fill (run R6)](runs/gldpc_dec_final.png)
 
+The picture of run R6's final layout shows every placed cell as its outline, drawn by `flow/image.py`
+from the final DEF. The cells of each of the 16 lanes have a colour of their own, the nine SRAMs are
+grey, and every other cell, fill included, is dark blue. Wires, tap cells and end caps are not
+drawn, and white marks where no cell is drawn, such as the keep-outs around the SRAMs.
+
 ## Targets and results
 
 Measured figures come from the runs named in the last column (records in `runs/`). R6 is `make
