@@ -773,42 +773,42 @@ entry has its own registers and compare logic in six places: the old-list prefet
 list, the evaluation capture, the competitor metric, the evaluation result and the write-back
 state. The same count with LIST_SIZE set to 6 gives 57,059 cells in the 16 lanes.
 
-The placed cells of run R3 are given by step in this table. The totals are those of the flow's cell
-reports, which leave out taps and end caps, the nine macros and fill (108,236 cells). The reports
-do not split the added cells, so each step is counted from the instance names in R3's stage
-databases and final netlist. The clock-tree stage adds its own delay buffers ahead of early clock
-gates and at the ``axi_clk`` root. Detailed routing and the ECO stage add no cells, since the ECO
-only swaps flavours.
+The placed cells of run R6, the adopted layout, are given by step in this table. The totals are
+those of R6's cell reports at each stage, which leave out taps and end caps, the nine macros and
+fill. The hold buffers of each stage are those of R6's records, and the other repair is the rest of
+each stage's increase. The clock-tree stage adds its own delay buffers ahead of early clock gates
+and at the ``axi_clk`` root, and it moves registers and leaf buffers without adding cells. Detailed
+routing and the ECO stage add no cells, since R6's ECO only swapped the flavours of 10 cells.
 
-============================================  ========  ========  ==============================
-step of run R3                                added     total     instance names
-============================================  ========  ========  ==============================
-taps and end caps, counted apart              6,141               1,675 taps, 4,466 end caps
-synthesized netlist, without the macros                 67,482
-port buffers                                  525                 ``input*``, ``output*``
-buffers of placement repair                   2,890               ``place*``, ``load_slew*``,
-                                                                  ``wire*``, ``max_length*``
-scan-output tie cells removed at stitching    -16
-after placement and repair                              70,881
-clock-tree buffers of the tree builder        1,808               ``clkbuf_*``, ``delaybuf_*``
-delay buffers of the clock-tree stage         36                  ``clkdelay_*``
-clock dummy loads                             1,357               ``clkload*``
-repair buffers on clock nets                  2                   ``load_slew*``, ``wire*``,
-                                                                  ``max_length*``
-after the clock tree                                    74,084
-hold buffers at the clock-tree stage          13,319              ``hold*``
-hold buffers at global routing                896                 ``hold*``
-other repair at global routing                1                   ``load_slew*``, ``wire*``,
-                                                                  ``max_length*``
-final                                                   88,300
-final with taps and end caps                            94,441
-============================================  ========  ========  ==============================
+=============================================  ========  ========  ==============================
+step of run R6                                 added     total     instance names
+=============================================  ========  ========  ==============================
+synthesized netlist, without the macros                  67,482
+port buffers and buffers of placement repair,  3,399               ``input*``, ``output*``,
+less 16 scan-output tie cells removed at                           ``place*``, ``load_slew*``,
+stitching                                                          ``wire*``, ``max_length*``
+after placement and repair                               70,881
+clock-tree buffers, delay buffers and dummy    2,310               ``clkbuf_*``, ``delaybuf_*``,
+loads                                                              ``clkdelay_*``, ``clkload*``
+after the clock tree                                     73,191
+hold buffers at the clock-tree stage           5,876               ``hold*``
+other repair at the clock-tree stage           38                  ``load_slew*``, ``wire*``,
+                                                                   ``max_length*``
+hold buffers at global routing                 669                 ``hold*``
+other repair at global routing                 11                  ``load_slew*``, ``wire*``,
+                                                                   ``max_length*``
+final                                                    79,785
+=============================================  ========  ========  ==============================
+
+R3, the run adopted before R6, had the same count after placement and 88,300 placed cells in the
+end (94,441 with its 6,141 taps and end caps), because its clock tree added 3,203 cells and its hold
+repair 14,215. The redesigned clock tree and the hold repair by endpoint class account for the
+difference.
 
 The statement of work's figure of about 50,000 placed cells was an estimate. The planned size is
 corrected to the measured one at LIST_SIZE 5, which is 67,491 synthesized cells (9 of them macros)
-and 88,300 placed cells, or 94,441 with taps and end caps. The block is therefore 77% over that
-figure. No cell is added to reach a size and no function is cut to reduce one. Hold buffers make up
-16% of the placed cells.
+and 79,785 placed cells. The block is therefore 60% over that figure. No cell is added to reach a
+size and no function is cut to reduce one. Hold buffers make up 8.2% of the placed cells.
 
 12. RTL freeze
 ==============

@@ -104,7 +104,7 @@ views in the same run.
 | routing layers | M1 to M7 | M2 to M7 signals, no global-route overflow (20.75% usage), 0 router markers (the kit has no antenna rules) | R6 |
 | static IR drop | 0.7% in the block, 1.3% in the pair | 0.42% (2.95 mV) at 84.6 mW; pair 0.68% VDD and 0.90% VSS | R6, A6, sign-off |
 | Liberty views | SS, TT and FF within 3% or 10 ps | within at every corner: worst 1.0 ps at SS, 0.8 ps at TT and FF, over 522 setup, 518 hold and 524 clock-to-output arcs | R6, `make check-liberty` |
-| placed cells | about 50,000 (an estimate of the statement) | 79,785 after routing: 70,881 after placement and repair, 2,310 clock-tree buffers and dummy loads, 6,545 hold buffers, 49 other repair buffers. At `LIST_SIZE` 5, the smallest accepted setting, the block is 60% over the estimate (*gldpc_dec Specification*, section 11.4, which counts R3's 88,300) | R6 |
+| placed cells | about 50,000 (an estimate of the statement) | 79,785 after routing: 70,881 after placement and repair, 2,310 clock-tree buffers and dummy loads, 6,545 hold buffers, 49 other repair buffers. At `LIST_SIZE` 5, the smallest accepted setting, the block is 60% over the estimate (*gldpc_dec Specification*, section 11.4) | R6 |
 | cell area, die | | 12,401.5 um2 of cells in a 42,552 um2 die | R6, sign-off |
 | DRC, LVS | no error beyond a stock block's | pass at both levels | R6, A6, sign-off |
 | power | | 84.6 mW in the workload run; pair 169.6 mW | R6, A6, sign-off |
