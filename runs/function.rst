@@ -5,15 +5,22 @@ Function Check Records
 1. Benches
 ==========
 
-``signoff run signoff/gldpc_dec.toml --only lock,design,bench`` passes all nine runs of
-``gldpc_dec_tb`` in about 4.2 s of simulation. The workload run gives::
+``signoff run signoff/gldpc_dec.toml --only lock,design,bench`` (``make bench-dec``) passes all
+twelve runs of ``gldpc_dec_tb``. In the run of 2026-12-25 on the RTL and benches of commit ab3e806
+(16 of 16 items, 89 s) the workload run gives::
 
-    workload: 5 codewords in 42598 cycles
+    workload: 5 codewords in 42616 cycles
     FIGURE iteration_cycles 2112
     FIGURE turnaround_cycles 29
     FIGURE chain_latency_cycles 3
 
-The three runs of ``gldpc_pair_tb`` pass. The four-state reset run (``make reset-x``, Icarus) passes;
+The first record of this section read 42,598 cycles for the same five codewords, with the same
+figures. The testbench has changed since then only for the reset runs (commit 4bad711), and how the
+18 cycles arose was not traced.
+
+The twelve runs of ``gldpc_pair_tb`` pass (``make bench-pair``, the same day and commit, 16 of 16
+items). They take 50 s of simulation together, and the command notes that over 40 s its gate-level
+and mutant checks slow down. The four-state reset run (``make reset-x``, Icarus) passes;
 with both resets held inactive it fails, as it should. Every result beat of every vector is compared
 bit for bit with the reference model, together with RESULT, PERF_ITER and the stall figure.
 
@@ -48,8 +55,34 @@ These rest on tracing and on probes of an instrumented copy of the RTL, not on a
 3. gldpc_pair
 =============
 
-Coverage passes. Mutants: 24 of 30 caught over all modules (85% needed), because the pair bench has
-three short runs; the survivors lie inside the copies. This stays open in ``signoff/pending``.
+The latest run of the pair's coverage and mutants is ``make function-pair`` (``signoff run
+signoff/gldpc_pair.toml --only coverage,mutants``, signoff 1.6d) of 2026-12-25 at commit ab3e806,
+with the twelve runs of ``gldpc_pair_tb``. Both checks pass, in 281 s and 981 s. The figures are
+given in this table.
+
+====================  ==================================================  ============
+item                  result                                              bar
+====================  ==================================================  ============
+lines                 930 of 930 (100%)                                   90%
+branches              413 of 416 (99.3%)                                  90%
+mutants, all modules  27 of 30 caught (90%)                               85%
+mutants, control      19 of 20 caught (95%), and 1 set aside by the       70%
+                      command's rule without proof and drawn again
+====================  ==================================================  ============
+
+The branches not reached are the test-mode bypass of the reset synchronizer and two selects of the
+sequencer, as at block level. The four survivors lie inside the copies and were not traced:
+
+- ``u_dec0.u_lane[9].u_gate_result``, the clock gate's enable stuck at 1;
+- ``u_dec1.g_bank[0].u_port``, the reset stuck at 0 in the logic of ``event_delayed``;
+- ``u_dec1.u_seq``, ``stream_valid[1]`` stuck at 1 in the logic of ``drained``;
+- ``u_dec1.u_lane[9]``, the condition of the competitor update (``metric_flip[j] != best_flip[j]``)
+  stuck at 0 (control draw).
+
+The pair bench first had three runs and caught 24 of 30. It caught 27 of 30 once it had nine runs
+(commit f925e39), and the pair's row for mutants then left ``signoff/pending``. The whole sign-off
+runs of the pair from A2 on passed the check without a count being recorded, and no row for it is
+open.
 
 4. AXI reset with open transfers
 ================================
