@@ -55,11 +55,32 @@ those of the release commit (the commits after it change records and docs only).
   18 of 18; `runs/routing.rst`, section 18). R6 and R8 took the stage's
   swap-only path, which the change leaves as it was, so the release's figures stand.
 - Open: a rebuild gives an equivalent layout but not R6's checksums (R7 and R8 each
-  mirror a few cells differently at the clock-tree stage), and the candidate fix (mirroring in a
-  fresh session, trials D7 and D8 in `runs/routing.rst`, section 14) is not in the flow; the
-  checks not run are listed in *gldpc_dec Integration Notes*, section 9.2.
+  mirror a few cells differently at the clock-tree stage). The candidate fix (mirroring in a
+  fresh session, trials D7 and D8 in `runs/routing.rst`, section 14) is in the flow since commit
+  ab3e806, and no build has yet shown that the flow then repeats. The checks not run are listed
+  in *gldpc_dec Integration Notes*, section 9.2.
+- Miss: a rebuild of commit 9ca01f8 does not sign off the block. A one-piece `make signoff
+  FLOW_THREADS=8` from a clean clone of that commit, made outside these records, took 192 minutes.
+  `gldpc_dec` ends in `SIGNOFF FAIL` on `electrical` alone, because the slew at FF in modes func and
+  shift exceeds 0.32 ns on 24 pins. The worst is 0.338 ns at an AO21 input of a net on which one
+  buffer added at placement (BUFx10) drives 86 AO21 and OA211 inputs, and the same pin reads 0.3148
+  ns at SS and 0.3185 ns at TT. The block's other checks pass, with setup +10.8 ps (func SS, after
+  the ECO stage read -13.9 ps on the extracted database and swapped 4 cells), hold +6.5 ps at FF,
+  `clk` insertion delay 313.9 ps and skew 63.7 ps at SS and 0 router markers, and every own check
+  passes. The pair fails `levels`, which reads the block's report, and is otherwise open on its two
+  `tool:` rows. The release's figures therefore hold for R6's database only. The flow of commit
+  ab3e806 carries the fix: placement repair reads SS and FF and buffers every net to at most 32
+  loads, and the ECO stage repairs slew and capacitance at SS, TT and FF on the extracted database
+  to a 5% margin. That the fix works has not yet been shown. The miss stays listed here and in
+  *gldpc_dec Integration Notes*, section 9.3, until a run closes it (*gldpc_dec Runs Table*, row
+  9ca01f8).
 
 ![gldpc_dec after routing and fill (run R6)](runs/gldpc_dec_final.png)
+
+The picture of run R6's final layout shows every placed cell as its outline, drawn by `flow/image.py`
+from the final DEF. The cells of each of the 16 lanes have a colour of their own, the nine SRAMs are
+grey, and every other cell, fill included, is dark blue. Wires, tap cells and end caps are not
+drawn, and white marks where no cell is drawn, such as the keep-outs around the SRAMs.
 
 ## Targets and results
 
@@ -83,7 +104,7 @@ views in the same run.
 | routing layers | M1 to M7 | M2 to M7 signals, no global-route overflow (20.75% usage), 0 router markers (the kit has no antenna rules) | R6 |
 | static IR drop | 0.7% in the block, 1.3% in the pair | 0.42% (2.95 mV) at 84.6 mW; pair 0.68% VDD and 0.90% VSS | R6, A6, sign-off |
 | Liberty views | SS, TT and FF within 3% or 10 ps | within at every corner: worst 1.0 ps at SS, 0.8 ps at TT and FF, over 522 setup, 518 hold and 524 clock-to-output arcs | R6, `make check-liberty` |
-| placed cells | about 50,000 (an estimate of the statement) | 79,785 after routing: 70,881 after placement and repair, 2,310 clock-tree buffers and dummy loads, 6,545 hold buffers, 49 other repair buffers. At `LIST_SIZE` 5, the smallest accepted setting, the block is 60% over the estimate (*gldpc_dec Specification*, section 11.4, which counts R3's 88,300) | R6 |
+| placed cells | about 50,000 (an estimate of the statement) | 79,785 after routing: 70,881 after placement and repair, 2,310 clock-tree buffers and dummy loads, 6,545 hold buffers, 49 other repair buffers. At `LIST_SIZE` 5, the smallest accepted setting, the block is 60% over the estimate (*gldpc_dec Specification*, section 11.4) | R6 |
 | cell area, die | | 12,401.5 um2 of cells in a 42,552 um2 die | R6, sign-off |
 | DRC, LVS | no error beyond a stock block's | pass at both levels | R6, A6, sign-off |
 | power | | 84.6 mW in the workload run; pair 169.6 mW | R6, A6, sign-off |
