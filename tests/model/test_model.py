@@ -16,9 +16,75 @@ import gldpc_schedule as schedule  # noqa: E402
 import gldpc_vectors as vectors    # noqa: E402
 
 
+CASES = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases"
+
+
 # ==============================================================================
 # Helpers
 # ==============================================================================
+
+def unsatisfied_subcodes(word):
+    """Subcodes 16L + i whose positions holding 1 do not XOR to 0 or are odd in number."""
+    bits = np.asarray(word, dtype=np.int64)[code.SUBCODE_BITS].reshape(code.SUBCODES, code.POSITIONS)
+    syndrome = np.bitwise_xor.reduce(np.where(bits == 1, np.arange(code.POSITIONS), 0), axis=1)
+    parity = bits.sum(axis=1) & 1
+    return np.flatnonzero((syndrome != 0) | (parity != 0))
+
+
+def assert_success_satisfies_subcodes(result):
+    if result["success"]:
+        failing = unsatisfied_subcodes(result["decoded"])
+        assert failing.size == 0, f"success with {failing.size} of 256 subcodes unsatisfied, first {failing[:4]}"
+
+
+@pytest.fixture(autouse=True)
+def every_success_satisfies_subcodes(monkeypatch):
+    """Every model decode in these tests that ends in success must give a word of all 256 subcodes."""
+    decode = model.decode
+
+    def checked(*arguments, **options):
+        result = decode(*arguments, **options)
+        assert_success_satisfies_subcodes(result)
+        return result
+
+    monkeypatch.setattr(model, "decode", checked)
+
+
+def hex_lines(name):
+    return [line.strip() for line in (CASES / name).read_text().splitlines()
+            if line.strip() and not line.startswith("//")]
+
+
+def case_summaries():
+    """Fields of cases.hex that the decode depends on, one dictionary a codeword."""
+    summaries = []
+    for line in hex_lines("cases.hex"):
+        value = int(line, 16)
+        if value == (1 << 128) - 1:
+            break
+        summaries.append({
+            "list_size":  (value >> 104) & 0xFF,
+            "iter_max":   (value >> 96) & 0xFF,
+            "iterations": (value >> 88) & 0xFF,
+            "success":    bool((value >> 80) & 0xFF),
+            "file":       value & 0xFFFF,
+        })
+    return summaries
+
+
+def vector_llr(n):
+    nibbles = [(int(line, 16) >> (4 * j)) & 15 for line in hex_lines(f"cw_{n:03d}_llr.hex") for j in range(32)]
+    llr = np.array(nibbles, dtype=np.int64)
+    return np.where(llr > 7, llr - 16, llr)
+
+
+def vector_result(n):
+    bits = [(int(line, 16) >> j) & 1 for line in hex_lines(f"cw_{n:03d}_result.hex") for j in range(64)]
+    return np.array(bits, dtype=np.uint8)
+
+
+SUMMARIES = case_summaries()
+
 
 def flat_state(value):
     decoder = model.Decoder(np.zeros(code.BITS, dtype=np.int64))
@@ -276,6 +342,39 @@ def test_encoder_gives_codewords():
     assert code.syndrome_ok(word)
     word[rng.integers(0, code.BITS)] ^= 1
     assert not code.syndrome_ok(word)
+
+
+# ==============================================================================
+# Subcodes of every success
+# ==============================================================================
+
+@pytest.mark.parametrize("n", range(len(SUMMARIES)))
+def test_vector_decodes_to_its_result(n):
+    summary = SUMMARIES[n]
+    assert summary["file"] == n
+    result = model.decode(vector_llr(n), summary["iter_max"], summary["list_size"])
+    assert (result["success"], result["iterations"]) == (summary["success"], summary["iterations"])
+    assert np.array_equal(result["decoded"], vector_result(n))
+    if result["success"]:
+        assert unsatisfied_subcodes(result["decoded"]).size == 0
+
+
+def test_vectors_hold_successes():
+    assert sum(summary["success"] for summary in SUMMARIES) >= 10
+
+
+def test_subcode_check_fails_on_a_corrupted_word():
+    summary = SUMMARIES[0]
+    result = model.decode(vector_llr(0), summary["iter_max"], summary["list_size"])
+    assert result["success"]
+
+    bit = 12345
+    corrupted = dict(result, decoded=result["decoded"].copy())
+    corrupted["decoded"][bit] ^= 1
+    layers, lanes, _ = np.nonzero(code.SUBCODE_BITS == bit)
+    assert list(unsatisfied_subcodes(corrupted["decoded"])) == sorted(16 * layers + lanes)
+    with pytest.raises(AssertionError, match="2 of 256 subcodes unsatisfied"):
+        assert_success_satisfies_subcodes(corrupted)
 
 
 def test_schedule_steady_iteration():
