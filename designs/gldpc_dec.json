@@ -64,7 +64,7 @@
       "+test=axi",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_both",
+      "+test=reset_event",
       "+test=reset_start_core +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_start_axi +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset_start_both +verilator+rand+reset+2 +verilator+seed+7"

@@ -20,6 +20,7 @@ module gldpc_dec_tb;
   localparam int          AXI_RESET_MIN   = 8;
   localparam int          AXI_WAIT        = 64;
   localparam int          EVENT_POLLS     = 40;
+  localparam int          EVENT_CUT_LAST  = 12;
   localparam longint      NEVER           = 64'h3FFF_FFFF_FFFF_FFFF;
 
   localparam logic [11:0] ADDR_ID         = 12'h000;
@@ -50,6 +51,18 @@ module gldpc_dec_tb;
   localparam int          CASE_CAP_CLEAN    = 6;
   localparam int          CASE_CAP_ZERO     = 7;
   localparam int          CASE_LAST_PATTERN = 8;
+
+  // code construction of the specification, section 2
+  localparam int          LAYERS          = 16;
+  localparam int          LANES           = 16;
+  localparam int          POSITIONS       = 128;
+  localparam int          CODE_BITS       = 16384;
+  localparam int          DELTA [16]      = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 3};
+  localparam int          GAMMA [16]      = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 2};
+  localparam bit          ORDER_HOME [32] = '{0, 0, 0, 0, 1, 1, 1, 0, 1, 0, 0, 0, 1, 1, 1, 1,
+                                              0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 0, 1, 0, 0, 0};
+  localparam int          ORDER_K [32]    = '{10, 1, 14, 6, 12, 0, 7, 4, 14, 2, 13, 0, 2, 6, 8, 15,
+                                              15, 3, 5, 8, 4, 13, 3, 9, 10, 11, 5, 9, 1, 7, 11, 12};
 
   localparam int          BUSY_ANY        = 0;
   localparam int          BUSY_ONE        = 1;
@@ -232,6 +245,7 @@ module gldpc_dec_tb;
   longint       own_first_cycle    = 0;
   int           own_first_count    = 0;
   int           own_beats_seen     = 0;
+  longint       own_last_cycle     = -1;
 
   // results
   result_t      result_queue [$];
@@ -275,6 +289,13 @@ module gldpc_dec_tb;
   longint       irq_first          = -1;
   bit           held_done          = 1'b1;
 
+  // subcode check of decoded words
+  int           subcode_bit [LAYERS * LANES][POSITIONS];
+  logic [CODE_BITS - 1:0] decoded_word;
+  bit           decoded_fail_mark  = 1'b0;
+  int           subcode_words      = 0;
+  int           flip_decoded_bit   = -1;
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -290,6 +311,7 @@ module gldpc_dec_tb;
 
   task automatic finish_run();
     repeat (8) @(posedge clk);
+    $display("subcodes: %0d words reported with success, each checked against all 256 subcodes", subcode_words);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -401,6 +423,65 @@ module gldpc_dec_tb;
     end
     $display("vectors: %0d codewords, LIST_SIZE %0d", codewords, summary[0][111:104]);
   endtask
+
+  // ==========================================================================
+  // Subcode check
+  // ==========================================================================
+
+  // Bit of every subcode position, built from the construction tables and not from the model's files
+  function automatic void build_subcodes();
+    int j;
+    int m;
+    int k;
+    int home;
+    int shift;
+    int column;
+    for (int layer = 0; layer < LAYERS; layer++)
+      for (int q = 0; q < POSITIONS; q++) begin
+        j = q / 4;
+        m = q % 4;
+        k = ORDER_K[j];
+        if (ORDER_HOME[j]) begin
+          home  = layer;
+          shift = k;
+        end
+        else begin
+          home  = (layer - DELTA[k] + LAYERS) % LAYERS;
+          shift = (k + 4 * m + GAMMA[k]) % LANES;
+        end
+        column = 64 * home + 4 * k + m;
+        for (int lane = 0; lane < LANES; lane++)
+          subcode_bit[LANES * layer + lane][q] = LANES * column + (lane + shift) % LANES;
+      end
+  endfunction
+
+  // A word lies in a subcode when the XOR of the positions holding 1 is 0 and their number is even.
+  function automatic void check_subcodes(input logic [CODE_BITS - 1:0] word, input string what);
+    logic [6:0] syndrome;
+    logic       parity;
+    int         failing;
+    int         first;
+    failing = 0;
+    first   = -1;
+    for (int subcode = 0; subcode < LAYERS * LANES; subcode++) begin
+      syndrome = '0;
+      parity   = 1'b0;
+      for (int q = 0; q < POSITIONS; q++)
+        if (word[subcode_bit[subcode][q]]) begin
+          syndrome ^= 7'(q);
+          parity   ^= 1'b1;
+        end
+      if (syndrome != 0 || parity) begin
+        if (failing == 0)
+          first = subcode;
+        failing++;
+      end
+    end
+    subcode_words++;
+    if (failing != 0)
+      fail($sformatf("%s reported success, but %0d of 256 subcodes are not satisfied, first subcode %0d",
+                     what, failing, first));
+  endfunction
 
   function automatic int find_codeword(input int case_number, input int nth);
     int seen;
@@ -520,6 +601,7 @@ module gldpc_dec_tb;
         llr_expect.push_back('{cycle, core_maybe(cycle), llr_in_tag, llr_in_data});
       else begin
         own_beats_seen++;
+        own_last_cycle = cycle;
         if (llr_in_tag[4]) begin
           own_first_cycle = cycle;
           own_first_count++;
@@ -562,14 +644,26 @@ module gldpc_dec_tb;
                                        result_beat, data_out_tag, data_out_data, tag, data);
       result_errors++;
     end
-    if (result_beat == 0)
+    if (result_beat == 0) begin
       result_first_cycle = cycle;
+      decoded_fail_mark  = 1'b0;
+    end
+    decoded_word[64 * result_beat +: 64] = data_out_data;
+    decoded_fail_mark |= data_out_tag[6];
     result_beat++;
 
     if (result_beat == RESULT_BEATS) begin
       if (result_errors != 0)
         fail($sformatf("codeword %0d on channel %h: %0d of 256 result beats differ, first %s",
                        expected.codeword, expected.channel, result_errors, result_first_error));
+
+      // Every result without the fail mark must be a codeword. +flip_decoded_bit=N flips bit N of the
+      // word first, so that the check can be seen to fail.
+      if (!decoded_fail_mark) begin
+        if (flip_decoded_bit >= 0)
+          decoded_word[flip_decoded_bit] = ~decoded_word[flip_decoded_bit];
+        check_subcodes(decoded_word, $sformatf("codeword %0d on channel %h", expected.codeword, expected.channel));
+      end
       void'(result_queue.pop_front());
       result_beat       = 0;
       result_errors     = 0;
@@ -1970,23 +2064,21 @@ module gldpc_dec_tb;
   endtask
 
   // ==========================================================================
-  // Test: reset_both
+  // Both resets in mid-traffic
   // ==========================================================================
 
-  task automatic test_reset_both();
+  // Both resets mid-decode in phase 0, released together, with the next codeword and a held read in the first
+  // cycle after them. Then both mid-load in phase 1, the core released one cycle after the AXI domain, with a
+  // held write.
+  task automatic resets_both_mid_traffic();
     int clean [4];
-    instance_number    = 2'd1;
-    llr_other_percent  = 30;
-    data_other_percent = 30;
     for (int i = 0; i < 4; i++)
       clean[i] = find_codeword(CASE_CLEAN, i);
-    initial_reset();
     axi_write(ADDR_CONTROL, 32'h0000_010C, 4'hF);
     decode(clean[0]);
     wait_idle();
     wait_checked();
 
-    // mid-decode, phase 0, both released together, next codeword and a held read in the first cycle
     decode(clean[1]);
     wait_llr_sent();
     repeat (1500) @(posedge clk);
@@ -1995,15 +2087,11 @@ module gldpc_dec_tb;
     axi_expect(ADDR_COUNT,   32'h0,         32'hFFFF_FFFF, "COUNT after both resets");
     axi_expect(ADDR_RESULT,  32'h0,         32'hFFFF_FFFF, "RESULT after both resets");
 
-    // mid-load, phase 1, the core released one cycle after the AXI domain, a held write
     wait_own_beats(250);
     reset_pulse(1'b1, 1'b1, 1, CORE_RESET_MIN + 1, AXI_RESET_MIN, 1'b0, 1'b1, clean[0], clean[3]);
     axi_expect(ADDR_CONTROL, 32'h0000_0107, 32'hFFFF_FFFF, "CONTROL written in the first cycle after both resets");
     wait_idle();
     wait_checked();
-    if (decoded_checked != 2)
-      fail($sformatf("%0d of 2 decoded codewords checked", decoded_checked));
-    print_figures(1'b0);
   endtask
 
   // ==========================================================================
@@ -2095,7 +2183,9 @@ module gldpc_dec_tb;
   // Core resets of the minimum length with edge 3 on each edge from one before the loading of a codeword's
   // last result beat to past the axi_clk edge that samples its done event, with the first beat on an even and
   // on an odd edge. A cut codeword records nothing. An ended one is recorded once when the core is still out
-  // of reset at the sampling edge, and otherwise once or not at all, with COUNT, RESULT and PERF together.
+  // of reset at the sampling edge, and otherwise once or not at all, with failed, COUNT, RESULT and PERF
+  // together. With irq_enable set, status_irq rises with a recorded done event only, and falls when it is
+  // cleared.
   task automatic sweep_core_reset(input int n);
     logic [31:0] events;
     logic [31:0] count;
@@ -2114,6 +2204,8 @@ module gldpc_dec_tb;
     string       outcome;
     string       record;
     logic [1:0]  channel;
+    logic [31:0] done_events;
+    done_events = success_of(n) ? EVENT_DONE : EVENT_DONE | EVENT_FAILED;
     result_kept = result_word(n, 2'd0, success_of(n), iterations_of(n));
     for (int parity = 0; parity < 2; parity++)
       for (int offset = -1; offset <= 5; offset++) begin
@@ -2126,10 +2218,13 @@ module gldpc_dec_tb;
         sampled     = loaded + 2 + (loaded % 2);
         reset_edge  = loaded + offset;
         done_before = results_done;
+        irq_first   = -1;
+        irq_watch   = 1'b1;
         wait_for_edge(reset_edge - 2);
         reset_pulse(1'b1, 1'b0, -1, CORE_RESET_MIN, 0, 1'b0, 1'b0, -1, -1);
         expect_idle_after_reset(core_reset_end);
         check_sweep_end(first_edge, loaded, reset_edge, done_before, ended);
+        irq_watch = 1'b0;
 
         axi_read(ADDR_EVENTS, events);
         axi_read(ADDR_COUNT, count);
@@ -2151,8 +2246,10 @@ module gldpc_dec_tb;
           count_success += int'(success_of(n));
           result_kept = result_word(n, channel, success_of(n), iterations_of(n));
         end
-        if (events != (recorded ? EVENT_DONE : 32'h0))
+        if (events != (recorded ? done_events : 32'h0))
           fail($sformatf("EVENTS reads %h after a core reset over a codeword's end", events));
+        if (control_model[8] && (recorded ? irq_first != sampled + 2 : irq_first >= 0))
+          fail($sformatf("status_irq seen first before edge %0d, expected %0d", irq_first, recorded ? sampled + 2 : -1));
         if (count != {16'(count_success), 16'(count_ended)})
           fail($sformatf("COUNT reads %h, expected %h", count, {16'(count_success), 16'(count_ended)}));
         if (result != result_kept)
@@ -2163,6 +2260,10 @@ module gldpc_dec_tb;
           fail($sformatf("STATUS reads %h after a core reset over a codeword's end", status));
         if (recorded)
           clear_events(EVENT_DONE | EVENT_FAILED);
+        repeat (2)
+          axi_tick();
+        if (now.status_irq !== 1'b0)
+          fail("status_irq 1 with done cleared after a core reset");
       end
   endtask
 
@@ -2329,6 +2430,146 @@ module gldpc_dec_tb;
   endtask
 
   // ==========================================================================
+  // Test: reset_event
+  // ==========================================================================
+
+  // Queues the beats that raise one sticky event, so that the edge that raises it, and returns as trigger,
+  // has the given parity: an unmarked beat while idle (malformed), a beat of another channel after 8 beats
+  // of a codeword (overrun), or the 1,024th empty edge after the 8 beats of a codeword (timeout). The last
+  // beat sent returns as last_beat.
+  task automatic send_sticky(input logic [31:0] kind, input int n, input int parity, output longint trigger,
+                             output longint last_beat);
+    longint first_edge;
+    int     beats;
+    int     lead;
+    beats = (kind == EVENT_MALFORMED) ? 0 : 8;
+    lead  = (kind == EVENT_TIMEOUT) ? beats - 1 + LOAD_GAP_LIMIT : beats;
+    if (llr_queue.size() != 0)
+      fail("bench cannot place an event behind queued beats");
+    first_edge = cycle + 8;
+    if ((first_edge + lead) % 2 != parity)
+      first_edge++;
+    trigger        = first_edge + lead;
+    llr_hold_until = first_edge - 1;
+    busy_expect    = BUSY_ANY;
+    for (int beat = 0; beat < beats; beat++)
+      llr_queue.push_back(own_beat(n, beat, beat == 0, 1'b0, 2'd1));
+    if (kind == EVENT_TIMEOUT) begin
+      result_queue.push_back(undecoded_result(2'd1));
+      last_beat = first_edge + beats - 1;
+    end
+    else begin
+      llr_queue.push_back(own_beat(n, beats, 1'b0, 1'b0, 2'd2));
+      last_beat = trigger;
+    end
+  endtask
+
+  // A core reset of the minimum length with edge 3 at offset edges after the trigger of a sticky event. The
+  // event is recorded or not, nothing else is, and every other register keeps its value.
+  task automatic cut_sticky_event(input logic [31:0] kind, input int n, input int parity, input int offset,
+                                  output bit recorded);
+    logic [31:0] events;
+    logic [31:0] count;
+    logic [31:0] result;
+    logic [31:0] perf_iteration;
+    logic [31:0] perf_turn;
+    logic [31:0] status;
+    longint      trigger;
+    longint      last_beat;
+    longint      reset_edge;
+    send_sticky(kind, n, parity, trigger, last_beat);
+    reset_edge = trigger + offset;
+    irq_first  = -1;
+    irq_watch  = 1'b1;
+    wait_for_edge(reset_edge - 2);
+    reset_pulse(1'b1, 1'b0, -1, CORE_RESET_MIN, 0, 1'b0, 1'b0, -1, -1);
+    expect_idle_after_reset(core_reset_end);
+    irq_watch = 1'b0;
+    if (last_asserted + 2 != reset_edge)
+      fail($sformatf("core in reset from edge %0d, planned for %0d", last_asserted + 2, reset_edge));
+    if (own_last_cycle != last_beat)
+      fail($sformatf("last own beat sampled at edge %0d, sent for %0d", own_last_cycle, last_beat));
+
+    axi_read(ADDR_EVENTS, events);
+    axi_read(ADDR_COUNT, count);
+    axi_read(ADDR_RESULT, result);
+    axi_read(ADDR_PERF_ITER, perf_iteration);
+    axi_read(ADDR_PERF_TURN, perf_turn);
+    axi_read(ADDR_STATUS, status);
+    axi_expect(ADDR_CONTROL, control_model, 32'hFFFF_FFFF, "CONTROL after a core reset over an event");
+    recorded = (events & kind) != 0;
+    if (events != (recorded ? kind : 32'h0))
+      fail($sformatf("EVENTS reads %h after a core reset %0d edges after the event's trigger, expected 0 or %h",
+                     events, offset, kind));
+    if (count != 32'h0 || result != 32'h0 || perf_iteration != 32'h0 || perf_turn != 32'h0)
+      fail($sformatf("COUNT, RESULT or PERF changed by a core reset over an event: %h %h %h %h", count, result,
+                     perf_iteration, perf_turn));
+    if (status != 32'h0)
+      fail($sformatf("STATUS reads %h after a core reset over an event, expected 0", status));
+    if (irq_first >= 0)
+      fail("status_irq 1 without a done event");
+    if (recorded)
+      clear_events(kind);
+  endtask
+
+  // Edge 3 of the reset on each edge from 2 to EVENT_CUT_LAST edges after the trigger, which falls on an even
+  // and on an odd edge. A reset that comes later may record more but never less, a reset early in the window
+  // must find the event still in flight, and one at its end must find it recorded.
+  task automatic sweep_sticky(input logic [31:0] kind, input string name);
+    int n;
+    bit recorded;
+    bit previous;
+    bit lost;
+    int first_recorded;
+    n = find_codeword(CASE_CLEAN, 0);
+    for (int parity = 0; parity < 2; parity++) begin
+      previous       = 1'b0;
+      lost           = 1'b0;
+      first_recorded = -1;
+      for (int offset = 2; offset <= EVENT_CUT_LAST; offset++) begin
+        cut_sticky_event(kind, n, parity, offset, recorded);
+        if (previous && !recorded)
+          fail($sformatf("%s recorded with a core reset %0d edges after its trigger but not %0d edges after", name,
+                         offset - 1, offset));
+        if (!recorded)
+          lost = 1'b1;
+        if (recorded && first_recorded < 0)
+          first_recorded = offset;
+        previous = recorded;
+      end
+      $display("reset_event: %s on edge parity %0d, recorded with edge 3 of the core reset from %0d edges after it",
+               name, parity, first_recorded);
+      if (!lost)
+        fail($sformatf("%s recorded with every core reset in the window, so no reset cut it", name));
+      if (!previous)
+        fail($sformatf("%s lost with a core reset %0d edges after its trigger", name, EVENT_CUT_LAST));
+    end
+  endtask
+
+  // Core resets of the minimum length that cut each kind of core event: the sticky malformed, overrun and
+  // timeout events, and the done and failed events of a codeword that stops at its cap. The reset is
+  // asserted in both clk cycles of an axi_clk cycle, with status_irq enabled.
+  task automatic test_reset_event();
+    int n;
+    instance_number    = 2'd2;
+    llr_other_percent  = 20;
+    data_other_percent = 20;
+    n = find_codeword(CASE_CAP_ZERO, 0);
+    initial_reset();
+    axi_write(ADDR_CONTROL, 32'h0000_0110, 4'hF);
+    sweep_sticky(EVENT_MALFORMED, "malformed");
+    sweep_sticky(EVENT_OVERRUN, "overrun");
+    sweep_sticky(EVENT_TIMEOUT, "timeout");
+
+    axi_write(ADDR_CONTROL, 32'h0000_0100 | 32'(iter_max_of(n)), 4'hF);
+    calibrate_end(n);
+    auto_check = 1'b0;
+    sweep_core_reset(n);
+    if (decoded_checked != 1)
+      fail($sformatf("%0d of 1 codewords checked", decoded_checked));
+  endtask
+
+  // ==========================================================================
   // Test: reset_start_core
   // ==========================================================================
 
@@ -2430,7 +2671,8 @@ module gldpc_dec_tb;
   // ==========================================================================
 
   // From random register contents, both resets together at their minimum lengths, with beats sent during them,
-  // a codeword and a read in the first cycle after them. Then both resets over the end of codewords.
+  // a codeword and a read in the first cycle after them. Then both resets mid-decode and mid-load, and both
+  // resets over the end of codewords.
   task automatic test_reset_start_both();
     int zero;
     instance_number    = 2'd3;
@@ -2446,12 +2688,13 @@ module gldpc_dec_tb;
     expect_reset_values(32'h1, "after both resets from random contents");
     wait_idle();
     wait_checked();
+    resets_both_mid_traffic();
 
     calibrate_end(zero);
     auto_check = 1'b0;
     sweep_both_reset(zero);
-    if (decoded_checked != 2)
-      fail($sformatf("%0d of 2 codewords checked", decoded_checked));
+    if (decoded_checked != 4)
+      fail($sformatf("%0d of 4 codewords checked", decoded_checked));
   endtask
 
   // ==========================================================================
@@ -2461,6 +2704,8 @@ module gldpc_dec_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("cases=%s", cases_directory));
+    void'($value$plusargs("flip_decoded_bit=%d", flip_decoded_bit));
+    build_subcodes();
     load_vectors();
     if (codewords == 0)
       finish_run();
@@ -2477,7 +2722,7 @@ module gldpc_dec_tb;
       "axi":        begin watchdog_cycles = 40000;  test_axi();        end
       "reset_core": begin watchdog_cycles = 80000;  test_reset_core(); end
       "reset_axi":  begin watchdog_cycles = 120000; test_reset_axi();  end
-      "reset_both": begin watchdog_cycles = 60000;  test_reset_both(); end
+      "reset_event": begin watchdog_cycles = 150000; test_reset_event(); end
       "reset_start_core": begin watchdog_cycles = 150000; test_reset_start_core(); end
       "reset_start_axi":  begin watchdog_cycles = 250000; test_reset_start_axi();  end
       "reset_start_both": begin watchdog_cycles = 150000; test_reset_start_both(); end
