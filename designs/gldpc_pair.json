@@ -60,9 +60,9 @@
       "+test=workload",
       "+test=reset_axi",
       "+test=reset_core",
+      "+test=reset_event",
       "+test=noise",
       "+test=special",
-      "+test=last_pattern",
       "+test=chain",
       "+test=protocol",
       "+test=axi",

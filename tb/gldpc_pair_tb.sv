@@ -20,6 +20,7 @@ module gldpc_pair_tb;
   localparam int          AXI_WAIT        = 64;
   localparam int          EVENT_POLLS     = 40;
   localparam int          LOAD_GAP_LIMIT  = 1024;
+  localparam int          EVENT_CUT_LAST  = 12;
   localparam longint      NEVER           = 64'h3FFF_FFFF_FFFF_FFFF;
 
   localparam logic [11:0] ADDR_ID         = 12'h000;
@@ -49,6 +50,18 @@ module gldpc_pair_tb;
   localparam int          CASE_CAP_CLEAN    = 6;
   localparam int          CASE_CAP_ZERO     = 7;
   localparam int          CASE_LAST_PATTERN = 8;
+
+  // code construction of the block's specification, section 2
+  localparam int          LAYERS          = 16;
+  localparam int          LANES           = 16;
+  localparam int          POSITIONS       = 128;
+  localparam int          CODE_BITS       = 16384;
+  localparam int          DELTA [16]      = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 3};
+  localparam int          GAMMA [16]      = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 2};
+  localparam bit          ORDER_HOME [32] = '{0, 0, 0, 0, 1, 1, 1, 0, 1, 0, 0, 0, 1, 1, 1, 1,
+                                              0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 0, 1, 0, 0, 0};
+  localparam int          ORDER_K [32]    = '{10, 1, 14, 6, 12, 0, 7, 4, 14, 2, 13, 0, 2, 6, 8, 15,
+                                              15, 3, 5, 8, 4, 13, 3, 9, 10, 11, 5, 9, 1, 7, 11, 12};
 
   // ==========================================================================
   // Types
@@ -259,6 +272,14 @@ module gldpc_pair_tb;
   bit           irq_watch          = 1'b0;
   longint       irq_first [2]      = '{-1, -1};
   int           results_done [2]   = '{0, 0};
+  longint       last_own_cycle [2] = '{-1, -1};
+
+  // subcode check of decoded words
+  int           subcode_bit [LAYERS * LANES][POSITIONS];
+  logic [CODE_BITS - 1:0] decoded_word [2];
+  bit           decoded_fail_mark [2] = '{1'b0, 1'b0};
+  int           subcode_words      = 0;
+  int           flip_decoded_bit   = -1;
 
   // ==========================================================================
   // Reporting, clocks and counters
@@ -275,6 +296,7 @@ module gldpc_pair_tb;
 
   task automatic finish_run();
     repeat (8) @(posedge clk);
+    $display("subcodes: %0d words reported with success, each checked against all 256 subcodes", subcode_words);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -388,6 +410,65 @@ module gldpc_pair_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Subcode check
+  // ==========================================================================
+
+  // Bit of every subcode position, built from the construction tables and not from the model's files
+  function automatic void build_subcodes();
+    int j;
+    int m;
+    int k;
+    int home;
+    int shift;
+    int column;
+    for (int layer = 0; layer < LAYERS; layer++)
+      for (int q = 0; q < POSITIONS; q++) begin
+        j = q / 4;
+        m = q % 4;
+        k = ORDER_K[j];
+        if (ORDER_HOME[j]) begin
+          home  = layer;
+          shift = k;
+        end
+        else begin
+          home  = (layer - DELTA[k] + LAYERS) % LAYERS;
+          shift = (k + 4 * m + GAMMA[k]) % LANES;
+        end
+        column = 64 * home + 4 * k + m;
+        for (int lane = 0; lane < LANES; lane++)
+          subcode_bit[LANES * layer + lane][q] = LANES * column + (lane + shift) % LANES;
+      end
+  endfunction
+
+  // A word lies in a subcode when the XOR of the positions holding 1 is 0 and their number is even.
+  function automatic void check_subcodes(input logic [CODE_BITS - 1:0] word, input string what);
+    logic [6:0] syndrome;
+    logic       parity;
+    int         failing;
+    int         first;
+    failing = 0;
+    first   = -1;
+    for (int subcode = 0; subcode < LAYERS * LANES; subcode++) begin
+      syndrome = '0;
+      parity   = 1'b0;
+      for (int q = 0; q < POSITIONS; q++)
+        if (word[subcode_bit[subcode][q]]) begin
+          syndrome ^= 7'(q);
+          parity   ^= 1'b1;
+        end
+      if (syndrome != 0 || parity) begin
+        if (failing == 0)
+          first = subcode;
+        failing++;
+      end
+    end
+    subcode_words++;
+    if (failing != 0)
+      fail($sformatf("%s reported success, but %0d of 256 subcodes are not satisfied, first subcode %0d",
+                     what, failing, first));
+  endfunction
+
   function automatic int find_codeword(input int case_number, input int nth);
     int seen;
     seen = 0;
@@ -451,11 +532,23 @@ module gldpc_pair_tb;
                  data_out_tag, data_out_data, tag, data);
       result_errors[copy]++;
     end
+    if (result_beat[copy] == 0)
+      decoded_fail_mark[copy] = 1'b0;
+    decoded_word[copy][64 * result_beat[copy] +: 64] = data_out_data;
+    decoded_fail_mark[copy] |= data_out_tag[6];
     result_beat[copy]++;
     if (result_beat[copy] == RESULT_BEATS) begin
       if (result_errors[copy] != 0)
         fail($sformatf("copy %0d codeword %0d: %0d of 256 result beats differ", copy, expected.codeword,
                        result_errors[copy]));
+
+      // Every result without the fail mark must be a codeword. +flip_decoded_bit=N flips bit N of the
+      // word first, so that the check can be seen to fail.
+      if (!decoded_fail_mark[copy]) begin
+        if (flip_decoded_bit >= 0)
+          decoded_word[copy][flip_decoded_bit] = ~decoded_word[copy][flip_decoded_bit];
+        check_subcodes(decoded_word[copy], $sformatf("copy %0d codeword %0d", copy, expected.codeword));
+      end
       void'(result_queue[copy].pop_front());
       result_beat[copy]       = 0;
       result_errors[copy]     = 0;
@@ -474,9 +567,12 @@ module gldpc_pair_tb;
       if (llr_in_valid) begin
         if (llr_in_tag[3])
           llr_expect.push_back('{cycle, core_maybe(cycle), {1'b0, llr_in_tag}, llr_in_data});
-        else if (llr_in_tag[4]) begin
-          first_count[llr_in_tag[2]]++;
-          first_cycle[llr_in_tag[2]] = cycle;
+        else begin
+          last_own_cycle[llr_in_tag[2]] = cycle;
+          if (llr_in_tag[4]) begin
+            first_count[llr_in_tag[2]]++;
+            first_cycle[llr_in_tag[2]] = cycle;
+          end
         end
       end
       while (llr_expect.size() != 0 && llr_expect[0].cycle + PAIR_LATENCY < cycle) begin
@@ -963,8 +1059,9 @@ module gldpc_pair_tb;
       fail($sformatf("codewords checked: %0d and %0d of 1", decoded_checked[0], decoded_checked[1]));
   endtask
 
-  // Slow and capped codewords on both copies at once. Copy 1's cap is rewritten after the first beat of its
-  // capped codeword, which must keep the latched cap.
+  // Slow and capped codewords on both copies at once, then on each copy the codeword whose word depends on
+  // lane 13's last test pattern. Copy 1's cap is rewritten after the first beat of its capped codeword, which
+  // must keep the latched cap.
   task automatic test_noise();
     int n;
     int earlier_firsts;
@@ -977,6 +1074,8 @@ module gldpc_pair_tb;
         wait_idle(0);
         send(0, find_codeword(CASE_HARD, 1), 2'd3);
         wait_idle(0);
+        send(0, find_codeword(CASE_LAST_PATTERN, 0), 2'd2);
+        wait_idle(0);
       end
       begin
         send(1, find_codeword(CASE_HARD, 0), 2'd0);
@@ -988,11 +1087,13 @@ module gldpc_pair_tb;
         @(posedge clk);
         axi_write(1, ADDR_CONTROL, 32'h0000_0010);
         wait_idle(1);
+        send(1, find_codeword(CASE_LAST_PATTERN, 0), 2'd1);
+        wait_idle(1);
       end
     join
     wait_checked();
-    if (decoded_checked[0] != 2 || decoded_checked[1] != 2)
-      fail($sformatf("codewords checked: %0d and %0d of 2", decoded_checked[0], decoded_checked[1]));
+    if (decoded_checked[0] != 3 || decoded_checked[1] != 3)
+      fail($sformatf("codewords checked: %0d and %0d of 3", decoded_checked[0], decoded_checked[1]));
   endtask
 
   // All-zero LLRs, a located bit outside the list, LLRs of -8, a cap that ends decoding after a clean normal
@@ -1018,20 +1119,6 @@ module gldpc_pair_tb;
     wait_checked();
     if (decoded_checked[0] != 5 || decoded_checked[1] != 5)
       fail($sformatf("codewords checked: %0d and %0d of 5", decoded_checked[0], decoded_checked[1]));
-  endtask
-
-  // The codeword whose word depends on lane 13's last test pattern, on both copies.
-  task automatic test_last_pattern();
-    llr_other_percent  = 10;
-    data_other_percent = 10;
-    initial_reset();
-    send(0, find_codeword(CASE_LAST_PATTERN, 0), 2'd2);
-    send(1, find_codeword(CASE_LAST_PATTERN, 0), 2'd1);
-    wait_idle(0);
-    wait_idle(1);
-    wait_checked();
-    if (decoded_checked[0] != 1 || decoded_checked[1] != 1)
-      fail($sformatf("codewords checked: %0d and %0d of 1", decoded_checked[0], decoded_checked[1]));
   endtask
 
   // ==========================================================================
@@ -1883,8 +1970,9 @@ module gldpc_pair_tb;
   // result beat into its own data chain to past the axi_clk edge that samples its done event, copy 0 with its
   // first beat on an even edge and copy 1 on an odd one. The rules are the block's: nothing is recorded for a
   // cut codeword, an ended one is recorded once when the core is still out of reset at the sampling edge, and
-  // otherwise once or not at all. The last beat of copy 0 still has 3 stages of copy 1 to cross, so it can be
-  // lost at the pair's output after the codeword ended.
+  // otherwise once or not at all, with failed for a codeword stopped at its cap. With irq_enable set, status_irq
+  // rises with a recorded done event only, and falls when it is cleared. The last beat of copy 0 still has 3
+  // stages of copy 1 to cross, so it can be lost at the pair's output after the codeword ended.
   task automatic sweep_core_reset(input int n);
     logic [31:0] events;
     logic [31:0] count;
@@ -1902,6 +1990,10 @@ module gldpc_pair_tb;
     bit          recorded;
     string       record;
     logic [1:0]  channel;
+    logic [31:0] done_events;
+    bit          success;
+    success        = summary[n][87:80] != 0;
+    done_events    = success ? EVENT_DONE : EVENT_DONE | EVENT_FAILED;
     result_kept[0] = result_word(0, n, 2'd0);
     result_kept[1] = result_word(1, n, 2'd0);
     for (int p = 0; p < 2; p++)
@@ -1913,9 +2005,12 @@ module gldpc_pair_tb;
         sampled     = loaded + 2 + (loaded % 2);
         reset_edge  = loaded + offset;
         done_before = results_done[p];
+        irq_first   = '{-1, -1};
+        irq_watch   = 1'b1;
         wait_for_edge(reset_edge - 2);
         reset_window(1'b1, 1'b0, -1, CORE_RESET_MIN, 0, 1'b0, 1'b0, -1);
         expect_idle("after a core reset");
+        irq_watch = 1'b0;
         seen = results_done[p] != done_before;
         if (first_cycle[p] != first_edge)
           fail($sformatf("copy %0d: first beat sampled at edge %0d, sent for %0d", p, first_cycle[p], first_edge));
@@ -1943,11 +2038,16 @@ module gldpc_pair_tb;
           fail($sformatf("copy %0d: done event lost although the cores left reset only after its sampling edge", p));
         if (recorded) begin
           count_ended[p]++;
-          count_success[p]++;
+          count_success[p] += int'(success);
           result_kept[p] = result_word(p, n, channel);
         end
-        if (events != (recorded ? EVENT_DONE : 32'h0))
+        if (events != (recorded ? done_events : 32'h0))
           fail($sformatf("s%0d: EVENTS reads %h after a core reset over a codeword's end", p, events));
+        if (control_model[p][8] && (recorded ? irq_first[p] != sampled + 2 : irq_first[p] >= 0))
+          fail($sformatf("status%0d_irq seen first before edge %0d, expected %0d", p, irq_first[p],
+                         recorded ? sampled + 2 : -1));
+        if (irq_first[1 - p] >= 0)
+          fail($sformatf("status%0d_irq raised by the idle copy", 1 - p));
         if (count != {16'(count_success[p]), 16'(count_ended[p])})
           fail($sformatf("s%0d: COUNT reads %h, expected %h", p, count, {16'(count_success[p]), 16'(count_ended[p])}));
         if (result != result_kept[p])
@@ -1960,6 +2060,10 @@ module gldpc_pair_tb;
           axi_write(p, ADDR_EVENTS, EVENT_DONE | EVENT_FAILED);
           axi_expect(p, ADDR_EVENTS, 32'h0, "EVENTS after clearing done");
         end
+        repeat (2)
+          axi_tick();
+        if (now.status_irq[p] !== 1'b0)
+          fail($sformatf("status%0d_irq 1 with done cleared after a core reset", p));
       end
   endtask
 
@@ -2077,6 +2181,150 @@ module gldpc_pair_tb;
         expect_reset_values(0, 32'h0, "after both resets over a codeword's end");
         expect_reset_values(1, 32'h0, "after both resets over a codeword's end");
       end
+  endtask
+
+  // ==========================================================================
+  // Core resets over events
+  // ==========================================================================
+
+  // Queues for copy p the beats that raise one sticky event, so that the edge at which the copy raises it,
+  // returned as trigger, has the given parity: an unmarked beat while idle (malformed), a beat of another
+  // channel after 8 beats of a codeword (overrun), or the 1,024th empty edge after the 8 beats of a codeword
+  // (timeout). Copy 1 samples a beat 3 edges after the pair's input. The edge at which the last beat is sampled
+  // at the pair's input returns as last_beat.
+  task automatic send_sticky(input int p, input logic [31:0] kind, input int n, input int parity,
+                             output longint trigger, output longint last_beat);
+    longint first_edge;
+    int     beats;
+    int     lead;
+    beats = (kind == EVENT_MALFORMED) ? 0 : 8;
+    lead  = (kind == EVENT_TIMEOUT) ? beats - 1 + LOAD_GAP_LIMIT : beats;
+    if (llr_queue[0].size() != 0 || llr_queue[1].size() != 0)
+      fail("bench cannot place an event behind queued beats");
+    first_edge = cycle + 8;
+    if ((first_edge + lead + 3 * p) % 2 != parity)
+      first_edge++;
+    trigger        = first_edge + lead + 3 * p;
+    llr_hold_until = first_edge - 1;
+    for (int beat = 0; beat < beats; beat++)
+      llr_queue[p].push_back(own_beat(p, n, beat, beat == 0, 1'b0, 2'd1));
+    if (kind == EVENT_TIMEOUT) begin
+      result_queue[p].push_back(undecoded_result(p, n, 2'd1));
+      last_beat = first_edge + beats - 1;
+    end
+    else begin
+      llr_queue[p].push_back(own_beat(p, n, beats, 1'b0, 1'b0, 2'd2));
+      last_beat = first_edge + lead;
+    end
+  endtask
+
+  // A core reset of the minimum length with edge 3 at offset edges after copy p's trigger of a sticky event.
+  // The event is recorded or not, nothing else is in either copy, and every other register keeps its value.
+  task automatic cut_sticky_event(input int p, input logic [31:0] kind, input int n, input int parity,
+                                  input int offset, output bit recorded);
+    logic [31:0] events;
+    logic [31:0] count;
+    logic [31:0] result;
+    logic [31:0] perf_iteration;
+    logic [31:0] perf_turn;
+    logic [31:0] status;
+    longint      trigger;
+    longint      last_beat;
+    longint      reset_edge;
+    send_sticky(p, kind, n, parity, trigger, last_beat);
+    reset_edge = trigger + offset;
+    irq_first  = '{-1, -1};
+    irq_watch  = 1'b1;
+    wait_for_edge(reset_edge - 2);
+    reset_window(1'b1, 1'b0, -1, CORE_RESET_MIN, 0, 1'b0, 1'b0, -1);
+    expect_idle("after a core reset over an event");
+    irq_watch = 1'b0;
+    if (last_asserted + 2 != reset_edge)
+      fail($sformatf("cores in reset from edge %0d, planned for %0d", last_asserted + 2, reset_edge));
+    if (last_own_cycle[p] != last_beat)
+      fail($sformatf("copy %0d: last own beat sampled at edge %0d, sent for %0d", p, last_own_cycle[p], last_beat));
+
+    axi_read(p, ADDR_EVENTS, events);
+    axi_read(p, ADDR_COUNT, count);
+    axi_read(p, ADDR_RESULT, result);
+    axi_read(p, ADDR_PERF_ITER, perf_iteration);
+    axi_read(p, ADDR_PERF_TURN, perf_turn);
+    axi_read(p, ADDR_STATUS, status);
+    axi_expect(p, ADDR_CONTROL, control_model[p], "CONTROL after a core reset over an event");
+    recorded = (events & kind) != 0;
+    if (events != (recorded ? kind : 32'h0))
+      fail($sformatf("s%0d: EVENTS reads %h after a core reset %0d edges after the event's trigger, expected 0 or %h",
+                     p, events, offset, kind));
+    if (count != 32'h0 || result != 32'h0 || perf_iteration != 32'h0 || perf_turn != 32'h0)
+      fail($sformatf("s%0d: COUNT, RESULT or PERF changed by a core reset over an event: %h %h %h %h", p, count,
+                     result, perf_iteration, perf_turn));
+    if (status != 32'h0)
+      fail($sformatf("s%0d: STATUS reads %h after a core reset over an event, expected 0", p, status));
+    axi_expect(1 - p, ADDR_EVENTS, 32'h0, "EVENTS of the other copy after a core reset over an event");
+    axi_expect(1 - p, ADDR_COUNT,  32'h0, "COUNT of the other copy after a core reset over an event");
+    if (irq_first[0] >= 0 || irq_first[1] >= 0)
+      fail("status_irq 1 without a done event");
+    if (recorded)
+      clear_events(p, kind);
+  endtask
+
+  // Edge 3 of the reset on each edge from 2 to EVENT_CUT_LAST edges after the trigger, which falls on an even
+  // edge at copy 0 and on an odd edge at copy 1. A reset that comes later may record more but never less, a
+  // reset early in the window must find the event still in flight, and one at its end must find it recorded.
+  task automatic sweep_sticky(input logic [31:0] kind, input string name);
+    int n;
+    bit recorded;
+    bit previous;
+    bit lost;
+    int first_recorded;
+    n = find_codeword(CASE_CLEAN, 0);
+    for (int p = 0; p < 2; p++) begin
+      previous       = 1'b0;
+      lost           = 1'b0;
+      first_recorded = -1;
+      for (int offset = 2; offset <= EVENT_CUT_LAST; offset++) begin
+        cut_sticky_event(p, kind, n, p, offset, recorded);
+        if (previous && !recorded)
+          fail($sformatf("copy %0d: %s recorded with a core reset %0d edges after its trigger but not %0d edges after",
+                         p, name, offset - 1, offset));
+        if (!recorded)
+          lost = 1'b1;
+        if (recorded && first_recorded < 0)
+          first_recorded = offset;
+        previous = recorded;
+      end
+      $display("reset_event: copy %0d, %s on edge parity %0d, recorded with edge 3 of the core reset from %0d edges after it",
+               p, name, p, first_recorded);
+      if (!lost)
+        fail($sformatf("copy %0d: %s recorded with every core reset in the window, so no reset cut it", p, name));
+      if (!previous)
+        fail($sformatf("copy %0d: %s lost with a core reset %0d edges after its trigger", p, name, EVENT_CUT_LAST));
+    end
+  endtask
+
+  // The shared core reset at its minimum length over each kind of core event of either copy: the sticky
+  // malformed, overrun and timeout events, and the done and failed events of a codeword that stops at its
+  // cap. The reset is asserted in both clk cycles of an axi_clk cycle, with status_irq enabled on both ports.
+  task automatic test_reset_event();
+    int n;
+    llr_other_percent  = 20;
+    data_other_percent = 20;
+    n = find_codeword(CASE_CAP_ZERO, 0);
+    initial_reset();
+    axi_write(0, ADDR_CONTROL, 32'h0000_0110);
+    axi_write(1, ADDR_CONTROL, 32'h0000_0110);
+    sweep_sticky(EVENT_MALFORMED, "malformed");
+    sweep_sticky(EVENT_OVERRUN, "overrun");
+    sweep_sticky(EVENT_TIMEOUT, "timeout");
+
+    axi_write(0, ADDR_CONTROL, 32'h0000_0100 | 32'(summary[n][101:96]));
+    axi_write(1, ADDR_CONTROL, 32'h0000_0100 | 32'(summary[n][101:96]));
+    calibrate_end(0, n);
+    calibrate_end(1, n);
+    auto_check = 1'b0;
+    sweep_core_reset(n);
+    if (decoded_checked[0] != 1 || decoded_checked[1] != 1)
+      fail($sformatf("codewords checked: %0d and %0d of 1", decoded_checked[0], decoded_checked[1]));
   endtask
 
   // ==========================================================================
@@ -2218,6 +2466,8 @@ module gldpc_pair_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("cases=%s", cases_directory));
+    void'($value$plusargs("flip_decoded_bit=%d", flip_decoded_bit));
+    build_subcodes();
     load_vectors();
     if (codewords == 0)
       finish_run();
@@ -2229,9 +2479,9 @@ module gldpc_pair_tb;
       "workload":     begin watchdog_cycles = 60000; test_workload();     end
       "reset_axi":    begin watchdog_cycles = 60000; test_reset_axi();    end
       "reset_core":   begin watchdog_cycles = 60000; test_reset_core();   end
-      "noise":        begin watchdog_cycles = 70000; test_noise();        end
+      "noise":        begin watchdog_cycles = 120000; test_noise();       end
       "special":      begin watchdog_cycles = 60000; test_special();      end
-      "last_pattern": begin watchdog_cycles = 70000; test_last_pattern(); end
+      "reset_event":  begin watchdog_cycles = 200000; test_reset_event(); end
       "chain":        begin watchdog_cycles = 40000; test_chain();        end
       "protocol":     begin watchdog_cycles = 80000; test_protocol();     end
       "axi":          begin watchdog_cycles = 40000; test_axi();          end
