@@ -1967,13 +1967,14 @@ module gldpc_pair_tb;
   endtask
 
   // Core resets of the minimum length with edge 3 on each edge from one before the loading of copy p's last
-  // result beat into its own data chain to past the axi_clk edge that samples its done event, copy 0 with its
-  // first beat on an even edge and copy 1 on an odd one. The rules are the block's: nothing is recorded for a
-  // cut codeword, an ended one is recorded once when the core is still out of reset at the sampling edge, and
-  // otherwise once or not at all, with failed for a codeword stopped at its cap. With irq_enable set, status_irq
-  // rises with a recorded done event only, and falls when it is cleared. The last beat of copy 0 still has 3
-  // stages of copy 1 to cross, so it can be lost at the pair's output after the codeword ended.
-  task automatic sweep_core_reset(input int n);
+  // result beat into its own data chain to past the axi_clk edge that samples its done event, with that last
+  // beat loaded on an edge of the given parity, which sets the clk cycle of the axi_clk cycle in which the done
+  // event starts. The rules are the block's: nothing is recorded for a cut codeword, an ended one is recorded
+  // once when the core is still out of reset at the sampling edge, and otherwise once or not at all, with
+  // failed for a codeword stopped at its cap. With irq_enable set, status_irq rises with a recorded done event
+  // only, and falls when it is cleared. The last beat of copy 0 still has 3 stages of copy 1 to cross, so it
+  // can be lost at the pair's output after the codeword ended.
+  task automatic sweep_core_reset(input int n, input int end_parity);
     logic [31:0] events;
     logic [31:0] count;
     logic [31:0] result;
@@ -1999,10 +2000,12 @@ module gldpc_pair_tb;
     for (int p = 0; p < 2; p++)
       for (int offset = -1; offset <= 5; offset++) begin
         channel = 2'(offset + 2);
-        send_at(p, n, channel, p, first_edge);
+        send_at(p, n, channel, int'((end_parity + 4 - end_offset[p] % 2 + (p == 0 ? 3 : 0)) % 2), first_edge);
         left        = first_edge + end_offset[p];
         loaded      = left - (p == 0 ? 3 : 0);
         sampled     = loaded + 2 + (loaded % 2);
+        if (loaded % 2 != end_parity)
+          fail($sformatf("copy %0d: last result beat due at edge %0d, not of parity %0d", p, loaded, end_parity));
         reset_edge  = loaded + offset;
         done_before = results_done[p];
         irq_first   = '{-1, -1};
@@ -2322,7 +2325,7 @@ module gldpc_pair_tb;
     calibrate_end(0, n);
     calibrate_end(1, n);
     auto_check = 1'b0;
-    sweep_core_reset(n);
+    sweep_core_reset(n, 0);
     if (decoded_checked[0] != 1 || decoded_checked[1] != 1)
       fail($sformatf("codewords checked: %0d and %0d of 1", decoded_checked[0], decoded_checked[1]));
   endtask
@@ -2369,7 +2372,7 @@ module gldpc_pair_tb;
     calibrate_end(0, zero);
     calibrate_end(1, zero);
     auto_check = 1'b0;
-    sweep_core_reset(zero);
+    sweep_core_reset(zero, 1);
     if (decoded_checked[0] != 2 || decoded_checked[1] != 2)
       fail($sformatf("codewords checked: %0d and %0d of 2", decoded_checked[0], decoded_checked[1]));
   endtask
