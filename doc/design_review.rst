@@ -63,7 +63,7 @@ finding yet, the row says what is open.
        after it and the next first beat in its first cycle after. ``+test=reset_axi``, AXI resets
        alone in mid-load and mid-decode, with ``status_busy`` 1 during the reset and in its first
        cycle after, STATUS.busy 1 after it while decoding, and held accesses completed after it.
-       ``+test=reset_both``.
+       ``+test=reset_start_both``.
    * - 5
      - LLR beats for a busy instance are written into the banks that it is decoding, corrupting the
        codeword and colliding on single-port banks.
@@ -164,20 +164,29 @@ finding yet, the row says what is open.
      - Model tests ``test_clean_normal_iteration_is_not_success``, in which a clean normal
        iteration still flips bits and the check iteration after it fails, and
        ``test_cap_counts_check_iterations``. Every bench run checks RESULT and the decoded words
-       against the model. Open: no test asserts that every success satisfies all 256 subcodes.
+       against the model. Every model decode of the model tests that ends in success must satisfy
+       all 256 subcodes, the committed vectors' decodes included
+       (``test_vector_decodes_to_its_result``), and ``test_subcode_check_fails_on_a_corrupted_word``
+       shows that check failing. In every run of both testbenches, each result reported without
+       the fail mark is checked against all 256 subcodes, computed in the testbench from the
+       construction of Spec 2 (Spec 14).
    * - 16
      - An asynchronous reset assertion changes the core reset net inside the setup window of
        control flops, and ``status_busy`` at the AXI side.
      - serious
      - Both edges pass a plain two-flop synchronizer, and the minimum lengths include it
        (Spec 9.2).
-     - ``+test=reset_core``, ``reset_axi`` and ``reset_both`` at the minimum lengths, asserted and
+     - ``+test=reset_core``, ``reset_axi`` and ``reset_start_both`` at the minimum lengths, asserted and
        released in both ``clk`` cycles of an ``axi_clk`` cycle, alone and together, with the core
        released one cycle after the AXI domain and an AXI reset over the end of a codeword.
        ``make reset-x``. The sign-off crossing check passes in the whole sign-off runs of R1 and
        R6, with both resets verified as synchronized in mode func. In mode shift they bypass the
-       synchronizers by design and are listed with a reason, not verified. Open: no run cuts a
-       held core event short with a core reset.
+       synchronizers by design and are listed with a reason, not verified. ``+test=reset_event``
+       of both testbenches asserts ``rst_n`` at its minimum length, in both ``clk`` cycles of an
+       ``axi_clk`` cycle, over the malformed, overrun and timeout events and over the done and
+       failed events of a codeword stopped at its cap. Each event is recorded once or not at all,
+       and EVENTS, COUNT, RESULT, PERF, STATUS, ``status_irq`` and ``status_busy`` follow the
+       Interface (Spec 14.1).
    * - 17
      - An instance hangs when the rest of a codeword never arrives.
      - serious

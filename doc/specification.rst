@@ -890,7 +890,17 @@ The testbenches of ``gldpc_dec`` and ``gldpc_pair`` are self-checking. Each is r
 plusarg set that its level's design file in ``designs/`` lists, by ``signoff run --only
 lock,design,bench`` and in CI, and a run passes only when it prints ``BENCH PASS`` with no failed
 check. Chains, registers and status outputs are checked against *gldpc_dec Interface*, and result
-beats against the vectors of the reference model.
+beats against the vectors of the reference model. Every result whose 256 beats carry no fail mark is
+also checked against all 256 subcodes of section 2.2, with the bit of each subcode position computed
+in the testbench from the tables of section 2, so that a word reported with success is shown to be
+a codeword by the testbench itself and not only by its match with the vectors. The model's unit
+tests (``make model-test``) apply the same check to every model decode that ends in success. The
+plusarg ``+flip_decoded_bit=N`` inverts decoded bit N before that check, which must then fail for
+every such result, and each run prints how many words it checked. With ``+flip_decoded_bit=12345``
+the ``workload`` run fails at both levels (testbenches of commits e0b3a18 and 42c589c, built and run
+with Verilator directly), on each of its codewords (five and four) with 2 of 256 subcodes
+unsatisfied, first subcode 201. The design check of ``signoff`` allows twelve runs a level, and
+both lists hold twelve.
 
 14.1 Resets
 -----------
@@ -905,8 +915,8 @@ same run with the data chain empty, and fail when a codeword ends at another edg
 
 The run and the check that cover each reset condition are given in this table. The conditions are a
 reset alone or both together, a reset in mid-traffic, an access in the first cycle after it, a reset
-of the minimum length, one from a random start state, and resets in each cycle of a transfer between
-the clocks (section 9.1).
+of the minimum length, one from a random start state, resets in each cycle of a transfer between
+the clocks (section 9.1), and a core reset that cuts a held core event short.
 
 =================  ==============  ===================================  ===================================
 condition          reset           gldpc_dec run and check              gldpc_pair run and check
@@ -923,8 +933,8 @@ alone              ``axi_rst_n``   ``reset_axi``: ready, response and   ``reset_
                                    the latched cap                      finish with their latched caps and
                                                                         record the codewords that end after
                                                                         it
-together           both            ``reset_both``: the checks of both   ``reset_start_both``: the checks of
-                                   rows                                 both rows on both copies
+together           both            ``reset_start_both``: the checks of  ``reset_start_both``: the checks of
+                                   both rows                            both rows on both copies
 mid-traffic        ``rst_n``       ``reset_core``: while loading and    ``reset_core``: while both copies
                                    while decoding, with beats for       decode; ``reset_start_core``: while
                                    other instances on both chains;      either copy's result beats leave
@@ -938,9 +948,9 @@ mid-traffic        ``axi_rst_n``   ``reset_axi``: while loading,        ``reset_
                                    3, a write first sampled at edge 2
                                    gets no ready, and neither gets a
                                    response, the write has no effect
-mid-traffic        both            ``reset_both``: while loading and    ``reset_start_both``: while both
-                                   decoding; ``reset_start_both``:      copies decode and while either
-                                   while result beats leave             copy's result beats leave
+mid-traffic        both            ``reset_start_both``: while loading  ``reset_start_both``: while both
+                                   and decoding, and while result       copies decode and while either
+                                   beats leave                          copy's result beats leave
 first cycle after  ``rst_n``       ``reset_core``,                      ``reset_start_*``: one copy's first
                                    ``reset_start_core``: the next       beat at edge 3, the other's at edge
                                    codeword's first beat sampled at     4, a data chain beat at edge 3;
@@ -951,9 +961,8 @@ first cycle after  ``axi_rst_n``   ``reset_axi``, ``reset_start_*``: a  ``reset_
                                    its ready in the cycle after edge
                                    3, its handshake at edge 4 and its
                                    response from edge 4
-first cycle after  both            ``reset_both``,                      ``reset_start_both``: both of the
-                                   ``reset_start_both``: both of the    above
-                                   above
+first cycle after  both            ``reset_start_both``: both of the    ``reset_start_both``: both of the
+                                   above                                above
 minimum length     ``rst_n``       ``reset_core`` (two of four          ``reset_core``,
                                    resets), ``reset_start_core``,       ``reset_start_core``,
                                    ``reset_start_axi``: 8 ``clk``       ``reset_start_axi``: 8 ``clk``
@@ -961,8 +970,7 @@ minimum length     ``rst_n``       ``reset_core`` (two of four          ``reset_
 minimum length     ``axi_rst_n``   ``reset_axi`` (two of three          ``reset_axi``, ``reset_start_*``: 4
                                    resets), ``reset_start_*``: 4        ``axi_clk`` cycles
                                    ``axi_clk`` cycles
-minimum length     both            ``reset_both`` (first reset),        ``reset_start_both``
-                                   ``reset_start_both``
+minimum length     both            ``reset_start_both``                 ``reset_start_both``
 random start       ``rst_n``       ``reset_start_core``: from time 0    ``reset_start_core``,
                                    with the AXI domain unreset;         ``reset_start_axi``: as in the
                                    ``reset_start_axi``: with the core   block
@@ -990,7 +998,30 @@ transfer cycles    both            ``reset_start_both``: edge 3 of the  ``reset_
                                    core reset as for ``rst_n`` (14      block for each copy (7 resets each)
                                    resets), every register at its
                                    reset value and status_busy 0 after
+held core event    ``rst_n``       ``reset_event``: edge 3 on each      ``reset_event``: as in the block
+                                   edge from 2 to 12 after the cause    for each copy, the cause of copy 0
+                                   of a malformed, overrun and timeout  on even and of copy 1 on odd edges
+                                   event, cause on even and odd edges   (33 resets each), the done and
+                                   (66 resets), and as for ``rst_n``    failed events with the last result
+                                   transfer cycles over the done and    beat loaded on an even edge (7
+                                   failed events of a codeword stopped  resets each, ``reset_start_core``
+                                   at its cap with status_irq enabled   loading it on an odd one), the
+                                   (14 resets); each event recorded     other copy's EVENTS and COUNT
+                                   once or not at all, never less for   unchanged
+                                   a later reset, always with edge 3
+                                   at 12, no other event, registers
+                                   kept, status_irq and status_busy
 =================  ==============  ===================================  ===================================
+
+In ``reset_event`` at both levels (``signoff run --only lock,design,bench`` at commit cb511c1), a
+sticky event is recorded when edge 3 of the core reset falls 4 or more edges after an even cause or
+3 or more after an odd one, and lost when it falls earlier, so each event is recorded from the
+``axi_clk`` edge that samples it. A done event is recorded when edge 3 falls on or after its
+sampling edge and lost when edge 3 falls on the ``clk`` edge before it, which cuts the held event
+short. On a scratch copy of the RTL whose events are held for one ``clk`` cycle instead of two, the
+run fails at both levels: every sticky event caused on an even edge is lost with edge 3 at 12, and
+the done and failed events of the capped codeword sent with no reset are lost, so that COUNT,
+RESULT and PERF keep their old values.
 
 The ``reset_start_axi`` runs of both testbenches pass. They first failed because *gldpc_dec
 Interface*, section 6, misstated the frozen design, whose AXI4-Lite ready and response outputs fall
@@ -998,6 +1029,7 @@ in the cycle before edge 3 and not at edge 3, and that section was corrected to 
 
 The four-state reset run (``make reset-x``, Icarus) asserts both resets over 9 edges from unknown
 flop contents. Sign-off's gate-level runs repeat every run on the netlists from random starts and
-from all ones, but only in the whole sign-off run, not in CI. The reset sweeps cover the done event,
-with COUNT, RESULT and PERF, the busy level and, in ``gldpc_dec`` alone, the iteration cap. No reset
-is swept over the rise of the busy level at a codeword's first beat.
+from all ones, but only in the whole sign-off run, not in CI. The reset sweeps cover the done and
+failed events, with COUNT, RESULT and PERF, the malformed, overrun and timeout events, ``status_irq``,
+the busy level and, in ``gldpc_dec`` alone, the iteration cap. No reset is swept over the rise of the
+busy level at a codeword's first beat.
