@@ -418,6 +418,11 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 repair_clock_insertion $report
+
+# After the swaps, the incremental update read one setup endpoint a period
+# short at every corner in run R9 (-839.4 ps), which the full update of
+# repair_timing then cleared without a change; the decision takes a full one
+sta::find_timing_cmd 1
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 write_timing_report $report_dir/11_eco_timing_swapped.txt
 puts $report "setup flavour swaps $setup_swaps, worst setup after swaps [format %.1f $setup_slack] ps"
@@ -650,6 +655,17 @@ foreach net [$block getNets] {
     set y2 [expr {max($y2, [$box yMax])}]
   }
   lappend windows [list [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]]
+}
+
+# Repair that changed no cell leaves nothing to route: the router stops on
+# an empty set of guides (DRT-0626), so the wires are kept as they are
+if {![llength $routed]} {
+  puts $report "no nets without wires: the wires are kept"
+  close $report
+  global_connect
+  check_supplies
+  save_stage 11_eco
+  exit
 }
 
 # A wire's paths, points, vias and rectangles, without its rules. A
