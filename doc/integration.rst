@@ -522,5 +522,35 @@ own checks             pass
 The slew at FF is the worst of the three corners on that pin. The flow of commit ab3e806 carries the
 fix. Placement repair reads SS and FF and buffers every net to at most 32 loads, so that a wide net
 gets a buffer tree planned from its loads, and the ECO stage repairs slew and capacitance at SS, TT
-and FF on the extracted database to a margin of 5%. That the fix works has not yet been shown. The
-miss stays listed here until a run closes it.
+and FF on the extracted database to a margin of 5%. Run R9, built with that flow, closes the miss:
+its block sign-off run ends in ``SIGNOFF PASS`` with the worst slew at 291.2 ps at SS, 256.7 ps at
+TT and 264.7 ps at FF against the limit of 320 ps, with no repair needed at extraction
+(``runs/routing.rst``, section 19). Release 1.1 is not made yet, so the released views remain R6's.
+
+10. Changes since release 1.0
+=============================
+
+Release 1.0 carries run R6's layout and views. The flow has changed since, and run R9 is the first
+layout built with the changes. Release 1.1 is not made yet, so the views of section 8 are still
+R6's. The changes are listed in this table, with the commit that made each.
+
+===============================  ===================================================================
+change                           effect
+===============================  ===================================================================
+mirroring in its own session     ``optimize_mirroring`` runs first in the global-route stage, on
+(ab3e806)                        the clock-tree stage's saved database. R9's clock-tree and
+                                 global-route databases equal those of a second build of the same
+                                 inputs byte for byte (``runs/routing.rst``, section 19)
+fanout limit and FF loads in     placement repair reads SS and FF and buffers every net to at most
+placement repair (ab3e806)       32 loads. R9's worst extracted slew is 264.7 ps at FF, against
+                                 0.338 ns in the build of section 9.3
+estimate after the scan reorder  the clock-tree stage estimates parasitics again after the chains
+(7776567)                        are reordered, since timing repair stopped on the rewired nets
+slew and capacitance at          the ECO stage reads SS, TT and FF on the extracted database and
+extraction (ab3e806, 879b2a3)    repairs slew and capacitance to 5% of each limit, reporting each
+                                 corner before and after; it decides on a full timing update after
+                                 its swaps and keeps the wires when repair changes no cell
+tests                            every success is checked against all 256 subcodes in the model's
+                                 tests and both testbenches, and ``+test=reset_event`` cuts each
+                                 held core event with a core reset at both levels
+===============================  ===================================================================

@@ -53,6 +53,12 @@ E11     5         11_eco    +9.8       0          +8.8   0          0     79,786
 E12     5         11_eco    +9.8       0          +8.8   0          0     79,786   12,401.6  41,918.1
 9ca01f8 5         10_droute -13.9      --         --     --         --    --       --        41,918.1
 9ca01f8 5         11_eco    +10.8      0          +6.5   --         0     --       --        41,918.1
+R9a     5         8_cts     --         --         --     --         --    --       --        41,918.1
+R9      5         8_cts     met        0          +12.6  --         --    79,464   --        41,918.1
+R9      5         9_groute  +2.1       0          +3.9   0          --    80,138   12,431.8  41,918.1
+R9      5         10_droute -12.7      -15.4      -2.0   0          0     80,138   12,431.8  41,918.1
+R9      5         11_eco    +5.4       0          +6.8   0          0     80,138   12,431.8  41,918.1
+E13     5         11_eco    --         --         --     --         --    80,139   --        41,918.1
 ======= ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
 
 From R2 on, hold is the worse of SS and FF in the flow's reports (``reports/11_eco_timing_*.txt``).
@@ -82,7 +88,14 @@ extracted database, before it swapped 4 cells. The 11_eco setup and hold are tho
 sign-off run (func SS and FF), not of the flow's report, and its DRC figure is the router's marker
 count. The build fails sign-off on slew at FF (24 pins over 0.32 ns, worst 0.338 ns) and stays
 listed as a miss in *gldpc_dec Integration Notes*, section 9.3, until a run closes it. The flow of
-commit ab3e806 carries the fix, which no run has yet shown to work.
+commit ab3e806 carries the fix, which R9 tries.
+
+R9a is the first attempt of R9 (commit ab3e806), which stopped in the clock-tree stage's setup
+repair with EST-0104. R9 is ``make signoff FLOW_THREADS=12`` from a clean clone of commit 7776567,
+restarted at the ECO stage with commit 879b2a3 (``runs/routing.rst``, section 19). E13 is a trial of
+the ECO stage's slew repair (``ECO_DEMO_SLEW=1``) on a copy of R9's routed database: one driver
+weakened broke the slew limit, repair mended it, and the windowed route then stopped on DRT-1231,
+so it has no routed figures (section 19).
 
 Areas are in um2; cells are placed cells without taps, end caps and fill, as
 ``reports/7_dplace_area.txt`` and from C2 on ``reports/9_groute_cells.txt`` count them. C1 is the CI run from a clean checkout (through global placement: 67,491

@@ -71,9 +71,30 @@ those of the release commit (the commits after it change records and docs only).
   `tool:` rows. The release's figures therefore hold for R6's database only. The flow of commit
   ab3e806 carries the fix: placement repair reads SS and FF and buffers every net to at most 32
   loads, and the ECO stage repairs slew and capacitance at SS, TT and FF on the extracted database
-  to a 5% margin. That the fix works has not yet been shown. The miss stays listed here and in
-  *gldpc_dec Integration Notes*, section 9.3, until a run closes it (*gldpc_dec Runs Table*, row
-  9ca01f8).
+  to a 5% margin. Run R9, built with that flow, closes it: its worst slew is 264.7 ps at FF and
+  291.2 ps at SS, against 320 ps (*gldpc_dec Integration Notes*, section 9.3; *gldpc_dec Runs
+  Table*, rows 9ca01f8 and R9).
+
+## Toward release 1.1
+
+Run R9 is `make signoff FLOW_THREADS=12` from a clean clone of commit 7776567, restarted once at
+the ECO stage with commit 879b2a3, which fixed that stage (`runs/routing.rst`, section 19). Its flow
+runs mirroring in a session of its own, limits placement repair to 32 loads a net with SS and FF
+loads, and repairs slew and capacitance at SS, TT and FF at extraction.
+
+- Signed off: `gldpc_dec` on R9. The block's sign-off call ends in `SIGNOFF PASS` (29 checks, record
+  18 of 18 against R6), with setup +5.4 ps on the known-risk path (`stream_offset[12]_reg` to
+  `u_list_buffer.selected[6]_reg`, func SS), hold +3.8 ps at FF, worst slew 291.2 ps at SS and
+  264.7 ps at FF, `clk` insertion delay 319.2 ps and skew 68.2 ps at SS, 84.7 mW, static drop
+  0.43%, 80,138 cells and 0 router markers.
+- Repeats: R9's databases of stages 2 to 9 equal those of a second build of the same inputs byte for
+  byte, the clock-tree and global-route stages each written by sessions of their own. The detailed
+  route and later stages, and the views, have been built once only (run R10 is to compare them).
+- Not yet done: R9 is not adopted and release 1.1 is not made. Its pair step, the early Liberty views
+  and their check, the seam's hold from the early views, run R10 and the release runs are open.
+- Weak: the ECO stage's slew repair was shown on a copy of R9's routed database with one driver
+  weakened (trial E13). Repair mended the slew, but the windowed route then stopped on DRT-1231 at
+  a scan-enable pin of a window net, so no routed result exists for a repair that adds cells.
 
 ![gldpc_dec after routing and fill (run R6)](runs/gldpc_dec_final.png)
 
