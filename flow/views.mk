@@ -21,7 +21,8 @@ RTL_TOP           ?= rtl/$(DESIGN).sv
 
 VIEW_CORNERS      := SS TT FF
 VIEW_FILES        := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .spef .sdc _shift.sdc)
-VIEW_LIBS         := $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_LIBS         := $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib \
+                       $(VIEWS_DIR)/$(DESIGN)_$(corner)_early.lib)
 FLAT_DONE         := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/flat_$(corner).done)
 FLAT_ARCS         := $(foreach corner,ss tt ff,$(VIEWS_REPORTS)/liberty_$(corner)_flat.tsv)
 
@@ -35,7 +36,7 @@ STA ?= sta
 
 # Each view is written in a session of its own, at mode func except for the
 # shift SDC. A timing model must see one corner alone, or it takes the slow
-# clock-to-output.
+# clock-to-output. The session of a corner writes its late and early view.
 run_views = FLOW_THREADS=$(VIEWS_THREADS) SIGNOFF_MODE=func VIEW=$(1) \
               $(OPENROAD) -no_init -no_splash -exit flow/views.tcl \
               > $(VIEWS_LOGS)/$(1).log 2>&1 || \
@@ -85,9 +86,9 @@ $(VIEWS_DIR)/%.done: $(VIEWS_DIR)/%.hash
 
 $(VIEW_FILES): $(VIEWS_DIR)/design.done
 $(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(VIEWS_DIR)/shift.done
-$(VIEWS_DIR)/$(DESIGN)_ss.lib: $(VIEWS_DIR)/SS.done
-$(VIEWS_DIR)/$(DESIGN)_tt.lib: $(VIEWS_DIR)/TT.done
-$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/FF.done
+$(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ss_early.lib: $(VIEWS_DIR)/SS.done
+$(VIEWS_DIR)/$(DESIGN)_tt.lib $(VIEWS_DIR)/$(DESIGN)_tt_early.lib: $(VIEWS_DIR)/TT.done
+$(VIEWS_DIR)/$(DESIGN)_ff.lib $(VIEWS_DIR)/$(DESIGN)_ff_early.lib: $(VIEWS_DIR)/FF.done
 
 # ------------------------------------------------------------------------------
 # Liberty against extracted timing

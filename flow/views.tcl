@@ -288,8 +288,224 @@ set footprint [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
 if {![regsub {(\n\s*area : )[0-9.]+ *\n} $text "\\1$footprint;\n" text]} {
   error "VIEW-0004 [file tail $liberty]: no cell area"
 }
+
+# View and writer in the comment
+set late_comment "Late timing model of $design at $view, written by write_timing_model in flow/views.tcl"
+if {![regsub {(\n\s*comment\s*:\s*)"[^"]*";} $text "\\1\"$late_comment\";" text]} {
+  error "VIEW-0005 [file tail $liberty]: no library comment"
+}
 set output [open $liberty w]
 puts -nonewline $output $text
 close $output
 
 compare_ports [file tail $liberty] [liberty_pins $liberty]
+
+# ------------------------------------------------------------------------------
+# Early view of the corner
+# ------------------------------------------------------------------------------
+
+# write_timing_model gives each clock-to-output arc the latest arrival alone,
+# which the level above would also take for hold. The early view is the late
+# view with those tables holding the earliest arrival and its transition
+# instead, each timed flat at every load of the table. A setup arc is already
+# a late figure and a hold arc an early one, and the clock-tree attributes
+# carry both, so they stay as they are. Inputs take their early capacitance.
+
+# Clock-to-output tables of a view, as {pin clock table loads}. Any other
+# arc to an output would need an early figure too, so it stops the view.
+proc output_tables {text} {
+  set tables {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set related ""
+      set type    ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set type    ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+      if {$type ni {rising_edge setup_rising hold_rising min_clock_tree_path max_clock_tree_path}} {
+        error "VIEW-0006 arc $type to $pin has no early figure"
+      }
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> axis]} {
+      set loads [lmap value [split $axis ,] {string trim $value}]
+    } elseif {[regexp {^\s*values\(} $line] && $type eq "rising_edge"} {
+      lappend tables [list $pin $related $table $loads]
+    }
+  }
+  return $tables
+}
+
+# Earliest or latest arrival of a transition at an output, from the rising
+# edge of one clock, in ps after that edge
+proc output_arrival {pin clock edge side} {
+  set vertex    [lindex [$pin vertices] 0]
+  set paths     [$vertex path_iterator $edge $side]
+  set edge_time [[sta::find_clock $clock] time rise]
+  set found     ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) \^} [$path tag] -> name] || $name ne $clock} {
+      continue
+    }
+    set time [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
+    if {$found eq "" || ($side eq "min" ? $time < $found : $time > $found)} {
+      set found $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# Value of a one-dimensional table at a load, straight between its points
+# and beyond its ends, as the timer reads it
+proc table_value {loads values load} {
+  set last [expr {[llength $loads] - 2}]
+  set index 0
+  while {$index < $last && $load > [lindex $loads [expr {$index + 1}]]} {
+    incr index
+  }
+  lassign [lrange $loads $index $index+1] x0 x1
+  lassign [lrange $values $index $index+1] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+proc port_net {port} {
+  return [[[sta::get_port_pin $port] term] net]
+}
+
+set tables [output_tables $text]
+if {![llength $tables]} {
+  error "VIEW-0007 [file tail $liberty]: no clock-to-output arcs"
+}
+
+# The model was timed without the SDC's derates, and so are the figures here
+unset_timing_derate
+sta::find_timing 1
+
+set scene  [sta::cmd_scene]
+set ports  {}
+set inputs {}
+set wires  {}
+foreach port [all_outputs] {
+  dict set ports [get_full_name $port] $port
+  dict set wires [get_full_name $port] [sta::capacitance_sta_ui [[port_net $port] capacitance $scene max]]
+}
+foreach port [all_inputs] {
+  dict set inputs [get_full_name $port] $port
+}
+
+# Latest arrivals at the ports' own loads, where the model's tables hold the
+# latest arrival itself. They show that this session times as the model did.
+set figures {}
+foreach table $tables {
+  lassign $table name clock kind
+  if {[string match cell_* $kind]} {
+    set edge [expr {[string match *rise $kind] ? "rise" : "fall"}]
+    set late [output_arrival [sta::get_port_pin [dict get $ports $name]] $clock $edge max]
+    if {$late eq ""} {
+      error "VIEW-0008 no arrival at $name from $clock for a $edge transition"
+    }
+    dict set figures [list $name $clock late_$kind] $late
+  }
+}
+
+# Every load of the tables in turn. A table's load is the output net's total
+# capacitance, so each port gets the load less its own wire. The SPEF is read
+# again after each change of the loads.
+set loads [lsort -real -unique [concat {*}[lmap table $tables {lindex $table 3}]]]
+foreach load $loads {
+  dict for {name port} $ports {
+    set_load [expr {max(0.0, $load - [dict get $wires $name])}] $port
+  }
+  read_spef $spef_file
+  sta::find_timing 1
+  puts [format "early view: load %s fF timed at %s" $load [clock format [clock seconds] -format %T]]
+  foreach table $tables {
+    lassign $table name clock kind table_loads
+    if {$load ni $table_loads} {
+      continue
+    }
+    set port [dict get $ports $name]
+    set edge [expr {[string match *rise* $kind] ? "rise" : "fall"}]
+    if {[string match cell_* $kind]} {
+      set early [output_arrival [sta::get_port_pin $port] $clock $edge min]
+      if {$early eq ""} {
+        error "VIEW-0008 no arrival at $name from $clock for a $edge transition"
+      }
+    } else {
+      set early [get_property $port slew_min_$edge]
+    }
+    dict set figures [list $name $clock $kind $load] $early
+  }
+}
+
+# Early tables in place of the late ones
+file mkdir $views_dir/reports
+set table_report [open $views_dir/reports/early_$corner_tag.tsv w]
+puts $table_report [join {pin clock table load_fF early late} \t]
+set early_text {}
+set worst_late 0.0
+set above_late {}
+set pin    ""
+set input  0
+foreach line [split $text \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set related ""
+    set type    ""
+    set input   0
+  } elseif {[regexp {^\s*bus\(} $line]} {
+    set pin     ""
+    set input   0
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set related ""
+    set type    ""
+  } elseif {[regexp {^\s*direction\s*:\s*input;} $line]} {
+    set input [expr {$pin ne ""}]
+  } elseif {$input && [regexp {^(\s*capacitance\s*:\s*)[0-9.]+;} $line -> head]} {
+    set net  [port_net [dict get $inputs $pin]]
+    set line [format "%s%.4f;" $head [sta::capacitance_sta_ui [$net capacitance $scene min]]]
+  } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+  } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> kind]} {
+  } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> axis]} {
+    set table_loads [lmap value [split $axis ,] {string trim $value}]
+  } elseif {[regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head values tail] && $type eq "rising_edge"} {
+    set late_values [lmap value [split $values ,] {string trim $value}]
+    set early {}
+    foreach load $table_loads late $late_values {
+      set value [dict get $figures [list $pin $related $kind $load]]
+      lappend early [format %.5f $value]
+      puts $table_report [join [list $pin $related $kind $load [format %.5f $value] $late] \t]
+      if {[string match cell_* $kind] && $value > $late} {
+        lappend above_late "$pin $kind $load"
+      }
+    }
+    if {[string match cell_* $kind]} {
+      set model [table_value $table_loads $late_values [dict get $wires $pin]]
+      set timed [dict get $figures [list $pin $related late_$kind]]
+      set worst_late [expr {max($worst_late, abs($model - $timed))}]
+    }
+    set line "$head[join $early ,]$tail"
+  }
+  lappend early_text $line
+}
+set early_text [join $early_text \n]
+close $table_report
+
+set early_liberty $views_dir/${design}_${corner_tag}_early.lib
+set early_comment "Early timing model of $design at $view, generated by flow/views.tcl from ${design}_$corner_tag.lib with the earliest flat clock-to-output arrivals"
+regsub {(\n\s*comment\s*:\s*)"[^"]*";} $early_text "\\1\"$early_comment\";" early_text
+if {![regsub {^library \(([^)]+)\)} $early_text "library (\\1_early)" early_text]} {
+  error "VIEW-0009 [file tail $liberty]: no library name"
+}
+set output [open $early_liberty w]
+puts -nonewline $output $early_text
+close $output
+
+compare_ports [file tail $early_liberty] [liberty_pins $early_liberty]
+puts [format "%s: %d clock-to-output tables at %d loads" [file tail $early_liberty] [llength $tables] [llength $loads]]
+puts [format "%s: latest arrival at each port's own load within %.3f ps of the late view" \
+  [file tail $early_liberty] $worst_late]
+puts "[file tail $early_liberty]: [llength $above_late] entries above the late view [lrange $above_late 0 4]"

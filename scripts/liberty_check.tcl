@@ -3,14 +3,15 @@
 # Timing models against the flat block's extracted timing
 # ==============================================================================
 
-set design    $::env(DESIGN)
-set views_dir $::env(VIEWS_DIR)
-set corner    $::env(CHECK_CORNER)
-set side      $::env(CHECK_SIDE)
-set reports   $views_dir/reports
-set tag       [string tolower $corner]
-set model     $views_dir/${design}_$tag.lib
-set measured  $reports/liberty_${tag}_flat.tsv
+set design      $::env(DESIGN)
+set views_dir   $::env(VIEWS_DIR)
+set corner      $::env(CHECK_CORNER)
+set side        $::env(CHECK_SIDE)
+set reports     $views_dir/reports
+set tag         [string tolower $corner]
+set model       $views_dir/${design}_$tag.lib
+set early_model $views_dir/${design}_${tag}_early.lib
+set measured    $reports/liberty_${tag}_flat.tsv
 
 # Boundary conditions and tolerance of the specification
 set driver        BUFx4_ASAP7_75t_R
@@ -75,7 +76,10 @@ if {$side eq "flat"} {
   link_design $design
   read_spef $views_dir/$design.spef
 } else {
-  read_liberty $model
+  # The late view serves max analysis and the early view min analysis, as at
+  # the level above
+  read_liberty -max $model
+  read_liberty -min $early_model
   set harness $reports/liberty_${tag}_harness.v
   write_harness $harness [netlist_ports $views_dir/$design.v]
   read_verilog $harness
@@ -228,11 +232,7 @@ while {[gets $input line] >= 0} {
 }
 close $input
 
-# A Liberty arc holds one clock-to-output delay, the late one, which the
-# level above also takes for hold. The early arrivals are reported beside it
-# and do not gate.
 set kinds  {setup hold clock_to_output clock_to_output_early}
-set gating {setup hold clock_to_output}
 set faults {}
 foreach kind $kinds {
   dict set summary $kind {count 0 over 0 worst {}}
@@ -252,10 +252,8 @@ dict for {key flat_value} $flat {
   dict incr entry count
   if {abs($difference) > $limit} {
     dict incr entry over
-    if {$kind in $gating} {
-      lappend faults [format "%-22s %-22s %-8s %-5s %9.1f %9.1f %8.1f %6.1f" \
-        $kind $port $clock $edge $flat_value $model_value $difference $limit]
-    }
+    lappend faults [format "%-22s %-22s %-8s %-5s %9.1f %9.1f %8.1f %6.1f" \
+      $kind $port $clock $edge $flat_value $model_value $difference $limit]
   }
   set worst [dict get $entry worst]
   if {$worst eq "" || abs($difference) > abs([lindex $worst 0])} {
@@ -275,7 +273,7 @@ set report_file $reports/liberty_check_$tag.txt
 set report [open $report_file w]
 puts $report "Liberty model against the flat block, corner $corner"
 puts $report ""
-puts $report [format "%-12s %s" model $model]
+puts $report [format "%-12s %s (max), %s (min)" models $model $early_model]
 puts $report [format "%-12s %s with %s, parasitics %s" flat \
   $views_dir/$design.v $views_dir/$design.spef $::env(VIEWS_PARASITICS)]
 puts $report [format "%-12s %s at every input, %.0f fF at chain ports, %.0f fF elsewhere" \
@@ -283,18 +281,17 @@ puts $report [format "%-12s %s at every input, %.0f fF at chain ports, %.0f fF e
 puts $report [format "%-12s none, and no clock uncertainty" derates]
 puts $report [format "%-12s %.0f%% or %.0f ps, whichever is larger" tolerance $limit_pct $limit_ps]
 puts $report ""
-puts $report [format "%-22s %5s %6s %6s %9s %7s  %-22s %-8s %-5s %9s %9s" \
-  "arc kind" gates arcs over "worst ps" "limit" port clock edge "flat ps" "model ps"]
+puts $report [format "%-22s %6s %6s %9s %7s  %-22s %-8s %-5s %9s %9s" \
+  "arc kind" arcs over "worst ps" "limit" port clock edge "flat ps" "model ps"]
 foreach kind $kinds {
   set entry [dict get $summary $kind]
   lassign [dict get $entry worst] difference limit port clock edge flat_value model_value
-  set gates [expr {$kind in $gating ? "yes" : "no"}]
   if {$difference eq ""} {
-    puts $report [format "%-22s %5s %6d %6d %9s" $kind $gates 0 0 -]
+    puts $report [format "%-22s %6d %6d %9s" $kind 0 0 -]
     continue
   }
-  puts $report [format "%-22s %5s %6d %6d %9.1f %7.1f  %-22s %-8s %-5s %9.1f %9.1f" \
-    $kind $gates [dict get $entry count] [dict get $entry over] $difference $limit \
+  puts $report [format "%-22s %6d %6d %9.1f %7.1f  %-22s %-8s %-5s %9.1f %9.1f" \
+    $kind [dict get $entry count] [dict get $entry over] $difference $limit \
     $port $clock $edge $flat_value $model_value]
 }
 puts $report ""

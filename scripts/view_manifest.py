@@ -85,16 +85,16 @@ def check_sdc(path, design, mode):
     return mode
 
 
-def check_liberty(path, design, corner):
+def check_liberty(path, design, corner, side):
     text = head_text(path)
-    library = f"{design}_{corner.lower()}"
+    library = f"{design}_{corner.lower()}" + ("_early" if side == "early" else "")
     if not re.match(rf"library \({library}\)", text):
         raise ValueError(f"not the library {library}")
     voltage = re.search(r"nom_voltage\s*:\s*([0-9.]+);", text)
     temperature = re.search(r"nom_temperature\s*:\s*(-?[0-9.]+);", text)
     if not voltage or not temperature:
         raise ValueError("no nominal voltage or temperature")
-    return f"{corner} ({float(voltage.group(1)):.2f} V, {float(temperature.group(1)):g} C), func"
+    return f"{corner} ({float(voltage.group(1)):.2f} V, {float(temperature.group(1)):g} C), func, {side}"
 
 
 # ------------------------------------------------------------------------------
@@ -102,8 +102,8 @@ def check_liberty(path, design, corner):
 # ------------------------------------------------------------------------------
 
 def view_list(views_dir, gds, design):
-    def liberty(corner):
-        return lambda path, name: check_liberty(path, name, corner)
+    def liberty(corner, side):
+        return lambda path, name: check_liberty(path, name, corner, side)
 
     def sdc(mode):
         return lambda path, name: check_sdc(path, name, mode)
@@ -111,9 +111,9 @@ def view_list(views_dir, gds, design):
     return [
         (gds, "layout (GDS)", check_gds),
         (os.path.join(views_dir, f"{design}.lef"), "abstract (LEF)", check_lef),
-        (os.path.join(views_dir, f"{design}_ss.lib"), "timing model (Liberty)", liberty("SS")),
-        (os.path.join(views_dir, f"{design}_tt.lib"), "timing model (Liberty)", liberty("TT")),
-        (os.path.join(views_dir, f"{design}_ff.lib"), "timing model (Liberty)", liberty("FF")),
+        *[(os.path.join(views_dir, f"{design}_{corner.lower()}{suffix}.lib"), "timing model (Liberty)",
+           liberty(corner, side))
+          for corner in ("SS", "TT", "FF") for side, suffix in (("late", ""), ("early", "_early"))],
         (os.path.join(views_dir, f"{design}.v"), "netlist (Verilog)", check_verilog),
         (os.path.join(views_dir, f"{design}.spef"), "parasitics (SPEF)", check_spef),
         (os.path.join(views_dir, f"{design}.sdc"), "constraints (SDC)", sdc("func")),
