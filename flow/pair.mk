@@ -15,9 +15,11 @@ PAIR_LOGS         := $(PAIR_BUILD)/logs
 PAIR_REPORTS      := $(PAIR_BUILD)/reports
 PAIR_THREADS      ?= 4
 
-# Hand-off views of the block; any other set can be given on the command line
+# Hand-off views of the block; any other set can be given on the command line.
+# The layout reads the late views, and the seam's timing reads both.
 BLOCK_LEF         ?= build/views/gldpc_dec.lef
 BLOCK_LIBS        ?= build/views/gldpc_dec_ss.lib build/views/gldpc_dec_tt.lib build/views/gldpc_dec_ff.lib
+BLOCK_EARLY_LIBS  ?= $(patsubst %.lib,%_early.lib,$(BLOCK_LIBS))
 BLOCK_GDS         ?= build/flow/gldpc_dec/final.gds
 
 # ------------------------------------------------------------------------------

@@ -84,9 +84,9 @@ $(CHECKS_BUILD)/views/gldpc_pair.v $(CHECKS_BUILD)/views/gldpc_pair.spef &: \
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: checks scan-shift scan-order clock-targets slvt-share flat-pair-timing
+.PHONY: checks scan-shift scan-order clock-targets slvt-share flat-pair-timing seam-timing
 
-checks: scan-shift scan-order clock-targets slvt-share flat-pair-timing check-liberty
+checks: scan-shift scan-order clock-targets slvt-share flat-pair-timing seam-timing check-liberty
 
 scan-shift: $(CHECK_BLOCK_NETLIST) $(SS_LIBS)
 	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_BLOCK_NETLIST) --liberty $(SS_LIBS) \
@@ -151,6 +151,30 @@ flat-pair-timing: $(CHECK_BLOCK_NETLIST) $(CHECK_BLOCK_SPEF) \
 	  > $(CHECKS_BUILD)/flat-pair-timing/report.txt 2>/dev/null || status=1; \
 	cat $(CHECKS_BUILD)/flat-pair-timing/report.txt; \
 	if [ $$status -ne 0 ]; then tail -n 5 $(CHECKS_BUILD)/flat-pair-timing/*.log; fi; \
+	exit $$status
+
+# The seam from the block's views: early and late as the level above reads
+# them, and late alone as the pair's sign-off run does
+SEAM_SESSIONS := $(foreach views,early late,$(addprefix $(views)_,$(FLAT_SESSIONS)))
+
+seam-timing: $(BLOCK_LIBS) $(BLOCK_EARLY_LIBS) \
+    $(filter-out none,$(CHECK_PAIR_NETLIST) $(CHECK_PAIR_SPEF)) $(SS_LIBS) $(FF_LIBS)
+	mkdir -p $(CHECKS_BUILD)/seam-timing
+	@status=0; for session in $(SEAM_SESSIONS); do \
+	  rm -f $(CHECKS_BUILD)/seam-timing/$$session.txt; \
+	  corner=$${session##*_}; rest=$${session%_*}; \
+	  SEAM_VIEWS=$${rest%%_*} SEAM_MODE=$${rest#*_} SEAM_CORNER=$$corner \
+	    BLOCK_LIBS="$(BLOCK_LIBS)" BLOCK_EARLY_LIBS="$(BLOCK_EARLY_LIBS)" PAIR_SDC=constraints/gldpc_pair.sdc \
+	    TOP_NETLIST=$(CHECK_PAIR_NETLIST) TOP_SPEF=$(CHECK_PAIR_SPEF) \
+	    CHECK_REPORT=$(CHECKS_BUILD)/seam-timing/$$session.txt \
+	    $(STA) -no_init -no_splash -exit scripts/seam_timing.tcl \
+	    > $(CHECKS_BUILD)/seam-timing/$$session.log 2>&1 || status=1; \
+	  grep -q 'SEAM TIMING PASS' $(CHECKS_BUILD)/seam-timing/$$session.txt 2>/dev/null || status=1; \
+	done; \
+	cat $(foreach session,$(SEAM_SESSIONS),$(CHECKS_BUILD)/seam-timing/$(session).txt) \
+	  > $(CHECKS_BUILD)/seam-timing/report.txt 2>/dev/null || status=1; \
+	cat $(CHECKS_BUILD)/seam-timing/report.txt; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(CHECKS_BUILD)/seam-timing/*.log; fi; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
