@@ -102,7 +102,7 @@ register arrival of the copy at that end (section 4.2).
 - East end: the chip's path from the eastern copy's ``llr_out_*`` and ``data_out_*`` pins to its
   capturing register, with that register's setup, may take at most 465 ps, the 425 ps of the
   specification and the 40 ps allowance. Its hold must be met against the copy's earliest
-  clock-to-output, which the Liberty views do not carry (section 4.3).
+  clock-to-output, which the early Liberty views carry (section 4.3).
 
 Between two copies the chip adds nothing. An output path and an input path use at most
 450.3 + 360.3 = 810.6 ps of the 915.3 ps that one uncertainty leaves, so 104.7 ps remain for the
@@ -192,37 +192,86 @@ item                                                SS              TT          
 ``axi_clk`` Liberty clock-tree path, min and max    274.0, 295.2    204.0, 219.2    163.2, 174.9
 ==================================================  ==============  ==============  ==============
 
-The Liberty attributes are the timer's own figures for a rising clock, and they lie below the
-measured arrivals (289.5 against 313.6 ps for the latest ``clk`` sink at SS). The difference was
-not traced. A clock tree builder that reads the Liberty attributes therefore sees a lower latency
-than the measured one, and the row should be balanced on the measured figures.
+The Liberty attributes hold what ``write_timing_model`` finds in the view's own session for a
+rising edge at the clock port. ``max_clock_tree_path`` is the latest arrival at any register or
+SRAM clock pin in max analysis, and ``min_clock_tree_path`` the earliest in min analysis, where the
+kit's lower pin capacitances apply. The port is driven by an ideal edge with the transition of the
+SDC's BUFx4 driver but without its delay, no OCV derate applies, and the clock gates' own pins are
+no sinks, while the registers behind them are. ``make clock-targets`` keeps the BUFx4 as the driving
+cell and counts from its input, so its figures include that cell's delay, and it takes the earliest
+sink from max analysis too.
+
+This was traced at SS on a copy of run R9's clock-tree database with placement parasitics. The
+attributes (235.6 and 303.2 ps) equal the timer's arrivals at ``u_prior0.u_mem/clk`` and
+``u_lane[13].rival[2]_reg/CLK`` in the view's session, and ``make clock-targets`` reads 265.7 and
+327.4 ps at the same pins. Every stage of the latest sink's clock path lies 24.3 ps later with the
+driving cell, which is the BUFx4's delay into the 12.8 fF of the port's net (the SDC's 10 fF load
+and the wire to the root buffer). The earliest sink differs by that delay and by 5.8 ps between max
+and min analysis. R6's views were not traced, but their 24.1 ps (289.5 against 313.6 ps) matches
+this delay. The attributes are therefore the latency that the level above sees from its own driver
+at the clock pin, for a transition there near the BUFx4's (55.8 ps at SS), and a clock tree builder
+can balance the row on them. The measured figures of the
+table include a driver that the chip does not have.
 
 4.3 Liberty arcs
 ----------------
 
-Each Liberty view holds the ports of one copy in mode func at one corner. Its arcs contain the
-following.
+Each corner has two Liberty views of the ports of one copy in mode func, a late view
+(``gldpc_dec_ss.lib``) and an early view (``gldpc_dec_ss_early.lib``), both written by
+``make views`` in one session with that corner alone loaded. The level above reads the early view
+for min analysis and the late view for max analysis (``read_liberty -min`` and ``-max``, or
+``define_scene -liberty_min`` and ``-liberty_max``). The arcs of both contain the following.
 
 - Setup, hold and clock-to-output arcs count from the clock port, so they include the copy's clock
   tree, and the clock pins carry the clock-tree attributes of section 4.2.
-- The cells and wires between each port and its register are timed with the extracted parasitics of
-  R6 and the corner's cell views.
+- The cells and wires between each port and its register are timed with the block's extracted
+  parasitics and the corner's cell views.
 - No OCV derate and no clock uncertainty are included. The chip adds its own.
 - Inputs carry the transition of a BUFx4 (RVT) driver but no driving cell, and output arcs are
   tables over the load with no load included, so the chip adds its own drivers and loads.
-- A clock-to-output arc holds one delay, the latest. In R6 the earliest flat arrival lies up to
-  216.0 ps below the arc (``s_axil_bvalid``, SS) and 12.7 to 15.7 ps below the latest on the chain
-  outputs at SS (8.9 to 11.5 ps at TT, 6.7 to 8.6 ps at FF), so hold at the chip, timed from the
-  views, is optimistic by that much. The row must be timed flat for hold, as
-  ``make flat-pair-timing`` does for ``gldpc_pair``.
 
-``make check-liberty`` times every port arc of each view against the flat block with its extracted
-SPEF under the SDC's drivers and loads. Each view is written in a session of its own with one
-corner loaded, since with several corners loaded a timing model takes the slow clock-to-output.
-In R6 every view lies within the specification's 3% or 10 ps over 522 setup, 518 hold and 524
+The late view is written by ``write_timing_model``, whose clock-to-output arcs hold the latest
+arrival alone. Its setup arcs already take the latest data against the earliest clock and its hold
+arcs the earliest data against the latest clock, so the early view keeps them, and the clock-tree
+attributes, as they are. In the early view each clock-to-output table holds the earliest arrival
+and its transition, timed flat in the same session with the port's load set to each load of the
+table, and each input carries its min-analysis capacitance. The session also times the latest
+arrival at each port's own load, which must equal the late table there (within 0.001 ps on the
+trial below). ``flow/views.tcl`` writes the early view and says so in the file's comment.
+
+The early and late figures of an output differ for two reasons, traced on a copy of run R9's
+clock-tree database with placement parasitics at SS.
+
+- The five AXI4-Lite handshake outputs (``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+  ``s_axil_arready`` and ``s_axil_rvalid``) are not driven straight from a register. Each is its
+  handshake register gated by the synchronized ``axi_clk`` reset (*gldpc_dec Interface*, section
+  6), through three cells. The latest path starts at ``u_rst_axi.stable_reg`` and runs through the
+  reset's test-mode multiplexer, which drives the whole reset net of the domain (a placement buffer
+  there switches with a 187 ps transition). The earliest starts at the handshake register. On the
+  trial the two lie 221 ps apart on ``s_axil_bvalid`` (216.0 ps in R6).
+- Every other timed output is driven from one register through its output inverter (the scan flop
+  has only QN) and the port buffer, and ``scan_out`` from the last flop of its chain through the
+  port buffer. Min analysis takes the lower capacitance of each of the kit's pins along the clock
+  tree and the path, so the earliest figure lies 12.7 to 15.7 ps below the latest on the chain
+  outputs at SS in R6 (8.9 to 11.5 ps at TT, 6.7 to 8.6 ps at FF).
+
+``s_axil_bresp`` and ``s_axil_rresp`` are tied to 0 and have no arc.
+
+``make check-liberty`` times every port arc of both views of each corner against the flat block
+with its extracted SPEF under the SDC's drivers and loads, and gates setup, hold, latest
+clock-to-output and earliest clock-to-output alike. In R6, whose views had no early view, every
+late arc lay within the specification's 3% or 10 ps over 522 setup, 518 hold and 524
 clock-to-output arcs, with a worst difference of 1.0 ps at SS (setup, ``scan_in[0]``), 0.8 ps at
 TT and 0.8 ps at FF (clock-to-output, ``s_axil_rdata[31]``). The check ran in R6's clone after the
-release commit's ``make signoff`` recipe (``runs/routing.rst``, section 12).
+release commit's ``make signoff`` recipe (``runs/routing.rst``, section 12). On the trial above all
+four kinds lie within 0.5 ps at SS, TT and FF. Given the late view as the early view, the check
+fails at SS with 402 of 524 early arcs over the tolerance, worst 218.4 ps on ``s_axil_bvalid``.
+
+The pair's sign-off run reads one view of each copy for every corner, the late one
+(``signoff/gldpc_pair.toml``), and takes it for min and max analysis alike. Its hold at the seam and
+at the top's AXI4-Lite outputs therefore counts the latest clock-to-output, which is optimistic by
+the differences above. ``make seam-timing`` times the seam from both views, and from the late view
+alone as the sign-off run does, at SS and FF in both modes.
 
 5. Resets
 =========
@@ -333,7 +382,8 @@ GDS              full layout with fill; the SRAMs are the kit's abstract cells w
                  layout
 abstract LEF     outline, pins and obstructions, each chain output at its input's offset and
                  layer
-Liberty          SS, TT and FF, each written in mode func with one corner loaded
+Liberty          SS, TT and FF, each with a late and an early view, written in mode func
+                 with one corner loaded
 netlist          final Verilog netlist with scan, without taps, fill and decaps
 SPEF             parasitics extracted with the platform's rules, which hold one RC corner,
                  so the one file serves SS, TT and FF
@@ -471,8 +521,9 @@ timing through the SRAMs         typical-only views under a 10% derate, so those
                                  estimates
 power and drop                   static drop only, with ideal supplies at the pins; no dynamic drop
                                  and no electromigration check; no glitch power
-Liberty earliest arrival         the early clock-to-output is compared but not gated (403 of 524
-                                 arcs over the tolerance at SS in R3), see section 4.3
+early Liberty views              R6's views of release 1.0 have none; the pair's sign-off run reads
+                                 the late view alone, and ``make seam-timing`` times the seam from
+                                 both (section 4.3)
 view repeatability               section 8.3
 one-piece ``make signoff``       R6 is such a run from a clean clone of commit 81f6a94; some of its
                                  steps were started by hand beside it (``runs/routing.rst``, section

@@ -16,6 +16,9 @@ synth = "build/flow/gldpc_pair/synth.v"
 odb   = "build/flow/gldpc_pair/final.odb"
 gds   = "build/flow/gldpc_pair/final.gds"
 
+# One Liberty view a corner, the late one, which the command reads for min
+# and max analysis alike. The early views are timed at the seam by
+# make seam-timing.
 [[macro]]
 name = "gldpc_dec"
 lef  = "build/views/gldpc_dec.lef"
