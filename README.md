@@ -82,7 +82,7 @@ views in the same run.
 | aspect | about 1.6:1, long in x | 260.93 x 163.08 um (1.600) | R6 |
 | routing layers | M1 to M7 | M2 to M7 signals, no global-route overflow (20.75% usage), 0 router markers (the kit has no antenna rules) | R6 |
 | static IR drop | 0.7% in the block, 1.3% in the pair | 0.42% (2.95 mV) at 84.6 mW; pair 0.68% VDD and 0.90% VSS | R6, A6, sign-off |
-| Liberty views | SS, TT and FF within 3% or 10 ps | within at every corner: worst 1.0 ps at SS, 0.8 ps at TT and FF, over 522 setup, 518 hold and 524 clock-to-output arcs | R6, `make check-liberty` |
+| Liberty views | SS, TT and FF within 3% or 10 ps | late arcs within at every corner: worst 1.0 ps at SS, 0.8 ps at TT and FF, over 522 setup, 518 hold and 524 clock-to-output arcs. R6's views hold no early clock-to-output, and its earliest flat arrivals lie up to 216.0 ps below the late arcs (*gldpc_dec Integration Notes*, section 4.3) | R6, `make check-liberty` |
 | placed cells | about 50,000 (an estimate of the statement) | 79,785 after routing: 70,881 after placement and repair, 2,310 clock-tree buffers and dummy loads, 6,545 hold buffers, 49 other repair buffers. At `LIST_SIZE` 5, the smallest accepted setting, the block is 60% over the estimate (*gldpc_dec Specification*, section 11.4, which counts R3's 88,300) | R6 |
 | cell area, die | | 12,401.5 um2 of cells in a 42,552 um2 die | R6, sign-off |
 | DRC, LVS | no error beyond a stock block's | pass at both levels | R6, A6, sign-off |
@@ -113,7 +113,7 @@ everywhere). The pair's figures are in `runs/pair.rst`.
 | `tb/` | testbenches of both levels and the four-state reset run |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
-| `scripts/` | the project's own checks: floorplan and scan targets (`make scan-order` on the final database), scan shift, clock targets, SLVT share, flat pair timing, Liberty against extracted timing; hold tables by endpoint class, cells by unit (`make unit-cells`), the view manifest (`make manifest`), the seam slack of a pair sign-off run from the Liberty views (`seam_from_views.sh`) |
+| `scripts/` | the project's own checks: floorplan and scan targets (`make scan-order` on the final database), scan shift, clock targets, SLVT share, flat pair timing, Liberty against extracted timing; hold tables by endpoint class, cells by unit (`make unit-cells`), the view manifest (`make manifest`), the seam slack of a pair sign-off run from the Liberty views (`seam_from_views.sh`), the seam timed from the early and late views (`make seam-timing`) |
 | `signoff/`, `designs/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | runs table, run records, layout picture |
@@ -173,7 +173,9 @@ clean clone of commit f824cef it built R8, the release's one-piece run: block sy
   layout does not repeat exactly
   from the clock-tree stage on (`runs/routing.rst`, sections 13 to 15).
 - Views: LEF, Liberty at SS, TT and FF (each written in a session of its own), netlist, SPEF and
-  SDC in `build/views/` (`make views`); the Liberty check passes at every corner on R6.
+  SDC in `build/views/` (`make views`); the Liberty check passes at every corner on R6, for the
+  late arcs. `make views` now also writes an early Liberty view of each corner, which `make
+  check-liberty` gates too (*gldpc_dec Integration Notes*, section 4.3); R6's views have none.
 - Pair layout (run A6, on R6's views): both copies abutted with 207 seam nets pin to pin, port buffers and clock
   split in edge rows, M8 and M9 grid on a 30 um bump array fed under each pad, routed with no marker
   and streamed to GDS with both copies. Timed from R6's Liberty views by the sign-off command, the
