@@ -457,6 +457,8 @@ LEF            not always: R8's has R6's SHA-256; R7's differs from R6's in 13 l
                um); every pin is equal
 netlist        no: R7's and R8's differ from R6's, since the hold buffers and mirrored cells differ
 Liberty        no: the arcs of R7 and R8 differ from R6's as the layout does; no date in the file
+early Liberty  not yet compared between two builds; each is written in the session of its late
+               view from the same database and SPEF, and holds no date
 SDC            no: the mean-arrival reference pin of the port delays is another register in R7
                and in R8
 SPEF           no: its ``*DATE`` line records the extraction time, and R7's and R8's parasitics
