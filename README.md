@@ -90,8 +90,12 @@ loads, and repairs slew and capacitance at SS, TT and FF at extraction.
 - Repeats: R9's databases of stages 2 to 9 equal those of a second build of the same inputs byte for
   byte, the clock-tree and global-route stages each written by sessions of their own. The detailed
   route and later stages, and the views, have been built once only (run R10 is to compare them).
-- Not yet done: R9 is not adopted and release 1.1 is not made. Its pair step, the early Liberty views
-  and their check, the seam's hold from the early views, run R10 and the release runs are open.
+- Pair: A9, on R9's views, ends in `SIGNOFF OPEN`, open only on its two `tool:` rows, and `make
+  flat-pair-timing` passes (seam hold +46.5 ps at FF). Every own check of the run passes; the
+  restarted run ended `make signoff: 76 minutes, status 0`.
+- Not yet done: R9 is not adopted and release 1.1 is not made. The early Liberty views on a routed
+  database and their check, the seam's hold from the early views, run R10 and the release runs are
+  open.
 - Weak: the ECO stage's slew repair was shown on a copy of R9's routed database with one driver
   weakened (trial E13). Repair mended the slew, but the windowed route then stopped on DRT-1231 at
   a scan-enable pin of a window net, so no routed result exists for a repair that adds cells.
