@@ -201,17 +201,18 @@ no sinks, while the registers behind them are. ``make clock-targets`` keeps the 
 cell and counts from its input, so its figures include that cell's delay, and it takes the earliest
 sink from max analysis too.
 
-This was traced at SS on a copy of run R9's clock-tree database with placement parasitics. The
-attributes (235.6 and 303.2 ps) equal the timer's arrivals at ``u_prior0.u_mem/clk`` and
-``u_lane[13].rival[2]_reg/CLK`` in the view's session, and ``make clock-targets`` reads 265.7 and
-327.4 ps at the same pins. Every stage of the latest sink's clock path lies 24.3 ps later with the
-driving cell, which is the BUFx4's delay into the 12.8 fF of the port's net (the SDC's 10 fF load
-and the wire to the root buffer). The earliest sink differs by that delay and by 5.8 ps between max
-and min analysis. R6's views were not traced, but their 24.1 ps (289.5 against 313.6 ps) matches
-this delay. The attributes are therefore the latency that the level above sees from its own driver
-at the clock pin, for a transition there near the BUFx4's (55.8 ps at SS), and a clock tree builder
-can balance the row on them. The measured figures of the
-table include a driver that the chip does not have.
+This was traced at SS on run R9's final database with the views' extracted SPEF. The attributes
+(221.5 and 295.0 ps) equal the timer's arrivals at ``u_post2.u_mem/clk`` and
+``u_lane[13].prior_magnitude[1]_reg/CLK`` in the view's session, and ``make clock-targets`` reads
+251.0 and 319.2 ps at the same pins. Every stage of the latest sink's clock path lies 24.1 to
+24.3 ps later with the driving cell, which is the BUFx4's delay into the 12.7 fF of the port's net
+(the SDC's 10 fF load and the wire to the root buffer). The earliest sink differs by that delay and by
+5.4 ps between max and min analysis. For ``axi_clk`` the attribute is 295.0 ps and
+``make clock-targets`` reads 315.5 ps. R6's views were not traced, but their 24.1 ps (289.5 against
+313.6 ps) matches the ``clk`` figure. The attributes are therefore the latency that the level above
+sees from its own driver at the clock pin, for a transition there near the BUFx4's (55.7 ps at SS),
+and a clock tree builder can balance the row on them. The measured figures of the table include a
+driver that the chip does not have.
 
 4.3 Liberty arcs
 ----------------
@@ -236,24 +237,27 @@ arcs the earliest data against the latest clock, so the early view keeps them, a
 attributes, as they are. In the early view each clock-to-output table holds the earliest arrival
 and its transition, timed flat in the same session with the port's load set to each load of the
 table, and each input carries its min-analysis capacitance. The session also times the latest
-arrival at each port's own load, which must equal the late table there (within 0.001 ps on the
-trial below). ``flow/views.tcl`` writes the early view and says so in the file's comment.
+arrival at each port's own load, which must equal the late table there (within 0.001 ps on run
+R9's final database at every corner). Only at the tables' largest load (92.16 fF) does an early
+entry exceed the late one, by up to 6.8 ps at FF, because the late view extends the arrival by the
+driver's table alone and leaves out the port's wire. ``flow/views.tcl`` writes the early view and
+says so in the file's comment.
 
-The early and late figures of an output differ for two reasons, traced on a copy of run R9's
-clock-tree database with placement parasitics at SS.
+The early and late figures of an output differ for two reasons, traced on run R9's final database
+at SS.
 
 - The five AXI4-Lite handshake outputs (``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
   ``s_axil_arready`` and ``s_axil_rvalid``) are not driven straight from a register. Each is its
   handshake register gated by the synchronized ``axi_clk`` reset (*gldpc_dec Interface*, section
   6), through three cells. The latest path starts at ``u_rst_axi.stable_reg`` and runs through the
   reset's test-mode multiplexer, which drives the whole reset net of the domain (a placement buffer
-  there switches with a 187 ps transition). The earliest starts at the handshake register. On the
-  trial the two lie 221 ps apart on ``s_axil_bvalid`` (216.0 ps in R6).
+  there switches with a 187 ps transition). The earliest starts at the handshake register. The two
+  lie 220.5 ps apart on ``s_axil_bvalid`` (216.0 ps in R6).
 - Every other timed output is driven from one register through its output inverter (the scan flop
   has only QN) and the port buffer, and ``scan_out`` from the last flop of its chain through the
   port buffer. Min analysis takes the lower capacitance of each of the kit's pins along the clock
-  tree and the path, so the earliest figure lies 12.7 to 15.7 ps below the latest on the chain
-  outputs at SS in R6 (8.9 to 11.5 ps at TT, 6.7 to 8.6 ps at FF).
+  tree and the path, so the earliest figure lies 13.0 to 15.8 ps below the latest on the chain
+  outputs at SS (9.0 to 11.5 ps at TT, 6.8 to 8.7 ps at FF; R6 gave 12.7 to 15.7 ps at SS).
 
 ``s_axil_bresp`` and ``s_axil_rresp`` are tied to 0 and have no arc.
 
@@ -263,15 +267,16 @@ clock-to-output and earliest clock-to-output alike. In R6, whose views had no ea
 late arc lay within the specification's 3% or 10 ps over 522 setup, 518 hold and 524
 clock-to-output arcs, with a worst difference of 1.0 ps at SS (setup, ``scan_in[0]``), 0.8 ps at
 TT and 0.8 ps at FF (clock-to-output, ``s_axil_rdata[31]``). The check ran in R6's clone after the
-release commit's ``make signoff`` recipe (``runs/routing.rst``, section 12). On the trial above all
-four kinds lie within 0.5 ps at SS, TT and FF. Given the late view as the early view, the check
-fails at SS with 402 of 524 early arcs over the tolerance, worst 218.4 ps on ``s_axil_bvalid``.
+release commit's ``make signoff`` recipe (``runs/routing.rst``, section 12). On views written from
+run R9's final database all four kinds lie within 0.8 ps at SS, TT and FF. Given the late view as
+the early view, the check fails at every corner: 437, 402 and 19 of 524 early arcs over the
+tolerance at SS, TT and FF, worst 220.0 ps on ``s_axil_bvalid`` at SS.
 
 The pair's sign-off run reads one view of each copy for every corner, the late one
 (``signoff/gldpc_pair.toml``), and takes it for min and max analysis alike. Its hold at the seam and
 at the top's AXI4-Lite outputs therefore counts the latest clock-to-output, which is optimistic by
 the differences above. ``make seam-timing`` times the seam from both views, and from the late view
-alone as the sign-off run does, at SS and FF in both modes.
+alone as the sign-off run does, at SS and FF in both modes (``runs/pair.rst``, section 9).
 
 5. Resets
 =========

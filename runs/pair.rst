@@ -331,3 +331,52 @@ R8's views; 67 seconds). The result is unchanged: ``SIGNOFF PARTIAL gldpc_pair (
 passed; open: parasitics, slack``, with 207 of 1,559 loaded nets without parasitics at SS, TT and FF,
 and ``setup_slack_ns=-0.23671 hold_slack_ns=-0.29184`` (outputs at func SS, 222 of 301 missing,
 ``scan_out[13]``; inputs' hold, ``scan_in[0]``). Both rows stay open with their reasons.
+
+
+9. Seam hold from the early views (R9's pair)
+=============================================
+
+Release 1.0's views held only the latest clock-to-output, and the pair's sign-off run reads one view
+of each copy per corner for min and max analysis alike, so its seam hold counted the latest
+arrival. The early views (*gldpc_dec Integration Notes*, section 4.3) were written with
+``make views check-liberty`` from run R9's final database with the flow files of commit 13aeee8
+(views folder of its own, three sessions of one thread at a time, 24 minutes). ``make seam-timing`` then timed the pair that run R9 laid out
+on its own views, whose late arcs are the same, with R9's netlist and extraction of the top
+(``build/checks/views/gldpc_pair.v`` and ``.spef`` of R9's clone). Every session passes.
+
+The seam's worst slack in ps is given in this table, in mode func. Shift gives the same hold
+figures. The chain rows count the 207 chain inputs of ``u_dec1``, the scan rows its 16 scan inputs.
+
+================================================  ========  ========
+part                                              SS        FF
+================================================  ========  ========
+hold, chain, early and late views                 +128.9    +66.9
+hold, chain, late view alone                      +142.8    +74.8
+hold, chain, R9's pair sign-off run               +142.8    +74.8
+hold, scan joins, early and late views            +290.2    +177.5
+hold, scan joins, late view alone                 +300.0    +183.1
+hold, seam, flat (chains and scan together)       +105.9    +46.5
+setup, chain, early and late views                +493.1    +707.9
+setup, chain, late view alone                     +493.5    +708.1
+setup, seam, flat                                 +481.0    +673.8
+================================================  ========  ========
+
+The sign-off row was read from R9's pair sign-off run by ``scripts/seam_from_views.sh``, and the
+flat rows from R9's ``make flat-pair-timing``. The late-view sessions equal the sign-off run's own
+figures in every mode and corner, so the early views correct the sign-off timing by 13.9 ps at SS
+and 7.9 ps at FF on the chains. The worst chain paths are ``llr_out_tag[4]`` (SS) and
+``llr_out_tag[2]`` (FF) for hold and ``data_out_data[47]`` for setup. The flat worst hold at FF is a
+scan join (``u_dec0/s_axil_rdata[25]_reg`` to ``u_dec1/s_axil_rdata[7]_reg/SI``), so the flat chain
+figure at FF was not separated.
+
+At SS the early views still read 23.0 ps more hold slack than the flat timing on the same chain
+path (``llr_out_tag[4]`` to ``u_dec1/u_loader.tag_first_reg/D``). With the SDC's derates taken off
+both sessions in a trial that was not kept, the views read +152.4 ps and the flat timing +145.9 ps.
+So 16.5 ps of the difference is the 5% derate that the flat timing puts on the clock tree and the
+input path inside ``u_dec1``, which the views' hold arc carries underated and which the top's cell
+derate does not reach. The other 6.5 ps was not traced.
+
+``make seam-timing`` was seen to fail on early views whose clock-to-output tables were lowered by
+200 ps (``hold func SS chain WNS -61.1 ps``, ``hold func FF chain WNS -123.1 ps``, ``SEAM TIMING
+FAIL`` in the four early sessions). TT was not timed, since the check, like the flat one, covers SS
+and FF.
