@@ -189,8 +189,12 @@ The overrun, malformed and timeout events only set sticky bits, so two of one ki
 4.1 AXI4-Lite transfers
 -----------------------
 
-The ready outputs are registers, so no output follows an input within a cycle. A write takes the
-address and the data together. ``s_axil_awready`` and ``s_axil_wready`` are 1 together, for one
+Each ready and valid output is its handshake register, gated off while the synchronized
+``axi_clk`` reset is active (section 6), so in func mode no output follows an input within a cycle.
+In the first cycle of a reset the outputs drop before the registers behind them clear, so no
+transfer is taken in reset. With ``test_mode`` at 1 the reset comes straight from ``axi_rst_n``,
+which then gates the five outputs within the cycle. A write takes the address and the data
+together. ``s_axil_awready`` and ``s_axil_wready`` are 1 together, for one
 cycle, after an ``axi_clk`` edge at which ``s_axil_awvalid`` and ``s_axil_wvalid`` are both 1 and
 no write response is pending or the pending one completes. The write handshake takes place at the
 next edge, and the register changes at that edge. ``s_axil_bvalid`` is 1 from that edge until

@@ -773,42 +773,48 @@ entry has its own registers and compare logic in six places: the old-list prefet
 list, the evaluation capture, the competitor metric, the evaluation result and the write-back
 state. The same count with LIST_SIZE set to 6 gives 57,059 cells in the 16 lanes.
 
-The placed cells of run R6, the adopted layout, are given by step in this table. The totals are
-those of R6's cell reports at each stage, which leave out taps and end caps, the nine macros and
-fill. The hold buffers of each stage are those of R6's records, and the other repair is the rest of
-each stage's increase. The clock-tree stage adds its own delay buffers ahead of early clock gates
-and at the ``axi_clk`` root, and it moves registers and leaf buffers without adding cells. Detailed
-routing and the ECO stage add no cells, since R6's ECO only swapped the flavours of 10 cells.
+The placed cells of run R9, the adopted layout, are given by step in this table. The totals are
+those of R9's cell reports at each stage, which leave out taps and end caps, the nine macros and
+fill. The added cells of each step are counted by the prefixes of their instance names in R9's
+stage databases. The clock-tree stage adds its own delay buffers ahead of early clock gates and at
+the ``axi_clk`` root, and it moves registers and leaf buffers; its setup repair and the scan
+restitch remove 10 placement repair buffers and add one. Detailed routing and the ECO stage add no
+cells, since R9's ECO only swapped the flavours of 24 cells.
 
 =============================================  ========  ========  ==============================
-step of run R6                                 added     total     instance names
+step of run R9                                 added     total     instance names
 =============================================  ========  ========  ==============================
 synthesized netlist, without the macros                  67,482
-port buffers and buffers of placement repair,  3,399               ``input*``, ``output*``,
+port buffers and buffers of placement repair,  3,763               ``input*``, ``output*``,
 less 16 scan-output tie cells removed at                           ``place*``, ``load_slew*``,
 stitching                                                          ``wire*``, ``max_length*``
-after placement and repair                               70,881
-clock-tree buffers, delay buffers and dummy    2,310               ``clkbuf_*``, ``delaybuf_*``,
+after placement and repair                               71,245
+clock-tree buffers, delay buffers and dummy    2,353               ``clkbuf_*``, ``delaybuf_*``,
 loads                                                              ``clkdelay_*``, ``clkload*``
-after the clock tree                                     73,191
-hold buffers at the clock-tree stage           5,876               ``hold*``
-other repair at the clock-tree stage           38                  ``load_slew*``, ``wire*``,
-                                                                   ``max_length*``
-hold buffers at global routing                 669                 ``hold*``
-other repair at global routing                 11                  ``load_slew*``, ``wire*``,
-                                                                   ``max_length*``
-final                                                    79,785
+other repair at the clock-tree stage           -9                  ``wire*``, ``max_length*``,
+                                                                   others
+hold buffers at the clock-tree stage           5,875               ``hold*``
+after the clock-tree stage                               79,464
+hold buffers at global routing                 661                 ``hold*``
+other repair at global routing                 13                  ``load_slew*``, ``wire*``,
+                                                                   others
+final                                                    80,138
 =============================================  ========  ========  ==============================
 
-R3, the run adopted before R6, had the same count after placement and 88,300 placed cells in the
+Placement repair in R9 adds 364 cells more than in R6 (3,763 against 3,399), because it reads the
+SS and FF corners and limits each net to 32 loads. R6, the run adopted for release 1.0, had 70,881
+cells after placement and repair, 73,191 after the clock tree, 5,876 hold buffers at the
+clock-tree stage, 669 at global routing, and 79,785 cells in the end.
+
+R3, the run adopted before R6, had R6's count after placement and 88,300 placed cells in the
 end (94,441 with its 6,141 taps and end caps), because its clock tree added 3,203 cells and its hold
 repair 14,215. The redesigned clock tree and the hold repair by endpoint class account for the
 difference.
 
 The statement of work's figure of about 50,000 placed cells was an estimate. The planned size is
 corrected to the measured one at LIST_SIZE 5, which is 67,491 synthesized cells (9 of them macros)
-and 79,785 placed cells. The block is therefore 60% over that figure. No cell is added to reach a
-size and no function is cut to reduce one. Hold buffers make up 8.2% of the placed cells.
+and 80,138 placed cells in run R9. The block is therefore 60% over that figure. No cell is added to
+reach a size and no function is cut to reduce one. Hold buffers make up 8.2% of the placed cells.
 
 12. RTL freeze
 ==============
