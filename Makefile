@@ -110,7 +110,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_BUILD) && rm -f $(SIGNOFF_BUILD)/summary.txt $(SIGNOFF_BUILD)/make.*
 	@start=$$(date +%s); \
 	{ $(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target SIGNOFF_ONE_PIECE=1 \
-	    signoff-dec signoff-pair checks reset-x 2>&1; echo $$? > $(SIGNOFF_BUILD)/make.status; } \
+	    signoff-dec signoff-pair views checks reset-x 2>&1; echo $$? > $(SIGNOFF_BUILD)/make.status; } \
 	  | tee $(SIGNOFF_BUILD)/make.log; \
 	grep -E '\*\*\* \[|not remade because of errors' $(SIGNOFF_BUILD)/make.log >> $(SIGNOFF_BUILD)/summary.txt; \
 	status=0; [ "$$(cat $(SIGNOFF_BUILD)/make.status)" = 0 ] && [ ! -s $(SIGNOFF_BUILD)/summary.txt ] || status=1; \

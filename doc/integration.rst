@@ -170,27 +170,29 @@ capturing only at the edges that coincide with rising edges of ``axi_clk``.
 ----------------------------
 
 The specification bounds insertion delay at 350 ps and skew at 80 ps at SS and FF, so that the
-chip can balance the row. The figures of R6 are given in this table, in ps from the clock port.
-Insertion delay, earliest arrival and skew are measured by ``make clock-targets`` without OCV
-derates over every register and SRAM clock pin (15,371 sinks on ``clk``, 131 on ``axi_clk``). TT is
-reported only, since the targets apply at SS and FF. The mean register arrival, from which every
-port budget counts, is the sign-off run's. The clock-tree attributes are those that the Liberty
-views carry on the clock pins.
+chip can balance the row. The figures of R9, the layout of release 1.1, are given in this table,
+in ps from the clock port, with R6's (release 1.0) after each. Insertion delay, earliest arrival
+and skew are measured by ``make clock-targets`` without OCV derates over every register and SRAM
+clock pin (15,371 sinks on ``clk``, 131 on ``axi_clk``). TT is reported only, since the targets
+apply at SS and FF. The mean register arrival, from which every port budget counts, is the sign-off
+run's. The clock-tree attributes are those that the Liberty views carry on the clock pins.
 
-==================================================  ==============  ==============  ==============
-item                                                SS              TT              FF
-==================================================  ==============  ==============  ==============
-``clk`` insertion delay (latest sink)               313.6           245.1           208.5
-``clk`` earliest sink                               250.5           194.1           164.1
-``clk`` skew                                        63.1            51.1            44.4
-``axi_clk`` insertion delay (latest sink)           315.7           232.1           183.9
-``axi_clk`` earliest sink                           301.3           221.4           175.4
-``axi_clk`` skew                                    14.4            10.7            8.5
-``clk`` mean register arrival (sign-off)            286.7           221.9           187.0
-``axi_clk`` mean register arrival (sign-off)        303.3           223.3           177.3
-``clk`` Liberty clock-tree path, min and max        221.0, 289.5    174.6, 229.8    149.9, 197.6
-``axi_clk`` Liberty clock-tree path, min and max    274.0, 295.2    204.0, 219.2    163.2, 174.9
-==================================================  ==============  ==============  ==============
+==================================================  ==================  ==================  ==================
+item                                                SS (R6)             TT (R6)             FF (R6)
+==================================================  ==================  ==================  ==================
+``clk`` insertion delay (latest sink)               319.2 (313.6)       250.1 (245.1)       213.3 (208.5)
+``clk`` earliest sink                               251.0 (250.5)       194.7 (194.1)       164.8 (164.1)
+``clk`` skew                                        68.2 (63.1)         55.4 (51.1)         48.5 (44.4)
+``axi_clk`` insertion delay (latest sink)           315.5 (315.7)       232.0 (232.1)       183.8 (183.9)
+``axi_clk`` earliest sink                           300.3 (301.3)       220.7 (221.4)       174.9 (175.4)
+``axi_clk`` skew                                    15.2 (14.4)         11.2 (10.7)         8.9 (8.5)
+``clk`` mean register arrival (sign-off)            288.4 (286.7)       223.2 (221.9)       188.2 (187.0)
+``axi_clk`` mean register arrival (sign-off)        302.6 (303.3)       222.7 (223.3)       176.7 (177.3)
+``clk`` Liberty clock-tree path, min and max        221.5, 295.0        175.3, 234.8        150.6, 202.5
+                                                    (221.0, 289.5)      (174.6, 229.8)      (149.9, 197.6)
+``axi_clk`` Liberty clock-tree path, min and max    273.2, 295.0        203.4, 219.1        162.7, 174.8
+                                                    (274.0, 295.2)      (204.0, 219.2)      (163.2, 174.9)
+==================================================  ==================  ==================  ==================
 
 The Liberty attributes hold what ``write_timing_model`` finds in the view's own session for a
 rising edge at the clock port. ``max_clock_tree_path`` is the latest arrival at any register or
@@ -408,29 +410,38 @@ mean register arrival of section 4.2. The views hold no Liberty view of mode shi
 8.2 Manifest
 ------------
 
-``make manifest VIEW_RUN=R6 VIEW_COMMIT=81f6a94`` writes the manifest below. It fails, and leaves
-this document unchanged, when a view is missing, empty or not the file that it should be.
+``make manifest VIEW_RUN=R9 VIEW_COMMIT=8887b70`` writes the manifest below. It fails, and leaves
+this document unchanged, when a view is missing, empty or not the file that it should be. R9's
+layout was built by the flow stages of commits 7776567 and 879b2a3 (``runs/routing.rst``, section
+19), which commit 8887b70 keeps unchanged. Its views were written in R9's clone by ``make signoff``
+of commit 8887b70 (the release run of ``runs/routing.rst``, section 20), whose content stamps kept
+every stage of the layout, and the shift SDC by ``make views`` after it, since that recipe did not
+yet ask for the shift SDC. Release 1.0's manifest listed R6's views of commit 81f6a94, without early
+views.
 
 .. manifest begin
 
 .. Generated by scripts/view_manifest.py (make manifest); edit the script, not these lines.
 
-The files of run R6 (commit 81f6a94) are given in this table, which
+The files of run R9 (commit 8887b70) are given in this table, which
 ``scripts/view_manifest.py`` generates from ``build/views`` and ``build/flow/gldpc_dec/final.gds``.
 
-===================  ======================  ==========================  =========  ================================================================  ===  =======
-file                 content                 corner or mode              bytes      SHA-256                                                           run  commit
-===================  ======================  ==========================  =========  ================================================================  ===  =======
-final.gds            layout (GDS)            all                         118474426  a83a5320ee00edeb56be1c2bede4bf4fcffb88c329e5f071af2eb39b3e473e73  R6   81f6a94
-gldpc_dec.lef        abstract (LEF)          all                         199763     a787fcbba6013d9027d844b06ff20d270f38bef32c5c35ec1c13d6635e85ca6a  R6   81f6a94
-gldpc_dec_ss.lib     timing model (Liberty)  SS (0.63 V, 100 C), func    444048     c4af40c5d6bf2ce43810630001f9a358d602fff123f32b2b0d35f86b3f32d054  R6   81f6a94
-gldpc_dec_tt.lib     timing model (Liberty)  TT (0.70 V, 25 C), func     443320     66b273dd4968b60952695443e5d7efe3a2fbd75b4dc06674ba4c6595c39a8532  R6   81f6a94
-gldpc_dec_ff.lib     timing model (Liberty)  FF (0.77 V, 0 C), func      442988     5eea3f19f2603f3bc0514f1dace0d9b550a0b7486a00278b53e7a46d7d43722e  R6   81f6a94
-gldpc_dec.v          netlist (Verilog)       all                         10194425   e2a3bec58629f99ee8f5d0b106a6af25f121d655efc1f76320bc83e9ef9c9cd8  R6   81f6a94
-gldpc_dec.spef       parasitics (SPEF)       SS, TT, FF (one RC corner)  134967471  9cc20c4b4f043f75adbc6fd7bb3ed84727e2b33b3d6ef66ebf20d6c0187da8f0  R6   81f6a94
-gldpc_dec.sdc        constraints (SDC)       func                        258190     0fb3aef5c6c3016bcb61da944adaf7bc5798f9fb9f508a4abee83c1d7e516e77  R6   81f6a94
-gldpc_dec_shift.sdc  constraints (SDC)       shift                       256661     40f12024363476f31ecd700b641c3b2ba527b6cf861d862eedcf02552be420f5  R6   81f6a94
-===================  ======================  ==========================  =========  ================================================================  ===  =======
+======================  ======================  ===============================  =========  ================================================================  ===  =======
+file                    content                 corner or mode                   bytes      SHA-256                                                           run  commit
+======================  ======================  ===============================  =========  ================================================================  ===  =======
+final.gds               layout (GDS)            all                              119019902  0eedffb9a8bf2bea2afe3f25fb69c7fe60f363d5c216bd1cc226c7db3fdbe9c0  R9   8887b70
+gldpc_dec.lef           abstract (LEF)          all                              199763     f76c1e509b0d908269e5085726c2468278fc4eb197ed9a3a5da1c721ca064d32  R9   8887b70
+gldpc_dec_ss.lib        timing model (Liberty)  SS (0.63 V, 100 C), func, late   444133     45dde2527bd8e7776206d73d105a46eee94206a8eb28591ca1119f3ad40ccb2b  R9   8887b70
+gldpc_dec_ss_early.lib  timing model (Liberty)  SS (0.63 V, 100 C), func, early  444436     cccaa3c58ccc27e24821361a36dd75f50291485c52e1bcae451eb62e4f7e3570  R9   8887b70
+gldpc_dec_tt.lib        timing model (Liberty)  TT (0.70 V, 25 C), func, late    443400     3d3885b41cb08c4b0c66ffec8ad106669e56208a6a6a515cc91373eb228ffe0f  R9   8887b70
+gldpc_dec_tt_early.lib  timing model (Liberty)  TT (0.70 V, 25 C), func, early   443445     f7fe78e19ed28bef5106a667bd32de6496937448c2a086e5c0b243ca3ff2b82e  R9   8887b70
+gldpc_dec_ff.lib        timing model (Liberty)  FF (0.77 V, 0 C), func, late     443076     b69831d153db2f1b3cd97512dc49a4d0530ed97a0351beb2974b1d48e3225ebd  R9   8887b70
+gldpc_dec_ff_early.lib  timing model (Liberty)  FF (0.77 V, 0 C), func, early    443134     5d844282d1c0ee4a77e7c341d903cd902dbbd7fe0dba14155273a0e05d243d24  R9   8887b70
+gldpc_dec.v             netlist (Verilog)       all                              10222505   f6884c32de5e18a77db05f39cb517b834c6e56ec345571960df31e6452a55bf5  R9   8887b70
+gldpc_dec.spef          parasitics (SPEF)       SS, TT, FF (one RC corner)       135666477  1704884e27da455e67b73691464c8df18feccc0d623b25c4b1808820002ad3eb  R9   8887b70
+gldpc_dec.sdc           constraints (SDC)       func                             253254     bac7aa24c5e1f421b2d0cc20c42682ad01ecf07fbfff095b6a97a90d43b9a886  R9   8887b70
+gldpc_dec_shift.sdc     constraints (SDC)       shift                            247229     96d895464f4a00febc47a6292a20e3c23be0c7ee5aa33ed685aede2fd19b4830  R9   8887b70
+======================  ======================  ===============================  =========  ================================================================  ===  =======
 
 .. manifest end
 
