@@ -380,3 +380,25 @@ derate does not reach. The other 6.5 ps was not traced.
 200 ps (``hold func SS chain WNS -61.1 ps``, ``hold func FF chain WNS -123.1 ps``, ``SEAM TIMING
 FAIL`` in the four early sessions). TT was not timed, since the check, like the flat one, covers SS
 and FF.
+
+10. The pair's release run on R9's views
+========================================
+
+On 2026-12-26 ``make signoff FLOW_THREADS=12 SIGNOFF_DEC_ARGS=--release SIGNOFF_PAIR_ARGS=--release
+SIGNOFF_BUILD=build/signoff_release SIGNOFF_JOBS=3`` ran in R9's clone at commit 8887b70, under
+signoff 1.6d (``runs/routing.rst``, section 20). The views of that commit (late and early at SS, TT
+and FF) were written again from R9's final database, and the pair's stages ran again on them; the
+pair's GDS stamp stayed that of A9, so its layout is A9's. ``signoff run signoff/gldpc_pair.toml
+--release`` ended in ``SIGNOFF FAIL gldpc_pair (not signed off): 27 passed; failed: parasitics,
+slack; not applicable: frozen, antenna, rebuilt, goals, faults``. Both failures are the two
+``tool:`` rows, which the release bars do not let stay open, with the same figures as before: 207 of
+1,559 loaded nets without parasitics at SS, TT and FF; outputs miss setup by up to 236.8 ps (222 of
+301, ``scan_out[13]``, func SS) and inputs miss hold by up to 293.7 ps (291 of 514 endpoints,
+``scan_in[0]``, func SS). The rest passes: 169.8 mW, static drop 0.90% (6.29 mV), 0 DRC errors.
+
+``scripts/seam_from_views.sh build/signoff_release/gldpc_pair`` reads the seam from that run's own
+timing, which takes the late view for min and max: chain hold +142.8 ps at SS, +102.8 ps at TT and
++74.8 ps at FF, scan joins +300.0, +227.5 and +183.1 ps; chain setup +493.5 ps at SS. ``make
+seam-timing`` in the same run (early and late views) and ``make flat-pair-timing`` gave the figures
+of section 9 again, to 0.1 ps. The run's summary ends ``make signoff: 82 minutes, status 1``, the
+status coming from the pair's ``--release`` call alone.
