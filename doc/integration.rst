@@ -5,10 +5,11 @@ gldpc_dec Integration Notes
 ``gldpc_dec`` is a layered GLDPC soft decoder, hardened in ASAP7 as a macro of 260.928 x 163.08 um
 for a core clock of 1.06 GHz. Four copies abut in a row of the SSD controller, and each copy serves
 four of the sixteen flash channels. LLRs enter at the west end of the row and decoded words leave at
-its east end, each on a chain that runs through every copy. The whole sign-off run of routed run R6
-ends in ``SIGNOFF PASS``. ``gldpc_pair``, two abutted copies laid out on the views of R6 (run A6),
-is the part of the row that has been built and timed, and it is open only on two faults of the
-sign-off command (section 9.1).
+its east end, each on a chain that runs through every copy. This document describes release 1.1,
+whose layout is routed run R9: its sign-off run, with the release bars, ends in ``SIGNOFF PASS``.
+``gldpc_pair``, two abutted copies laid out on the views of R9 (run A9), is the part of the row
+that has been built and timed, and it is open only on two faults of the sign-off command (section
+9.1). Release 1.0 carried run R6; section 10 lists the changes since.
 
 1. The row
 ==========
@@ -108,11 +109,12 @@ Between two copies the chip adds nothing. An output path and an input path use a
 450.3 + 360.3 = 810.6 ps of the 915.3 ps that one uncertainty leaves, so 104.7 ps remain for the
 difference between the clock arrivals at the two copies' port registers, and the chip's skew
 between neighbouring ``clk`` pins takes its share from them. The flat timing of ``gldpc_pair`` on
-the netlists and parasitics of R6 (run A6, ``make flat-pair-timing``) meets the seam with a worst
-setup slack of +471.1 ps at SS and a worst hold slack of +47.0 ps at FF, over modes func and shift.
-Timed from R6's Liberty views in the sign-off run of A6, the 207 chain paths between the copies
-meet setup by +498.5 ps at SS and hold by +73.8 ps at FF, and the 16 scan joins by +299.4 ps and
-+174.7 ps (``runs/pair.rst``, section 6).
+the netlists and parasitics of R9 (run A9, ``make flat-pair-timing``) meets the seam with a worst
+setup slack of +481.0 ps at SS and a worst hold slack of +46.5 ps at FF, over modes func and shift.
+Timed from R9's early and late Liberty views (``make seam-timing``), the 207 chain paths between
+the copies meet setup by +493.1 ps at SS and hold by +128.9 ps at SS and +66.9 ps at FF, and the
+16 scan joins by +293.2 ps and +177.5 ps (FF hold). The sign-off run of A9, which reads the late
+view alone, gives +142.8 and +74.8 ps of chain hold (``runs/pair.rst``, sections 9 and 10).
 
 3. Scan
 =======
@@ -121,7 +123,7 @@ Each copy has 16 muxed-scan chains, stitched by placement (*gldpc_dec Specificat
 ``scan_out[i]`` of a copy drives ``scan_in[i]`` of its east neighbour, as in ``gldpc_pair``, so the
 row has 16 chains from the western copy's ``scan_in`` to the eastern copy's ``scan_out``, and chain
 15 stays in the ``axi_clk`` domain through every copy. The chains are given in this table, from the
-scan report and the scan shift simulation of R6 (``make scan-shift``, 16 of 16 chains pass).
+scan report and the scan shift simulation of R9 (``make scan-shift``, 16 of 16 chains pass).
 
 ===========  ===========  ===============  ===================  ==========================
 chains       domain       flops per copy   flops in the row     inversions per copy
@@ -364,11 +366,11 @@ and adds its own cells.
 ==============  =====  ==========  ===================================  =======
 level           run    power       static drop                          share
 ==============  =====  ==========  ===================================  =======
-``gldpc_dec``   R6     84.6 mW     0.42% (2.95 mV)                      0.7%
-``gldpc_pair``  A6     169.6 mW    0.68% on VDD, 0.90% on VSS           1.3%
+``gldpc_dec``   R9     84.7 mW     0.43% (3.02 mV)                      0.7%
+``gldpc_pair``  A9     169.8 mW    0.68% on VDD, 0.90% on VSS           1.3%
 ==============  =====  ==========  ===================================  =======
 
-These figures are estimates. Of the block's 84.6 mW, 54.1 mW is counted in the nine SRAMs, whose
+These figures are estimates. Of the block's 84.7 mW, 54.1 mW is counted in the nine SRAMs, whose
 power rests on the kit's typical-only views and on the specification's 3 mW for each macro. The
 activity comes from a simulation without cell delays, so glitch power is left out.
 

@@ -394,7 +394,8 @@ slack; not applicable: frozen, antenna, rebuilt, goals, faults``. Both failures 
 ``tool:`` rows, which the release bars do not let stay open, with the same figures as before: 207 of
 1,559 loaded nets without parasitics at SS, TT and FF; outputs miss setup by up to 236.8 ps (222 of
 301, ``scan_out[13]``, func SS) and inputs miss hold by up to 293.7 ps (291 of 514 endpoints,
-``scan_in[0]``, func SS). The rest passes: 169.8 mW, static drop 0.90% (6.29 mV), 0 DRC errors.
+``scan_in[0]``, func SS). The rest passes: 169.8 mW, static drop 0.68% on VDD and 0.90% on VSS
+(6.29 mV), 0 DRC errors.
 
 ``scripts/seam_from_views.sh build/signoff_release/gldpc_pair`` reads the seam from that run's own
 timing, which takes the late view for min and max: chain hold +142.8 ps at SS, +102.8 ps at TT and
