@@ -491,8 +491,9 @@ SPEF           no: its ``*DATE`` line records the extraction time, and R7's and 
 
 The rows open in ``signoff/pending`` are given in this table. Both are faults of the sign-off
 command at ``gldpc_pair``, and the block has none. Both were tried again under signoff 1.6d on
-R8's pair (A8), in its one-piece run and once more on 2026-12-25, with the same figures
-(``runs/pair.rst``, section 8).
+R8's pair (A8), in its one-piece run and once more on 2026-12-25, and on R9's pair (A9) in R9's
+one-piece run and in the release run of 2026-12-26, with the same figures (``runs/pair.rst``,
+sections 8 and 10).
 
 =========================  ==========================================================================
 row                        figure and what stands in
@@ -541,34 +542,38 @@ timing through the SRAMs         typical-only views under a 10% derate, so those
                                  estimates
 power and drop                   static drop only, with ideal supplies at the pins; no dynamic drop
                                  and no electromigration check; no glitch power
-early Liberty views              R6's views of release 1.0 have none; the pair's sign-off run reads
-                                 the late view alone, and ``make seam-timing`` times the seam from
-                                 both (section 4.3)
+early Liberty views              release 1.1 has them (section 4.3), release 1.0 had none; the
+                                 pair's sign-off run reads the late view alone, and ``make
+                                 seam-timing`` times the seam from both at SS and FF, not at TT
+seam hold, views against flat    at SS the early views read 23.0 ps more seam hold than flat timing;
+                                 16.5 ps of it is the OCV derate inside the copy, which the views
+                                 carry underated, and 6.5 ps was not traced (``runs/pair.rst``,
+                                 section 9)
 view repeatability               section 8.3
-one-piece ``make signoff``       R6 is such a run from a clean clone of commit 81f6a94; some of its
-                                 steps were started by hand beside it (``runs/routing.rst``, section
-                                 12). R7, from a clean clone of commit 7e55e4a, ended with status 1
-                                 for a missing make prerequisite (section 15). R8, from a clean
-                                 clone of commit f824cef, ended with status 0 in
-                                 313 minutes: block signed off, pair open on its ``tool:`` rows,
-                                 every own check passing, all started by the recipe (section 17).
-                                 A run from a clean clone of commit 9ca01f8 did not sign off the
-                                 block (section 9.3 below)
-ECO with added cells             the flow's ECO stage routes the nets of added or resized cells in a
-                                 window and holds the other wires (commits 7cc1df1 and 01e189e);
-                                 this was shown on one trial buffer on a copy of R6 (E11 and E12,
-                                 block sign-off PASS), not on the released layout, whose ECO stage
-                                 only swapped flavours (``runs/routing.rst``, section 18)
-sign-off checks of R6            nothing to judge in antenna (no rules in the kit), rebuilt (no view
-                                 listed), faults (none listed), frozen (nothing frozen), levels (no
-                                 hardened block inside) and record (figures written, not compared)
+one-piece ``make signoff``       R9, release 1.1's layout, is such a run from a clean clone of
+                                 commit 7776567, restarted once at the ECO stage with commit 879b2a3
+                                 (``runs/routing.rst``, section 19). The release's one-piece run is
+                                 R10 (section 8.3). Earlier: R6, R7 and R8 (release 1.0,
+                                 ``runs/routing.rst``, sections 12, 15 and 17); a run from a clean
+                                 clone of commit 9ca01f8 did not sign off the block (section 9.3)
+ECO with added cells             the ECO stage's slew repair was shown on a copy of R9's routed
+                                 database with one driver weakened (trial E13): repair mended the
+                                 slew, and the windowed route then stopped on DRT-1231 at a scan
+                                 enable pin of a window net, so no routed result exists for a repair
+                                 that adds cells on R9. E11 and E12 routed one trial hold buffer on
+                                 copies of R6 (``runs/routing.rst``, sections 18 and 19). R9's own
+                                 ECO stage only swapped flavours
+sign-off checks of R9            nothing to judge in antenna (no rules in the kit), rebuilt (no view
+                                 listed), faults (none listed), frozen (nothing frozen) and levels
+                                 (no hardened block inside); the record check compares R9's figures
+                                 with R6's recorded ones (18 of 18)
 ===============================  ===================================================================
 
 9.3 Rebuild of commit 9ca01f8
 -----------------------------
 
-A rebuild of the repository at commit 9ca01f8 does not sign off the block, so the figures of this
-document hold for R6's database only. The build was a one-piece ``make signoff FLOW_THREADS=8`` from
+A rebuild of the repository at commit 9ca01f8 does not sign off the block, so the figures of
+release 1.0 held for R6's database only. The build was a one-piece ``make signoff FLOW_THREADS=8`` from
 a clean clone of that commit, made outside the project's run records in 192 minutes. Its reports
 are not kept, and its figures are those reported with it. They are given in this table.
 
@@ -596,14 +601,15 @@ gets a buffer tree planned from its loads, and the ECO stage repairs slew and ca
 and FF on the extracted database to a margin of 5%. Run R9, built with that flow, closes the miss:
 its block sign-off run ends in ``SIGNOFF PASS`` with the worst slew at 291.2 ps at SS, 256.7 ps at
 TT and 264.7 ps at FF against the limit of 320 ps, with no repair needed at extraction
-(``runs/routing.rst``, section 19). Release 1.1 is not made yet, so the released views remain R6's.
+(``runs/routing.rst``, section 19). The miss is closed: release 1.1 carries R9's layout and views.
 
 10. Changes since release 1.0
 =============================
 
-Release 1.0 carries run R6's layout and views. The flow has changed since, and run R9 is the first
-layout built with the changes. Release 1.1 is not made yet, so the views of section 8 are still
-R6's. The changes are listed in this table, with the commit that made each.
+Release 1.0 carried run R6's layout and views (commit 81f6a94). Release 1.1 carries run R9's
+layout, built by the flow of commits 7776567 and 879b2a3, and views written by ``make views`` of
+commit 8887b70 from R9's final database. The changes are listed in this table, with the commit that
+made each.
 
 ===============================  ===================================================================
 change                           effect
@@ -611,7 +617,8 @@ change                           effect
 mirroring in its own session     ``optimize_mirroring`` runs first in the global-route stage, on
 (ab3e806)                        the clock-tree stage's saved database. R9's clock-tree and
                                  global-route databases equal those of a second build of the same
-                                 inputs byte for byte (``runs/routing.rst``, section 19)
+                                 inputs byte for byte (``runs/routing.rst``, section 19), and R10
+                                 repeats R9 (section 8.3)
 fanout limit and FF loads in     placement repair reads SS and FF and buffers every net to at most
 placement repair (ab3e806)       32 loads. R9's worst extracted slew is 264.7 ps at FF, against
                                  0.338 ns in the build of section 9.3
@@ -621,7 +628,44 @@ slew and capacitance at          the ECO stage reads SS, TT and FF on the extrac
 extraction (ab3e806, 879b2a3)    repairs slew and capacitance to 5% of each limit, reporting each
                                  corner before and after; it decides on a full timing update after
                                  its swaps and keeps the wires when repair changes no cell
+early Liberty views (13aeee8     each corner has an early view beside the late one, written in the
+to 8887b70)                      late view's session, with the earliest clock-to-output at every
+                                 load of the table and min-analysis pin capacitances; ``make
+                                 check-liberty`` gates the early arcs as the late ones (section 4.3)
+clock-tree attributes            unchanged in form; traced and described in section 4.2 (they
+                                 leave out the SDC's BUFx4 delay, 24.1 to 24.3 ps)
+seam timing from both views      ``make seam-timing`` times the seam of ``gldpc_pair`` from the early
+                                 and late views and from the late view alone, at SS and FF
+                                 (``runs/pair.rst``, section 9)
+``make signoff`` asks for every  the recipe of commit 8887b70 left out the shift SDC, which has its
+view (d37f7b6)                   own session since that commit
 tests                            every success is checked against all 256 subcodes in the model's
                                  tests and both testbenches, and ``+test=reset_event`` cuts each
                                  held core event with a core reset at both levels
+RTL                              unchanged (frozen at commit fdedce8)
 ===============================  ===================================================================
+
+The figures of the layout against release 1.0 are given in this table (block sign-off runs; the
+clock figures from ``make clock-targets``).
+
+==========================  ==================  ==================
+item                        R6 (release 1.0)    R9 (release 1.1)
+==========================  ==================  ==================
+setup, func SS              +9.8 ps             +5.4 ps
+hold, FF                    +4.5 ps             +3.8 ps
+worst slew (limit 320 ps)   not recorded        291.2 ps (SS)
+``clk`` insertion, SS       313.6 ps            319.2 ps
+``clk`` skew, SS            63.1 ps             68.2 ps
+power (workload)            84.6 mW             84.7 mW
+static drop                 0.42%               0.43%
+placed cells                79,785              80,138
+cell area                   12,401.5 um2        12,431.8 um2
+SLVT share                  2.4%                2.5%
+router markers, DRC         0, 0                0, 0
+==========================  ==================  ==================
+
+The scripts of the floorplan, the pins, the macros and the grid, the constraints and the RTL are
+those of release 1.0 (``git diff 81f6a94`` shows only the fanout procedure added to
+``flow/common.tcl``), so the die and the pin placement follow the same inputs. R6's view files are
+not on the machine that built R9, so the two LEFs were not compared file to file. R6's worst signal
+slew was not recorded in these records.
