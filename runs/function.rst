@@ -24,13 +24,29 @@ and mutant checks slow down. The four-state reset run (``make reset-x``, Icarus)
 with both resets held inactive it fails, as it should. Every result beat of every vector is compared
 bit for bit with the reference model, together with RESULT, PERF_ITER and the stall figure.
 
+The latest runs of both benches are those of the release run of 2026-12-26 (``make signoff`` of
+commit 8887b70 in R9's clone with ``--release``, signoff 1.6d; ``runs/routing.rst``, section 20),
+with the benches of commit 99b7271: every success checked against all 256 subcodes, and
+``+test=reset_event``, which cuts held core events with core resets. All twelve runs of
+``gldpc_dec_tb`` pass (bench item 190 s, workload figures as above: 2,112, 29 and 3 cycles), and
+so do the twelve runs of ``gldpc_pair_tb``, which now take 56 s of simulation together against the
+command's guideline of 40 s. The subcode check and ``reset_event`` were each seen to fail on a bad
+input when they were added (one flipped decoded bit; events held for one cycle; *gldpc_dec
+Specification*, section 14).
+
 2. Coverage and mutants of gldpc_dec
 ====================================
 
-Coverage: 99.1% of lines and 97.8% of branches. Not reached: the saturation branches of the lane, the
-test-mode bypass of the reset synchronizer and two selects of the sequencer.
+Coverage in the release run of 2026-12-26 (benches of commit 99b7271): 930 of 930 lines (100%) and
+413 of 416 branches (99.3%). Not reached: the test-mode bypass of the reset synchronizer
+(``gldpc_reset_sync.sv`` line 23) and two selects of the sequencer (lines 400 and 401). The earlier
+run, before the subcode check and ``reset_event``, gave 99.1% of lines and 97.8% of branches and did
+not reach the saturation branches of the lane either.
 
-Mutants: 27 of 30 caught over all modules and 18 of 20 in control logic (both bars met). The first run
+Mutants: 27 of 30 caught over all modules and 18 of 20 in control logic (both bars met), again in
+the release run of 2026-12-26, with one more mutant proved equivalent by the command and two set
+aside by its rule (RAM idle pins, unused reads, word order or scan mode) and drawn again. The
+survivors of that run are the five of the table below. The first run
 left six survivors. One (``gldpc_lane.sv``, the extrinsic load of lane 13) was caught after a codeword
 was added whose result depends on that lane's last Chase pattern (``cw_014``). The others were traced
 in the mutated netlist and cannot change a port under legal inputs:
@@ -55,10 +71,10 @@ These rest on tracing and on probes of an instrumented copy of the RTL, not on a
 3. gldpc_pair
 =============
 
-The latest run of the pair's coverage and mutants is ``make function-pair`` (``signoff run
-signoff/gldpc_pair.toml --only coverage,mutants``, signoff 1.6d) of 2026-12-25 at commit ab3e806,
-with the twelve runs of ``gldpc_pair_tb``. Both checks pass, in 281 s and 981 s. The figures are
-given in this table.
+The latest run of the pair's coverage and mutants is the pair's call in the release run of
+2026-12-26 (commit 8887b70, benches of commit 99b7271, signoff 1.6d). Both checks pass, in 708 s
+and 2,201 s. The run before it, ``make function-pair`` of 2026-12-25 at commit ab3e806, gave the
+same figures in 281 s and 981 s. The figures are given in this table.
 
 ====================  ==================================================  ============
 item                  result                                              bar
@@ -71,7 +87,8 @@ mutants, control      19 of 20 caught (95%), and 1 set aside by the       70%
 ====================  ==================================================  ============
 
 The branches not reached are the test-mode bypass of the reset synchronizer and two selects of the
-sequencer, as at block level. The four survivors lie inside the copies and were not traced:
+sequencer, as at block level. The four survivors, the same in both runs, lie inside the copies and
+were not traced; the rule of the project asks a better test for each, which has not been written:
 
 - ``u_dec0.u_lane[9].u_gate_result``, the clock gate's enable stuck at 1;
 - ``u_dec1.g_bank[0].u_port``, the reset stuck at 0 in the logic of ``event_delayed``;

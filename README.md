@@ -7,23 +7,53 @@ pending posterior writes and stalls reads of columns not yet written. The block 
 for 1.06 GHz with nine SRAM macros. Four copies abut in a row of the SSD controller, and
 `gldpc_pair` (two abutted copies) proves the seam.
 
-`gldpc_dec` is signed off on routed run R6, made by `make signoff` from a clean clone of commit
-81f6a94: the whole sign-off run ends in `SIGNOFF PASS` (28 checks, setup +9.8 ps at SS, hold
-+4.5 ps at FF, 0 router markers, static drop 0.42%), and the project's own checks of the targets
-that the sign-off command does not measure are given below. `gldpc_pair` is not signed off by the
-command: its whole run on R6's views is open on rows that are faults of the sign-off command (rows
-beginning `tool:` in `signoff/pending`). Its 207 abutted seam nets count as nets without
-parasitics, and its port budgets count from the clock ports because the command's mean clock
-arrival leaves hardened blocks out. `make flat-pair-timing` stands in for both: it times each
-copy, the seam and the top's ports from the copies' registers at SS and FF in both modes.
+`gldpc_dec` is signed off on routed run R9, the layout of release 1.1. R9 is `make signoff
+FLOW_THREADS=12` from a clean clone of commit 7776567, restarted once at the ECO stage with commit
+879b2a3, which fixed that stage: its block sign-off run ends in `SIGNOFF PASS` (29 checks, setup
++5.4 ps at SS, hold +3.8 ps at FF, worst slew 291.2 ps against 320 ps, 0 router markers, static
+drop 0.43%), and so does `signoff run signoff/gldpc_dec.toml --release` on it. The project's own
+checks of the targets that the sign-off command does not measure are given below. `gldpc_pair` is
+not signed off by the command: its whole run on R9's views is open on rows that are faults of the
+sign-off command (rows beginning `tool:` in `signoff/pending`). Its 207 abutted seam nets count as
+nets without parasitics, and its port budgets count from the clock ports because the command's
+mean clock arrival leaves hardened blocks out. `make flat-pair-timing` stands in for both: it times
+each copy, the seam and the top's ports from the copies' registers at SS and FF in both modes.
 
-R6 replaces R3 (commit 9a803c3), which also signed off: R6 has 79,785 placed cells against
-88,300, and `clk` insertion of 313.6 ps at SS without the ECO stage's clock step against 345.6 ps
-with it (`runs/routing.rst`, section 12).
+## Release 1.1
 
-## Release 1.0
+Release 1.1 hands over `gldpc_dec` as laid out in run R9, with views written by `make views` of
+commit 8887b70 from R9's final database: the abstract LEF, the netlist, the SPEF, the SDC of each
+mode, and at SS, TT and FF a late and an early Liberty view. They are listed with their SHA-256 in
+*gldpc_dec Integration Notes*, section 8, and the changes since release 1.0 are in section 10 of
+that document. The flow stages of the release commit are those that built R9 (commit 879b2a3;
+the later commits change the views, the checks, the tests and the records).
 
-Release 1.0 hands over `gldpc_dec` as laid out in run R6. Its flow, constraints, RTL and scripts
+- Signed off: `gldpc_dec` on R9. `signoff run signoff/gldpc_dec.toml --release` ends in `SIGNOFF
+  PASS` (29 checks, record 18 of 18 against R6's figures): setup +5.4 ps on the known-risk path
+  (`stream_offset[12]_reg` to `u_list_buffer.selected[6]_reg`, func SS), hold +3.8 ps at FF, worst
+  slew 291.2 ps at SS, 256.7 ps at TT and 264.7 ps at FF, 84.7 mW, static drop 0.43%, 80,138
+  cells, 0 router markers and 0 DRC errors (`runs/routing.rst`, sections 19 and 20).
+- Not signed off by the command: `gldpc_pair` on R9's views (A9). Its `--release` run ends in
+  `SIGNOFF FAIL` with 27 checks passed, failing only on the two `tool:` rows of `signoff/pending`,
+  which the release bars do not let stay open; tried again on the new views, they give the same
+  figures (`runs/pair.rst`, section 10). `make flat-pair-timing` stands in for both rows and
+  passes.
+- Own checks on R9, all started by the recipe of the release run: `clock-targets` (`clk` 319.2 ps
+  and 68.2 ps of skew at SS), `slvt-share` (2.5%), `scan-order`, `scan-shift`, `flat-pair-timing`
+  (seam hold +105.9 ps at SS and +46.5 ps at FF), `seam-timing`, `check-liberty` (late and early
+  arcs within 0.8 ps at SS, TT and FF) and `reset-x` pass.
+- Hold at the seam: from the early and late views +128.9 ps at SS and +66.9 ps at FF on the 207
+  chain paths; the sign-off command's pair run reads the late view alone for min and max, which
+  gives +142.8 and +74.8 ps; flat timing gives +105.9 and +46.5 ps (`runs/pair.rst`, section 9).
+- Repeats: @@R10@@
+- Miss closed: the build of commit 9ca01f8, which broke the slew limit at FF, is closed by R9's
+  flow (placement repair with FF loads and a fanout limit of 32, slew and capacitance repair at SS,
+  TT and FF on the extracted database).
+- Open: @@OPEN@@
+
+## Release 1.0 (superseded by release 1.1)
+
+Release 1.0 handed over `gldpc_dec` as laid out in run R6. Its flow, constraints, RTL and scripts
 are those of commit 81f6a94, which built R6, and are unchanged in the release commit; the views are
 listed with their SHA-256 in *gldpc_dec Integration Notes*, section 8. The release's one-piece run
 is R8: `make signoff FLOW_THREADS=8` from a clean clone of commit f824cef, whose build inputs are
@@ -75,77 +105,55 @@ those of the release commit (the commits after it change records and docs only).
   291.2 ps at SS, against 320 ps (*gldpc_dec Integration Notes*, section 9.3; *gldpc_dec Runs
   Table*, rows 9ca01f8 and R9).
 
-## Toward release 1.1
+![gldpc_dec after routing and fill (run R9)](runs/gldpc_dec_r9_final.png)
 
-Run R9 is `make signoff FLOW_THREADS=12` from a clean clone of commit 7776567, restarted once at
-the ECO stage with commit 879b2a3, which fixed that stage (`runs/routing.rst`, section 19). Its flow
-runs mirroring in a session of its own, limits placement repair to 32 loads a net with SS and FF
-loads, and repairs slew and capacitance at SS, TT and FF at extraction.
-
-- Signed off: `gldpc_dec` on R9. The block's sign-off call ends in `SIGNOFF PASS` (29 checks, record
-  18 of 18 against R6), with setup +5.4 ps on the known-risk path (`stream_offset[12]_reg` to
-  `u_list_buffer.selected[6]_reg`, func SS), hold +3.8 ps at FF, worst slew 291.2 ps at SS and
-  264.7 ps at FF, `clk` insertion delay 319.2 ps and skew 68.2 ps at SS, 84.7 mW, static drop
-  0.43%, 80,138 cells and 0 router markers.
-- Repeats: R9's databases of stages 2 to 9 equal those of a second build of the same inputs byte for
-  byte, the clock-tree and global-route stages each written by sessions of their own. The detailed
-  route and later stages, and the views, have been built once only (run R10 is to compare them).
-- Pair: A9, on R9's views, ends in `SIGNOFF OPEN`, open only on its two `tool:` rows, and `make
-  flat-pair-timing` passes (seam hold +46.5 ps at FF). Every own check of the run passes; the
-  restarted run ended `make signoff: 76 minutes, status 0`.
-- Not yet done: R9 is not adopted and release 1.1 is not made. The early Liberty views on a routed
-  database and their check, the seam's hold from the early views, run R10 and the release runs are
-  open.
-- Weak: the ECO stage's slew repair was shown on a copy of R9's routed database with one driver
-  weakened (trial E13). Repair mended the slew, but the windowed route then stopped on DRT-1231 at
-  a scan-enable pin of a window net, so no routed result exists for a repair that adds cells.
-
-![gldpc_dec after routing and fill (run R6)](runs/gldpc_dec_final.png)
-
-The picture of run R6's final layout shows every placed cell as its outline, drawn by `flow/image.py`
+The picture of run R9's final layout shows every placed cell as its outline, drawn by `flow/image.py`
 from the final DEF. The cells of each of the 16 lanes have a colour of their own, the nine SRAMs are
 grey, and every other cell, fill included, is dark blue. Wires, tap cells and end caps are not
-drawn, and white marks where no cell is drawn, such as the keep-outs around the SRAMs.
+drawn, and white marks where no cell is drawn, such as the keep-outs around the SRAMs. R6's final
+layout (release 1.0) is drawn the same way in `runs/gldpc_dec_final.png`.
 
 ## Targets and results
 
-Measured figures come from the runs named in the last column (records in `runs/`). R6 is `make
-signoff` from a clean clone of commit 81f6a94, whose flow files are those of this commit except the
-ECO stage's route section (commits 85fc938 to 01e189e), which R6 did not reach; A6 is the pair laid out on R6's
-views in the same run.
+Measured figures come from the runs named in the last column (records in `runs/`). R9 is `make
+signoff FLOW_THREADS=12` from a clean clone of commit 7776567, restarted at the ECO stage with
+commit 879b2a3; its views, own checks and release sign-off runs are those of the release run of
+commit 8887b70 in R9's clone (`runs/routing.rst`, sections 19 and 20). A9 is the pair laid out on
+R9's views.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 943.3 ps | setup met, worst +9.8 ps (func SS), TNS 0 in every mode and corner | R6, sign-off |
-| hold at SS and FF | 0 ps | met, worst +4.5 ps at FF and +8.8 ps at SS, TNS 0 | R6, sign-off |
+| core clock at SS, 5% OCV | 943.3 ps | setup met, worst +5.4 ps (func SS, `stream_offset[12]_reg` to `u_list_buffer.selected[6]_reg`), TNS 0 in every mode and corner | R9, sign-off |
+| hold at SS and FF | 0 ps | met, worst +3.8 ps at FF and +13.5 ps at SS, TNS 0 | R9, sign-off |
+| slew and capacitance | kit limits (320 ps) | met at every corner: worst slew 291.2 ps at SS, 256.7 ps at TT, 264.7 ps at FF | R9, sign-off |
 | chain pass-through | at most 3 cycles | 3 | bench `+test=workload` |
 | turnaround | at most 32 cycles | 29 | bench `+test=workload` |
 | iteration | at most 2,150 cycles | 2,112 | bench `+test=workload` |
-| insertion delay, skew | 350 ps, 80 ps | `clk` 313.6 ps and 63.1 ps at SS, 208.5 ps and 44.4 ps at FF; `axi_clk` 315.7 ps and 14.4 ps at SS, 183.9 ps and 8.5 ps at FF | R6, `make clock-targets` |
-| clock-pin slew at TT | 60 ps | 38.9 ps worst, 0 of 15,493 pins over | R6, sign-off |
-| SLVT share | at most 32% | 2.4% of 79,785 cells | R6, `make slvt-share` |
-| starting utilization | 54% | 53.9% at the floorplan | R6 |
-| aspect | about 1.6:1, long in x | 260.93 x 163.08 um (1.600) | R6 |
-| routing layers | M1 to M7 | M2 to M7 signals, no global-route overflow (20.75% usage), 0 router markers (the kit has no antenna rules) | R6 |
-| static IR drop | 0.7% in the block, 1.3% in the pair | 0.42% (2.95 mV) at 84.6 mW; pair 0.68% VDD and 0.90% VSS | R6, A6, sign-off |
-| Liberty views | SS, TT and FF within 3% or 10 ps | late arcs within at every corner: worst 1.0 ps at SS, 0.8 ps at TT and FF, over 522 setup, 518 hold and 524 clock-to-output arcs. R6's views hold no early clock-to-output, and its earliest flat arrivals lie up to 216.0 ps below the late arcs (*gldpc_dec Integration Notes*, section 4.3) | R6, `make check-liberty` |
-| placed cells | about 50,000 (an estimate of the statement) | 79,785 after routing: 70,881 after placement and repair, 2,310 clock-tree buffers and dummy loads, 6,545 hold buffers, 49 other repair buffers. At `LIST_SIZE` 5, the smallest accepted setting, the block is 60% over the estimate (*gldpc_dec Specification*, section 11.4) | R6 |
-| cell area, die | | 12,401.5 um2 of cells in a 42,552 um2 die | R6, sign-off |
-| DRC, LVS | no error beyond a stock block's | pass at both levels | R6, A6, sign-off |
-| power | | 84.6 mW in the workload run; pair 169.6 mW | R6, A6, sign-off |
-| seam and ports of `gldpc_pair` | setup and hold met at SS and FF | from the Liberty views in the sign-off run's own timing: 207 chain paths setup +498.5 ps (SS), hold +73.8 ps (FF); 16 scan joins setup +299.4 ps (SS), hold +174.7 ps (FF). Flat: seam setup +471.1 ps, hold +47.0 ps; top ports setup +133.7 ps, hold +11.5 ps, both modes at SS and FF | A6, sign-off timing read by `scripts/seam_from_views.sh`; A6, `make flat-pair-timing` (`runs/pair.rst`, section 6) |
+| insertion delay, skew | 350 ps, 80 ps | `clk` 319.2 ps and 68.2 ps at SS, 213.3 ps and 48.5 ps at FF; `axi_clk` 315.5 ps and 15.2 ps at SS, 183.8 ps and 8.9 ps at FF | R9, `make clock-targets` |
+| clock-pin slew at TT | 60 ps | 40.9 ps worst | R9, sign-off |
+| SLVT share | at most 32% | 2.5% of 80,138 cells | R9, `make slvt-share` |
+| starting utilization | 54% | 53.9% at the floorplan | R9 |
+| aspect | about 1.6:1, long in x | 260.93 x 163.08 um (1.600) | R9 |
+| routing layers | M1 to M7 | M2 to M7 signals, no global-route overflow (20.86% usage), 0 router markers (the kit has no antenna rules) | R9 |
+| static IR drop | 0.7% in the block, 1.3% in the pair | 0.43% (3.02 mV) at 84.7 mW; pair 0.68% VDD and 0.90% VSS | R9, A9, sign-off |
+| Liberty views | SS, TT and FF within 3% or 10 ps | late and early views within at every corner: worst 0.8 ps over 522 setup, 518 hold, 524 late and 524 early clock-to-output arcs at each of SS, TT and FF (*gldpc_dec Integration Notes*, section 4.3) | R9, `make check-liberty` |
+| placed cells | about 50,000 (an estimate of the statement) | 80,138 after routing: 71,245 after placement and repair, 2,353 clock-tree cells, 6,536 hold buffers. At `LIST_SIZE` 5, the smallest accepted setting, the block is 60% over the estimate (*gldpc_dec Specification*, section 11.4) | R9 |
+| cell area, die | | 12,431.8 um2 of cells in a 42,552 um2 die | R9, sign-off |
+| DRC, LVS | no error beyond a stock block's | pass at both levels | R9, A9, sign-off |
+| power | | 84.7 mW in the workload run; pair 169.8 mW | R9, A9, sign-off |
+| seam and ports of `gldpc_pair` | setup and hold met at SS and FF | from the early and late views: 207 chain paths setup +493.1 ps (SS), hold +128.9 ps (SS) and +66.9 ps (FF); 16 scan joins hold +177.5 ps (FF). The sign-off run's own timing, which reads the late view alone: chain hold +142.8 ps (SS) and +74.8 ps (FF). Flat: seam setup +481.0 ps, hold +105.9 ps (SS) and +46.5 ps (FF); top ports setup +131.8 ps, hold +13.0 ps, both modes at SS and FF | A9, `make seam-timing`, sign-off timing read by `scripts/seam_from_views.sh`, `make flat-pair-timing` (`runs/pair.rst`, sections 9 and 10) |
 
-Block timing by mode and corner in the whole sign-off run of R6 (worst slack in ps; TNS is 0
+Block timing by mode and corner in the sign-off run of R9 (worst slack in ps; TNS is 0
 everywhere). The pair's figures are in `runs/pair.rst`.
 
 | mode | corner | setup | hold |
 |---|---|---|---|
-| func | SS | +9.8 | +8.8 |
-| func | TT | +208.8 | +10.6 |
-| func | FF | +241.3 | +4.5 |
-| shift | SS | +4,355.9 | +8.8 |
-| shift | TT | +4,528.1 | +10.6 |
-| shift | FF | +4,624.3 | +4.5 |
+| func | SS | +5.4 | +13.5 |
+| func | TT | +211.9 | +11.9 |
+| func | FF | +241.0 | +3.8 |
+| shift | SS | +4,359.4 | +13.5 |
+| shift | TT | +4,530.8 | +11.9 |
+| shift | FF | +4,626.5 | +3.8 |
 
 ## Layout of the repository
 
@@ -191,43 +199,44 @@ which includes `check-liberty`, and `reset-x`), in one `make -k` with up to `SIG
 recipes at a time: the pair's layout, the views and the checks go beside the block's sign-off run,
 and the pair's sign-off run waits for the block's, since it reads it. A failing level does not stop
 the others; the failures, the summary and the runtime go to `build/signoff/summary.txt`, and make's
-own lines to `build/signoff/make.log`. The sign-off command's own
-checks are not copied or wrapped here. From a clean clone of commit 81f6a94 it built R6, the
-signed-off run: the block from synthesis to GDS in 224 minutes, 161 of them in detailed routing
-(largest process 31.4 GB), then the block's sign-off run in about 30 minutes (`runs/routing.rst`,
-section 12, which also says which steps of that run were started by hand beside it). From a clean
-clone of commit c114255 it rebuilt R3 with the same sign-off figures (`runs/routing.rst`, section
-6). `SIGNOFF_DEC_ARGS` and `SIGNOFF_PAIR_ARGS` pass options to each level's sign-off run, such as
-`--record`. The command refuses `--release` together with `--record`, so a release run records its
-figures in one run and applies the release bars in the next. From a clean clone of commit 7e55e4a
-(the release's build inputs) it built R7 in one `make -k -j4`: block synthesis to GDS in 257
-minutes beside other jobs, detailed routing 191 of them (peak 30.9 GB); the end phase of sign-off
-runs, views, pair and checks then took about an hour (`runs/routing.rst`, section 15). From a
-clean clone of commit f824cef it built R8, the release's one-piece run: block synthesis to GDS in
-243 minutes, detailed routing 173 of them (peak 31.2 GB), and the whole run in 313 minutes with status 0
-(`runs/routing.rst`, section 17).
+own lines to `build/signoff/make.log`. The sign-off command's own checks are not copied or wrapped
+here. `SIGNOFF_DEC_ARGS` and `SIGNOFF_PAIR_ARGS` pass options to each level's sign-off run, such as
+`--record` or `--release`; the command refuses the two together, so a release run records its
+figures in one run and applies the release bars in the next. `FLOW_THREADS` (8) sets the threads of
+every flow stage and enters each stage's content stamp, so a rebuild with another thread count
+starts again from synthesis.
+
+From a clean clone of commit 7776567, with `FLOW_THREADS=12`, it built R9, release 1.1's layout:
+stages 1 to 9 in 55 minutes, detailed routing in 154 minutes (largest process 32.3 GB). That run
+stopped at the ECO stage, which commit 879b2a3 fixed; restarted there, the rest took 76 minutes
+and ended with status 0 (`runs/routing.rst`, section 19). @@R10RUN@@ Earlier one-piece runs built
+R6, R7 and R8 for release 1.0 (`runs/routing.rst`, sections 12, 15 and 17; R8 in 313 minutes with
+status 0 at 8 threads).
 
 ## Status
 
 - RTL: frozen at commit fdedce8 (see *gldpc_dec Specification*, section 12). `LIST_SIZE` is 5.
 - Function: the block and pair bench runs pass, the reset runs of *gldpc_dec Specification*,
   section 14 included; coverage and mutants pass at both levels (block 27 of 30, pair 27 of 30).
-- Block layout (run R6): routed on M2 to M7 with no overflow and no router marker, an ECO stage of
-  flavour swaps on the routed database (ten hold swaps in R6), streamed to GDS. The whole sign-off
-  run passes. The ECO stage's reroute path, for a change that adds a cell, routes the changed nets
-  in a window since commit 7cc1df1, shown on trials E11 and E12 (`runs/routing.rst`, section 18), and the
-  layout does not repeat exactly
-  from the clock-tree stage on (`runs/routing.rst`, sections 13 to 15).
-- Views: LEF, Liberty at SS, TT and FF (each written in a session of its own), netlist, SPEF and
-  SDC in `build/views/` (`make views`); the Liberty check passes at every corner on R6, for the
-  late arcs. `make views` now also writes an early Liberty view of each corner, which `make
-  check-liberty` gates too (*gldpc_dec Integration Notes*, section 4.3); R6's views have none.
-- Pair layout (run A6, on R6's views): both copies abutted with 207 seam nets pin to pin, port buffers and clock
-  split in edge rows, M8 and M9 grid on a 30 um bump array fed under each pad, routed with no marker
-  and streamed to GDS with both copies. Timed from R6's Liberty views by the sign-off command, the
-  seam meets setup and hold in both modes at SS, TT and FF. Flat timing meets setup and hold in
-  each copy, across the seam and at the top's ports (A6, both modes at SS and FF). Its sign-off run
-  is open only on the two `tool:` rows below.
+- Block layout (run R9, release 1.1): routed on M2 to M7 with no overflow and no router marker,
+  an ECO stage on the extracted database that repairs slew and capacitance at SS, TT and FF to a
+  5% margin and swaps flavours for setup and hold (3 setup and 21 hold swaps in R9), streamed to
+  GDS. The whole sign-off run passes, with the release bars too. The ECO stage's reroute path, for
+  a change that adds a cell, routes the changed nets in a window since commit 7cc1df1; it routed one
+  trial hold buffer on copies of R6 (E11, E12), and stopped on DRT-1231 after a trial slew repair
+  on a copy of R9 (E13; `runs/routing.rst`, sections 18 and 19).
+- Repeatability: @@R10STATUS@@
+- Views: LEF, Liberty at SS, TT and FF, each corner with a late and an early view written in a
+  session of that corner alone, netlist, SPEF and the SDC of each mode in `build/views/` (`make
+  views`), listed with their SHA-256 in *gldpc_dec Integration Notes*, section 8.2. The Liberty
+  check passes at every corner on R9, for the late and the early arcs.
+- Pair layout (run A9, on R9's views): both copies abutted with 207 seam nets pin to pin, port
+  buffers and clock split in edge rows, M8 and M9 grid on a 30 um bump array fed under each pad,
+  routed with no marker and streamed to GDS with both copies. Timed from the early and late views,
+  the seam meets setup and hold in both modes at SS and FF, and from the late views in the sign-off
+  run at SS, TT and FF. Flat timing meets setup and hold in each copy, across the seam and at the
+  top's ports (A9, both modes at SS and FF). Its sign-off run is open only on the two `tool:` rows
+  below.
 - Two open items are faults of the sign-off command (rows beginning `tool:` in `signoff/pending`),
   both at `gldpc_pair`. parasitics: the 207 seam nets, which join abutted pins with no wire, count
   as nets without parasitics; the floorplan stage's abutment check and `make flat-pair-timing`
@@ -235,4 +244,9 @@ clean clone of commit f824cef it built R8, the release's one-piece run: block sy
   so at a top whose registers all lie inside the copies the port budgets count from the clock
   ports, while the copies' views carry about 300 ps of insertion delay; `make flat-pair-timing`,
   which times the same ports from the copies' registers, stands in. Both rows were tried again
-  under signoff 1.6d on 2026-12-25, on A8, with the same figures (`runs/pair.rst`, section 8).
+  under signoff 1.6d on 2026-12-25 on A8, and on 2026-12-26 on A9 in the release run, with the same
+  figures (`runs/pair.rst`, sections 8 and 10).
+- Open, besides the two rows: the ECO stage's windowed route of a repair that adds cells on a
+  routed R9 database (E13 stopped on DRT-1231); 6.5 ps of the seam hold difference between the
+  views and flat timing at SS, not traced; the pair's bench runs take 58 s against the command's
+  40 s guideline; the checks not run that *gldpc_dec Integration Notes*, section 9.2 lists.
