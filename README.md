@@ -217,7 +217,8 @@ status 0 at 8 threads).
 
 - RTL: frozen at commit fdedce8 (see *gldpc_dec Specification*, section 12). `LIST_SIZE` is 5.
 - Function: the block and pair bench runs pass, the reset runs of *gldpc_dec Specification*,
-  section 14 included; coverage and mutants pass at both levels (block 27 of 30, pair 27 of 30).
+  section 14 included; coverage and mutants pass at both levels (block 27 of 30, pair 27 of 30, in
+  the release run of 2026-12-26).
 - Block layout (run R9, release 1.1): routed on M2 to M7 with no overflow and no router marker,
   an ECO stage on the extracted database that repairs slew and capacitance at SS, TT and FF to a
   5% margin and swaps flavours for setup and hold (3 setup and 21 hold swaps in R9), streamed to
@@ -249,4 +250,6 @@ status 0 at 8 threads).
 - Open, besides the two rows: the ECO stage's windowed route of a repair that adds cells on a
   routed R9 database (E13 stopped on DRT-1231); 6.5 ps of the seam hold difference between the
   views and flat timing at SS, not traced; the pair's bench runs take 58 s against the command's
-  40 s guideline; the checks not run that *gldpc_dec Integration Notes*, section 9.2 lists.
+  40 s guideline; the pair's four surviving mutants, not traced and without a better test yet
+  (`runs/function.rst`, section 3); the checks not run that *gldpc_dec Integration Notes*, section
+  9.2 lists.
