@@ -205,6 +205,9 @@ finding yet, the row says what is open.
        top's ports, port buffers included, with setup +133.7 ps at SS and hold +11.5 ps at FF,
        and the seam with +471.1 ps and +47.0 ps, in both modes. The pair's sign-off timing from
        R6's Liberty views (A6) meets the seam, setup +498.5 ps at SS and hold +73.8 ps at FF.
+       Release 1.1 (R9, A9) meets the same: block setup +5.4 ps and hold +3.8 ps; flat top ports
+       +131.8 ps and +13.0 ps, seam +481.0 ps and +46.5 ps; seam hold from the early and late
+       views +128.9 ps at SS and +66.9 ps at FF.
        Open: that timing counts the pair's port budgets from its clock ports, since the sign-off
        command's mean clock arrival leaves the copies out, so the top's ports fail there (a
        fault of the command, row ``gldpc_pair:slack`` of the pending list). Flat pair timing
