@@ -265,6 +265,14 @@ at SS.
 
 ``s_axil_bresp`` and ``s_axil_rresp`` are tied to 0 and have no arc.
 
+The clock-to-output tables of both views are indexed by the load alone. They hold the arrival for
+the transition at the clock pin under which the views were written, that of the SDC's BUFx4 driver
+(55.7 ps at SS), and the clock-tree attributes hold it too. A sharper clock at the pin reaches the
+copy's registers earlier: with 14.9 ps, as ``gldpc_pair``'s tree gives, the earliest arrival at the
+chain outputs is 7.9 ps earlier at SS than the early view says (R9, block timing with the SDC's
+derates). The chip should count that much of hold margin at the seam, or time the seam flat, as
+``make flat-pair-timing`` does.
+
 ``make check-liberty`` times every port arc of both views of each corner against the flat block
 with its extracted SPEF under the SDC's drivers and loads, and gates setup, hold, latest
 clock-to-output and earliest clock-to-output alike. In R6, whose views had no early view, every
@@ -545,10 +553,11 @@ power and drop                   static drop only, with ideal supplies at the pi
 early Liberty views              release 1.1 has them (section 4.3), release 1.0 had none; the
                                  pair's sign-off run reads the late view alone, and ``make
                                  seam-timing`` times the seam from both at SS and FF, not at TT
-seam hold, views against flat    at SS the early views read 23.0 ps more seam hold than flat timing;
-                                 16.5 ps of it is the OCV derate inside the copy, which the views
-                                 carry underated, and 6.5 ps was not traced (``runs/pair.rst``,
-                                 section 9)
+seam hold, views against flat    at SS the early views read 23.0 ps more seam hold than flat timing:
+                                 16.5 ps is the OCV derate inside the copy, which the views carry
+                                 underated, and the rest the clock pin's transition, which the
+                                 clock-to-output tables do not index (section 4.3;
+                                 ``runs/pair.rst``, section 9)
 view repeatability               section 8.3
 one-piece ``make signoff``       R9, release 1.1's layout, is such a run from a clean clone of
                                  commit 7776567, restarted once at the ECO stage with commit 879b2a3

@@ -374,7 +374,17 @@ path (``llr_out_tag[4]`` to ``u_dec1/u_loader.tag_first_reg/D``). With the SDC's
 both sessions in a trial that was not kept, the views read +152.4 ps and the flat timing +145.9 ps.
 So 16.5 ps of the difference is the 5% derate that the flat timing puts on the clock tree and the
 input path inside ``u_dec1``, which the views' hold arc carries underated and which the top's cell
-derate does not reach. The other 6.5 ps was not traced.
+derate does not reach. The other 6.5 ps was traced on 2026-12-26 to the transition at the copies'
+clock pins. The views were written with the clock port driven at the transition of the SDC's BUFx4
+(55.7 ps at SS), and their clock-to-output tables are indexed by the load alone, so they keep that
+transition. In the pair the top's tree reaches ``u_dec0/clk`` with 14.9 ps and ``u_dec1/clk`` with
+14.1 ps (the views' own session of ``make seam-timing``), and the copy's first clock buffer is
+faster there. Timed flat in the block at SS with R9's views netlist, SPEF and SDC (derates on), the
+earliest arrival at ``llr_out_tag[4]`` is 355.0 ps with the clock port at 55.7 ps and 347.1 ps at
+14.9 ps, 7.9 ps earlier (``llr_out_tag[2]``: 354.7 and 346.8 ps). So the views read the launch
+about 8 ps late at the seam, which is hold slack they give that the layout does not have; the
+capture side's share, through the hold arcs' own transition index, was not separated. The check
+was a scratch OpenSTA session in R9's clone and is not part of the flow.
 
 ``make seam-timing`` was seen to fail on early views whose clock-to-output tables were lowered by
 200 ps (``hold func SS chain WNS -61.1 ps``, ``hold func FF chain WNS -123.1 ps``, ``SEAM TIMING

@@ -248,8 +248,10 @@ status 0 at 8 threads).
   under signoff 1.6d on 2026-12-25 on A8, and on 2026-12-26 on A9 in the release run, with the same
   figures (`runs/pair.rst`, sections 8 and 10).
 - Open, besides the two rows: the ECO stage's windowed route of a repair that adds cells on a
-  routed R9 database (E13 stopped on DRT-1231); 6.5 ps of the seam hold difference between the
-  views and flat timing at SS, not traced; the pair's bench runs take 58 s against the command's
+  routed R9 database (E13 stopped on DRT-1231); the views' clock-to-output tables hold the arrival
+  for the BUFx4's transition at the clock pin (55.7 ps at SS), so with the pair's sharper clock
+  (14.9 ps) they read the launch at the seam about 8 ps late, which flat timing does not (traced in
+  `runs/pair.rst`, section 9); the pair's bench runs take 58 s against the command's
   40 s guideline; the pair's four surviving mutants, not traced and without a better test yet
   (`runs/function.rst`, section 3); the checks not run that *gldpc_dec Integration Notes*, section
   9.2 lists.
