@@ -458,38 +458,43 @@ gldpc_dec_shift.sdc     constraints (SDC)       shift                           
 8.3 Repeatability
 -----------------
 
-Whether each view repeats exactly when it is built again is given in this table. Run R7 is
-``make signoff`` from a clean clone of commit 7e55e4a, whose flow, constraints, RTL and scripts are
-the files that built R6 (``runs/routing.rst``, section 15). Its databases equal R6's byte for byte
-through detailed placement, and from the clock-tree stage on they differ: ``optimize_mirroring``
-mirrored 30,550 instances in R7 and 30,547 in R6. Trial D6 found that the command depends on state
-of the session that the saved database does not hold (``runs/routing.rst``, section 13). With the
-command moved to the start of the global-route stage, where it runs in a fresh session, two builds
-gave equal clock-tree and global-route databases (trials D7 and D8, section 14); that change is
-not in the flow of this release, because the release rests on R6. A rebuild from the release
-commit therefore does not give the manifest's checksums, as R7 shows. Run R8, the release's
-one-piece run from a clean clone of commit f824cef (same build inputs, section 17 of
-``runs/routing.rst``), mirrored 30,548 instances: again equal to R6 through detailed placement and
-different from the clock-tree stage on, from both R6 and R7.
+Release 1.1 repeats. Run R10 is ``make signoff FLOW_THREADS=12`` from a clean clone of commit
+8887b70, started on 2026-12-26 at 00:11, beside the release run in R9's clone. Its block flow
+stages are those that built R9 (commits 7776567 and 879b2a3), and its views are written by the
+same code as the manifest's (``runs/routing.rst``, section 20). The SHA-256 of every stage database
+and of every view of R9 and R10 are compared in this table, by ``scripts/compare_builds.sh``
+(output in ``runs/r9_r10_compare.txt``). R10's shift SDC was written by ``make views`` in its clone
+beside the run, since the recipe of commit 8887b70 did not ask for it.
 
-=============  ===================================================================================
-view           repeats exactly
-=============  ===================================================================================
-GDS            no: R7's and R8's differ from R6's. The flow streams without time stamps (R5's final DEF
-               streamed twice gave the same SHA-256), but the layout differs from the clock-tree
-               stage on
-LEF            not always: R8's has R6's SHA-256; R7's differs from R6's in 13 lines, the lower
-               edge of the outline-wide obstruction on each obstructed layer (1.336 against 1.291
-               um); every pin is equal
-netlist        no: R7's and R8's differ from R6's, since the hold buffers and mirrored cells differ
-Liberty        no: the arcs of R7 and R8 differ from R6's as the layout does; no date in the file
-early Liberty  not yet compared between two builds; each is written in the session of its late
-               view from the same database and SPEF, and holds no date
-SDC            no: the mean-arrival reference pin of the port delays is another register in R7
-               and in R8
-SPEF           no: its ``*DATE`` line records the extraction time, and R7's and R8's parasitics
-               differ
-=============  ===================================================================================
+================================================  ===============================================
+file                                              R10 against R9
+================================================  ===============================================
+synthesized netlist, databases of stages 2 to 11  equal, every one (``synth.v``, ``2_floorplan``
+                                                  to ``11_eco.odb``)
+``final.odb``, final DEF, final netlist           equal
+GDS (``final.gds``)                               equal
+LEF                                               equal
+netlist view                                      equal
+SDC of mode func and of mode shift                equal
+Liberty, late, at SS, TT and FF                   equal
+Liberty, early, at SS, TT and FF                  equal
+SPEF                                              differs in its ``*DATE`` line alone, and equal
+                                                  without it
+================================================  ===============================================
+
+The SPEF's ``*DATE`` line holds the time at which ``write_spef`` wrote the file (``00:13:30`` in
+R9's release run, ``04:01:36`` in R10). OpenROAD's ``write_spef`` has no option to leave it out,
+and the flow does not edit a view after its writer, so the line cannot repeat; every other line of
+the file does. The other views hold no date.
+
+Release 1.0 did not repeat: runs R7 and R8, from clean clones of R6's build inputs, equalled R6
+through detailed placement and then mirrored a few cells differently at the clock-tree stage
+(30,550 and 30,548 instances against R6's 30,547), since ``optimize_mirroring`` depended on state
+of the session that the saved database does not hold (trial D6, ``runs/routing.rst``, section 13).
+Its GDS, netlist, Liberty, SDC and SPEF therefore differed from R6's; R8's LEF had R6's SHA-256 and
+R7's differed in the lower edge of the outline-wide obstructions. Since commit ab3e806 the command
+runs first in the global-route stage's own session, on the clock-tree stage's saved database, and
+R9 and R10 mirrored the same instances.
 
 9. Open items
 =============

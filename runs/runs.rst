@@ -59,6 +59,8 @@ R9      5         9_groute  +2.1       0          +3.9   0          --    80,138
 R9      5         10_droute -12.7      -15.4      -2.0   0          0     80,138   12,431.8  41,918.1
 R9      5         11_eco    +5.4       0          +6.8   0          0     80,138   12,431.8  41,918.1
 E13     5         11_eco    --         --         --     --         --    80,139   --        41,918.1
+R10     5         10_droute -12.7      -15.4      -2.0   0          0     80,138   12,431.8  41,918.1
+R10     5         11_eco    +5.4       0          +6.8   0          0     80,138   12,431.8  41,918.1
 ======= ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
 
 From R2 on, hold is the worse of SS and FF in the flow's reports (``reports/11_eco_timing_*.txt``).
@@ -96,6 +98,11 @@ restarted at the ECO stage with commit 879b2a3 (``runs/routing.rst``, section 19
 the ECO stage's slew repair (``ECO_DEMO_SLEW=1``) on a copy of R9's routed database: one driver
 weakened broke the slew limit, repair mended it, and the windowed route then stopped on DRT-1231,
 so it has no routed figures (section 19).
+
+R10 is ``make signoff FLOW_THREADS=12`` from a clean clone of commit 8887b70, whose block flow stages
+are R9's. Every stage database from synthesis to the final database, the GDS and every view but the
+SPEF's date line equal R9's byte for byte, so its rows repeat R9's (``runs/routing.rst``, section
+20).
 
 Areas are in um2; cells are placed cells without taps, end caps and fill, as
 ``reports/7_dplace_area.txt`` and from C2 on ``reports/9_groute_cells.txt`` count them. C1 is the CI run from a clean checkout (through global placement: 67,491
