@@ -45,11 +45,22 @@ the later commits change the views, the checks, the tests and the records).
 - Hold at the seam: from the early and late views +128.9 ps at SS and +66.9 ps at FF on the 207
   chain paths; the sign-off command's pair run reads the late view alone for min and max, which
   gives +142.8 and +74.8 ps; flat timing gives +105.9 and +46.5 ps (`runs/pair.rst`, section 9).
-- Repeats: @@R10@@
+- Repeats: R10, `make signoff FLOW_THREADS=12` from a clean clone of commit 8887b70, repeats R9
+  byte for byte. Every stage database from synthesis to the final database, the GDS, the LEF, the
+  netlist, both SDCs and all six Liberty views have R9's SHA-256, and the SPEF differs only in its
+  `*DATE` line, which `write_spef` sets to the time of writing (*gldpc_dec Integration Notes*,
+  section 8.3; `runs/r9_r10_compare.txt`). @@R10SO@@
+- One-piece run of the release: R10. Commit 8887b70 has the release commit's build inputs but for
+  the `make signoff` recipe, which since commit d37f7b6 also asks for the shift SDC; R10's clone
+  wrote that view with `make views` beside the run.
 - Miss closed: the build of commit 9ca01f8, which broke the slew limit at FF, is closed by R9's
   flow (placement repair with FF loads and a fanout limit of 32, slew and capacitance repair at SS,
   TT and FF on the extracted database).
-- Open: @@OPEN@@
+- Open: the pair's two `tool:` rows; a routed result of the ECO stage's repair that adds cells on
+  R9 (trial E13 stopped on DRT-1231); the views' clock-to-output tables hold the arrival for the
+  BUFx4's transition at the clock pin, about 8 ps late at SS for the pair's sharper clock; the
+  pair's four surviving mutants, not traced; the checks not run of *gldpc_dec Integration Notes*,
+  section 9.2. See the status list below.
 
 ## Release 1.0 (superseded by release 1.1)
 
@@ -209,7 +220,10 @@ starts again from synthesis.
 From a clean clone of commit 7776567, with `FLOW_THREADS=12`, it built R9, release 1.1's layout:
 stages 1 to 9 in 55 minutes, detailed routing in 154 minutes (largest process 32.3 GB). That run
 stopped at the ECO stage, which commit 879b2a3 fixed; restarted there, the rest took 76 minutes
-and ended with status 0 (`runs/routing.rst`, section 19). @@R10RUN@@ Earlier one-piece runs built
+and ended with status 0 (`runs/routing.rst`, section 19). From a clean clone of commit 8887b70,
+with `FLOW_THREADS=12`, it built R10, the one-piece run of release 1.1: stages 1 to 9 in 59
+minutes, detailed routing in 165 minutes (largest process 32.4 GB), @@R10END@@ (`runs/routing.rst`,
+section 20). Earlier one-piece runs built
 R6, R7 and R8 for release 1.0 (`runs/routing.rst`, sections 12, 15 and 17; R8 in 313 minutes with
 status 0 at 8 threads).
 
@@ -226,7 +240,8 @@ status 0 at 8 threads).
   a change that adds a cell, routes the changed nets in a window since commit 7cc1df1; it routed one
   trial hold buffer on copies of R6 (E11, E12), and stopped on DRT-1231 after a trial slew repair
   on a copy of R9 (E13; `runs/routing.rst`, sections 18 and 19).
-- Repeatability: @@R10STATUS@@
+- Repeatability: R10, a second build from a clean clone, equals R9 in every stage database and
+  view but the SPEF's date line (*gldpc_dec Integration Notes*, section 8.3).
 - Views: LEF, Liberty at SS, TT and FF, each corner with a late and an early view written in a
   session of that corner alone, netlist, SPEF and the SDC of each mode in `build/views/` (`make
   views`), listed with their SHA-256 in *gldpc_dec Integration Notes*, section 8.2. The Liberty
