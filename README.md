@@ -21,7 +21,8 @@ each copy, the seam and the top's ports from the copies' registers at SS and FF 
 
 ## Release 1.1
 
-Release 1.1 hands over `gldpc_dec` as laid out in run R9, with views written by `make views` of
+Release 1.1 is the commit whose message begins "Release 1.1". It hands over `gldpc_dec` as laid
+out in run R9, with views written by `make views` of
 commit 8887b70 from R9's final database: the abstract LEF, the netlist, the SPEF, the SDC of each
 mode, and at SS, TT and FF a late and an early Liberty view. They are listed with their SHA-256 in
 *gldpc_dec Integration Notes*, section 8, and the changes since release 1.0 are in section 10 of
@@ -49,7 +50,9 @@ the later commits change the views, the checks, the tests and the records).
   byte for byte. Every stage database from synthesis to the final database, the GDS, the LEF, the
   netlist, both SDCs and all six Liberty views have R9's SHA-256, and the SPEF differs only in its
   `*DATE` line, which `write_spef` sets to the time of writing (*gldpc_dec Integration Notes*,
-  section 8.3; `runs/r9_r10_compare.txt`). @@R10SO@@
+  section 8.3; `runs/r9_r10_compare.txt`). R10's block sign-off call ends in `SIGNOFF PASS` with R9's figures,
+  its pair (A10) is open only on the two `tool:` rows, every own check passes, and the run ended
+  `make signoff: 304 minutes, status 0`.
 - One-piece run of the release: R10. Commit 8887b70 has the release commit's build inputs but for
   the `make signoff` recipe, which since commit d37f7b6 also asks for the shift SDC; R10's clone
   wrote that view with `make views` beside the run.
@@ -65,8 +68,9 @@ the later commits change the views, the checks, the tests and the records).
 ## Release 1.0 (superseded by release 1.1)
 
 Release 1.0 handed over `gldpc_dec` as laid out in run R6. Its flow, constraints, RTL and scripts
-are those of commit 81f6a94, which built R6, and are unchanged in the release commit; the views are
-listed with their SHA-256 in *gldpc_dec Integration Notes*, section 8. The release's one-piece run
+are those of commit 81f6a94, which built R6, and are unchanged in the release commit (eed0c98); its
+views were listed with their SHA-256 in that commit's *gldpc_dec Integration Notes*, section 8. The
+release's one-piece run
 is R8: `make signoff FLOW_THREADS=8` from a clean clone of commit f824cef, whose build inputs are
 those of the release commit (the commits after it change records and docs only). It ended
 `make signoff: 313 minutes, status 0`: the block signed off, the pair open only on its `tool:` rows, and every own check passing (`runs/routing.rst`, section 17).
@@ -222,8 +226,8 @@ stages 1 to 9 in 55 minutes, detailed routing in 154 minutes (largest process 32
 stopped at the ECO stage, which commit 879b2a3 fixed; restarted there, the rest took 76 minutes
 and ended with status 0 (`runs/routing.rst`, section 19). From a clean clone of commit 8887b70,
 with `FLOW_THREADS=12`, it built R10, the one-piece run of release 1.1: stages 1 to 9 in 59
-minutes, detailed routing in 165 minutes (largest process 32.4 GB), @@R10END@@ (`runs/routing.rst`,
-section 20). Earlier one-piece runs built
+minutes, detailed routing in 165 minutes (largest process 33.1 GB), and the whole run in 304 minutes
+with status 0 (`runs/routing.rst`, section 20). Earlier one-piece runs built
 R6, R7 and R8 for release 1.0 (`runs/routing.rst`, sections 12, 15 and 17; R8 in 313 minutes with
 status 0 at 8 threads).
 
