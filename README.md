@@ -21,7 +21,7 @@ each copy, the seam and the top's ports from the copies' registers at SS and FF 
 
 ## Release 1.1
 
-Release 1.1 is the commit whose message begins "Release 1.1". It hands over `gldpc_dec` as laid
+Release 1.1 is commit 2c6cccf, whose message begins "Release 1.1". It hands over `gldpc_dec` as laid
 out in run R9, with views written by `make views` of
 commit 8887b70 from R9's final database: the abstract LEF, the netlist, the SPEF, the SDC of each
 mode, and at SS, TT and FF a late and an early Liberty view. They are listed with their SHA-256 in
