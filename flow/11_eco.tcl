@@ -749,12 +749,56 @@ puts $report "nets to route [llength $routed], nets with wires in the window [ll
 set_routing_layers \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set failed [catch {
-  detailed_route \
-    -output_drc           $report_dir/11_eco_drc.rpt \
-    -droute_end_iter      64 \
-    -verbose              1
-} message]
+# The router can stop on a pin of a window net that has no access point
+# (DRT-1231): a net that no repair touched, whose wire from before ends on the
+# pin. That net's wire is then deleted, so that the router routes the net
+# again from its guides, and the route is run again in the same session, at
+# most ECO_ACCESS_RETRIES times. A held net whose wire the stopped route took
+# is given its copy again first.
+set retries $::env(ECO_ACCESS_RETRIES)
+set attempt 0
+set cleared {}
+while 1 {
+  incr attempt
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc           $report_dir/11_eco_drc.rpt \
+      -droute_end_iter      64 \
+      -verbose              1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed || $attempt > $retries || \
+      ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+    break
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set slash [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    }
+  }
+  if {$iterm eq "NULL" || [set access_net [$iterm getNet]] eq "NULL" || \
+      [$access_net getWire] eq "NULL" || [$access_net getName] in $cleared} {
+    puts $report "detailed route attempt $attempt stopped on DRT-1231 at $pin, which has no wired net to clear"
+    break
+  }
+  odb::dbWire_destroy [$access_net getWire]
+  lappend cleared [$access_net getName]
+  set given 0
+  foreach net $held {
+    if {[$net getWire] eq "NULL"} {
+      set wire [odb::dbWire_create $net]
+      $wire append [dict get $copies [$net getName]]
+      incr given
+    }
+  }
+  puts $report "detailed route attempt $attempt stopped on DRT-1231 at $pin: wires of [$access_net getName] deleted, $given held nets given their copy again, route run again"
+  flush $report
+}
+puts $report "detailed route attempts $attempt, nets cleared for pin access [llength $cleared]: $cleared"
 
 set restored 0
 set rewired  0

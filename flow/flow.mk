@@ -140,6 +140,8 @@ ECO_ELECTRICAL_MARGIN_PCT ?= 5
 # 1 weakens the drivers of the most loaded buffered nets until slew breaks, to
 # try the stage's slew repair
 ECO_DEMO_SLEW        ?= 0
+# Routes run again after the router stops on a pin without an access point
+ECO_ACCESS_RETRIES   ?= 4
 
 # Fill, largest first, in every flavour, since each row segment takes the
 # implant of its neighbours
@@ -153,7 +155,7 @@ export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS MACROS
 export SYNTH_DONT_USE ABC_PERIOD_PS TIE_HIGH TIE_LOW
 export CORE_UTILIZATION CORE_ASPECT MAX_ROUTING_LAYER MIN_ROUTING_LAYER MIN_CLOCK_LAYER
 export PDN_M5 PDN_M6 PDN_M7 STACK_GAP_UM TAP_CELL MACRO_HALO PLACE_DENSITY SLVT_LIMIT_PCT
-export GRT_ADJUSTMENTS ECO_REPAIR ECO_HOLD_MARGIN_PS ECO_DEMO_BUFFER CLOCK_INSERTION_PS ECO_CLOCK_MARGIN_PS FILL_CELLS
+export GRT_ADJUSTMENTS ECO_ACCESS_RETRIES ECO_REPAIR ECO_HOLD_MARGIN_PS ECO_DEMO_BUFFER CLOCK_INSERTION_PS ECO_CLOCK_MARGIN_PS FILL_CELLS
 export FF_LIBS TT_LIBS MAX_FANOUT ECO_ELECTRICAL_MARGIN_PCT ECO_DEMO_SLEW SCAN_RESTITCH CTS_BUFFER CTS_DELAY_BUFFER CTS_GATE_TAPS GATE_BUFFER_PS GATE_REACH_UM GATE_TAPS_PER_NET CTS_BALANCE_PASSES CTS_DELAY_STEP_PS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_REMOVE_DELAYS CTS_GATE_FLAVOUR CTS_REACH_UM SRAM_LEAD_PS SRAM_BUFFER_PS SRAM_REACH_UM CTS_ADDED_SINKS CTS_LEAF_REACH_UM GATE_LATE_PS GATE_EARLY_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_MARGIN_LEAF_SCAN_PS
 export RESULT_DIR := $(FLOW_BUILD)
 export REPORT_DIR := $(FLOW_BUILD)/reports
@@ -215,7 +217,7 @@ $(eval $(call content_hash,9_groute,$(FLOW_BUILD)/8_cts.done,$(STAGE_VARS) $(MAX
   flow/common.tcl flow/reports.tcl flow/hold_classes.tcl flow/9_groute.tcl $(SDC_FILE) $(FLOW_BUILD)/8_cts.odb))
 $(eval $(call content_hash,10_droute,$(FLOW_BUILD)/9_groute.done,$(STAGE_VARS),\
   flow/common.tcl flow/10_droute.tcl $(FLOW_BUILD)/9_groute.odb))
-$(eval $(call content_hash,11_eco,$(FLOW_BUILD)/10_droute.done $(TT_LIBS),$(STAGE_VARS) $(ECO_ELECTRICAL_MARGIN_PCT) $(ECO_DEMO_SLEW) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) $(ECO_DEMO_BUFFER) $(CLOCK_INSERTION_PS) $(ECO_CLOCK_MARGIN_PS),\
+$(eval $(call content_hash,11_eco,$(FLOW_BUILD)/10_droute.done $(TT_LIBS),$(STAGE_VARS) $(ECO_ELECTRICAL_MARGIN_PCT) $(ECO_DEMO_SLEW) $(ECO_ACCESS_RETRIES) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) $(ECO_DEMO_BUFFER) $(CLOCK_INSERTION_PS) $(ECO_CLOCK_MARGIN_PS),\
   flow/common.tcl flow/reports.tcl flow/extract.tcl flow/11_eco.tcl $(SDC_FILE) $(FLOW_BUILD)/10_droute.odb))
 $(eval $(call content_hash,12_final,$(FLOW_BUILD)/11_eco.done,$(STAGE_VARS) $(FILL_CELLS),\
   flow/common.tcl flow/reports.tcl flow/12_final.tcl $(SDC_FILE) $(FLOW_BUILD)/11_eco.odb))
