@@ -574,7 +574,9 @@ ECO with added cells             the ECO stage's slew repair was shown on a copy
                                  database with one driver weakened (trial E13): repair mended the
                                  slew, and the windowed route then stopped on DRT-1231 at a scan
                                  enable pin of a window net, so no routed result exists for a repair
-                                 that adds cells on R9. E11 and E12 routed one trial hold buffer on
+                                 that adds cells on R9. After the release, trial E14 with a retry
+                                 got past that stop and kept 23 router markers
+                                 (``runs/routing.rst``, section 21). E11 and E12 routed one trial hold buffer on
                                  copies of R6 (``runs/routing.rst``, sections 18 and 19). R9's own
                                  ECO stage only swapped flavours
 sign-off checks of R9            nothing to judge in antenna (no rules in the kit), rebuilt (no view

@@ -59,6 +59,7 @@ R9      5         9_groute  +2.1       0          +3.9   0          --    80,138
 R9      5         10_droute -12.7      -15.4      -2.0   0          0     80,138   12,431.8  41,918.1
 R9      5         11_eco    +5.4       0          +6.8   0          0     80,138   12,431.8  41,918.1
 E13     5         11_eco    --         --         --     --         --    80,139   --        41,918.1
+E14     5         11_eco    --         --         --     --         23    80,139   --        41,918.1
 R10     5         10_droute -12.7      -15.4      -2.0   0          0     80,138   12,431.8  41,918.1
 R10     5         11_eco    +5.4       0          +6.8   0          0     80,138   12,431.8  41,918.1
 ======= ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
@@ -98,6 +99,9 @@ restarted at the ECO stage with commit 879b2a3 (``runs/routing.rst``, section 19
 the ECO stage's slew repair (``ECO_DEMO_SLEW=1``) on a copy of R9's routed database: one driver
 weakened broke the slew limit, repair mended it, and the windowed route then stopped on DRT-1231,
 so it has no routed figures (section 19).
+
+E14 repeats E13 with the ECO stage's retry after DRT-1231 (commit 5403d50): the second route ran
+its 64 passes and kept 23 markers, its DRC figure (``runs/routing.rst``, section 21).
 
 R10 is ``make signoff FLOW_THREADS=12`` from a clean clone of commit 8887b70, whose block flow stages
 are R9's. Every stage database from synthesis to the final database, the GDS and every view but the

@@ -60,7 +60,8 @@ the later commits change the views, the checks, the tests and the records).
   flow (placement repair with FF loads and a fanout limit of 32, slew and capacitance repair at SS,
   TT and FF on the extracted database).
 - Open: the pair's two `tool:` rows; a routed result of the ECO stage's repair that adds cells on
-  R9 (trial E13 stopped on DRT-1231); the views' clock-to-output tables hold the arrival for the
+  R9 (trial E13 stopped on DRT-1231; after the release, E14 with a retry got past that stop and
+  kept 23 router markers, `runs/routing.rst`, section 21); the views' clock-to-output tables hold the arrival for the
   BUFx4's transition at the clock pin, about 8 ps late at SS for the pair's sharper clock; the
   pair's four surviving mutants, not traced; the checks not run of *gldpc_dec Integration Notes*,
   section 9.2. See the status list below.
