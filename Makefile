@@ -32,7 +32,7 @@ schedule-report:
 # Benches and function checks
 # ------------------------------------------------------------------------------
 
-.PHONY: bench bench-dec bench-pair function function-dec function-pair reset-x
+.PHONY: bench bench-dec bench-pair function function-dec function-pair reset-x internal-checks
 
 bench: bench-dec bench-pair
 
@@ -62,13 +62,30 @@ reset-x:
 	  { tail -n 20 $(VERIFY_DIR)/reset_x/run.log; exit 1; }
 	@echo "reset-x: BENCH PASS"
 
+# Properties inside both copies that no port shows (Verilator): no gated clock
+# pulses outside its enable or reset, nor while an instance is idle, and the
+# core event pipeline is clear after the first edge of a core reset
+INTERNAL_JOBS ?= 4
+
+internal-checks:
+	mkdir -p $(VERIFY_DIR)/internal
+	verilator --binary --timing -j $(INTERNAL_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module gldpc_internal_tb \
+	  --Mdir $(VERIFY_DIR)/internal/obj -o gldpc_internal_tb \
+	  rtl/*.sv models/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/gldpc_internal_tb.sv \
+	  > $(VERIFY_DIR)/internal/compile.log 2>&1 || { tail -n 20 $(VERIFY_DIR)/internal/compile.log; exit 1; }
+	$(VERIFY_DIR)/internal/obj/gldpc_internal_tb +period_ns=0.9433 > $(VERIFY_DIR)/internal/run.log
+	grep -qx 'BENCH PASS' $(VERIFY_DIR)/internal/run.log && \
+	  ! grep -q 'BENCH FAIL' $(VERIFY_DIR)/internal/run.log || \
+	  { tail -n 20 $(VERIFY_DIR)/internal/run.log; exit 1; }
+	@grep '^internal:' $(VERIFY_DIR)/internal/run.log
+
 # ------------------------------------------------------------------------------
 # Test command and continuous integration
 # ------------------------------------------------------------------------------
 
 .PHONY: test ci
 
-test: model-test bench reset-x function
+test: model-test bench reset-x internal-checks function
 
 ci: test flow-ci signoff-early-pair
 
@@ -78,11 +95,12 @@ ci: test flow-ci signoff-early-pair
 
 # Every level from its sources to GDS, then the sign-off command on each and
 # the project's own checks, in one make with up to SIGNOFF_JOBS recipes at a
-# time: the pair's layout, the views, the checks and the four-state reset run
-# go beside the block's sign-off run, and the pair's sign-off run follows the
-# block's, since it reads the block's run. A failing level or check does not
-# stop the others; the failures, the runtime and the status go to
-# build/signoff/summary.txt, and make's own lines to build/signoff/make.log.
+# time: the pair's layout, the views, the checks, the four-state reset run and
+# the internal checks go beside the block's sign-off run, and the pair's
+# sign-off run follows the block's, since it reads the block's run. A failing
+# level or check does not stop the others; the failures, the runtime and the
+# status go to build/signoff/summary.txt, and make's own lines to
+# build/signoff/make.log.
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_JOBS  ?= 4
 
@@ -110,7 +128,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_BUILD) && rm -f $(SIGNOFF_BUILD)/summary.txt $(SIGNOFF_BUILD)/make.*
 	@start=$$(date +%s); \
 	{ $(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target SIGNOFF_ONE_PIECE=1 \
-	    signoff-dec signoff-pair views checks reset-x 2>&1; echo $$? > $(SIGNOFF_BUILD)/make.status; } \
+	    signoff-dec signoff-pair views checks reset-x internal-checks 2>&1; echo $$? > $(SIGNOFF_BUILD)/make.status; } \
 	  | tee $(SIGNOFF_BUILD)/make.log; \
 	grep -E '\*\*\* \[|not remade because of errors' $(SIGNOFF_BUILD)/make.log >> $(SIGNOFF_BUILD)/summary.txt; \
 	status=0; [ "$$(cat $(SIGNOFF_BUILD)/make.status)" = 0 ] && [ ! -s $(SIGNOFF_BUILD)/summary.txt ] || status=1; \

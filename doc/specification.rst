@@ -546,6 +546,27 @@ and PERF copies with the done event, and these copies are reset through the open
 97 clock gates. Synthesis and the later stages of the flow add no clock gate. In ``test_mode``
 every gate passes the clock.
 
+In ``func`` mode a gated clock pulses only at an edge before which the gate's enable or its
+domain's reset was asserted in the low phase of the clock. The enables are given in this table, with
+the cycles of section 6 counted from the read cycle R of a layer's position 127.
+
+==========================  ==========================  ==================================================
+gate                        registers                   enable
+==========================  ==========================  ==================================================
+u_lane[i].u_gate_prefetch   old-list prefetch           a list word is loaded for the next layer
+u_lane[i].u_gate_active     active old list             first read beat of a subcode at the lane
+u_lane[i].u_gate_capture    evaluation capture          last prior of a subcode (R + 5)
+u_lane[i].u_gate_evaluate   evaluation pipeline         a pattern issued, or in its flip or metric stage
+                                                        (R + 6 to R + 23)
+u_lane[i].u_gate_result     evaluation result           metric of pattern 15 (R + 24)
+u_lane[i].u_gate_write      write-back state            first write-back beat of a subcode (R + 25)
+u_regs.u_result_gate        RESULT and PERF copies      done event, ``axi_clk``
+==========================  ==========================  ==================================================
+
+While an instance holds no codeword and its last done event has been sampled, every enable is 0
+and no gated clock pulses. A gate held open outside these cycles loads values that are not used
+before the gate's next regular load, so it changes no port, only the power.
+
 9.5 Scan
 --------
 
@@ -1034,7 +1055,15 @@ Interface*, section 6, misstated the frozen design, whose AXI4-Lite ready and re
 in the cycle before edge 3 and not at edge 3, and that section was corrected to match it.
 
 The four-state reset run (``make reset-x``, Icarus) asserts both resets over 9 edges from unknown
-flop contents. Sign-off's gate-level runs repeat every run on the netlists from random starts and
+flop contents. Two properties change no port and are checked inside the RTL by ``make
+internal-checks`` (Verilator), which binds a monitor into every ``gldpc_clock_gate`` and into both
+copies of ``gldpc_dec`` in ``gldpc_pair``. It decodes one codeword on each copy and fails when a
+gated clock pulses against the rules of section 9.4, in 256 idle cycles after the reset and after
+the decode among others. It then places the first edge of a core reset on each edge around a
+malformed event of each copy and fails when the core event pipeline is not clear after an edge in
+reset, the first included (section 9.2). On scratch copies of the RTL with the result gate of
+``u_dec0.u_lane[9]`` held open, or with the reset of ``u_dec1``'s first event stage taken off, it
+fails. Sign-off's gate-level runs repeat every run on the netlists from random starts and
 from all ones, but only in the whole sign-off run, not in CI. The reset sweeps cover the done and
 failed events, with COUNT, RESULT and PERF, the malformed, overrun and timeout events, ``status_irq``,
 the busy level and, in ``gldpc_dec`` alone, the iteration cap. No reset is swept over the rise of the
