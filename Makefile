@@ -36,19 +36,22 @@ schedule-report:
 
 bench: bench-dec bench-pair
 
+# Cores of a sign-off call, set by make ci; empty leaves the command's default
+cores = $(if $(CORES_$(1)),-j $(CORES_$(1)))
+
 bench-dec:
-	$(SIGNOFF) run signoff/gldpc_dec.toml --only lock,design,bench --out $(VERIFY_DIR)/bench_dec
+	$(SIGNOFF) run signoff/gldpc_dec.toml --only lock,design,bench $(call cores,$@) --out $(VERIFY_DIR)/bench_dec
 
 bench-pair:
-	$(SIGNOFF) run signoff/gldpc_pair.toml --only lock,design,bench --out $(VERIFY_DIR)/bench_pair
+	$(SIGNOFF) run signoff/gldpc_pair.toml --only lock,design,bench $(call cores,$@) --out $(VERIFY_DIR)/bench_pair
 
 function: function-dec function-pair
 
 function-dec:
-	$(SIGNOFF) run signoff/gldpc_dec.toml --only coverage,mutants --out $(VERIFY_DIR)/function_dec
+	$(SIGNOFF) run signoff/gldpc_dec.toml --only coverage,mutants $(call cores,$@) --out $(VERIFY_DIR)/function_dec
 
 function-pair:
-	$(SIGNOFF) run signoff/gldpc_pair.toml --only coverage,mutants --out $(VERIFY_DIR)/function_pair
+	$(SIGNOFF) run signoff/gldpc_pair.toml --only coverage,mutants $(call cores,$@) --out $(VERIFY_DIR)/function_pair
 
 # Four-state reset run in Icarus: no control output may stay unknown
 reset-x:
@@ -66,11 +69,38 @@ reset-x:
 # Test command and continuous integration
 # ------------------------------------------------------------------------------
 
-.PHONY: test ci
+.PHONY: test ci ci-libs
 
 test: model-test bench reset-x function
 
-ci: test flow-ci signoff-early-pair
+# make ci runs its parts side by side, one sub-make each, and writes each
+# part's seconds and status to build/ci/times.txt. The Liberty copies that
+# several parts read are made first, so no two parts write them at once.
+# The flow's FLOW_THREADS (8) and the sign-off calls' cores below add up to
+# the machine's 15 cores while the flow places; the benches end early.
+CI_BUILD := build/ci
+CI_PARTS := flow-ci function-pair function-dec bench-pair bench-dec signoff-early-pair model-test reset-x
+CI_CORES := CORES_function-pair=4 CORES_function-dec=3 CORES_bench-pair=2 CORES_bench-dec=2
+
+ci-libs: $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
+
+ci:
+	@mkdir -p $(CI_BUILD) && rm -f $(CI_BUILD)/times.txt $(CI_BUILD)/make.* $(CI_BUILD)/*.log
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-libs > $(CI_BUILD)/libs.log 2>&1 || { cat $(CI_BUILD)/libs.log; exit 1; }; \
+	{ $(MAKE) --no-print-directory -k -j$(words $(CI_PARTS)) --output-sync=target $(addprefix ci-part-,$(CI_PARTS)) 2>&1; \
+	  echo $$? > $(CI_BUILD)/make.status; } | tee $(CI_BUILD)/make.log; \
+	status=$$(cat $(CI_BUILD)/make.status); \
+	echo "ci $$(( $$(date +%s) - start )) s, status $$status" >> $(CI_BUILD)/times.txt; \
+	cat $(CI_BUILD)/times.txt; \
+	exit $$status
+
+ci-part-%:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(CI_CORES) $* > $(CI_BUILD)/$*.log 2>&1; status=$$?; \
+	echo "$* $$(( $$(date +%s) - start )) s, status $$status" >> $(CI_BUILD)/times.txt; \
+	if [ $$status = 0 ]; then tail -n 12 $(CI_BUILD)/$*.log; else tail -n 80 $(CI_BUILD)/$*.log; fi; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Sign-off
