@@ -78,3 +78,116 @@ registers arrive about 130 ps before the others, and ``axi_clk`` arrives about 2
 at SS, so the synchronous paths between the two clocks need hold padding. Next fixes: build the
 gated and ungated nets explicitly with ``-clk_nets`` and delay the ``axi_clk`` root to match
 ``clk``. Not measured: port-register windows, clock-pin slew at TT, modes ``func`` and ``shift``.
+
+6. Cells by unit in R9
+======================
+
+The released layout R9 places 80,138 cells, of which 67,482 come from synthesis (67,491 with the
+nine macros), against the statement of work's estimate of about 50,000 placed cells. ``make
+unit-cells`` was run on the release's RTL (``rtl/`` has not changed since the release commit) with
+``UNIT_CELLS_FLAT`` set to R9's own ``reports/synth_stat.txt`` (Yosys, one thread, 3.4 minutes).
+It synthesizes the RTL with the flow's settings but keeps the hierarchy, so that every cell belongs
+to a unit. It gave 72,710 cells with the hierarchy kept against 67,491 flat (+7.7%, mostly
+inverters and tie cells at module boundaries), the same counts as the table of the *gldpc_dec
+Specification*, section 11.4. The flops of each unit were counted by instance name in R9's
+synthesized netlist (``synth.v``), which keeps register names.
+
+The units are set against the plan's split in the following table. The plan's figures are for
+``LIST_SIZE`` 6, while R9 is built at 5.
+
+==========================================  ==========  ====================  ======
+plan's group, units                         plan (6)    R9 (5), hierarchy     share
+                                                        kept
+==========================================  ==========  ====================  ======
+16 lanes (``gldpc_lane``)                   36,800      50,192                69.0%
+memory interfaces and staging: bank         3,500       11,653                16.0%
+ports, prior, list and sign buffers
+chains, loader and unloader                 2,500       4,377                 6.0%
+two rotators                                1,600       2,182                 3.0%
+sequencer and hazard unit                   2,500       1,984                 2.7%
+AXI4-Lite registers                         1,200       488                   0.7%
+clock gates, resets, SRAM wrappers, own     300         1,834                 2.5%
+logic of ``gldpc_dec``
+total                                       48,400      72,710
+flat synthesis                                          67,491
+==========================================  ==========  ====================  ======
+
+The clock gates are counted in the units that hold them. The own logic of ``gldpc_dec`` holds the
+bank select, the rotator staging registers and the status registers, so part of it belongs to the
+memory interfaces. Of the 15,493 flops, 10,685 (69%) are in the lanes.
+
+The three largest contributors are these.
+
+- **Lanes**, 3,136 cells and 678 flops each (667 in the flat netlist). A lane keeps the five
+  listed entries in seven copies, one for each phase that holds them, and most copies have their
+  own position compare or metric compare per entry. An entry therefore costs about 430 cells per
+  lane (57,059 lane cells at ``LIST_SIZE`` 6, section 11.4 of the specification), and the part
+  that does not scale with the list (prior, syndromes, pattern sums, metric, write-back sum) is
+  about 990 cells. The copies are given in the table below.
+- **Memory interfaces**, 11,653 cells. The prior buffer (4,370) stages a 256-bit word of two
+  columns four times (pairing, pending word, write data and read word, about 1,050 flops with the
+  128-bit write-back output). Each bank port (958) holds a 128-bit write-data register with a
+  2:1 select, a 128-bit output register with the forward select, and the address register. The
+  list buffer (2,251) is mostly the 16:1 selection of a lane's 65-bit list word, which is the
+  statement's known-risk path. The kit has no flop with a load enable, so each enabled register
+  bit costs a flop and a select.
+- **Chains, loader and unloader**, 4,377 cells. The unloader (2,192) keeps a queue of five 64-bit
+  result beats (320 flops with their shift and insert selects), and the LLR chain (949) three
+  registers of a 128-bit beat with its tag.
+
+The copies of the listed entries in one lane are given in the following table, with their flops in
+``u_lane[1]`` of R9's synthesized netlist (667 flops) and the power of those flops in all 16 lanes.
+The power is the per-instance power of R9's block sign-off run (workload activity, TT).
+
+==============================  ==============================  =========  ==========  ==========
+copy                            registers                       flops per  clock gate  flop power
+                                                                lane                   (16 lanes)
+==============================  ==============================  =========  ==========  ==========
+old-list prefetch               ``prefetch_*``                  76         prefetch    0.047 mW
+active old list                 ``active_*``                    66         active      0.019 mW
+list under insertion            ``list_*``                      81         none        1.676 mW
+evaluation capture              ``capture_*``                   84         capture     0.053 mW
+competitors and flips           ``rival``, ``*_flip``,          65         evaluate    0.198 mW
+                                ``flip_hit``
+evaluation result               ``result_*``                    67         result      0.021 mW
+write-back state                ``wo_list_word``, ``write_*``   78         write       0.024 mW
+all other lane flops                                            150                    2.666 mW
+==============================  ==============================  =========  ==========  ==========
+
+The gated copies draw little power, since their gates open once a layer. Removing one of them
+saves cells and area but almost no power, while the ungated list under insertion draws about a
+third of the lanes' flop power (4.70 mW).
+
+The changes that would reduce these counts are given in the following table. None of them is
+possible while the RTL is frozen, and each changes the architecture, so it needs the same review as
+the plan. The savings are estimates from flop counts and the kit's areas (0.3645 um2 for a scan
+flop, about 0.09 um2 for a select), not from a synthesis.
+
+========================  ================================  =====================  ================================
+cause                     change                            saving (estimate)      risk
+========================  ================================  =====================  ================================
+seven copies of each      one copy fewer, for example the   65 to 85 flops a       the copy exists because the
+listed entry in every     prefetch and active old lists     lane, 1,000 to 1,400   phases of consecutive layers
+lane                      merged                            cells and 380 to       overlap (specification,
+                                                            500 um2 in 16 lanes;   section 6); merging stalls one
+                                                            under 0.05 mW, since   phase on another and spends
+                                                            the gated copies draw  turnaround cycles (29 of 32)
+                                                            little
+``LIST_SIZE``             none: 5 is the statement's        --                     --
+                          smallest accepted value
+enabled staging           clock gates on the prior          up to one select per   the SRAM input registers would
+registers of the memory   buffer's staging words and the    bit, about 1,500       hang behind gates, which adds
+interfaces (about 1,500   bank ports' write data, which     cells and 130 um2      gated launch points to the SRAM
+bits, a select each)      load at most every other cycle                           input hold of
+                                                                                   ``runs/clock_tree.rst``,
+                                                                                   section 7, and little power is
+                                                                                   saved at that load rate
+========================  ================================  =====================  ================================
+
+The lanes set the size: even with every change above, the synthesized block stays near 65,000
+cells, because the statement's estimate of about 50,000 placed cells did not hold the seven copies
+of each entry (the plan's 36,800 lane cells assumed about 2,300 a lane at ``LIST_SIZE`` 6, against
+3,566 measured). The hold buffers of ``runs/clock_tree.rst``, section 7, are the larger lever on
+placed cells.
+
+Not run: a synthesis or placement of any of these changes.
