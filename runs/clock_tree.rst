@@ -260,3 +260,247 @@ mixed                          --            --                                 
 against R2's 6,863. SRAM inputs still took 1,107: the lead that skew allows leaves them about 30
 ps short at FF. Other register inputs took 3,109 against 2,384 (worst -36.2 ps at FF before
 repair against -19.6 ps); the cause was not traced.
+
+7. R9: hold buffers traced to their causes
+==========================================
+
+The released layout R9 has 6,536 hold buffers, 5,875 from the clock-tree stage and 661 from global
+routing, all ``BUFx2_ASAP7_75t_R``. They take 476.5 um2 (3.8% of the 12,431.8 um2 of cells) and
+0.689 mW, which is 0.8% of R9's 84.7 mW and 2.3% of the 30.6 mW outside the SRAMs (per-instance
+power of R9's block sign-off run, workload activity, TT). This section traces them to their causes
+as the input of power and area recovery. Nothing in the flow or the RTL was changed.
+
+What was run, on copies of R9's databases, at 2 threads:
+
+- The clock-tree stage on R9's ``7_dplace.odb`` with ``CTS_TRIAL=1``, which stops before timing
+  repair (25 minutes). Its clock report and its hold table match R9's own (``reports/
+  8_cts_clocks_tree.txt``, and the table "Before hold repair" of ``reports/8_cts_hold.txt``:
+  "register, other" -39.2 ps at SS and -36.2 ps at FF with 2,034 endpoints under 15 ps, SRAM
+  data -29.3 ps at FF with 801). This database is R9's tree as the hold repair found it.
+- ``scripts/hold_paths.tcl`` on that database with placement parasitics. It takes the worst FF
+  hold path of every endpoint of the classes "register, other" and "SRAM" under the 15 ps margin,
+  and groups the endpoints by launching and capturing clock gate (SRAMs by macro and by the tree
+  net that the macro's clock buffer taps). The script sets the environment as
+  ``scripts/hold_table.tcl`` does (``HOLD_ODB``, ``HOLD_PARASITICS``, ``HOLD_CLASSES``,
+  ``HOLD_REPORT``) and is run as ``openroad -threads 2 -exit scripts/hold_paths.tcl``.
+- The same script on R9's ``final.odb`` with the views' SPEF and all buffers in place
+  (``HOLD_BEFORE`` naming the dumps of the run above). It follows every hold buffer to the
+  endpoints it serves, as ``flow/hold_classes.tcl`` does, and shares it equally among the groups
+  of those endpoints that were under the margin before repair. The class table of
+  ``flow/hold_classes.tcl`` counts a buffer that also reaches, for example, a scan input as mixed,
+  so it shows only 1,120 buffers at the SRAMs; shared this way they are 1,961.
+- The same script on ``final.odb`` with placement parasitics, with and without the hold buffers
+  (``HOLD_REMOVE=1`` takes them out), for the change of each endpoint from placement to
+  extraction and for the setup cost of the buffers.
+
+7.1 Buffers by cause
+--------------------
+
+The hold buffers by cause are given in the following table. Endpoints and worst slack are those
+before repair at FF (placement parasitics), the buffers those of the final database.
+
+=================================================  =========  =========  ========  =========
+cause                                              endpoints  worst FF   buffers   power
+                                                   under 15   (ps)                 (mW)
+=================================================  =========  =========  ========  =========
+lane copies, list registers to evaluation capture  755        -12.8      1,274     0.030
+lane copies, prefetch to active old list           798        -8.9       881       0.002
+other lane and register copies                     259        -6.9       326       0.011
+chain inputs to the first chain registers          220        -36.2      819       0.306
+SRAM inputs, clock tapped from the gate tree       566        -30.7      1,482     0.236
+(``u_prior1``, ``u_post2``, ``u_list``,
+``u_sign0``, ``u_prior0``)
+SRAM inputs, clock tapped from the register tree   298        -9.8       479       0.053
+(``u_post3``, ``u_sign1``, ``u_post1``,
+``u_post0``)
+scan classes (section 6)                           --         --         802       0.040
+no endpoint under the margin at the clock-tree     --         --         473       0.011
+stage
+total                                                                    6,536     0.689
+=================================================  =========  =========  ========  =========
+
+All three causes come from one property of the clock. The stage builds two trees from the ``clk``
+port: the register tree for the ungated registers (root ``delaybuf_18_clk``, H-tree of
+``clkbuf_*_clk_regs``) and the gate tree for the 96 clock gates (root ``clkbuf_0_clk``), which
+the tree builder balances against it. The two trees share only the port, so a path from one tree
+to the other gets no reconvergence credit and carries the 5% derate of both insertion delays,
+about 19 ps at FF. Each gate is balanced against the mean register arrival within -15 to +25 ps
+(``GATE_EARLY_PS``, ``GATE_LATE_PS``), not against the registers it exchanges data with. A
+register-to-register copy has 37 to 54 ps of data path at FF, against 8 ps of uncertainty, about
+5 ps of hold time and the 15 ps margin, so these few picoseconds decide.
+
+The arrivals of the largest groups, before repair, are split in the next table into nominal skew
+and derate. Launch and capture are the early and late derated arrivals at the clock pins of the
+launching and capturing registers, in ps at FF (means over the group). The nominal values divide
+them by 0.95 and 1.05, and the nominal skew is the capture less the launch, positive when the
+capturing register is later. The credit is the clock reconvergence pessimism removed.
+
+=========================  ======  =======  =========  =======  =======  ======  ==========
+group                      launch  capture  nominal    derate   credit   data    mean slack
+                                            skew                                 (ps)
+=========================  ======  =======  =========  =======  =======  ======  ==========
+list to capture            179.5   214.1    +15.0      19.6     0.0      54.3    +6.7
+prefetch to active         183.9   209.1    +5.6       19.6     9.1      36.9    +8.1
+chain input to first       180.9   218.4    +17.6      19.9     0.0      16.4    -36.2 (a)
+register (a)
+``u_prior1`` inputs        176.4   194.7    -0.3       18.6     0.0      64.5    -11.8
+(gate-tree tap)
+``u_post1`` inputs         172.1   180.6    -9.2       17.7     13.5     60.5    +7.5
+(register-tree tap)
+=========================  ======  =======  =========  =======  =======  ======  ==========
+
+(a) The example path of section 7.3, launched from the register that the port budget counts from.
+
+7.2 Lane copies
+---------------
+
+A lane copies its listed entries from one phase's registers to the next (``runs/placement.rst``,
+section 6). Two copies take 2,155 buffers. The ungated list registers load the evaluation capture
+through the insertion select (two cells), and the prefetch copy loads the active old list through
+one inverter. Before repair, the list registers' leaf arrives 15.0 ps before the capture gate's
+registers, nominally, and the copy crosses from the register tree to the gate tree, so it gets no
+credit for the 19.6 ps of derate. The prefetch and active gates share the gate tree down to
+``clkbuf_1_*_0_clk`` (9.1 ps credit), and in the worst path the active gate sits behind one delay
+buffer more than the prefetch gate. The repaired path of the worst list copy (R9's final database,
+extracted, FF)::
+
+    170.5 ^ u_lane[14].list_hard[0]_reg/CLK (SDFHx1_ASAP7_75t_L)
+    203.0 ^ u_lane[14].list_hard[0]_reg/QN (SDFHx1_ASAP7_75t_L)
+    216.6 ^ hold12984/Y (BUFx2_ASAP7_75t_R)
+    229.1 ^ hold8228/Y (BUFx2_ASAP7_75t_R)
+    235.7 v _107650_/Y (AOI21x1_ASAP7_75t_L)
+    248.0 v hold8229/Y (BUFx2_ASAP7_75t_R)
+    ...
+    163.3 ^ u_lane[14].u_gate_capture.u_icg/GCLK (ICGx1_ASAP7_75t_SL)
+    204.5 ^ u_lane[14].capture_hard[0]_reg/CLK (SDFHx1_ASAP7_75t_L)
+      0.0       clock reconvergence pessimism
+     30.4   slack (MET)
+
+Most of these endpoints fail only the flow's margin. Of the 755 list copies, 100 are under 0 ps
+and 256 under 5 ps before repair; of the 798 prefetch copies, 63 and 170. From placement to
+extraction, with the buffers in place, the list copies lost at most 6.8 ps at FF (median a gain of
+4.8 ps) and the prefetch copies at most 10.8 ps, against the 15 ps the margin allows for every
+class (section 6). Note that two of the three buffers above sit on the list register's output,
+which also feeds the list insertion: 1,396 hold buffers serve a list register input, so they lie
+on the known-risk loop. With placement parasitics, the worst setup at SS at the capture pins is
+65.9 ps with the buffers and 68.1 ps without, and 80.2 ps either way at the ungated lane registers
+that the buffers serve (mostly the list registers), so they cost the loop about 2 ps today. With
+the extracted parasitics the same figures are 33.0 and 52.8 ps.
+
+7.3 Chain inputs
+----------------
+
+The chain inputs take 819 buffers, 3.7 for each of their 220 endpoints, because their hold is the
+worst of the block (-36.2 ps at FF before repair, the figure that section 6 could not trace). The
+SDC gives the chain inputs a minimum input delay of 0 from the register nearest the mean clock
+arrival, which here is a register on the gate tree. The first chain registers sit on the register
+tree, so the path gets no credit, and on a late leaf. Before repair::
+
+    180.9 ^ u_lane[2].result_location[2]_reg/CLK (SDFHx1_ASAP7_75t_L)
+    180.9 v input external delay
+    185.4 v data_in_data[45] (in)
+    197.2 v input6432/Y (BUFx2_ASAP7_75t_L)
+    ...
+    211.9 ^ clkbuf_leaf_75_clk_regs/Y (BUFx12_ASAP7_75t_SL)
+    218.4 ^ u_chain_data.tap_beat[45]_reg/CLK (SDFHx1_ASAP7_75t_L)
+      0.0   clock reconvergence pessimism
+      7.1   library hold time
+    -36.2   slack (VIOLATED)
+
+A minimum input delay of 0 assumes that the west neighbour's chain-output register launches at
+the mean arrival with no clock-to-output delay and no wire. The chain toggles on every beat, so
+these buffers draw 0.306 mW, almost half of the hold buffers' power.
+
+7.4 SRAM inputs
+---------------
+
+The stage hangs each SRAM's clock buffer on the tree net whose arrival lies nearest the mean
+register arrival less 50 ps and less the buffer, within 60 um. Five of the nine nets it found are
+on the gate tree, so the SRAM and the registers that drive its inputs (bank write data and
+address, the prior, sign and list buffers' write registers) share nothing but the port. The lead
+is also set against the mean of all registers, while the registers that drive the SRAMs sit on
+early leaves, about 8 to 20 ps before the mean at FF. So the SRAM clock pins arrive between 0.9 ps
+after and 11.8 ps before their own input registers, nominally, against 50 ps of hold time. The
+worst path before repair::
+
+    171.7 ^ prior_wdata[147]_reg/CLK (SDFHx1_ASAP7_75t_L)
+    224.1 v u_prior1.u_mem/wd_in[147] (fakeram7_64x256)
+    ...
+    167.5 ^ clkdelay_gate_24/Y (BUFx4_ASAP7_75t_L)
+    190.1 ^ clkbuf_sram_6/Y (BUFx12_ASAP7_75t_SL)
+    195.4 ^ u_prior1.u_mem/clk (fakeram7_64x256)
+      0.0   clock reconvergence pessimism
+     50.0   library hold time
+    -29.2   slack (VIOLATED)
+
+The four register-tree taps get 11 to 17 ps of credit, and their inputs need 479 buffers against
+1,482 at the five gate-tree taps. ``u_prior1`` alone takes 686 buffers for its 258 inputs.
+
+7.5 Changes for power and area recovery
+---------------------------------------
+
+The changes that would remove the buffers are given in the following table. The savings are
+estimates: each group's buffers are scaled by the hold shortfall that remains (the sum over its
+endpoints of the margin less the slack before repair), and area and power by the buffers' own
+figures above. None was run.
+
+=========================  ===============================  ==========  ===============================
+cause                      change                           saves       risk
+                                                            (estimate)
+=========================  ===============================  ==========  ===============================
+lane copies                repair each class to a margin    about       a class whose extraction moves
+                           sized from its own placement-    1,350       more than measured here misses
+                           to-extraction change, as the     buffers,    hold at sign-off, and the ECO
+                           leaf scan hops are: 11 ps for    100 um2,    stage's swaps take only a few;
+                           prefetch copies, 7 ps for list   0.02 mW     the change must be measured on
+                           copies (shortfall 51% and 28%                another layout before it is
+                           of today's)                                  trusted
+lane copies                balance each gate against the    most of     moving or delaying gates loads
+                           registers that load it (capture  the 2,155   the nets above them (sections
+                           no later than the list leaf,     buffers     2, 4 and 5); the insertion
+                           active no later than prefetch)               delay (319.2 ps of 350 at SS)
+                           rather than the block mean                   and skew (68.2 of 80 ps at SS)
+                                                                        must hold
+chain inputs               budget the minimum input delay   about 580   the neighbour must guarantee
+                           from the neighbour's chain-      buffers,    it: the chain outputs get the
+                           output register, 30 ps at FF,    42 um2,     same figure as a minimum output
+                           with a written reason (R9's      0.22 mW     delay, and the seam's hold in
+                           outputs meet a minimum output                the flat pair timing (+46.5 ps
+                           delay of 0 with 46.7 ps to                   worst at FF in R9) falls by
+                           spare at FF)                                 about that much
+SRAM inputs                tap every SRAM clock from the    about       setup into those registers
+                           register tree, and put the       1,950       (worst 117.0 ps at SS, the
+                           registers that drive its inputs  buffers,    prior buffer's write data);
+                           on leaves about 30 ps later at   140 um2,    they must not become the
+                           FF, so that the SRAM leads its   0.29 mW     latest sinks (insertion delay);
+                           own input registers                          moving the SRAM pins earlier
+                                                                        instead would break the skew
+                                                                        limit, since they are already
+                                                                        the earliest sinks
+every cause                allow the kit's hold cells       up to two   weak outputs (slew at SS), and
+                           (``HB2xp67`` to ``HB4xp67``,     thirds of   the known-risk loop if placed
+                           excluded today with every        the cells   on it; the flow's don't-use
+                           ``*xp*`` cell) in hold repair:   left and    list must allow them in hold
+                           ``HB4xp67_ASAP7_75t_R`` gives    half their  repair only
+                           about 39.5 ps at FF for 0.102    area where
+                           um2, ``BUFx2_ASAP7_75t_R``       a path
+                           about 13 ps for 0.073 um2        needs
+                                                            30 ps or
+                                                            more
+=========================  ===============================  ==========  ===============================
+
+For the SRAMs, a shift of 20 ps at FF leaves 412 of the 864 endpoints under the margin and 30 ps
+leaves 181, all at gate-tree taps; with register-tree taps as well (11 ps of credit or more), 20
+would remain. The setup figures are from the final database with the views' SPEF in the flow's
+mode: the capturing SRAM pins have at least 472 ps and the registers that drive them at least
+117.0 ps at SS. The chain inputs' shortfall falls to 29% with 30 ps of budget. The first change of
+each cause would leave about 2,650 of today's 6,536 buffers, the 802 scan buffers and the 473
+without a cause included, which is about 3,900 cells, 280 um2 and 0.5 mW fewer. Hold cells could
+then replace part of what is left.
+
+Not run: any of these changes, and corners other than SS and FF. The groups were formed at the
+clock-tree stage with placement parasitics, so a buffer that global routing added for an endpoint
+that met the margin there counts as "no endpoint under the margin"; whether the 473 are those of
+global routing was not checked. The placement-to-extraction changes are from one layout (R9) and
+its own buffers, and the savings scale each group's buffers by its remaining shortfall rather
+than repairing it.
