@@ -315,7 +315,7 @@ SRAM inputs, clock tapped from the register tree   298        -9.8       479    
 ``u_post0``)
 scan classes (section 6)                           --         --         802       0.040
 no endpoint under the margin at the clock-tree     --         --         473       0.011
-stage
+stage (444 of them added at global routing)
 total                                                                    6,536     0.689
 =================================================  =========  =========  ========  =========
 
@@ -434,7 +434,10 @@ worst path before repair::
     -29.2   slack (VIOLATED)
 
 The four register-tree taps get 11 to 17 ps of credit, and their inputs need 479 buffers against
-1,482 at the five gate-tree taps. ``u_prior1`` alone takes 686 buffers for its 258 inputs.
+1,482 at the five gate-tree taps. ``u_prior1`` alone takes 686 buffers for its 258 inputs. Note
+that the stage's comment and the specification (section 10.4) put the SRAM clocks on the register
+tree, the specification 20 ps ahead of the mean, while the stage takes its candidates from every
+net below the clock port and leads by 50 ps.
 
 7.5 Changes for power and area recovery
 ---------------------------------------
@@ -500,7 +503,11 @@ then replace part of what is left.
 
 Not run: any of these changes, and corners other than SS and FF. The groups were formed at the
 clock-tree stage with placement parasitics, so a buffer that global routing added for an endpoint
-that met the margin there counts as "no endpoint under the margin"; whether the 473 are those of
-global routing was not checked. The placement-to-extraction changes are from one layout (R9) and
+that met the margin there counts as "no endpoint under the margin". Of those 473, 444 are not in
+R9's ``8_cts.odb`` (compared by instance name), so they were added at global routing, and the
+other 217 buffers of global routing are counted in the groups. The placement-to-extraction changes are from one layout (R9) and
 its own buffers, and the savings scale each group's buffers by its remaining shortfall rather
-than repairing it.
+than repairing it. ``scripts/hold_table.tcl`` reads the constraints before the parasitics, so the
+port budgets count from a register chosen without them; a first version of ``hold_paths.tcl``
+that did the same read -27.8 ps at SS for "register, other" against the stage's -39.2 ps on the
+same database. ``hold_table.tcl`` was not changed or rerun here.
