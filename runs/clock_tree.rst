@@ -458,12 +458,14 @@ lane copies                repair each class to a margin    about       a class 
                            prefetch copies, 7 ps for list   0.02 mW     the change must be measured on
                            copies (shortfall 51% and 28%                another layout before it is
                            of today's)                                  trusted
-lane copies                balance each gate against the    most of     moving or delaying gates loads
-                           registers that load it (capture  the 2,155   the nets above them (sections
-                           no later than the list leaf,     buffers     2, 4 and 5); the insertion
-                           active no later than prefetch)               delay (319.2 ps of 350 at SS)
-                           rather than the block mean                   and skew (68.2 of 80 ps at SS)
-                                                                        must hold
+lane copies                balance each gate against the    about       moving or delaying gates loads
+                           registers that load it (capture  1,750       the nets above them (sections
+                           no later than the list leaf,     buffers,    2, 4 and 5); the insertion
+                           active no later than prefetch)   130 um2,    delay (319.2 ps of 350 at SS)
+                           rather than the block mean,      0.03 mW     and skew (68.2 of 80 ps at SS)
+                           which removes the nominal skew               must hold
+                           (shortfall 37% and 5% of
+                           today's)
 chain inputs               budget the minimum input delay   about 580   the neighbour must guarantee
                            from the neighbour's chain-      buffers,    it: the chain outputs get the
                            output register, 30 ps at FF,    42 um2,     same figure as a minimum output
