@@ -2,6 +2,7 @@
 # test_model.py    Unit tests of the reference decoder and code
 # ==============================================================================
 
+import itertools
 import pathlib
 import sys
 
@@ -390,6 +391,161 @@ def test_first_read_of_an_iteration_never_stalls(kinds):
     counts = schedule.simulate(["normal" if k == "n" else "check" for k in kinds])
     for c in counts:
         assert c["cycles"] == 2048 + schedule.stalls(c)
+
+
+# ==============================================================================
+# Invariants behind logic that no port can exercise
+# ==============================================================================
+
+# LLRs of -8 to 7 with one extrinsic of at most 31 for a prior, two for a posterior
+PRIOR_RANGE     = (-39, 38)
+POSTERIOR_RANGE = (-70, 69)
+METRIC_LIMIT    = 256
+
+# The write-back reads prior word r at T - 7 + 2r cycles after its layer's last read. A pair write
+# lands a few cycles after its read at the bank, well inside the required gap.
+PRIOR_READ_BACK = schedule.TURNAROUND - 7
+READ_BACK_GAP   = 64
+
+WATCHED = {}
+
+
+def watched_decode(n):
+    """Decode vector n once and keep the ranges and counts that the RTL's unreachable logic depends on."""
+    if n in WATCHED:
+        return WATCHED[n]
+    summary = SUMMARIES[n]
+    seen = {"prior": [0, 0], "posterior": [0, 0], "metric": 0, "alone": 0, "visits": 0}
+    chase, extrinsic, visit = model.chase, model.extrinsic, model.Decoder.visit
+
+    def watched_chase(*arguments):
+        result = chase(*arguments)
+        valid = result["metric"][result["valid"]]
+        seen["metric"] = max(seen["metric"], int(valid.max()))
+        return result
+
+    def watched_extrinsic(*arguments):
+        values = extrinsic(*arguments)
+        seen["alone"] += int(values[4][:, :model.CHASE_BITS].sum())
+        return values
+
+    def watched_visit(decoder, L, first_iteration, write):
+        bits = code.SUBCODE_BITS[L]
+        old = 0 if first_iteration else decoder.old_extrinsic(L)
+        prior = decoder.posterior[bits] - old
+        seen["prior"] = [min(seen["prior"][0], int(prior.min())), max(seen["prior"][1], int(prior.max()))]
+        clean = visit(decoder, L, first_iteration, write)
+        seen["posterior"] = [min(seen["posterior"][0], int(decoder.posterior.min())),
+                             max(seen["posterior"][1], int(decoder.posterior.max()))]
+        seen["visits"] += 1
+        return clean
+
+    model.chase, model.extrinsic, model.Decoder.visit = watched_chase, watched_extrinsic, watched_visit
+    try:
+        result = model.decode(vector_llr(n), summary["iter_max"], summary["list_size"])
+    finally:
+        model.chase, model.extrinsic, model.Decoder.visit = chase, extrinsic, visit
+    seen["kinds"] = result["kinds"]
+    seen["events"] = result["events"]
+    WATCHED[n] = seen
+    return seen
+
+
+def test_every_tested_bit_has_a_competitor_for_any_list():
+    # Only the linear relations among the syndrome and the four tested positions matter, so five-bit
+    # positions cover every case, and a linear map takes any nonzero syndrome to 1. The patterns treat
+    # the tested entries alike, so their order does not matter either.
+    tested = np.array(list(itertools.combinations(range(32), model.CHASE_BITS)), dtype=np.int64)
+    rows = np.repeat(tested, 4, axis=0)
+    syndrome = np.tile([0, 0, 1, 1], len(tested))
+    parity = np.tile([0, 1, 0, 1], len(tested))
+    position = np.concatenate([rows, np.full((len(rows), 1), 64)], axis=1)
+    magnitude = np.tile(np.arange(1, 6), (len(rows), 1))
+    result = model.chase(syndrome, parity, position, magnitude, 5)
+    alone = model.extrinsic(result, np.zeros_like(position, dtype=bool), magnitude, 5)[4]
+    missing = np.flatnonzero(alone[:, :model.CHASE_BITS].any(axis=1))
+    assert missing.size == 0, f"no competitor for positions {position[missing[0]]}, syndrome {syndrome[missing[0]]}"
+
+
+# Every vector's iteration kinds, and a normal iteration after a failed check, which no vector holds
+SCHEDULE_CASES = list(range(len(SUMMARIES))) + ["nncnnc"]
+
+
+def case_kinds(case):
+    if isinstance(case, str):
+        return ["normal" if k == "n" else "check" for k in case]
+    return watched_decode(case)["kinds"]
+
+
+def read_timeline(kinds):
+    """First cycle and read cycle of every (layer, position), rebuilt from the schedule's own trace."""
+    trace = []
+    schedule.simulate(kinds, trace=trace)
+    stalled = {}
+    forwards = []
+    for n, q, event in trace:
+        if event.startswith("forward"):
+            forwards.append((n, q))
+        else:
+            stalled[(n, q)] = stalled.get((n, q), 0) + 1
+    first, read = {}, {}
+    t = 0
+    for n in range(16 * len(kinds)):
+        for q in range(code.POSITIONS):
+            first[(n, q)] = t
+            t += stalled.get((n, q), 0)
+            read[(n, q)] = t
+            t += 1
+    return first, read, stalled, forwards
+
+
+@pytest.mark.parametrize("n", range(len(SUMMARIES)))
+def test_priors_and_posteriors_stay_below_saturation(n):
+    # Prior = LLR + one extrinsic and posterior = LLR + two, so the sat8 clamps never act
+    seen = watched_decode(n)
+    assert seen["visits"] == 16 * len(seen["kinds"])
+    assert PRIOR_RANGE[0] <= seen["prior"][0] and seen["prior"][1] <= PRIOR_RANGE[1], seen["prior"]
+    assert POSTERIOR_RANGE[0] <= seen["posterior"][0] and seen["posterior"][1] <= POSTERIOR_RANGE[1], \
+        seen["posterior"]
+    assert seen["events"]["prior_saturated"] == 0
+    assert seen["events"]["posterior_saturated"] == 0
+
+
+@pytest.mark.parametrize("n", range(len(SUMMARIES)))
+def test_metrics_below_256_and_tested_bits_have_competitors(n):
+    seen = watched_decode(n)
+    assert seen["metric"] < METRIC_LIMIT, f"valid pattern metric {seen['metric']}"
+    assert seen["alone"] == 0, f"{seen['alone']} tested bits without a competitor"
+
+
+@pytest.mark.parametrize("case", SCHEDULE_CASES)
+def test_last_position_never_stalls(case):
+    _, _, stalled, _ = read_timeline(case_kinds(case))
+    late = sorted((layer, q) for layer, q in stalled if q == code.POSITIONS - 1)
+    assert not late, f"position 127 stalls in layers {late[:4]}"
+
+
+@pytest.mark.parametrize("case", SCHEDULE_CASES)
+def test_forward_meets_its_write_in_the_read_bank(case):
+    kinds = case_kinds(case)
+    _, read, _, forwards = read_timeline(kinds)
+    write_start = {layer: read[(layer, code.POSITIONS - 1)] + schedule.TURNAROUND
+                   for layer in range(16 * len(kinds)) if kinds[layer // 16] == "normal"}
+    for layer, q in forwards:
+        d, p = schedule.PREVIOUS[q]
+        assert write_start[layer - d] + p == read[(layer, q)] + 1, (layer, q)
+        assert p % code.BANKS == q % code.BANKS, (layer, q)
+
+
+@pytest.mark.parametrize("case", SCHEDULE_CASES)
+def test_prior_word_read_back_before_two_layers_on(case):
+    # A stall bubble at the lanes carries the position of the read that follows it, so its pair write
+    # must land after the write-back two layers back has read that word of the shared prior bank
+    kinds = case_kinds(case)
+    first, read, _, _ = read_timeline(kinds)
+    gap = min(first[(layer, q)] - (read[(layer - 2, code.POSITIONS - 1)] + PRIOR_READ_BACK + 2 * (q // 2))
+              for layer in range(2, 16 * len(kinds)) for q in range(code.POSITIONS))
+    assert gap >= READ_BACK_GAP, f"prior word read back only {gap} cycles before the layer two on reaches it"
 
 
 def test_hex_packing():
