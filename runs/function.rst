@@ -37,36 +37,131 @@ Specification*, section 14).
 2. Coverage and mutants of gldpc_dec
 ====================================
 
-Coverage in the release run of 2026-12-26 (benches of commit 99b7271): 930 of 930 lines (100%) and
-413 of 416 branches (99.3%). Not reached: the test-mode bypass of the reset synchronizer
-(``gldpc_reset_sync.sv`` line 23) and two selects of the sequencer (lines 400 and 401). The earlier
-run, before the subcode check and ``reset_event``, gave 99.1% of lines and 97.8% of branches and did
-not reach the saturation branches of the lane either.
+The latest run is ``signoff run signoff/gldpc_dec.toml --only coverage,mutants -j 4`` of
+2026-12-26 at commit 723b257, with the RTL and testbench of the release (testbench of commit
+99b7271). It repeats the run made before the model tests of section 2.2 were added (commit 889c001)
+and the release run of the same day, item for item and survivor for survivor, because the draw, the
+RTL and the testbench are unchanged. The figures are given in this table.
 
-Mutants: 27 of 30 caught over all modules and 18 of 20 in control logic (both bars met), again in
-the release run of 2026-12-26, with one more mutant proved equivalent by the command and two set
-aside by its rule (RAM idle pins, unused reads, word order or scan mode) and drawn again. The
-survivors of that run are the five of the table below. The first run
-left six survivors. One (``gldpc_lane.sv``, the extrinsic load of lane 13) was caught after a codeword
-was added whose result depends on that lane's last Chase pattern (``cw_014``). The others were traced
-in the mutated netlist and cannot change a port under legal inputs:
+====================  ====================================================  =====
+item                  result                                                bar
+====================  ====================================================  =====
+lines                 930 of 930 (100%)                                     90%
+branches              413 of 416 (99.3%)                                    90%
+mutants, all modules  27 of 30 caught (90%), 1 more proved equivalent and   85%
+                      2 set aside by the command's rule and drawn again
+mutants, control      18 of 20 caught (90%)                                 70%
+====================  ====================================================  =====
 
-============================== ==================================================================
-mutant                         reason no port changes
-============================== ==================================================================
-bank 3 write data, bit 37      the bit flips only in cycles without a bank 3 write; a forward
-                               reads the register only in the cycle of its column's write
-lane saturation constant       a prior is the channel LLR plus one extrinsic, within -39 to 38, so
-                               the clamp at 127 is never reached
-lane 1, competitor bit 8       metrics stay below 256, and a tested bit always has a competitor
-                               (eight valid patterns of odd parity)
-sequencer stream start         position 127 is never read in a stalled cycle, and a one-cycle
-                               synchronized reset is below the specification's minimum of 8
-prior buffer pair write        the extra write lands in an idle cycle on a word rewritten before
-                               it is read back
-============================== ==================================================================
+Coverage took 367 s and mutants 985 s (330 s and 876 s in the run at commit 889c001). The branches
+not reached are the test-mode bypass of the reset synchronizer (``gldpc_reset_sync.sv`` line 23)
+and two selects of the sequencer (lines 400 and 401). The run before the subcode check and
+``reset_event`` were added gave 99.1% of lines and 97.8% of branches.
 
-These rest on tracing and on probes of an instrumented copy of the RTL, not on a proof.
+The testbench's twelve runs take 30.4 s of simulation together in ``signoff run
+signoff/gldpc_dec.toml --only lock,design,bench -j 4`` at commit 723b257 (bench item 178 s with
+the build), within the command's guideline of 40 s.
+
+2.1 Surviving mutants
+---------------------
+
+The first run left six survivors. One (``gldpc_lane.sv``, the extrinsic load of lane 13) was caught
+after a codeword was added whose result depends on that lane's last Chase pattern (``cw_014``). The
+other five survive every run since. Each changes logic that no legal input exercises, so no port
+can show it. They were traced in the mutated netlist of the run above, and their causes are given in
+this table.
+
+=====  ===============================  ==============================================================
+no.    mutant                           reason no port changes
+=====  ===============================  ==============================================================
+14     ``g_bank[3].u_port``, bit 37 of  The bit flips only in cycles without a bank 3 write. The macro
+       the held write data inverted     takes write data only with its write enable, which is
+                                        registered with the data, and the forward multiplexer reads
+                                        the register only in the cycle in which it drives the write of
+                                        the forwarded column.
+21     ``u_lane[3]``, bit 3 of the      A prior is the channel LLR plus one extrinsic, within -39 to
+       prior clamp at 127 inverted      38, so the clamp never acts on a beat that is used. Coverage
+                                        reaches it only in the random-start runs, on flop contents
+                                        before the first codeword, in cycles without a valid beat.
+25     ``u_lane[1]``, bit 8 of the      Only the empty value 1023 has bit 8 set, because a metric is
+       competitor metric of list entry  at most five magnitudes of at most 39. Every tested bit has a
+       0 held at 0 outside the clear    competitor among the eight patterns of odd test parity, so
+                                        the competitor ends below 256 and equal to that of the design.
+93     ``u_seq``, the valid of stage 0  A stream would start with position 127 in stage 0 and no read
+       held at 1 in ``stream_start``    there. That needs a stalled read of position 127, which the
+                                        code's order never gives, or a synchronized core reset of one
+                                        cycle, against the minimum of 8. The position held after a
+                                        codeword's last read is below 32, and no input moves a stall.
+98     ``u_prior_buffer``, the          A bubble at an odd position then writes a pair word with a
+       ``pr_valid`` of lane 0 held at   bubble's prior. A bubble carries the position of the stalled
+       1 in ``pair_done``               read that follows it, whose own pair write replaces the word
+                                        before the write-back reads it. A position left in the
+                                        pipeline at the end of a codeword or by a core reset is
+                                        written again when the next codeword's first layer reads it.
+=====  ===============================  ==============================================================
+
+2.2 Invariant tests
+-------------------
+
+The reasoning above rests on five invariants. The testbench may not reach inside the design, so the
+model's unit tests (``make model-test``, ``tests/model/test_model.py``) check each of them on the
+decode and the schedule of every codeword in ``tests/cases``. The schedule tests also run on a
+normal iteration after a failed check, which no vector holds. The tests are given in this table.
+
+=====  ===========================================================  ==================================
+no.    test                                                         invariant
+=====  ===========================================================  ==================================
+14     ``test_forward_meets_its_write_in_the_read_bank``            every forward has the write of its
+                                                                    column in the next cycle, in the
+                                                                    bank that is read
+21     ``test_priors_and_posteriors_stay_below_saturation``         every prior within -39 to 38,
+                                                                    every posterior within -70 to 69
+25     ``test_metrics_below_256_and_tested_bits_have_competitors``  every valid metric below 256 (61
+                                                                    at most in the vectors) and a
+                                                                    competitor for every tested bit
+25     ``test_every_tested_bit_has_a_competitor_for_any_list``      the same competitor rule for every
+                                                                    syndrome, parity and set of four
+                                                                    tested positions
+93     ``test_last_position_never_stalls``                          no read of position 127 stalls
+98     ``test_prior_word_read_back_before_two_layers_on``           every layer reaches a position at
+                                                                    least 64 cycles (107 in the
+                                                                    vectors) after the write-back two
+                                                                    layers back has read that word of
+                                                                    the prior bank they share
+=====  ===========================================================  ==================================
+
+These tests check the reference model and its schedule, not the design's own nets. They bear on the
+design because the testbench matches every result beat, the stall figure and the longest iteration
+of every vector with the model. The five mutants therefore remain survivors in the command's count,
+each answered by an invariant test and none by a test at the ports.
+
+The same invariants were also checked on the design's own nets, in a scratch copy of the RTL outside
+the repository built with the testbench and run on all twelve runs, which pass. After the initial
+reset no check fired. Priors lay within -38 to 38 and valid metrics reached 61, no forward came
+without a write and no read of position 127 stalled. Of 171 bubbles at odd positions, 110 were
+followed by their own beat, 59 were carried across the end of a codeword or a core reset into the
+next codeword's first layer, and 2 fell within the initial reset of ``reset_start_axi``, from random
+flop contents.
+
+Every new test was seen to fail on a broken scratch copy of the model outside the repository. The
+copies and the failures are given in this table.
+
+=====================================================  ================================================
+broken copy                                            failure
+=====================================================  ================================================
+extrinsic magnitudes saturate at 63                    saturation test on 3 of 15 vectors, prior -40
+3 x ``|value|`` saturating at 127 as the extrinsic     metric test on 2 of 15 vectors, metrics 354, 635
+only patterns 0 to 3 valid                             metric test on 15 of 15 vectors (964 to 17,770
+                                                       tested bits without a competitor), and the test
+                                                       for any list (positions 0 to 3, syndrome 0)
+position 127's previous visit at position 127 of the   stall test on 16 of 16 cases, position 127
+layer before                                           stalls from layer 1
+forward taken two cycles before the write              forward test on 16 of 16 cases, first at layer
+                                                       1, position 32
+turnaround of 80 cycles                                read-back test on 11 of 16 cases, 56 cycles
+=====================================================  ================================================
+
+The model's unit tests now take 13 s (131 tests) instead of 7 s.
 
 3. gldpc_pair
 =============
