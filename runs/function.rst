@@ -81,8 +81,8 @@ no.    mutant                           reason no port changes
                                         the forwarded column.
 21     ``u_lane[3]``, bit 3 of the      A prior is the channel LLR plus one extrinsic, within -39 to
        prior clamp at 127 inverted      38, so the clamp never acts on a beat that is used. Coverage
-                                        reaches it only in the random-start runs, on flop contents
-                                        before the first codeword, in cycles without a valid beat.
+                                        reaches it only in the random-start runs, from random flop
+                                        and memory contents, in cycles without a valid beat.
 25     ``u_lane[1]``, bit 8 of the      Only the empty value 1023 has bit 8 set, because a metric is
        competitor metric of list entry  at most five magnitudes of at most 39. Every tested bit has a
        0 held at 0 outside the clear    competitor among the eight patterns of odd test parity, so
