@@ -32,7 +32,7 @@ schedule-report:
 # Benches and function checks
 # ------------------------------------------------------------------------------
 
-.PHONY: bench bench-dec bench-pair function function-dec function-pair reset-x internal-checks
+.PHONY: bench bench-dec bench-pair function function-dec function-pair reset-x internal-checks invariant-checks
 
 bench: bench-dec bench-pair
 
@@ -82,13 +82,30 @@ internal-checks:
 	  { tail -n 20 $(VERIFY_DIR)/internal/run.log; exit 1; }
 	@grep '^internal:' $(VERIFY_DIR)/internal/run.log
 
+# Invariants on the nets of gldpc_dec over every vector (Verilator): prior and
+# posterior range, metrics and competitors, forwards against their writes,
+# no stalled read of position 127, prior bank pairs and their write-back reads
+INVARIANT_JOBS ?= 3
+
+invariant-checks:
+	mkdir -p $(VERIFY_DIR)/invariant
+	verilator --binary --timing -j $(INVARIANT_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module gldpc_invariant_tb \
+	  --Mdir $(VERIFY_DIR)/invariant/obj -o gldpc_invariant_tb \
+	  rtl/*.sv models/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/gldpc_invariant_tb.sv \
+	  > $(VERIFY_DIR)/invariant/compile.log 2>&1 || { tail -n 20 $(VERIFY_DIR)/invariant/compile.log; exit 1; }
+	$(VERIFY_DIR)/invariant/obj/gldpc_invariant_tb +period_ns=0.9433 > $(VERIFY_DIR)/invariant/run.log
+	grep -qx 'BENCH PASS' $(VERIFY_DIR)/invariant/run.log && \
+	  ! grep -q 'BENCH FAIL' $(VERIFY_DIR)/invariant/run.log || \
+	  { tail -n 20 $(VERIFY_DIR)/invariant/run.log; exit 1; }
+	@grep '^invariant:' $(VERIFY_DIR)/invariant/run.log
+
 # ------------------------------------------------------------------------------
 # Test command and continuous integration
 # ------------------------------------------------------------------------------
 
 .PHONY: test ci ci-libs
 
-test: model-test bench reset-x internal-checks function
+test: model-test bench reset-x internal-checks invariant-checks function
 
 # make ci runs its parts side by side, one sub-make each, and writes each
 # part's seconds and status to build/ci/times.txt. The Liberty copies that
