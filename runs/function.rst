@@ -163,6 +163,94 @@ turnaround of 80 cycles                                read-back test on 11 of 1
 
 The model's unit tests now take 13 s (131 tests) instead of 7 s.
 
+2.3 Invariant monitors
+----------------------
+
+The same five invariants are asserted on the design's own nets by ``make invariant-checks``. Its
+testbench, ``gldpc_invariant_tb`` (Verilator), decodes every codeword of ``tests/cases`` through the
+ports of ``gldpc_dec`` and compares every result beat and tag, RESULT, PERF_ITER and PERF_TURN with
+the vectors. A monitor is bound into every lane, every posterior bank port, the sequencer and the
+prior buffer, and samples each cycle outside the core reset. The testbench ends in BENCH PASS only
+when every vector matches, no monitor fires, and every monitor, each lane and each bank included,
+has seen cycles of its check. The monitors are given in this table.
+
+===========================  ========================================================================
+monitor                      assertion
+===========================  ========================================================================
+``gldpc_lane_monitor``       Every prior is within -39 to 38 on a valid beat and every posterior
+                             within -70 to 69 on a write-back beat. Every valid metric is below 256,
+                             and from the lane's first clear on every competitor is either empty
+                             (1023) or below 256. When the extrinsic is formed, the best metric is
+                             below 256 and each of the four tested entries has a competitor.
+``gldpc_port_monitor``       A forward finds the bank's write enabled, at the column that the read
+                             two cycles earlier asked for.
+``gldpc_sequencer_monitor``  Stage 0 holds position 127 only together with its read, and no read of
+                             position 127 stalls.
+``gldpc_prior_monitor``      Every prior bank write carries one pair of valid beats of one layer
+                             (an even position, then the odd one after it) at that pair's word.
+                             Every write-back read finds the pair written by the last layer that
+                             completed in that bank. A word marked by a bubble at its odd position
+                             is written again before it is read.
+===========================  ========================================================================
+
+The survivors and the checks that answer them are given in this table. The last column gives the
+monitor's verdict on a scratch copy of the RTL with the mutation applied by hand (built outside the
+repository, since the command's mutated netlist is flat and has no modules to bind into).
+
+=====  ===========================================================  ===========================  =========
+no.    model test                                                   RTL monitor                  mutant
+=====  ===========================================================  ===========================  =========
+14     ``test_forward_meets_its_write_in_the_read_bank``            ``gldpc_port_monitor``       passes
+21     ``test_priors_and_posteriors_stay_below_saturation``         ``gldpc_lane_monitor``       passes
+25     ``test_metrics_below_256_and_tested_bits_have_competitors``  ``gldpc_lane_monitor``       caught
+       and ``test_every_tested_bit_has_a_competitor_for_any_list``
+93     ``test_last_position_never_stalls``                          ``gldpc_sequencer_monitor``  passes
+98     ``test_prior_word_read_back_before_two_layers_on``           ``gldpc_prior_monitor``      caught
+=====  ===========================================================  ===========================  =========
+
+The model tests and the monitors are the project's own checks. The sign-off command does not run
+them and does not count them, and its benches may not reach inside the design, so the command still
+counts all five mutants as survivors.
+
+Mutant 25 sets the empty competitor of lane 1's entry 0 to 767 at the first pattern after the clear
+(``competitor 767 of entry 0``), and mutant 98 writes a prior word at the bubble that ends codeword 0
+(``bank 0 word 13 written without a pair of valid beats``). Mutants 14, 21 and 93 pass, because each
+changes logic only in cycles that the monitor's invariant rules out: the held write data of bank 3
+is neither written nor forwarded while it differs, lane 3's clamp at 127 is never reached on a valid
+beat, and stage 0 never holds position 127 without its read. No legal input reaches them. Each
+monitor was therefore also seen to fail on a fault that breaks its invariant, each in a scratch copy
+of the RTL but for the core reset of one edge at ``rst_n`` (the minimum is 8), which the scratch
+copy of the testbench times to meet the read of position 127. The faults are given in this table.
+
+========================================  ===========================  ======================================
+fault                                     monitor that fails           first line
+========================================  ===========================  ======================================
+extrinsic added twice to the posterior    ``gldpc_lane_monitor``       ``prior -49 outside -39..38``, then
+                                                                       valid metrics of 264
+forward decided one cycle early           ``gldpc_port_monitor``       ``forward of column 1e read two cycles
+                                                                       before meets ce 0 we 0``
+core reset of one edge at position 127    ``gldpc_sequencer_monitor``  ``position 127 in stage 0 without its
+                                                                       read``
+prior bank parity never flipped           ``gldpc_prior_monitor``      ``bank 0 word 0 read for layer 1 holds
+                                                                       the pair of layer 2``
+========================================  ===========================  ======================================
+
+The run of 2026-12-26 at commit 742ba26 passes in 29 s at ``-j 3``, of which 2.9 s are simulation::
+
+    invariant: 15 codewords, forwards by bank 2491 2491 2491 2491
+    invariant: prior and posterior range, 2889744 prior and 2883584 posterior beats, 0 errors
+    invariant: metrics and competitors, 198924 valid metrics, 3189424 competitor cycles, 22528 extrinsic loads, 0 errors
+    invariant: forward meets its write, 9964 forwards, 0 errors
+    invariant: position 127 never stalls, 200015 core cycles, 1408 reads of position 127, 0 errors
+    invariant: prior pairs and write-back reads, 90297 bank writes, 90112 write-back reads, 15 odd bubbles, 0 errors
+
+Every bubble at an odd position in this run lies at the end of a codeword, and the next codeword's
+first layer writes its word again before any read. No stall of these vectors falls on an odd
+position within a layer, so this testbench never sees a bubble followed by its own beat, which only
+the scratch record above saw (110 times). The bubble rule was not seen to fail, because none of the
+faults tried breaks it. The testbench drives legal inputs only, with no random start, AXI reset or
+core reset in mid-traffic.
+
 3. gldpc_pair
 =============
 
