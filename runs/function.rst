@@ -248,8 +248,9 @@ Every bubble at an odd position in this run lies at the end of a codeword, and t
 first layer writes its word again before any read. No stall of these vectors falls on an odd
 position within a layer, so this testbench never sees a bubble followed by its own beat, which only
 the scratch record above saw (110 times). The bubble rule was not seen to fail, because none of the
-faults tried breaks it. The testbench drives legal inputs only, with no random start, AXI reset or
-core reset in mid-traffic.
+faults tried breaks it. Run on an empty case folder, the testbench fails on every check that saw no
+cycle, each lane and each bank included. It drives legal inputs only, with no random start, AXI
+reset or core reset in mid-traffic.
 
 3. gldpc_pair
 =============
