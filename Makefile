@@ -103,18 +103,21 @@ invariant-checks:
 # Test command and continuous integration
 # ------------------------------------------------------------------------------
 
-.PHONY: test ci ci-libs
+.PHONY: test ci ci-libs ci-lane-short
 
 test: model-test bench reset-x internal-checks invariant-checks function
 
-# make ci runs its parts side by side, one sub-make each, and writes each
-# part's seconds and status to build/ci/times.txt. The Liberty copies that
-# several parts read are made first, so no two parts write them at once.
-# The flow's FLOW_THREADS (8) and the sign-off calls' cores below add up to
-# the machine's 15 cores while the flow places; the benches end early.
-CI_BUILD := build/ci
-CI_PARTS := flow-ci function-pair function-dec bench-pair bench-dec signoff-early-pair model-test reset-x
-CI_CORES := CORES_function-pair=4 CORES_function-dec=3 CORES_bench-pair=2 CORES_bench-dec=2
+# make ci runs its parts in four lanes side by side: the flow through global
+# placement (FLOW_THREADS, 8), the pair's and the block's coverage and
+# mutants, and the short parts one after another. Each part's seconds and
+# status go to build/ci/times.txt. The lanes' cores add up to the machine's
+# 15. The Liberty copies that several parts read are made first, so no two
+# parts write them at once.
+CI_BUILD       := build/ci
+CI_SHORT_PARTS := model-test reset-x internal-checks invariant-checks bench-dec bench-pair signoff-early-pair
+CI_LANES       := ci-part-flow-ci ci-part-function-pair ci-part-function-dec ci-lane-short
+CI_CORES       := CORES_function-pair=4 CORES_function-dec=2 CORES_bench-pair=1 CORES_bench-dec=1 \
+                  INTERNAL_JOBS=1 INVARIANT_JOBS=1
 
 ci-libs: $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
 
@@ -122,12 +125,15 @@ ci:
 	@mkdir -p $(CI_BUILD) && rm -f $(CI_BUILD)/times.txt $(CI_BUILD)/make.* $(CI_BUILD)/*.log
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory ci-libs > $(CI_BUILD)/libs.log 2>&1 || { cat $(CI_BUILD)/libs.log; exit 1; }; \
-	{ $(MAKE) --no-print-directory -k -j$(words $(CI_PARTS)) --output-sync=target $(addprefix ci-part-,$(CI_PARTS)) 2>&1; \
+	{ $(MAKE) --no-print-directory -k -j$(words $(CI_LANES)) --output-sync=target $(CI_LANES) 2>&1; \
 	  echo $$? > $(CI_BUILD)/make.status; } | tee $(CI_BUILD)/make.log; \
 	status=$$(cat $(CI_BUILD)/make.status); \
 	echo "ci $$(( $$(date +%s) - start )) s, status $$status" >> $(CI_BUILD)/times.txt; \
 	cat $(CI_BUILD)/times.txt; \
 	exit $$status
+
+ci-lane-short:
+	@$(MAKE) --no-print-directory -k -j1 $(addprefix ci-part-,$(CI_SHORT_PARTS))
 
 ci-part-%:
 	@start=$$(date +%s); \
