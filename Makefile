@@ -149,7 +149,7 @@ ci-part-%:
 # Every level from its sources to GDS, then the sign-off command on each and
 # the project's own checks, in one make with up to SIGNOFF_JOBS recipes at a
 # time: the pair's layout, the views, the checks, the four-state reset run and
-# the internal checks go beside the block's sign-off run, and the pair's
+# the internal and invariant checks go beside the block's sign-off run, and the pair's
 # sign-off run follows the block's, since it reads the block's run. A failing
 # level or check does not stop the others; the failures, the runtime and the
 # status go to build/signoff/summary.txt, and make's own lines to
@@ -181,7 +181,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_BUILD) && rm -f $(SIGNOFF_BUILD)/summary.txt $(SIGNOFF_BUILD)/make.*
 	@start=$$(date +%s); \
 	{ $(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target SIGNOFF_ONE_PIECE=1 \
-	    signoff-dec signoff-pair views checks reset-x internal-checks 2>&1; echo $$? > $(SIGNOFF_BUILD)/make.status; } \
+	    signoff-dec signoff-pair views checks reset-x internal-checks invariant-checks 2>&1; echo $$? > $(SIGNOFF_BUILD)/make.status; } \
 	  | tee $(SIGNOFF_BUILD)/make.log; \
 	grep -E '\*\*\* \[|not remade because of errors' $(SIGNOFF_BUILD)/make.log >> $(SIGNOFF_BUILD)/summary.txt; \
 	status=0; [ "$$(cat $(SIGNOFF_BUILD)/make.status)" = 0 ] && [ ! -s $(SIGNOFF_BUILD)/summary.txt ] || status=1; \
