@@ -84,14 +84,29 @@ $(CHECKS_BUILD)/views/gldpc_pair.v $(CHECKS_BUILD)/views/gldpc_pair.spef &: \
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: checks scan-shift scan-order clock-targets slvt-share flat-pair-timing seam-timing
+.PHONY: checks scan-shift scan-shift-pair scan-order clock-targets slvt-share flat-pair-timing seam-timing
 
-checks: scan-shift scan-order clock-targets slvt-share flat-pair-timing seam-timing check-liberty
+checks: scan-shift scan-order clock-targets slvt-share check-liberty \
+        scan-shift-pair flat-pair-timing seam-timing
 
 scan-shift: $(CHECK_BLOCK_NETLIST) $(SS_LIBS)
 	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_BLOCK_NETLIST) --liberty $(SS_LIBS) \
 	  --models $(SRAM_MODELS) $(CELL_MODELS) --bench scripts/scan_shift_tb.sv \
 	  --out $(CHECKS_BUILD)/scan-shift --threads $(CHECKS_THREADS)
+
+# The pair's chains end to end, on the pair's final netlist with the block's
+# in both copies. The chain report is the last order that the flow wrote;
+# it is not a prerequisite, because it comes with the block's final netlist.
+SCAN_PAIR_NETLIST   ?= $(PAIR_BUILD)/final.v
+SCAN_STITCH_REPORT  ?= $(FLOW_BUILD)/reports/8_cts_scan_chains.txt
+
+$(PAIR_BUILD)/final.v: $(PAIR_BUILD)/pair_6_final.done ;
+
+scan-shift-pair: $(CHECK_BLOCK_NETLIST) $(SCAN_PAIR_NETLIST) $(SS_LIBS)
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_BLOCK_NETLIST) --pair $(SCAN_PAIR_NETLIST) \
+	  --stitch $(SCAN_STITCH_REPORT) --liberty $(SS_LIBS) \
+	  --models $(SRAM_MODELS) $(CELL_MODELS) --bench scripts/scan_shift_pair_tb.sv \
+	  --out $(CHECKS_BUILD)/scan-shift-pair --threads $(CHECKS_THREADS)
 
 # One corner a session. The targets are judged at SS and FF; TT is reported
 # for the chip's clock balancing and fails only when it cannot run.
