@@ -579,7 +579,9 @@ def simulate(arguments, out, netlists, top, bench, extra):
     physical_stubs(netlists, out, known)
     sources = [f"{out}/cells.v", f"{out}/physical.v"] + [os.path.abspath(path) for path in arguments.models]
     sources += [os.path.abspath(netlist.path) for netlist in netlists] + [os.path.abspath(bench)] + extra
-    run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    # The DFG optimisation is off: on the pair's two gate-level copies it took
+    # 20 of the 25 minutes of verilation and gains little on a shift
+    run(["verilator", "--binary", "--timing", "-fno-dfg", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "--top-module", top, "--x-initial", "unique", "--x-assign", "unique",
          "-j", arguments.threads, "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "--Mdir", f"{out}/obj", f"-I{out}", "-o", "scan_shift"] + sources,
         f"{out}/build.log")
