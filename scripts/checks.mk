@@ -94,9 +94,9 @@ scan-shift: $(CHECK_BLOCK_NETLIST) $(SS_LIBS)
 	  --models $(SRAM_MODELS) $(CELL_MODELS) --bench scripts/scan_shift_tb.sv \
 	  --out $(CHECKS_BUILD)/scan-shift --threads $(CHECKS_THREADS)
 
-# The pair's chains end to end, on the pair's final netlist with the block's
-# in both copies. The chain report is the last order that the flow wrote;
-# it is not a prerequisite, because it comes with the block's final netlist.
+# The pair's chains end to end: the pair's final netlist with the block's in
+# both copies. The chain report of the clock-tree stage, which restitches the
+# chains last, is not a prerequisite, since it comes with the block's netlist.
 SCAN_PAIR_NETLIST   ?= $(PAIR_BUILD)/final.v
 SCAN_STITCH_REPORT  ?= $(FLOW_BUILD)/reports/8_cts_scan_chains.txt
 

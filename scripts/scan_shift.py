@@ -654,9 +654,9 @@ def pair_check(arguments, out, report_path):
              "and rising edges aligned. Each chain of a copy is traced in the block's netlist and held to the",
              "length, first and last flop that the flow wrote; chain i of the pair is expected to run from",
              "scan_in[i] through chain i of u_dec0, the seam and chain i of u_dec1 to scan_out[i]. Every flop",
-             f"is loaded with its own code (chain and position, {CODE_BITS} bits) in {CODE_BITS} loads after a load of",
-             "zeros, read back at its output after each load, and every load is shifted out to the ports.",
-             "Cells are modelled from their Liberty functions.",
+             f"is loaded with a {CODE_BITS}-bit code of its own (chain number, and position plus one) in {CODE_BITS} loads",
+             "after a load of zeros, read back at its output after each load, and every load is shifted out",
+             "to the ports. Cells are modelled from their Liberty functions.",
              ""]
     if problems:
         lines += [f"FAIL {problem}" for problem in problems]
