@@ -425,9 +425,9 @@ def write_header(chains, out):
 # Pair
 # ------------------------------------------------------------------------------
 
-COPIES = ("u_dec0", "u_dec1")
+COPIES        = ("u_dec0", "u_dec1")
 POSITION_BITS = 12
-CODE_BITS = 16
+CODE_BITS     = 16
 
 
 # Length, first and last flop of each chain as the flow wrote them
