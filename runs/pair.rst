@@ -413,3 +413,86 @@ timing, which takes the late view for min and max: chain hold +142.8 ps at SS, +
 seam-timing`` in the same run (early and late views) and ``make flat-pair-timing`` gave the figures
 of section 9 again, to 0.1 ps. The run's summary ends ``make signoff: 82 minutes, status 1``, the
 status coming from the pair's ``--release`` call alone.
+
+
+11. Scan shift through the pair's chains
+========================================
+
+Until now the scan shift was simulated on one copy only (``make scan-shift``), and the pair's
+chains, which join at the seam, were not simulated. ``make scan-shift-pair`` now shifts through
+every chain of ``gldpc_pair`` from end to end. It was run on 2026-12-26 on A9's final netlist
+(``build/flow/gldpc_pair/final.v``) with R9's final netlist of ``gldpc_dec`` in both copies, both
+copied from R9's build. The cells are modelled from their Liberty functions and simulated in
+Verilator with both clocks at 100 MHz.
+
+Chain *i* of the pair must run from ``scan_in[i]`` through chain *i* of ``u_dec0``, the seam and
+chain *i* of ``u_dec1`` to ``scan_out[i]``. Each copy's chains are traced in the block's netlist
+and held to the length, first and last flop of the clock-tree stage's chain report
+(``8_cts_scan_chains.txt``), and the joins are traced in the pair's netlist. Every flop is then loaded with a 16-bit code of its own
+(chain number, and position plus one) in 16 loads after a load of zeros. A probe bound to every
+scan flop reads the flop's output at the end of each load, which gives the position of each of
+the 30,978 flops, and every load is also shifted out and compared at ``scan_out``. The results
+are given in this table.
+
+========  =======  ===========  ==================  ==========  ==========
+chains    flops    in place     inversions          bits out    mismatches
+========  =======  ===========  ==================  ==========  ==========
+0 to 14   2,048    2,048        none                34,816      0
+15        258      258          none (one a copy)   36,606      0
+========  =======  ===========  ==================  ==========  ==========
+
+Every chain of a copy matches the chain report (1,024 flops for chains 0 to 14 and 129 for chain
+15, on ``clk`` and ``axi_clk``), and every join of the pair is as expected, with no inverter in the
+top's buffers. The check ends in ``SCAN SHIFT PASS``.
+
+It was seen to fail once on a scratch copy of the pair's netlist, kept outside the repository, in
+which two lines are swapped, so that ``u_dec1`` takes ``seam_scan[4]`` at ``scan_in[3]`` and
+``seam_scan[3]`` at ``scan_in[4]`` (``make scan-shift-pair SCAN_PAIR_NETLIST=<copy>
+CHECKS_BUILD=<scratch folder>``)::
+
+    3            0  scan_in[3] > u_dec0[3] > u_dec1[4] > scan_out[4]     FAIL
+    4            0  scan_in[4] > u_dec0[4] > u_dec1[3] > scan_out[3]     FAIL
+    3        2048     1024       0    34816     6144  FAIL
+    4        2048     1024       0    34816     6144  FAIL
+    FAIL chain 3: u_dec1.u_lane[5].rival[24]_reg holds chain 4 position 1024, expected chain 3 position 1024
+    FAIL chain 4: u_dec1.u_lane[5].result_relative[36]_reg holds chain 3 position 1024, expected chain 4 position 1024
+    SCAN SHIFT FAIL (5)
+
+Both chains keep their length of 2,048, so only the order shows the swap: the 1,024 flops of each
+chain in ``u_dec1`` hold the other chain's codes, and 6,144 of the bits shifted out differ.
+
+The first pass took 25 minutes with two threads, 22 of them in Verilator's translation of the two
+gate-level copies (1,344 s, against 122 s for the block alone in R9's ``make scan-shift``). With
+its DFG optimisation turned off the translation takes 215 s, so DFG took about 1,130 s of it. Two
+other ways were tried and not kept. Verilating the block once as a hierarchical block took 9
+minutes to build, but the simulation then ran at 1 us a second instead of 86 us, and the whole
+check took 15.5 minutes. Flattening the pair gave no gain: without DFG and with one thread its
+translation took 4.7 minutes against 4.5 unflattened, and it wrote more C++ (192 MB against
+126 MB). With DFG turned off, the check takes the times given in this table, with two threads.
+
+=====================================  ==============  ==============  ==============
+step                                   first run       DFG off         DFG off, again
+=====================================  ==============  ==============  ==============
+Verilator translation                  1,344 s         215 s           184 s
+C++ compilation                        130 s           185 s           149 s
+simulation (369 us)                    4 s             29 s            21 s
+whole check (``make``)                 25 min 23 s     7 min 52 s      6 min 31 s
+largest process                        2.4 GB          3.7 GB          3.7 GB
+=====================================  ==============  ==============  ==============
+
+The last column is the run with the scripts as committed. The two runs with DFG off differ in the
+report's wording alone, and their times most likely with the load that other jobs put on the
+machine. The seeded failure took 8 minutes 2 seconds.
+
+The block's own ``make scan-shift`` shares the compilation step. With DFG off it gives R9's report
+again, line for line, in 3 minutes 2 seconds (Verilator 161 s, against 224 s in R9's run).
+
+The check is in ``make checks``, so ``make signoff`` runs it once the pair's layout and the
+block's final netlist exist. At 6.5 to 8 minutes it still takes longer than the few minutes that
+were aimed at, and the translation and compilation of the two copies set that time.
+
+Some items are not covered. The flow writes the length and both ends of each chain, not the whole
+order, so the order in between is the one traced in the block's netlist, and the simulation shows
+that the netlist shifts in that order. The shift runs without delays, so the shift timing across the seam
+rests on ``make flat-pair-timing``. Capture cycles (``scan_en`` at 0) are not simulated, and the
+row of four copies is not.
