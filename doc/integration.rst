@@ -124,6 +124,9 @@ Each copy has 16 muxed-scan chains, stitched by placement (*gldpc_dec Specificat
 row has 16 chains from the western copy's ``scan_in`` to the eastern copy's ``scan_out``, and chain
 15 stays in the ``axi_clk`` domain through every copy. The chains are given in this table, from the
 scan report and the scan shift simulation of R9 (``make scan-shift``, 16 of 16 chains pass).
+``make scan-shift-pair`` shifts a code that tells every flop apart through the 16 chains of
+``gldpc_pair`` (R9 in both copies of A9) and finds every flop of both copies in its stitched place
+and every seam join as stitched (``runs/pair.rst``, section 11).
 
 ===========  ===========  ===============  ===================  ==========================
 chains       domain       flops per copy   flops in the row     inversions per copy
@@ -541,8 +544,10 @@ row of four                      never built, timed or simulated; only ``gldpc_p
                                  row's figures here (12 cycles, chains of 4,096 and 516 flops) are
                                  derived
 flat pair timing at TT           not run; ``make flat-pair-timing`` times SS and FF
-scan shift through copies        the concatenated chains were not simulated; the scan shift
-                                 simulation runs on one copy, and the seam is timed flat in shift
+scan shift through copies        ``gldpc_pair`` only: ``make scan-shift-pair`` shifts through its
+                                 16 chains end to end without delays (``runs/pair.rst``, section
+                                 11); the row of four was not simulated, and shift timing across
+                                 the seam rests on flat timing
 equivalence                      compared only with ``scan_en`` = 0, without the 16 ``scan_out``
                                  ports (R3, R6)
 crossings                        mode shift not searched; the resets in shift are listed with a
