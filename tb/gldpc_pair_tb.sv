@@ -21,6 +21,8 @@ module gldpc_pair_tb;
   localparam int          EVENT_POLLS     = 40;
   localparam int          LOAD_GAP_LIMIT  = 1024;
   localparam int          EVENT_CUT_LAST  = 12;
+  localparam int          IRQ_LEAD        = 40;
+  localparam int          CALIBRATE_GAP   = 600;
   localparam longint      NEVER           = 64'h3FFF_FFFF_FFFF_FFFF;
 
   localparam logic [11:0] ADDR_ID         = 12'h000;
@@ -269,9 +271,11 @@ module gldpc_pair_tb;
   longint       end_offset [2]     = '{-1, -1};
   bit           held_done [2]      = '{1'b1, 1'b1};
   bit           next_one_beat      = 1'b0;
-  bit           irq_watch          = 1'b0;
+  bit           irq_watch [2]      = '{1'b0, 1'b0};
   longint       irq_first [2]      = '{-1, -1};
+  longint       irq_last [2]       = '{-1, -1};
   int           results_done [2]   = '{0, 0};
+  logic [CODEWORDS_MAX - 1:0] decoded_set [2] = '{'0, '0};
   longint       last_own_cycle [2] = '{-1, -1};
 
   // subcode check of decoded words
@@ -295,7 +299,15 @@ module gldpc_pair_tb;
   endfunction
 
   task automatic finish_run();
+    string decoded;
     repeat (8) @(posedge clk);
+    for (int p = 0; p < 2; p++) begin
+      decoded = "";
+      for (int n = 0; n < codewords; n++)
+        if (decoded_set[p][n])
+          decoded = {decoded, $sformatf(" %0d", n)};
+      $display("pair: copy %0d decoded codewords%s", p, decoded);
+    end
     $display("subcodes: %0d words reported with success, each checked against all 256 subcodes", subcode_words);
     if (errors == 0)
       $display("BENCH PASS");
@@ -554,6 +566,8 @@ module gldpc_pair_tb;
       result_errors[copy]     = 0;
       result_last_cycle[copy] = cycle;
       results_done[copy]++;
+      if (!expected.undecoded)
+        decoded_set[copy][expected.codeword] = 1'b1;
       ended_queue[copy].push_back(expected);
       busy_must[copy]         = 1'b0;
     end
@@ -647,12 +661,15 @@ module gldpc_pair_tb;
       end
     end
 
-  // First axi_clk cycle with each status_irq at 1, for the AXI reset sweep
+  // First axi_clk cycle with each status_irq at 1 while it is watched, and the last at all, for the sweeps
   always @(negedge clk)
-    if (irq_watch && !cycle[0])
+    if (!cycle[0])
       for (int p = 0; p < 2; p++)
-        if (irq[p] === 1'b1 && irq_first[p] < 0)
-          irq_first[p] = cycle;
+        if (irq[p] === 1'b1) begin
+          if (irq_watch[p] && irq_first[p] < 0)
+            irq_first[p] = cycle;
+          irq_last[p] = cycle;
+        end
 
   // ==========================================================================
   // AXI4-Lite masters
@@ -1011,7 +1028,8 @@ module gldpc_pair_tb;
   endtask
 
   // An AXI-only reset while both copies decode: both finish with their latched caps, and both register
-  // files record the codewords that end after the reset.
+  // files record the codewords that end after the reset. Copy 0 then decodes its other capped codeword while
+  // copy 1 still runs its slow one.
   task automatic test_reset_axi();
     llr_other_percent  = 30;
     data_other_percent = 30;
@@ -1028,72 +1046,80 @@ module gldpc_pair_tb;
       axi_expect(p, ADDR_STATUS,  32'h1,         "STATUS after an AXI reset while decoding");
     end
     wait_idle(0);
+    send(0, find_codeword(CASE_FAIL, 1), 2'd3);
+    wait_idle(0);
     wait_idle(1);
     wait_checked();
-    if (decoded_checked[0] != 1 || decoded_checked[1] != 1)
-      fail($sformatf("codewords checked: %0d and %0d of 1", decoded_checked[0], decoded_checked[1]));
+    if (decoded_checked[0] != 2 || decoded_checked[1] != 1)
+      fail($sformatf("codewords checked: %0d and %0d of 2 and 1", decoded_checked[0], decoded_checked[1]));
   endtask
 
-  // A core reset while both copies decode, then new codewords from the first cycle after it.
+  // A core reset while both copies decode, then new codewords from the first cycle after it: a slow one on copy
+  // 0, and on copy 1 both capped ones, whose cap is written while the cut codeword runs on its latched cap.
+  // Copy 1's cap is rewritten after the first beat of its second capped codeword, which must keep the latched
+  // cap.
   task automatic test_reset_core();
+    int hard;
+    int capped;
+    int n;
+    int earlier_firsts;
     llr_other_percent  = 30;
     data_other_percent = 30;
+    hard   = find_codeword(CASE_HARD, 0);
+    capped = find_codeword(CASE_FAIL, 0);
+    n      = find_codeword(CASE_FAIL, 1);
     initial_reset();
     send(0, find_codeword(CASE_CLEAN, 0), 2'd3);
     send(1, find_codeword(CASE_CLEAN, 1), 2'd1);
     wait (llr_queue[0].size() == 0 && llr_queue[1].size() == 0);
-    repeat (2000) @(posedge clk);
+    axi_write(1, ADDR_CONTROL, 32'(summary[capped][101:96]));
+    repeat (300) @(posedge clk);
     fork
       reset_pulse(1'b1, 1'b0, CORE_RESET_MIN);
       begin
         wait (rst_n == 1'b0);
         wait (rst_n == 1'b1);
-        send(0, find_codeword(CASE_CLEAN, 2), 2'd1);
-        send(1, find_codeword(CASE_CLEAN, 3), 2'd0);
+        send(0, hard, 2'd1);
+        send(1, capped, 2'd0);
       end
     join
+    wait_idle(1);
+    earlier_firsts = first_count[1];
+    send(1, n, 2'd2);
+    wait (first_count[1] > earlier_firsts);
+    @(posedge clk);
+    axi_write(1, ADDR_CONTROL, 32'h0000_0010);
     wait_idle(0);
     wait_idle(1);
     wait_checked();
-    if (decoded_checked[0] != 1 || decoded_checked[1] != 1)
-      fail($sformatf("codewords checked: %0d and %0d of 1", decoded_checked[0], decoded_checked[1]));
+    if (decoded_checked[0] != 1 || decoded_checked[1] != 2)
+      fail($sformatf("codewords checked: %0d and %0d of 1 and 2", decoded_checked[0], decoded_checked[1]));
   endtask
 
-  // Slow and capped codewords on both copies at once, then on each copy the codeword whose word depends on
-  // lane 13's last test pattern. Copy 1's cap is rewritten after the first beat of its capped codeword, which
-  // must keep the latched cap.
+  // The slowest codeword on both copies at once, then on each copy the codeword whose word depends on lane
+  // 13's last test pattern. With reset_axi and reset_core, each copy decodes every slow and capped codeword, as
+  // the block's testbench does.
   task automatic test_noise();
-    int n;
-    int earlier_firsts;
     llr_other_percent  = 20;
     data_other_percent = 20;
     initial_reset();
     fork
       begin
-        send(0, find_codeword(CASE_FAIL, 0), 2'd1);
-        wait_idle(0);
         send(0, find_codeword(CASE_HARD, 1), 2'd3);
         wait_idle(0);
         send(0, find_codeword(CASE_LAST_PATTERN, 0), 2'd2);
         wait_idle(0);
       end
       begin
-        send(1, find_codeword(CASE_HARD, 0), 2'd0);
-        wait_idle(1);
-        n              = find_codeword(CASE_FAIL, 1);
-        earlier_firsts = first_count[1];
-        send(1, n, 2'd2);
-        wait (first_count[1] > earlier_firsts);
-        @(posedge clk);
-        axi_write(1, ADDR_CONTROL, 32'h0000_0010);
+        send(1, find_codeword(CASE_HARD, 1), 2'd0);
         wait_idle(1);
         send(1, find_codeword(CASE_LAST_PATTERN, 0), 2'd1);
         wait_idle(1);
       end
     join
     wait_checked();
-    if (decoded_checked[0] != 3 || decoded_checked[1] != 3)
-      fail($sformatf("codewords checked: %0d and %0d of 3", decoded_checked[0], decoded_checked[1]));
+    if (decoded_checked[0] != 2 || decoded_checked[1] != 2)
+      fail($sformatf("codewords checked: %0d and %0d of 2", decoded_checked[0], decoded_checked[1]));
   endtask
 
   // All-zero LLRs, a located bit outside the list, LLRs of -8, a cap that ends decoding after a clean normal
@@ -1220,7 +1246,7 @@ module gldpc_pair_tb;
     int clean_a;
     int clean_b;
     clean_a = find_codeword(CASE_CLEAN, 1 + p);
-    clean_b = find_codeword(CASE_CLEAN, 3 + p);
+    clean_b = find_codeword(CASE_CLEAN, 4 - p);
 
     // unmarked beats while idle
     for (int beat = 1; beat < 17; beat++)
@@ -1285,7 +1311,7 @@ module gldpc_pair_tb;
     int     q;
     longint last_accepted;
     q       = 1 - p;
-    clean_b = find_codeword(CASE_CLEAN, 2 * p);
+    clean_b = find_codeword(CASE_CLEAN, 4 * p);
     expect_codeword(p, clean_b, 2'd0);
     for (int beat = 0; beat < LLR_BEATS; beat++) begin
       llr_queue[p].push_back(own_beat(p, clean_b, beat, beat == 0, beat == LLR_BEATS - 1, 2'd0));
@@ -1950,20 +1976,41 @@ module gldpc_pair_tb;
   endtask
 
   // Edges from a codeword's first beat to the loading of its last result beat into the pair's last data
-  // stage, for copy p with the data chain empty. Copy 0's beats take 3 more edges through copy 1.
-  task automatic calibrate_end(input int p, input int n);
+  // stage, for each copy with the data chain empty. Copy 0's beats take 3 more edges through copy 1. Copy 1's
+  // codeword starts CALIBRATE_GAP edges after copy 0's, once copy 0's beats are all sent, and its result beats
+  // follow copy 0's last one.
+  task automatic calibrate_copy(input int p, input int n);
     longint first_edge;
-    data_other_percent = 0;
-    wait_idle(0);
-    wait_idle(1);
     send_at(p, n, 2'd0, 0, first_edge);
     wait_idle(p);
-    wait_checked();
+    wait (ended_queue[p].size() == 0 && !checker_busy[p]);
     if (first_cycle[p] != first_edge)
       fail($sformatf("copy %0d: first beat sampled at edge %0d, sent for %0d", p, first_cycle[p], first_edge));
     end_offset[p] = result_last_cycle[p] - 1 - first_edge;
     $display("sweep: copy %0d's last result beat of codeword %0d leaves the pair %0d edges after its first beat",
              p, n, end_offset[p]);
+  endtask
+
+  task automatic calibrate_end(input int n);
+    longint start;
+    data_other_percent = 0;
+    wait_idle(0);
+    wait_idle(1);
+    if (control_model[0][5:0] != summary[n][101:96])
+      axi_write(0, ADDR_CONTROL, (control_model[0] & ~32'h3F) | 32'(summary[n][101:96]));
+    if (control_model[1][5:0] != summary[n][101:96])
+      axi_write(1, ADDR_CONTROL, (control_model[1] & ~32'h3F) | 32'(summary[n][101:96]));
+    start = cycle;
+    fork
+      calibrate_copy(0, n);
+      begin
+        wait_for_edge(start + CALIBRATE_GAP);
+        calibrate_copy(1, n);
+      end
+    join
+    if (CALIBRATE_GAP + end_offset[1] - end_offset[0] <= RESULT_BEATS)
+      fail($sformatf("copy 1's result beats met copy 0's during calibration (offsets %0d and %0d)", end_offset[0],
+                     end_offset[1]));
   endtask
 
   // Core resets of the minimum length with edge 3 on each edge from one before the loading of copy p's last
@@ -2009,11 +2056,11 @@ module gldpc_pair_tb;
         reset_edge  = loaded + offset;
         done_before = results_done[p];
         irq_first   = '{-1, -1};
-        irq_watch   = 1'b1;
+        irq_watch   = '{1'b1, 1'b1};
         wait_for_edge(reset_edge - 2);
         reset_window(1'b1, 1'b0, -1, CORE_RESET_MIN, 0, 1'b0, 1'b0, -1);
         expect_idle("after a core reset");
-        irq_watch = 1'b0;
+        irq_watch = '{1'b0, 1'b0};
         seen = results_done[p] != done_before;
         if (first_cycle[p] != first_edge)
           fail($sformatf("copy %0d: first beat sampled at edge %0d, sent for %0d", p, first_cycle[p], first_edge));
@@ -2073,8 +2120,11 @@ module gldpc_pair_tb;
   // AXI resets of the minimum length that fall after each clk edge from 15 before to 1 after the edge that
   // samples copy p's done event, with irq_enable set. The event stays recorded only when sampled at or after
   // edge 3 of the release, and one sampled before edge 3 of the assertion raises status_irq until that edge.
-  // The other copy, idle, reads its reset values.
-  task automatic sweep_axi_reset(input int n);
+  // The copies take turns, each sending its next codeword once its checks are done, so that every reset and
+  // its checks fall in the middle of the other copy's decode. That copy reads its reset values with busy set,
+  // and its status_irq stays 0. Each copy sets irq_enable again shortly before its own reset, because the
+  // other copy's reset clears it.
+  task automatic sweep_axi_copy(input int p, input int n);
     logic [31:0] events;
     logic [31:0] count;
     logic [31:0] result;
@@ -2086,67 +2136,85 @@ module gldpc_pair_tb;
     longint      fall_edge;
     longint      in_reset;
     longint      out_of_reset;
+    longint      window;
     bit          kept;
     bit          irq_expected;
     string       record;
     logic [1:0]  channel;
-    for (int p = 0; p < 2; p++)
-      for (int offset = -15; offset <= 1; offset++) begin
-        channel = 2'(offset);
-        axi_write(p, ADDR_CONTROL, 32'h0000_0110);
-        send_at(p, n, channel, p, first_edge);
-        loaded       = first_edge + end_offset[p] - (p == 0 ? 3 : 0);
-        sampled      = loaded + 2 + (loaded % 2);
-        fall_edge    = sampled + offset;
-        in_reset     = fall_edge + (fall_edge % 2) + 4;
-        out_of_reset = fall_edge + AXI_RESET_MIN + ((fall_edge + AXI_RESET_MIN) % 2) + 4;
-        kept         = sampled >= out_of_reset;
-        irq_expected = sampled < in_reset;
-        irq_first    = '{-1, -1};
-        irq_watch    = 1'b1;
-        wait_for_edge(fall_edge);
-        reset_window(1'b0, 1'b1, -1, 0, AXI_RESET_MIN, 1'b1, 1'b0, -1);
-        wait_idle(p);
-        wait_checked();
-        irq_watch = 1'b0;
-        if (last_asserted != fall_edge)
-          fail($sformatf("AXI reset fell before edge %0d, planned for %0d", last_asserted, fall_edge));
-        if (result_last_cycle[p] - 1 != first_edge + end_offset[p])
-          fail($sformatf("copy %0d: last result beat left at edge %0d, calibrated for %0d", p,
-                         result_last_cycle[p] - 1, first_edge + end_offset[p]));
+    logic [31:0] done_events;
+    bit          success;
+    success     = summary[n][87:80] != 0;
+    done_events = success ? EVENT_DONE : EVENT_DONE | EVENT_FAILED;
+    for (int offset = -15; offset <= 1; offset++) begin
+      channel = 2'(offset);
+      send_at(p, n, channel, p, first_edge);
+      loaded       = first_edge + end_offset[p] - (p == 0 ? 3 : 0);
+      sampled      = loaded + 2 + (loaded % 2);
+      fall_edge    = sampled + offset;
+      in_reset     = fall_edge + (fall_edge % 2) + 4;
+      out_of_reset = fall_edge + AXI_RESET_MIN + ((fall_edge + AXI_RESET_MIN) % 2) + 4;
+      kept         = sampled >= out_of_reset;
+      irq_expected = sampled < in_reset;
+      window       = fall_edge - IRQ_LEAD;
+      wait_for_edge(window);
+      irq_first[p] = -1;
+      irq_watch[p] = 1'b1;
+      axi_write(p, ADDR_CONTROL, 32'h0000_0100 | 32'(summary[n][101:96]));
+      wait_for_edge(fall_edge);
+      reset_window(1'b0, 1'b1, -1, 0, AXI_RESET_MIN, 1'b1, 1'b0, -1);
+      wait_idle(p);
+      wait (ended_queue[p].size() == 0 && !checker_busy[p]);
+      irq_watch[p] = 1'b0;
+      if (last_asserted != fall_edge)
+        fail($sformatf("AXI reset fell before edge %0d, planned for %0d", last_asserted, fall_edge));
+      if (result_last_cycle[p] - 1 != first_edge + end_offset[p])
+        fail($sformatf("copy %0d: last result beat left at edge %0d, calibrated for %0d", p,
+                       result_last_cycle[p] - 1, first_edge + end_offset[p]));
 
-        axi_read(p, ADDR_EVENTS, events);
-        axi_read(p, ADDR_COUNT, count);
-        axi_read(p, ADDR_RESULT, result);
-        axi_read(p, ADDR_PERF_ITER, perf_iteration);
-        axi_read(p, ADDR_PERF_TURN, perf_turn);
-        record = events[0] ? "recorded" : "not recorded";
-        $display("sweep: copy %0d, AXI reset from edge %0d to edge %0d, done sampled at %0d: %s, status_irq from %0d",
-                 p, in_reset, out_of_reset, sampled, record, irq_first[p]);
-        if (irq_expected ? irq_first[p] != sampled + 2 : irq_first[p] >= 0)
-          fail($sformatf("status%0d_irq seen first before edge %0d, expected %0d", p, irq_first[p],
-                         irq_expected ? sampled + 2 : -1));
-        if (irq_first[1 - p] >= 0)
-          fail($sformatf("status%0d_irq raised by the idle copy", 1 - p));
-        if (kept) begin
-          count_ended[p]   = 1;
-          count_success[p] = 1;
-        end
-        if (events != (kept ? EVENT_DONE : 32'h0))
-          fail($sformatf("s%0d: EVENTS reads %h, expected %h", p, events, kept ? EVENT_DONE : 32'h0));
-        if (count != {16'(count_success[p]), 16'(count_ended[p])})
-          fail($sformatf("s%0d: COUNT reads %h, expected %h", p, count, {16'(count_success[p]), 16'(count_ended[p])}));
-        if (result != (kept ? result_word(p, n, channel) : 32'h0))
-          fail($sformatf("s%0d: RESULT reads %h after an AXI reset over a codeword's end", p, result));
-        if (perf_iteration != (kept ? 32'(summary[n][63:48]) : 32'h0) || perf_turn != (kept ? perf_turn_word(n) : 32'h0))
-          fail($sformatf("s%0d: PERF reads %h and %h after an AXI reset over a codeword's end", p, perf_iteration,
-                         perf_turn));
-        expect_reset_values(1 - p, 32'h0, "of the idle copy after an AXI reset");
-        if (kept) begin
-          axi_write(p, ADDR_EVENTS, EVENT_DONE | EVENT_FAILED);
-          axi_expect(p, ADDR_EVENTS, 32'h0, "EVENTS after clearing done");
-        end
+      axi_read(p, ADDR_EVENTS, events);
+      axi_read(p, ADDR_COUNT, count);
+      axi_read(p, ADDR_RESULT, result);
+      axi_read(p, ADDR_PERF_ITER, perf_iteration);
+      axi_read(p, ADDR_PERF_TURN, perf_turn);
+      record = events[0] ? "recorded" : "not recorded";
+      $display("sweep: copy %0d, AXI reset from edge %0d to edge %0d, done sampled at %0d: %s, status_irq from %0d",
+               p, in_reset, out_of_reset, sampled, record, irq_first[p]);
+      if (irq_expected ? irq_first[p] != sampled + 2 : irq_first[p] >= 0)
+        fail($sformatf("status%0d_irq seen first before edge %0d, expected %0d", p, irq_first[p],
+                       irq_expected ? sampled + 2 : -1));
+      if (kept) begin
+        count_ended[p]   = 1;
+        count_success[p] = int'(success);
       end
+      if (events != (kept ? done_events : 32'h0))
+        fail($sformatf("s%0d: EVENTS reads %h, expected %h", p, events, kept ? done_events : 32'h0));
+      if (count != {16'(count_success[p]), 16'(count_ended[p])})
+        fail($sformatf("s%0d: COUNT reads %h, expected %h", p, count, {16'(count_success[p]), 16'(count_ended[p])}));
+      if (result != (kept ? result_word(p, n, channel) : 32'h0))
+        fail($sformatf("s%0d: RESULT reads %h after an AXI reset over a codeword's end", p, result));
+      if (perf_iteration != (kept ? 32'(summary[n][63:48]) : 32'h0) || perf_turn != (kept ? perf_turn_word(n) : 32'h0))
+        fail($sformatf("s%0d: PERF reads %h and %h after an AXI reset over a codeword's end", p, perf_iteration,
+                       perf_turn));
+      expect_reset_values(1 - p, 32'(result_queue[1 - p].size() != 0), "of the other copy after an AXI reset");
+      if (irq_last[1 - p] >= window)
+        fail($sformatf("status%0d_irq raised by the other copy's done event or AXI reset", 1 - p));
+      if (kept) begin
+        axi_write(p, ADDR_EVENTS, EVENT_DONE | EVENT_FAILED);
+        axi_expect(p, ADDR_EVENTS, 32'h0, "EVENTS after clearing done");
+      end
+    end
+  endtask
+
+  task automatic sweep_axi_reset(input int n);
+    longint start;
+    start = cycle;
+    fork
+      sweep_axi_copy(0, n);
+      begin
+        wait_for_edge(start + end_offset[1] / 2);
+        sweep_axi_copy(1, n);
+      end
+    join
   endtask
 
   // Both resets of the minimum length, asserted together with edge 3 of the core reset on each edge from one
@@ -2237,11 +2305,11 @@ module gldpc_pair_tb;
     send_sticky(p, kind, n, parity, trigger, last_beat);
     reset_edge = trigger + offset;
     irq_first  = '{-1, -1};
-    irq_watch  = 1'b1;
+    irq_watch  = '{1'b1, 1'b1};
     wait_for_edge(reset_edge - 2);
     reset_window(1'b1, 1'b0, -1, CORE_RESET_MIN, 0, 1'b0, 1'b0, -1);
     expect_idle("after a core reset over an event");
-    irq_watch = 1'b0;
+    irq_watch = '{1'b0, 1'b0};
     if (last_asserted + 2 != reset_edge)
       fail($sformatf("cores in reset from edge %0d, planned for %0d", last_asserted + 2, reset_edge));
     if (last_own_cycle[p] != last_beat)
@@ -2322,8 +2390,7 @@ module gldpc_pair_tb;
 
     axi_write(0, ADDR_CONTROL, 32'h0000_0100 | 32'(summary[n][101:96]));
     axi_write(1, ADDR_CONTROL, 32'h0000_0100 | 32'(summary[n][101:96]));
-    calibrate_end(0, n);
-    calibrate_end(1, n);
+    calibrate_end(n);
     auto_check = 1'b0;
     sweep_core_reset(n, 0);
     if (decoded_checked[0] != 1 || decoded_checked[1] != 1)
@@ -2341,12 +2408,12 @@ module gldpc_pair_tb;
   // of codewords of each copy.
   task automatic test_reset_start_core();
     int clean;
-    int zero;
+    int capped;
     llr_other_percent  = 30;
     data_other_percent = 30;
     auto_check         = 1'b0;
     clean              = find_codeword(CASE_CLEAN, 1);
-    zero               = find_codeword(CASE_ZERO, 0);
+    capped             = find_codeword(CASE_CAP_ZERO, 0);
     idle_inputs();
     rst_n     = 1'b0;
     axi_rst_n = 1'b1;
@@ -2369,10 +2436,9 @@ module gldpc_pair_tb;
     wait_idle(1);
     wait_checked();
 
-    calibrate_end(0, zero);
-    calibrate_end(1, zero);
+    calibrate_end(capped);
     auto_check = 1'b0;
-    sweep_core_reset(zero, 1);
+    sweep_core_reset(capped, 1);
     if (decoded_checked[0] != 2 || decoded_checked[1] != 2)
       fail($sformatf("codewords checked: %0d and %0d of 2", decoded_checked[0], decoded_checked[1]));
   endtask
@@ -2382,11 +2448,11 @@ module gldpc_pair_tb;
   // copy from the first cycles after it, an AXI reset with transfers open on both ports while both copies
   // load, and AXI resets over the end of codewords of each copy.
   task automatic test_reset_start_axi();
-    int zero;
+    int capped;
     llr_other_percent  = 30;
     data_other_percent = 30;
     auto_check         = 1'b0;
-    zero               = find_codeword(CASE_ZERO, 0);
+    capped             = find_codeword(CASE_CAP_ZERO, 0);
     idle_inputs();
     rst_n     = 1'b1;
     axi_rst_n = 1'b0;
@@ -2415,22 +2481,22 @@ module gldpc_pair_tb;
     wait_idle(1);
     wait_checked();
 
-    calibrate_end(0, zero);
-    calibrate_end(1, zero);
+    calibrate_end(capped);
     auto_check = 1'b0;
-    sweep_axi_reset(zero);
+    sweep_axi_reset(capped);
     if (decoded_checked[0] != 3 || decoded_checked[1] != 3)
       fail($sformatf("codewords checked: %0d and %0d of 3", decoded_checked[0], decoded_checked[1]));
   endtask
 
   // From random register contents, both resets together at their minimum lengths with beats sent during them,
   // a codeword for each copy and a read on each port in the first cycles after them. Then both resets while
-  // both copies decode, and both resets over the end of codewords of each copy.
+  // both copies decode, and both resets over the end of codewords of each copy, which decode for one iteration
+  // at a cap of 0.
   task automatic test_reset_start_both();
-    int zero;
+    int capped;
     llr_other_percent  = 30;
     data_other_percent = 30;
-    zero               = find_codeword(CASE_ZERO, 0);
+    capped             = find_codeword(CASE_CAP_ZERO, 0);
     idle_inputs();
     rst_n     = 1'b0;
     axi_rst_n = 1'b0;
@@ -2446,7 +2512,7 @@ module gldpc_pair_tb;
     send(0, find_codeword(CASE_CLEAN, 0), 2'd3);
     send(1, find_codeword(CASE_CLEAN, 1), 2'd2);
     wait (llr_queue[0].size() == 0 && llr_queue[1].size() == 0);
-    repeat (1500) @(posedge clk);
+    repeat (300) @(posedge clk);
     reset_window(1'b1, 1'b1, 1, CORE_RESET_MIN, AXI_RESET_MIN, 1'b1, 1'b0, find_codeword(CASE_CLEAN, 3));
     expect_reset_values(0, 32'h1, "after both resets while decoding");
     expect_reset_values(1, 32'h1, "after both resets while decoding");
@@ -2454,10 +2520,9 @@ module gldpc_pair_tb;
     wait_idle(1);
     wait_checked();
 
-    calibrate_end(0, zero);
-    calibrate_end(1, zero);
+    calibrate_end(capped);
     auto_check = 1'b0;
-    sweep_both_reset(zero);
+    sweep_both_reset(capped);
     if (decoded_checked[0] != 3 || decoded_checked[1] != 3)
       fail($sformatf("codewords checked: %0d and %0d of 3", decoded_checked[0], decoded_checked[1]));
   endtask
