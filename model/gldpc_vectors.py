@@ -32,8 +32,9 @@ class Case:
     iter_max:   int
     codewords:  int
     accept:     Callable
-    purpose:    str
-    probe_lane: Optional[int] = None
+    purpose:     str
+    probe_lane:  Optional[int] = None
+    probe_entry: Optional[int] = None
 
 
 def accept_clean(result, word):
@@ -69,6 +70,10 @@ def accept_last_pattern(result, word):
     return not result["success"] and not np.array_equal(result["decoded"], result["without_last_pattern"])
 
 
+def accept_old_best(result, word):
+    return not result["success"] and not np.array_equal(result["decoded"], result["without_old_best"])
+
+
 CASES = (
     Case("clean",        6.00, -7, 16, 5, accept_clean,
          "back-to-back codewords that converge in three or four iterations"),
@@ -89,6 +94,9 @@ CASES = (
     Case("last_pattern", 4.15, -7, 24, 1, accept_last_pattern,
          "a failing decode at cap 24 whose final word changes when lane 13 writes back without pattern 15",
          probe_lane=13),
+    Case("old_best",     3.75, -7,  4, 1, accept_old_best,
+         "a failing decode at cap 4 whose final word changes when lane 9 drops a superseded best as competitor of entry 3",
+         probe_lane=9, probe_entry=3),
 )
 
 
@@ -171,6 +179,46 @@ def decode_without_last_pattern(llr, iter_max, list_size, lane):
         model.chase = full_chase
 
 
+def decode_without_old_best(llr, iter_max, list_size, lane, entry):
+    """Decode as if one lane, when a pattern becomes the best, kept its old competitor of one entry instead of
+    taking the superseded best, in the order in which the lane evaluates the patterns."""
+    full_chase = model.chase
+
+    def chase(syndrome, parity, list_position, list_magnitude, size):
+        result = full_chase(syndrome, parity, list_position, list_magnitude, size)
+        valid = result["valid"][lane]
+        metric = result["metric"][lane]
+        flipped = result["flipped"][lane]
+        best = model.METRIC_NONE
+        best_flip = None
+        rival = np.full(size, model.METRIC_NONE, dtype=np.int64)
+        for t in range(model.PATTERNS):
+            if not valid[t]:
+                continue
+            if metric[t] < best:
+                if best_flip is not None:
+                    differ = flipped[t] != best_flip
+                    differ[entry] = False
+                    rival[differ] = best
+                best = metric[t]
+                best_flip = flipped[t].copy()
+            else:
+                closer = (flipped[t] != best_flip) & (metric[t] < rival)
+                rival[closer] = metric[t]
+        zero = result["metric_zero"].copy()
+        one = result["metric_one"].copy()
+        zero[lane] = np.where(best_flip, rival, zero[lane])
+        one[lane] = np.where(best_flip, one[lane], rival)
+        result.update({"metric_zero": zero, "metric_one": one})
+        return result
+
+    model.chase = chase
+    try:
+        return model.decode(llr, iter_max, list_size)
+    finally:
+        model.chase = full_chase
+
+
 def generate_codeword(case, seed, tables, list_size):
     rng = np.random.default_rng(seed)
     if case.ebn0 is None:
@@ -180,9 +228,12 @@ def generate_codeword(case, seed, tables, list_size):
         word = model.random_codeword(rng, tables)
         llr = model.channel(word, case.ebn0, rng, case.low)
     result = model.decode(llr, case.iter_max, list_size)
-    if case.probe_lane is not None and not result["success"]:
+    if case.probe_lane is not None and case.probe_entry is None and not result["success"]:
         probe = decode_without_last_pattern(llr, case.iter_max, list_size, case.probe_lane)
         result["without_last_pattern"] = probe["decoded"]
+    if case.probe_entry is not None and not result["success"]:
+        probe = decode_without_old_best(llr, case.iter_max, list_size, case.probe_lane, case.probe_entry)
+        result["without_old_best"] = probe["decoded"]
     return word, llr, result
 
 
@@ -356,6 +407,16 @@ def readme(base_seed, list_size, records, rates, rate_frames):
     text += ["The purpose of each case is given in this table.", ""]
     text += [table([("case", "purpose")] + [(c.name, c.purpose) for c in CASES]), ""]
     for case in CASES:
+        if case.probe_entry is not None:
+            text += [
+                f"The {case.name} codeword is accepted only when the model, decoding it again with",
+                f"lane {case.probe_lane} keeping its old competitor of list entry {case.probe_entry} when a pattern",
+                "becomes the best, instead of the superseded best, ends with another word. A lane",
+                "whose competitor update misses the old best is then seen at the result beats.",
+                "The fifteen codewords before it show no such difference in this lane and entry.",
+                "",
+            ]
+            continue
         if case.probe_lane is None:
             continue
         text += [

@@ -52,6 +52,7 @@ module gldpc_pair_tb;
   localparam int          CASE_CAP_CLEAN    = 6;
   localparam int          CASE_CAP_ZERO     = 7;
   localparam int          CASE_LAST_PATTERN = 8;
+  localparam int          CASE_OLD_BEST     = 9;
 
   // code construction of the block's specification, section 2
   localparam int          LAYERS          = 16;
@@ -1096,9 +1097,9 @@ module gldpc_pair_tb;
       fail($sformatf("codewords checked: %0d and %0d of 1 and 2", decoded_checked[0], decoded_checked[1]));
   endtask
 
-  // The slowest codeword on both copies at once, then on each copy the codeword whose word depends on lane
-  // 13's last test pattern. With reset_axi and reset_core, each copy decodes every slow and capped codeword, as
-  // the block's testbench does.
+  // The slowest codeword on both copies at once, then on each copy the codewords whose words depend on lane
+  // 13's last test pattern and on lane 9 taking a superseded best as competitor. With reset_axi and
+  // reset_core, each copy decodes every slow and capped codeword, as the block's testbench does.
   task automatic test_noise();
     llr_other_percent  = 20;
     data_other_percent = 20;
@@ -1109,17 +1110,21 @@ module gldpc_pair_tb;
         wait_idle(0);
         send(0, find_codeword(CASE_LAST_PATTERN, 0), 2'd2);
         wait_idle(0);
+        send(0, find_codeword(CASE_OLD_BEST, 0), 2'd1);
+        wait_idle(0);
       end
       begin
         send(1, find_codeword(CASE_HARD, 1), 2'd0);
         wait_idle(1);
         send(1, find_codeword(CASE_LAST_PATTERN, 0), 2'd1);
         wait_idle(1);
+        send(1, find_codeword(CASE_OLD_BEST, 0), 2'd2);
+        wait_idle(1);
       end
     join
     wait_checked();
-    if (decoded_checked[0] != 2 || decoded_checked[1] != 2)
-      fail($sformatf("codewords checked: %0d and %0d of 2", decoded_checked[0], decoded_checked[1]));
+    if (decoded_checked[0] != 3 || decoded_checked[1] != 3)
+      fail($sformatf("codewords checked: %0d and %0d of 3", decoded_checked[0], decoded_checked[1]));
   endtask
 
   // All-zero LLRs, a located bit outside the list, LLRs of -8, a cap that ends decoding after a clean normal
