@@ -938,7 +938,10 @@ the minimum of section 9.2. The runs named below test the resets themselves. Tho
 own) and fail when the output data registers read 0 before the first clock edge. Edge n is the n-th
 edge of the reset's own clock after a port change, as in *gldpc_dec Interface*, section 6. The
 sweeps place each reset from the edge at which a codeword sent alone ends, measured earlier in the
-same run with the data chain empty, and fail when a codeword ends at another edge.
+same run with the data chain empty, and fail when a codeword ends at another edge. The sweeps of
+``gldpc_pair`` over a codeword's end use the codeword stopped at its cap of 0 after one iteration,
+so that its done and failed events are swept together. The success count is swept by the block's
+testbench.
 
 The run and the check that cover each reset condition are given in this table. The conditions are a
 reset alone or both together, a reset in mid-traffic, an access in the first cycle after it, a reset
@@ -1016,10 +1019,10 @@ transfer cycles    ``rst_n``       ``reset_start_core``: edge 3 on      ``reset_
                                    status_busy
 transfer cycles    ``axi_rst_n``   ``reset_start_axi``: fall after      ``reset_start_axi``: the done
                                    each edge from 15 before to 1 after  transfer of each copy (17 resets
-                                   the edge that samples done (17       each); the cap is not swept
-                                   resets), with status_irq; CONTROL
-                                   reset on each edge from 3 before to
-                                   4 after a first beat, for the cap
+                                   the edge that samples done (17       each), the copies taking turns
+                                   resets), with status_irq; CONTROL    so that every reset but the last
+                                   reset on each edge from 3 before to  falls in the other copy's
+                                   4 after a first beat, for the cap    decode; the cap is not swept
                                    (14 resets)
 transfer cycles    both            ``reset_start_both``: edge 3 of the  ``reset_start_both``: as in the
                                    core reset as for ``rst_n`` (14      block for each copy (7 resets each)

@@ -71,35 +71,148 @@ These rest on tracing and on probes of an instrumented copy of the RTL, not on a
 3. gldpc_pair
 =============
 
-The latest run of the pair's coverage and mutants is the pair's call in the release run of
-2026-12-26 (commit 8887b70, benches of commit 99b7271, signoff 1.6d). Both checks pass, in 708 s
-and 2,201 s. The run before it, ``make function-pair`` of 2026-12-25 at commit ab3e806, gave the
-same figures in 281 s and 981 s. The figures are given in this table.
+3.1 Coverage and mutants
+------------------------
 
-====================  ==================================================  ============
-item                  result                                              bar
-====================  ==================================================  ============
-lines                 930 of 930 (100%)                                   90%
-branches              413 of 416 (99.3%)                                  90%
-mutants, all modules  27 of 30 caught (90%)                               85%
-mutants, control      19 of 20 caught (95%), and 1 set aside by the       70%
-                      command's rule without proof and drawn again
-====================  ==================================================  ============
+Coverage and mutants of the pair were run with ``signoff run signoff/gldpc_pair.toml --only
+coverage,mutants -j 4`` (signoff 1.6d, frozen RTL), on the testbench of the release (commit
+889c001, whose pair testbench is that of release 1.1) and on that of commit d790934 with the
+vectors of that commit. The commit that adds this record changes one comment of the testbench. The
+results are given in this table.
+
+====================  ==========================  ==========================  ============
+item                  before (commit 889c001)     after (commit d790934)      bar
+====================  ==========================  ==========================  ============
+lines                 930 of 930 (100%)           930 of 930 (100%)           90%
+branches              413 of 416 (99.3%)          413 of 416 (99.3%)          90%
+mutants, all modules  27 of 30 caught             27 of 30 caught             85%
+mutants, control      19 of 20 caught, 1 set      20 of 20 caught, 1 set      70%
+                      aside and drawn again       aside and drawn again
+time                  508 s and 1,213 s           252 s and 762 s
+====================  ==========================  ==========================  ============
 
 The branches not reached are the test-mode bypass of the reset synchronizer and two selects of the
-sequencer, as at block level. The four survivors, the same in both runs, lie inside the copies and
-were not traced; the rule of the project asks a better test for each, which has not been written:
+sequencer, as at block level. The run before the change left the four survivors of the release run.
+Each was traced in the mutated netlist (``mutants/mutated.v``) and the RTL, with the results below.
 
-- ``u_dec0.u_lane[9].u_gate_result``, the clock gate's enable stuck at 1;
-- ``u_dec1.g_bank[0].u_port``, the reset stuck at 0 in the logic of ``event_delayed``;
-- ``u_dec1.u_seq``, ``stream_valid[1]`` stuck at 1 in the logic of ``drained``;
-- ``u_dec1.u_lane[9]``, the condition of the competitor update (``metric_flip[j] != best_flip[j]``)
-  stuck at 0 (control draw).
+Mutant 97, ``u_dec1.u_lane[9]``, competitor update at a new best stuck at 0.
+  In the netlist the stuck condition is the compare of list entry 3 alone
+  (``metric_flip[3] != best_flip[3]``). When a pattern becomes the best, the lane then keeps its old
+  competitor of entry 3 instead of the superseded best. The model, with this update emulated in
+  pattern order, decodes all fifteen codewords 000 to 014 to the same word in the same number of
+  iterations, so the block's testbench, which decodes the same vectors, would not catch it either.
+  The pair's testbench had also never sent copy 1 codewords 006 and 007, nor copy 0 codewords 004,
+  005 and 008. With codewords 000 to 014 on both copies (commit cec2f9f, whose message expected
+  that to be enough) the mutant still survived, as the model predicts, in a run of 421 s and 953 s
+  that otherwise gave the figures of the run before. Now each copy decodes all sixteen codewords.
+  The new case ``old_best`` (codeword 015, written by ``model/gldpc_vectors.py``) is a failing
+  decode at cap 4 whose word changes under this update. It is decoded on both copies in the
+  ``noise`` run, which now catches the mutant::
 
-The pair bench first had three runs and caught 24 of 30. It caught 27 of 30 once it had nine runs
-(commit f925e39), and the pair's row for mutants then left ``signoff/pending``. The whole sign-off
-runs of the pair from A2 on passed the check without a count being recorded, and no row for it is
-open.
+    BENCH FAIL cycle 95122: copy 1 codeword 15: 1 of 256 result beats differ
+
+Mutant 3, ``u_dec0.u_lane[9].u_gate_result``, clock-gate enable stuck at 1.
+  The lane's evaluation result registers are then loaded at every edge instead of once a subcode
+  (R + 24 in *gldpc_dec Specification*, section 6). They are read only at the next edge, by the
+  write-back state and the first write-back beat, and their inputs change again only when the next
+  layer is evaluated, more than 100 cycles later. The values used are the same, and only the power
+  changes, so no bench run can see it at the ports. The rule that it breaks is stated in *gldpc_dec
+  Specification*, section 9.4, and ``make internal-checks`` (section 3.2) catches it.
+
+Mutant 5, ``u_dec1``, reset of ``event_delayed`` stuck at 0.
+  The first stage of the core event pipeline then takes the raw events at the first edge of a core
+  reset instead of clearing. The second stage is still cleared, and the raw events come from
+  registers that clear at the same edge, so the first stage reads 0 from the second edge of the
+  reset on. Only a core reset of a single edge could pass an event through, against the minimum of
+  8 cycles of *gldpc_dec Specification*, section 9.2, which also states the rule that it breaks
+  (every pipeline clears on a single edge). ``make internal-checks`` catches it.
+
+Mutant 22, ``u_dec1.u_seq``, ``stream_valid[1]`` stuck at 1 in ``drained``.
+  ``drained`` is read only while the sequencer drains a codeword's last write-back, when both
+  write-back streams have been valid for at least 15 layers. Stream 1 also sits at its done offset
+  (156) whenever it is not valid, because the hazard unit resets both offsets to 156, a new stream
+  1 takes the offset of stream 0, and the streams are cleared only at the start of a decode, after
+  the previous codeword has drained. The mutant therefore changes no register in any state that the
+  design can reach. The command's proof cuts the hazard unit off, so that its outputs become free
+  inputs, and cannot show this. No test can catch it, and it stays a miss.
+
+After the change mutants 3, 5 and 22 survive, with the causes above. Mutants 3 and 5 are caught by
+the project's own check, outside the command's count, and mutant 22 is a miss that no test can
+catch.
+
+3.2 Own checks inside the RTL
+-----------------------------
+
+``make internal-checks`` builds ``tb/gldpc_internal_tb.sv`` with Verilator, outside the sign-off
+command, whose benches may not reach inside the design. It binds a monitor into each of the 194
+clock gates of ``gldpc_pair`` and one into each copy of ``gldpc_dec``, decodes one codeword on
+each copy, and sweeps a core reset over a malformed event of each copy. On the RTL it passes::
+
+    internal: 256 idle cycles after reset, 0 gated pulses outside the rules
+    internal: 256 idle cycles after both copies decoded, 0 gated pulses outside the rules
+    internal: copy 0, core reset over a malformed event, first edge met the event in flight 1 times
+    internal: copy 1, core reset over a malformed event, first edge met the event in flight 1 times
+    internal: 194 clock gates and 2 copies monitored, 94988 gated pulses, 0 violations
+
+It was seen to fail on two scratch copies of the RTL built outside the repository. With the result
+gate of ``u_dec0.u_lane[9]`` held open (mutant 3) it reports 11,838 violations, 257 of them in each
+idle window::
+
+    BENCH FAIL gldpc_internal_tb.dut.u_dec0.u_lane[9].u_gate_result.u_activity: gated clock pulsed with enable, test enable and reset all 0
+
+With the reset of ``u_dec1``'s ``event_delayed`` taken off (mutant 5) it reports::
+
+    BENCH FAIL gldpc_internal_tb.dut.u_dec1.u_reset_check: core event pipeline 00100 00000 after a clk edge in reset
+
+Mutants 3 and 5 are therefore caught by this check, but they remain survivors in the command's
+count.
+
+3.3 Bench time
+--------------
+
+The twelve runs of the pair's testbench took 712 us of simulated time and 78 s by the command's count
+before the change (``signoff run signoff/gldpc_pair.toml --only lock,design,bench -j 4`` at commit
+889c001, load average 11 from other jobs on the machine). The time was cut without dropping a run
+or a check, as follows.
+
+- The AXI reset sweep of ``reset_start_axi`` lets the copies take turns. Each copy sends its next
+  codeword once its own checks are done, so that every reset but the last falls in the middle of
+  the other copy's decode. The other copy's registers are checked against their reset values, with
+  busy set while it decodes.
+- Both copies calibrate the end of the sweep codeword at once, copy 1 starting 600 edges after
+  copy 0, so that their result beats never meet.
+- The sweeps over a codeword's end use the codeword stopped at its cap of 0 after one iteration
+  instead of the two-iteration all-zero codeword, so that the done and failed events are swept
+  together. The block's testbench sweeps a codeword that ends with success.
+- Two waits before core resets that cut codewords were shortened from 1,500 and 2,000 to 300 cycles,
+  after both copies have started decoding.
+
+Decoding every codeword on both copies added 14 us (``reset_core`` and ``noise``). The runs before
+and after the change are given in this table, as simulated time and the wall time of each run in
+the command's run. The runs after the change are those of commit d790934, at a load average of 8.
+
+==========================  ==============  ==============
+run                         before          after
+==========================  ==============  ==============
+workload                    18 us, 2.0 s    18 us, 1.0 s
+reset_axi                   19 us, 1.7 s    19 us, 1.0 s
+reset_core                  12 us, 1.1 s    21 us, 1.2 s
+reset_event                 77 us, 8.0 s    75 us, 4.7 s
+noise                       89 us, 10.2 s   90 us, 5.0 s
+special                     33 us, 2.9 s    33 us, 1.9 s
+chain                       23 us, 2.5 s    23 us, 1.3 s
+protocol                    39 us, 4.1 s    37 us, 2.0 s
+axi                         17 us, 1.7 s    17 us, 0.9 s
+reset_start_core            89 us, 10.3 s   56 us, 3.4 s
+reset_start_axi             197 us, 23.3 s  75 us, 4.7 s
+reset_start_both            99 us, 12.5 s   65 us, 3.9 s
+total                       712 us, 78 s    529 us, 31 s
+==========================  ==============  ==============
+
+The totals are the command's figure ``rtl_simulation_s`` (78.2 s and 31.1 s), and after the change
+it gave no note on the runs' time. The wall time depends on the machine's load. At commit cec2f9f, with 520 us simulated but at a load average
+of 13, the command counted 46 s. The simulated time, 26% less, is the figure that does not depend
+on the machine.
 
 4. AXI reset with open transfers
 ================================

@@ -2125,10 +2125,10 @@ module gldpc_pair_tb;
   // AXI resets of the minimum length that fall after each clk edge from 15 before to 1 after the edge that
   // samples copy p's done event, with irq_enable set. The event stays recorded only when sampled at or after
   // edge 3 of the release, and one sampled before edge 3 of the assertion raises status_irq until that edge.
-  // The copies take turns, each sending its next codeword once its checks are done, so that every reset and
-  // its checks fall in the middle of the other copy's decode. That copy reads its reset values with busy set,
-  // and its status_irq stays 0. Each copy sets irq_enable again shortly before its own reset, because the
-  // other copy's reset clears it.
+  // The copies take turns, each sending its next codeword once its checks are done, so that every reset but
+  // the last falls in the middle of the other copy's decode. That copy reads its reset values, with busy set
+  // while it decodes, and its status_irq stays 0. Each copy sets irq_enable again shortly before its own
+  // reset, because the other copy's reset clears it.
   task automatic sweep_axi_copy(input int p, input int n);
     logic [31:0] events;
     logic [31:0] count;
