@@ -187,6 +187,16 @@ or a check, as follows.
 - Two waits before core resets that cut codewords were shortened from 1,500 and 2,000 to 300 cycles,
   after both copies have started decoding.
 
+The new checks of the AXI sweep were seen to fail. The one that the other copy's ``status_irq``
+stays 0 through each reset fails on a scratch copy of the RTL whose ``status1_irq`` is wired to
+copy 0's (``reset_start_axi``, with the command's build flags)::
+
+    BENCH FAIL cycle 65401: status1_irq raised by the other copy's done event or AXI reset
+
+The other copy's register check failed in a first version of the sweep, which expected busy set
+also at copy 1's last reset, when copy 0 is already idle (``STATUS ... reads 00000000, expected
+00000001``). The guard that the two calibrations' result beats do not meet was not seen to fail.
+
 Decoding every codeword on both copies added 14 us (``reset_core`` and ``noise``). The runs before
 and after the change are given in this table, as simulated time and the wall time of each run in
 the command's run. The runs after the change are those of commit d790934, at a load average of 8.
