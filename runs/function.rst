@@ -197,8 +197,8 @@ The other copy's register check failed in a first version of the sweep, which ex
 also at copy 1's last reset, when copy 0 is already idle (``STATUS ... reads 00000000, expected
 00000001``). The guard that the two calibrations' result beats do not meet was not seen to fail.
 
-Decoding every codeword on both copies added 14 us (``reset_core`` and ``noise``). The runs before
-and after the change are given in this table, as simulated time and the wall time of each run in
+The runs ``reset_core`` and ``noise``, which now share the decoding of every codeword on both
+copies, take 10 us more together. The runs before and after the change are given in this table, as simulated time and the wall time of each run in
 the command's run. The runs after the change are those of commit d790934, at a load average of 8.
 
 ==========================  ==============  ==============
@@ -220,9 +220,9 @@ total                       712 us, 78 s    529 us, 31 s
 ==========================  ==============  ==============
 
 The totals are the command's figure ``rtl_simulation_s`` (78.2 s and 31.1 s), and after the change
-it gave no note on the runs' time. The wall time depends on the machine's load. At commit cec2f9f, with 520 us simulated but at a load average
-of 13, the command counted 46 s. The simulated time, 26% less, is the figure that does not depend
-on the machine.
+it gave no note on the runs' time. The wall time depends on the machine's load. At commit cec2f9f,
+with 520 us simulated but at a load average of 13, the command counted 46 s. The simulated time,
+26% less, is the figure that does not depend on the machine.
 
 4. AXI reset with open transfers
 ================================
