@@ -29,8 +29,8 @@ commit 8887b70 in R9's clone with ``--release``, signoff 1.6d; ``runs/routing.rs
 with the benches of commit 99b7271: every success checked against all 256 subcodes, and
 ``+test=reset_event``, which cuts held core events with core resets. All twelve runs of
 ``gldpc_dec_tb`` pass (bench item 190 s, workload figures as above: 2,112, 29 and 3 cycles), and
-so do the twelve runs of ``gldpc_pair_tb``, which now take 56 s of simulation together against the
-command's guideline of 40 s. The subcode check and ``reset_event`` were each seen to fail on a bad
+so do the twelve runs of ``gldpc_pair_tb``, which then took 56 s of simulation together against the
+command's guideline of 40 s (31 s since the changes of section 3.3). The subcode check and ``reset_event`` were each seen to fail on a bad
 input when they were added (one flipped decoded bit; events held for one cycle; *gldpc_dec
 Specification*, section 14).
 
@@ -243,6 +243,10 @@ The run of 2026-12-26 at commit 742ba26 passes in 29 s at ``-j 3``, of which 2.9
     invariant: forward meets its write, 9964 forwards, 0 errors
     invariant: position 127 never stalls, 200015 core cycles, 1408 reads of position 127, 0 errors
     invariant: prior pairs and write-back reads, 90297 bank writes, 90112 write-back reads, 15 odd bubbles, 0 errors
+
+Once codeword 015 (section 3.1) was added, the run of 2026-12-26 on the merged checks decodes 16
+codewords and passes with 0 errors in every line (3,021,184 prior beats, 10,472 forwards, 1,472 reads
+of position 127, 16 odd bubbles).
 
 Every bubble at an odd position in this run lies at the end of a codeword, and the next codeword's
 first layer writes its word again before any read. No stall of these vectors falls on an odd
