@@ -540,6 +540,7 @@ shift    1            1              both at 10 ns
 
 Register groups that load rarely are clocked through ``gldpc_clock_gate``, which holds one
 ``ICGx1_ASAP7_75t_R`` (``u_icg``) with ENA = enable OR the domain's reset and SE = ``test_mode``.
+The clock-tree stage swaps every gate to its SLVT twin (``ICGx1_ASAP7_75t_SL``).
 Each lane gates its old-list prefetch, active old list, evaluation capture, evaluation pipeline,
 evaluation result and write-back state, which hold data only. The register file gates its RESULT
 and PERF copies with the done event, and these copies are reset through the open gate. That makes
@@ -662,9 +663,10 @@ short wire, and drives the trunk down to the logic band, where an H-tree of SLVT
 balances the ungated registers. The 96 clock gates of the core domain sit on a tree of their own
 that the tree builder balances against the register tree. A gate whose registers arrive more than
 25 ps after the mean of the ungated registers is moved one buffer up its tree. SRAM clock pins are
-disconnected while the tree is built and then hung on the register-tree net near the pin whose
-arrival lies nearest 20 ps before the mean register arrival, one SRAM to a net. Clocking the SRAMs
-20 ps early leaves their inputs hold margin.
+disconnected while the tree is built. Each SRAM then gets a clock buffer of its own beside its
+clock pin, fed from the tree net within 60 um whose arrival lies nearest 50 ps plus the buffer's
+30 ps before the mean register arrival. The net may belong to either tree, and in R9 five of the
+nine SRAMs hang on the gate tree. Clocking the SRAMs early leaves their inputs hold margin.
 
 ``axi_clk`` drives about 130 registers and would arrive about 170 ps before ``clk`` at SS. Delay
 buffers at its root bring its mean register arrival to that of ``clk``, so the paths between the

@@ -437,7 +437,7 @@ The four register-tree taps get 11 to 17 ps of credit, and their inputs need 479
 1,482 at the five gate-tree taps. ``u_prior1`` alone takes 686 buffers for its 258 inputs. Note
 that the stage's comment and the specification (section 10.4) put the SRAM clocks on the register
 tree, the specification 20 ps ahead of the mean, while the stage takes its candidates from every
-net below the clock port and leads by 50 ps.
+net below the clock port and leads by 50 ps. The specification now describes the stage.
 
 7.5 Changes for power and area recovery
 ---------------------------------------
