@@ -110,13 +110,14 @@ test: model-test bench reset-x internal-checks invariant-checks function
 # make ci runs its parts in four lanes side by side: the flow through global
 # placement (FLOW_THREADS, 8), the pair's and the block's coverage and
 # mutants, and the short parts one after another. Each part's seconds and
-# status go to build/ci/times.txt. The lanes' cores add up to the machine's
-# 15. The Liberty copies that several parts read are made first, so no two
-# parts write them at once.
+# status go to build/ci/times.txt. The lanes' cores add up to 16 while the
+# short lane runs and to 15 after it, on the machine's 15. The flow lane
+# bounds the run. The Liberty copies that several parts read are made first,
+# so no two parts write them at once.
 CI_BUILD       := build/ci
 CI_SHORT_PARTS := model-test reset-x internal-checks invariant-checks bench-dec bench-pair signoff-early-pair
 CI_LANES       := ci-part-flow-ci ci-part-function-pair ci-part-function-dec ci-lane-short
-CI_CORES       := CORES_function-pair=4 CORES_function-dec=2 CORES_bench-pair=1 CORES_bench-dec=1 \
+CI_CORES       := CORES_function-pair=4 CORES_function-dec=3 CORES_bench-pair=1 CORES_bench-dec=1 \
                   INTERNAL_JOBS=1 INVARIANT_JOBS=1
 
 ci-libs: $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
