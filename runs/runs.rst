@@ -113,3 +113,35 @@ Areas are in um2; cells are placed cells without taps, end caps and fill, as
 synthesized cells, 15,493 flops, worst setup slack +50.0 ps). The records are in ``runs/placement.rst``, ``runs/clock_tree.rst`` and
 ``runs/routing.rst``; the function runs are in
 ``runs/function.rst``; the schedule simulation is in ``runs/schedule_report.txt``.
+
+CI runs
+=======
+
+``.ci/run`` runs ``make ci`` from a clean clone with an empty HOME. Its parts run in four lanes side
+by side, and each part's time and status go to ``build/ci/times.txt``. The first timed run, CI1, is
+``.ci/run`` from a clean clone of commit d819661 on 2026-12-26, with the pins of that commit (flow 8
+threads, pair coverage and mutants 4 cores, block 2, short parts 1). It ended with status 0 in
+1,486 s. A 6-thread ECO trial ran on the machine at the same time. The parts are given in this table.
+
+==================  ===========  ==========  =================================================
+part                lane         CI1 (s)     note
+==================  ===========  ==========  =================================================
+flow-ci             flow         1,478       synthesis 135, floorplan 20, grid 149, scan 21,
+                                             global placement 1,006, floorplan and scan check
+                                             9, ``signoff run --early`` 138; setup +55.8 ps
+function-dec        block        1,290       coverage 348, mutants 1,287 (27 of 30, 18 of 20)
+function-pair       pair         971         coverage 429, mutants 967 (27 of 30, 20 of 20)
+model-test          short        16          137 tests
+reset-x             short        1
+internal-checks     short        85
+invariant-checks    short        58
+bench-dec           short        234         simulation 23.6 s
+bench-pair          short        458         simulation 45.2 s at 1 core under the load above
+signoff-early-pair  short        30
+whole run                        1,486       3,066 s in the last CI run before the lanes
+==================  ===========  ==========  =================================================
+
+The flow lane bounds the run. Global placement alone, with its two timing-driven passes and its
+routability passes, takes 17 minutes, and synthesis, the grid and the early sign-off call take
+another 7 in series with it. The other lanes end earlier, so 20 minutes cannot be reached without
+a faster placement stage, and that stage is the one that builds the released layout.
