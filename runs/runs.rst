@@ -138,7 +138,8 @@ invariant-checks    short        58
 bench-dec           short        234         simulation 23.6 s
 bench-pair          short        458         simulation 45.2 s at 1 core under the load above
 signoff-early-pair  short        30
-whole run                        1,486       3,066 s in the last CI run before the lanes
+whole run                        1,486       3,066 s in the CI run of commit 889c001, before
+                                             the lanes
 ==================  ===========  ==========  =================================================
 
 The flow lane bounds the run. Global placement alone, with its two timing-driven passes and its
