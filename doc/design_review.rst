@@ -94,7 +94,9 @@ finding yet, the row says what is open.
        ``+test=reset_axi``, the gated RESULT and PERF copies read 0 after an AXI reset that follows
        a decoded codeword. The sign-off check of gate-level runs passes every bench run on the
        synthesized and final netlists from three random start states and from all ones, first in
-       the whole sign-off run of R1 and again in that of R6.
+       the whole sign-off run of R1 and again in that of R6. ``make internal-checks`` monitors
+       all 194 clock gates of ``gldpc_pair`` and the first edge of a core reset, and finds no
+       gated pulse outside an enable or a reset and the core event pipeline clear (Spec 14.1).
    * - 8
      - A bit located outside the list has no magnitude in the lane, so RTL and model cannot agree on
        its metric.
