@@ -54,11 +54,19 @@ Notes*, section 8.2.
   ports because the command's mean clock arrival leaves hardened blocks out. `make
   flat-pair-timing`, which times each copy, the seam and the top's ports from the copies'
   registers, stands in for both and passes.
-- Open: the ECO stage's routed result of a repair that adds cells (`runs/routing.rst`, section
-  21); the views' clock-to-output tables hold the arrival for the BUFx4's transition at the clock
-  pin, about 8 ps late at SS for the pair's sharper clock (`runs/pair.rst`, section 9); surviving
-  mutants at both levels (`runs/function.rst`); the checks not run of *gldpc_dec Integration
-  Notes*, section 9.2.
+- Function: coverage and mutants pass at both levels (CI1 in `runs/runs.rst`: lines 100% and
+  branches 99.3% at both; block 27 of 30 and 18 of 20 in control logic, pair 27 of 30 and 20 of 20).
+  The eight survivors change no port under legal inputs. Five block survivors are answered by
+  model tests and RTL monitors (`make invariant-checks`), two pair survivors by monitors of the
+  clock gates and the core reset (`make internal-checks`), and one, `stream_valid[1]` stuck at 1 in
+  the hazard unit of the pair's second copy, has no test and is a listed miss (`runs/function.rst`,
+  sections 2 and 3). These are the project's own checks, which the command does not count.
+- Scan: `make scan-shift-pair` shifts through the pair's 16 chains end to end on R9 and A9 and
+  finds every flop of both copies and every seam join as stitched (`runs/pair.rst`, section 11).
+- Open: the ECO stage's routed result of a repair that adds cells (`runs/routing.rst`, sections
+  21 and 22); the views' clock-to-output tables hold the arrival for the BUFx4's transition at the
+  clock pin, about 8 ps late at SS for the pair's sharper clock (`runs/pair.rst`, section 9); the
+  checks not run of *gldpc_dec Integration Notes*, section 9.2.
 
 The release history, the one-piece run times and the earlier misses are in *gldpc_dec Integration
 Notes*, sections 9.3, 10 and 11, and the runs table in `runs/runs.rst`.
@@ -76,8 +84,9 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms
 It runs, side by side, the model's unit tests, both levels' benches, coverage and mutants through
 `signoff run --only`, the four-state reset run in Icarus, the flow of `gldpc_dec` through global
 placement with the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run
---early` on the placed block and on the pair's netlist. Each part's time and status go to
-`build/ci/times.txt`.
+--early` on the placed block and on the pair's netlist, and the internal and invariant checks.
+Each part's time and status go to `build/ci/times.txt`. From a clean clone it took 1,486 s
+(CI1), bound by the flow's global placement (`runs/runs.rst`, CI runs).
 
 ## Sign-off command
 
