@@ -410,7 +410,9 @@ total                       712 us, 78 s    529 us, 31 s
 The totals are the command's figure ``rtl_simulation_s`` (78.2 s and 31.1 s), and after the change
 it gave no note on the runs' time. The wall time depends on the machine's load. At commit cec2f9f,
 with 520 us simulated but at a load average of 13, the command counted 46 s. The simulated time,
-26% less, is the figure that does not depend on the machine.
+26% less, is the figure that does not depend on the machine. In CI1 (``runs/runs.rst``, CI runs),
+at one core beside the flow and both levels' mutant runs, the command counted 45.2 s, so the
+guideline of 40 s is met only on a machine that is not loaded.
 
 4. AXI reset with open transfers
 ================================
