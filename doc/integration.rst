@@ -9,7 +9,7 @@ its east end, each on a chain that runs through every copy. This document descri
 whose layout is routed run R9: its sign-off run, with the release bars, ends in ``SIGNOFF PASS``.
 ``gldpc_pair``, two abutted copies laid out on the views of R9 (run A9), is the part of the row
 that has been built and timed, and it is open only on two faults of the sign-off command (section
-9.1). Release 1.0 carried run R6; section 10 lists the changes since, and section 11 gives the release history.
+9.1). Section 10 lists the changes since release 1.1, and section 11 gives the release history.
 
 1. The row
 ==========
@@ -624,8 +624,85 @@ its block sign-off run ends in ``SIGNOFF PASS`` with the worst slew at 291.2 ps 
 TT and 264.7 ps at FF against the limit of 320 ps, with no repair needed at extraction
 (``runs/routing.rst``, section 19). The miss is closed: release 1.1 carries R9's layout and views.
 
-10. Changes since release 1.0
+10. Changes since release 1.1
 =============================
+
+Release 1.1's layout (R9) and views stand, and the RTL is unchanged. The changes since release 1.1
+are in the tests, the checks, the ECO stage's route and the documents. They are listed in this
+table.
+
+===============================  ===================================================================
+change                           effect
+===============================  ===================================================================
+internal checks                  ``make internal-checks`` monitors every clock gate of both copies
+                                 of ``gldpc_pair`` and the first edge of a core reset
+                                 (*gldpc_dec Specification*, sections 9.4 and 14.1); it catches two
+                                 pair mutants that change no port
+invariant checks                 ``make invariant-checks`` asserts on the RTL's nets, over every
+                                 vector, the five invariants that leave five block mutants without
+                                 a port to show them; the model's tests check the same invariants
+pair testbench                   each copy decodes every vector; codeword 015 (``old_best``) catches
+                                 the pair's competitor-update survivor; the twelve runs take 31 s
+                                 of simulation against 78 s on an unloaded machine
+pair scan shift                  ``make scan-shift-pair`` shifts through the pair's 16 chains end to
+                                 end (section 3), in ``make checks`` and ``make signoff``
+ECO route                        each detailed route of the ECO stage runs in a session of its own
+                                 (``runs/routing.rst``, section 22)
+CI                               ``make ci`` runs its parts in four lanes side by side (1,486 s
+                                 against 3,066 s, ``runs/runs.rst``, CI runs)
+specification                    SRAM clock taps (section 10.4) and the clock gates' flavour
+                                 (section 9.4) as the clock-tree stage builds them
+===============================  ===================================================================
+
+11. Release history
+===================
+
+The releases are given in this table, newest first. Each release commit's message begins with
+the release's name.
+
+=======  ========  ======  =================================================================
+release  commit    layout  one-piece run of the release's build inputs
+=======  ========  ======  =================================================================
+1.1      2c6cccf   R9      R10, ``make signoff FLOW_THREADS=12`` from a clean clone of commit
+                           8887b70: 304 minutes, status 0
+1.0      eed0c98   R6      R8, ``make signoff FLOW_THREADS=8`` from a clean clone of commit
+                           f824cef: 313 minutes, status 0
+=======  ========  ======  =================================================================
+
+11.1 Release 1.1
+----------------
+
+Release 1.1 hands over ``gldpc_dec`` as laid out in run R9, with the views that ``make views`` of
+commit 8887b70 wrote from R9's final database (section 8.2). The flow stages are those that built
+R9 (commit 879b2a3). R9 is ``make signoff FLOW_THREADS=12`` from a clean clone of commit 7776567,
+restarted once at the ECO stage with commit 879b2a3, which fixed that stage. Stages 1 to 9 took 55
+minutes and detailed routing 154 minutes (largest process 32.3 GB), and the restart took 76 minutes
+and ended with status 0 (``runs/routing.rst``, section 19).
+
+- Signed off: ``signoff run signoff/gldpc_dec.toml --release`` on R9 ends in ``SIGNOFF PASS`` (29
+  checks, record 18 of 18 against R6's figures). Setup +5.4 ps on the known-risk path
+  (``stream_offset[12]_reg`` to ``u_list_buffer.selected[6]_reg``, func SS), hold +3.8 ps at FF,
+  worst slew 291.2 ps at SS, 256.7 ps at TT and 264.7 ps at FF, 84.7 mW, static drop 0.43%, 80,138
+  cells, 0 router markers and 0 DRC errors (``runs/routing.rst``, sections 19 and 20).
+- Not signed off by the command: ``gldpc_pair`` on R9's views (A9). Its ``--release`` run ends in
+  ``SIGNOFF FAIL`` with 27 checks passed, failing only on the two ``tool:`` rows of section 9.1,
+  which the release bars do not let stay open (``runs/pair.rst``, section 10).
+- Own checks on R9, all started by the release run's recipe, pass: ``clock-targets`` (``clk``
+  319.2 ps and 68.2 ps of skew at SS), ``slvt-share`` (2.5%), ``scan-order``, ``scan-shift``,
+  ``flat-pair-timing`` (seam hold +105.9 ps at SS and +46.5 ps at FF), ``seam-timing``,
+  ``check-liberty`` (within 0.8 ps at SS, TT and FF) and ``reset-x``.
+- Repeat: R10, from a clean clone of commit 8887b70 (the release commit's build inputs but for the
+  ``make signoff`` recipe, which since commit d37f7b6 also asks for the shift SDC), took 59 minutes
+  for stages 1 to 9, 165 minutes for detailed routing (largest process 33.1 GB) and 304 minutes in
+  all. Every stage database, the GDS and every view but the SPEF's ``*DATE`` line equal R9's
+  byte for byte (section 8.3; ``runs/r9_r10_compare.txt``).
+- Miss closed: the rebuild of commit 9ca01f8 (section 9.3).
+- Left open: the pair's two ``tool:`` rows, the ECO stage's routed result of a repair that adds
+  cells (trials E13 and E14, ``runs/routing.rst``, sections 19 and 21), the views' clock-to-output
+  tables at the pair's sharper clock (section 4.3), the pair's four surviving mutants without a
+  better test, and the checks of section 9.2.
+
+The changes from release 1.0 to release 1.1 are given below.
 
 Release 1.0 carried run R6's layout and views (commit 81f6a94). Release 1.1 carries run R9's
 layout, built by the flow of commits 7776567 and 879b2a3, and views written by ``make views`` of
@@ -690,54 +767,6 @@ those of release 1.0 (``git diff 81f6a94`` shows only the fanout procedure added
 ``flow/common.tcl``), so the die and the pin placement follow the same inputs. R6's view files are
 not on the machine that built R9, so the two LEFs were not compared file to file. R6's worst signal
 slew was not recorded in these records.
-
-11. Release history
-===================
-
-The releases are given in this table, newest first. Each release commit's message begins with
-the release's name.
-
-=======  ========  ======  =================================================================
-release  commit    layout  one-piece run of the release's build inputs
-=======  ========  ======  =================================================================
-1.1      2c6cccf   R9      R10, ``make signoff FLOW_THREADS=12`` from a clean clone of commit
-                           8887b70: 304 minutes, status 0
-1.0      eed0c98   R6      R8, ``make signoff FLOW_THREADS=8`` from a clean clone of commit
-                           f824cef: 313 minutes, status 0
-=======  ========  ======  =================================================================
-
-11.1 Release 1.1
-----------------
-
-Release 1.1 hands over ``gldpc_dec`` as laid out in run R9, with the views that ``make views`` of
-commit 8887b70 wrote from R9's final database (section 8.2). The flow stages are those that built
-R9 (commit 879b2a3). R9 is ``make signoff FLOW_THREADS=12`` from a clean clone of commit 7776567,
-restarted once at the ECO stage with commit 879b2a3, which fixed that stage. Stages 1 to 9 took 55
-minutes and detailed routing 154 minutes (largest process 32.3 GB), and the restart took 76 minutes
-and ended with status 0 (``runs/routing.rst``, section 19).
-
-- Signed off: ``signoff run signoff/gldpc_dec.toml --release`` on R9 ends in ``SIGNOFF PASS`` (29
-  checks, record 18 of 18 against R6's figures). Setup +5.4 ps on the known-risk path
-  (``stream_offset[12]_reg`` to ``u_list_buffer.selected[6]_reg``, func SS), hold +3.8 ps at FF,
-  worst slew 291.2 ps at SS, 256.7 ps at TT and 264.7 ps at FF, 84.7 mW, static drop 0.43%, 80,138
-  cells, 0 router markers and 0 DRC errors (``runs/routing.rst``, sections 19 and 20).
-- Not signed off by the command: ``gldpc_pair`` on R9's views (A9). Its ``--release`` run ends in
-  ``SIGNOFF FAIL`` with 27 checks passed, failing only on the two ``tool:`` rows of section 9.1,
-  which the release bars do not let stay open (``runs/pair.rst``, section 10).
-- Own checks on R9, all started by the release run's recipe, pass: ``clock-targets`` (``clk``
-  319.2 ps and 68.2 ps of skew at SS), ``slvt-share`` (2.5%), ``scan-order``, ``scan-shift``,
-  ``flat-pair-timing`` (seam hold +105.9 ps at SS and +46.5 ps at FF), ``seam-timing``,
-  ``check-liberty`` (within 0.8 ps at SS, TT and FF) and ``reset-x``.
-- Repeat: R10, from a clean clone of commit 8887b70 (the release commit's build inputs but for the
-  ``make signoff`` recipe, which since commit d37f7b6 also asks for the shift SDC), took 59 minutes
-  for stages 1 to 9, 165 minutes for detailed routing (largest process 33.1 GB) and 304 minutes in
-  all. Every stage database, the GDS and every view but the SPEF's ``*DATE`` line equal R9's
-  byte for byte (section 8.3; ``runs/r9_r10_compare.txt``).
-- Miss closed: the rebuild of commit 9ca01f8 (section 9.3).
-- Left open: the pair's two ``tool:`` rows, the ECO stage's routed result of a repair that adds
-  cells (trials E13 and E14, ``runs/routing.rst``, sections 19 and 21), the views' clock-to-output
-  tables at the pair's sharper clock (section 4.3), the pair's four surviving mutants without a
-  better test, and the checks of section 9.2.
 
 11.2 Release 1.0
 ----------------

@@ -112,8 +112,8 @@ and latest rising arrival at register and SRAM clock pins of ``clk``, in ps):
 ===== ================================================================== =================== ===================
 run   change                                                             ``clk`` at SS       ``clk`` at FF
 ===== ================================================================== =================== ===================
-R2    stock tree, gates moved one buffer up or delayed, SRAMs 20 ps ahead 302.4 / 333.3 /     196.3 / 214.2 /
-                                                                         377.5               241.6
+R2    stock tree, gates moved one buffer up or delayed, SRAMs 20 ps      302.4 / 333.3 /     196.3 / 214.2 /
+      ahead                                                              377.5               241.6
 K1    ``-delay_buffer_derate 0``                                         no effect, still 19 stopped
                                                                          delay buffers
 K2    tree builder's delay buffers removed, gates moved up in 3 passes   291.3 / 496.0 /     --
@@ -200,7 +200,7 @@ SRAM address                   func         68 10.8 / -25.9, 63       74.2 / 14.
 SRAM enable                    func         18 -2.9 / -37.8, 18       91.2 / 17.4, 0                59
 register, other                func     15,590 -8.6 / -19.6, 1,871    20.1 / 9.6, 131            2,384
 port                           func        266 63.6 / 29.9, 0         61.7 / 27.1, 0                 0
-mixed                          --            --                                                  3,140
+mixed                          --           --                                                   3,140
 ============================== ===== ========= ====================== ====================== =========
 
 Two thirds of R2's hold buffers served scan inputs, most of them where a chain crossed from one
@@ -252,7 +252,7 @@ SRAM address                   func         68 18.9 / -26.5, 65       70.1 / 15.
 SRAM enable                    func         18 10.0 / -33.4, 18       76.8 / 15.2, 0                46
 register, other                func     15,590 -39.2 / -36.2, 2,660   18.2 / 15.0, 0             3,109
 port                           func        266 75.6 / 33.6, 0         98.1 / 48.1, 0                 0
-mixed                          --            --                                                  1,026
+mixed                          --           --                                                   1,026
 ============================== ===== ========= ====================== ====================== =========
 
 (a) repaired to their own 5 ps margin. The clock-tree stage's hold buffers fell from 13,319 to
