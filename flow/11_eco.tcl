@@ -66,13 +66,14 @@ proc write_electrical_report {file title} {
   }
 }
 
-# A trial of the repair on a database that needs none: the drivers of the
-# most loaded signal nets that a buffer or an inverter drives are made the
-# weakest of their kind, one at a time, until a pin breaks the slew limit.
-# Their nets are routed again below, whatever the repair does with them.
-set demo_nets  {}
-set demo_lines {}
-if {$::env(ECO_DEMO_SLEW)} {
+# Fault injection, used only to try the slew repair and its route on a
+# routed database that needs neither: the drivers of the most loaded signal
+# nets that a buffer or an inverter drives are made the weakest of their
+# kind, one at a time, until a pin breaks the slew limit. Their nets are
+# routed again below, whatever the repair does with them.
+set trial_nets  {}
+set trial_lines {}
+if {$::env(ECO_TRIAL_WEAKEN_DRIVERS)} {
   set drivers {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
@@ -98,15 +99,15 @@ if {$::env(ECO_DEMO_SLEW)} {
     if {[[$inst getMaster] getName] eq $weak} {
       continue
     }
-    set demo_line "[$inst getName] [[$inst getMaster] getName] -> $weak, fanout $fanout"
+    set trial_line "[$inst getName] [[$inst getMaster] getName] -> $weak, fanout $fanout"
     $inst swapMaster [[ord::get_db] findMaster $weak]
     incr weakened
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        lappend demo_nets [[$iterm getNet] getName]
+        lappend trial_nets [[$iterm getNet] getName]
       }
     }
-    lappend demo_lines $demo_line
+    lappend trial_lines $trial_line
   }
   if {[sta::max_slew_violation_count] == 0} {
     error "11_eco: the slew trial weakened $weakened drivers and broke no slew limit"
@@ -124,9 +125,9 @@ set report [open $report_dir/11_eco.txt w]
 fconfigure $report -buffering line
 puts $report [format "extracted worst setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 puts $report "router markers $markers, on nets: [llength $marked] $marked"
-if {$::env(ECO_DEMO_SLEW)} {
-  puts $report "slew trial: [llength $demo_lines] drivers weakened"
-  foreach line $demo_lines {
+if {$::env(ECO_TRIAL_WEAKEN_DRIVERS)} {
+  puts $report "slew trial: [llength $trial_lines] drivers weakened"
+  foreach line $trial_lines {
     puts $report "  $line"
   }
 }
@@ -276,7 +277,7 @@ proc repair_clock_insertion {report} {
 lassign [latest_clock_sink SS] insertion_before latest_pin
 puts $report [format "clk insertion at SS without derates %.1f ps at %s" $insertion_before [get_full_name $latest_pin]]
 if {!$::env(ECO_REPAIR) || \
-    (!$::env(ECO_DEMO_BUFFER) && !$electrical_repair && \
+    (!$::env(ECO_TRIAL_HOLD_BUFFER) && !$electrical_repair && \
      $setup_slack >= 0.0 && $hold_slack >= $hold_margin && ![llength $marked] && \
      $insertion_before <= $::env(CLOCK_INSERTION_PS) - $::env(ECO_CLOCK_MARGIN_PS))} {
   puts $report "no ECO: the routed database is kept"
@@ -447,7 +448,7 @@ if {$slew_share < $electrical_margin || $cap_share < $electrical_margin} {
 # memory of its detailed route, so they serve only where swaps leave a miss
 set misses [hold_misses 0.0]
 if {$setup_slack >= 0.0 && ![llength $misses] && ![llength $marked] && !$electrical_repair && \
-    !$::env(ECO_DEMO_BUFFER)} {
+    !$::env(ECO_TRIAL_HOLD_BUFFER)} {
   puts $report "no reroute: the wires are kept"
   close $report
   global_connect
@@ -516,9 +517,9 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
-# A trial of the reroute path on a database that needs none: one buffer ahead
-# of the worst hold endpoint
-if {$::env(ECO_DEMO_BUFFER)} {
+# Fault injection, used only to try the route of an added cell on a routed
+# database that needs none: one hold buffer ahead of the worst hold endpoint
+if {$::env(ECO_TRIAL_HOLD_BUFFER)} {
   set worst [lindex [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
   set pin   [$worst pin]
   puts $report [format "trial buffer ahead of %s, hold %.1f ps" [get_full_name $pin] [get_property $pin slack_min]]
@@ -577,7 +578,7 @@ foreach net [$block getNets] {
     set reason pins
   } elseif {$name in $marked} {
     set reason markers
-  } elseif {$name in $demo_nets} {
+  } elseif {$name in $trial_nets} {
     set reason pins
   } else {
     continue
@@ -598,68 +599,16 @@ puts $report "nets routed again: [dict get $counts pins] with changed pins, [dic
 # Detailed route
 # ------------------------------------------------------------------------------
 
-# The router does not read a routed database back as the session that routed
-# it saw it. On run R6's routed database, unchanged, one pass of
-# detailed_route in a new session reports 693 metal-spacing markers, every one
-# on a clock net, whose non-default rule asks for 36 nm on M1 to M3 where the
-# routing session left 18; and the repair passes of an ECO stopped at DRT-1231
-# on a scan input whose wire ends on the pin's M2 shape in a 3 nm stub. A
-# whole-block route of an ECO also runs every pass over the whole block (16
-# minutes and 33 GB a pass on this machine).
-#
-# So the route has a window: the pins of the nets without wires, 5 um around.
-# Every net with wires and a pin in the window stays the router's own net,
-# with its non-default rule taken off for the route (the router would read
-# the rule's default-width segments at its spacing), so that its pins and
-# wires are checked and can be moved. Every other net with wires is made
-# special: the router then reads its wires as fixed shapes and checks new
-# wires against them, but not against its pins (a first trial without the
-# window shorted the routed scan-enable nets to held scan inputs, whose pins
-# have M2 shapes). A held net's guides are taken off, since the router stops
-# on a special net's guides (DRT-0218), and its wires are copied to a wire of
-# the block's own and attached again after the route, since the router
-# deletes a special net's wires when it writes its result. The access points
-# that the routing session stored on the instance pins are cleared first:
-# with them, the router crashed while writing its own (signal 11 in
-# updateDbAccessPoints).
-set window_um 5.0
-set bloat     [expr {round($window_um * [$block getDbUnitsPerMicron])}]
-
-proc net_boxes {net} {
-  set boxes {}
-  foreach iterm [$net getITerms] {
-    lappend boxes [[$iterm getInst] getBBox]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend boxes [$bterm getBBox]
-  }
-  return $boxes
-}
-
-set routed  {}
-set windows {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || \
-      [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  lappend routed [$net getName]
-  set x1 {}
-  foreach box [net_boxes $net] {
-    if {$x1 eq ""} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-    }
-    set x1 [expr {min($x1, [$box xMin])}]
-    set y1 [expr {min($y1, [$box yMin])}]
-    set x2 [expr {max($x2, [$box xMax])}]
-    set y2 [expr {max($y2, [$box yMax])}]
-  }
-  lappend windows [list [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]]
-}
-
 # Repair that changed no cell leaves nothing to route: the router stops on
 # an empty set of guides (DRT-0626), so the wires are kept as they are
-if {![llength $routed]} {
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && \
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr routed
+  }
+}
+if {!$routed} {
   puts $report "no nets without wires: the wires are kept"
   close $report
   global_connect
@@ -668,208 +617,7 @@ if {![llength $routed]} {
   exit
 }
 
-# A wire's paths, points, vias and rectangles, without its rules. A
-# rectangle counts by its place in the wire only, since the decoder's call for
-# its size takes reference arguments that Tcl cannot pass.
-proc wire_shapes {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set items {}
-  while {[set op [$decoder next]] != 12} {
-    switch $op {
-      0 - 1 - 2 - 3 { lappend items "path [[$decoder getLayer] getName]" }
-      4             { lappend items "point [$decoder getPoint]" }
-      5             { lappend items "point [$decoder getPoint_ext]" }
-      6             { lappend items "via [[$decoder getVia] getName]" }
-      7             { lappend items "via [[$decoder getTechVia] getName]" }
-      8             { lappend items "rect" }
-    }
-  }
-  rename $decoder ""
-  return $items
-}
-
-proc in_window {net} {
-  foreach box [net_boxes $net] {
-    foreach window $::windows {
-      lassign $window x1 y1 x2 y2
-      if {[$box xMin] <= $x2 && $x1 <= [$box xMax] && [$box yMin] <= $y2 && $y1 <= [$box yMax]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
-set held   {}
-set kept   [dict create]
-set copies [dict create]
-set open   {}
-set rules  [dict create]
-set ruled  [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  if {[in_window $net]} {
-    lappend open $net
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      dict set rules [$net getName] $rule
-      set copy [odb::dbWire_create $block]
-      $copy append [$net getWire]
-      dict set ruled [$net getName] $copy
-      $net setNonDefaultRule NULL
-    }
-    continue
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  dict set kept [$net getName] $guides
-  $net clearGuides
-  set copy [odb::dbWire_create $block]
-  $copy append [$net getWire]
-  dict set copies [$net getName] $copy
-  $net setSpecial
-  lappend held $net
-}
-puts $report "route window: [llength $windows] boxes of the routed nets' pins, $window_um um around"
-puts $report "nets to route [llength $routed], nets with wires in the window [llength $open] ([dict size $rules] with their non-default rule taken off), nets held as fixed shapes [llength $held]"
-
-set_routing_layers \
-  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-# The router can stop on a pin of a window net that has no access point
-# (DRT-1231): a net that no repair touched, whose wire from before ends on the
-# pin. That net's wire is then deleted, so that the router routes the net
-# again from its guides, and the route is run again in the same session, at
-# most ECO_ACCESS_RETRIES times. A held net whose wire the stopped route took
-# is given its copy again first.
-set retries $::env(ECO_ACCESS_RETRIES)
-set attempt 0
-set cleared {}
-while 1 {
-  incr attempt
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc           $report_dir/11_eco_drc.rpt \
-      -droute_end_iter      64 \
-      -verbose              1
-  } message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed || $attempt > $retries || \
-      ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-    break
-  }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL"} {
-    set slash [string last / $pin]
-    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst ne "NULL"} {
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    }
-  }
-  if {$iterm eq "NULL" || [set access_net [$iterm getNet]] eq "NULL" || \
-      [$access_net getWire] eq "NULL" || [$access_net getName] in $cleared} {
-    puts $report "detailed route attempt $attempt stopped on DRT-1231 at $pin, which has no wired net to clear"
-    break
-  }
-  odb::dbWire_destroy [$access_net getWire]
-  lappend cleared [$access_net getName]
-  set given 0
-  foreach net $held {
-    if {[$net getWire] eq "NULL"} {
-      set wire [odb::dbWire_create $net]
-      $wire append [dict get $copies [$net getName]]
-      incr given
-    }
-  }
-  puts $report "detailed route attempt $attempt stopped on DRT-1231 at $pin: wires of [$access_net getName] deleted, $given held nets given their copy again, route run again"
-  flush $report
-}
-puts $report "detailed route attempts $attempt, nets cleared for pin access [llength $cleared]: $cleared"
-
-set restored 0
-set rewired  0
-foreach net $held {
-  $net clearSpecial
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
-  }
-  [dict get $copies [$net getName]] attach $net
-  foreach entry [dict get $kept [$net getName]] {
-    lassign $entry layer via x1 y1 x2 y2 congested jumper term
-    set rect  [odb::new_Rect $x1 $y1 $x2 $y2]
-    set guide [odb::dbGuide_create $net $layer $via $rect $congested]
-    odb::delete_Rect $rect
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $term
-    incr restored
-  }
-}
-# The router writes the wires of a net without its rule back as the rule's
-# default-width segments (TAPER). Where it did not move them, the wires from
-# before the route, with their rule, are attached again.
-set unmoved 0
-set moved   {}
-dict for {name rule} $rules {
-  set net  [$block findNet $name]
-  set copy [dict get $ruled $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [wire_shapes $wire] eq [wire_shapes $copy]} {
-    odb::dbWire_destroy $wire
-    $copy attach $net
-    incr unmoved
-  } else {
-    odb::dbWire_destroy $copy
-    lappend moved $name
-  }
-  $net setNonDefaultRule $rule
-}
-puts $report "nets routed without their rule: $unmoved unmoved, with their wires from before the route; [llength $moved] moved, with the router's wires: $moved"
-puts $report "guides put back $restored, wires attached again [llength $held], of which $rewired had router-written wires deleted first"
-if {$failed} {
-  puts $report "detailed route stopped: $message"
-  close $report
-  error $message
-}
-
-# Every signal net with more than one pin must have wires again
-set unrouted {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && \
-      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted [$net getName]
-  }
-}
-
-global_connect
-check_supplies
-save_stage 11_eco
-
-set markers 0
-set drc [open $report_dir/11_eco_drc.rpt]
-foreach line [split [read $drc] "\n"] {
-  if {[string match "violation type:*" $line]} {
-    incr markers
-  }
-}
-close $drc
-puts $report "router markers $markers"
-puts $report "nets left without wires: [llength $unrouted] $unrouted"
+# The route runs in sessions of its own, which read this database
+puts $report "nets without wires $routed: the repaired database goes to the route"
 close $report
-if {$markers || [llength $unrouted]} {
-  error "11_eco: $markers router markers and [llength $unrouted] nets without wires after the ECO route"
-}
+write_db $result_dir/11_eco_unrouted.odb

@@ -129,18 +129,22 @@ GRT_ADJUSTMENTS      ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 # Flat timing of the pair reads hold inside a block 4 to 6 ps worse than alone.
 ECO_REPAIR           ?= 1
 ECO_HOLD_MARGIN_PS   ?= 8
-# 1 inserts one buffer at the worst hold endpoint to try the reroute path
-ECO_DEMO_BUFFER      ?= 0
+# Fault injection for trials on a routed database that needs no repair, never
+# set in a build: 1 inserts one hold buffer ahead of the worst hold endpoint,
+# which the stage then places and routes
+ECO_TRIAL_HOLD_BUFFER ?= 0
 # Insertion-delay limit of the statement of work, and the ECO's margin under it
 CLOCK_INSERTION_PS   := 350
 ECO_CLOCK_MARGIN_PS  ?= 2
 # Slew and capacitance on the extracted database at SS, TT and FF: a pin
 # within this share of its limit sends the ECO stage to repair_design
 ECO_ELECTRICAL_MARGIN_PCT ?= 5
-# 1 weakens the drivers of the most loaded buffered nets until slew breaks, to
-# try the stage's slew repair
-ECO_DEMO_SLEW        ?= 0
-# Routes run again after the router stops on a pin without an access point
+# Fault injection for trials, never set in a build: 1 weakens the drivers of
+# the most loaded buffered nets until a pin breaks the slew limit, which the
+# stage's slew repair must then mend and route
+ECO_TRIAL_WEAKEN_DRIVERS ?= 0
+# Route sessions run again after the router stops on a pin without an access
+# point
 ECO_ACCESS_RETRIES   ?= 4
 
 # Fill, largest first, in every flavour, since each row segment takes the
@@ -155,8 +159,8 @@ export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS MACROS
 export SYNTH_DONT_USE ABC_PERIOD_PS TIE_HIGH TIE_LOW
 export CORE_UTILIZATION CORE_ASPECT MAX_ROUTING_LAYER MIN_ROUTING_LAYER MIN_CLOCK_LAYER
 export PDN_M5 PDN_M6 PDN_M7 STACK_GAP_UM TAP_CELL MACRO_HALO PLACE_DENSITY SLVT_LIMIT_PCT
-export GRT_ADJUSTMENTS ECO_ACCESS_RETRIES ECO_REPAIR ECO_HOLD_MARGIN_PS ECO_DEMO_BUFFER CLOCK_INSERTION_PS ECO_CLOCK_MARGIN_PS FILL_CELLS
-export FF_LIBS TT_LIBS MAX_FANOUT ECO_ELECTRICAL_MARGIN_PCT ECO_DEMO_SLEW SCAN_RESTITCH CTS_BUFFER CTS_DELAY_BUFFER CTS_GATE_TAPS GATE_BUFFER_PS GATE_REACH_UM GATE_TAPS_PER_NET CTS_BALANCE_PASSES CTS_DELAY_STEP_PS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_REMOVE_DELAYS CTS_GATE_FLAVOUR CTS_REACH_UM SRAM_LEAD_PS SRAM_BUFFER_PS SRAM_REACH_UM CTS_ADDED_SINKS CTS_LEAF_REACH_UM GATE_LATE_PS GATE_EARLY_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_MARGIN_LEAF_SCAN_PS
+export GRT_ADJUSTMENTS ECO_ACCESS_RETRIES ECO_REPAIR ECO_HOLD_MARGIN_PS ECO_TRIAL_HOLD_BUFFER CLOCK_INSERTION_PS ECO_CLOCK_MARGIN_PS FILL_CELLS
+export FF_LIBS TT_LIBS MAX_FANOUT ECO_ELECTRICAL_MARGIN_PCT ECO_TRIAL_WEAKEN_DRIVERS SCAN_RESTITCH CTS_BUFFER CTS_DELAY_BUFFER CTS_GATE_TAPS GATE_BUFFER_PS GATE_REACH_UM GATE_TAPS_PER_NET CTS_BALANCE_PASSES CTS_DELAY_STEP_PS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_REMOVE_DELAYS CTS_GATE_FLAVOUR CTS_REACH_UM SRAM_LEAD_PS SRAM_BUFFER_PS SRAM_REACH_UM CTS_ADDED_SINKS CTS_LEAF_REACH_UM GATE_LATE_PS GATE_EARLY_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_MARGIN_LEAF_SCAN_PS
 export RESULT_DIR := $(FLOW_BUILD)
 export REPORT_DIR := $(FLOW_BUILD)/reports
 export SYNTH_LIBS := $(SS_LIBS)
@@ -217,8 +221,8 @@ $(eval $(call content_hash,9_groute,$(FLOW_BUILD)/8_cts.done,$(STAGE_VARS) $(MAX
   flow/common.tcl flow/reports.tcl flow/hold_classes.tcl flow/9_groute.tcl $(SDC_FILE) $(FLOW_BUILD)/8_cts.odb))
 $(eval $(call content_hash,10_droute,$(FLOW_BUILD)/9_groute.done,$(STAGE_VARS),\
   flow/common.tcl flow/10_droute.tcl $(FLOW_BUILD)/9_groute.odb))
-$(eval $(call content_hash,11_eco,$(FLOW_BUILD)/10_droute.done $(TT_LIBS),$(STAGE_VARS) $(ECO_ELECTRICAL_MARGIN_PCT) $(ECO_DEMO_SLEW) $(ECO_ACCESS_RETRIES) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) $(ECO_DEMO_BUFFER) $(CLOCK_INSERTION_PS) $(ECO_CLOCK_MARGIN_PS),\
-  flow/common.tcl flow/reports.tcl flow/extract.tcl flow/11_eco.tcl $(SDC_FILE) $(FLOW_BUILD)/10_droute.odb))
+$(eval $(call content_hash,11_eco,$(FLOW_BUILD)/10_droute.done $(TT_LIBS),$(STAGE_VARS) $(ECO_ELECTRICAL_MARGIN_PCT) $(ECO_TRIAL_WEAKEN_DRIVERS) $(ECO_ACCESS_RETRIES) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) $(ECO_TRIAL_HOLD_BUFFER) $(CLOCK_INSERTION_PS) $(ECO_CLOCK_MARGIN_PS),\
+  flow/common.tcl flow/reports.tcl flow/extract.tcl flow/11_eco.tcl flow/11_eco_route.tcl $(SDC_FILE) $(FLOW_BUILD)/10_droute.odb))
 $(eval $(call content_hash,12_final,$(FLOW_BUILD)/11_eco.done,$(STAGE_VARS) $(FILL_CELLS),\
   flow/common.tcl flow/reports.tcl flow/12_final.tcl $(SDC_FILE) $(FLOW_BUILD)/11_eco.odb))
 $(eval $(call content_hash,gds,$(FLOW_BUILD)/12_final.done,$(CELL_GDS) $(GDS_ALLOW_EMPTY),\
@@ -233,10 +237,27 @@ $(FLOW_BUILD)/1_synth.done: $(FLOW_BUILD)/1_synth.hash
 	cat $(REPORT_DIR)/synth_cells.txt
 	touch $@
 
-# The ECO reads parasitics extracted in a session of their own
+# The ECO reads parasitics extracted in a session of their own. A repair that
+# needs a route leaves 11_eco_unrouted.odb, and each route runs in a new
+# session: one that stops on DRT-1231 ends with status 3 after listing the
+# pin's net, which the next one clears.
 $(FLOW_BUILD)/11_eco.done: $(FLOW_BUILD)/11_eco.hash
 	EXTRACT_STAGE=10_droute $(call run_openroad,extract)
+	rm -f $(FLOW_BUILD)/11_eco_unrouted.odb $(FLOW_BUILD)/11_eco_cleared.txt
 	$(call run_openroad,11_eco)
+	@attempt=1; \
+	while [ -f $(FLOW_BUILD)/11_eco_unrouted.odb ]; do \
+	  echo "11_eco: route attempt $$attempt"; \
+	  status=0; \
+	  ECO_ROUTE_ATTEMPT=$$attempt $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
+	    -exit flow/11_eco_route.tcl > $(FLOW_LOGS)/11_eco_route_$$attempt.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    rm $(FLOW_BUILD)/11_eco_unrouted.odb; \
+	  elif [ $$status -ne 3 ] || [ $$attempt -gt $(ECO_ACCESS_RETRIES) ]; then \
+	    tail -20 $(FLOW_LOGS)/11_eco_route_$$attempt.log; exit 1; \
+	  fi; \
+	  attempt=$$((attempt + 1)); \
+	done
 	touch $@
 
 $(FLOW_BUILD)/%.done: $(FLOW_BUILD)/%.hash
