@@ -28,16 +28,17 @@ puts $report "route attempt $attempt, in a session of its own"
 # with its non-default rule taken off for the route (the router would read
 # the rule's default-width segments at its spacing), so that its pins and
 # wires are checked and can be moved. Every other net with wires is made
-# special: the router then reads its wires as fixed shapes and checks new
-# wires against them, but not against its pins (a first trial without the
-# window shorted the routed scan-enable nets to held scan inputs, whose pins
-# have M2 shapes). A held net's guides are taken off, since the router stops
-# on a special net's guides (DRT-0218), and its wires are copied to a wire of
-# the block's own and attached again after the route, since the router
-# deletes a special net's wires when it writes its result. The access points
-# that the routing session stored on the instance pins are cleared first:
-# with them, the router crashed while writing its own (signal 11 in
-# updateDbAccessPoints).
+# special, so that the router leaves it alone. Note that the router reads a
+# special net's special wiring only, not its wires: it neither sees nor
+# checks a held net's wires, and a new wire that crosses one is a short that
+# the router does not report (trial E15: 0 markers, 39 shorts at sign-off),
+# so only the block's sign-off run finds it. A held net's guides are taken
+# off, since the router stops on a special net's guides (DRT-0218), and its
+# wires are copied to a wire of the block's own and attached again after the
+# route, since the router deletes a special net's wires when it writes its
+# result. The access points that the routing session stored on the instance
+# pins are cleared first: with them, the router crashed while writing its
+# own (signal 11 in updateDbAccessPoints).
 set window_um 5.0
 set bloat     [expr {round($window_um * [$block getDbUnitsPerMicron])}]
 
