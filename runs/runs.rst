@@ -62,6 +62,9 @@ E13     5         11_eco    --         --         --     --         --    80,139
 E14     5         11_eco    --         --         --     --         23    80,139   --        41,918.1
 R10     5         10_droute -12.7      -15.4      -2.0   0          0     80,138   12,431.8  41,918.1
 R10     5         11_eco    +5.4       0          +6.8   0          0     80,138   12,431.8  41,918.1
+E15     5         11_eco    +5.5       0          +3.8   --         0     80,139   12,432.1  41,918.1
+E16     5         11_eco    +5.4       0          +3.8   --         0     80,139   12,431.9  41,918.1
+E17     5         11_eco    +5.4       0          +6.8   0          0     80,138   12,431.8  41,918.1
 ======= ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
 
 From R2 on, hold is the worse of SS and FF in the flow's reports (``reports/11_eco_timing_*.txt``).
@@ -102,6 +105,19 @@ so it has no routed figures (section 19).
 
 E14 repeats E13 with the ECO stage's retry after DRT-1231 (commit 5403d50): the second route ran
 its 64 passes and kept 23 markers, its DRC figure (``runs/routing.rst``, section 21).
+
+E15 and E16 are trials of the ECO stage of commit 0fdc10a, which runs each detailed route in a
+session of its own, on copies of R9's routed database, recorded and not kept: E15 E14's slew repair
+(``ECO_TRIAL_WEAKEN_DRIVERS=1``), E16 one added hold buffer (``ECO_TRIAL_HOLD_BUFFER=1``). Both
+routed to 0 router markers, E15 after one restart on DRT-1231. Their setup (func SS) and hold (FF)
+are the sign-off run's. E15's sign-off run fails on 77 routing violations and 2 LVS shorts between
+the routed nets and held nets, which the router does not read, so its layout is not clean although
+its router count is 0. E16's first sign-off run passes routing, LVS and DRC and fails only on a
+gate-level bench whose compiler was ended by a signal, and its second had not ended when these
+records were written (``runs/routing.rst``, section 22). E17 is R9's ECO and final stages run again
+with that stage (``FLOW_THREADS=12``), and its views written again: its ECO and final databases,
+DEF, netlist, GDS and views equal R9's byte for byte (the SPEF but its date line), so its row
+repeats R9's.
 
 R10 is ``make signoff FLOW_THREADS=12`` from a clean clone of commit 8887b70, whose block flow stages
 are R9's. Every stage database from synthesis to the final database, the GDS and every view but the
