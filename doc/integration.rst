@@ -575,15 +575,15 @@ one-piece ``make signoff``       R9, release 1.1's layout, is such a run from a 
                                  R10 (section 8.3). Earlier: R6, R7 and R8 (release 1.0,
                                  ``runs/routing.rst``, sections 12, 15 and 17); a run from a clean
                                  clone of commit 9ca01f8 did not sign off the block (section 9.3)
-ECO with added cells             the ECO stage's slew repair was shown on a copy of R9's routed
-                                 database with one driver weakened (trial E13): repair mended the
-                                 slew, and the windowed route then stopped on DRT-1231 at a scan
-                                 enable pin of a window net, so no routed result exists for a repair
-                                 that adds cells on R9. After the release, trial E14 with a retry
-                                 got past that stop and kept 23 router markers
-                                 (``runs/routing.rst``, section 21). E11 and E12 routed one trial hold buffer on
-                                 copies of R6 (``runs/routing.rst``, sections 18 and 19). R9's own
-                                 ECO stage only swapped flavours
+ECO with added cells             each ECO route now runs in a session of its own, which removed the
+                                 stale markers behind E13's and E14's stops. The route holds every
+                                 net outside its window as a special net, whose ordinary wires the
+                                 router does not read: E15 (the slew repair) routed to 0 markers
+                                 and failed sign-off on 77 shorts and spacing violations against
+                                 held nets, while E16 (one hold buffer, routed among window nets
+                                 only) passed routing and LVS (``runs/routing.rst``, section 22).
+                                 No repair that adds cells on R9 has yet signed off. R9's own ECO
+                                 stage only swaps flavours and repeats byte for byte (E17)
 sign-off checks of R9            nothing to judge in antenna (no rules in the kit), rebuilt (no view
                                  listed), faults (none listed), frozen (nothing frozen) and levels
                                  (no hardened block inside); the record check compares R9's figures
