@@ -134,31 +134,36 @@ CI runs
 =======
 
 ``.ci/run`` runs ``make ci`` from a clean clone with an empty HOME. Its parts run in four lanes side
-by side, and each part's time and status go to ``build/ci/times.txt``. The first timed run, CI1, is
-``.ci/run`` from a clean clone of commit d819661 on 2026-12-26, with the pins of that commit (flow 8
-threads, pair coverage and mutants 4 cores, block 2, short parts 1). It ended with status 0 in
-1,486 s. A 6-thread ECO trial ran on the machine at the same time. The parts are given in this table.
+by side, and each part's time and status go to ``build/ci/times.txt``. CI1 is ``.ci/run`` from a
+clean clone of commit d819661, with the block's coverage and mutants at 2 cores, and CI2 from a
+clean clone of commit e2ec4d7, at 3 cores (flow 8 threads, pair 4 cores, short parts 1 in both).
+Both ran on 2026-12-26 beside other jobs: a 6-thread ECO trial during CI1, and a 6-core sign-off
+run and an 8-thread ECO trial during most of CI2. Both ended with status 0. The parts are given in
+this table, in seconds.
 
-==================  ===========  ==========  =================================================
-part                lane         CI1 (s)     note
-==================  ===========  ==========  =================================================
-flow-ci             flow         1,478       synthesis 135, floorplan 20, grid 149, scan 21,
-                                             global placement 1,006, floorplan and scan check
-                                             9, ``signoff run --early`` 138; setup +55.8 ps
-function-dec        block        1,290       coverage 348, mutants 1,287 (27 of 30, 18 of 20)
-function-pair       pair         971         coverage 429, mutants 967 (27 of 30, 20 of 20)
-model-test          short        16          137 tests
-reset-x             short        1
-internal-checks     short        85
-invariant-checks    short        58
-bench-dec           short        234         simulation 23.6 s
-bench-pair          short        458         simulation 45.2 s at 1 core under the load above
-signoff-early-pair  short        30
-whole run                        1,486       3,066 s in the CI run of commit 889c001, before
-                                             the lanes
-==================  ===========  ==========  =================================================
+==================  ======  =====  =====  ================================================
+part                lane    CI1    CI2    note
+==================  ======  =====  =====  ================================================
+flow-ci             flow    1,478  1,805  CI1: synthesis 135, floorplan 20, grid 149, scan
+                                          21, global placement 1,006, floorplan and scan
+                                          check 9, ``signoff run --early`` 138. CI2: global
+                                          placement 1,332. Setup +55.8 ps in both
+function-dec        block   1,290  1,005  27 of 30, 18 of 20 in control logic
+function-pair       pair    971    1,045  27 of 30, 20 of 20 in control logic
+model-test          short   16     12     137 tests
+reset-x             short   1      1
+internal-checks     short   85     67
+invariant-checks    short   58     54
+bench-dec           short   234    218    simulation 23.6 and 22.9 s
+bench-pair          short   458    527    simulation 45.2 and 47.7 s at 1 core under load
+signoff-early-pair  short   30     51
+whole run                   1,486  1,813  3,066 s in the CI run of commit 889c001, before
+                                          the lanes
+==================  ======  =====  =====  ================================================
 
 The flow lane bounds the run. Global placement alone, with its two timing-driven passes and its
-routability passes, takes 17 minutes, and synthesis, the grid and the early sign-off call take
-another 7 in series with it. The other lanes end earlier, so 20 minutes cannot be reached without
-a faster placement stage, and that stage is the one that builds the released layout.
+routability passes, takes 17 to 22 minutes here depending on the load, and synthesis, the grid and
+the early sign-off call take another 7 in series with it. The other lanes end earlier, so 20
+minutes cannot be reached without a faster placement stage, and that stage builds the released
+layout, whose scripts are part of every stage's content stamp. Neither run had the machine to
+itself, so an unloaded run was not measured.

@@ -87,8 +87,9 @@ It runs, side by side, the model's unit tests, both levels' benches, coverage an
 `signoff run --only`, the four-state reset run in Icarus, the flow of `gldpc_dec` through global
 placement with the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run
 --early` on the placed block and on the pair's netlist, and the internal and invariant checks.
-Each part's time and status go to `build/ci/times.txt`. From a clean clone it took 1,486 s
-(CI1), bound by the flow's global placement (`runs/runs.rst`, CI runs).
+Each part's time and status go to `build/ci/times.txt`. From a clean clone it took 1,486 s and
+1,813 s on a machine shared with other jobs (CI1, CI2), bound by the flow's global placement
+(`runs/runs.rst`, CI runs).
 
 ## Sign-off command
 
