@@ -646,10 +646,15 @@ pair testbench                   each copy decodes every vector; codeword 015 (`
                                  of simulation against 78 s on an unloaded machine
 pair scan shift                  ``make scan-shift-pair`` shifts through the pair's 16 chains end to
                                  end (section 3), in ``make checks`` and ``make signoff``
-ECO route                        each detailed route of the ECO stage runs in a session of its own
-                                 (``runs/routing.rst``, section 22)
+ECO route                        each detailed route of the ECO stage runs in a session of its own,
+                                 and the trial switches are named for the faults they inject
+                                 (``ECO_TRIAL_WEAKEN_DRIVERS``, ``ECO_TRIAL_HOLD_BUFFER``); R9's
+                                 ECO stage repeats byte for byte (``runs/routing.rst``, section 22)
+hold buffers and cells traced    R9's hold buffers by cause and its cells by unit, with the changes
+                                 that would remove them (``runs/clock_tree.rst``, section 7;
+                                 ``runs/placement.rst``, section 6)
 CI                               ``make ci`` runs its parts in four lanes side by side (1,486 s
-                                 against 3,066 s, ``runs/runs.rst``, CI runs)
+                                 and 1,813 s against 3,066 s, ``runs/runs.rst``, CI runs)
 specification                    SRAM clock taps (section 10.4) and the clock gates' flavour
                                  (section 9.4) as the clock-tree stage builds them
 ===============================  ===================================================================
