@@ -65,39 +65,36 @@ reset-x:
 	  { tail -n 20 $(VERIFY_DIR)/reset_x/run.log; exit 1; }
 	@echo "reset-x: BENCH PASS"
 
-# Properties inside both copies that no port shows (Verilator): no gated clock
-# pulses outside its enable or reset, nor while an instance is idle, and the
-# core event pipeline is clear after the first edge of a core reset
+# Own Verilator benches of the RTL: $(1) names the folder and the lines of
+# the summary, $(2) the bench, $(3) the build jobs
+define rtl_check
+	mkdir -p $(VERIFY_DIR)/$(1)
+	verilator --binary --timing -j $(3) -Wno-fatal -Wno-lint -Wno-style --top-module $(2) \
+	  --Mdir $(VERIFY_DIR)/$(1)/obj -o $(2) \
+	  rtl/*.sv models/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/$(2).sv \
+	  > $(VERIFY_DIR)/$(1)/compile.log 2>&1 || { tail -n 20 $(VERIFY_DIR)/$(1)/compile.log; exit 1; }
+	$(VERIFY_DIR)/$(1)/obj/$(2) +period_ns=0.9433 > $(VERIFY_DIR)/$(1)/run.log
+	grep -qx 'BENCH PASS' $(VERIFY_DIR)/$(1)/run.log && \
+	  ! grep -q 'BENCH FAIL' $(VERIFY_DIR)/$(1)/run.log || \
+	  { tail -n 20 $(VERIFY_DIR)/$(1)/run.log; exit 1; }
+	@grep '^$(1):' $(VERIFY_DIR)/$(1)/run.log
+endef
+
+# Properties inside both copies that no port shows: no gated clock pulses
+# outside its enable or reset, nor while an instance is idle, and the core
+# event pipeline is clear after the first edge of a core reset
 INTERNAL_JOBS ?= 4
 
 internal-checks:
-	mkdir -p $(VERIFY_DIR)/internal
-	verilator --binary --timing -j $(INTERNAL_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module gldpc_internal_tb \
-	  --Mdir $(VERIFY_DIR)/internal/obj -o gldpc_internal_tb \
-	  rtl/*.sv models/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/gldpc_internal_tb.sv \
-	  > $(VERIFY_DIR)/internal/compile.log 2>&1 || { tail -n 20 $(VERIFY_DIR)/internal/compile.log; exit 1; }
-	$(VERIFY_DIR)/internal/obj/gldpc_internal_tb +period_ns=0.9433 > $(VERIFY_DIR)/internal/run.log
-	grep -qx 'BENCH PASS' $(VERIFY_DIR)/internal/run.log && \
-	  ! grep -q 'BENCH FAIL' $(VERIFY_DIR)/internal/run.log || \
-	  { tail -n 20 $(VERIFY_DIR)/internal/run.log; exit 1; }
-	@grep '^internal:' $(VERIFY_DIR)/internal/run.log
+	$(call rtl_check,internal,gldpc_internal_tb,$(INTERNAL_JOBS))
 
-# Invariants on the nets of gldpc_dec over every vector (Verilator): prior and
-# posterior range, metrics and competitors, forwards against their writes,
-# no stalled read of position 127, prior bank pairs and their write-back reads
+# Invariants on the nets of gldpc_dec over every vector: prior and posterior
+# range, metrics and competitors, forwards against their writes, no stalled
+# read of position 127, prior bank pairs and their write-back reads
 INVARIANT_JOBS ?= 3
 
 invariant-checks:
-	mkdir -p $(VERIFY_DIR)/invariant
-	verilator --binary --timing -j $(INVARIANT_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module gldpc_invariant_tb \
-	  --Mdir $(VERIFY_DIR)/invariant/obj -o gldpc_invariant_tb \
-	  rtl/*.sv models/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/gldpc_invariant_tb.sv \
-	  > $(VERIFY_DIR)/invariant/compile.log 2>&1 || { tail -n 20 $(VERIFY_DIR)/invariant/compile.log; exit 1; }
-	$(VERIFY_DIR)/invariant/obj/gldpc_invariant_tb +period_ns=0.9433 > $(VERIFY_DIR)/invariant/run.log
-	grep -qx 'BENCH PASS' $(VERIFY_DIR)/invariant/run.log && \
-	  ! grep -q 'BENCH FAIL' $(VERIFY_DIR)/invariant/run.log || \
-	  { tail -n 20 $(VERIFY_DIR)/invariant/run.log; exit 1; }
-	@grep '^invariant:' $(VERIFY_DIR)/invariant/run.log
+	$(call rtl_check,invariant,gldpc_invariant_tb,$(INVARIANT_JOBS))
 
 # ------------------------------------------------------------------------------
 # Test command and continuous integration
