@@ -63,12 +63,17 @@ Notes*, section 8.2.
   sections 2 and 3). These are the project's own checks, which the command does not count.
 - Scan: `make scan-shift-pair` shifts through the pair's 16 chains end to end on R9 and A9 and
   finds every flop of both copies and every seam join as stitched (`runs/pair.rst`, section 11).
-- Open: a signed-off routed result of an ECO repair that adds cells. Each ECO route now runs in a
-  session of its own, but the route does not see the wires of the nets it holds, so a slew repair
-  on a copy of R9 (E15) routed to 0 markers and failed sign-off on shorts to held nets
-  (`runs/routing.rst`, section 22); the views' clock-to-output tables hold the arrival for the BUFx4's transition at the
-  clock pin, about 8 ps late at SS for the pair's sharper clock (`runs/pair.rst`, section 9); the
-  checks not run of *gldpc_dec Integration Notes*, section 9.2.
+- Open:
+  - a signed-off routed result of an ECO repair that adds cells. Each ECO route now runs in a
+    session of its own, but the route does not see the wires of the nets it holds, so a slew repair
+    on a copy of R9 (E15) routed to 0 markers and failed sign-off on shorts to held nets
+    (`runs/routing.rst`, section 22);
+  - the views' clock-to-output tables hold the arrival for the BUFx4's transition at the clock
+    pin, about 8 ps late at SS for the pair's sharper clock (`runs/pair.rst`, section 9);
+  - the pair's bench takes 31 s on an unloaded machine but 45 to 48 s in CI beside the other
+    lanes, against the command's guideline of 40 s (`runs/function.rst`, section 3.3);
+  - no one-piece rebuild has yet been made with the flow and checks of this commit;
+  - the checks not run of *gldpc_dec Integration Notes*, section 9.2.
 
 The release history, the one-piece run times and the earlier misses are in *gldpc_dec Integration
 Notes*, sections 9.3, 10 and 11, and the runs table in `runs/runs.rst`.
