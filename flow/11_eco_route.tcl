@@ -28,17 +28,20 @@ puts $report "route attempt $attempt, in a session of its own"
 # with its non-default rule taken off for the route (the router would read
 # the rule's default-width segments at its spacing), so that its pins and
 # wires are checked and can be moved. Every other net with wires is made
-# special, so that the router leaves it alone. Note that the router reads a
-# special net's special wiring only, not its wires: it neither sees nor
-# checks a held net's wires, and a new wire that crosses one is a short that
-# the router does not report (trial E15: 0 markers, 39 shorts at sign-off),
-# so only the block's sign-off run finds it. A held net's guides are taken
-# off, since the router stops on a special net's guides (DRT-0218), and its
-# wires are copied to a wire of the block's own and attached again after the
-# route, since the router deletes a special net's wires when it writes its
-# result. The access points that the routing session stored on the instance
-# pins are cleared first: with them, the router crashed while writing its
-# own (signal 11 in updateDbAccessPoints).
+# special, so that the router leaves it alone. The router reads a special
+# net's special wiring only, never its wires, so a held net's wires are
+# copied as special wiring wherever they come within reach of the route (the
+# window, and the guides of the nets routed from scratch, 10 um around), and
+# the router sees them as fixed shapes. Without that copy a new wire that
+# crossed a held one was a short that the router did not report (trial E15:
+# 0 markers, 77 routing violations at sign-off). The copies are deleted
+# after the route. A held net's guides are taken off, since the router stops
+# on a special net's guides (DRT-0218), and its wires are copied to a wire of
+# the block's own and attached again after the route, since the router
+# deletes a special net's wires when it writes its result. The access points
+# that the routing session stored on the instance pins are cleared first:
+# with them, the router crashed while writing its own (signal 11 in
+# updateDbAccessPoints).
 set window_um 5.0
 set bloat     [expr {round($window_um * [$block getDbUnitsPerMicron])}]
 
@@ -90,6 +93,31 @@ foreach name $cleared {
   }
 }
 
+# Route reach
+set reach_um 10.0
+set margin   [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+set reach    {}
+foreach window $windows {
+  lassign $window x1 y1 x2 y2
+  lappend reach [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
+foreach name [concat $routed $cleared] {
+  set x1 {}
+  foreach guide [[$block findNet $name] getGuides] {
+    set box [$guide getBox]
+    if {$x1 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    }
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  if {$x1 ne ""} {
+    lappend reach [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  }
+}
+
 # A wire's paths, points, vias and rectangles, without its rules. A
 # rectangle counts by its place in the wire only, since the decoder's call for
 # its size takes reference arguments that Tcl cannot pass.
@@ -123,12 +151,56 @@ proc in_window {net} {
   return 0
 }
 
+# A wire's segments and vias that lie in the route's reach, as arguments of
+# dbSBox_create. A via is placed by its origin, which is the shape's corner
+# less the via's own.
+proc shapes_in_reach {wire} {
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set item  [odb::dbWirePathShape]
+  set shapes {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      set box   [$shape getBox]
+      set inside 0
+      foreach area $::reach {
+        lassign $area x1 y1 x2 y2
+        if {[$box xMin] <= $x2 && $x1 <= [$box xMax] && [$box yMin] <= $y2 && $y1 <= [$box yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        continue
+      }
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set origin [$via getBBox]
+        lappend shapes [list $via [expr {[$box xMin] - [$origin xMin]}] [expr {[$box yMin] - [$origin yMin]}]]
+      } else {
+        lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  rename $paths ""
+  rename $path  ""
+  rename $item  ""
+  return $shapes
+}
+
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     $iterm clearPrefAccessPoints
   }
 }
 set held   {}
+set fixed  {}
+set fixed_shapes 0
 set kept   [dict create]
 set copies [dict create]
 set open   {}
@@ -164,9 +236,22 @@ foreach net [$block getNets] {
   dict set copies [$net getName] $copy
   $net setSpecial
   lappend held $net
+  set shapes [shapes_in_reach [$net getWire]]
+  if {[llength $shapes]} {
+    if {[llength [$net getSWires]]} {
+      error "11_eco: held net [$net getName] has special wiring of its own"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      odb::dbSBox_create $swire {*}$shape NONE
+    }
+    lappend fixed $net
+    incr fixed_shapes [llength $shapes]
+  }
 }
 puts $report "route window: [llength $windows] boxes of the routed nets' pins, $window_um um around"
-puts $report "nets to route [llength $routed], nets with wires in the window [llength $open] ([dict size $rules] with their non-default rule taken off), nets held as fixed shapes [llength $held]"
+puts $report "nets to route [llength $routed], nets with wires in the window [llength $open] ([dict size $rules] with their non-default rule taken off), nets held [llength $held]"
+puts $report "route reach: [llength $reach] boxes, $reach_um um around; held nets in it given special wiring [llength $fixed], with $fixed_shapes shapes"
 
 set_routing_layers \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -210,6 +295,14 @@ if {$failed && [regexp {DRT-1231\] Pin (\S+) does not have access point} $route_
 }
 puts $report "nets cleared for pin access [llength $cleared]: $cleared"
 
+set unfixed 0
+foreach net $fixed {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+    incr unfixed
+  }
+}
+puts $report "special wiring of held nets deleted $unfixed"
 set restored 0
 set rewired  0
 foreach net $held {
