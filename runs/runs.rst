@@ -65,6 +65,7 @@ R10     5         11_eco    +5.4       0          +6.8   0          0     80,138
 E15     5         11_eco    +5.5       0          +3.8   --         0     80,139   12,432.1  41,918.1
 E16     5         11_eco    +5.4       0          +3.8   --         0     80,139   12,431.9  41,918.1
 E17     5         11_eco    +5.4       0          +6.8   0          0     80,138   12,431.8  41,918.1
+E18     5         11_eco    --         --         --     --         0     80,139   --        41,918.1
 ======= ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
 
 From R2 on, hold is the worse of SS and FF in the flow's reports (``reports/11_eco_timing_*.txt``).
@@ -118,6 +119,12 @@ records were written (``runs/routing.rst``, section 22). E17 is R9's ECO and fin
 with that stage (``FLOW_THREADS=12``), and its views written again: its ECO and final databases,
 DEF, netlist, GDS and views equal R9's byte for byte (the SPEF but its date line), so its row
 repeats R9's.
+
+E18 repeats E15 with the ECO route of commit 111a7d4, which gives the held nets within reach of the
+route their wires as special wiring for the route, so that the router sees them as fixed shapes
+(``FLOW_THREADS=8``). It routed to 0 router markers after one restart on DRT-1231 and six passes. Its
+components equal E15's, and its timing and area await its sign-off run, whose routing and LVS checks
+had not ended when these records were written (``runs/routing.rst``, section 23).
 
 R10 is ``make signoff FLOW_THREADS=12`` from a clean clone of commit 8887b70, whose block flow stages
 are R9's. Every stage database from synthesis to the final database, the GDS and every view but the
