@@ -30,8 +30,7 @@ puts $report "route attempt $attempt, in a session of its own"
 # wires are checked and can be moved. Every other net with wires is made
 # special, so that the router leaves it alone. The router reads a special
 # net's special wiring only, never its wires, so a held net's wires are
-# copied as special wiring wherever they come within reach of the route (the
-# window, and the guides of the nets routed from scratch, 10 um around), and
+# copied as special wiring wherever they come within reach of the route, and
 # the router sees them as fixed shapes. Without that copy a new wire that
 # crossed a held one was a short that the router did not report (trial E15:
 # 0 markers, 77 routing violations at sign-off). The copies are deleted
@@ -93,31 +92,6 @@ foreach name $cleared {
   }
 }
 
-# Route reach
-set reach_um 10.0
-set margin   [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
-set reach    {}
-foreach window $windows {
-  lassign $window x1 y1 x2 y2
-  lappend reach [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-}
-foreach name [concat $routed $cleared] {
-  set x1 {}
-  foreach guide [[$block findNet $name] getGuides] {
-    set box [$guide getBox]
-    if {$x1 eq ""} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-    }
-    set x1 [expr {min($x1, [$box xMin])}]
-    set y1 [expr {min($y1, [$box yMin])}]
-    set x2 [expr {max($x2, [$box xMax])}]
-    set y2 [expr {max($y2, [$box yMax])}]
-  }
-  if {$x1 ne ""} {
-    lappend reach [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-  }
-}
-
 # A wire's paths, points, vias and rectangles, without its rules. A
 # rectangle counts by its place in the wire only, since the decoder's call for
 # its size takes reference arguments that Tcl cannot pass.
@@ -164,15 +138,7 @@ proc shapes_in_reach {wire} {
     while {[$paths getNextShape $item]} {
       set shape [$item cget -shape]
       set box   [$shape getBox]
-      set inside 0
-      foreach area $::reach {
-        lassign $area x1 y1 x2 y2
-        if {[$box xMin] <= $x2 && $x1 <= [$box xMax] && [$box yMin] <= $y2 && $y1 <= [$box yMax]} {
-          set inside 1
-          break
-        }
-      }
-      if {!$inside} {
+      if {![in_reach $box]} {
         continue
       }
       if {[$shape isVia]} {
@@ -236,6 +202,47 @@ foreach net [$block getNets] {
   dict set copies [$net getName] $copy
   $net setSpecial
   lappend held $net
+}
+
+# Route reach, as tiles: the window and the guides of every net that the
+# router may route or move, 10 um around. E18 gave the router the held wires
+# near the routed nets' guides only, and a window net that it moved along its
+# own guides, 1 um beyond that reach, shorted to a held M5 wire.
+set tile_um  5.0
+set reach_um 10.0
+set tile     [expr {round($tile_um * [$block getDbUnitsPerMicron])}]
+set margin   [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+array set ::reach {}
+proc add_reach {x1 y1 x2 y2} {
+  for {set i [expr {($x1 - $::margin) / $::tile}]} {$i <= ($x2 + $::margin) / $::tile} {incr i} {
+    for {set j [expr {($y1 - $::margin) / $::tile}]} {$j <= ($y2 + $::margin) / $::tile} {incr j} {
+      set ::reach($i,$j) 1
+    }
+  }
+}
+proc in_reach {box} {
+  for {set i [expr {[$box xMin] / $::tile}]} {$i <= [$box xMax] / $::tile} {incr i} {
+    for {set j [expr {[$box yMin] / $::tile}]} {$j <= [$box yMax] / $::tile} {incr j} {
+      if {[info exists ::reach($i,$j)]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+foreach window $windows {
+  add_reach {*}$window
+}
+set guides 0
+foreach net [concat [lmap name [concat $routed $cleared] {$block findNet $name}] $open] {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    add_reach [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr guides
+  }
+}
+
+foreach net $held {
   set shapes [shapes_in_reach [$net getWire]]
   if {[llength $shapes]} {
     if {[llength [$net getSWires]]} {
@@ -251,7 +258,7 @@ foreach net [$block getNets] {
 }
 puts $report "route window: [llength $windows] boxes of the routed nets' pins, $window_um um around"
 puts $report "nets to route [llength $routed], nets with wires in the window [llength $open] ([dict size $rules] with their non-default rule taken off), nets held [llength $held]"
-puts $report "route reach: [llength $reach] boxes, $reach_um um around; held nets in it given special wiring [llength $fixed], with $fixed_shapes shapes"
+puts $report "route reach: [array size ::reach] tiles of $tile_um um, from $guides guides and the window, $reach_um um around; held nets in it given special wiring [llength $fixed], with $fixed_shapes shapes"
 
 set_routing_layers \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
