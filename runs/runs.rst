@@ -122,9 +122,11 @@ repeats R9's.
 
 E18 repeats E15 with the ECO route of commit 111a7d4, which gives the held nets within reach of the
 route their wires as special wiring for the route, so that the router sees them as fixed shapes
-(``FLOW_THREADS=8``). It routed to 0 router markers after one restart on DRT-1231 and six passes. Its
-components equal E15's, and its timing and area await its sign-off run, whose routing and LVS checks
-had not ended when these records were written (``runs/routing.rst``, section 23).
+(``FLOW_THREADS=8``). It routed to 0 router markers after one restart on DRT-1231 and six passes, and its
+components equal E15's, but its sign-off LVS check fails on two shorts between window nets that the
+router moved and held wires beyond that reach, so it is recorded and not kept. Its routing check had
+not ended when these records were written, and its timing and area were not measured
+(``runs/routing.rst``, section 23).
 
 R10 is ``make signoff FLOW_THREADS=12`` from a clean clone of commit 8887b70, whose block flow stages
 are R9's. Every stage database from synthesis to the final database, the GDS and every view but the
