@@ -28,17 +28,19 @@ puts $report "route attempt $attempt, in a session of its own"
 # with its non-default rule taken off for the route (the router would read
 # the rule's default-width segments at its spacing), so that its pins and
 # wires are checked and can be moved. Every other net with wires is made
-# special, so that the router leaves it alone. Note that the router reads a
-# special net's special wiring only, not its wires: it neither sees nor
-# checks a held net's wires, and a new wire that crosses one is a short that
-# the router does not report (trial E15: 0 markers, 39 shorts at sign-off),
-# so only the block's sign-off run finds it. A held net's guides are taken
-# off, since the router stops on a special net's guides (DRT-0218), and its
-# wires are copied to a wire of the block's own and attached again after the
-# route, since the router deletes a special net's wires when it writes its
-# result. The access points that the routing session stored on the instance
-# pins are cleared first: with them, the router crashed while writing its
-# own (signal 11 in updateDbAccessPoints).
+# special, so that the router leaves it alone. The router reads a special
+# net's special wiring only, never its wires, so a held net's wires are
+# copied as special wiring wherever they come within reach of the route, and
+# the router sees them as fixed shapes. Without that copy a new wire that
+# crossed a held one was a short that the router did not report (trial E15:
+# 0 markers, 77 routing violations at sign-off). The copies are deleted
+# after the route. A held net's guides are taken off, since the router stops
+# on a special net's guides (DRT-0218), and its wires are copied to a wire of
+# the block's own and attached again after the route, since the router
+# deletes a special net's wires when it writes its result. The access points
+# that the routing session stored on the instance pins are cleared first:
+# with them, the router crashed while writing its own (signal 11 in
+# updateDbAccessPoints).
 set window_um 5.0
 set bloat     [expr {round($window_um * [$block getDbUnitsPerMicron])}]
 
@@ -123,12 +125,48 @@ proc in_window {net} {
   return 0
 }
 
+# A wire's segments and vias that lie in the route's reach, as arguments of
+# dbSBox_create. A via is placed by its origin, which is the shape's corner
+# less the via's own.
+proc shapes_in_reach {wire} {
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set item  [odb::dbWirePathShape]
+  set shapes {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      set box   [$shape getBox]
+      if {![in_reach $box]} {
+        continue
+      }
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set origin [$via getBBox]
+        lappend shapes [list $via [expr {[$box xMin] - [$origin xMin]}] [expr {[$box yMin] - [$origin yMin]}]]
+      } else {
+        lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  rename $paths ""
+  rename $path  ""
+  rename $item  ""
+  return $shapes
+}
+
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     $iterm clearPrefAccessPoints
   }
 }
 set held   {}
+set fixed  {}
+set fixed_shapes 0
 set kept   [dict create]
 set copies [dict create]
 set open   {}
@@ -165,8 +203,62 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held $net
 }
+
+# Route reach, as tiles: the window and the guides of every net that the
+# router may route or move, 10 um around. E18 gave the router the held wires
+# near the routed nets' guides only, and a window net that it moved along its
+# own guides, 1 um beyond that reach, shorted to a held M5 wire.
+set tile_um  5.0
+set reach_um 10.0
+set tile     [expr {round($tile_um * [$block getDbUnitsPerMicron])}]
+set margin   [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+array set ::reach {}
+proc add_reach {x1 y1 x2 y2} {
+  for {set i [expr {($x1 - $::margin) / $::tile}]} {$i <= ($x2 + $::margin) / $::tile} {incr i} {
+    for {set j [expr {($y1 - $::margin) / $::tile}]} {$j <= ($y2 + $::margin) / $::tile} {incr j} {
+      set ::reach($i,$j) 1
+    }
+  }
+}
+proc in_reach {box} {
+  for {set i [expr {[$box xMin] / $::tile}]} {$i <= [$box xMax] / $::tile} {incr i} {
+    for {set j [expr {[$box yMin] / $::tile}]} {$j <= [$box yMax] / $::tile} {incr j} {
+      if {[info exists ::reach($i,$j)]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+foreach window $windows {
+  add_reach {*}$window
+}
+set guides 0
+foreach net [concat [lmap name [concat $routed $cleared] {$block findNet $name}] $open] {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    add_reach [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr guides
+  }
+}
+
+foreach net $held {
+  set shapes [shapes_in_reach [$net getWire]]
+  if {[llength $shapes]} {
+    if {[llength [$net getSWires]]} {
+      error "11_eco: held net [$net getName] has special wiring of its own"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      odb::dbSBox_create $swire {*}$shape NONE
+    }
+    lappend fixed $net
+    incr fixed_shapes [llength $shapes]
+  }
+}
 puts $report "route window: [llength $windows] boxes of the routed nets' pins, $window_um um around"
-puts $report "nets to route [llength $routed], nets with wires in the window [llength $open] ([dict size $rules] with their non-default rule taken off), nets held as fixed shapes [llength $held]"
+puts $report "nets to route [llength $routed], nets with wires in the window [llength $open] ([dict size $rules] with their non-default rule taken off), nets held [llength $held]"
+puts $report "route reach: [array size ::reach] tiles of $tile_um um, from $guides guides and the window, $reach_um um around; held nets in it given special wiring [llength $fixed], with $fixed_shapes shapes"
 
 set_routing_layers \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -210,6 +302,14 @@ if {$failed && [regexp {DRT-1231\] Pin (\S+) does not have access point} $route_
 }
 puts $report "nets cleared for pin access [llength $cleared]: $cleared"
 
+set unfixed 0
+foreach net $fixed {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+    incr unfixed
+  }
+}
+puts $report "special wiring of held nets deleted $unfixed"
 set restored 0
 set rewired  0
 foreach net $held {
