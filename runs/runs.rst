@@ -114,8 +114,8 @@ routed to 0 router markers, E15 after one restart on DRT-1231. Their setup (func
 are the sign-off run's. E15's sign-off run fails on 77 routing violations and 2 LVS shorts between
 the routed nets and held nets, which the router does not read, so its layout is not clean although
 its router count is 0. E16's first sign-off run passes routing, LVS and DRC and fails only on a
-gate-level bench whose compiler was ended by a signal, and its second had not ended when these
-records were written (``runs/routing.rst``, section 22). E17 is R9's ECO and final stages run again
+gate-level bench whose compiler was ended by a signal. Its second was stopped before it ended, and
+its third is given in ``runs/routing.rst``, section 23. E17 is R9's ECO and final stages run again
 with that stage (``FLOW_THREADS=12``), and its views written again: its ECO and final databases,
 DEF, netlist, GDS and views equal R9's byte for byte (the SPEF but its date line), so its row
 repeats R9's.
@@ -124,8 +124,8 @@ E18 repeats E15 with the ECO route of commit 111a7d4, which gives the held nets 
 route their wires as special wiring for the route, so that the router sees them as fixed shapes
 (``FLOW_THREADS=8``). It routed to 0 router markers after one restart on DRT-1231 and six passes, and its
 components equal E15's, but its sign-off LVS check fails on two shorts between window nets that the
-router moved and held wires beyond that reach, so it is recorded and not kept. Its routing check had
-not ended when these records were written, and its timing and area were not measured
+router moved and held wires beyond that reach, so it is recorded and not kept. Its routing check was
+stopped before it ended, and its timing and area were not measured
 (``runs/routing.rst``, section 23).
 
 R10 is ``make signoff FLOW_THREADS=12`` from a clean clone of commit 8887b70, whose block flow stages
