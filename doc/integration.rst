@@ -582,6 +582,10 @@ ECO with added cells             each ECO route now runs in a session of its own
                                  and failed sign-off on 77 shorts and spacing violations against
                                  held nets, while E16 (one hold buffer, routed among window nets
                                  only) passed routing and LVS (``runs/routing.rst``, section 22).
+                                 The route now copies the held wires within its reach as
+                                 temporary special wiring: E18 routed the slew repair to 0 markers
+                                 and failed LVS on 2 shorts just outside that reach, which is since
+                                 widened to every window net's guides and not yet run (section 23).
                                  No repair that adds cells on R9 has yet signed off. R9's own ECO
                                  stage only swaps flavours and repeats byte for byte (E17)
 sign-off checks of R9            nothing to judge in antenna (no rules in the kit), rebuilt (no view
@@ -646,8 +650,9 @@ pair testbench                   each copy decodes every vector; codeword 015 (`
                                  of simulation against 78 s on an unloaded machine
 pair scan shift                  ``make scan-shift-pair`` shifts through the pair's 16 chains end to
                                  end (section 3), in ``make checks`` and ``make signoff``
-ECO route                        each detailed route of the ECO stage runs in a session of its own,
-                                 and the trial switches are named for the faults they inject
+ECO route                        each detailed route of the ECO stage runs in a session of its own
+                                 and sees the held wires in its reach as special wiring, and the
+                                 trial switches are named for the faults they inject
                                  (``ECO_TRIAL_WEAKEN_DRIVERS``, ``ECO_TRIAL_HOLD_BUFFER``); R9's
                                  ECO stage repeats byte for byte (``runs/routing.rst``, section 22)
 hold buffers and cells traced    R9's hold buffers by cause and its cells by unit, with the changes
