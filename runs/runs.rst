@@ -115,7 +115,7 @@ are the sign-off run's. E15's sign-off run fails on 77 routing violations and 2 
 the routed nets and held nets, which the router does not read, so its layout is not clean although
 its router count is 0. E16's first sign-off run passes routing, LVS and DRC and fails only on a
 gate-level bench whose compiler was ended by a signal. Its second was stopped before it ended, and
-its third is given in ``runs/routing.rst``, section 23. E17 is R9's ECO and final stages run again
+its third ends in ``SIGNOFF PASS`` with 29 checks (``runs/routing.rst``, section 23). E17 is R9's ECO and final stages run again
 with that stage (``FLOW_THREADS=12``), and its views written again: its ECO and final databases,
 DEF, netlist, GDS and views equal R9's byte for byte (the SPEF but its date line), so its row
 repeats R9's.
