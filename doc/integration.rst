@@ -586,8 +586,9 @@ ECO with added cells             each ECO route now runs in a session of its own
                                  temporary special wiring: E18 routed the slew repair to 0 markers
                                  and failed LVS on 2 shorts just outside that reach, which is since
                                  widened to every window net's guides and not yet run (section 23).
-                                 No repair that adds cells on R9 has yet signed off. R9's own ECO
-                                 stage only swaps flavours and repeats byte for byte (E17)
+                                 One added hold buffer (E16) signs off on a copy of R9; the slew
+                                 repair does not yet. R9's own ECO stage only swaps flavours and
+                                 repeats byte for byte (E17)
 sign-off checks of R9            nothing to judge in antenna (no rules in the kit), rebuilt (no view
                                  listed), faults (none listed), frozen (nothing frozen) and levels
                                  (no hardened block inside); the record check compares R9's figures

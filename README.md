@@ -67,7 +67,8 @@ Notes*, section 8.2.
   - a signed-off routed result of an ECO repair that adds cells. Each ECO route now runs in a
     session of its own and sees the held wires in its reach as special wiring. A slew repair on a
     copy of R9 then routed to 0 markers and failed sign-off LVS on 2 shorts just outside that reach
-    (E18), which is since widened and not yet run (`runs/routing.rst`, sections 22 and 23);
+    (E18), which is since widened and not yet run. One added hold buffer routed by the stage
+    signs off on a copy of R9 (E16; `runs/routing.rst`, sections 22 and 23);
   - the views' clock-to-output tables hold the arrival for the BUFx4's transition at the clock
     pin, about 8 ps late at SS for the pair's sharper clock (`runs/pair.rst`, section 9);
   - the pair's bench takes 31 s on an unloaded machine but 45 to 48 s in CI beside the other
