@@ -120,8 +120,8 @@ CI_CORES       := CORES_function-pair=4 CORES_function-dec=3 CORES_bench-pair=1 
 ci-libs: $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
 
 ci:
-	@mkdir -p $(CI_BUILD) && rm -f $(CI_BUILD)/times.txt $(CI_BUILD)/make.* $(CI_BUILD)/*.log
-	@start=$$(date +%s); \
+	@mkdir -p $(CI_BUILD) && rm -f $(CI_BUILD)/times.txt $(CI_BUILD)/make.* $(CI_BUILD)/*.log; \
+	start=$$(date +%s); \
 	$(MAKE) --no-print-directory ci-libs > $(CI_BUILD)/libs.log 2>&1 || { cat $(CI_BUILD)/libs.log; exit 1; }; \
 	{ $(MAKE) --no-print-directory -k -j$(words $(CI_LANES)) --output-sync=target $(CI_LANES) 2>&1; \
 	  echo $$? > $(CI_BUILD)/make.status; } | tee $(CI_BUILD)/make.log; \
