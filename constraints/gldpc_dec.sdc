@@ -66,10 +66,13 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
 # Test controls
 # ------------------------------------------------------------------------------
 
-# Scan enable and test mode are 0 in func and 1 in shift
-if {$mode ne "flow"} {
-  set test_value [expr {$mode eq "shift" ? 1 : 0}]
-  set_case_analysis $test_value [get_ports {scan_en test_mode}]
+# Func holds scan enable and test mode at 0. Shift holds test mode at 1 and
+# leaves scan enable free, so that its paths to the scan flops' SE pins and the
+# capture paths through their D inputs are timed at the shift clocks.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
 }
 
 # ------------------------------------------------------------------------------
@@ -156,7 +159,9 @@ set_output_delay {*}$axi  -max $axi_other   [get_ports scan_out\[15\]]
 set_output_delay {*}$axi  -min 0.0          [get_ports scan_out\[15\]]
 
 # In the flow mode the test controls keep their hold checks but have no setup
-# check, because they change only at the shift clock, which the shift mode times
+# check at the functional clocks. Scan enable changes only between shift and
+# capture edges of the test clocks, where the shift mode times it; test mode is
+# static through a test and held constant in both sign-off modes.
 if {$mode eq "flow"} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
