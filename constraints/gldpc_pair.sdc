@@ -60,10 +60,13 @@ set_timing_derate -late  1.05 -net_delay
 # Test controls
 # ------------------------------------------------------------------------------
 
-# Scan enable and test mode are 0 in func and 1 in shift
-if {$mode ne "flow"} {
-  set test_value [expr {$mode eq "shift" ? 1 : 0}]
-  set_case_analysis $test_value [get_ports {scan_en test_mode}]
+# Func holds scan enable and test mode at 0. Shift holds test mode at 1 and
+# leaves scan enable free, so that its paths into both copies are timed at the
+# shift clocks.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
 }
 
 # Each copy ties its write and read responses to OKAY, so its timing views
