@@ -113,10 +113,11 @@ idle               first mark                                              start
                                                                            the channel and CONTROL.iter_max
 idle               no first mark                                           dropped, the instance stays idle            malformed
 loading            latched channel, no first mark                          accepted as the next beat                   none
-loading            other channel, or a first mark                          dropped, loading goes on                    overrun
+loading            other channel, or a first mark with or without the      dropped, loading goes on                    overrun
+                   last mark
 loading            accepted beat 511 with the last mark                    codeword complete, decoding starts          none
-loading            last mark on accepted beat n < 511 (also a single       codeword ends undecoded                     malformed
-                   beat with both marks), or beat 511 without it
+loading            last mark on accepted beat n < 511 (also beat 0 when    codeword ends undecoded                     malformed
+                   it carries both marks), or beat 511 without it
 decoding or        any                                                     dropped                                     overrun
 unloading
 =================  ======================================================  ==========================================  ==========
@@ -126,6 +127,10 @@ undecoded with the timeout event. A beat sampled at ``llr_in`` after a gap of 1,
 still accepted. Dropped beats do not restart the count.
 
 A codeword that ends undecoded is unloaded at once as 256 result beats of zeros with the fail mark.
+With the data chain free, the first result beat is loaded 167 cycles plus the iteration spans of
+*gldpc_dec Specification*, section 3.2, after the edge that samples beat 511, also after a final
+check iteration, and 8 cycles after the edge that ends an undecoded codeword. A result beat is then
+loaded into every empty slot.
 Every codeword ends when its last result beat is loaded into the data chain, and the instance is
 then idle again. A first beat sampled at ``llr_in`` at the end of the cycle in which that last result
 beat is at ``data_out``, or later, starts the next codeword. A beat for the instance sampled earlier
@@ -178,10 +183,12 @@ edge at least two ``clk`` edges after the last result beat was loaded. RESULT an
 held in the register file, which a core reset does not change and an AXI reset clears to 0.
 
 Every codeword that ends raises done and steps COUNT[15:0]. A success also steps COUNT[31:16], and
-a codeword that reaches the cap without success raises failed with done. A codeword that ended
+only a codeword that reaches the cap without success raises failed, with done. A codeword that ended
 undecoded reports success 0, undecoded 1 and 0 iterations, and its PERF_ITER and PERF_TURN read 0.
 The overrun, malformed and timeout events only set sticky bits, so two of one kind closer than two
-``clk`` cycles merge into one.
+``clk`` cycles merge into one. Each is set at the first ``axi_clk`` edge at least three ``clk``
+edges after the edge that samples its beat, or for timeout the 1,024th edge after the last accepted
+beat.
 
 ``status_irq`` is a register that equals irq_enable AND EVENTS.done. It changes at the same
 ``axi_clk`` edge as the EVENTS or CONTROL bit that it follows.
@@ -249,7 +256,7 @@ A change inside that window can move every step by one cycle.
   edge 3. A response not taken by edge 2 is withdrawn in that cycle and never completes, like every
   transfer open at the reset. ``status_irq`` and ``status_busy`` take their reset levels at edge 3.
 - After the port rises, the domain is still in reset at edge 2, and edge 3 is its first edge out
-  of reset. A chain beat sampled at edge 3 is taken or passed on. An AXI request that is valid at
+  of reset, the edge at which the reset ends. A chain beat sampled at edge 3 is taken or passed on. An AXI request that is valid at
   edge 3 gets its ready in the following cycle and completes its handshake at edge 4. The AXI ready
   outputs thus stay 0 for three ``axi_clk`` cycles after ``axi_rst_n`` rises, or four when the rise
   falls inside the setup window.
