@@ -528,12 +528,17 @@ always resets that domain in both copies together.
 
 The two modes are given in this table.
 
-=======  ===========  =============  =========================================================
-mode     ``scan_en``  ``test_mode``  clocks
-=======  ===========  =============  =========================================================
-func     0            0              ``clk`` 943.3 ps, ``axi_clk`` 1,886.6 ps
-shift    1            1              both at 10 ns
-=======  ===========  =============  =========================================================
+=======  ====================  =============  ================================================
+mode     ``scan_en``           ``test_mode``  clocks
+=======  ====================  =============  ================================================
+func     0                     0              ``clk`` 943.3 ps, ``axi_clk`` 1,886.6 ps
+shift    1 to shift, 0 for     1              both at 10 ns
+         each capture edge
+=======  ====================  =============  ================================================
+
+Mode shift times ``scan_en`` from its port to every scan flop's SE pin, for setup and hold, and the
+capture paths through the flops' D inputs, at the 10 ns clocks. Mode func holds both test controls
+at 0. ``test_mode`` is static through a test and is held constant in both modes.
 
 9.4 Clock gating
 ----------------
