@@ -59,31 +59,8 @@ sta::set_thread_count 2
 # Libraries
 # ------------------------------------------------------------------------------
 
-# The kit's clock gates carry a condition on their clock arc. With test_mode
-# held at 1, OpenSTA then passes no rising edge, and every register behind a
-# gate goes untimed in shift. Sign-off times the gates without that condition,
-# so a copy of each library without it is read here.
-set gate_arc    {(timing_type : combinational_(?:rise|fall);\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n}
-set liberty_dir [file rootname $::env(CHECK_REPORT)]_liberty
-set libraries   {}
-set conditions  0
-file mkdir $liberty_dir
-foreach lib $::env(${corner}_LIBS) {
-  set handle [open $lib]
-  set text [read $handle]
-  close $handle
-  set removed [regsub -all $gate_arc $text {\1} text]
-  if {!$removed} {
-    lappend libraries $lib
-    continue
-  }
-  set stripped [file join $liberty_dir [file tail $lib]]
-  set handle [open $stripped w]
-  puts -nonewline $handle $text
-  close $handle
-  lappend libraries $stripped
-  incr conditions $removed
-}
+source [file dirname [info script]]/gate_liberty.tcl
+lassign [gate_liberty $::env(${corner}_LIBS) [file rootname $::env(CHECK_REPORT)]_liberty] libraries conditions
 
 # The kit's timing groups on output ports, warned once for each
 suppress_msg 1212
@@ -179,18 +156,34 @@ lappend lines ""
 # Test controls and clocks
 # ------------------------------------------------------------------------------
 
-# Scan and gate enables inside each copy at the mode's value
-set test_value [expr {$mode eq "shift" ? 1 : 0}]
+# Enables inside each copy. Func holds every SE pin at 0. Shift holds the
+# clock gates' SE pins at 1 through test_mode and leaves the scan flops' SE
+# pins free, since scan_en is timed there.
+set gate_value [expr {$mode eq "shift" ? "1" : "0"}]
+set flop_value [expr {$mode eq "shift" ? "X" : "0"}]
+set held       [expr {$mode eq "shift" ? "gates at 1, scan flops free" : "gates and scan flops at 0"}]
 foreach copy $copies {
   set enables [get_pins -quiet $copy/*/SE]
-  set off {}
+  set gates   0
+  set flops   0
+  set off     {}
   foreach pin $enables {
-    if {[sta::pin_sim_logic_value $pin] ne $test_value} {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell]} {
+      incr gates
+      set wanted $gate_value
+    } elseif {[string match SDF* $cell]} {
+      incr flops
+      set wanted $flop_value
+    } else {
+      set wanted none
+    }
+    if {[sta::pin_sim_logic_value $pin] ne $wanted} {
       lappend off [get_full_name $pin]
     }
   }
-  verdict "test controls $copy" [expr {[llength $enables] && ![llength $off]}] \
-    "[expr {[llength $enables] - [llength $off]}] of [llength $enables] scan and gate enables at $test_value [lrange $off 0 2]"
+  verdict "test controls $copy" [expr {$gates && $flops && ![llength $off]}] \
+    "[expr {[llength $enables] - [llength $off]}] of [llength $enables] SE pins as mode $mode holds them ($held), $gates clock gates, $flops scan flops [lrange $off 0 2]"
 }
 
 # Registers with no arrival on their active edge. The pins behind a gate that
