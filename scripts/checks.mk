@@ -85,9 +85,10 @@ $(CHECKS_BUILD)/views/gldpc_pair.v $(CHECKS_BUILD)/views/gldpc_pair.spef &: \
 # ------------------------------------------------------------------------------
 
 .PHONY: checks scan-shift scan-shift-pair scan-order clock-targets slvt-share flat-pair-timing seam-timing
+.PHONY: scan-enable-timing
 
 checks: scan-shift scan-order clock-targets slvt-share check-liberty \
-        scan-shift-pair flat-pair-timing seam-timing
+        scan-shift-pair flat-pair-timing seam-timing scan-enable-timing
 
 scan-shift: $(CHECK_BLOCK_NETLIST) $(SS_LIBS)
 	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_BLOCK_NETLIST) --liberty $(SS_LIBS) \
@@ -108,15 +109,16 @@ scan-shift-pair: $(CHECK_BLOCK_NETLIST) $(SCAN_PAIR_NETLIST) $(SS_LIBS)
 	  --models $(SRAM_MODELS) $(CELL_MODELS) --bench scripts/scan_shift_pair_tb.sv \
 	  --out $(CHECKS_BUILD)/scan-shift-pair --threads $(CHECKS_THREADS)
 
+# Parasitics of the block's database checks
+BLOCK_PARASITICS = $(if $(filter placement,$(CHECK_EXTRACTION)),placement,$(CHECK_BLOCK_SPEF))
+
 # One corner a session. The targets are judged at SS and FF; TT is reported
 # for the chip's clock balancing and fails only when it cannot run.
-CLOCK_PARASITICS = $(if $(filter placement,$(CHECK_EXTRACTION)),placement,$(CHECK_BLOCK_SPEF))
-
-clock-targets: $(CHECK_BLOCK_ODB) $(filter-out placement,$(CLOCK_PARASITICS)) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
+clock-targets: $(CHECK_BLOCK_ODB) $(filter-out placement,$(BLOCK_PARASITICS)) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
 	mkdir -p $(CHECKS_BUILD)/clock-targets
 	@status=0; for corner in SS TT FF; do \
 	  rm -f $(CHECKS_BUILD)/clock-targets/$$corner.txt; \
-	  CHECK_ODB=$(CHECK_BLOCK_ODB) CHECK_CORNER=$$corner CHECK_PARASITICS=$(CLOCK_PARASITICS) \
+	  CHECK_ODB=$(CHECK_BLOCK_ODB) CHECK_CORNER=$$corner CHECK_PARASITICS=$(BLOCK_PARASITICS) \
 	    CHECK_REPORT=$(CHECKS_BUILD)/clock-targets/$$corner.txt \
 	    $(OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_targets.tcl \
 	    > $(CHECKS_BUILD)/clock-targets/$$corner.log 2>&1 || status=1; \
@@ -166,6 +168,45 @@ flat-pair-timing: $(CHECK_BLOCK_NETLIST) $(CHECK_BLOCK_SPEF) \
 	  > $(CHECKS_BUILD)/flat-pair-timing/report.txt 2>/dev/null || status=1; \
 	cat $(CHECKS_BUILD)/flat-pair-timing/report.txt; \
 	if [ $$status -ne 0 ]; then tail -n 5 $(CHECKS_BUILD)/flat-pair-timing/*.log; fi; \
+	exit $$status
+
+# Mode shift: scan_en to the SE pin of every scan flop, and the capture paths
+# through the D inputs. The block is read from its database, at SS and FF
+# each in a session of its own, and then the flat pair. CHECK_CLOCK_TREE=0
+# times a database from before the clock tree with ideal clocks.
+SCAN_ENABLE_SESSIONS := block_SS block_FF pair_SS pair_FF
+SCAN_ENABLE_BUILD    := $(CHECKS_BUILD)/scan-enable-timing
+CHECK_CLOCK_TREE     ?= 1
+
+scan-enable-timing: $(CHECK_BLOCK_ODB) $(filter-out placement,$(BLOCK_PARASITICS)) $(CHECK_BLOCK_NETLIST) \
+    $(filter-out none,$(CHECK_BLOCK_SPEF) $(CHECK_PAIR_NETLIST) $(CHECK_PAIR_SPEF)) $(SS_LIBS) $(FF_LIBS)
+	mkdir -p $(SCAN_ENABLE_BUILD)
+	@status=0; rm -f $(SCAN_ENABLE_BUILD)/times.txt; \
+	for session in $(SCAN_ENABLE_SESSIONS); do \
+	  rm -f $(SCAN_ENABLE_BUILD)/$$session.txt; \
+	  start=$$(date +%s); \
+	  case $$session in \
+	  block_*) \
+	    CHECK_ODB=$(CHECK_BLOCK_ODB) CHECK_CORNER=$${session#*_} CHECK_PARASITICS=$(BLOCK_PARASITICS) \
+	      CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE) CHECK_REPORT=$(SCAN_ENABLE_BUILD)/$$session.txt \
+	      $(OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/scan_enable_timing.tcl \
+	      > $(SCAN_ENABLE_BUILD)/$$session.log 2>&1 || status=1 ;; \
+	  pair_*) \
+	    PAIR_CORNER=$${session#*_} PAIR_SDC=$(PAIR_SDC) CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE) \
+	      BLOCK_NETLIST=$(CHECK_BLOCK_NETLIST) BLOCK_SPEF=$(CHECK_BLOCK_SPEF) \
+	      TOP_NETLIST=$(CHECK_PAIR_NETLIST) TOP_SPEF=$(CHECK_PAIR_SPEF) \
+	      CHECK_REPORT=$(SCAN_ENABLE_BUILD)/$$session.txt \
+	      $(STA) -no_init -no_splash -exit scripts/scan_enable_pair.tcl \
+	      > $(SCAN_ENABLE_BUILD)/$$session.log 2>&1 || status=1 ;; \
+	  esac; \
+	  echo "$$session $$(( $$(date +%s) - start )) s" >> $(SCAN_ENABLE_BUILD)/times.txt; \
+	  grep -q 'SCAN ENABLE TIMING PASS' $(SCAN_ENABLE_BUILD)/$$session.txt 2>/dev/null || status=1; \
+	done; \
+	cat $(foreach session,$(SCAN_ENABLE_SESSIONS),$(SCAN_ENABLE_BUILD)/$(session).txt) \
+	  > $(SCAN_ENABLE_BUILD)/report.txt 2>/dev/null || status=1; \
+	grep -E '^(PASS|FAIL|SCAN|mode|farthest)' $(SCAN_ENABLE_BUILD)/report.txt || status=1; \
+	cat $(SCAN_ENABLE_BUILD)/times.txt; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(SCAN_ENABLE_BUILD)/*.log; fi; \
 	exit $$status
 
 # The seam from the block's views: early and late as the level above reads
