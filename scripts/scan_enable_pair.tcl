@@ -39,6 +39,10 @@ foreach name {PAIR_CORNER BLOCK_NETLIST BLOCK_SPEF TOP_NETLIST TOP_SPEF PAIR_SDC
     finish
   }
 }
+if {$::env(CHECK_CLOCK_TREE) ni {0 1}} {
+  verdict settings 0 "CHECK_CLOCK_TREE is $::env(CHECK_CLOCK_TREE), not 0 or 1"
+  finish
+}
 set corner $::env(PAIR_CORNER)
 if {$corner ni {SS FF} || ![info exists ::env(${corner}_LIBS)]} {
   verdict settings 0 "corner $corner unknown"

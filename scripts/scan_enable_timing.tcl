@@ -29,11 +29,19 @@ proc finish {} {
   exit [expr {$::failures ? 1 : 0}]
 }
 
+source [file dirname [info script]]/scan_enable_paths.tcl
+source [file dirname [info script]]/gate_liberty.tcl
+source [file dirname [info script]]/annotation.tcl
+
 foreach name {CHECK_ODB CHECK_CORNER CHECK_PARASITICS CHECK_CLOCK_TREE CHECK_REPORT SDC_FILE PLATFORM_DIR MACRO_LIBS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     verdict settings 0 "$name is not set"
     finish
   }
+}
+if {$::env(CHECK_CLOCK_TREE) ni {0 1}} {
+  verdict settings 0 "CHECK_CLOCK_TREE is $::env(CHECK_CLOCK_TREE), not 0 or 1"
+  finish
 }
 set corner $::env(CHECK_CORNER)
 if {$corner ni {SS FF} || ![info exists ::env(${corner}_LIBS)]} {
@@ -53,9 +61,6 @@ if {$parasitics ne "placement" && ![file exists $parasitics]} {
 }
 
 sta::set_thread_count 2
-source [file dirname [info script]]/gate_liberty.tcl
-source [file dirname [info script]]/scan_enable_paths.tcl
-source [file dirname [info script]]/annotation.tcl
 
 # ------------------------------------------------------------------------------
 # Design and parasitics
