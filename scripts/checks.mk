@@ -156,7 +156,7 @@ flat-pair-timing: $(CHECK_BLOCK_NETLIST) $(CHECK_BLOCK_SPEF) \
 	mkdir -p $(CHECKS_BUILD)/flat-pair-timing
 	@status=0; for session in $(FLAT_SESSIONS); do \
 	  rm -f $(CHECKS_BUILD)/flat-pair-timing/$$session.txt; \
-	  PAIR_MODE=$${session%_*} PAIR_CORNER=$${session#*_} PAIR_SDC=constraints/gldpc_pair.sdc \
+	  PAIR_MODE=$${session%_*} PAIR_CORNER=$${session#*_} PAIR_SDC=$(PAIR_SDC) \
 	    BLOCK_NETLIST=$(CHECK_BLOCK_NETLIST) BLOCK_SPEF=$(CHECK_BLOCK_SPEF) \
 	    TOP_NETLIST=$(CHECK_PAIR_NETLIST) TOP_SPEF=$(CHECK_PAIR_SPEF) \
 	    CHECK_REPORT=$(CHECKS_BUILD)/flat-pair-timing/$$session.txt \

@@ -143,7 +143,7 @@ if {$::env(TOP_SPEF) ne "none"} {
   read_parasitics $::env(TOP_SPEF)
 }
 
-lappend lines "mode $mode, corner $corner"
+lappend lines "mode $mode, corner $corner, SDC $::env(PAIR_SDC)"
 lappend lines "block netlist $::env(BLOCK_NETLIST), parasitics $::env(BLOCK_SPEF)"
 lappend lines "top netlist   $::env(TOP_NETLIST), parasitics $::env(TOP_SPEF)"
 lappend lines "clock gates read without the condition on their clock arc ($conditions arcs)"

@@ -50,7 +50,7 @@ proc judge_scan_enable {label pins setup_ends hold_ends} {
     set worst   ""
     foreach pin $pins {
       set name [get_full_name $pin]
-      if {![dict exists $ends $name]} {
+      if {![dict exists $ends $name] || [lindex [dict get $ends $name] 2] ne "scan_en"} {
         lappend missing $name
         continue
       }
