@@ -142,7 +142,9 @@ the shift mode are given in this table (*gldpc_dec Specification*, section 9.3).
 ============================  =====================================================================
 item                          shift mode
 ============================  =====================================================================
-``scan_en``, ``test_mode``    both 1, shared by all copies
+``scan_en``                   1 to shift and 0 for each capture edge, shared by all copies, and
+                              timed from the port to every SE pin in the shift SDC (section 8.1)
+``test_mode``                 1, shared by all copies
 clocks                        ``clk`` and ``axi_clk`` both at 10 ns (100 MHz), rising edges aligned
 clock gates                   open, since their test enable is ``test_mode``
 resets                        straight from the ports, past the synchronizers, held inactive while
@@ -411,7 +413,7 @@ SDC              the block's constraints in mode func, with the port budgets cou
                  ``prior_wdata[236]_reg/CLK`` (``clk``) and ``u_regs.write_valid_reg/CLK``
                  (``axi_clk``), the registers nearest the mean arrival
 SDC of shift     the block's constraints in mode shift, written in the same way, with both
-                 clocks at 10 ns, ``scan_en`` and ``test_mode`` at 1, and the port budgets
+                 clocks at 10 ns, ``test_mode`` at 1, ``scan_en`` free, and the port budgets
                  counted from ``u_lane[4].list_position[21]_reg/CLK`` (``clk``) and
                  ``s_axil_rdata[8]_reg/CLK`` (``axi_clk``)
 ===============  =========================================================================
@@ -419,6 +421,10 @@ SDC of shift     the block's constraints in mode shift, written in the same way,
 The SDC times the flat netlist with its SPEF. With the abstract and a Liberty view its reference
 pins do not exist, so the chip counts the budgets of section 2 from the copy's clock pin plus the
 mean register arrival of section 4.2. The views hold no Liberty view of mode shift (section 9.2).
+The Liberty views are written in mode func, where ``scan_en`` is 0, so they carry no arc from
+``scan_en``. The level above must therefore time ``scan_en`` into each copy from the netlist and
+SPEF with the shift SDC, as ``make scan-enable-timing`` and ``make flat-pair-timing`` do for
+``gldpc_pair``.
 
 8.2 Manifest
 ------------

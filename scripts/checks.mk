@@ -220,7 +220,7 @@ seam-timing: $(BLOCK_LIBS) $(BLOCK_EARLY_LIBS) \
 	  rm -f $(CHECKS_BUILD)/seam-timing/$$session.txt; \
 	  corner=$${session##*_}; rest=$${session%_*}; \
 	  SEAM_VIEWS=$${rest%%_*} SEAM_MODE=$${rest#*_} SEAM_CORNER=$$corner \
-	    BLOCK_LIBS="$(BLOCK_LIBS)" BLOCK_EARLY_LIBS="$(BLOCK_EARLY_LIBS)" PAIR_SDC=constraints/gldpc_pair.sdc \
+	    BLOCK_LIBS="$(BLOCK_LIBS)" BLOCK_EARLY_LIBS="$(BLOCK_EARLY_LIBS)" PAIR_SDC=$(PAIR_SDC) \
 	    TOP_NETLIST=$(CHECK_PAIR_NETLIST) TOP_SPEF=$(CHECK_PAIR_SPEF) \
 	    CHECK_REPORT=$(CHECKS_BUILD)/seam-timing/$$session.txt \
 	    $(STA) -no_init -no_splash -exit scripts/seam_timing.tcl \
