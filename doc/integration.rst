@@ -410,12 +410,13 @@ netlist          final Verilog netlist with scan, without taps, fill and decaps
 SPEF             parasitics extracted with the platform's rules, which hold one RC corner,
                  so the one file serves SS, TT and FF
 SDC              the block's constraints in mode func, with the port budgets counted from
-                 ``prior_wdata[236]_reg/CLK`` (``clk``) and ``u_regs.write_valid_reg/CLK``
-                 (``axi_clk``), the registers nearest the mean arrival
+                 ``u_lane[1].flip_pattern[0]_reg/CLK`` (``clk``) and
+                 ``u_regs.write_valid_reg/CLK`` (``axi_clk``), the registers nearest the mean
+                 arrival
 SDC of shift     the block's constraints in mode shift, written in the same way, with both
                  clocks at 10 ns, ``test_mode`` at 1, ``scan_en`` free, and the port budgets
-                 counted from ``u_lane[4].list_position[21]_reg/CLK`` (``clk``) and
-                 ``s_axil_rdata[8]_reg/CLK`` (``axi_clk``)
+                 counted from ``prior_wdata[146]_reg/CLK`` (``clk``) and
+                 ``u_regs.success_count[5]_reg/CLK`` (``axi_clk``)
 ===============  =========================================================================
 
 The SDC times the flat netlist with its SPEF. With the abstract and a Liberty view its reference
