@@ -496,3 +496,38 @@ order, so the order in between is the one traced in the block's netlist, and the
 that the netlist shifts in that order. The shift runs without delays, so the shift timing across the seam
 rests on ``make flat-pair-timing``. Capture cycles (``scan_en`` at 0) are not simulated, and the
 row of four copies is not.
+
+12. A11: the pair on R11's views, with the scan enable timed
+============================================================
+
+A11 is the pair laid out by ``make signoff FLOW_THREADS=12`` in R11's clone (``runs/routing.rst``,
+section 24) on R11's views, which equal R9's but for the shift SDC. The pair's SDC now holds only
+``test_mode`` in mode shift and leaves ``scan_en`` free (commit 3c24705). The first call failed
+``record`` on the pair's exception count (7 against 6, the test controls' case analysis on two
+lines) and ``levels`` on the block's failed record. After both records were renewed, the second
+call, at commit ca40397, gave::
+
+    OPEN  parasitics   0 of 3 items passed, 30 s
+    OPEN  slack        16 of 24 items passed, 31 s
+    SIGNOFF OPEN gldpc_pair (not signed off): 27 passed; open: parasitics, slack; not applicable: frozen, antenna, rebuilt, goals, faults
+
+So the two ``tool:`` rows, tried again, stay open with A9's figures (setup -236.8 ps at
+``scan_out[13]``, hold -293.7 ps at ``scan_in[0]``, 207 seam nets without parasitics). A9 and A11
+read the same LEF and Liberty views, whose mode func carries no arc from ``scan_en``, so the
+command's pair run cannot time ``scan_en`` into the copies. The flat checks time it from the
+netlists, as given in this table (``make flat-pair-timing`` and ``make scan-enable-timing``, mode
+shift).
+
+========================================  ==================  ==================
+item, mode shift                          SS                  FF
+========================================  ==================  ==================
+setup, top part (``scan_en`` paths)       +2,091.4 ps         +3,211.6 ps
+hold, top part                            +36.5 ps            +13.0 ps
+hold, seam                                +105.9 ps           +46.5 ps
+hold, inside the copies                   +14.7 ps            +4.6 ps
+``scan_en`` to SE, hold, each copy        +114.3 ps           +39.0 ps
+SE pins timed from ``scan_en``            30,978 of 30,978    30,978 of 30,978
+========================================  ==================  ==================
+
+In mode func the flat figures are those of A9 (seam hold +105.9 ps at SS and +46.5 ps at FF, top
+setup +131.8 ps at SS). The pair's scan shift (section 11) passed again on R11 and A11.

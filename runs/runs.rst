@@ -66,6 +66,8 @@ E15     5         11_eco    +5.5       0          +3.8   --         0     80,139
 E16     5         11_eco    +5.4       0          +3.8   --         0     80,139   12,431.9  41,918.1
 E17     5         11_eco    +5.4       0          +6.8   0          0     80,138   12,431.8  41,918.1
 E18     5         11_eco    --         --         --     --         0     80,139   --        41,918.1
+R11     5         10_droute -12.7      -15.4      -2.0   0          0     80,138   12,431.8  41,918.1
+R11     5         11_eco    +5.4       0          +6.8   0          0     80,138   12,431.8  41,918.1
 ======= ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
 
 From R2 on, hold is the worse of SS and FF in the flow's reports (``reports/11_eco_timing_*.txt``).
@@ -132,6 +134,12 @@ R10 is ``make signoff FLOW_THREADS=12`` from a clean clone of commit 8887b70, wh
 are R9's. Every stage database from synthesis to the final database, the GDS and every view but the
 SPEF's date line equal R9's byte for byte, so its rows repeat R9's (``runs/routing.rst``, section
 20).
+
+R11 is ``make flow-final FLOW_THREADS=12`` from a clean clone of commit 30ba922 on a new machine, in
+103 minutes. Its block SDC holds only ``test_mode`` in mode shift, and the flow mode reads what it
+read before, so every stage database, the final database and the GDS equal R9's byte for byte and
+its rows repeat R9's. Its sign-off runs time ``scan_en`` in mode shift (``runs/routing.rst``,
+section 24).
 
 Areas are in um2; cells are placed cells without taps, end caps and fill, as
 ``reports/7_dplace_area.txt`` and from C2 on ``reports/9_groute_cells.txt`` count them. C1 is the CI run from a clean checkout (through global placement: 67,491

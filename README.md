@@ -17,12 +17,15 @@ Wires, taps and end caps are not drawn.
 
 The figures come from the runs named in the last column (records in `runs/`). R9 is the layout of
 release 1.1, and its sign-off figures are those of the release run on R9 (`runs/routing.rst`,
-sections 19 and 20). A9 is the pair laid out on R9's views.
+sections 19 and 20). A9 is the pair laid out on R9's views. R11 rebuilt R9 byte for byte on a new
+machine and was signed off with the scan enable timed in mode shift (`runs/routing.rst`, section
+24); A11 is the pair on R11's views.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, 5% OCV | 943.3 ps | setup met, worst +5.4 ps (func SS, `stream_offset[12]_reg` to `u_list_buffer.selected[6]_reg`), TNS 0 in every mode and corner | R9, sign-off |
 | hold at SS and FF | 0 ps | met, worst +3.8 ps at FF and +13.5 ps at SS | R9, sign-off |
+| scan enable in mode shift (10 ns) | setup and hold met at SS and FF | `scan_en` to all 15,489 SE pins: setup +2,143.4 ps (SS), hold +17.2 ps (FF); in each copy of the pair setup +2,091.4 ps (SS), hold +39.0 ps (FF) | R11, sign-off and `make scan-enable-timing`; A11 |
 | slew and capacitance | kit limits (320 ps) | met, worst slew 291.2 ps at SS, 256.7 ps at TT, 264.7 ps at FF | R9, sign-off |
 | chain pass-through | at most 3 cycles | 3 | `gldpc_dec_tb +test=workload`, release run on R9 |
 | turnaround | at most 32 cycles | 29 | `gldpc_dec_tb +test=workload`, release run on R9 |
@@ -48,8 +51,16 @@ Notes*, section 8.2.
 - `gldpc_dec` on R9: `signoff run signoff/gldpc_dec.toml --release` ends in `SIGNOFF PASS` (29
   checks, record 18 of 18). R10, the release's one-piece `make signoff` from a clean clone,
   repeats R9 byte for byte but for the SPEF's date line.
-- `gldpc_pair` on R9's views (A9) is not signed off by the command. Its run fails only on two rows
-  that are faults of the sign-off command (rows beginning `tool:` in `signoff/pending`): its 207
+- `gldpc_dec` on R11 (R9 rebuilt) with the constraints of this commit, in which mode shift leaves
+  `scan_en` free: `make signoff FLOW_THREADS=12 SIGNOFF_DEC_ARGS=--release` at commit ca40397 ends in
+  `SIGNOFF PASS` (29 checks, record 18 of 18 after the exception and endpoint counts were renewed
+  for the new constraints), and every own check passes, `make scan-enable-timing` included. The
+  views of R11 are release 1.1's but for the shift SDC (*gldpc_dec Integration Notes*, section 8.2).
+  The Liberty views hold mode func alone, so the level above times `scan_en` into each copy from
+  the netlist.
+- `gldpc_pair` on R9's views (A9) and on R11's (A11) is not signed off by the command. A9's
+  `--release` run fails and A11's run is open, each only on two rows that are faults of the sign-off
+  command (rows beginning `tool:` in `signoff/pending`): its 207
   abutted seam nets count as nets without parasitics, and its port budgets count from the clock
   ports because the command's mean clock arrival leaves hardened blocks out. `make
   flat-pair-timing`, which times each copy, the seam and the top's ports from the copies'
@@ -73,7 +84,11 @@ Notes*, section 8.2.
     pin, about 8 ps late at SS for the pair's sharper clock (`runs/pair.rst`, section 9);
   - the pair's bench takes 31 s on an unloaded machine but 45 to 48 s in CI beside the other
     lanes, against the command's guideline of 40 s (`runs/function.rst`, section 3.3);
-  - no one-piece rebuild has yet been made with the flow and checks of this commit;
+  - R11's flow stages were built from a clean clone of commit 30ba922 and its `make signoff` ran in
+    that clone at commit ca40397, with every stage kept by its content stamp; no one-piece run from
+    a clean clone of this commit was made;
+  - the scan enable runs through 37 buffers in series to the farthest flop (about 2.5 ns at SS),
+    which meets the 10 ns shift clock with 2.1 ns to spare but would bind a faster one;
   - the checks not run of *gldpc_dec Integration Notes*, section 9.2.
 
 The release history, the one-piece run times and the earlier misses are in *gldpc_dec Integration
@@ -106,8 +121,9 @@ It builds both levels from the checkout to GDS, runs `signoff run` on `gldpc_dec
 with up to `SIGNOFF_JOBS` (4) recipes at a time. A failing level does not stop the others. The
 failures, the status and the runtime go to `build/signoff/summary.txt`. `SIGNOFF_DEC_ARGS` and
 `SIGNOFF_PAIR_ARGS` pass options such as `--record` or `--release` to each level's run.
-`FLOW_THREADS` (8; R9 used 12) sets the threads of every flow stage and enters each stage's content
-stamp. A one-piece run at 12 threads takes about 300 minutes.
+`FLOW_THREADS` (8; R9 and R11 used 12) sets the threads of every flow stage and enters each stage's
+content stamp. At 12 threads, R10's one-piece run took 304 minutes on a shared machine, and R11's
+flow took 103 minutes and its `make signoff` 29 more on an unloaded one.
 
 ## Layout of the repository
 
