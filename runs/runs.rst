@@ -158,29 +158,38 @@ Both ran on 2026-12-26 beside other jobs: a 6-thread ECO trial during CI1, and a
 run and an 8-thread ECO trial during most of CI2. Both ended with status 0. The parts are given in
 this table, in seconds.
 
-==================  ======  =====  =====  ================================================
-part                lane    CI1    CI2    note
-==================  ======  =====  =====  ================================================
-flow-ci             flow    1,478  1,805  CI1: synthesis 135, floorplan 20, grid 149, scan
-                                          21, global placement 1,006, floorplan and scan
-                                          check 9, ``signoff run --early`` 138. CI2: global
-                                          placement 1,332. Setup +55.8 ps in both
-function-dec        block   1,290  1,005  27 of 30, 18 of 20 in control logic
-function-pair       pair    971    1,045  27 of 30, 20 of 20 in control logic
-model-test          short   16     12     137 tests
-reset-x             short   1      1
-internal-checks     short   85     67
-invariant-checks    short   58     54
-bench-dec           short   234    218    simulation 23.6 and 22.9 s
-bench-pair          short   458    527    simulation 45.2 and 47.7 s at 1 core under load
-signoff-early-pair  short   30     51
-whole run                   1,486  1,813  3,066 s in the CI run of commit 889c001, before
-                                          the lanes
-==================  ======  =====  =====  ================================================
+==================  ======  =====  =====  =====  ==========================================
+part                lane    CI1    CI2    CI3    note
+==================  ======  =====  =====  =====  ==========================================
+flow-ci             flow    1,478  1,805  689    CI1: synthesis 135, floorplan 20, grid 149,
+                                                 scan 21, global placement 1,006, floorplan
+                                                 and scan check 9, ``signoff run --early``
+                                                 138. CI2: global placement 1,332. CI3:
+                                                 global placement 452. Setup +55.8 ps in
+                                                 all three
+function-dec        block   1,290  1,005  491    27 of 30, 18 of 20 in control logic
+function-pair       pair    971    1,045  595    27 of 30, 20 of 20 in control logic
+model-test          short   16     12     5      137 tests
+reset-x             short   1      1      0
+internal-checks     short   85     67     44
+invariant-checks    short   58     54     31
+bench-dec           short   234    218    107    simulation 23.6, 22.9 and 10.3 s
+bench-pair          short   458    527    184    simulation 45.2, 47.7 and 19.8 s at 1 core
+signoff-early-pair  short   30     51     15
+whole run                   1,486  1,813  692    3,066 s in the CI run of commit 889c001,
+                                                 before the lanes
+==================  ======  =====  =====  =====  ==========================================
+
+CI3 is ``.ci/run`` from a clean clone of commit 94dd5a0 with an empty HOME, on 2026-12-26 from
+23:32, on a new machine that ran nothing else. It ended with status 0 after 694 s, and its
+coverage and mutant figures equal CI1's and CI2's (lines 100%, branches 99.3%, mutants 90% at both
+levels).
 
 The flow lane bounds the run. Global placement alone, with its two timing-driven passes and its
 routability passes, takes 17 to 22 minutes here depending on the load, and synthesis, the grid and
 the early sign-off call take another 7 in series with it. The other lanes end earlier, so 20
 minutes cannot be reached without a faster placement stage, and that stage builds the released
-layout, whose scripts are part of every stage's content stamp. Neither run had the machine to
-itself, so an unloaded run was not measured.
+layout, whose scripts are part of every stage's content stamp. Neither CI1 nor CI2 had the machine to
+itself. On the unloaded machine of CI3 global placement took 452 s and the whole run 11.5 minutes,
+within the 20 minutes that the statement aims at, and the pair's bench simulation took 19.8 s,
+under the command's guideline of 40 s. Under load the bound above still holds.

@@ -82,8 +82,9 @@ Notes*, section 8.2.
     signs off on a copy of R9 (E16; `runs/routing.rst`, sections 22 and 23);
   - the views' clock-to-output tables hold the arrival for the BUFx4's transition at the clock
     pin, about 8 ps late at SS for the pair's sharper clock (`runs/pair.rst`, section 9);
-  - the pair's bench takes 31 s on an unloaded machine but 45 to 48 s in CI beside the other
-    lanes, against the command's guideline of 40 s (`runs/function.rst`, section 3.3);
+  - the pair's bench simulation takes 19.8 s in CI3 beside the other lanes, but took 45 to 48 s
+    in CI1 and CI2 on a loaded machine, against the command's guideline of 40 s (`runs/runs.rst`,
+    CI runs);
   - R11's flow stages were built from a clean clone of commit 30ba922 and its `make signoff` ran in
     that clone at commit ca40397, with every stage kept by its content stamp; no one-piece run from
     a clean clone of this commit was made;
@@ -108,9 +109,9 @@ It runs, side by side, the model's unit tests, both levels' benches, coverage an
 `signoff run --only`, the four-state reset run in Icarus, the flow of `gldpc_dec` through global
 placement with the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run
 --early` on the placed block and on the pair's netlist, and the internal and invariant checks.
-Each part's time and status go to `build/ci/times.txt`. From a clean clone it took 1,486 s and
-1,813 s on a machine shared with other jobs (CI1, CI2), bound by the flow's global placement
-(`runs/runs.rst`, CI runs).
+Each part's time and status go to `build/ci/times.txt`. From a clean clone it took 694 s on an
+unloaded machine (CI3), and 1,486 s and 1,813 s on a machine shared with other jobs (CI1, CI2),
+bound by the flow's global placement (`runs/runs.rst`, CI runs).
 
 ## Sign-off command
 
