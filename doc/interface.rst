@@ -181,6 +181,9 @@ done event, and the ``axi_clk`` edge that samples it sets EVENTS.done and STATUS
 COUNT and loads RESULT, PERF_ITER and PERF_TURN, all together. That edge is the first ``axi_clk``
 edge at least two ``clk`` edges after the last result beat was loaded. RESULT and PERF are copies
 held in the register file, which a core reset does not change and an AXI reset clears to 0.
+With ``test_mode`` at 1 their clock gate is open, so they load the core's result registers at every
+``axi_clk`` edge out of AXI reset. A core reset then clears them as well, and after a reset of both
+domains they read 0 while no codeword has been sent.
 
 Every codeword that ends raises done and steps COUNT[15:0]. A success also steps COUNT[31:16], and
 only a codeword that reaches the cap without success raises failed, with done. A codeword that ended
@@ -277,6 +280,9 @@ registers                values, counters, sticky bits, RESULT    reset values, 
                          and PERF kept, no event of the aborted
                          codeword
 =======================  =======================================  ========================================
+
+The table holds in func mode. With ``test_mode`` at 1 a core reset also clears RESULT, PERF_ITER
+and PERF_TURN (section 4).
 
 7. Requests that meet
 =====================

@@ -509,8 +509,8 @@ A reset of the core domain alone has these effects.
   codeword is produced.
 - Chain valids clear, so every beat in flight is lost, including beats for other instances.
 - The memories keep their contents, which no later codeword uses before it overwrites them.
-- The register file keeps its values, counters, sticky bits and its RESULT and PERF copies, and
-  ``status_busy`` shows 1.
+- The register file keeps its values, counters, sticky bits and its RESULT and PERF copies (in func
+  mode, section 9.4), and ``status_busy`` shows 1.
 
 A reset of the AXI domain alone has these effects.
 
@@ -550,7 +550,8 @@ Each lane gates its old-list prefetch, active old list, evaluation capture, eval
 evaluation result and write-back state, which hold data only. The register file gates its RESULT
 and PERF copies with the done event, and these copies are reset through the open gate. That makes
 97 clock gates. Synthesis and the later stages of the flow add no clock gate. In ``test_mode``
-every gate passes the clock.
+every gate passes the clock, so the RESULT and PERF copies load the core's result registers at
+every ``axi_clk`` edge, and a core reset clears them as well.
 
 In ``func`` mode a gated clock pulses only at an edge before which the gate's enable or its
 domain's reset was asserted in the low phase of the clock. The enables are given in this table, with
