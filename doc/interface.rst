@@ -183,7 +183,9 @@ edge at least two ``clk`` edges after the last result beat was loaded. RESULT an
 held in the register file, which a core reset does not change and an AXI reset clears to 0.
 With ``test_mode`` at 1 their clock gate is open, so they load the core's result registers at every
 ``axi_clk`` edge out of AXI reset. A core reset then clears them as well, and after a reset of both
-domains they read 0 while no codeword has been sent.
+domains they read 0 while no codeword has been sent. Test mode serves scan test, and a codeword
+decoded in it has no defined decoded word, success bit, iteration count or PERF values (*gldpc_dec
+Specification*, section 9.4).
 
 Every codeword that ends raises done and steps COUNT[15:0]. A success also steps COUNT[31:16], and
 only a codeword that reaches the cap without success raises failed, with done. A codeword that ended

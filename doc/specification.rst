@@ -571,8 +571,12 @@ u_regs.u_result_gate        RESULT and PERF copies      done event, ``axi_clk``
 ==========================  ==========================  ==================================================
 
 While an instance holds no codeword and its last done event has been sampled, every enable is 0
-and no gated clock pulses. A gate held open outside these cycles loads values that are not used
-before the gate's next regular load, so it changes no port, only the power.
+and no gated clock pulses. The evaluation pipeline and evaluation result gates, held open outside
+these cycles, are designed to load only values that are not used before their next regular load, so
+that they change no port, only the power. The other four lane groups hold values that are used after
+their gate has closed, and any of them held open changes the decoded word. Test mode opens every gate, so a codeword
+decoded with ``test_mode`` at 1 has no defined decoded word, success bit, iteration count or PERF
+values. Test mode serves scan test alone.
 
 9.5 Scan
 --------
@@ -954,7 +958,7 @@ testbench.
 The run and the check that cover each reset condition are given in this table. The conditions are a
 reset alone or both together, a reset in mid-traffic, an access in the first cycle after it, a reset
 of the minimum length, one from a random start state, resets in each cycle of a transfer between
-the clocks (section 9.1), and a core reset that cuts a held core event short.
+the clocks (section 9.1), a core reset that cuts a held core event short, and resets in test mode.
 
 =================  ==============  ===================================  ===================================
 condition          reset           gldpc_dec run and check              gldpc_pair run and check
@@ -1049,6 +1053,12 @@ held core event    ``rst_n``       ``reset_event``: edge 3 on each      ``reset_
                                    a later reset, always with edge 3
                                    at 12, no other event, registers
                                    kept, status_irq and status_busy
+test mode          each alone,     ``reset_core``: after its func-mode  ``reset_core``: as in the block on
+                   then both       codewords, ``test_mode`` set during  both copies
+                                   an AXI reset; RESULT, PERF_ITER and
+                                   PERF_TURN read the last codeword's
+                                   values after it, and 0 after a core
+                                   reset alone and after both resets
 =================  ==============  ===================================  ===================================
 
 In ``reset_event`` at both levels (``signoff run --only lock,design,bench`` at commit cb511c1), a

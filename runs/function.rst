@@ -469,3 +469,56 @@ the next cycle. Outside the open transfers, the response valids are checked from
 edge 3, as before, and so are the ready outputs at the first AXI reset of a random-start run, which
 is held from time 0. The gate-level runs were not repeated, because they belong to the whole sign-off
 run.
+
+5. Result registers in test mode
+================================
+
+A reset value of all ones in place of all zeros for the core's iteration count register
+(``result_iterations`` in ``gldpc_dec``) passed every run of both testbenches. In func mode the
+RESULT and PERF copies of the register file load only at a done event, after the core has written
+the codeword's results, so the reset value of the core's result registers never reaches a port.
+With ``test_mode`` at 1 the copies' clock gate is open and they load the core's result registers at
+every ``axi_clk`` edge (*gldpc_dec Specification*, section 9.4), so the reset value shows in
+RESULT. No run had set ``test_mode``.
+
+The ``reset_core`` run of both testbenches now ends in test mode. After its func-mode codewords it
+reads RESULT, PERF_ITER and PERF_TURN, sets ``test_mode`` during an AXI reset alone and expects the
+same values after it, then expects 0 in all three after a core reset alone and again after a reset
+of both domains, and returns to func mode through both resets. In the pair the steps run on both
+copies, each read through its own port. No codeword is decoded in test mode (see below). The runs
+add 105 ``axi_clk`` cycles to the block's ``reset_core`` and 179 to the pair's, and every run of
+both testbenches passes (``signoff run ... --only design,bench`` on the benches of this section,
+16 of 16 items at both levels, ``rtl_simulation_s`` 14.9 s for the block and 28.7 s for the pair,
+on a machine loaded by a layout run).
+
+The new checks were seen to fail on three scratch copies of the RTL built outside the repository.
+With the reset value of ``result_iterations`` set to all ones, ``reset_core`` fails at both levels
+and the other eleven runs pass::
+
+    BENCH FAIL cycle 26333: RESULT in test mode after a core reset alone: register 014 reads 0000003f, expected 00000000 (mask ffffffff)
+    BENCH FAIL cycle 26393: RESULT in test mode after both resets: register 014 reads 0000003f, expected 00000000 (mask ffffffff)
+    BENCH FAIL cycle 22107: s0 RESULT of copy 0 in test mode after a core reset alone: register 014 reads 0000003f, expected 00000000 (mask ffffffff)
+    BENCH FAIL cycle 22139: s1 RESULT of copy 1 in test mode after a core reset alone: register 014 reads 0000003f, expected 00000000 (mask ffffffff)
+
+The pair's run also fails after both resets, on both copies.
+
+With the reset value of the core's ``perf_turn`` register set to all ones, ``reset_core`` fails at
+both levels on PERF_TURN (``register 01c reads 0000003f``) after a core reset alone and after both
+resets, on both copies of the pair. With the test pin of the register file's result gate tied to 0,
+so that the copies keep their AXI reset value in test mode, the block's ``reset_core`` fails after
+the AXI reset alone::
+
+    BENCH FAIL cycle 26291: RESULT in test mode after an AXI reset alone: register 014 reads 00000000, expected 00010104 (mask ffffffff)
+    BENCH FAIL cycle 26299: PERF_ITER in test mode after an AXI reset alone: register 018 reads 00000000, expected 00000840 (mask ffffffff)
+    BENCH FAIL cycle 26307: PERF_TURN in test mode after an AXI reset alone: register 01c reads 00000000, expected 00c2001d (mask ffffffff)
+
+A first version of the phase also decoded a codeword in test mode, and its result beats differed
+from the model's (201 of 256 beats in the block, 190 on each copy of the pair), on the unchanged
+RTL. Open clock gates are the cause. On scratch copies of the RTL with one of the lanes' six gate
+enables tied to 1 in every lane and ``test_mode`` at 0, the block's ``workload`` and ``noise`` runs
+fail for the old-list prefetch, active old list, evaluation capture and write-back gates (codeword
+5 ends failed, with all 256 result beats different and RESULT 0x00050010 in place of 0x00050109),
+and pass for the evaluation pipeline and evaluation result gates. *gldpc_dec Specification*,
+section 9.4, had said that any gate held open changes no port, and now states this result. A
+decoded word in test mode is not defined (*gldpc_dec Interface*, section 4), so the testbenches
+decode no codeword in it. The gate-level runs of the new phase belong to the whole sign-off run.

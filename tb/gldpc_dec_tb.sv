@@ -1936,7 +1936,95 @@ module gldpc_dec_tb;
     axi_expect(ADDR_STATUS,  32'h2,   32'hFFFF_FFFE, {"STATUS ", when});
   endtask
 
+  task automatic expect_result_copies(input logic [31:0] result, input logic [31:0] iteration,
+                                      input logic [31:0] turnaround, input string step);
+    axi_expect(ADDR_RESULT,    result,     32'hFFFF_FFFF, {"RESULT ", step});
+    axi_expect(ADDR_PERF_ITER, iteration,  32'hFFFF_FFFF, {"PERF_ITER ", step});
+    axi_expect(ADDR_PERF_TURN, turnaround, 32'hFFFF_FFFF, {"PERF_TURN ", step});
+  endtask
+
+  // Asserts the AXI reset, with the core reset when core is set, and after AXI_RESET_MIN clk cycles, when the
+  // synchronizers hold their reset, sets test_mode to the given value. The caller releases the resets.
+  task automatic hold_resets_for_mode(input logic mode, input bit core);
+    axi_acquire();
+    axi_tick();
+    if (core)
+      rst_n = 1'b0;
+    axi_rst_n        = 1'b0;
+    axi_protocol_off = 1'b1;
+    busy_expect      = BUSY_ANY;
+    repeat (AXI_RESET_MIN)
+      clk_tick();
+    test_mode = mode;
+    repeat (2)
+      clk_tick();
+  endtask
+
+  // In test mode the RESULT and PERF copies load the core's result registers at every axi_clk edge, so an AXI
+  // reset alone leaves them at the core's values, and a core reset clears them. Codeword last is the one that
+  // func mode ended with. No codeword is decoded in test mode, whose decoded words the interface does not
+  // define.
+  task automatic test_mode_phase(input int last);
+    logic [31:0] result;
+    logic [31:0] iteration;
+    logic [31:0] turnaround;
+    longint      released;
+
+    result     = result_word(last, channel_of(last), success_of(last), iterations_of(last));
+    iteration  = 32'(longest_of(last));
+    turnaround = perf_turn_word(last);
+    expect_result_copies(result, iteration, turnaround, "in func mode before test mode");
+
+    // AXI reset alone, test_mode set while it is held
+    llr_other_percent  = 0;
+    data_other_percent = 0;
+    repeat (CHAIN_LATENCY + 1)
+      axi_tick();
+    hold_resets_for_mode(1'b1, 1'b0);
+
+    // The domain leaves reset at the first edge after the release, because test mode takes the reset port
+    // past the synchronizer.
+    axi_rst_n = 1'b1;
+    released  = cycle;
+    model_axi_reset();
+    expect_idle_after_reset(released);
+    axi_protocol_off = 1'b0;
+    axi_lock         = 1'b0;
+    expect_result_copies(result, iteration, turnaround, "in test mode after an AXI reset alone");
+
+    // core reset alone
+    axi_tick();
+    rst_n       = 1'b0;
+    busy_expect = BUSY_ANY;
+    repeat (CORE_RESET_MIN)
+      clk_tick();
+    rst_n    = 1'b1;
+    released = cycle;
+    expect_idle_after_reset(released);
+    expect_result_copies(32'h0, 32'h0, 32'h0, "in test mode after a core reset alone");
+    axi_expect(ADDR_COUNT, {16'(count_success), 16'(count_ended)}, 32'hFFFF_FFFF,
+               "COUNT in test mode after a core reset alone");
+
+    // both resets
+    hold_resets_for_mode(1'b1, 1'b1);
+    rst_n     = 1'b1;
+    axi_rst_n = 1'b1;
+    released  = cycle;
+    model_axi_reset();
+    expect_idle_after_reset(released);
+    axi_protocol_off = 1'b0;
+    axi_lock         = 1'b0;
+    axi_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in test mode after both resets");
+    expect_result_copies(32'h0, 32'h0, 32'h0, "in test mode after both resets");
+
+    // back to func mode
+    hold_resets_for_mode(1'b0, 1'b1);
+    axi_lock = 1'b0;
+    initial_reset();
+  endtask
+
   // Core resets alone, mid-load and mid-decode, asserted and released in both clk phases of an axi_clk cycle.
+  // Then the test mode phase, in which RESULT and PERF follow the core's result registers.
   task automatic test_reset_core();
     int          clean [5];
     logic [31:0] result;
@@ -1986,6 +2074,7 @@ module gldpc_dec_tb;
     if (decoded_checked != 2)
       fail($sformatf("%0d of 2 decoded codewords checked", decoded_checked));
     axi_expect(ADDR_EVENTS, EVENT_MALFORMED, 32'hFFFF_FFFF, "EVENTS at the end");
+    test_mode_phase(clean[1]);
     print_figures(1'b0);
   endtask
 

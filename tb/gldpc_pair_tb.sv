@@ -1055,10 +1055,111 @@ module gldpc_pair_tb;
       fail($sformatf("codewords checked: %0d and %0d of 2 and 1", decoded_checked[0], decoded_checked[1]));
   endtask
 
+  task automatic expect_result_copies(input int p, input logic [31:0] result, input logic [31:0] iteration,
+                                      input logic [31:0] turnaround, input string step);
+    axi_expect(p, ADDR_RESULT,    result,     $sformatf("RESULT of copy %0d %s", p, step));
+    axi_expect(p, ADDR_PERF_ITER, iteration,  $sformatf("PERF_ITER of copy %0d %s", p, step));
+    axi_expect(p, ADDR_PERF_TURN, turnaround, $sformatf("PERF_TURN of copy %0d %s", p, step));
+  endtask
+
+  // Takes both AXI ports and asserts the AXI reset, with the core reset when core is set, and after
+  // AXI_RESET_MIN clk cycles, when the synchronizers hold their reset, sets test_mode to the given value. The
+  // caller releases the resets and the ports.
+  task automatic hold_resets_for_mode(input logic mode, input bit core);
+    wait (!axi_lock[0] && !axi_lock[1]);
+    axi_lock[0] = 1'b1;
+    axi_lock[1] = 1'b1;
+    axi_tick();
+    if (core)
+      rst_n = 1'b0;
+    axi_rst_n        = 1'b0;
+    axi_protocol_off = 1'b1;
+    busy_must        = '{1'b0, 1'b0};
+    repeat (AXI_RESET_MIN)
+      clk_tick();
+    test_mode = mode;
+  endtask
+
+  task automatic release_axi_reset();
+    axi_rst_n     = 1'b1;
+    control_model = '{CONTROL_RESET, CONTROL_RESET};
+    count_ended   = '{0, 0};
+    count_success = '{0, 0};
+    sticky_model  = '{32'h0, 32'h0};
+  endtask
+
+  // In test mode the RESULT and PERF copies load their core's result registers at every axi_clk edge, so an
+  // AXI reset alone leaves them at the core's values, and a core reset clears them. Copy 0 ended func mode
+  // with codeword last0 on channel channel0 and copy 1 with last1 on channel1. No codeword is decoded in test
+  // mode, whose decoded words the interface does not define.
+  task automatic test_mode_phase(input int last0, input logic [1:0] channel0, input int last1,
+                                 input logic [1:0] channel1);
+    logic [31:0] result [2];
+    logic [31:0] iteration [2];
+    logic [31:0] turnaround [2];
+
+    result[0]     = result_word(0, last0, channel0);
+    result[1]     = result_word(1, last1, channel1);
+    iteration[0]  = 32'(summary[last0][63:48]);
+    iteration[1]  = 32'(summary[last1][63:48]);
+    turnaround[0] = perf_turn_word(last0);
+    turnaround[1] = perf_turn_word(last1);
+    for (int p = 0; p < 2; p++)
+      expect_result_copies(p, result[p], iteration[p], turnaround[p], "in func mode before test mode");
+
+    // AXI reset alone, test_mode set while it is held
+    llr_other_percent  = 0;
+    data_other_percent = 0;
+    repeat (2 * PAIR_LATENCY)
+      clk_tick();
+    hold_resets_for_mode(1'b1, 1'b0);
+    repeat (2)
+      clk_tick();
+    release_axi_reset();
+    expect_idle("in test mode after an AXI reset alone");
+    axi_protocol_off = 1'b0;
+    axi_lock         = '{1'b0, 1'b0};
+    for (int p = 0; p < 2; p++)
+      expect_result_copies(p, result[p], iteration[p], turnaround[p], "in test mode after an AXI reset alone");
+
+    // core reset alone
+    axi_tick();
+    rst_n = 1'b0;
+    repeat (CORE_RESET_MIN)
+      clk_tick();
+    rst_n = 1'b1;
+    expect_idle("in test mode after a core reset alone");
+    for (int p = 0; p < 2; p++) begin
+      expect_result_copies(p, 32'h0, 32'h0, 32'h0, "in test mode after a core reset alone");
+      axi_expect(p, ADDR_COUNT, {16'(count_success[p]), 16'(count_ended[p])},
+                 $sformatf("COUNT of copy %0d in test mode after a core reset alone", p));
+    end
+
+    // both resets
+    hold_resets_for_mode(1'b1, 1'b1);
+    repeat (2)
+      clk_tick();
+    rst_n = 1'b1;
+    release_axi_reset();
+    expect_idle("in test mode after both resets");
+    axi_protocol_off = 1'b0;
+    axi_lock         = '{1'b0, 1'b0};
+    for (int p = 0; p < 2; p++) begin
+      axi_expect(p, ADDR_ID, ID_VALUE, $sformatf("ID of copy %0d in test mode after both resets", p));
+      expect_result_copies(p, 32'h0, 32'h0, 32'h0, "in test mode after both resets");
+    end
+
+    // back to func mode
+    hold_resets_for_mode(1'b0, 1'b1);
+    axi_lock = '{1'b0, 1'b0};
+    reset_pulse(1'b1, 1'b1, CORE_RESET_MIN + 1);
+    expect_idle("after the return to func mode");
+  endtask
+
   // A core reset while both copies decode, then new codewords from the first cycle after it: a slow one on copy
   // 0, and on copy 1 both capped ones, whose cap is written while the cut codeword runs on its latched cap.
   // Copy 1's cap is rewritten after the first beat of its second capped codeword, which must keep the latched
-  // cap.
+  // cap. Then the test mode phase, in which both copies' RESULT and PERF follow their core's result registers.
   task automatic test_reset_core();
     int hard;
     int capped;
@@ -1095,6 +1196,7 @@ module gldpc_pair_tb;
     wait_checked();
     if (decoded_checked[0] != 1 || decoded_checked[1] != 2)
       fail($sformatf("codewords checked: %0d and %0d of 1 and 2", decoded_checked[0], decoded_checked[1]));
+    test_mode_phase(hard, 2'd1, n, 2'd2);
   endtask
 
   // The slowest codeword on both copies at once, then on each copy the codewords whose words depend on lane
