@@ -522,3 +522,11 @@ and pass for the evaluation pipeline and evaluation result gates. *gldpc_dec Spe
 section 9.4, had said that any gate held open changes no port, and now states this result. A
 decoded word in test mode is not defined (*gldpc_dec Interface*, section 4), so the testbenches
 decode no codeword in it. The gate-level runs of the new phase belong to the whole sign-off run.
+
+``make function`` at commit 096a8a0 (``signoff run ... --only coverage,mutants -j 3`` at both
+levels, signoff 1.6d, on three cores beside a layout run) passes at both levels. Lines stay at 930
+of 930, and branches rise from 413 to 414 of 416 (99.5%), because the test-mode bypass of the
+reset synchronizer is now reached. Only the two sequencer selects of section 2 stay unreached. The
+mutants are those of the runs before: 27 of 30 and 18 of 20 in control logic in ``gldpc_dec``
+(survivors 14, 21, 25, 93 and 98), and 27 of 30 and 20 of 20 in ``gldpc_pair`` (survivors 3, 5 and
+22). Coverage took 175 s and 214 s, and mutants 565 s and 763 s.

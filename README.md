@@ -65,8 +65,11 @@ Notes*, section 8.2.
   ports because the command's mean clock arrival leaves hardened blocks out. `make
   flat-pair-timing`, which times each copy, the seam and the top's ports from the copies'
   registers, stands in for both and passes.
-- Function: coverage and mutants pass at both levels (CI1 in `runs/runs.rst`: lines 100% and
-  branches 99.3% at both; block 27 of 30 and 18 of 20 in control logic, pair 27 of 30 and 20 of 20).
+- Function: coverage and mutants pass at both levels (`make function` at commit 096a8a0,
+  `runs/function.rst`, section 5: lines 100% and branches 99.5% at both; block 27 of 30 and 18 of
+  20 in control logic, pair 27 of 30 and 20 of 20). The `reset_core` run of both testbenches ends in
+  test mode, where RESULT and PERF follow the core's result registers, and checks them over an AXI
+  reset, a core reset and both.
   The eight survivors change no port under legal inputs. Five block survivors are answered by
   model tests and RTL monitors (`make invariant-checks`), two pair survivors by monitors of the
   clock gates and the core reset (`make internal-checks`), and one, `stream_valid[1]` stuck at 1 in
