@@ -641,7 +641,7 @@ TT and 264.7 ps at FF against the limit of 320 ps, with no repair needed at extr
 10. Changes since release 1.1
 =============================
 
-Release 1.1's layout (R9) stands, rebuilt byte for byte as R11, and the RTL is unchanged. Every view
+Release 1.1's layout (R9) stands, rebuilt byte for byte as R11 and R12, and the RTL is unchanged. Every view
 but the shift SDC stands as well. The changes since release 1.1 are in the constraints of mode
 shift, the tests, the checks, the ECO stage's route and the documents. They are listed in this
 table.
@@ -686,6 +686,15 @@ specification                    SRAM clock taps (section 10.4) and the clock ga
 interface                        the first result beat's latency, the edges that set the overrun,
                                  malformed and timeout events and that end a reset, failed raised
                                  only at the cap, and a beat with both marks while loading
+test mode                        with ``test_mode`` at 1, RESULT and PERF follow the core's result
+                                 registers at every ``axi_clk`` edge, so a core reset clears them,
+                                 and a codeword decoded in test mode has no defined result,
+                                 because four of the six lane gate groups change the decoded word
+                                 when held open (*gldpc_dec Interface*, sections 4 and 6;
+                                 *gldpc_dec Specification*, section 9.4); the ``reset_core`` run of
+                                 both testbenches checks RESULT and PERF in test mode
+                                 (``runs/function.rst``, section 5), and R12, R9 rebuilt again,
+                                 signs off with it (``runs/routing.rst``, section 25)
 ===============================  ===================================================================
 
 11. Release history

@@ -521,7 +521,8 @@ fail for the old-list prefetch, active old list, evaluation capture and write-ba
 and pass for the evaluation pipeline and evaluation result gates. *gldpc_dec Specification*,
 section 9.4, had said that any gate held open changes no port, and now states this result. A
 decoded word in test mode is not defined (*gldpc_dec Interface*, section 4), so the testbenches
-decode no codeword in it. The gate-level runs of the new phase belong to the whole sign-off run.
+decode no codeword in it. The gate-level runs of the new phase, on the synthesized and final
+netlists, pass in R12's sign-off run (``runs/routing.rst``, section 25).
 
 ``make function`` at commit 096a8a0 (``signoff run ... --only coverage,mutants -j 3`` at both
 levels, signoff 1.6d, on three cores beside a layout run) passes at both levels. Lines stay at 930

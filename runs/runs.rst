@@ -68,6 +68,8 @@ E17     5         11_eco    +5.4       0          +6.8   0          0     80,138
 E18     5         11_eco    --         --         --     --         0     80,139   --        41,918.1
 R11     5         10_droute -12.7      -15.4      -2.0   0          0     80,138   12,431.8  41,918.1
 R11     5         11_eco    +5.4       0          +6.8   0          0     80,138   12,431.8  41,918.1
+R12     5         10_droute -12.7      -15.4      -2.0   0          0     80,138   12,431.8  41,918.1
+R12     5         11_eco    +5.4       0          +6.8   0          0     80,138   12,431.8  41,918.1
 ======= ========= ========= ========== ========== ====== ========== ===== ======== ========= ===========
 
 From R2 on, hold is the worse of SS and FF in the flow's reports (``reports/11_eco_timing_*.txt``).
@@ -141,6 +143,11 @@ read before, so every stage database, the final database and the GDS equal R9's 
 its rows repeat R9's. Its sign-off runs time ``scan_en`` in mode shift (``runs/routing.rst``,
 section 24).
 
+R12 is ``make flow-final FLOW_THREADS=12`` from a clean clone of commit 50f4112 on 2026-12-27, in
+106 minutes, again equal to R9 byte for byte in every stage database, the final database and the
+GDS, so its rows repeat R9's. Its sign-off run at commit 096a8a0 runs the gate-level benches with
+the test-mode phase of ``reset_core`` (``runs/routing.rst``, section 25).
+
 Areas are in um2; cells are placed cells without taps, end caps and fill, as
 ``reports/7_dplace_area.txt`` and from C2 on ``reports/9_groute_cells.txt`` count them. C1 is the CI run from a clean checkout (through global placement: 67,491
 synthesized cells, 15,493 flops, worst setup slack +50.0 ps). The records are in ``runs/placement.rst``, ``runs/clock_tree.rst`` and
@@ -158,32 +165,38 @@ Both ran on 2026-12-26 beside other jobs: a 6-thread ECO trial during CI1, and a
 run and an 8-thread ECO trial during most of CI2. Both ended with status 0. The parts are given in
 this table, in seconds.
 
-==================  ======  =====  =====  =====  ==========================================
-part                lane    CI1    CI2    CI3    note
-==================  ======  =====  =====  =====  ==========================================
-flow-ci             flow    1,478  1,805  689    CI1: synthesis 135, floorplan 20, grid 149,
-                                                 scan 21, global placement 1,006, floorplan
-                                                 and scan check 9, ``signoff run --early``
-                                                 138. CI2: global placement 1,332. CI3:
-                                                 global placement 452. Setup +55.8 ps in
-                                                 all three
-function-dec        block   1,290  1,005  491    27 of 30, 18 of 20 in control logic
-function-pair       pair    971    1,045  595    27 of 30, 20 of 20 in control logic
-model-test          short   16     12     5      137 tests
-reset-x             short   1      1      0
-internal-checks     short   85     67     44
-invariant-checks    short   58     54     31
-bench-dec           short   234    218    107    simulation 23.6, 22.9 and 10.3 s
-bench-pair          short   458    527    184    simulation 45.2, 47.7 and 19.8 s at 1 core
-signoff-early-pair  short   30     51     15
-whole run                   1,486  1,813  692    3,066 s in the CI run of commit 889c001,
-                                                 before the lanes
-==================  ======  =====  =====  =====  ==========================================
+==================  ======  =====  =====  =====  =====  ==========================================
+part                lane    CI1    CI2    CI3    CI4    note
+==================  ======  =====  =====  =====  =====  ==========================================
+flow-ci             flow    1,478  1,805  689    1,600  CI1: synthesis 135, floorplan 20, grid 149,
+                                                        scan 21, global placement 1,006, floorplan
+                                                        and scan check 9, ``signoff run --early``
+                                                        138. CI2: global placement 1,332. CI3:
+                                                        global placement 452. Setup +55.8 ps in
+                                                        all four
+function-dec        block   1,290  1,005  491    1,050  27 of 30, 18 of 20 in control logic
+function-pair       pair    971    1,045  595    1,292  27 of 30, 20 of 20 in control logic
+model-test          short   16     12     5      7      137 tests
+reset-x             short   1      1      0      0
+internal-checks     short   85     67     44     72
+invariant-checks    short   58     54     31     62
+bench-dec           short   234    218    107    243    simulation 23.6, 22.9, 10.3 and 13.8 s
+bench-pair          short   458    527    184    507    simulation 45.2, 47.7, 19.8 and 23.6 s at 1
+                                                        core
+signoff-early-pair  short   30     51     15     36
+whole run                   1,486  1,813  692    1,603  3,066 s in the CI run of commit 889c001,
+                                                        before the lanes
+==================  ======  =====  =====  =====  =====  ==========================================
 
 CI3 is ``.ci/run`` from a clean clone of commit 94dd5a0 with an empty HOME, on 2026-12-26 from
 23:32, on a new machine that ran nothing else. It ended with status 0 after 694 s, and its
 coverage and mutant figures equal CI1's and CI2's (lines 100%, branches 99.3%, mutants 90% at both
 levels).
+
+CI4 is ``.ci/run`` from a clean clone of commit 6290389 with an empty HOME, on 2026-12-27 from
+08:59, beside the sign-off run of R12. It ended with status 0 after 1,603 s. Its branch coverage is
+99.5% at both levels, one branch more than before (``runs/function.rst``, section 5), and its
+mutant figures equal CI3's.
 
 The flow lane bounds the run. Global placement alone, with its two timing-driven passes and its
 routability passes, takes 17 to 22 minutes here depending on the load, and synthesis, the grid and

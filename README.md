@@ -19,7 +19,8 @@ The figures come from the runs named in the last column (records in `runs/`). R9
 release 1.1, and its sign-off figures are those of the release run on R9 (`runs/routing.rst`,
 sections 19 and 20). A9 is the pair laid out on R9's views. R11 rebuilt R9 byte for byte on a new
 machine and was signed off with the scan enable timed in mode shift (`runs/routing.rst`, section
-24); A11 is the pair on R11's views.
+24); A11 is the pair on R11's views. R12 rebuilt R9 once more and was signed off with the
+testbenches' test-mode checks (`runs/routing.rst`, section 25); A12 is the pair on R12's views.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -58,9 +59,13 @@ Notes*, section 8.2.
   views of R11 are release 1.1's but for the shift SDC (*gldpc_dec Integration Notes*, section 8.2).
   The Liberty views hold mode func alone, so the level above times `scan_en` into each copy from
   the netlist.
-- `gldpc_pair` on R9's views (A9) and on R11's (A11) is not signed off by the command. A9's
-  `--release` run fails and A11's run is open, each only on two rows that are faults of the sign-off
-  command (rows beginning `tool:` in `signoff/pending`): its 207
+- `gldpc_dec` on R12 (R9 rebuilt again, views equal to R11's but for the SPEF's date line) with the
+  testbenches of commit 096a8a0, whose `reset_core` runs end in test mode: `make signoff
+  FLOW_THREADS=12 SIGNOFF_DEC_ARGS=--release` ends in `SIGNOFF PASS` (29 checks, record 18 of 18),
+  the gate-level runs included, with every figure equal to R11's (`runs/routing.rst`, section 25).
+- `gldpc_pair` on R9's views (A9), on R11's (A11) and on R12's (A12) is not signed off by the
+  command. A9's `--release` run fails and the runs of A11 and A12 are open, each only on two rows
+  that are faults of the sign-off command (rows beginning `tool:` in `signoff/pending`): its 207
   abutted seam nets count as nets without parasitics, and its port budgets count from the clock
   ports because the command's mean clock arrival leaves hardened blocks out. `make
   flat-pair-timing`, which times each copy, the seam and the top's ports from the copies'
@@ -85,12 +90,17 @@ Notes*, section 8.2.
     signs off on a copy of R9 (E16; `runs/routing.rst`, sections 22 and 23);
   - the views' clock-to-output tables hold the arrival for the BUFx4's transition at the clock
     pin, about 8 ps late at SS for the pair's sharper clock (`runs/pair.rst`, section 9);
-  - the pair's bench simulation takes 19.8 s in CI3 beside the other lanes, but took 45 to 48 s
-    in CI1 and CI2 on a loaded machine, against the command's guideline of 40 s (`runs/runs.rst`,
-    CI runs);
-  - R11's flow stages were built from a clean clone of commit 30ba922 and its `make signoff` ran in
-    that clone at commit ca40397, with every stage kept by its content stamp; no one-piece run from
+  - the pair's bench simulation takes 19.8 s in CI3 and 23.6 s in CI4 beside the other lanes, but
+    took 45 to 48 s in CI1 and CI2 on a loaded machine, and 34.1 s in R12's sign-off run beside
+    CI4, against the command's guideline of 40 s (`runs/runs.rst`, CI runs);
+  - R12's flow stages were built from a clean clone of commit 50f4112 and its `make signoff` ran in
+    that clone at commit 096a8a0, with every stage kept by its content stamp; no one-piece run from
     a clean clone of this commit was made;
+  - a codeword decoded with `test_mode` at 1 has no defined result, because four of the six lane
+    gate groups change the decoded word when held open (*gldpc_dec Specification*, section 9.4);
+  - no netlist test captures the reset state and shifts it out through the scan chains; the reset
+    values of the result registers are checked through the AXI port, in the RTL and gate-level runs
+    of `reset_core`;
   - the scan enable runs through 37 buffers in series to the farthest flop (about 2.5 ns at SS),
     which meets the 10 ns shift clock with 2.1 ns to spare but would bind a faster one;
   - the checks not run of *gldpc_dec Integration Notes*, section 9.2.
@@ -113,7 +123,8 @@ It runs, side by side, the model's unit tests, both levels' benches, coverage an
 placement with the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run
 --early` on the placed block and on the pair's netlist, and the internal and invariant checks.
 Each part's time and status go to `build/ci/times.txt`. From a clean clone it took 694 s on an
-unloaded machine (CI3), and 1,486 s and 1,813 s on a machine shared with other jobs (CI1, CI2),
+unloaded machine (CI3), and 1,486 s, 1,813 s and 1,603 s on a machine shared with other jobs (CI1,
+CI2, CI4),
 bound by the flow's global placement (`runs/runs.rst`, CI runs).
 
 ## Sign-off command
